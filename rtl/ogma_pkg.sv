@@ -1,0 +1,80 @@
+// Flit format, type codes and the CRC-16 shared by every unit.
+package ogma_pkg;
+
+  // SIZES
+  localparam int SEQ_W = 12;
+  localparam int WINDOW = 2048;
+  localparam int BANKS = 8;
+  localparam int ADDR_W = 8;
+  localparam int PAYLOAD_W = 224;
+  localparam int WORD_W = 32;
+  localparam int FLIT_WORDS = 8;
+
+  // FLIT TYPES
+  localparam logic [3:0] TYPE_DATA = 4'h1;
+  localparam logic [3:0] TYPE_REPLAY = 4'h2;
+  localparam logic [3:0] TYPE_CONTROL = 4'h3;
+  localparam logic [3:0] TYPE_INIT = 4'h4;
+
+  localparam logic [31:0] SKIP_WORD = 32'hFFFF_FFFF;
+
+  // CONTROL PAYLOAD FIELDS
+  localparam int CTL_CUM_ACK = 0;
+  localparam int CTL_HIGHEST = 12;
+  localparam int CTL_NAK_BASE = 24;
+  localparam int CTL_NAK_MAP = 36;
+  localparam int CTL_LANE_OPEN = 100;
+  localparam int CTL_SESSION = 108;
+
+  // INIT PAYLOAD FIELDS
+  localparam int INIT_SESSION = 0;
+
+  function automatic logic type_valid(input logic [3:0] flit_type);
+    return (flit_type == TYPE_DATA) || (flit_type == TYPE_REPLAY) ||
+           (flit_type == TYPE_CONTROL) || (flit_type == TYPE_INIT);
+  endfunction
+
+  // CRC-16, polynomial 0x1021, most significant bit first
+  function automatic logic [15:0] crc16_next32(input logic [15:0] crc, input logic [31:0] data);
+    logic [15:0] state;
+    logic feedback;
+    state = crc;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      feedback = state[15] ^ data[bit_index];
+      state = {state[14:0], 1'b0};
+      if (feedback) begin
+        state = state ^ 16'h1021;
+      end
+    end
+    return state;
+  endfunction
+
+  function automatic logic [15:0] crc16_next16(input logic [15:0] crc, input logic [15:0] data);
+    logic [15:0] state;
+    logic feedback;
+    state = crc;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      feedback = state[15] ^ data[bit_index];
+      state = {state[14:0], 1'b0};
+      if (feedback) begin
+        state = state ^ 16'h1021;
+      end
+    end
+    return state;
+  endfunction
+
+  localparam logic [15:0] CRC_SEED = 16'hFFFF;
+
+  // word k of a flit, k = 0 to 7, CRC field left zero
+  function automatic logic [31:0] flit_word(input logic [3:0] flit_type, input logic [11:0] seq,
+                                            input logic [223:0] payload, input int index);
+    if (index == 0) begin
+      return {flit_type, seq, payload[15:0]};
+    end
+    if (index == 7) begin
+      return {payload[223:208], 16'h0000};
+    end
+    return payload[16 + 32 * (index - 1) +: 32];
+  endfunction
+
+endpackage
