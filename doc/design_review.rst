@@ -1,0 +1,158 @@
+======================
+Ogma-LLR design review
+======================
+
+The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases through
+it, recomputed its budgets and reported only faults they could show. Findings R1 to R17 come from that review. A
+second review of the changed protocol, resets and clock trees gave S1 to S5. Every fix is in Ogma-LLR specification.
+
+The last column names the testbench run (workload, latency, errors, stall, resets, apb), the own run at
+``LANES`` = 6 (lanes6), the protocol models (message, cycle) or the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 37 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A payload word or CRC equal to the skip word was taken as a skip, so the flit and every replay of it failed
+       and the drain stopped.
+     - serious
+     - The flit position is counted in ``rx_clk``, and while aligned a skip is looked for only at word 0. Four bad
+       flits in a row or a lane reset enter HUNT.
+     - errors (skip value in every payload and CRC position, corrupted skip forcing HUNT)
+   * - R2
+     - With link_out credit withheld, acking the in-order point let the sender overwrite an undrained reorder slot,
+       and the link deadlocked.
+     - serious
+     - cum_ack is the last drained number and the receive window starts at the drain pointer.
+     - stall, message model
+   * - R3
+     - The newest flit, its NAK CONTROL or its REPLAY was lost with nothing sent after it and was never recovered.
+       A bad REPLAY also misdirected the next NAK.
+     - serious
+     - CONTROL carries the highest received number and the sender's replay timer replays the flit above it. The
+       periodic CONTROL repeats the bitmap from the drain pointer. A bad flit sets ``bad_mark`` without stepping
+       ``next_new``.
+     - errors, message model
+   * - R4
+     - A core reset at one end left the two windows apart, with silent loss or deadlock.
+     - serious
+     - INIT with session numbers. After a core reset an engine sends only INIT, a new session empties both windows
+       and counts the drops, and DATA starts once both ends have exchanged INIT.
+     - resets (block and far end reset in mid-traffic), message model
+   * - R5
+     - ``presetn`` or ``core_rst_n`` alone left the APB toggles unequal, so a write was repeated or invented.
+     - serious
+     - Both toggles and the held data stay cleared, with ``pready`` low, while either reset is active. Each side sees
+       the other's reset through a synchronizer.
+     - resets, apb
+   * - R6
+     - At ``LANES`` = 6 the next number of a lane after the wrap belonged to another lane, so every wrap gave a false
+       NAK.
+     - serious
+     - The next number of lane ``i`` is ``s + LANES``, or ``i`` where that passes 4095. The slot lost at the wrap is
+       counted in the throughput.
+     - lanes6
+   * - R7
+     - Skips and CONTROL flits leave at most 0.995 of the lanes for DATA, and a CONTROL waiting for a free lane
+       starved at full rate.
+     - serious
+     - A CONTROL takes the next boundary of any lane ahead of new DATA, and per-lane holding registers make it cost
+       one slot. The goal counts DATA flits, and the overhead is derived in the specification.
+     - workload
+   * - R8
+     - The received flag rose before the reorder write landed, so a waiting drain read the previous flit from the
+       slot.
+     - serious
+     - The received flag is set in the cycle the bank write lands.
+     - stall (maximum skew on one lane), cycle model
+   * - R9
+     - The CRC coverage left out payload[223:208], so a transmitter and a receiver could disagree.
+     - minor
+     - The CRC covers all 240 other bits, and the specification gives polynomial, seed and bit order once.
+     - every run (each CRC checked against the reference model)
+   * - R10
+     - The lower tier reached past the bottom of the keep-out, channels shrank to 6 um and the clock trunk ran into
+       the keep-out.
+     - serious
+     - Lower tier wholly below the keep-out with retry bank ``i`` over lane ``i``, upper tier against the north edge,
+       trunk round the keep-out. Redone from the measured area before placement.
+     - flow run (first placement with the floorplan check)
+   * - R11
+     - Raised that with 300 ps of insertion the north and TX outputs fail setup.
+     - serious as raised, no change
+     - The ``core_clk`` and ``pclk`` budgets count from the mean clock arrival, so insertion does not come out of them.
+       The port registers must sit within 30 ps of the mean instead.
+     - flow run (sign-off timing)
+   * - R12
+     - Raised that aiming ``LANES`` at the 80,000-cell estimate would cut throughput to 5/8 at 89,000 cells.
+     - serious as raised, no change
+     - ``LANES`` is set from the planned size. If the count still misses it, the planned size is corrected, and at
+       equal distance the larger ``LANES`` is taken.
+     - flow run (first synthesis cell count)
+   * - R13
+     - The macros ask 50 ps of input hold at every corner, so all 4,336 SRAM inputs need hold cells that no estimate
+       counted.
+     - minor
+     - The SRAM clock pins are clocked slightly early first, and about 4,500 hold buffers are counted in the area.
+     - flow run (clock tree and hold repair)
+   * - R14
+     - RX data arrives 60 ps after the ``rx_clk`` pin edge, and a 120 ps tree missed hold on every RX bit.
+     - minor
+     - The RX input registers sit early on the lane tree and the rest is padded. S5 replaces the tap with one
+       arrival window.
+     - flow run (hold on ``rx_data`` at SS and FF)
+   * - R15
+     - A corrupted skip on an idle lane started a false flit, which stepped ``next_new`` and marked unsent numbers
+       lost.
+     - minor
+     - As in R3, a bad flit no longer steps ``next_new`` and each good DATA flit sets it.
+     - errors (idle-lane noise)
+   * - R16
+     - ``rx_rst_n`` alone moved the Gray write pointer by several bits in one edge, and with ``rx_clk`` stopped the
+       lane took words for two edges during its reset.
+     - minor
+     - Each side's reset is synchronized into the other and both pointers stay cleared until both are released.
+       ``reset_sync`` asserts asynchronously.
+     - resets (lane reset alone, stopped ``rx_clk``, minimum length, each crossing cycle)
+   * - R17
+     - In a long credit stall the receiver's drain-stall timer NAKed a flit still in flight every 512 cycles.
+     - minor
+     - The receiver's timer is gone. The sender's replay timer uses the highest received number, so a credit stall
+       replays nothing.
+     - stall (REPLAY count expected 0)
+   * - S1
+     - A duplicate REPLAY, written after its slot had been drained, was later delivered as a new flit.
+     - serious
+     - An arriving flit whose received flag is set or whose write is pending is dropped. The drain passes only
+       landed entries, so a buffered write can never belong to a drained number.
+     - resets (duplicate REPLAY while the original waits at the drain), cycle model
+   * - S2
+     - After a far-end reset, old flits on a slow lane were accepted into the new session.
+     - serious
+     - INIT is sent on every lane with a session number, and each lane opens on its own INIT.
+     - resets (slow lane after a far-end reset), message model
+   * - S3
+     - A lane reset reached running ``core_clk`` logic with an unsynchronized assertion.
+     - serious
+     - A reset that enters another domain's running logic passes ``sync_bit`` for assertion and release, and the
+       synchronizer's delay is counted in the minimum reset length.
+     - resets (lane reset at its minimum length in each crossing cycle), flow run (crossing check)
+   * - S4
+     - The flit-link credit counts were undefined after ``core_rst_n``.
+     - serious
+     - Both counts start at 0, the engine issues 16 link_in credits after the reset, and the protocol layer resets
+       its side of both links with ``core_rst_n``.
+     - resets (link_in flit right after the first credit)
+   * - S5
+     - The planned ``rx_clk`` tree put the input registers at 50 ps and the deepest flop at 120 ps, at least 70 ps of
+       skew against the 60 ps limit.
+     - serious
+     - One arrival window of 45 to 95 ps for the whole lane tree, with the RX input hold padding sized for the
+       latest input register arrival.
+     - flow run (skew per domain, hold on ``rx_data`` at SS and FF)

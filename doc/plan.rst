@@ -1,0 +1,1060 @@
+======================
+Ogma-LLR specification
+======================
+
+Ogma-LLR is the link-layer retry engine for one fiber of our optical I/O chiplet. In the transmit direction it
+takes 224-bit flits from the memory protocol layer, numbers them, adds a CRC-16 and sends each flit whole on one
+PHY lane. It keeps every flit until the far end acknowledges it. In the receive direction it aligns and checks the
+flits of each lane, puts them back in sequence order and hands them to the protocol layer. A lost or corrupted flit
+is recovered by selective repeat. The receiver names it in a NAK bitmap, and the sender replays that flit alone on
+its original lane.
+
+We implement the block flat, as one level named ``ogma_llr``, in ASAP7 at 1.5 GHz. It holds 24 SRAM macros and
+about 80,000 cells (an estimate until the first synthesis, see Measured figures).
+
+The ports and registers are specified in Ogma-LLR ports and registers. Ogma-LLR integration notes cover the
+port budgets, resets and views seen by the chip.
+
+
+Sizing parameter
+================
+
+``LANES`` sets the number of PHY lanes. It takes 4 to 8, and the default is 8. Sequence numbers are 12 bits (0 to
+4095), and the window is 2048 flits for every ``LANES``. A flit with sequence number ``s`` travels on lane
+``s mod LANES`` and is held in bank ``s mod 8`` at address ``s[10:3]`` of both buffers. There are always eight banks,
+so both windows fill 24 macros whatever the lane count. At ``LANES`` = 8 the lane and the bank are the same and the
+lane-to-bank select reduces to wiring.
+
+Throughput is ``LANES``/8 flits per core cycle in each direction, less the overhead derived in Throughput.
+
+
+Flit and lane format
+====================
+
+Flit words
+----------
+
+A flit is eight 32-bit words. Word 0 is sent first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Word
+     - Contents
+   * - 0
+     - type in bits 31:28, seq in bits 27:16, payload[15:0] in bits 15:0
+   * - k = 1 to 6
+     - payload[32k+15:32k-16], so word 1 holds payload[47:16] and word 6 holds payload[207:176]
+   * - 7
+     - payload[223:208] in bits 31:16, CRC in bits 15:0
+
+CRC
+---
+
+The CRC-16 uses the polynomial 0x1021 (x^16 + x^12 + x^5 + 1) with an initial value of 0xFFFF, no reflection and
+no final XOR. It covers the 240 other bits of the flit, fed most significant bit first, from word 0 bit 31 down to
+word 6 bit 0 and then word 7 bits 31 to 16. The 16-bit result is placed in word 7 bits 15:0.
+
+Flit types
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Code
+     - Type
+     - Contents
+   * - 4'h1
+     - DATA
+     - a numbered flit from the protocol layer
+   * - 4'h2
+     - REPLAY
+     - a DATA flit sent again, with its original seq and payload
+   * - 4'h3
+     - CONTROL
+     - acknowledge, NAK bitmap and link state (table below), seq 0
+   * - 4'h4
+     - INIT
+     - session number in payload[3:0], other payload bits and seq 0
+   * - 4'h0, 4'h5 to 4'hE
+     - invalid
+     - the flit is bad
+   * - 4'hF
+     - never used
+     - so word 0 of a flit never starts with F
+
+A flit is bad when its CRC does not match or its type is invalid.
+
+.. list-table:: CONTROL payload
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - cum_ack
+     - last number delivered by the sender of the CONTROL (its drain pointer less one)
+   * - 23:12
+     - highest
+     - highest number it has received
+   * - 35:24
+     - nak_base
+     - first number of the bitmap, a multiple of 64 (bits 5:0 are 0)
+   * - 99:36
+     - NAK bitmap
+     - payload bit 36 + k stands for number (nak_base + k) mod 4096
+   * - 107:100
+     - lane_open
+     - bit i set when its receive lane i is open, bits at and above ``LANES`` are 0
+   * - 111:108
+     - session
+     - its session number
+   * - 223:112
+     -
+     - 0
+
+Lane framing
+------------
+
+The skip word is exactly 32'hFFFF_FFFF. A lane sends flits back to back and sends skip words between them. It
+sends a skip whenever it has nothing to send. It also counts the words sent since its last skip, and at a flit
+boundary where that count has reached 1016 it sends one skip before the next flit. A lane therefore never sends
+more than 1023 words without a skip.
+
+Each receive lane has two states in its ``rx_clk``, HUNT and ALIGNED. A lane reset puts it in HUNT.
+
+- In HUNT, a skip word at any position aligns the lane, and the next word that is not a skip is word 0 of a flit.
+- In ALIGNED, a skip word at a word 0 position is dropped and the position stays at word 0. Any other word at a
+  word 0 position starts a flit, and the seven words after it pass as words 1 to 7 without any check for skips.
+  Payload and CRC can take any value, the skip word's included.
+- Skip words are never written to the elastic buffer. Each buffered word carries a tag that marks word 0.
+
+Four bad flits in a row on a lane put it back in HUNT, and a good flit clears the count. The count is kept in
+``core_clk`` and the request reaches the lane's ``rx_clk`` side as a toggle through a synchronizer. The lane
+enters HUNT at its next word 0 position, so the flit in progress is completed first.
+
+
+Protocol
+========
+
+Each engine is a sender and a receiver. Numbers are compared modulo 4096. We write ``before(a, b)`` when
+``(b - a) mod 4096`` lies in 1 to 2047. A number ``n`` lies in ``[x, y)`` when ``(n - x) mod 4096`` is less than
+``(y - x) mod 4096``, and in ``[x, y]`` when it is at most that.
+
+Sender
+------
+
+The sender keeps ``tx_next``, the next DATA number, and ``base``, the oldest unacknowledged number.
+
+- A DATA flit may be numbered while ``(tx_next - base) mod 4096`` is below 2048 and the link is running (see Link
+  start and sessions). Numbering clears the replay flag of the number.
+- A numbered flit is written to retry bank ``s mod 8`` at address ``s[10:3]`` in the cycle in which it is handed to
+  the data holding register of lane ``s mod LANES``.
+- A CONTROL flit is used when it is good, arrives on an open lane and carries our session number. Its cum_ack moves
+  ``base`` to cum_ack + 1 if that number lies in ``[base, tx_next]``. Its highest field becomes ``peer_highest``, and
+  its lane_open field becomes ``lane_confirmed``. Each bitmap bit whose number lies in ``[base, tx_next)`` sets that
+  number's replay flag, and the other bits are ignored.
+- The replay picker takes the oldest flagged number in ``[base, tx_next)``, searching from ``base``. It reads retry
+  bank ``s mod 8`` at address ``s[10:3]``, and the flit goes with type REPLAY to the replay holding register of lane
+  ``s mod LANES``. The flag clears when the read is issued. The picker issues at most one read every four cycles and
+  waits while the target lane's replay holding register is full.
+- The replay timer counts while ``base`` stays where it is and ``tx_next`` differs from ``peer_highest + 1``, which
+  means that some flit above the far end's highest received number is outstanding. At the timeout it sets the replay
+  flag of ``peer_highest + 1`` and starts again. It restarts whenever ``base`` moves. During a credit stall at the far
+  end every sent flit has arrived, so ``peer_highest`` equals ``tx_next - 1`` and nothing is replayed.
+
+Receiver
+--------
+
+The receiver keeps ``drain``, the next number to deliver. Its cum_ack is ``drain - 1`` and its receive window is
+``drain`` to ``drain + 2047``. Since the sender's window starts at cum_ack + 1, the sender can never overrun a slot
+that has not been drained.
+
+- A good DATA or REPLAY flit ``s`` on an open lane is accepted when ``s`` lies in the window, its received flag is
+  clear and no write of ``s`` is pending. It is written to reorder bank ``s mod 8`` at address ``s[10:3]``, and its
+  received flag is set in the cycle the bank write lands, never earlier. Every other good DATA or REPLAY flit on an
+  open lane is dropped and counted as a duplicate.
+- Each lane keeps ``next_new[i]``, the next DATA number it expects, which is ``i`` after reset and at a new session.
+  A good DATA flit ``s`` on lane ``i`` that lies in the window, with ``(s - next_new[i]) mod 4096`` below 2048, sets
+  ``next_new[i]`` to ``s + LANES``, or to ``i`` where ``s + LANES`` passes 4095. It also clears ``bad_mark[i]``. The
+  numbers of lane ``i`` that it skipped are then lost.
+- A bad flit on lane ``i`` sets ``bad_mark[i]`` and leaves ``next_new[i]`` alone, because the flit may have been a
+  REPLAY or a CONTROL.
+- A number ``s`` in the window is lost when it is neither received nor pending and either
+  ``before(s, next_new[s mod LANES])`` holds or ``s`` equals ``next_new[s mod LANES]`` with ``bad_mark[s mod LANES]``
+  set.
+- A new NAK event is a good DATA flit that skipped numbers, or a bad flit that set ``bad_mark`` from 0 to 1. It marks
+  the 64-number blocks holding the newly lost numbers as NAK-pending. There are 32 such blocks over the 2048-number
+  ring, indexed by ``s[10:6]``.
+- ``highest`` starts at ``drain - 1`` (4095). A good accepted DATA or REPLAY flit in the window beyond ``highest``
+  raises it.
+- The drain reads bank ``drain mod 8`` at address ``drain[10:3]`` while ``drain`` is received and a link_out credit
+  is available. It clears the flag, advances ``drain`` by one and sends the payload on link_out. It drains at most
+  one flit a cycle.
+
+CONTROL flits
+-------------
+
+A CONTROL is requested by each new NAK event, when the drain pointer has moved by ACK_STEP or more since the last
+CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed since the last CONTROL while a
+session is set. A request holds until a CONTROL is built, and requests merge.
+
+At the build, nak_base is the first NAK-pending block at or after the drain pointer's block, and that block's flag is
+cleared. With no block pending, nak_base is the drain pointer's block, so the periodic CONTROL repeats the lost
+bitmap from the drain pointer. Bitmap bit k is ``lost(nak_base + k)``. The other fields are ``drain - 1``,
+``highest``, ``lane_open`` and ``session``.
+
+Lane arbitration
+----------------
+
+At each of its flit boundaries a lane sends the first of the following that applies:
+
+1. a skip, if one is due,
+2. a pending CONTROL (when several lanes are at a boundary in the same cycle, the lowest-numbered lane takes it),
+3. an INIT, if the lane still owes one,
+4. the flit in its replay holding register,
+5. the flit in its data holding register,
+6. an idle skip.
+
+Each lane has its own data and replay holding registers, so a CONTROL or a REPLAY costs the lane that carries it one
+flit slot and the other lanes keep running.
+
+
+Link start and sessions
+=======================
+
+After a core reset an engine sends only INIT flits, and DATA starts once both ends have exchanged INIT in the same
+session. A reset of one end therefore cannot leave the two windows apart, and flits still travelling on a slow lane
+from before the reset cannot enter the new session.
+
+Link control keeps ``session`` (4 bits, 0 means none), ``lane_open[i]`` on the receive side and
+``lane_confirmed[i]``, which records that the far end's last CONTROL in our session reported our lane ``i`` open.
+After a core reset the session is 0, every lane is closed and nothing is confirmed.
+
+While lane ``i`` is not confirmed it sends INIT carrying our session number at every flit boundary where no CONTROL
+is due, and it carries no DATA or REPLAY. A good INIT(x) received on lane ``i`` is handled by the first rule that
+matches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 22 54
+
+   * - Rule
+     - Lane ``i``
+     - Condition
+     - Action
+   * - 1
+     - open
+     - x = session
+     - ignored as a repeat
+   * - 2
+     - open
+     - x = 0
+     - new session with session = next(session), since the far end was reset
+   * - 3
+     - open
+     - x differs from session
+     - empty the windows, set session = x, close every lane and then open lane ``i``, since the far end started
+       session x
+   * - 4
+     - closed
+     - session = 0, x = 0
+     - new session with session = 1, since both ends are fresh
+   * - 5
+     - closed
+     - session = 0, x not 0
+     - adopt session = x and open lane ``i`` (the windows are already empty)
+   * - 6
+     - closed
+     - session = x, not 0
+     - open lane ``i``
+   * - 7
+     - closed
+     - session not 0, x differs
+     - ignored as stale, since it was sent before the far end saw our INIT
+
+``next(v)`` is ``v + 1`` modulo 16, skipping 0. A new session empties the windows, sets the session number and closes
+every lane. Emptying means:
+
+- The unacknowledged flits, ``(tx_next - base) mod 4096`` of them, are dropped and added to INIT_DROPS.
+- Both windows restart at number 0. ``tx_next``, ``base`` and ``drain`` become 0, ``peer_highest`` and ``highest``
+  become 4095, every received, pending and replay flag and every NAK-pending block clears, ``next_new[i]`` becomes
+  ``i`` and ``bad_mark`` clears.
+- Pending reorder writes and replay reads are dropped, and so are the flits in the lanes' data and replay holding
+  registers, which were numbered and so are among the dropped flits. Flits in the link-in buffer have no number yet
+  and are kept.
+- ``lane_confirmed`` clears.
+
+Flits other than INIT are taken only on open lanes, and a CONTROL is used only if it carries our session number. A
+lane closes only at a core reset and when the windows are emptied. A receive lane reset or a HUNT leaves it open. The
+link runs, and DATA may be numbered, while the session is not 0 and every lane is confirmed. A change of
+``lane_open`` requests a CONTROL, so that the far end learns of it soon.
+
+
+Timers and limits
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - Timer or limit
+     - Register
+     - Default
+     - Behaviour
+   * - ack step
+     - ACK_STEP
+     - 256 flits
+     - requests a CONTROL when the drain pointer has moved this far since the last CONTROL, 0 acts as 1
+   * - control period
+     - CONTROL_PERIOD
+     - 1024 cycles
+     - requests a CONTROL when this many cycles have passed since the last CONTROL while a session is set
+   * - replay timeout
+     - REPLAY_TIMEOUT
+     - 1024 cycles
+     - replays ``peer_highest + 1`` after this many cycles without ``base`` moving while a flit above
+       ``peer_highest`` is outstanding
+   * - skip spacing
+     - fixed
+     - 1016 words
+     - at a flit boundary a skip is sent first once this many words have gone since the last one
+   * - hunt
+     - fixed
+     - 4 bad flits
+     - consecutive bad flits on a lane that send it to HUNT
+   * - link-in buffer
+     - fixed
+     - 16 flits
+     - credits issued to the protocol layer
+   * - link_out credits
+     - fixed
+     - 63
+     - the credit count saturates here, and a further credit sets ERROR_STATUS bit 0
+
+A value of 0 in CONTROL_PERIOD or REPLAY_TIMEOUT is not a supported setting.
+
+
+Units and pipeline
+==================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 44 14
+
+   * - Unit
+     - Modules
+     - Contents
+     - Cells (estimate)
+   * - Receive lanes, ``LANES`` copies
+     - ``rx_lane``
+     - input register, framing and skip removal in ``rx_clk[i]``, 8-entry elastic buffer with Gray pointers, CRC
+       check and flit assembly in ``core_clk``
+     - 16,000
+   * - Transmit striper
+     - ``tx_striper``, ``tx_lane`` per lane
+     - link-in buffer, numbering, retry write, per-lane holding registers, serializer with word-serial CRC and skip
+       insertion
+     - 12,000
+   * - Retry buffer
+     - ``retry_buffer``
+     - 8 banks of two ``sram_256x128`` holding {seq, payload}, read request registers, read registers
+     - 6,000
+   * - Reorder buffer
+     - ``reorder_buffer``
+     - 8 banks of one ``sram_256x256``, per-bank write buffers, pipelined drain to link_out
+     - 10,000
+   * - Window manager
+     - ``window_manager``, ``window_bank`` per bank
+     - received, pending and replay flags in eight bank slices, NAK and ack generation, CONTROL build, replay picker
+       and timer, INIT and sessions, link_out credits
+     - 30,000
+   * - Configuration and counters
+     - ``csr_apb``
+     - APB slave in ``pclk``, request and acknowledge toggles with held data, registers and counters in ``core_clk``
+     - 4,000
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper: ``sram_256x128`` (``fakeram_256x128``),
+``sram_256x256`` (``fakeram7_256x256``), ``clock_gate`` (the kit's ICG with test enable), ``clock_mux``, ``sync_bit``
+(two plain flops) and ``reset_sync``.
+
+Transmit path
+-------------
+
+- The protocol layer's flit is written to the link-in buffer.
+- The striper takes ``tx_next`` when the window is open and the link running, a flit is buffered and the data
+  holding register of lane ``tx_next mod LANES`` is free. In that cycle it writes the retry bank and loads the
+  holding register.
+- At its next flit boundary the lane loads word 0 into its ``tx_data`` port register, then the other seven words
+  one per cycle. The CRC is built word by word and placed in word 7.
+
+Receive path
+------------
+
+- The input register, then framing and the buffer write with the word 0 tag, run in ``rx_clk[i]``.
+- The write pointer synchronizer (two flops) and the read register run in ``core_clk``. The CRC runs over the words
+  as they are read, and the compare after word 7 gives ``flit_valid`` with the flit's status.
+- The window manager decides in the next cycle whether the flit is accepted, and sets lost flags and NAK events.
+- An accepted flit goes to its reorder bank's write buffer and is written when the bank is free. Its received flag
+  rises as the write lands.
+
+Replay path
+-----------
+
+- A NAK in a received CONTROL sets replay flags. The picker issues the read to the retry bank's read request
+  register.
+- The SRAM read and the read register take two cycles. The flit then waits in the lane's replay holding register
+  for a flit boundary.
+
+Drain path
+----------
+
+- The drain reads the bank, and the data passes a read register at the bank, a bank select register and the
+  ``link_out_data`` port register. The drain has no latency target and is pipelined to cross the die. Its fixed
+  latency is given in Measured figures.
+
+Bank conflicts
+--------------
+
+- When a numbering write and a replay read meet at a retry bank in one cycle, the write goes first and the read
+  waits one cycle in the bank's read request register.
+- When a drain read and a lane write meet at a reorder bank in one cycle, the drain read goes first and the write
+  waits in the bank's write buffer.
+
+The outcomes seen at the ports are listed in Ogma-LLR ports and registers, section Concurrent requests.
+
+
+Latency
+=======
+
+Both budgets are counted in core cycles at the pins, without contention. A measurement starts at the ``rx_clk[i]``
+edge that samples the last word of the flit at ``rx_data`` and ends at the ``core_clk`` edge after which the first
+word of the answer is on ``tx_data``, rounded up to whole core cycles. Without contention means that every lane
+is idle apart from the flit measured, no other CONTROL or REPLAY is waiting and link_out has credits.
+
+- NAK turnaround runs from the last word of a bad flit to the first word of the CONTROL carrying its NAK. The limit
+  is 14 cycles.
+- Replay start runs from the last word of a received CONTROL with a NAK to the first word of the replayed flit. The
+  limit is 18 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Step
+     - NAK
+     - Replay
+     - Unit
+   * - RX input register, framing, buffer write
+     - 2
+     - 2
+     - ``rx_lane`` (``rx_clk``)
+   * - write pointer synchronizer, buffer read
+     - 3
+     - 3
+     - ``rx_lane``
+   * - CRC compare, flit status
+     - 1
+     - 1
+     - ``rx_lane``
+   * - lost flag or NAK decode
+     - 1
+     - 1
+     - ``window_manager``
+   * - CONTROL build, or retry read request at the bank
+     - 1
+     - 1
+     - ``window_manager``
+   * - SRAM read, read register
+     -
+     - 2
+     - ``retry_buffer``
+   * - lane select, first word into the ``tx_data`` register
+     - 1
+     - 2
+     - ``tx_lane``
+   * - phase of ``rx_clk`` against ``core_clk``
+     - 1
+     - 1
+     -
+   * - total planned (limit)
+     - 10 (14)
+     - 13 (18)
+     -
+
+The four and five cycles of margin are kept for timing fixes in the window manager and the lanes. The measured
+figures go in Measured figures.
+
+
+Throughput
+==========
+
+Every lane carries one word per core cycle, so it moves exactly 1/8 flit per cycle and the block moves ``LANES``/8.
+Three things take slots from DATA.
+
+- Skip words. Under load a lane sends 127 flits (1016 words) and then one skip, which leaves 1016/1017 = 0.99902 of
+  its words for flits.
+- CONTROL flits. With both directions at full rate each engine sends one CONTROL for every ACK_STEP (256) flits it
+  drains, and it drains as many as it sends. That is one slot in 257, leaving 0.99611. A CONTROL fills a boundary of
+  whichever lane is first free, and a lane that runs ahead of the others is the one sending idle skips, so the
+  CONTROLs spread over the lanes and each costs one flit slot. The periodic CONTROL adds nothing under load, since
+  the ack step fires every 256 x 8/``LANES`` cycles, well within 1024. No REPLAY is sent without errors.
+- The wrap at ``LANES`` of 5 to 7. 4096 is not a multiple of the lane count, so at each wrap some lanes carry one
+  number fewer. The striper numbers flits in order, so the lanes move in step, and 4096 numbers take
+  ``ceil(4096/LANES)`` flit times of the busiest lane. That is a share of 4096 / (``LANES`` x ``ceil(4096/LANES)``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``LANES``
+     - skips
+     - CONTROL
+     - wrap
+     - DATA share of ``LANES``/8
+   * - 4 and 8
+     - 0.99902
+     - 0.99611
+     - 1
+     - 0.9951
+   * - 5
+     - 0.99902
+     - 0.99611
+     - 0.99902
+     - 0.9942
+   * - 6
+     - 0.99902
+     - 0.99611
+     - 0.99951
+     - 0.9946
+   * - 7
+     - 0.99902
+     - 0.99611
+     - 0.99854
+     - 0.9937
+
+The goal is 0.99 x ``LANES``/8 DATA flits per cycle, counted in the lower direction of the sustained workload. We
+expect about 0.995, a margin of about 0.5%. A clock offset of 100 ppm between the two ends costs 0.01% of it.
+
+The count above takes each CONTROL and each skip once. The striper numbers flits in order, so a lane held up by a
+CONTROL or a skip also holds up the striper when that lane's turn comes, and at ``LANES`` = 8 the striper has no
+spare rate to catch up. The data holding registers must absorb that wait. If they do not, every other lane loses a
+word at each CONTROL, which is 7 words in 257 x 8 or 0.34% more at ``LANES`` = 8, and the margin shrinks to about
+0.15%. The workload run measures the figure.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - west
+     - 0.66667 ns
+     - all logic but the receive lanes' front ends and the APB slave
+   * - ``rx_clk[i]``
+     - south, at lane ``i``
+     - 0.6666 ns
+     - lane ``i``'s input register, framing and buffer write side. From the PHY's clock recovery, within 100 ppm
+       of 1.5 GHz and asynchronous to ``core_clk`` and to the other lanes
+   * - ``pclk``
+     - west
+     - 10 ns
+     - APB slave, asynchronous
+   * - ``scan_clk``
+     - west
+     - 10 ns
+     - every scan flop, in shift mode only
+
+Each clock passes its own ``clock_mux`` next to its port, before anything else. The mux selects ``scan_clk`` when
+``test_mode`` is 1.
+
+Crossings:
+
+- the Gray write pointer of each lane into ``core_clk`` and the Gray read pointer into ``rx_clk[i]``, through
+  ``sync_bit`` on every bit, with at most 600 ps of datapath delay and 120 ps of bit-to-bit arrival spread per bus,
+- the buffered words, read only after the write pointer has crossed,
+- the hunt request toggle into ``rx_clk[i]``, and the dropped-word count of each lane into ``core_clk`` in Gray code,
+- the APB request and acknowledge toggles with held address, write data and read data,
+- the resets, as described next.
+
+
+Resets
+======
+
+There are three resets, ``core_rst_n``, ``presetn`` and ``rx_rst_n[i]``. Each is active low and asynchronous at its
+pin.
+
+- Each domain's own reset passes through ``reset_sync`` in that domain. It asserts asynchronously and releases after
+  two flops on the domain's clock. ``test_mode`` holds its output inactive, and its flops are not scanned.
+- All other flops are reset synchronously, so they can all be scan flops.
+- Where a reset enters another domain's running logic, it is synchronized for assertion and release by ``sync_bit``.
+  This applies to ``rx_rst_n[i]`` into ``core_clk`` (the core side of lane ``i``), ``core_rst_n`` into each
+  ``rx_clk[i]`` (the receive side of lane ``i``), ``presetn`` into ``core_clk`` (the core side of the APB crossing)
+  and ``core_rst_n`` into ``pclk`` (the ``pclk`` side of the APB crossing).
+- Lane ``i``'s elastic buffer keeps both pointers cleared while either side is in reset, its own or the other
+  side's as synchronized. The APB crossing keeps both toggles and the held address and data cleared, with ``pready``
+  low, while ``presetn`` or the synchronized core reset is active.
+
+A port never accepts a transfer while the logic behind it is in reset. Every output port shows its reset value
+within 4 cycles of its own clock after the assertion of any reset that reaches it. The values are listed in
+Ogma-LLR ports and registers, section Reset behaviour.
+
+Core reset alone
+----------------
+
+``core_rst_n`` returns the whole ``core_clk`` domain to its reset state. The session is 0, every lane is closed, both
+windows are at number 0, the link-in buffer is empty, both credit counts are 0, the registers take their defaults and
+the counters clear. Every lane sends skip words during the reset and INIT(0) after it, and the engine then issues 16
+link_in credits. The far end then starts a new session with us by the rules of Link start and sessions.
+
+The receive side of each lane holds its buffer empty and drops its words once the reset has crossed into its
+``rx_clk``. The ``pclk`` side of the APB crossing holds ``pready`` low. An APB access that is waiting when the reset
+arrives, or that starts during it, waits and is then carried out once on the reset register values, whether or not
+the core side had seen it before the reset.
+
+Receive lane reset alone
+------------------------
+
+``rx_rst_n[i]`` sends lane ``i`` to HUNT and empties its elastic buffer. Words arriving during the reset are dropped
+without being counted as overflows. Once the reset has crossed into ``core_clk``, the core side of the lane drops
+any flit it was assembling, without a ``flit_valid``, and LANE_REALIGNS[i] counts one. The lane stays open. A flit
+lost this way is recovered by NAK or by the replay timer. The transmit side of lane ``i`` and every other lane are not
+affected.
+
+APB reset alone
+---------------
+
+``presetn`` returns the APB slave to idle, with ``pready``, ``pslverr`` and ``prdata`` at 0, and clears the core side
+of the crossing. The registers and counters live in ``core_clk`` and keep their values. An access cut by
+``presetn`` is either carried out once, if its request reached the core side before the reset, or not at all. It is
+never carried out twice.
+
+Minimum lengths
+---------------
+
+A synchronized reset reaches the receiving domain in at most 3 edges of its clock (two flops and one edge lost to
+metastability), and the logic behind it clears at the next edge, 4 cycles in all. The side that is reset must stay
+in reset until the other side has cleared and its cleared state has crossed back, or else the side that leaves
+reset first sees stale state from the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - The longest chain is the ``pclk`` side of the APB crossing. Its request toggle is cleared within 4 ``pclk``
+       periods (40 ns, 60 core cycles), and the cleared toggle reaches the core side within 3 core cycles. The core
+       side leaves reset 2 core cycles after the pin is released, so 61 cycles would do. The receive sides need 4
+       ``rx_clk`` cycles and the core pipeline clears in one edge.
+   * - ``rx_rst_n[i]``
+     - 16 ``rx_clk[i]`` cycles
+     - The core side of the lane clears within 4 core cycles, which is 4 ``rx_clk`` cycles within 200 ppm. Its
+       cleared read pointer returns within 3 ``rx_clk`` cycles, and the receive side leaves reset 2 cycles after the
+       release. With one cycle for the phase of the two clocks that makes 6, and we require 16. If ``rx_clk[i]`` is
+       stopped during the reset, the 16 cycles count from its restart.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The core side of the crossing clears within 4 core cycles (2.7 ns), and its cleared acknowledge toggle reaches
+       the ``pclk`` side within 3 ``pclk`` edges. The ``pclk`` side leaves reset 2 edges after the release, so
+       2 ``pclk`` cycles would do.
+
+A core reset clears the receive side of lane ``i`` and the ``pclk`` side of the APB crossing only through
+synchronizers clocked by ``rx_clk[i]`` and ``pclk``. Both clocks must therefore run during a core reset. A lane
+whose ``rx_clk`` is stopped must have its ``rx_rst_n`` asserted with the core reset and held for the lane's own
+minimum after its clock restarts.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - every domain on its own clock, clock gates follow their enables
+   * - shift
+     - 1
+     - 1
+     - every ``clock_mux`` selects ``scan_clk``, every clock gate is open, the reset synchronizers hold their
+       outputs inactive and the chains shift
+
+There is no capture mode.
+
+
+Floorplan
+=========
+
+The 24 macros take 78% of the placed area, so they set the floorplan. The sizes below rest on the estimated cell
+area. The floorplan script computes the same figures from the synthesized netlist, and the measured ones go in
+Measured figures.
+
+Outline
+-------
+
+The die is a 1.6:1 rectangle. The core sits 1.08 um (four rows) inside it on every side, which keeps the rows and
+rails clear of the pins. Utilization is counted as cells and macros over the core less the TSV keep-out, and it is
+63% at the scan netlist. The keep-out is W/5 by H/3 of the die, so the free area is
+``(W - 2.16)(H - 2.16) - WH/15``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0 um, 16 macros
+     - 22,472 um2
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0 um, 8 macros
+     - 22,344 um2
+   * - cells
+     - 80,000 cells after scan swap, hold buffers included
+     - 12,700 um2 (estimate)
+   * - free area
+     - (macros + cells) / 0.63
+     - 91,295 um2 (estimate)
+   * - die
+     - W = 1.6 H with the free area above
+     - 398.6 x 249.1 um (estimate)
+   * - keep-out
+     - centred 0.4 W from the west edge and 0.55 H from the south edge
+     - x 119.6 to 199.3 um, y 95.5 to 178.5 um (estimate)
+
+Tiers and channels
+------------------
+
+The macros stand in two tiers. Their pins are all on one long side, on M4, which is the west side in orientation N.
+A macro stays N or FN (mirrored, pins to the east) and is never rotated. The two macros of a pair face each other,
+FN on the west and N on the east, across a channel that holds their registers and hold buffers.
+
+- South band. The pin-side registers of every lane sit in a band along the south edge, in lane order. They are
+  the RX input register, framing and elastic buffer in ``rx_clk[i]``, and the TX output register.
+- Lower tier. Retry bank ``i`` stands over lane ``i``'s eighth of the south edge, wholly below the keep-out. Its two
+  macros face each other across the bank channel, and the backs of neighbouring banks abut. The channel holds the
+  bank's registers, the lane's elastic buffer read side, CRC check and flit assembly, and the bank's slice of the
+  window manager.
+- Upper tier. The reorder banks stand against the north edge beside the keep-out, banks 0 to 2 to the west and 3 to 7
+  to the east. Banks 0 and 1 form a pair, and bank 2 faces the keep-out across a half-width channel. To the east,
+  bank 3 faces the keep-out across a half-width channel and banks 4 and 5, and 6 and 7, form pairs.
+- Band between the tiers, west and east of the keep-out. The striper, the reorder write paths and the central part
+  of the window manager (CONTROL build, ack and NAK decode, timers) sit here, the window manager next to the
+  keep-out's east side. ``csr_apb`` sits at the west edge near the APB pins.
+- Column above the keep-out. The link-in buffer and the drain output registers sit here, under the north pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Quantity
+     - Derivation
+     - Value (estimate)
+   * - lane pitch
+     - core width / 8
+     - 49.56 um
+   * - lower tier channel
+     - lane pitch - 2 x 16.72
+     - 16.1 um
+   * - lower tier top
+     - keep-out bottom less a 1.08 um halo
+     - 94.4 um
+   * - south band
+     - lower tier top - 84.0 - core margin
+     - 9.3 um
+   * - upper tier bottom
+     - H - core margin - 84.0
+     - 164.1 um
+   * - band between the tiers
+     - upper tier bottom - lower tier top
+     - 69.6 um high
+   * - west channels
+     - (keep-out west edge - core west edge - 3 x 33.25) split 2:1
+     - 12.5 and 6.3 um
+   * - east channels
+     - (core east edge - keep-out east edge - 5 x 33.25) split 2:2:1
+     - 12.8, 12.8 and 6.4 um
+   * - column above the keep-out
+     - keep-out width by the space up to the core edge
+     - 79.7 x 69.5 um
+
+The lower tier must fit under the keep-out with a south band below it. A lane's band holds about 150 um2 of cells
+(about 380 flops with the TX output register and the RX hold buffers, estimate), which takes 4.3 um of the lane's
+width at 70% density. We require at least 4.32 um (16 rows). The keep-out's bottom lies at 0.3833 H, so this needs
+``H >= (1.08 + 4.32 + 84.0 + 1.08) / 0.3833``, about 236 um. If the measured area gives a lower die, the tiers are
+redone from the measured area before placement and the latency steps are counted again. The macro origins are put
+on a 2.16 um grid in y, which can take up to 2.16 um from the band.
+
+The areas left for cells add up to the free area less the macros, about 46,500 um2, of which the cells fill about
+27%. The binding limit is therefore wiring at the channel mouths rather than area.
+
+.. code-block:: text
+
+       north pins: link_in over the west half and link_out over the east half of the column
+   +----------------------------------------------------------------------------------------------------+
+   |  RO0  |   |  RO1  |  RO2  |  |                  |  |  RO3  |  RO4  |   |  RO5  |  RO6  |   |  RO7  |
+   |   FN  |   |   N   |   FN  |  |  link-in buffer  |  |   N   |   FN  |   |   N   |   FN  |   |   N   |
+   |       |   |       |       |  |   drain output   |  |       |       |   |       |       |   |       |
+   |---------------------------+------------------------+-----------------------------------------------|
+   | west band: csr_apb,       |                        | east band: window manager centre,             |
+   | striper, reorder          |      TSV keep-out      | striper, reorder write paths                  |
+   | write paths               |                        |                                               |
+   |---------------------------+------------------------+-----------------------------------------------|
+   |    RE0     |    RE1     |    RE2     |    RE3     |    RE4     |    RE5    |    RE6    |    RE7    |
+   |  FN ch N   |  FN ch N   |  FN ch N   |  FN ch N   |  FN ch N   |  FN ch N  |  FN ch N  |  FN ch N  |
+   |----------------------------------------------------------------------------------------------------|
+   | south band: pin-side registers of lanes 0 to 7 in lane order                                       |
+   +----------------------------------------------------------------------------------------------------+
+       south pins: lane 0 at the west to lane 7 at the east
+
+       RE: retry bank of two fakeram_256x128, RO: reorder bank of one fakeram7_256x256, not to scale
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Edge
+     - Ports
+     - Placement
+   * - south
+     - ``rx_clk[i]``, ``rx_rst_n[i]``, ``rx_data`` and ``tx_data`` bits of lane ``i``
+     - middle 80% of lane ``i``'s eighth, lane 0 at the west, M5
+   * - north
+     - ``link_in_*`` and ``link_out_*``
+     - over the keep-out column, link_in to the west half, M5 and M7
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, APB, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - between the tiers, M4 and M6
+
+Signals route on M1 to M7 and cross the macros on M5 to M7. The keep-out is a placement and routing blockage on
+every layer, the power grid included.
+
+
+Power grid
+==========
+
+- M1 and M2 rails follow the rows.
+- M5 straps run north-south and M6 straps east-west over the whole core. Over a macro they reach its M4 supply pins,
+  and at a 5.4 um M5 pitch at least three straps cross even the 16.72 um macro.
+- M8 and M9 straps carry the supply across the block, joined to M6 by via stacks through M7. The block's supply
+  pins are on M9.
+- The grid stops at the keep-out on every layer. The straps on either side of it carry the current round it.
+
+Static IR drop is at most 2.5% per rail, which is 17.5 mV at 0.7 V. For the analysis each ``fakeram_256x128`` draws 4
+mW (5.7 mA) and each ``fakeram7_256x256`` 7 mW (10.0 mA), 171 mA for the 24 macros. The cells' share comes from the
+activity of the sustained workload.
+
+
+Clock trees
+===========
+
+``core_clk``
+------------
+
+The clock enters on the west edge between the tiers and passes its ``clock_mux`` next to the pin. A trunk runs east
+along the west band to the keep-out's west side and divides there. One branch turns south and runs east over the
+lower tier, with a tap in each bank channel. The other runs north over the keep-out column to the east band and the
+upper tier. No buffer or wire enters the keep-out. Buffers stand only in channels and bands, and the trunk's wires
+cross the macros on M6 and M7 with double width and spacing.
+
+- Insertion delay is at most 380 ps, planned 330 ps at the farthest lane.
+- Skew is at most 60 ps, planned 40 ps.
+- The SRAM clock pins hang on the register tree beside their bank registers, not on a tree of their own. Clocking
+  them slightly early is the first answer to the macros' 50 ps input hold.
+- The port registers of ``tx_data`` and of the flit links must sit within 30 ps of the mean arrival, since the port
+  budgets count from it (see Ogma-LLR integration notes, section Port budgets).
+
+``rx_clk[i]``
+-------------
+
+Each lane has a small local tree in its eighth of the south band, about 350 flops (estimate). The whole lane tree,
+the RX input registers included, is built to one arrival window of 45 to 95 ps at the slow corner. That keeps the
+skew within 50 ps and the insertion far below 380 ps.
+
+The RX data arrives 60 to 260 ps after the ``rx_clk[i]`` edge at the pin, so the input registers need hold padding.
+The padding is sized for the latest input register arrival. At 95 ps with 5% derate, 8 ps of hold uncertainty and
+about 10 ps of register hold time it needs about 58 ps at the slow corner (estimate). The setup side leaves about
+400 ps for it (666.6 + 0.95 x 45 - 260 - 20 - about 20 ps setup time), so the padding cannot cost setup.
+
+``pclk`` and ``scan_clk``
+-------------------------
+
+``pclk`` has a small tree at the west edge for the APB slave. ``scan_clk`` reaches every tree through the clock
+muxes and uses the functional trees in shift mode.
+
+Gray pointer flops and their synchronizers are placed together to meet the 600 ps and 120 ps limits of each bus.
+
+
+Scan
+====
+
+Flops are swapped for scan flops after the floorplan and chained by location after global placement. Every chain
+stays in one clock domain. There are 16 chains on ``core_clk``, one on ``pclk`` and one on each ``rx_clk[i]``, so
+``C = 17 + LANES`` (25 at ``LANES`` = 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chain
+     - Domain
+   * - 0 to 15
+     - ``core_clk``, balanced by length
+   * - 16
+     - ``pclk``
+   * - 17 + i
+     - ``rx_clk[i]``
+
+``scan_in[c]`` feeds chain ``c`` and ``scan_out[c]`` ends it. The RTL ties ``scan_out`` to 0, and the chains are
+stitched in layout. The ``reset_sync`` flops are not scanned. No chain ends on the first stage of a synchronizer.
+
+
+Protocol models
+===============
+
+The link protocol is model-checked in Murphi at the smallest size at which requests collide, in two models.
+
+- The message model has two engines, two lanes each way, a small sequence ring with a window of half the ring, loss
+  and corruption on every lane, skew between lanes, a credit-stalled drain, the replay timer, the periodic CONTROL,
+  and INIT after a reset of one end. It checks ownership, data, order and deadlock.
+- The cycle model follows the window manager pipeline with its flag tables, the write buffer and the drain meeting
+  a lane write at one bank. It checks that the drain never reads a slot before its write has landed and that a
+  duplicate never lands in a drained slot.
+
+.. list-table:: Model results
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - message
+     - not yet run
+     -
+     -
+     -
+   * - cycle
+     - not yet run
+     -
+     -
+     -
+
+What the models leave out, and the decisions their runs forced, are recorded here with the results.
+
+
+Measured figures
+================
+
+The figures below are filled in from the runs recorded in ``runs/``. Until then the planned values stand as
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 20 30
+
+   * - Figure
+     - Limit
+     - Planned (estimate)
+     - Measured
+   * - synthesized cells, with scan
+     -
+     - 80,000
+     - not yet measured
+   * - cells by unit
+     -
+     - see Units
+     - not yet measured
+   * - cell area
+     -
+     - 12,700 um2
+     - not yet measured
+   * - ``LANES``
+     - 4 to 8
+     - 8
+     - not yet measured
+   * - die
+     - 1.6:1
+     - 398.6 x 249.1 um
+     - not yet measured
+   * - utilization at the floorplan
+     - 63%
+     - 63%
+     - not yet measured
+   * - south band
+     - at least 4.32 um
+     - 9.3 um
+     - not yet measured
+   * - DATA flits per cycle x 8 / ``LANES``
+     - at least 0.99
+     - 0.995
+     - not yet measured
+   * - NAK turnaround
+     - 14 cycles
+     - 10 cycles
+     - not yet measured
+   * - replay start
+     - 18 cycles
+     - 13 cycles
+     - not yet measured
+   * - drain latency, ``drain`` read to ``link_out_valid``
+     -
+     -
+     - not yet measured
+   * - ``core_clk`` insertion, skew
+     - 380 ps, 60 ps
+     - 330 ps, 40 ps
+     - not yet measured
+   * - ``rx_clk`` insertion, skew
+     - 380 ps, 60 ps
+     - 95 ps, 50 ps
+     - not yet measured
+   * - Gray bus delay, spread
+     - 600 ps, 120 ps
+     -
+     - not yet measured
+   * - hold buffers
+     -
+     - 4,500 on SRAM inputs, 800 on RX inputs
+     - not yet measured
+   * - SLVT share
+     - 28%
+     -
+     - not yet measured
+   * - static IR drop
+     - 2.5%
+     -
+     - not yet measured
+   * - scan chain lengths
+     -
+     -
+     - not yet measured
