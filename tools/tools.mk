@@ -1,0 +1,56 @@
+# SYNTHESIS AND EQUIVALENCE CHECK
+# Included by the top Makefile and run from the repository root.
+
+LANES ?= $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/ogma_llr.sv | head -1)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR := build/synth
+EQ_DIR := build/eq
+UNIT_MODULES := rx_lane tx_striper window_manager retry_buffer reorder_buffer csr_apb
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+comma := ,
+space := $(subst x, ,x)
+EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
+EQ_CLOCKS = core_clk, pclk, scan_clk$(shell for lane in $$(seq 0 $$(($(LANES) - 1))); do printf ", 'rx_clk[%d]'" $$lane; done)
+
+.PHONY: synth synth-units eq tools-check
+
+synth: $(SYNTH_DIR)/ogma_llr.v
+
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/ogma_llr.sdc
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),LANES=$(LANES)))
+
+$(SYNTH_DIR)/ogma_llr.v: $(STAMP_DIR)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) constraints/func.sdc "" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	awk '/_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	  END { printf "standard cells %d, SLVT %d (%.1f%%, limit 28%%)\n", cells, slvt, 100 * slvt / cells }' \
+	  $(SYNTH_DIR)/cells.txt
+
+# Cell count by unit, from a second run that keeps the units' borders
+synth-units: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/ogma_llr.sdc
+	mkdir -p $(SYNTH_DIR)/units
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(LANES) constraints/func.sdc "$(UNIT_MODULES)" $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/units/synth.log; exit 1)
+	awk '/^=== / { unit = $$2 } / cells$$/ && unit != "" { print unit, $$1, $$2; unit = "" }' $(SYNTH_DIR)/units/cells.txt
+
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
+# of build/eq with its inputs one folder below.
+eq: $(SYNTH_DIR)/ogma_llr.v tools/eqcheck.job
+	rm -rf $(EQ_DIR)/in
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top ogma_llr -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
+	cp $(SYNTH_DIR)/ogma_llr.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+
+# The tools that the make rules call must be installed.
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
