@@ -1,0 +1,63 @@
+# PLACE AND ROUTE STAGES
+# Included by the top Makefile and run from the repository root. Each stage reads the previous stage's
+# database from PNR_DIR and writes its own; the scripts in flow/ hold only OpenROAD commands.
+
+PNR_DIR := build/pnr
+PNR_TOOL := laypnr -exit
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -exit
+PNR_NETLIST := $(SYNTH_DIR)/ogma_llr.v
+PNR_SETTINGS := flow/settings.tcl
+PNR_SDC := constraints/func.sdc constraints/ogma_llr.sdc
+
+.PHONY: pnr floorplan picture check-floorplan check-floorplan-bad
+
+pnr: $(PNR_DIR)/place.odb
+
+floorplan: $(PNR_DIR)/pdn.odb
+
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(PNR_SETTINGS) $(PNR_SDC)))
+$(PNR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha $(PNR_NETLIST)
+	mkdir -p $(PNR_DIR)
+	$(PNR_TOOL) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/floorplan.log; exit 1; }
+
+$(eval $(call content_stamp,macros,flow/macros.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/macros.odb: $(STAMP_DIR)/macros.sha $(PNR_DIR)/floorplan.odb
+	$(PNR_TOOL) flow/macros.tcl > $(PNR_DIR)/macros.log 2>&1 || { tail -20 $(PNR_DIR)/macros.log; exit 1; }
+
+$(eval $(call content_stamp,pins,flow/pins.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/pins.odb: $(STAMP_DIR)/pins.sha $(PNR_DIR)/macros.odb
+	$(PNR_TOOL) flow/pins.tcl > $(PNR_DIR)/pins.log 2>&1 || { tail -20 $(PNR_DIR)/pins.log; exit 1; }
+
+$(eval $(call content_stamp,pdn,flow/pdn.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sha $(PNR_DIR)/pins.odb
+	$(PNR_TOOL) flow/pdn.tcl > $(PNR_DIR)/pdn.log 2>&1 || { tail -20 $(PNR_DIR)/pdn.log; exit 1; }
+
+$(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/scan_swap.odb: $(STAMP_DIR)/scan_swap.sha $(PNR_DIR)/pdn.odb
+	$(PNR_TOOL) flow/scan_swap.tcl > $(PNR_DIR)/scan_swap.log 2>&1 || { tail -20 $(PNR_DIR)/scan_swap.log; exit 1; }
+
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sha $(PNR_DIR)/scan_swap.odb
+	$(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || { tail -20 $(PNR_DIR)/place.log; exit 1; }
+
+# The place-and-route tool draws no pictures, so OpenROAD draws one from the placed DEF.
+picture: $(PNR_DIR)/place.odb flow/picture.tcl
+	$(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+check-floorplan: $(PNR_DIR)/place.odb scripts/check_floorplan.tcl
+	openroad -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL" $(PNR_DIR)/check_floorplan.log; exit $$status
+
+# The check must refuse the broken floorplan kept as a test case, for each of the faults built into it.
+check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl $(PNR_DIR)/place.odb
+	openroad -exit tests/cases/bad_floorplan.tcl > $(PNR_DIR)/bad_floorplan_gen.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/bad_floorplan_gen.log; exit 1; }
+	CHECK_DEF=$(PNR_DIR)/bad_floorplan.def openroad -exit scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	for rule in keepout_instances macro_orientation pin_sides utilization scan_chains; do \
+	  grep -q "^FAIL $$rule:" $(PNR_DIR)/check_floorplan_bad.log || { echo "check missed $$rule"; exit 1; }; \
+	done
+	@echo "floorplan check refused the bad case"
+
+$(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
+	test -f $@
