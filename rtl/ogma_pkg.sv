@@ -1,15 +1,6 @@
 // Flit format, type codes and the CRC-16 shared by every unit.
 package ogma_pkg;
 
-  // SIZES
-  localparam int SEQ_W = 12;
-  localparam int WINDOW = 2048;
-  localparam int BANKS = 8;
-  localparam int ADDR_W = 8;
-  localparam int PAYLOAD_W = 224;
-  localparam int WORD_W = 32;
-  localparam int FLIT_WORDS = 8;
-
   // FLIT TYPES
   localparam logic [3:0] TYPE_DATA = 4'h1;
   localparam logic [3:0] TYPE_REPLAY = 4'h2;

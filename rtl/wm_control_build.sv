@@ -1,0 +1,303 @@
+// CONTROL flit build: request merge, NAK block choice and bitmap assembly.
+module wm_control_build #(
+  parameter int LANES = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic window_empty,
+  input  logic window_clear,
+  input  logic [3:0] session,
+  input  logic [LANES-1:0] lane_open,
+  input  logic [11:0] drain,
+  input  logic [11:0] highest,
+  input  logic loss_event,
+  input  logic [31:0] loss_blocks,
+  input  logic [12*LANES-1:0] lost_start,
+  input  logic [12*LANES-1:0] lost_end,
+  output logic [4:0] occupied_group,
+  input  logic [63:0] occupied_bits,
+  input  logic control_taken,
+  input  logic [11:0] ack_step,
+  input  logic [15:0] control_period,
+  output logic control_valid,
+  output logic [223:0] control_payload,
+  output logic nak_event
+);
+
+  logic active;
+  logic assemble_q;
+  logic combine_q;
+  logic request_q;
+  logic [31:0] pending_q;
+  logic [5:0] block_q;
+  logic [11:0] ack_mark_q;
+  logic [11:0] ack_step_q;
+  logic [15:0] period_limit_q;
+  logic [15:0] period_count_q;
+  logic [LANES-1:0] lane_open_q;
+  logic [111:0] payload_q;
+  logic loss_q;
+  logic [31:0] loss_blocks_q;
+
+  assign active = session != 4'd0;
+
+  // REQUESTS
+  logic [11:0] drain_moved;
+  logic ack_due;
+  logic period_due;
+  logic lanes_changed;
+  logic trigger;
+  logic start;
+
+  assign drain_moved = drain - ack_mark_q;
+  assign ack_due = drain_moved >= ack_step_q;
+  assign period_due = period_count_q >= period_limit_q;
+  assign lanes_changed = lane_open != lane_open_q;
+  assign trigger = lanes_changed || ack_due || period_due || pending_q != 32'd0;
+  assign start = (request_q || loss_q) && active && !assemble_q && !combine_q && !window_clear &&
+                 (!control_valid || control_taken);
+
+  // loss marks of the lanes, registered and searched together with the pending blocks
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      loss_q <= 1'b0;
+      loss_blocks_q <= '0;
+    end else begin
+      loss_q <= loss_event;
+      loss_blocks_q <= loss_blocks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_step_q <= 12'd1;
+      period_limit_q <= '0;
+      lane_open_q <= '0;
+    end else begin
+      ack_step_q <= (ack_step == 12'd0) ? 12'd1 : ack_step;
+      period_limit_q <= (control_period == 16'd0) ? 16'd0 : control_period - 16'd1;
+      lane_open_q <= lane_open;
+    end
+  end
+
+  // The ack and period triggers are served by the build that starts; blocks left pending and a
+  // lane change in the start cycle request the next one. The lanes close at EMPTY, and that
+  // change is seen in the clearing cycle, so it survives the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      request_q <= 1'b0;
+    end else if (window_clear) begin
+      request_q <= lanes_changed;
+    end else if (start) begin
+      request_q <= lanes_changed;
+    end else if (trigger) begin
+      request_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear || !active || start) begin
+      period_count_q <= '0;
+    end else if (!period_due) begin
+      period_count_q <= period_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      ack_mark_q <= '0;
+    end else if (start) begin
+      ack_mark_q <= drain;
+    end
+  end
+
+  // NAK BLOCK CHOICE
+  logic block_found;
+  logic block_wrapped;
+  logic [4:0] block_index;
+  logic [31:0] block_onehot;
+  logic [31:0] pending_all;
+
+  assign pending_all = pending_q | loss_blocks_q;
+
+  wm_ring_first #(
+    .WIDTH(32),
+    .INDEX_W(5)
+  ) u_block_first (
+    .request(pending_all),
+    .start(drain[10:6]),
+    .found(block_found),
+    .wrapped(block_wrapped),
+    .index(block_index),
+    .onehot(block_onehot)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      pending_q <= '0;
+    end else if (start && block_found) begin
+      pending_q <= pending_all & ~block_onehot;
+    end else begin
+      pending_q <= pending_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      assemble_q <= 1'b0;
+      combine_q <= 1'b0;
+    end else begin
+      assemble_q <= start;
+      combine_q <= assemble_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      block_q <= block_found ? {drain[11] ^ block_wrapped, block_index} : drain[11:6];
+    end
+  end
+
+  assign occupied_group = block_q[4:0];
+
+  // BITMAP
+  // The assemble stage registers how block_q meets each lane's lost range and the window, while
+  // the banks register their occupied flags; the combine stage builds the masks from that
+  // snapshot, so flags, ranges and drain pointer are all taken in the same cycle.
+  logic [LANES-1:0] start_hit_q;
+  logic [LANES-1:0] end_hit_q;
+  logic [LANES-1:0] middle_q;
+  logic [6*LANES-1:0] start_offset_q;
+  logic [6*LANES-1:0] end_offset_q;
+  logic window_first_q;
+  logic window_last_q;
+  logic window_full_q;
+  logic [5:0] drain_offset_q;
+  logic [2:0] block_lane_q;
+  logic [2:0] block_lane;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_range
+    logic [11:0] first;
+    logic [11:0] limit;
+    logic [5:0] distance;
+
+    assign first = lost_start[12*lane +: 12];
+    assign limit = lost_end[12*lane +: 12];
+    assign distance = block_q - first[11:6];
+
+    always_ff @(posedge clk) begin
+      if (assemble_q) begin
+        start_hit_q[lane] <= block_q == first[11:6];
+        end_hit_q[lane] <= block_q == limit[11:6];
+        middle_q[lane] <= !distance[5] && distance != 6'd0 && block_q != limit[11:6];
+        start_offset_q[6*lane +: 6] <= first[5:0];
+        end_offset_q[6*lane +: 6] <= limit[5:0];
+      end
+    end
+  end
+
+  // lane of block_q * 64 + position, as a rotation of the lane pattern
+  wm_seq_lane #(
+    .LANES(LANES)
+  ) u_block_lane (
+    .seq({block_q, 6'd0}),
+    .lane(block_lane)
+  );
+
+  logic [5:0] window_distance;
+
+  assign window_distance = block_q - drain[11:6];
+
+  always_ff @(posedge clk) begin
+    if (assemble_q) begin
+      window_first_q <= window_distance == 6'd0;
+      window_last_q <= window_distance == 6'd32;
+      window_full_q <= window_distance != 6'd0 && window_distance < 6'd32;
+      drain_offset_q <= drain[5:0];
+      block_lane_q <= block_lane;
+    end
+  end
+
+  logic [63:0] lane_mask [LANES];
+  logic [63:0] lost;
+  logic [63:0] in_window;
+  logic [63:0] bitmap;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < 64; position++) begin
+        lane_mask[lane][position] = middle_q[lane] ||
+                                    (start_hit_q[lane] && 6'(position) >= start_offset_q[6*lane +: 6]) ||
+                                    (end_hit_q[lane] && 6'(position) < end_offset_q[6*lane +: 6]);
+      end
+    end
+  end
+
+  always_comb begin
+    lost = '0;
+    for (int position = 0; position < 64; position++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((LANES & (LANES - 1)) == 0) begin
+          if (position % LANES == lane) begin
+            lost[position] = lane_mask[lane][position];
+          end
+        end else if (32'(block_lane_q) == (lane - position % LANES + LANES) % LANES) begin
+          lost[position] = lost[position] | lane_mask[lane][position];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      in_window[position] = window_full_q ||
+                            (window_first_q && 6'(position) >= drain_offset_q) ||
+                            (window_last_q && 6'(position) < drain_offset_q);
+    end
+  end
+
+  assign bitmap = lost & in_window & ~occupied_bits;
+
+  // PAYLOAD
+  // A highest number that lags behind the drain pointer is sent as drain - 1.
+  logic [11:0] highest_rel;
+  logic [11:0] highest_field;
+
+  assign highest_rel = highest + 12'd1 - drain;
+  assign highest_field = (highest_rel > 12'd2048) ? drain - 12'd1 : highest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_empty || window_clear) begin
+      control_valid <= 1'b0;
+    end else if (combine_q) begin
+      control_valid <= 1'b1;
+    end else if (control_taken) begin
+      control_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assemble_q) begin
+      payload_q <= '0;
+      payload_q[11:0] <= drain - 12'd1;
+      payload_q[23:12] <= highest_field;
+      payload_q[35:24] <= {block_q, 6'd0};
+      payload_q[100 +: LANES] <= lane_open;
+      payload_q[111:108] <= session;
+    end
+    if (combine_q) begin
+      payload_q[99:36] <= bitmap;
+    end
+  end
+
+  assign control_payload = {112'd0, payload_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nak_event <= 1'b0;
+    end else begin
+      nak_event <= control_valid && control_taken && payload_q[99:36] != 64'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,281 @@
+// INIT and CONTROL flits from the lanes, one per cycle: sessions, lanes, acks and NAKs.
+module wm_link_control
+  import ogma_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [LANES-1:0] flit_valid,
+  input  logic [LANES-1:0] flit_good,
+  input  logic [4*LANES-1:0] flit_type,
+  input  logic [112*LANES-1:0] flit_fields,
+  input  logic [11:0] tx_base,
+  input  logic [11:0] tx_next,
+  output logic [3:0] session,
+  output logic [LANES-1:0] lane_open,
+  output logic [LANES-1:0] lane_confirmed,
+  output logic window_empty,           // EMPTY decided in this cycle
+  output logic window_clear,           // EMPTY applied to the windows, one cycle later
+  output logic base_load,
+  output logic [11:0] base_value,
+  output logic peer_highest_load,
+  output logic [11:0] peer_highest_value,
+  output logic nak_valid,
+  output logic [5:0] nak_block,
+  output logic [63:0] nak_bits
+);
+
+  typedef struct packed {
+    logic init;
+    logic [3:0] session;
+    logic [11:0] ack_next;       // cum_ack + 1
+    logic [11:0] highest;
+    logic [5:0] block;           // nak_base / 64
+    logic [63:0] bitmap;
+    logic [LANES-1:0] lanes;
+  } link_flit_t;
+
+  // INPUT CAPTURE
+  // A lane delivers at most one flit in eight cycles and held flits are served in turn, one per
+  // cycle, so one held flit per lane is enough.
+  link_flit_t incoming [LANES];
+  link_flit_t candidate [LANES];
+  link_flit_t held_q [LANES];
+  logic [LANES-1:0] incoming_valid;
+  logic [LANES-1:0] held_valid_q;
+  logic held_any;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [111:0] fields;             // nak_base[5:0] is zero by format
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0] flit_kind;
+
+    assign fields = flit_fields[112*lane +: 112];
+    assign flit_kind = flit_type[4*lane +: 4];
+    assign incoming_valid[lane] = flit_valid[lane] && flit_good[lane] &&
+                                  (flit_kind == TYPE_INIT || flit_kind == TYPE_CONTROL);
+
+    always_comb begin
+      incoming[lane].init = flit_kind == TYPE_INIT;
+      incoming[lane].session = (flit_kind == TYPE_INIT) ? fields[INIT_SESSION +: 4] : fields[CTL_SESSION +: 4];
+      incoming[lane].ack_next = fields[CTL_CUM_ACK +: 12] + 12'd1;
+      incoming[lane].highest = fields[CTL_HIGHEST +: 12];
+      incoming[lane].block = fields[CTL_NAK_BASE + 6 +: 6];
+      incoming[lane].bitmap = fields[CTL_NAK_MAP +: 64];
+      incoming[lane].lanes = fields[CTL_LANE_OPEN +: LANES];
+    end
+
+    assign candidate[lane] = held_any ? held_q[lane] : incoming[lane];
+  end
+
+  // ARBITRATION
+  // Held flits are served first, in turn; with none held the lowest incoming lane is served at
+  // once and the others are held.
+  logic [2:0] round_start_q;
+  logic held_found;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic held_wrapped;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] held_index;
+  logic [LANES-1:0] held_grant;
+  logic [LANES-1:0] incoming_first;
+  logic [LANES-1:0] grant;
+  logic grant_found;
+
+  assign held_any = |held_valid_q;
+
+  wm_ring_first #(
+    .WIDTH(LANES),
+    .INDEX_W(3)
+  ) u_round_robin (
+    .request(held_valid_q),
+    .start(round_start_q),
+    .found(held_found),
+    .wrapped(held_wrapped),
+    .index(held_index),
+    .onehot(held_grant)
+  );
+
+  always_comb begin
+    incoming_first = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (incoming_valid[lane]) begin
+        incoming_first = '0;
+        incoming_first[lane] = 1'b1;
+      end
+    end
+  end
+
+  assign grant = held_any ? held_grant : incoming_first;
+  assign grant_found = held_any || incoming_valid != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_start_q <= '0;
+    end else if (held_found) begin
+      round_start_q <= (held_index == 3'(LANES - 1)) ? 3'd0 : held_index + 3'd1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid_q[lane] <= 1'b0;
+      end else if (incoming_valid[lane] && !(incoming_first[lane] && !held_any)) begin
+        held_valid_q[lane] <= 1'b1;
+      end else if (held_grant[lane] && held_any) begin
+        held_valid_q[lane] <= 1'b0;
+      end
+    end
+
+    // the data is loaded on every arrival; only the valid flag follows the grant
+    always_ff @(posedge clk) begin
+      if (incoming_valid[lane]) begin
+        held_q[lane] <= incoming[lane];
+      end
+    end
+  end
+
+  // SERVICE REGISTER
+  link_flit_t service_q;
+  logic service_valid_q;
+  logic [LANES-1:0] service_lane_q;
+  link_flit_t granted;
+
+  always_comb begin
+    granted = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant[lane]) begin
+        granted = granted | candidate[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      service_valid_q <= 1'b0;
+      service_lane_q <= '0;
+    end else begin
+      service_valid_q <= grant_found;
+      service_lane_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    service_q <= granted;
+  end
+
+  // INIT RULES
+  logic arrived_open;
+  logic is_init;
+  logic [3:0] offered;
+  logic rule_reset;
+  logic rule_switch;
+  logic rule_fresh;
+  logic rule_adopt;
+  logic rule_join;
+  logic [3:0] next_session;
+
+  assign arrived_open = |(service_lane_q & lane_open);
+  assign is_init = service_valid_q && service_q.init;
+  assign offered = service_q.session;
+  assign next_session = (session == 4'd15) ? 4'd1 : session + 4'd1;
+
+  assign rule_reset = is_init && arrived_open && offered == 4'd0 && session != 4'd0;
+  assign rule_switch = is_init && arrived_open && offered != 4'd0 && offered != session;
+  assign rule_fresh = is_init && !arrived_open && session == 4'd0 && offered == 4'd0;
+  assign rule_adopt = is_init && !arrived_open && session == 4'd0 && offered != 4'd0;
+  assign rule_join = is_init && !arrived_open && session != 4'd0 && offered == session;
+
+  assign window_empty = rule_reset || rule_switch || rule_fresh;
+
+  // CONTROL USE
+  logic control_ok;
+
+  assign control_ok = service_valid_q && !service_q.init && arrived_open &&
+                      session != 4'd0 && offered == session;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      session <= '0;
+      lane_open <= '0;
+      lane_confirmed <= '0;
+      window_clear <= 1'b0;
+    end else begin
+      window_clear <= window_empty;
+      if (rule_reset) begin
+        session <= next_session;
+      end else if (rule_switch || rule_adopt) begin
+        session <= offered;
+      end else if (rule_fresh) begin
+        session <= 4'd1;
+      end
+      if (rule_switch) begin
+        lane_open <= service_lane_q;
+      end else if (window_empty) begin
+        lane_open <= '0;
+      end else if (rule_adopt || rule_join) begin
+        lane_open <= lane_open | service_lane_q;
+      end
+      if (window_empty) begin
+        lane_confirmed <= '0;
+      end else if (control_ok) begin
+        // A lane never closes within a session, and an older CONTROL can arrive last on a slow lane
+        lane_confirmed <= lane_confirmed | service_q.lanes;
+      end
+    end
+  end
+
+  // ACK AND NAK DECODE
+  // The NAK bitmap is masked to the send window that holds after this flit's ack, computed
+  // for both possible bases and selected by the ack check.
+  function automatic logic [63:0] block_range(input logic [5:0] block, input logic [11:0] first,
+                                              input logic [11:0] limit);
+    logic [5:0] offset;
+    logic [5:0] last;
+    logic above_first;
+    logic below_limit;
+    logic [63:0] mask;
+    offset = block - first[11:6];
+    last = limit[11:6] - first[11:6];
+    for (int position = 0; position < 64; position++) begin
+      above_first = offset != 6'd0 || 6'(position) >= first[5:0];
+      below_limit = offset < last || (offset == last && 6'(position) < limit[5:0]);
+      mask[position] = above_first && below_limit;
+    end
+    return mask;
+  endfunction
+
+  logic [11:0] span;
+  logic [11:0] ack_offset;
+  logic ack_valid;
+  logic [63:0] range_base;
+  logic [63:0] range_ack;
+
+  assign span = tx_next - tx_base;
+  assign ack_offset = service_q.ack_next - tx_base;
+  assign ack_valid = ack_offset <= span;
+  assign range_base = block_range(service_q.block, tx_base, tx_next);
+  assign range_ack = block_range(service_q.block, service_q.ack_next, tx_next);
+
+  assign base_load = control_ok && ack_valid;
+  assign base_value = service_q.ack_next;
+  assign peer_highest_load = control_ok;
+  assign peer_highest_value = service_q.highest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nak_valid <= 1'b0;
+    end else begin
+      nak_valid <= control_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nak_block <= service_q.block;
+    nak_bits <= service_q.bitmap & (ack_valid ? range_ack : range_base);
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// Receive bookkeeping of one lane: accept check, next expected number and loss marks.
+module wm_rx_lane
+  import ogma_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int LANE_INDEX = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic window_clear,
+  input  logic lane_open,
+  input  logic [11:0] drain,
+  input  logic flit_valid,
+  input  logic flit_good,
+  input  logic [3:0] flit_type,
+  input  logic [11:0] flit_seq,
+  input  logic occupied_hit,       // occupied flag of flit_seq, from its bank
+  input  logic [7:0] write_landed,
+  input  logic [63:0] landed_addr,
+  output logic pending_valid,      // the accepted flit's write has not landed yet
+  output logic [10:0] pending_entry,
+  output logic accept,             // write this flit (one cycle after flit_valid)
+  output logic [11:0] accept_seq,
+  output logic dup_event,
+  output logic loss_event,         // new NAK event this cycle
+  output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers
+  output logic [11:0] lost_start,  // lost range of this lane is [lost_start, lost_end)
+  output logic [11:0] lost_end
+);
+
+  localparam logic [11:0] FIRST = 12'(LANE_INDEX);
+
+  logic [11:0] next_new_q;
+  logic bad_mark_q;
+
+  logic [2:0] seq_lane;
+  logic lane_match;
+  logic [11:0] window_offset;
+  logic in_window;
+  logic [11:0] ahead;
+  logic numbered;
+  logic fresh;
+  logic data_step;
+  logic skipped;
+  logic bad;
+  logic [12:0] stepped;
+  logic [11:0] next_new_d;
+
+  wm_seq_lane #(
+    .LANES(LANES)
+  ) u_seq_lane (
+    .seq(flit_seq),
+    .lane(seq_lane)
+  );
+
+  // CHECKS
+  assign lane_match = seq_lane == 3'(LANE_INDEX);
+  assign window_offset = flit_seq - drain;
+  assign in_window = window_offset < 12'd2048;
+  assign ahead = flit_seq - next_new_q;
+
+  assign numbered = flit_valid && flit_good && lane_open && !window_clear &&
+                    (flit_type == TYPE_DATA || flit_type == TYPE_REPLAY);
+  assign fresh = in_window && lane_match && !occupied_hit && !pending_valid;
+  assign data_step = numbered && flit_type == TYPE_DATA && in_window && lane_match && ahead < 12'd2048;
+  assign skipped = data_step && ahead != 12'd0;
+  assign bad = flit_valid && !flit_good && lane_open && !window_clear;
+
+  // the next number of this lane wraps to the lane index past 4095
+  assign stepped = {1'b0, flit_seq} + 13'(LANES);
+  assign next_new_d = stepped[12] ? FIRST : stepped[11:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      next_new_q <= FIRST;
+      bad_mark_q <= 1'b0;
+    end else if (data_step) begin
+      next_new_q <= next_new_d;
+      bad_mark_q <= 1'b0;
+    end else if (bad) begin
+      bad_mark_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+      dup_event <= 1'b0;
+    end else begin
+      accept <= numbered && fresh;
+      dup_event <= numbered && !fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_seq <= flit_seq;
+  end
+
+  // PENDING WRITE
+  // A lane accepts at most one flit in eight cycles, so one slot covers the write between
+  // rx_accept and its landing; a landing that matches no slot is from before a new session.
+  logic [2:0] pending_bank;
+  logic landed_here;
+
+  if (LANES == 8) begin : g_wired
+    assign pending_bank = 3'(LANE_INDEX);
+  end else begin : g_select
+    assign pending_bank = pending_entry[2:0];
+  end
+
+  assign landed_here = write_landed[pending_bank] && landed_addr[8*pending_bank +: 8] == pending_entry[10:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      pending_valid <= 1'b0;
+    end else if (numbered && fresh) begin
+      pending_valid <= 1'b1;
+    end else if (landed_here) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_entry <= '0;
+    end else if (flit_valid && !pending_valid) begin
+      pending_entry <= flit_seq[10:0];
+    end
+  end
+
+  // LOSS MARKS
+  // A skip marks every block from the old next number to the new flit; when both fall in the
+  // same block index 32 blocks apart, the range covers the whole ring.
+  logic [4:0] from_block;
+  logic [4:0] to_block;
+  logic whole_ring;
+  logic [31:0] skip_range;
+
+  assign from_block = next_new_q[10:6];
+  assign to_block = flit_seq[10:6];
+  assign whole_ring = next_new_q[11:6] != flit_seq[11:6] && from_block == to_block;
+
+  always_comb begin
+    for (int block = 0; block < 32; block++) begin
+      if (whole_ring) begin
+        skip_range[block] = 1'b1;
+      end else if (from_block <= to_block) begin
+        skip_range[block] = 5'(block) >= from_block && 5'(block) <= to_block;
+      end else begin
+        skip_range[block] = 5'(block) >= from_block || 5'(block) <= to_block;
+      end
+    end
+  end
+
+  always_comb begin
+    loss_blocks = '0;
+    if (skipped) begin
+      loss_blocks = skip_range;
+    end
+    if (bad && !bad_mark_q) begin
+      loss_blocks[from_block] = 1'b1;
+    end
+  end
+
+  assign loss_event = skipped || (bad && !bad_mark_q);
+
+  // LOST RANGE
+  // before(s, next_new) holds for s in [next_new - 2047, next_new); a bad mark adds next_new.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_start <= FIRST + 12'd2049;
+      lost_end <= FIRST;
+    end else begin
+      lost_start <= next_new_q + 12'd2049;
+      lost_end <= next_new_q + 12'(bad_mark_q);
+    end
+  end
+
+endmodule
