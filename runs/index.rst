@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
+uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - c10bd91
+     - synthesis
+     - -274 (estimate)
+     - -114.8 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 14,805
