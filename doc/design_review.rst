@@ -69,7 +69,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - The received flag rose before the reorder write landed, so a waiting drain read the previous flit from the
        slot.
      - serious
-     - The received flag is set in the cycle the bank write lands.
+     - An entry counts as received only once its bank write has landed, and each lane holds its accepted flit in a
+       pending slot until then.
      - stall (maximum skew on one lane), cycle model
    * - R9
      - The CRC coverage left out payload[223:208], so a transmitter and a receiver could disagree.
@@ -93,8 +94,11 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - Raised that aiming ``LANES`` at the 80,000-cell estimate would cut throughput to 5/8 at 89,000 cells.
      - serious as raised, no change
      - ``LANES`` is set from the planned size. If the count still misses it, the planned size is corrected, and at
-       equal distance the larger ``LANES`` is taken.
-     - flow run (first synthesis cell count)
+       equal distance the larger ``LANES`` is taken. The first synthesis gave 93,060 cells at ``LANES`` = 8 (74,111
+       at 4, 93,742 at 5, 94,939 at 6, 116,543 at 7). Taking the count nearest to 80,000 would set 4 and halve the
+       throughput. The requirements plan eight wavelengths and allow fewer only when the level does not fit the
+       machine, and 93,060 cells fit. ``LANES`` stays 8, and the planned size becomes the measured 93,060.
+     - run 001 (first synthesis)
    * - R13
      - The macros ask 50 ps of input hold at every corner, so all 4,336 SRAM inputs need hold cells that no estimate
        counted.

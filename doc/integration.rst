@@ -29,7 +29,8 @@ The credit rules are in Ogma-LLR ports and registers, section Flit links. At int
 
 - The link-in buffer holds 16 flits. Full rate needs the loop from a freed slot, through the credit pulse and the
   protocol layer, back to a flit in that slot to close within 16 core cycles. The engine's own share of the loop is
-  about 4 cycles (estimate), which leaves about 12 for the protocol layer and the wires.
+  3 cycles, one from numbering to the credit pulse and two from ``link_in_valid`` to the earliest numbering. That
+  leaves 13 for the protocol layer and the wires.
 - The protocol layer must never have more than 63 link_out credits outstanding at the engine (credits given less
   flits received). A 64th sets ERROR_STATUS bit 0 and is lost. For full rate it must give enough credits to cover
   its own loop.

@@ -171,6 +171,9 @@ Link in
 - After a core reset the link-in buffer is empty and the protocol layer holds no credit.
 - Once the reset has ended the engine sends 16 pulses on ``link_in_credit`` in 16 consecutive cycles, one for each
   buffer slot. After that it sends one pulse each time a slot frees, which happens when the slot's flit is numbered.
+  The pulse is on ``link_in_credit`` in the cycle after the numbering.
+- The buffer is 15 entries and a head register. A flit can be numbered at the earliest 2 cycles after its
+  ``link_in_valid``.
 - The protocol layer sends a flit by holding ``link_in_valid`` high for one cycle with ``link_in_data``, and it may
   send only while it holds a credit. Each flit uses one credit. The engine does not check for a flit sent without a
   credit.
@@ -221,7 +224,7 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
      - ACK_STEP
      - RW
      - timer default
-     - [11:0] ack step in drained flits, 0 acts as 1 and reads back as 0
+     - [11:0] ack step in drained flits
    * - 0x008
      - REPLAY_TIMEOUT
      - RW
@@ -271,7 +274,8 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
      - DUP_COUNT
      - WC
      - 0
-     - [31:0] good DATA or REPLAY flits dropped on an open lane, as duplicates or outside the window
+     - [31:0] good DATA or REPLAY flits on open lanes dropped as duplicates, by the rules of the specification,
+       section Receiver
    * - 0x100 + 16i
      - LANE_CRC_ERRORS[i]
      - WC
@@ -291,7 +295,7 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
 The access types are:
 
 - RO. A read returns the field. A write completes with ``pslverr`` and has no effect.
-- RW. A read returns the last value written. A write takes effect from the next core cycle.
+- RW. A read returns the last value written, 0 included. A write takes effect from the next core cycle.
 - WC. A read returns the count. A write of any value clears it.
 - W1C. A write of 1 to a bit clears it, and a write of 0 leaves it.
 
@@ -305,8 +309,10 @@ Counters
 - REPLAY_COUNT counts each replay read as it is issued. A replay dropped at a new session is counted although it is
   never sent.
 - DUP_COUNT adds, in each cycle, the number of lanes that dropped a flit in that cycle.
-- LANE_REALIGNS[i] counts each run of four bad flits and each assertion of ``rx_rst_n[i]`` seen by the core side
-  while the core is out of reset.
+- LANE_REALIGNS[i] counts each run of four bad flits, when the hunt request is issued, and the start of each
+  assertion of ``rx_rst_n[i]`` seen by the core side while the core is out of reset.
+- LANE_OVERFLOWS[i] counts every word dropped at the full buffer exactly once. The count crosses into ``core_clk`` in
+  Gray code and can reach the register a few core cycles after the drop.
 
 Other addresses
 ---------------
@@ -319,9 +325,9 @@ APB transfers
 
 The slave follows APB with wait states. A transfer starts with ``psel`` high and ``penable`` low, and stays in its
 access phase with ``psel`` and ``penable`` high until ``pready`` is high. The slave holds ``pready`` low until the
-core side has answered, which takes a round trip through the synchronizers, so the number of wait states varies.
-``pready`` is high for exactly one ``pclk`` cycle, with ``prdata`` and ``pslverr``. ``prdata`` is 0 on writes and
-errors.
+core side has answered, which takes a round trip through the synchronizers. A transfer therefore takes seven
+``pclk`` cycles, the setup cycle and six access cycles with ``pready`` high in the last. ``pready`` is high for
+exactly one ``pclk`` cycle, with ``prdata`` and ``pslverr``. ``prdata`` is 0 on writes and errors.
 
 A read returns the register's value in the ``core_clk`` cycle in which the synchronized request arrives. A write is
 applied in that cycle.
@@ -343,18 +349,19 @@ Where two requests meet on one address or resource, the outcome is as follows.
        one cycle later. The two never address one entry, because the read's number lies in ``[base, tx_next)`` and
        the write's number is ``tx_next``, fewer than 2048 apart. The next write to that bank is eight numbers later,
        so a read never waits twice.
-   * - A NAK for a number whose DATA flit still waits in its lane's data holding register
-     - The REPLAY leaves first, since the replay holding register ranks above the data holding register. The DATA
+   * - A NAK for a number whose DATA flit still waits in its lane's DATA queue
+     - The REPLAY leaves first, since the replay holding register ranks above the DATA queue. The DATA
        flit follows and the far end drops it as a duplicate, so the number is delivered once.
    * - A drain read and a lane write at one reorder bank in the same cycle
-     - The drain read goes first and the write waits in the bank's write buffer. The written flit's received flag
-       rises when its write lands, so the drain never reads its slot early. The two never address one entry, because
-       the written number lies in the receive window and differs from the drained one.
+     - The drain read goes first and the write waits one cycle in its lane's latch. The written entry counts as
+       received only once its write has landed, so the drain never reads its slot early. The two never address one
+       entry, because the written number lies in the receive window and differs from the drained one.
    * - Writes from two lanes to one reorder bank in the same cycle (``LANES`` below 8)
-     - Both are kept in the bank's write buffer and written one per cycle, in an order that is free. Their numbers
-       differ by a multiple of 8 below 2048, so they address different entries. Each received flag rises as its own
-       write lands, and no accepted flit is lost. At ``LANES`` = 8 each bank has one lane.
-   * - A DATA or REPLAY flit whose number is already received or has a write pending
+     - Each waits in its lane's latch, and the bank writes them one per cycle, round robin among the lanes that share
+       it. Their numbers differ by a multiple of 8 below 2048, so they address different entries. Each entry counts
+       as received once its own write lands, and no accepted flit is lost. A flit that reaches a lane while that
+       lane's write still waits is dropped as a duplicate. At ``LANES`` = 8 each bank has one lane.
+   * - A DATA or REPLAY flit whose entry is occupied, or whose lane still has a write pending
      - The flit is dropped and counted in DUP_COUNT.
    * - A CONTROL and a REPLAY waiting for one lane's flit boundary
      - The CONTROL goes first and the REPLAY goes at the lane's next boundary, 8 words later, or 9 when a skip is

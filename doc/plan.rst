@@ -9,8 +9,8 @@ flits of each lane, puts them back in sequence order and hands them to the proto
 is recovered by selective repeat. The receiver names it in a NAK bitmap, and the sender replays that flit alone on
 its original lane.
 
-We implement the block flat, as one level named ``ogma_llr``, in ASAP7 at 1.5 GHz. It holds 24 SRAM macros and
-about 80,000 cells (an estimate until the first synthesis, see Measured figures).
+We implement the block flat, as one level named ``ogma_llr``, in ASAP7 at 1.5 GHz. At ``LANES`` = 8 the first
+synthesis (run 001) gave 93,060 cells, the 24 SRAM macros included (see Measured figures).
 
 The ports and registers are specified in Ogma-LLR ports and registers. Ogma-LLR integration notes cover the
 port budgets, resets and views seen by the chip.
@@ -24,6 +24,9 @@ Sizing parameter
 ``s mod LANES`` and is held in bank ``s mod 8`` at address ``s[10:3]`` of both buffers. There are always eight banks,
 so both windows fill 24 macros whatever the lane count. At ``LANES`` = 8 the lane and the bank are the same and the
 lane-to-bank select reduces to wiring.
+
+We build the block at ``LANES`` = 8. The reasons, against the rule that would have set ``LANES`` from the cell
+estimate, are in Ogma-LLR design review, case R12.
 
 Throughput is ``LANES``/8 flits per core cycle in each direction, less the overhead derived in Throughput.
 
@@ -120,13 +123,15 @@ Lane framing
 ------------
 
 The skip word is exactly 32'hFFFF_FFFF. A lane sends flits back to back and sends skip words between them. It
-sends a skip whenever it has nothing to send. It also counts the words sent since its last skip, and at a flit
-boundary where that count has reached 1016 it sends one skip before the next flit. A lane therefore never sends
-more than 1023 words without a skip.
+sends a skip whenever it has nothing to send. It also counts the flits sent since its last skip, and after 127 flits
+(1016 words) it sends one skip before the next flit. A lane therefore never sends more than 1016 words without a
+skip.
 
 Each receive lane has two states in its ``rx_clk``, HUNT and ALIGNED. A lane reset puts it in HUNT.
 
-- In HUNT, a skip word at any position aligns the lane, and the next word that is not a skip is word 0 of a flit.
+- In HUNT, a skip word aligns the lane only when the next word that is not a skip carries a valid type (1 to 4) in
+  bits 31:28. That word is word 0 of a flit. A skip followed by any other word leaves the lane in HUNT. A payload
+  word of all ones inside a flit therefore aligns the lane only if the word after it also starts with a valid type.
 - In ALIGNED, a skip word at a word 0 position is dropped and the position stays at word 0. Any other word at a
   word 0 position starts a flit, and the seven words after it pass as words 1 to 7 without any check for skips.
   Payload and CRC can take any value, the skip word's included.
@@ -135,6 +140,10 @@ Each receive lane has two states in its ``rx_clk``, HUNT and ALIGNED. A lane res
 Four bad flits in a row on a lane put it back in HUNT, and a good flit clears the count. The count is kept in
 ``core_clk`` and the request reaches the lane's ``rx_clk`` side as a toggle through a synchronizer. The lane
 enters HUNT at its next word 0 position, so the flit in progress is completed first.
+
+The core side assembles the flit from the tagged words. A word 0 that arrives before word 7 of the flit in progress
+means that words were lost at a full elastic buffer. The cut flit is then reported as bad, and the new word 0
+starts the next flit.
 
 
 Protocol
@@ -151,20 +160,30 @@ The sender keeps ``tx_next``, the next DATA number, and ``base``, the oldest una
 
 - A DATA flit may be numbered while ``(tx_next - base) mod 4096`` is below 2048 and the link is running (see Link
   start and sessions). Numbering clears the replay flag of the number.
-- A numbered flit is written to retry bank ``s mod 8`` at address ``s[10:3]`` in the cycle in which it is handed to
-  the data holding register of lane ``s mod LANES``.
+- A numbered flit is written to retry bank ``s mod 8`` at address ``s[10:3]`` in the cycle in which it enters the
+  DATA queue of lane ``s mod LANES``. Each lane queues up to two DATA flits.
+- INIT and CONTROL flits are served one per cycle. When several lanes deliver one in the same cycle, the
+  lowest-numbered lane is served at once and each of the others is held, one per lane, and served in turn.
 - A CONTROL flit is used when it is good, arrives on an open lane and carries our session number. Its cum_ack moves
-  ``base`` to cum_ack + 1 if that number lies in ``[base, tx_next]``. Its highest field becomes ``peer_highest``, and
-  its lane_open field becomes ``lane_confirmed``. Each bitmap bit whose number lies in ``[base, tx_next)`` sets that
-  number's replay flag, and the other bits are ignored.
-- The replay picker takes the oldest flagged number in ``[base, tx_next)``, searching from ``base``. It reads retry
-  bank ``s mod 8`` at address ``s[10:3]``, and the flit goes with type REPLAY to the replay holding register of lane
-  ``s mod LANES``. The flag clears when the read is issued. The picker issues at most one read every four cycles and
+  ``base`` to cum_ack + 1 if that number lies in ``[base, tx_next]``.
+- Its highest field replaces ``peer_highest`` only when it lies 1 to 2047 ahead of it, and its lane_open field is
+  ORed into ``lane_confirmed``. An older CONTROL can arrive last on a slow lane, so within a session both only move
+  forward.
+- Its bitmap is masked to ``[b, tx_next)``, where ``b`` is the base after this CONTROL's own cum_ack has been applied.
+  Each bit left sets its number's replay flag, and the other bits are ignored.
+- The replay picker searches from ``base`` and takes the oldest flagged number. It reads retry bank ``s mod 8`` at
+  address ``s[10:3]``, and the flit goes with type REPLAY to the replay holding register of lane ``s mod LANES``. The
+  flag clears when the read is issued. A flag whose number has been acknowledged in the meantime is cleared without
+  a read. A number NAKed again after its read was issued is flagged again and replayed again.
+- A NAK that arrives while no replay flag is set anywhere goes straight to the retry read for its first bit, if that
+  number's lane can take it, without waiting for the search. Its other bits set flags.
+- The picker issues at most one read every four cycles, and at most one every eight cycles for any one lane. It
   waits while the target lane's replay holding register is full.
-- The replay timer counts while ``base`` stays where it is and ``tx_next`` differs from ``peer_highest + 1``, which
-  means that some flit above the far end's highest received number is outstanding. At the timeout it sets the replay
-  flag of ``peer_highest + 1`` and starts again. It restarts whenever ``base`` moves. During a credit stall at the far
-  end every sent flit has arrived, so ``peer_highest`` equals ``tx_next - 1`` and nothing is replayed.
+- The replay timer counts while ``tx_next`` differs from ``peer_highest + 1``, which means that some flit above the far
+  end's highest received number is outstanding. It restarts whenever ``base`` moves and whenever nothing above
+  ``peer_highest`` is outstanding. At the timeout it starts again, and two cycles later it sets the replay flag of
+  ``peer_highest + 1`` if that number lies in ``[base, tx_next)``. During a credit stall at the far end every sent
+  flit has arrived, so ``peer_highest`` equals ``tx_next - 1`` and nothing is replayed.
 
 Receiver
 --------
@@ -173,16 +192,25 @@ The receiver keeps ``drain``, the next number to deliver. Its cum_ack is ``drain
 ``drain`` to ``drain + 2047``. Since the sender's window starts at cum_ack + 1, the sender can never overrun a slot
 that has not been drained.
 
-- A good DATA or REPLAY flit ``s`` on an open lane is accepted when ``s`` lies in the window, its received flag is
-  clear and no write of ``s`` is pending. It is written to reorder bank ``s mod 8`` at address ``s[10:3]``, and its
-  received flag is set in the cycle the bank write lands, never earlier. Every other good DATA or REPLAY flit on an
-  open lane is dropped and counted as a duplicate.
+- Every entry of the window has an occupied flag, set when a flit is accepted and cleared when the drain reads it.
+  Each lane has one pending slot, which holds its last accepted flit until that flit's bank write has landed. An
+  entry is received when it is occupied and no lane's write to it is still pending.
+- A good DATA or REPLAY flit ``s`` on open lane ``i`` is accepted when ``s mod LANES`` equals ``i``, ``s`` lies in the
+  window, its entry is not occupied and lane ``i`` has no write pending. It is written to reorder bank ``s mod 8`` at
+  address ``s[10:3]``.
+- Every other good DATA or REPLAY flit on an open lane is dropped and counted as a duplicate. This includes a flit
+  on the wrong lane and a flit that arrives before its lane's previous write has landed. Bad flits, and DATA or
+  REPLAY flits on a closed lane, are ignored and not counted.
+- The reorder buffer lands a write one cycle after its accept, or two when the drain takes the bank in that cycle.
+  At ``LANES`` of 5 to 7, where lanes share banks, the writes of one bank are served in turn and a write can take up
+  to 8 cycles to land.
 - Each lane keeps ``next_new[i]``, the next DATA number it expects, which is ``i`` after reset and at a new session.
-  A good DATA flit ``s`` on lane ``i`` that lies in the window, with ``(s - next_new[i]) mod 4096`` below 2048, sets
-  ``next_new[i]`` to ``s + LANES``, or to ``i`` where ``s + LANES`` passes 4095. It also clears ``bad_mark[i]``. The
-  numbers of lane ``i`` that it skipped are then lost.
-- A bad flit on lane ``i`` sets ``bad_mark[i]`` and leaves ``next_new[i]`` alone, because the flit may have been a
-  REPLAY or a CONTROL.
+  A good DATA flit ``s`` on open lane ``i``, with ``s mod LANES`` equal to ``i``, ``s`` in the window and
+  ``(s - next_new[i]) mod 4096`` below 2048, sets ``next_new[i]`` to ``s + LANES``, or to ``i`` where ``s + LANES``
+  passes 4095. It does so whether the flit is accepted or dropped as a duplicate. It also clears ``bad_mark[i]``.
+  The numbers of lane ``i`` that it skipped are then lost.
+- A bad flit on open lane ``i`` sets ``bad_mark[i]`` and leaves ``next_new[i]`` alone, because the flit may have been
+  a REPLAY or a CONTROL.
 - A number ``s`` in the window is lost when it is neither received nor pending and either
   ``before(s, next_new[s mod LANES])`` holds or ``s`` equals ``next_new[s mod LANES]`` with ``bad_mark[s mod LANES]``
   set.
@@ -190,7 +218,9 @@ that has not been drained.
   the 64-number blocks holding the newly lost numbers as NAK-pending. There are 32 such blocks over the 2048-number
   ring, indexed by ``s[10:6]``.
 - ``highest`` starts at ``drain - 1`` (4095). A good accepted DATA or REPLAY flit in the window beyond ``highest``
-  raises it.
+  raises it. ``highest`` is merged from the newest accepted number of each lane, one lane every three cycles, so it
+  can lag an accept by up to ``3 x LANES + 3`` cycles. A CONTROL never carries it below its own cum_ack, and a value
+  that has fallen behind the drain pointer is sent as ``drain - 1``.
 - The drain reads bank ``drain mod 8`` at address ``drain[10:3]`` while ``drain`` is received and a link_out credit
   is available. It clears the flag, advances ``drain`` by one and sends the payload on link_out. It drains at most
   one flit a cycle.
@@ -200,12 +230,14 @@ CONTROL flits
 
 A CONTROL is requested by each new NAK event, when the drain pointer has moved by ACK_STEP or more since the last
 CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed since the last CONTROL while a
-session is set. A request holds until a CONTROL is built, and requests merge.
+session is set. A CONTROL is also requested while any NAK-pending block remains, so that the pending blocks go out
+one per CONTROL, back to back. A request holds until a CONTROL is built, and requests merge.
 
 At the build, nak_base is the first NAK-pending block at or after the drain pointer's block, and that block's flag is
-cleared. With no block pending, nak_base is the drain pointer's block, so the periodic CONTROL repeats the lost
-bitmap from the drain pointer. Bitmap bit k is ``lost(nak_base + k)``. The other fields are ``drain - 1``,
-``highest``, ``lane_open`` and ``session``.
+cleared. The search runs over the 32 block indices from ``drain[10:6]``, so a pending mark at the drain pointer's own
+index stands for the drain pointer's block and not for the block 2048 numbers away. With no block pending, nak_base
+is the drain pointer's block, so the periodic CONTROL repeats the lost bitmap from the drain pointer. Bitmap bit k is
+``lost(nak_base + k)``. The other fields are ``drain - 1``, ``highest``, ``lane_open`` and ``session``.
 
 Lane arbitration
 ----------------
@@ -216,11 +248,11 @@ At each of its flit boundaries a lane sends the first of the following that appl
 2. a pending CONTROL (when several lanes are at a boundary in the same cycle, the lowest-numbered lane takes it),
 3. an INIT, if the lane still owes one,
 4. the flit in its replay holding register,
-5. the flit in its data holding register,
+5. the oldest flit in its DATA queue,
 6. an idle skip.
 
-Each lane has its own data and replay holding registers, so a CONTROL or a REPLAY costs the lane that carries it one
-flit slot and the other lanes keep running.
+Each lane has its own DATA queue and replay holding register, so a CONTROL or a REPLAY costs the lane that carries
+it one flit slot and the other lanes keep running.
 
 
 Link start and sessions
@@ -283,10 +315,14 @@ every lane. Emptying means:
 - Both windows restart at number 0. ``tx_next``, ``base`` and ``drain`` become 0, ``peer_highest`` and ``highest``
   become 4095, every received, pending and replay flag and every NAK-pending block clears, ``next_new[i]`` becomes
   ``i`` and ``bad_mark`` clears.
-- Pending reorder writes and replay reads are dropped, and so are the flits in the lanes' data and replay holding
-  registers, which were numbered and so are among the dropped flits. Flits in the link-in buffer have no number yet
-  and are kept.
+- Pending reorder writes and replay reads are dropped, and so are the flits in the lanes' DATA queues and replay
+  holding registers, which were numbered and so are among the dropped flits. Flits in the link-in buffer have no
+  number yet and are kept. Drain reads already issued complete, and their flits are delivered.
 - ``lane_confirmed`` clears.
+
+Emptying is decided in the cycle in which the INIT is served. A CONTROL that is built but not yet taken by a lane is
+withdrawn in that cycle. The flush follows one cycle later. No flit is numbered in the flush cycle, INIT_DROPS takes
+``(tx_next - base) mod 4096`` as it stands in that cycle, and all window state clears at its end.
 
 Flits other than INIT are taken only on open lanes, and a CONTROL is used only if it carries our session number. A
 lane closes only at a core reset and when the windows are emptied. A receive lane reset or a HUNT leaves it open. The
@@ -320,8 +356,8 @@ Timers and limits
        ``peer_highest`` is outstanding
    * - skip spacing
      - fixed
-     - 1016 words
-     - at a flit boundary a skip is sent first once this many words have gone since the last one
+     - 127 flits
+     - a skip is sent before the next flit once this many flits (1016 words) have gone since the last skip
    * - hunt
      - fixed
      - 4 bad flits
@@ -335,7 +371,7 @@ Timers and limits
      - 63
      - the credit count saturates here, and a further credit sets ERROR_STATUS bit 0
 
-A value of 0 in CONTROL_PERIOD or REPLAY_TIMEOUT is not a supported setting.
+A value of 0 in ACK_STEP, CONTROL_PERIOD or REPLAY_TIMEOUT acts as 1. The registers read back the value written.
 
 
 Units and pipeline
@@ -346,39 +382,50 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 44 14
+   :widths: 18 18 40 12 12
 
    * - Unit
      - Modules
      - Contents
      - Cells (estimate)
+     - Cells (run 001)
    * - Receive lanes, ``LANES`` copies
      - ``rx_lane``
      - input register, framing and skip removal in ``rx_clk[i]``, 8-entry elastic buffer with Gray pointers, CRC
        check and flit assembly in ``core_clk``
      - 16,000
+     - 13,438
    * - Transmit striper
      - ``tx_striper``, ``tx_lane`` per lane
-     - link-in buffer, numbering, retry write, per-lane holding registers, serializer with word-serial CRC and skip
-       insertion
+     - link-in buffer of 15 entries and a head register, numbering, retry write, a two-flit DATA queue and a replay
+       holding register per lane, serializer with word-serial CRC and skip insertion
      - 12,000
+     - 24,601
    * - Retry buffer
      - ``retry_buffer``
      - 8 banks of two ``sram_256x128`` holding {seq, payload}, read request registers, read registers
      - 6,000
+     - 4,030
    * - Reorder buffer
      - ``reorder_buffer``
-     - 8 banks of one ``sram_256x256``, per-bank write buffers, pipelined drain to link_out
+     - 8 banks of one ``sram_256x256``, a latch per lane that holds its flit until the bank write is issued, a
+       round-robin lane select per bank at ``LANES`` of 5 to 7, pipelined drain to link_out
      - 10,000
+     - 7,744
    * - Window manager
      - ``window_manager``, ``window_bank`` per bank
-     - received, pending and replay flags in eight bank slices, NAK and ack generation, CONTROL build, replay picker
-       and timer, INIT and sessions, link_out credits
+     - occupied and replay flags in eight bank slices, pending slots, NAK and ack generation, CONTROL build, replay
+       picker and timer, INIT and sessions, link_out credits
      - 30,000
+     - 39,005
    * - Configuration and counters
      - ``csr_apb``
      - APB slave in ``pclk``, request and acknowledge toggles with held data, registers and counters in ``core_clk``
      - 4,000
+     - 5,993
+
+The unit counts come from a synthesis run of run 001 that keeps the unit borders, at ``LANES`` = 8. They add up to
+94,870, about 1,800 more than the flat netlist.
 
 Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper: ``sram_256x128`` (``fakeram_256x128``),
 ``sram_256x256`` (``fakeram7_256x256``), ``clock_gate`` (the kit's ICG with test enable), ``clock_mux``, ``sync_bit``
@@ -387,37 +434,50 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper: ``sram
 Transmit path
 -------------
 
-- The protocol layer's flit is written to the link-in buffer.
-- The striper takes ``tx_next`` when the window is open and the link running, a flit is buffered and the data
-  holding register of lane ``tx_next mod LANES`` is free. In that cycle it writes the retry bank and loads the
-  holding register.
-- At its next flit boundary the lane loads word 0 into its ``tx_data`` port register, then the other seven words
-  one per cycle. The CRC is built word by word and placed in word 7.
+- The protocol layer's flit is written to the link-in buffer, 15 entries behind a head register that drives the
+  lanes and the retry banks.
+- The striper takes ``tx_next`` when the window is open and the link running, a flit is in the head register and
+  the DATA queue of lane ``tx_next mod LANES`` has room. In that cycle it writes the retry bank and loads the queue.
+- At a flit boundary the lane loads word 0 into its ``tx_data`` port register, then the other seven words one per
+  cycle. The CRC is built word by word and placed in word 7. An idle lane is at a boundary in every cycle, so word 0
+  of a CONTROL is on ``tx_data`` one cycle after the window manager offers it, and word 0 of a REPLAY two cycles
+  after the retry read data reach the lane.
 
 Receive path
 ------------
 
+In this section and the next, cycle T is the ``core_clk`` cycle in which ``flit_valid`` is high.
+
 - The input register, then framing and the buffer write with the word 0 tag, run in ``rx_clk[i]``.
 - The write pointer synchronizer (two flops) and the read register run in ``core_clk``. The CRC runs over the words
-  as they are read, and the compare after word 7 gives ``flit_valid`` with the flit's status.
-- The window manager decides in the next cycle whether the flit is accepted, and sets lost flags and NAK events.
-- An accepted flit goes to its reorder bank's write buffer and is written when the bank is free. Its received flag
-  rises as the write lands.
+  as they are read, and the compare after word 7 gives ``flit_valid`` with the flit's status. From the ``rx_clk[i]``
+  edge that samples the last word to ``flit_valid`` takes at most one ``rx_clk`` cycle and four core cycles, which
+  came to 5.00 core cycles at worst in a simulated sweep of the clock phase.
+- The window manager decides in cycle T whether the flit is accepted and raises ``rx_accept`` in T+1. It registers
+  the loss marks of a new NAK event in T+1.
+- The CONTROL build starts in T+1, chooses the block and registers the fields in T+2, assembles the bitmap from the
+  lost ranges and the occupied flags in T+3, and offers the CONTROL (``control_valid``) in T+4.
+- An accepted flit waits in its lane's latch in the reorder buffer until its bank write is issued. The landing
+  times are given in section Receiver.
 
 Replay path
 -----------
 
-- A NAK in a received CONTROL sets replay flags. The picker issues the read to the retry bank's read request
-  register.
-- The SRAM read and the read register take two cycles. The flit then waits in the lane's replay holding register
-  for a flit boundary.
+- A CONTROL or INIT flit is taken into the link control's service register in T+1 when no other lane's is waiting.
+  A CONTROL's ack and masked NAK bitmap are decoded in T+2, and an INIT that empties the windows gives the flush in
+  T+2.
+- On the direct path the retry read request (``replay_valid``) follows in T+3. Otherwise the bits set replay flags
+  and the picker's search issues the read later.
+- The retry bank registers the request, reads the SRAM and registers the data, so the data reach the lane 3 cycles
+  after the request, or 4 when a numbering write takes the bank in the request cycle. The flit then waits in the
+  lane's replay holding register for a flit boundary.
 
 Drain path
 ----------
 
-- The drain reads the bank, and the data passes a read register at the bank, a bank select register and the
-  ``link_out_data`` port register. The drain has no latency target and is pipelined to cross the die. Its fixed
-  latency is given in Measured figures.
+- The drain reads the bank, and the data pass the SRAM input register, a read register at the bank, a bank select
+  register and the ``link_out_data`` port register. The drain has no latency target and is pipelined to cross the
+  die. ``link_out_valid`` rises 5 cycles after the drain's read request to the reorder buffer.
 
 Bank conflicts
 --------------
@@ -425,7 +485,7 @@ Bank conflicts
 - When a numbering write and a replay read meet at a retry bank in one cycle, the write goes first and the read
   waits one cycle in the bank's read request register.
 - When a drain read and a lane write meet at a reorder bank in one cycle, the drain read goes first and the write
-  waits in the bank's write buffer.
+  waits in its lane's latch. At ``LANES`` of 5 to 7 the lanes that share a bank are served round robin.
 
 The outcomes seen at the ports are listed in Ogma-LLR ports and registers, section Concurrent requests.
 
@@ -451,45 +511,58 @@ is idle apart from the flit measured, no other CONTROL or REPLAY is waiting and 
      - NAK
      - Replay
      - Unit
-   * - RX input register, framing, buffer write
-     - 2
-     - 2
+   * - buffer write with the word 0 tag
+     - 1
+     - 1
      - ``rx_lane`` (``rx_clk``)
-   * - write pointer synchronizer, buffer read
-     - 3
-     - 3
-     - ``rx_lane``
-   * - CRC compare, flit status
+   * - phase of ``rx_clk`` against ``core_clk``, up to the first synchronizer flop
      - 1
      - 1
-     - ``rx_lane``
-   * - lost flag or NAK decode
-     - 1
-     - 1
-     - ``window_manager``
-   * - CONTROL build, or retry read request at the bank
-     - 1
-     - 1
-     - ``window_manager``
-   * - SRAM read, read register
      -
+   * - second synchronizer flop, buffer read register
      - 2
+     - 2
+     - ``rx_lane``
+   * - CRC compare, ``flit_valid`` (T)
+     - 1
+     - 1
+     - ``rx_lane``
+   * - loss marks registered (NAK), CONTROL in the service register (replay), T+1
+     - 1
+     - 1
+     - ``window_manager``
+   * - NAK block chosen and fields registered (NAK), ack and NAK decode (replay), T+2
+     - 1
+     - 1
+     - ``window_manager``
+   * - bitmap assembled (NAK), retry read request on the direct path (replay), T+3
+     - 1
+     - 1
+     - ``window_manager``
+   * - ``control_valid``, T+4
+     - 1
+     -
+     - ``window_manager``
+   * - SRAM input register, SRAM read, read register
+     -
+     - 3
      - ``retry_buffer``
-   * - lane select, first word into the ``tx_data`` register
-     - 1
-     - 2
-     - ``tx_lane``
-   * - phase of ``rx_clk`` against ``core_clk``
-     - 1
-     - 1
+   * - replay holding register
      -
+     - 1
+     - ``tx_lane``
+   * - lane takes the flit, word 0 into the ``tx_data`` register
+     - 1
+     - 1
+     - ``tx_lane``
    * - total planned (limit)
      - 10 (14)
      - 13 (18)
      -
 
-The four and five cycles of margin are kept for timing fixes in the window manager and the lanes. The measured
-figures go in Measured figures.
+The four and five cycles of margin are kept for timing fixes in the window manager and the lanes. A numbering write
+at the retry bank in the request cycle adds one cycle to the replay start. The measured figures go in Measured
+figures.
 
 
 Throughput
@@ -539,14 +612,15 @@ Three things take slots from DATA.
      - 0.99854
      - 0.9937
 
-The goal is 0.99 x ``LANES``/8 DATA flits per cycle, counted in the lower direction of the sustained workload. We
-expect about 0.995, a margin of about 0.5%. A clock offset of 100 ppm between the two ends costs 0.01% of it.
+The goal is 0.99 x ``LANES``/8 DATA flits per cycle, counted in the lower direction of the sustained workload. A
+clock offset of 100 ppm between the two ends costs 0.01% of it.
 
 The count above takes each CONTROL and each skip once. The striper numbers flits in order, so a lane held up by a
 CONTROL or a skip also holds up the striper when that lane's turn comes, and at ``LANES`` = 8 the striper has no
-spare rate to catch up. The data holding registers must absorb that wait. If they do not, every other lane loses a
-word at each CONTROL, which is 7 words in 257 x 8 or 0.34% more at ``LANES`` = 8, and the margin shrinks to about
-0.15%. The workload run measures the figure.
+spare rate to catch up. Each lane therefore queues two DATA flits, so that the wait is absorbed. A cycle count of the
+lanes and the striper under full load (estimate) gives 0.988 with one holding register per lane, below the goal, and
+0.991 to 0.993 over the lane counts with the two-flit queue. The margin is thus 0.1% to 0.3% rather than the 0.5% of
+the table. The workload run measures the figure.
 
 
 Clocks
@@ -708,43 +782,51 @@ There is no capture mode.
 Floorplan
 =========
 
-The 24 macros take 78% of the placed area, so they set the floorplan. The sizes below rest on the estimated cell
-area. The floorplan script computes the same figures from the synthesized netlist, and the measured ones go in
-Measured figures.
+The 24 macros take 71% of the placed area, so they set the floorplan. The plan sized it from the estimated cell
+area. The floorplan stage derives the same figures from the synthesized netlist, and the tables give both. The
+as-built values are those of the floorplan and macro stages in run 002, on the netlist of run 001.
 
 Outline
 -------
 
 The die is a 1.6:1 rectangle. The core sits 1.08 um (four rows) inside it on every side, which keeps the rows and
-rails clear of the pins. Utilization is counted as cells and macros over the core less the TSV keep-out, and it is
-63% at the scan netlist. The keep-out is W/5 by H/3 of the die, so the free area is
+rails clear of the pins. Utilization is counted as cells and macros over the core less the TSV keep-out, with the
+flops at their scan size, and it is set to 63%. The keep-out is W/5 by H/3 of the die, so the free area is
 ``(W - 2.16)(H - 2.16) - WH/15``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 22 34 22 22
 
    * - Quantity
      - Derivation
-     - Value
+     - Planned (estimate)
+     - As built (run 002)
    * - ``fakeram_256x128``
      - 16.72 x 84.0 um, 16 macros
+     - 22,472 um2
      - 22,472 um2
    * - ``fakeram7_256x256``
      - 33.25 x 84.0 um, 8 macros
      - 22,344 um2
+     - 22,344 um2
    * - cells
-     - 80,000 cells after scan swap, hold buffers included
-     - 12,700 um2 (estimate)
+     - planned: 80,000 cells after scan swap with hold buffers, as built: 31,981 flops at scan size, no hold
+       buffers yet
+     - 12,700 um2
+     - 17,923 um2
    * - free area
      - (macros + cells) / 0.63
-     - 91,295 um2 (estimate)
+     - 91,295 um2
+     - 99,701 um2 (utilization 62.9%)
    * - die
      - W = 1.6 H with the free area above
-     - 398.6 x 249.1 um (estimate)
+     - 398.6 x 249.1 um
+     - 416.5 x 260.3 um
    * - keep-out
      - centred 0.4 W from the west edge and 0.55 H from the south edge
-     - x 119.6 to 199.3 um, y 95.5 to 178.5 um (estimate)
+     - x 119.6 to 199.3 um, y 95.5 to 178.5 um
+     - x 124.9 to 208.3 um, y 99.6 to 186.6 um
 
 Tiers and channels
 ------------------
@@ -758,59 +840,76 @@ FN on the west and N on the east, across a channel that holds their registers an
 - Lower tier. Retry bank ``i`` stands over lane ``i``'s eighth of the south edge, wholly below the keep-out. Its two
   macros face each other across the bank channel, and the backs of neighbouring banks abut. The channel holds the
   bank's registers, the lane's elastic buffer read side, CRC check and flit assembly, and the bank's slice of the
-  window manager.
+  window manager. The tier sits on top of the south band, which is at most 10.8 um deep from the core edge, or lower
+  if the keep-out demands it.
 - Upper tier. The reorder banks stand against the north edge beside the keep-out, banks 0 to 2 to the west and 3 to 7
-  to the east. Banks 0 and 1 form a pair, and bank 2 faces the keep-out across a half-width channel. To the east,
-  bank 3 faces the keep-out across a half-width channel and banks 4 and 5, and 6 and 7, form pairs.
+  to the east. Banks 0 and 1 form a pair, and to the east banks 4 and 5, and 6 and 7, form pairs. Bank 2 and bank 3
+  are the lone banks of their sides and face the keep-out.
+- Pair channels are 12.0 um, and each lone bank takes the rest of its side. Its pins below the keep-out's top are
+  reached only through that channel, and its registers share the column above the keep-out, so it needs the room
+  (run 002).
+- The registers on the write and read pins of every bank are held in a strip along the bank's pins, sized at 50%
+  density for those registers alone. Without the strips the placer drew them towards the far ends of their buses,
+  and their pin wires filled M6, the only horizontal signal layer over the macros (run 002).
 - Band between the tiers, west and east of the keep-out. The striper, the reorder write paths and the central part
   of the window manager (CONTROL build, ack and NAK decode, timers) sit here, the window manager next to the
   keep-out's east side. ``csr_apb`` sits at the west edge near the APB pins.
-- Column above the keep-out. The link-in buffer and the drain output registers sit here, under the north pins.
+- Column above the keep-out. The link-in buffer sits here, and the bank select and link-out registers are held
+  under the link-out pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 24 36 20 20
 
    * - Quantity
      - Derivation
-     - Value (estimate)
+     - Planned (estimate)
+     - As built (run 002)
    * - lane pitch
      - core width / 8
      - 49.56 um
+     - 51.79 um
    * - lower tier channel
      - lane pitch - 2 x 16.72
      - 16.1 um
+     - 18.35 um
    * - lower tier top
-     - keep-out bottom less a 1.08 um halo
+     - planned: keep-out bottom less a 1.08 um halo, as built: south band top + 84.0
      - 94.4 um
+     - 94.8 um, 4.8 um below the keep-out
    * - south band
-     - lower tier top - 84.0 - core margin
+     - lower tier bottom - core margin
      - 9.3 um
+     - 9.72 um
    * - upper tier bottom
-     - H - core margin - 84.0
+     - H - core margin - 84.0, on the 2.16 um grid
      - 164.1 um
+     - 174.96 um
    * - band between the tiers
      - upper tier bottom - lower tier top
      - 69.6 um high
+     - 80.2 um high
    * - west channels
-     - (keep-out west edge - core west edge - 3 x 33.25) split 2:1
+     - keep-out west edge - core west edge - 3 x 33.25, planned split 2:1, as built pair 12.0 and lone the rest
      - 12.5 and 6.3 um
+     - pair 11.99, lone 12.08 um
    * - east channels
-     - (core east edge - keep-out east edge - 5 x 33.25) split 2:2:1
+     - core east edge - keep-out east edge - 5 x 33.25, planned split 2:2:1, as built pairs 12.0 and lone the rest
      - 12.8, 12.8 and 6.4 um
+     - pairs 11.99 and 11.99, lone 16.90 um
    * - column above the keep-out
      - keep-out width by the space up to the core edge
      - 79.7 x 69.5 um
+     - 83.4 x 72.6 um
 
 The lower tier must fit under the keep-out with a south band below it. A lane's band holds about 150 um2 of cells
 (about 380 flops with the TX output register and the RX hold buffers, estimate), which takes 4.3 um of the lane's
 width at 70% density. We require at least 4.32 um (16 rows). The keep-out's bottom lies at 0.3833 H, so this needs
-``H >= (1.08 + 4.32 + 84.0 + 1.08) / 0.3833``, about 236 um. If the measured area gives a lower die, the tiers are
-redone from the measured area before placement and the latency steps are counted again. The macro origins are put
-on a 2.16 um grid in y, which can take up to 2.16 um from the band.
+``H >= (1.08 + 4.32 + 84.0 + 1.08) / 0.3833``, about 236 um, and the die as built is 260.3 um high. The macro
+origins are put on a 2.16 um grid in y, which can take up to 2.16 um from the band.
 
-The areas left for cells add up to the free area less the macros, about 46,500 um2, of which the cells fill about
-27%. The binding limit is therefore wiring at the channel mouths rather than area.
+The areas left for cells add up to the free area less the macros, 54,885 um2 as built, of which the cells fill about
+33%. The binding limit is therefore wiring at the channel mouths rather than area.
 
 .. code-block:: text
 
@@ -945,7 +1044,7 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
 - The message model has two engines, two lanes each way, a small sequence ring with a window of half the ring, loss
   and corruption on every lane, skew between lanes, a credit-stalled drain, the replay timer, the periodic CONTROL,
   and INIT after a reset of one end. It checks ownership, data, order and deadlock.
-- The cycle model follows the window manager pipeline with its flag tables, the write buffer and the drain meeting
+- The cycle model follows the window manager pipeline with its flag tables, the lane latches and the drain meeting
   a lane write at one bank. It checks that the drain never reads a slot before its write has landed and that a
   duplicate never lands in a drained slot.
 
@@ -975,48 +1074,56 @@ What the models leave out, and the decisions their runs forced, are recorded her
 Measured figures
 ================
 
-The figures below are filled in from the runs recorded in ``runs/``. Until then the planned values stand as
-estimates.
+The figures below are filled in from the runs recorded in ``runs/``, and each names its run. A planned value marked
+as an estimate stands until its run is made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 20 30
+   :widths: 30 14 26 30
 
    * - Figure
      - Limit
-     - Planned (estimate)
+     - Planned
      - Measured
-   * - synthesized cells, with scan
+   * - synthesized cells, macros included, ``LANES`` = 8
      -
-     - 80,000
-     - not yet measured
+     - 93,060 (80,000 estimated before run 001)
+     - 93,060 (run 001)
+   * - synthesized cells at ``LANES`` = 4, 5, 6, 7
+     -
+     -
+     - 74,111, 93,742, 94,939, 116,543 (run 001)
+   * - registers
+     -
+     -
+     - 32,001 (run 001)
    * - cells by unit
      -
      - see Units
-     - not yet measured
+     - see Units (run 001)
    * - cell area
      -
-     - 12,700 um2
-     - not yet measured
+     - 12,700 um2 (estimate)
+     - 14,805 um2 at synthesis (run 001), 17,923 um2 with the flops at scan size (run 002)
    * - ``LANES``
      - 4 to 8
      - 8
-     - not yet measured
+     - 8 (run 001)
    * - die
      - 1.6:1
-     - 398.6 x 249.1 um
-     - not yet measured
+     - 398.6 x 249.1 um (estimate)
+     - 416.5 x 260.3 um (run 002)
    * - utilization at the floorplan
      - 63%
      - 63%
-     - not yet measured
+     - 62.9% (run 002)
    * - south band
      - at least 4.32 um
-     - 9.3 um
-     - not yet measured
+     - 9.3 um (estimate)
+     - 9.72 um (run 002)
    * - DATA flits per cycle x 8 / ``LANES``
      - at least 0.99
-     - 0.995
+     - 0.991 to 0.993 (estimate)
      - not yet measured
    * - NAK turnaround
      - 14 cycles
@@ -1026,9 +1133,9 @@ estimates.
      - 18 cycles
      - 13 cycles
      - not yet measured
-   * - drain latency, ``drain`` read to ``link_out_valid``
+   * - drain latency, drain read request to ``link_out_valid``
      -
-     -
+     - 5 cycles
      - not yet measured
    * - ``core_clk`` insertion, skew
      - 380 ps, 60 ps
@@ -1044,12 +1151,12 @@ estimates.
      - not yet measured
    * - hold buffers
      -
-     - 4,500 on SRAM inputs, 800 on RX inputs
+     - 4,500 on SRAM inputs, 800 on RX inputs (estimate)
      - not yet measured
    * - SLVT share
      - 28%
      -
-     - not yet measured
+     - 6.0% at synthesis (run 001)
    * - static IR drop
      - 2.5%
      -
