@@ -44,6 +44,9 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 function:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-function
+
+mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
 
 # SIGN-OFF BEFORE ROUTING

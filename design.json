@@ -140,13 +140,21 @@
   "bench": {
     "top": "ogma_llr_tb",
     "files": [
+      "tb/ogma_ref_pkg.sv",
+      "tb/ogma_llr_model.sv",
+      "tb/ogma_bench_env.sv",
       "tb/ogma_llr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=stall",
+      "+test=resets",
+      "+test=apb"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# SETUP REPAIR
+# Ideal clocks, so hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 set place_seconds [expr {[clock seconds] - $start}]
 
@@ -33,7 +39,7 @@ report_tns -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 puts "place: global placement $global_seconds s, placement with repair $place_seconds s"
 
-global_route -allow_congestion -verbose
+global_route -allow_congestion -verbose -congestion_report_file $pnr_dir/place_congestion.rpt
 
 write_db $pnr_dir/place.odb
 write_def $pnr_dir/place.def

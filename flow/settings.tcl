@@ -64,6 +64,8 @@ set south_band_min 4.32
 set retry_bank_pattern {u_retry_buffer\.g_bank\\?\[([0-9]+)\\?\]\.u_sram_(low|high)\.}
 set reorder_bank_pattern {u_reorder_buffer\.g_bank\\?\[([0-9]+)\\?\]\.u_sram\.}
 set reorder_banks_west 3
+set reorder_pair_channel 12.0   ;# between facing reorder banks; the lone bank of a side takes the rest
+set bank_strip_density 0.5     ;# cell area over the area of the strip that holds a bank's registers
 
 # PINS
 set south_pin_layer M5

@@ -52,7 +52,9 @@ module csr_apb #(
 
   localparam logic [11:0] ACK_STEP_RESET = 12'd256;
   localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd1024;
-  localparam logic [15:0] CONTROL_PERIOD_RESET = 16'd1024;
+  // Below the replay timeout by more than the lanes' skew, so a credit stall at the peer sends its
+  // highest number before the sender's replay timer runs out
+  localparam logic [15:0] CONTROL_PERIOD_RESET = 16'd768;
 
   // PCLK DOMAIN
 

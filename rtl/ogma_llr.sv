@@ -191,6 +191,8 @@ module ogma_llr #(
   logic          retry_rd_data_valid;
   logic [11:0]   retry_rd_data_seq;
   logic [223:0]  retry_rd_data_payload;
+  logic [7:0]    retry_bank_rd_valid;
+  logic [1887:0] retry_bank_rd_data;
 
   tx_striper #(
     .LANES (LANES)
@@ -210,6 +212,8 @@ module ogma_llr #(
     .rd_data_valid    (retry_rd_data_valid),
     .rd_data_seq      (retry_rd_data_seq),
     .rd_data_payload  (retry_rd_data_payload),
+    .bank_rd_valid    (retry_bank_rd_valid),
+    .bank_rd_data     (retry_bank_rd_data),
     .link_in_credit   (link_in_credit),
     .number_take      (number_take),
     .control_taken    (control_taken),
@@ -232,7 +236,9 @@ module ogma_llr #(
     .rd_seq          (replay_seq),
     .rd_data_valid   (retry_rd_data_valid),
     .rd_data_seq     (retry_rd_data_seq),
-    .rd_data_payload (retry_rd_data_payload)
+    .rd_data_payload (retry_rd_data_payload),
+    .bank_rd_valid   (retry_bank_rd_valid),
+    .bank_rd_data    (retry_bank_rd_data)
   );
 
   // RECEIVE WINDOW STORAGE

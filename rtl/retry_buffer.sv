@@ -11,7 +11,9 @@ module retry_buffer (
   input  logic [11:0]  rd_seq,
   output logic         rd_data_valid,
   output logic [11:0]  rd_data_seq,
-  output logic [223:0] rd_data_payload
+  output logic [223:0] rd_data_payload,
+  output logic [7:0]   bank_rd_valid,
+  output logic [1887:0] bank_rd_data       // {seq, payload} of bank b at [236*b +: 236]
 );
 
   localparam int BANKS = 8;
@@ -144,6 +146,8 @@ module retry_buffer (
     end
 
     assign read_valid[bank] = read_held;
+    assign bank_rd_valid[bank] = read_held;
+    assign bank_rd_data[236*bank +: 236] = read_data;
     assign read_term[bank] = read_held ? read_data : 236'd0;
   end
 

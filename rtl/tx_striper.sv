@@ -17,6 +17,8 @@ module tx_striper #(
   input  logic                rd_data_valid,
   input  logic [11:0]         rd_data_seq,
   input  logic [223:0]        rd_data_payload,
+  input  logic [7:0]          bank_rd_valid,
+  input  logic [1887:0]       bank_rd_data,
   output logic                link_in_credit,
   output logic                number_take,
   output logic                control_taken,
@@ -216,6 +218,22 @@ module tx_striper #(
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic         replay_load;
+    logic [11:0]  replay_seq;
+    logic [223:0] replay_payload;
+
+    // At eight lanes bank i serves only lane i, so each lane takes its own bank's read register and no read data
+    // crosses the die. Fewer lanes share the gathered read data.
+    if (LANES == 8) begin : g_own_bank
+      assign replay_load = bank_rd_valid[lane];
+      assign replay_seq = bank_rd_data[236*lane+224 +: 12];
+      assign replay_payload = bank_rd_data[236*lane +: 224];
+    end else begin : g_shared
+      assign replay_load = rd_data_valid && (replay_lane == 3'(lane));
+      assign replay_seq = rd_data_seq;
+      assign replay_payload = rd_data_payload;
+    end
+
     tx_lane #(
       .LANE_INDEX (lane),
       .LANES      (LANES)
@@ -229,9 +247,9 @@ module tx_striper #(
       .data_seq         (tx_next),
       .data_payload     (head_payload),
       .data_ready       (data_ready[lane]),
-      .replay_load      (rd_data_valid && (replay_lane == 3'(lane))),
-      .replay_seq       (rd_data_seq),
-      .replay_payload   (rd_data_payload),
+      .replay_load      (replay_load),
+      .replay_seq       (replay_seq),
+      .replay_payload   (replay_payload),
       .replay_hold_full (replay_hold_full[lane]),
       .control_valid    (control_valid),
       .control_grant    (control_grant[lane]),

@@ -82,8 +82,10 @@ module wm_sender (
   end
 
   // REPLAY TIMER
-  // The count restarts whenever the base moves or nothing above the peer's highest number is
-  // outstanding, so a credit stall at the peer never times out.
+  // The count restarts whenever the base or the peer's highest number moves, or nothing above
+  // that number is outstanding. In a credit stall at the peer its highest number still moves
+  // with each periodic CONTROL until the whole window has arrived, so the stall never times out
+  // as long as the CONTROL period is shorter than the timeout by the lanes' skew.
   // The timeout is decided one cycle and checked against the send window the next.
   logic [15:0] timer_limit_q;
   logic [15:0] timer_count_q;
@@ -98,6 +100,16 @@ module wm_sender (
   assign fire = waiting && !moving && timer_count_q >= timer_limit_q;
   assign expected_offset = next_expected_q - tx_base;
   assign expected_in_window = expected_offset < outstanding;
+
+  logic highest_moved_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      highest_moved_q <= 1'b0;
+    end else begin
+      highest_moved_q <= peer_highest_load && highest_ahead;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
@@ -120,7 +132,7 @@ module wm_sender (
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
       timer_count_q <= '0;
-    end else if (moving || !waiting || fire) begin
+    end else if (moving || highest_moved_q || !waiting || fire) begin
       timer_count_q <= '0;
     end else begin
       timer_count_q <= timer_count_q + 16'd1;

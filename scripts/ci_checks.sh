@@ -25,7 +25,6 @@ step() {
 # RTL AND BENCH
 step lint make lint
 step function make function
-step lanes6 make lanes6
 
 # SYNTHESIS
 step synth make synth

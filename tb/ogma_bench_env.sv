@@ -1,0 +1,2037 @@
+`timescale 1ns/1fs
+// Clocks, resets, far-end engine, protocol layers, APB master and the runs of the top-level testbench.
+module ogma_bench_env #(
+  parameter int LANES = 8
+) (
+  output logic core_clk,
+  output logic core_rst_n,
+  output logic [LANES-1:0] rx_clk,
+  output logic [LANES-1:0] rx_rst_n,
+  output logic [32*LANES-1:0] rx_data,
+  input logic [32*LANES-1:0] tx_data,
+  output logic [223:0] link_in_data,
+  output logic link_in_valid,
+  input logic link_in_credit,
+  input logic [223:0] link_out_data,
+  input logic link_out_valid,
+  output logic link_out_credit,
+  output logic pclk,
+  output logic presetn,
+  output logic [11:0] paddr,
+  output logic psel,
+  output logic penable,
+  output logic pwrite,
+  output logic [31:0] pwdata,
+  input logic [31:0] prdata,
+  input logic pready,
+  input logic pslverr,
+  output logic scan_clk,
+  output logic test_mode,
+  output logic scan_en,
+  output logic [16+LANES:0] scan_in,
+  input logic [16+LANES:0] scan_out
+);
+
+  import ogma_ref_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_ACK_STEP = 12'h004;
+  localparam bit [11:0] REG_REPLAY_TIMEOUT = 12'h008;
+  localparam bit [11:0] REG_CONTROL_PERIOD = 12'h00C;
+  localparam bit [11:0] REG_LINK_STATUS = 12'h010;
+  localparam bit [11:0] REG_TX_POINTERS = 12'h014;
+  localparam bit [11:0] REG_RX_POINTERS = 12'h018;
+  localparam bit [11:0] REG_INIT_DROPS = 12'h01C;
+  localparam bit [11:0] REG_ERROR_STATUS = 12'h020;
+  localparam bit [11:0] REG_REPLAY_COUNT = 12'h024;
+  localparam bit [11:0] REG_NAK_COUNT = 12'h028;
+  localparam bit [11:0] REG_DUP_COUNT = 12'h02C;
+
+  function automatic bit [11:0] reg_lane(int lane, int offset);
+    return 12'(12'h100 + 16 * lane + offset);
+  endfunction
+
+  localparam int LINK_CAPACITY = 32;   // link-out buffer of each protocol layer model
+  localparam int RING_SIZE = 128;      // skew lines, more than the 64-cycle maximum
+  localparam int RESET_MARK = 1000;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real core_period;
+  real pclk_period;
+  Rng rng;
+  int errors;
+  longint cycle;
+  int watchdog_cycles;
+
+  // CLOCKS
+  real rx_period [LANES];
+  real rx_phase [LANES];
+  int rx_ppm [LANES];
+  bit rx_clock_run [LANES];
+  bit clocks_started;
+  bit core_clock_bit;
+  bit pclk_bit;
+  bit scan_clock_bit;
+
+  // SKEW AND ERROR INJECTION
+  int skew_to_far [LANES];
+  int skew_to_dut [LANES];
+  int injected_to_dut_bad [LANES];
+  int injected_to_far_bad [LANES];
+  int rate_to_dut_data;                // ppm of flits of each type corrupted
+  int rate_to_dut_replay;
+  int rate_to_dut_control;
+  int rate_to_far_data;
+  int rate_to_far_replay;
+  int rate_to_far_control;
+  int corrupt_in_row_to_dut [LANES];
+  int corrupt_in_row_to_far [LANES];
+  int target_to_dut_type;              // next flit of this type is corrupted (-1: none)
+  bit target_to_dut_nak;               // CONTROL only: one with a nonzero NAK map
+  int target_to_far_type;
+  bit target_to_far_nak;
+  int target_to_far_seq;               // -1: any
+  int target_to_dut_seq;
+  int last_target_seq;
+  int skip_corrupt_to_dut [LANES];     // skip words still to be corrupted, per lane
+  int skip_corrupt_to_far [LANES];
+  bit lane_reset_on_target_to_dut;     // rx_rst_n of the target flit's lane while it is on the pins
+  bit lane_reset_on_target_to_far;
+  bit data_only_errors;
+  bit corrupted_to_dut [RING];         // DATA numbers corrupted toward the DUT, for the NAK check
+  bit nak_check_enable;
+  int false_naks;
+
+  // FAR END
+  OgmaEngine far;
+  bit far_held;                        // far end in reset
+  bit [31:0] far_reset_word;
+  bit far_out_stall;
+  int far_lane_hold [LANES];           // far receive lane held in reset for this many cycles
+
+  // PROTOCOL LAYERS
+  Scoreboard to_far;
+  Scoreboard to_dut;
+  bit traffic_to_far;
+  bit traffic_to_dut;
+  int rate_to_far;                     // ppm of cycles offering a flit
+  int rate_to_dut;
+  longint budget_to_far;               // flits still to send (-1: no limit)
+  longint budget_to_dut;
+  longint id_to_far;
+  longint id_to_dut;
+  int payload_mode;                    // 0 random, 1 skip-valued words
+  int pattern_index_to_far;
+  int pattern_index_to_dut;
+  longint session_sent_to_far;         // flits accepted at link_in since the DUT's session began
+  int link_in_credits;
+  longint link_in_pulses;
+  longint link_in_sent;
+  bit junk_in_reset;
+  int out_outstanding;
+  int out_owed;
+  bit dut_out_stall;
+  int dut_out_credit_limit;            // credits released one at a time (-1: no limit)
+  longint delivered_to_dut;
+  longint extra_credit_pulses;
+
+  // PIN MONITORS
+  LaneAligner tx_aligner [LANES];
+  FlitAssembler tx_assembler [LANES];
+  int tx_run_length [LANES];
+  bit tx_starting [LANES];             // after core reset, until the first word that is not the reset value
+  LaneAligner rx_aligner [LANES];
+  FlitAssembler rx_assembler [LANES];
+  LaneAligner inject_aligner [LANES];
+  bit [3:0] inject_type [LANES];
+  bit [11:0] inject_seq [LANES];
+  bit inject_now [LANES];
+  bit inject_nak [LANES];
+  int inject_position [LANES];
+  bit [223:0] dut_data_sent [RING];
+  bit dut_data_seen [RING];
+  bit [3:0] dut_session_seen;
+  bit outputs_defined;
+  int core_reset_cycles;
+  bit [32*LANES-1:0] tx_data_in_reset;
+  longint tx_data_flits;
+  longint tx_replay_flits;
+  longint tx_control_flits;
+  longint tx_nak_flits;
+  longint tx_init_flits;
+  longint rx_bad_flits [LANES];
+  longint rx_replay_flits;
+  longint rx_skip_ones_flits;
+  longint tx_skip_ones_flits;
+  longint tx_crc_ones_flits;
+  longint rx_crc_ones_flits;
+
+  // LATENCY PROBE
+  bit probe_active;
+  int probe_lane;
+  int probe_seq;
+  real probe_bad_time;
+  real probe_nak_time;
+  real probe_control_time;
+  real probe_replay_time;
+
+  // RESET CONTROL
+  bit lane_reset_hold [LANES];
+  bit core_reset_hold;
+  bit preset_hold;
+  int preset_cycles;
+
+  // PIN DRIVERS
+  assign core_clk = core_clock_bit;
+  assign pclk = pclk_bit;
+  assign scan_clk = scan_clock_bit;
+  assign core_rst_n = !core_reset_hold;
+  assign presetn = !preset_hold;
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // CHECKS
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s (test %s, seed %0d, time %0.3f ns, cycle %0d)", message, test_name, seed,
+             $realtime, cycle);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    core_clock_bit = 0;
+    wait (clocks_started);
+    forever begin
+      #(core_period / 2.0);
+      core_clock_bit = ~core_clock_bit;
+    end
+  end
+
+  initial begin
+    pclk_bit = 0;
+    wait (clocks_started);
+    #(pclk_period * 0.37);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk_bit = ~pclk_bit;
+    end
+  end
+
+  initial begin
+    scan_clock_bit = 0;
+    wait (clocks_started);
+    forever begin
+      #5.0;
+      scan_clock_bit = ~scan_clock_bit;
+    end
+  end
+
+  // PAYLOADS
+  // Words equal to the skip word in each position, and CRC fields solved to 16'hFFFF, for the
+  // alignment rule of the specification's section Lane framing.
+  function automatic bit [223:0] solve_crc(bit [11:0] seq, bit [223:0] payload, int free_lsb,
+                                            bit [15:0] target);
+    flit_t f;
+    bit [15:0] column [16];
+    bit [15:0] rows [16];
+    bit [15:0] right;
+    bit [15:0] base_crc;
+    bit [15:0] solution;
+    bit [15:0] pivot_row;
+    bit pivot_bit;
+    int pivot;
+    int row;
+    f = make_flit(TYPE_DATA, seq, payload);
+    f.payload[free_lsb +: 16] = 16'h0;
+    base_crc = flit_crc(f);
+    for (int j = 0; j < 16; j++) begin
+      flit_t g;
+      g = f;
+      g.payload[free_lsb + j] = 1'b1;
+      column[j] = flit_crc(g) ^ base_crc;
+    end
+    // rows[r] holds the coefficients of CRC bit r, right[r] its wanted value
+    for (int r = 0; r < 16; r++) begin
+      for (int j = 0; j < 16; j++) rows[r][j] = column[j][r];
+    end
+    right = base_crc ^ target;
+    row = 0;
+    for (int j = 0; j < 16; j++) begin
+      pivot = -1;
+      for (int r = row; r < 16; r++) begin
+        if (rows[r][j]) begin
+          pivot = r;
+          break;
+        end
+      end
+      if (pivot < 0) continue;
+      pivot_row = rows[pivot];
+      rows[pivot] = rows[row];
+      rows[row] = pivot_row;
+      pivot_bit = right[pivot];
+      right[pivot] = right[row];
+      right[row] = pivot_bit;
+      for (int r = 0; r < 16; r++) begin
+        if (r != row && rows[r][j]) begin
+          rows[r] ^= rows[row];
+          right[r] ^= right[row];
+        end
+      end
+      row++;
+    end
+    solution = 0;
+    for (int r = 0; r < 16; r++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (rows[r] == (16'h1 << j)) solution[j] = right[r];
+      end
+    end
+    f.payload[free_lsb +: 16] = solution;
+    if (flit_crc(f) != target) fail("CRC solver found no payload");
+    return f.payload;
+  endfunction
+
+  function automatic bit [223:0] make_payload(bit to_far_end, longint id, int pattern, bit [11:0] seq);
+    bit [223:0] p;
+    p = rng.payload();
+    p[47:16] = 32'(id);
+    p[15:12] = to_far_end ? 4'hA : 4'h5;
+    if (payload_mode == 0) return p;
+    case (pattern % 11)
+      0, 1, 2, 3, 4, 5: p[16 + 32 * (pattern % 11) +: 32] = 32'hFFFF_FFFF;
+      6: p[15:0] = 16'hFFFF;
+      7: p[223:208] = 16'hFFFF;
+      8: p = solve_crc(seq, p, 32, 16'hFFFF);
+      9: begin
+        p[223:16] = '1;
+        p = solve_crc(seq, p, 0, 16'hFFFF);
+      end
+      default: begin
+        p[223:208] = 16'hFFFF;
+        p = solve_crc(seq, p, 48, 16'hFFFF);
+      end
+    endcase
+    return p;
+  endfunction
+
+  // DUT TRANSMIT MONITOR
+  function automatic void check_dut_flit(int lane, flit_t f, bit good, bit [15:0] crc_field, real first_time);
+    control_t c;
+    if (!good) begin
+      fail($sformatf("DUT lane %0d sent a flit with a bad CRC or type (type %0h seq %0d crc %h)", lane, f.ftype,
+                     f.seq, crc_field));
+      return;
+    end
+    if (crc_field == 16'hFFFF) tx_crc_ones_flits++;
+    if (f.payload[223:16] == '1 && crc_field == 16'hFFFF) tx_skip_ones_flits++;
+    case (f.ftype)
+      TYPE_DATA, TYPE_REPLAY: begin
+        if (int'(f.seq) % LANES != lane) fail($sformatf("DUT sent number %0d on lane %0d", f.seq, lane));
+        if (f.ftype == TYPE_DATA) begin
+          tx_data_flits++;
+          dut_data_sent[f.seq] = f.payload;
+          dut_data_seen[f.seq] = 1;
+        end else begin
+          tx_replay_flits++;
+          // a REPLAY can go out before its DATA flit when the timer flags a number still held on its lane
+          if (dut_data_seen[f.seq] && dut_data_sent[f.seq] != f.payload) begin
+            fail($sformatf("DUT REPLAY %0d does not carry the payload of its DATA flit", f.seq));
+          end
+          if (probe_active && int'(f.seq) == probe_seq && probe_replay_time < 0) probe_replay_time = first_time;
+        end
+      end
+      TYPE_CONTROL: begin
+        tx_control_flits++;
+        c = control_unpack(f.payload);
+        if (f.seq != 0 || f.payload[223:112] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
+          fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
+        end
+        if (c.nak_map != 0) begin
+          tx_nak_flits++;
+          if (probe_active && probe_nak_time < 0 && probe_seq >= 0 && seq_diff(12'(probe_seq), c.nak_base) < 64 &&
+              c.nak_map[seq_diff(12'(probe_seq), c.nak_base)]) begin
+            probe_nak_time = first_time;
+          end
+          if (nak_check_enable) begin
+            for (int k = 0; k < 64; k++) begin
+              if (c.nak_map[k] && !corrupted_to_dut[seq_add(c.nak_base, k)]) begin
+                false_naks++;
+                fail($sformatf("DUT NAKed %0d, which was never corrupted", seq_add(c.nak_base, k)));
+              end
+            end
+          end
+        end
+      end
+      TYPE_INIT: begin
+        tx_init_flits++;
+        if (f.seq != 0 || f.payload[223:4] != 0) fail("DUT INIT flit with reserved fields set");
+        if (f.payload[3:0] != dut_session_seen) begin
+          dut_session_seen = f.payload[3:0];
+          for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // The transmitter leaves reset at a flit boundary, so the monitor starts aligned at the first word
+  // that differs from the value tx_data held in reset.
+  function automatic void monitor_tx_word(int lane, bit [31:0] w, real launch_time);
+    bit first;
+    flit_t f;
+    bit good;
+    bit [15:0] crc_field;
+    if (tx_starting[lane]) begin
+      if (w == tx_data_in_reset[32*lane +: 32] && w != SKIP_WORD) return;
+      tx_starting[lane] = 0;
+      tx_aligner[lane].hunt = 0;
+      tx_aligner[lane].position = 0;
+    end
+    if (w == SKIP_WORD) tx_run_length[lane] = 0;
+    else tx_run_length[lane]++;
+    if (tx_run_length[lane] > 1024) begin
+      fail($sformatf("DUT lane %0d sent more than 1024 words without a skip", lane));
+      tx_run_length[lane] = 0;
+    end
+    if (!tx_aligner[lane].take(w, first)) return;
+    if (tx_assembler[lane].push(w, first, launch_time, f, good, crc_field)) begin
+      check_dut_flit(lane, f, good, crc_field, tx_assembler[lane].first_time);
+    end
+  endfunction
+
+  // DUT RECEIVE MONITOR
+  function automatic void monitor_rx_word(int lane, bit [31:0] w, real capture_time);
+    bit first;
+    flit_t f;
+    bit good;
+    bit [15:0] crc_field;
+    control_t c;
+    if (!rx_aligner[lane].take(w, first)) return;
+    if (!rx_assembler[lane].push(w, first, capture_time, f, good, crc_field)) return;
+    if (!good) begin
+      rx_bad_flits[lane]++;
+      if (probe_active && lane == probe_lane && probe_bad_time < 0) probe_bad_time = capture_time;
+      return;
+    end
+    if (crc_field == 16'hFFFF) rx_crc_ones_flits++;
+    if (f.payload[223:16] == '1 && crc_field == 16'hFFFF) rx_skip_ones_flits++;
+    if (f.ftype == TYPE_REPLAY) rx_replay_flits++;
+    if (f.ftype == TYPE_CONTROL && probe_active && probe_control_time < 0 && probe_seq >= 0) begin
+      c = control_unpack(f.payload);
+      if (seq_diff(12'(probe_seq), c.nak_base) < 64 && c.nak_map[seq_diff(12'(probe_seq), c.nak_base)]) begin
+        probe_control_time = capture_time;
+      end
+    end
+  endfunction
+
+  // ERROR INJECTION TOWARD THE FAR END
+  function automatic bit [31:0] inject_to_far(int lane, bit [31:0] w);
+    bit first;
+    bit keep;
+    bit [3:0] t;
+    bit [31:0] noise;
+    keep = inject_aligner[lane].take(w, first);
+    if (!keep) begin
+      if (w == SKIP_WORD && skip_corrupt_to_far[lane] > 0 && !inject_aligner[lane].hunt) begin
+        skip_corrupt_to_far[lane]--;
+        noise = rng.word();
+        return {16'h0BAD, noise[15:0]};
+      end
+      return w;
+    end
+    if (first) begin
+      inject_position[lane] = 0;
+      inject_type[lane] = w[31:28];
+      inject_seq[lane] = w[27:16];
+      inject_now[lane] = 0;
+      inject_nak[lane] = 0;
+      return w;
+    end
+    inject_position[lane]++;
+    // the NAK map of a CONTROL flit lies in words 1 to 3, so the decision is taken at word 3
+    if (inject_position[lane] == 1) inject_nak[lane] = (w[31:20] != 0);
+    if (inject_position[lane] == 2) inject_nak[lane] |= (w != 0);
+    if (inject_position[lane] != 3) return w;
+    inject_nak[lane] |= (w[19:0] != 0);
+    t = inject_type[lane];
+    if (t != TYPE_CONTROL) inject_nak[lane] = 0;
+    if (target_to_far_type == int'(t) && (!target_to_far_nak || inject_nak[lane]) &&
+        (target_to_far_seq < 0 || target_to_far_seq == int'(inject_seq[lane]))) begin
+      target_to_far_type = -1;
+      last_target_seq = int'(inject_seq[lane]);
+      if (probe_active && probe_seq < 0) probe_seq = last_target_seq;
+      if (lane_reset_on_target_to_far) begin
+        lane_reset_on_target_to_far = 0;
+        far_lane_hold[lane] = 16;
+        far.lane_reset(lane);
+        return w;
+      end
+      inject_now[lane] = 1;
+    end else if (corrupt_in_row_to_far[lane] < 2 &&
+                 ((t == TYPE_DATA && rng.chance(rate_to_far_data)) ||
+                  (!data_only_errors && t == TYPE_REPLAY && rng.chance(rate_to_far_replay)) ||
+                  (!data_only_errors && t == TYPE_CONTROL && rng.chance(rate_to_far_control)))) begin
+      inject_now[lane] = 1;
+    end
+    if (inject_now[lane]) begin
+      corrupt_in_row_to_far[lane]++;
+      injected_to_far_bad[lane]++;
+      return w ^ 32'h0000_0400;
+    end
+    corrupt_in_row_to_far[lane] = 0;
+    return w;
+  endfunction
+
+  // ERROR INJECTION TOWARD THE DUT (the far end's words, position known)
+  function automatic lane_word_t inject_to_dut(int lane, lane_word_t lw);
+    control_t c;
+    bit hit;
+    bit [31:0] noise;
+    if (!lw.in_flit) begin
+      if (skip_corrupt_to_dut[lane] > 0) begin
+        skip_corrupt_to_dut[lane]--;
+        noise = rng.word();
+        lw.word = {16'h0BAD, noise[15:0]};
+      end
+      return lw;
+    end
+    if (lw.position != 3) return lw;
+    hit = 0;
+    c = control_unpack(lw.flit.payload);
+    if (target_to_dut_type == int'(lw.flit.ftype) && (!target_to_dut_nak || c.nak_map != 0) &&
+        (target_to_dut_seq < 0 || target_to_dut_seq == int'(lw.flit.seq))) begin
+      target_to_dut_type = -1;
+      last_target_seq = int'(lw.flit.seq);
+      if (lane_reset_on_target_to_dut) begin
+        lane_reset_on_target_to_dut = 0;
+        lw.position = RESET_MARK;         // rx_rst_n is asserted when this word reaches the pins
+        return lw;
+      end
+      hit = 1;
+    end else if (corrupt_in_row_to_dut[lane] < 2 &&
+                 ((lw.flit.ftype == TYPE_DATA && rng.chance(rate_to_dut_data)) ||
+                  (!data_only_errors && lw.flit.ftype == TYPE_REPLAY && rng.chance(rate_to_dut_replay)) ||
+                  (!data_only_errors && lw.flit.ftype == TYPE_CONTROL && rng.chance(rate_to_dut_control)))) begin
+      hit = 1;
+    end
+    if (lw.flit.ftype == TYPE_DATA) corrupted_to_dut[lw.flit.seq] = hit;
+    if (hit) begin
+      corrupt_in_row_to_dut[lane]++;
+      injected_to_dut_bad[lane]++;
+      lw.word ^= 32'h0000_0400;
+    end else begin
+      corrupt_in_row_to_dut[lane] = 0;
+    end
+    return lw;
+  endfunction
+
+  // CORE CLOCK: DUT PINS, CHANNEL TO THE FAR END, PROTOCOL LAYERS, FAR END
+  bit [31:0] to_far_ring [LANES][RING_SIZE];
+  int to_far_write [LANES];
+
+  always @(posedge core_clk) begin
+    bit [31:0] w;
+    bit [31:0] delayed;
+    bit [223:0] p;
+    bit [11:0] predicted;
+    cycle++;
+
+    // outputs during and after core reset
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles == 4) begin
+        outputs_defined = 1;
+        tx_data_in_reset = tx_data;
+      end
+      if (core_reset_cycles > 4) begin
+        if ($isunknown({tx_data, link_in_credit, link_out_valid, link_out_data})) fail("DUT output unknown in reset");
+        if (link_in_credit || link_out_valid) fail("link_in_credit or link_out_valid high during core reset");
+        if (tx_data != tx_data_in_reset) fail("tx_data changed during core reset");
+      end
+    end else begin
+      core_reset_cycles = 0;
+      if (outputs_defined && $isunknown({tx_data, link_in_credit, link_out_valid})) fail("DUT output unknown");
+    end
+
+    // transmit monitor and skew toward the far end
+    for (int i = 0; i < LANES; i++) begin
+      w = tx_data[32*i +: 32];
+      if (outputs_defined && core_rst_n) monitor_tx_word(i, w, $realtime - core_period);
+      else begin
+        tx_aligner[i].enter_hunt();
+        tx_assembler[i].clear();
+        tx_run_length[i] = 0;
+        tx_starting[i] = 1;
+      end
+      to_far_ring[i][to_far_write[i]] = w;
+      delayed = to_far_ring[i][(to_far_write[i] - skew_to_far[i] + RING_SIZE) % RING_SIZE];
+      to_far_write[i] = (to_far_write[i] + 1) % RING_SIZE;
+      delayed = inject_to_far(i, delayed);
+      if (far_lane_hold[i] > 0) begin
+        far_lane_hold[i]--;
+        far.lane_reset(i);
+      end else if (!far_held) begin
+        far.receive_word(i, delayed, $realtime);
+      end
+    end
+
+    // protocol layer on the DUT's link_in and link_out, reset with the DUT's core
+    if (!core_rst_n) begin
+      link_in_credits = 0;
+      link_in_pulses = 0;
+      link_in_sent = 0;
+      // junk stops before the release, since the first cycle after it is not in reset at the pin
+      link_in_valid <= junk_in_reset && core_reset_cycles < 56;
+      link_in_data <= {7{32'hDEAD_BEEF}};
+      out_outstanding = 0;
+      out_owed = LINK_CAPACITY;
+      link_out_credit <= 0;
+    end else begin
+      if (link_in_credit) begin
+        link_in_credits++;
+        link_in_pulses++;
+        if (link_in_pulses > link_in_sent + 16) fail("DUT gave more than 16 link_in credits");
+      end
+      if (traffic_to_far && link_in_credits > 0 && budget_to_far != 0 && rng.chance(rate_to_far)) begin
+        predicted = 12'(session_sent_to_far);
+        p = make_payload(1, id_to_far, pattern_index_to_far, predicted);
+        id_to_far++;
+        pattern_index_to_far++;
+        link_in_valid <= 1;
+        link_in_data <= p;
+        to_far.push(p);
+        link_in_credits--;
+        link_in_sent++;
+        session_sent_to_far++;
+        if (budget_to_far > 0) budget_to_far--;
+      end else begin
+        link_in_valid <= 0;
+      end
+      if (link_out_valid) begin
+        if (out_outstanding <= 0) fail("DUT sent on link_out without a credit");
+        out_outstanding--;
+        out_owed++;
+        delivered_to_dut++;
+        if (!to_dut.deliver(link_out_data)) fail(to_dut.last_error);
+      end
+      if (extra_credit_pulses > 0) begin
+        extra_credit_pulses--;
+        link_out_credit <= 1;
+      end else if (!dut_out_stall && out_owed > 0 && dut_out_credit_limit != 0) begin
+        link_out_credit <= 1;
+        out_owed--;
+        out_outstanding++;
+        if (dut_out_credit_limit > 0) dut_out_credit_limit--;
+      end else begin
+        link_out_credit <= 0;
+      end
+    end
+
+    // far end and its protocol layer
+    if (!far_held) begin
+      far.tick();
+      if (traffic_to_dut && far.link_in_ready() && budget_to_dut != 0 && rng.chance(rate_to_dut)) begin
+        predicted = seq_add(far.tx_next, far.link_in_queue.size());
+        p = make_payload(0, id_to_dut, pattern_index_to_dut, predicted);
+        id_to_dut++;
+        pattern_index_to_dut++;
+        far.link_in_push(p);
+        to_dut.push(p);
+        if (budget_to_dut > 0) budget_to_dut--;
+      end
+      if (!far_out_stall) far.out_credits = LINK_CAPACITY;
+      while (far.out_queue.size() > 0) begin
+        if (!to_far.deliver(far.out_queue.pop_front())) fail(to_far.last_error);
+      end
+      while (far.dropped_queue.size() > 0) to_dut.mark_droppable(far.dropped_queue.pop_front());
+      if (far.protocol_errors > 0) begin
+        fail(far.last_protocol_error);
+        far.protocol_errors = 0;
+      end
+    end
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+      $finish;
+    end
+  end
+
+  // RECEIVE LANES: CLOCK, FAR-END TRANSMIT, SKEW, RESET
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    bit clock_bit;
+    logic [31:0] lane_data;
+    bit [31:0] ring_word [RING_SIZE];
+    int ring_position [RING_SIZE];
+    int write_index;
+    bit auto_reset;
+    int auto_count;
+
+    assign rx_clk[i] = clock_bit;
+    assign rx_data[32*i +: 32] = lane_data;
+    assign rx_rst_n[i] = !(lane_reset_hold[i] || auto_reset);
+
+    initial begin
+      clock_bit = 0;
+      lane_data = SKIP_WORD;
+      auto_reset = 0;
+      auto_count = 0;
+      write_index = 0;
+      for (int k = 0; k < RING_SIZE; k++) begin
+        ring_word[k] = SKIP_WORD;
+        ring_position[k] = 0;
+      end
+      wait (clocks_started);
+      #(rx_phase[i]);
+      forever begin
+        #(rx_period[i] / 2.0);
+        if (rx_clock_run[i] || clock_bit) clock_bit = ~clock_bit;
+      end
+    end
+
+    always @(posedge clock_bit) begin
+      lane_word_t lw;
+      int read_index;
+
+      // the word the DUT captures at this edge
+      if (core_rst_n && rx_rst_n[i]) monitor_rx_word(i, lane_data, $realtime);
+      else begin
+        rx_aligner[i].enter_hunt();
+        rx_assembler[i].clear();
+      end
+
+      // the far end's next word
+      if (far_held) begin
+        lw.word = far_reset_word;
+        lw.in_flit = 0;
+        lw.position = 0;
+        lw.flit = '0;
+      end else begin
+        lw = far.transmit_word(i);
+        lw = inject_to_dut(i, lw);
+      end
+      ring_word[write_index] = lw.word;
+      ring_position[write_index] = lw.position;
+      read_index = (write_index - skew_to_dut[i] + RING_SIZE) % RING_SIZE;
+      write_index = (write_index + 1) % RING_SIZE;
+      lane_data <= ring_word[read_index];
+
+      // lane reset while the target flit is on the pins
+      if (auto_count > 0) begin
+        auto_count--;
+        if (auto_count == 0) auto_reset <= 0;
+      end
+      if (ring_position[read_index] == RESET_MARK) begin
+        auto_reset <= 1;
+        auto_count = 17;
+        ring_position[read_index] = 0;
+      end
+    end
+  end
+
+  // APB MASTER
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      preset_cycles++;
+      if (preset_cycles >= 4 && pready) fail("pready high during presetn");
+    end else begin
+      preset_cycles = 0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            input bit start_now, output bit [31:0] rdata, output bit slave_error,
+                            output bit done);
+    int waited;
+    done = 0;
+    rdata = 0;
+    slave_error = 0;
+    if (!start_now) @(posedge pclk);
+    if (!presetn) return;
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = wdata;
+    @(posedge pclk);
+    if (!presetn) begin
+      psel = 0;
+      return;
+    end
+    #0.01;
+    penable = 1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        #0.01;
+        psel = 0;
+        penable = 0;
+        return;
+      end
+      if (pready) break;
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("APB transfer at %h never completed", address));
+        psel = 0;
+        penable = 0;
+        return;
+      end
+    end
+    rdata = prdata;
+    slave_error = pslverr;
+    done = 1;
+    #0.01;
+    psel = 0;
+    penable = 0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    bit slave_error;
+    bit done;
+    apb_access(0, address, 0, 0, value, slave_error, done);
+    if (!done) fail($sformatf("APB read of %h did not complete", address));
+    if (slave_error) fail($sformatf("APB read of %h gave pslverr", address));
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit slave_error;
+    bit done;
+    apb_access(1, address, value, 0, unused, slave_error, done);
+    if (!done) fail($sformatf("APB write of %h did not complete", address));
+    if (slave_error) fail($sformatf("APB write of %h gave pslverr", address));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // WAITING
+  task automatic cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_delivered(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while ((to_far.required > 0 || to_dut.required > 0 || budget_to_far > 0 || budget_to_dut > 0) &&
+           waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      fail($sformatf("%s: flits not delivered after %0d cycles (to far end %0d, to DUT %0d pending)", what,
+                     timeout, to_far.required, to_dut.required));
+      show_state();
+    end
+  endtask
+
+  task automatic show_state();
+    bit [31:0] tx_pointers;
+    bit [31:0] rx_pointers;
+    bit [31:0] status;
+    reg_read(REG_TX_POINTERS, tx_pointers);
+    reg_read(REG_RX_POINTERS, rx_pointers);
+    reg_read(REG_LINK_STATUS, status);
+    note($sformatf("DUT: LINK_STATUS %h, tx_next %0d base %0d, drain %0d highest %0d", status, tx_pointers[11:0],
+                   tx_pointers[27:16], rx_pointers[11:0], rx_pointers[27:16]));
+    note($sformatf("far end: session %0d running %0d, tx_next %0d base %0d peer_highest %0d, drain %0d highest %0d",
+                   far.session, far.running(), far.tx_next, far.base, far.peer_highest, far.drain, far.highest));
+  endtask
+
+  // Both ends running, and the far end still running 300 cycles later: during link start a CONTROL
+  // flit with an older lane_open vector can overtake a newer one on a lane with less skew.
+  task automatic wait_link_up(input int timeout, input string what);
+    int waited;
+    int stable;
+    bit [31:0] status;
+    waited = 0;
+    stable = 0;
+    while (stable < 300 && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+      stable = far.running() ? stable + 1 : 0;
+    end
+    if (stable < 300) begin
+      fail($sformatf("%s: far end not running after %0d cycles (session %0d, open %b, confirmed %b)", what,
+                     timeout, far.session, far.lane_open_vector(), far.lane_confirmed_vector()));
+      return;
+    end
+    status = 0;
+    while (waited < timeout) begin
+      reg_read(REG_LINK_STATUS, status);
+      if (status[4]) break;
+      cycles(50);
+      waited += 80;
+    end
+    if (!status[4]) begin
+      fail($sformatf("%s: DUT not running (LINK_STATUS %h)", what, status));
+      return;
+    end
+    if (status[3:0] != far.session || status[15:8] != 8'((1 << LANES) - 1) || status[23:16] != 8'((1 << LANES) - 1)) begin
+      fail($sformatf("%s: LINK_STATUS %h, far-end session %0d", what, status, far.session));
+    end
+  endtask
+
+  task automatic traffic(input bit to_far_end, input bit to_dut_end, input int rate_ppm);
+    traffic_to_far = to_far_end;
+    traffic_to_dut = to_dut_end;
+    rate_to_far = rate_ppm;
+    rate_to_dut = rate_ppm;
+    budget_to_far = -1;
+    budget_to_dut = -1;
+  endtask
+
+  task automatic traffic_stop();
+    traffic_to_far = 0;
+    traffic_to_dut = 0;
+  endtask
+
+  // RESETS
+  task automatic dut_core_reset(input int length_cycles);
+    #(core_period * (0.05 + 0.9 * rng.below(1000) / 1000.0));
+    core_reset_hold = 1;
+    session_sent_to_far = 0;
+    dut_session_seen = 0;
+    to_far.mark_all_droppable();
+    for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+    repeat (length_cycles) @(posedge core_clk);
+    #(core_period * (0.05 + 0.9 * rng.below(1000) / 1000.0));
+    core_reset_hold = 0;
+  endtask
+
+  task automatic far_reset(input int length_cycles, input bit [31:0] reset_word);
+    far_reset_word = reset_word;
+    far_held = 1;
+    far.reset();
+    to_dut.mark_all_droppable();
+    to_far.allow_gap();
+    repeat (length_cycles) @(posedge core_clk);
+    far.reset();
+    far_held = 0;
+  endtask
+
+  // all resets asserted together, each held for its minimum length
+  task automatic reset_all(input bit far_too);
+    fork
+      dut_core_reset(64);
+      begin
+        #(pclk_period * rng.below(100) / 100.0);
+        preset_hold = 1;
+        repeat (4) @(posedge pclk);
+        #(pclk_period * 0.3);
+        preset_hold = 0;
+        #0.000001;
+      end
+      begin
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 1;
+        #(rx_period[0] * 16.5 + core_period);
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+      end
+      begin
+        if (far_too) far_reset(64, 32'h0);
+      end
+    join
+  endtask
+
+  // SETTINGS
+  task automatic pick_clocks();
+    for (int i = 0; i < LANES; i++) begin
+      rx_ppm[i] = rng.range(-100, 100);
+      rx_phase[i] = core_period * rng.below(1000) / 1000.0;
+      rx_clock_run[i] = 1;
+    end
+    rx_ppm[rng.below(LANES)] = -100;
+    rx_ppm[rng.below(LANES)] = 100;
+    for (int i = 0; i < LANES; i++) begin
+      // 1.5 GHz +/- 100 ppm; the core clock's period is the 1.5 GHz reference
+      rx_period[i] = core_period * (1.0 + rx_ppm[i] * 1.0e-6);
+    end
+  endtask
+
+  task automatic pick_skews(input int max_skew, input bit spread);
+    for (int i = 0; i < LANES; i++) begin
+      skew_to_far[i] = spread ? rng.range(0, max_skew) : 0;
+      skew_to_dut[i] = spread ? rng.range(0, max_skew) : 0;
+    end
+    if (max_skew > 0) begin
+      skew_to_far[rng.below(LANES)] = max_skew;
+      skew_to_dut[rng.below(LANES)] = max_skew;
+      if (spread) begin
+        skew_to_far[rng.below(LANES)] = 0;
+        skew_to_dut[rng.below(LANES)] = 0;
+      end
+    end
+  endtask
+
+  function automatic void show_settings();
+    string s;
+    s = "";
+    for (int i = 0; i < LANES; i++) s = {s, $sformatf(" %0d/%0d/%0d", rx_ppm[i], skew_to_far[i], skew_to_dut[i])};
+    note($sformatf("lane ppm/skew to far end/skew to DUT:%s", s));
+  endfunction
+
+  task automatic clear_injection();
+    rate_to_dut_data = 0;
+    rate_to_dut_replay = 0;
+    rate_to_dut_control = 0;
+    rate_to_far_data = 0;
+    rate_to_far_replay = 0;
+    rate_to_far_control = 0;
+    target_to_dut_type = -1;
+    target_to_far_type = -1;
+    target_to_dut_nak = 0;
+    target_to_far_nak = 0;
+    target_to_dut_seq = -1;
+    target_to_far_seq = -1;
+    lane_reset_on_target_to_dut = 0;
+    lane_reset_on_target_to_far = 0;
+    data_only_errors = 0;
+    for (int i = 0; i < LANES; i++) begin
+      skip_corrupt_to_dut[i] = 0;
+      skip_corrupt_to_far[i] = 0;
+    end
+  endtask
+
+  // CYCLE COUNTS BETWEEN PIN EVENTS
+  // From the edge that captures the last word at rx_data to the edge that loads the first word into
+  // the tx_data register, rounded up to whole core cycles.
+  function automatic int cycles_between(real from_time, real to_time);
+    real span;
+    int whole;
+    span = (to_time - from_time) / core_period;
+    whole = int'($floor(span + 0.999));
+    return whole;
+  endfunction
+
+  task automatic clear_counters();
+    for (int i = 0; i < LANES; i++) begin
+      reg_write(reg_lane(i, 0), 0);
+      reg_write(reg_lane(i, 4), 0);
+      reg_write(reg_lane(i, 8), 0);
+    end
+    reg_write(REG_REPLAY_COUNT, 0);
+    reg_write(REG_NAK_COUNT, 0);
+    reg_write(REG_DUP_COUNT, 0);
+    reg_write(REG_INIT_DROPS, 0);
+  endtask
+
+  task automatic wait_condition_far_full(input int timeout);
+    int waited;
+    waited = 0;
+    while (far.outstanding() < WINDOW && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+      if (far.outstanding() > WINDOW) fail("far end numbered past its window");
+    end
+    if (far.outstanding() != WINDOW) fail($sformatf("far-end send window not full (%0d)", far.outstanding()));
+  endtask
+
+  // WORKLOAD: full rate both ways, skew and ppm offsets
+  task automatic run_workload();
+    int window;
+    longint far_start;
+    longint dut_start;
+    longint far_count;
+    longint dut_count;
+    longint far_replays;
+    longint dut_replays;
+    real rate;
+    watchdog_cycles = 60000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "workload start");
+    cycles(1000);
+    clear_counters();
+    cycles(500);
+    window = 8192;
+    far_start = to_far.delivered;
+    dut_start = to_dut.delivered;
+    far_replays = far.replays_sent;
+    dut_replays = tx_replay_flits;
+    cycles(window);
+    far_count = to_far.delivered - far_start;
+    dut_count = to_dut.delivered - dut_start;
+    rate = ((far_count < dut_count) ? far_count : dut_count) / real'(window);
+    note($sformatf("DATA flits per cycle: %0.4f toward the far end, %0.4f toward the DUT", far_count / real'(window),
+                   dut_count / real'(window)));
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE flits_per_cycle %0.4f", rate);
+    if (far.replays_sent != far_replays || tx_replay_flits != dut_replays) fail("REPLAY flits in an error-free workload");
+    reg_expect(REG_REPLAY_COUNT, 0, "workload");
+    reg_expect(REG_DUP_COUNT, 0, "workload");
+    reg_expect(REG_ERROR_STATUS, 0, "workload");
+    for (int i = 0; i < LANES; i++) begin
+      reg_expect(reg_lane(i, 0), 0, "workload CRC errors");
+      reg_expect(reg_lane(i, 4), 0, "workload realignments");
+      reg_expect(reg_lane(i, 8), 0, "workload overflows");
+    end
+    traffic_stop();
+    wait_delivered(8000, "workload drain");
+  endtask
+
+  // LATENCY: NAK turnaround and replay start, uncontended
+  task automatic run_latency();
+    int nak_max;
+    int replay_max;
+    int n;
+    int waited;
+    watchdog_cycles = 40000;
+    show_settings();
+    traffic(0, 0, 1000000);
+    wait_link_up(4000, "latency start");
+    reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    far.control_period = 65535;
+    far.replay_timeout = 65535;
+    clear_counters();
+    tx_nak_flits = 0;
+    tx_replay_flits = 0;
+    cycles(200);
+
+    // a bad DATA flit from the far end on each lane in turn
+    nak_max = 0;
+    for (int k = 0; k < LANES; k++) begin
+      probe_seq = int'(seq_add(far.tx_next, far.link_in_queue.size()));
+      probe_lane = probe_seq % LANES;
+      probe_bad_time = -1;
+      probe_nak_time = -1;
+      probe_control_time = -1;
+      probe_replay_time = -1;
+      probe_active = 1;
+      target_to_dut_type = TYPE_DATA;
+      target_to_dut_seq = probe_seq;
+      budget_to_dut = 1;
+      traffic_to_dut = 1;
+      waited = 0;
+      while (probe_nak_time < 0 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (probe_nak_time < 0 || probe_bad_time < 0) begin
+        fail($sformatf("no NAK for the bad flit %0d on lane %0d", probe_seq, probe_lane));
+      end else begin
+        n = cycles_between(probe_bad_time, probe_nak_time);
+        note($sformatf("NAK turnaround, flit %0d on lane %0d: %0d cycles", probe_seq, probe_lane, n));
+        if (n > nak_max) nak_max = n;
+      end
+      wait_delivered(3000, "NAK probe");
+      probe_active = 0;
+      traffic_to_dut = 0;
+      cycles(150);
+    end
+
+    // a bad DATA flit from the DUT, NAKed by the far end
+    replay_max = 0;
+    for (int k = 0; k < LANES; k++) begin
+      probe_seq = -1;
+      probe_lane = -1;
+      probe_bad_time = -1;
+      probe_nak_time = -1;
+      probe_control_time = -1;
+      probe_replay_time = -1;
+      probe_active = 1;
+      target_to_far_type = TYPE_DATA;
+      target_to_far_seq = -1;
+      budget_to_far = 1;
+      traffic_to_far = 1;
+      waited = 0;
+      while (probe_replay_time < 0 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (probe_replay_time < 0 || probe_control_time < 0) begin
+        fail($sformatf("no REPLAY of %0d after the far end's NAK", probe_seq));
+      end else begin
+        n = cycles_between(probe_control_time, probe_replay_time);
+        note($sformatf("replay start, flit %0d on lane %0d: %0d cycles", probe_seq, probe_seq % LANES, n));
+        if (n > replay_max) replay_max = n;
+      end
+      wait_delivered(3000, "replay probe");
+      probe_active = 0;
+      traffic_to_far = 0;
+      cycles(150);
+    end
+
+    $display("FIGURE nak_turnaround_cycles %0d", nak_max);
+    $display("FIGURE replay_start_cycles %0d", replay_max);
+    if (nak_max > 14) fail($sformatf("NAK turnaround %0d cycles, limit 14", nak_max));
+    if (replay_max > 18) fail($sformatf("replay start %0d cycles, limit 18", replay_max));
+    reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits), "NAK CONTROL flits seen at tx_data");
+    reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY flits seen at tx_data");
+  endtask
+
+  // ERRORS: CRC errors of every flit type, skip-valued words, hunt, idle noise, lost newest flit
+  task automatic r3_case(input bit toward_dut, input int kind);
+    int burst;
+    int last;
+    int waited;
+    burst = 24;
+    clear_injection();
+    if (toward_dut) begin
+      last = int'(seq_add(far.tx_next, far.link_in_queue.size() + burst - 1));
+      target_to_dut_type = TYPE_DATA;
+      target_to_dut_seq = last;
+      if (kind == 1) begin
+        target_to_far_type = TYPE_CONTROL;
+        target_to_far_nak = 1;
+      end
+      if (kind == 3) lane_reset_on_target_to_dut = 1;
+      budget_to_dut = burst;
+      traffic_to_dut = 1;
+    end else begin
+      last = int'(seq_add(12'(session_sent_to_far), burst - 1));
+      target_to_far_type = TYPE_DATA;
+      target_to_far_seq = last;
+      if (kind == 1) begin
+        target_to_dut_type = TYPE_CONTROL;
+        target_to_dut_nak = 1;
+      end
+      if (kind == 3) lane_reset_on_target_to_far = 1;
+      budget_to_far = burst;
+      traffic_to_far = 1;
+    end
+    if (kind == 2) begin
+      waited = 0;
+      while ((toward_dut ? target_to_dut_type : target_to_far_type) >= 0 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (toward_dut) begin
+        target_to_dut_type = TYPE_REPLAY;
+        target_to_dut_seq = last;
+      end else begin
+        target_to_far_type = TYPE_REPLAY;
+        target_to_far_seq = last;
+      end
+    end
+    wait_delivered(6000, $sformatf("newest flit %0d %s, case %0d", last, toward_dut ? "toward the DUT" :
+                                   "toward the far end", kind));
+    if ((toward_dut ? target_to_dut_type : target_to_far_type) >= 0) begin
+      fail($sformatf("case %0d: the injection target was never seen", kind));
+    end
+    traffic_stop();
+    clear_injection();
+    cycles(150);
+  endtask
+
+  task automatic run_errors();
+    longint bad_base [LANES];
+    longint replay_base;
+    longint nak_base_count;
+    longint far_replays;
+    longint dut_replays;
+    bit [31:0] value;
+    bit [31:0] realign_base [LANES];
+    int lane_a;
+    int lane_b;
+    watchdog_cycles = 160000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "errors start");
+    clear_counters();
+    for (int i = 0; i < LANES; i++) bad_base[i] = rx_bad_flits[i];
+    replay_base = tx_replay_flits;
+    nak_base_count = tx_nak_flits;
+
+    // random CRC errors on DATA, REPLAY and CONTROL flits, with skip-valued payload words and CRC fields
+    payload_mode = 1;
+    rate_to_dut_data = 5000;
+    rate_to_dut_replay = 150000;
+    rate_to_dut_control = 150000;
+    rate_to_far_data = 5000;
+    rate_to_far_replay = 150000;
+    rate_to_far_control = 150000;
+    traffic(1, 1, 1000000);
+    cycles(2000);
+    clear_injection();
+    traffic_stop();
+    wait_delivered(10000, "random CRC errors");
+    payload_mode = 0;
+    cycles(1500);
+    note($sformatf("corrupted flits: %0d toward the DUT, %0d toward the far end; REPLAY flits: %0d from the DUT",
+                   injected_to_dut_bad.sum(), injected_to_far_bad.sum(), tx_replay_flits - replay_base));
+    for (int i = 0; i < LANES; i++) reg_expect(reg_lane(i, 0), 32'(rx_bad_flits[i] - bad_base[i]), "LANE_CRC_ERRORS");
+    reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits - replay_base), "REPLAY_COUNT against REPLAY flits at tx_data");
+    reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits - nak_base_count), "NAK_COUNT against NAK CONTROL flits at tx_data");
+    if (tx_skip_ones_flits == 0 || rx_skip_ones_flits == 0 || tx_crc_ones_flits == 0 || rx_crc_ones_flits == 0) begin
+      fail($sformatf("skip-valued flits not seen (%0d %0d %0d %0d)", tx_skip_ones_flits, rx_skip_ones_flits,
+                     tx_crc_ones_flits, rx_crc_ones_flits));
+    end
+
+    // a corrupted skip word at full rate: four bad flits, hunt, realignment
+    lane_a = rng.below(LANES);
+    lane_b = rng.below(LANES);
+    for (int i = 0; i < LANES; i++) reg_read(reg_lane(i, 4), realign_base[i]);
+    far_replays = far.realigns[lane_b];
+    traffic(1, 1, 1000000);
+    cycles(200);
+    skip_corrupt_to_dut[lane_a] = 1;
+    skip_corrupt_to_far[lane_b] = 1;
+    cycles(3000);
+    traffic_stop();
+    wait_delivered(12000, "corrupted skip word");
+    reg_read(reg_lane(lane_a, 4), value);
+    if (value == realign_base[lane_a]) fail($sformatf("lane %0d did not enter hunt after a corrupted skip word", lane_a));
+    if (far.realigns[lane_b] == far_replays) fail("far end did not realign after a corrupted skip word");
+    for (int i = 0; i < LANES; i++) begin
+      if (i != lane_a) reg_expect(reg_lane(i, 4), realign_base[i], "LANE_REALIGNS of an undisturbed lane");
+    end
+
+    // noise on idle lanes, then traffic with no false loss
+    cycles(1200);
+    far_replays = far.replays_sent;
+    dut_replays = tx_replay_flits;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < LANES; i++) begin
+        skip_corrupt_to_dut[i] = 1;
+        skip_corrupt_to_far[i] = 1;
+      end
+      cycles(200);
+    end
+    cycles(800);
+    traffic(1, 1, 300000);
+    cycles(1500);
+    traffic_stop();
+    wait_delivered(6000, "idle-lane noise");
+    if (far.replays_sent - far_replays > LANES || tx_replay_flits - dut_replays > LANES) begin
+      fail($sformatf("idle-lane noise led to %0d and %0d REPLAY flits", far.replays_sent - far_replays,
+                     tx_replay_flits - dut_replays));
+    end
+    cycles(1000);
+
+    // the newest flit lost: corrupted, its NAK lost, its REPLAY lost, a lane reset while on the lane
+    for (int kind = 0; kind < 4; kind++) begin
+      r3_case(1, kind);
+      r3_case(0, kind);
+    end
+  endtask
+
+  // STALL: credit stalls until the send window is full, wrap, maximum skew on one lane
+  task automatic run_stall();
+    longint far_replays;
+    longint dut_replays;
+    bit [31:0] value;
+    int waited;
+    watchdog_cycles = 90000;
+    pick_skews(0, 0);
+    skew_to_far[rng.below(LANES)] = 64;
+    skew_to_dut[rng.below(LANES)] = 64;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "stall start");
+    cycles(800);
+
+    // the DUT's protocol layer withholds link_out credits
+    far_replays = far.replays_sent;
+    dut_replays = tx_replay_flits;
+    dut_out_stall = 1;
+    wait_condition_far_full(6000);
+    cycles(600);
+    reg_read(REG_RX_POINTERS, value);
+    if (seq_diff(value[27:16], value[11:0]) != WINDOW - 1) begin
+      fail($sformatf("RX_POINTERS %h with the reorder window full", value));
+    end
+    dut_out_stall = 0;
+    cycles(1500);
+    note($sformatf("%0d REPLAY flits from the far end during the DUT's credit stall", far.replays_sent - far_replays));
+
+    // the far end's protocol layer withholds credits
+    far_out_stall = 1;
+    waited = 0;
+    while (seq_diff(far.highest, far.drain) != WINDOW - 1 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(600);
+    reg_read(REG_TX_POINTERS, value);
+    if (seq_diff(value[11:0], value[27:16]) != WINDOW) fail($sformatf("TX_POINTERS %h with the send window full", value));
+    far_out_stall = 0;
+    cycles(1500);
+    if (tx_replay_flits != dut_replays) fail($sformatf("%0d REPLAY flits from the DUT during the far end's credit stall",
+                                                        tx_replay_flits - dut_replays));
+    reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY_COUNT after the credit stalls");
+
+    // a sequence wrap in each direction
+    waited = 0;
+    while ((to_far.delivered < RING + 500 || to_dut.delivered < RING + 500) && waited < 30000) begin
+      cycles(100);
+      waited += 100;
+    end
+    traffic_stop();
+    wait_delivered(8000, "stall end");
+    if (to_far.delivered < RING || to_dut.delivered < RING) fail("sequence numbers did not wrap");
+  endtask
+
+  // RESETS
+  task automatic check_defaults(input string what);
+    reg_expect(REG_ACK_STEP, 256, what);
+    reg_expect(REG_REPLAY_TIMEOUT, 1024, what);
+    reg_expect(REG_CONTROL_PERIOD, 1024, what);
+    reg_expect(REG_INIT_DROPS, 0, what);
+    reg_expect(REG_ERROR_STATUS, 0, what);
+  endtask
+
+  task automatic expect_progress(input int length, input string what);
+    longint far_start;
+    longint dut_start;
+    far_start = to_far.delivered;
+    dut_start = to_dut.delivered;
+    cycles(length);
+    if ((traffic_to_far && to_far.delivered == far_start) || (traffic_to_dut && to_dut.delivered == dut_start)) begin
+      fail($sformatf("%s: no flits delivered in %0d cycles", what, length));
+    end
+  endtask
+
+  task automatic presetn_pulse(input real offset);
+    #(offset);
+    preset_hold = 1;
+    repeat (4) @(posedge pclk);
+    #(pclk_period * 0.2);
+    preset_hold = 0;
+    #0.000001;
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit slave_error;
+    bit done;
+    real reset_time;
+    real done_time;
+    int lane;
+    watchdog_cycles = 200000;
+    show_settings();
+    traffic(1, 1, 600000);
+    wait_link_up(4000, "resets start");
+    cycles(500);
+
+    // core reset of the DUT alone in mid-traffic, junk on link_in during it, an APB read right after it
+    note("core reset of the DUT alone in mid-traffic, junk on link_in during it, an APB read right after it");
+    reg_write(REG_ACK_STEP, 100);
+    reg_write(REG_REPLAY_TIMEOUT, 3000);
+    junk_in_reset = 1;
+    dut_core_reset(64);
+    junk_in_reset = 0;
+    apb_access(0, REG_ACK_STEP, 0, 1, value, slave_error, done);
+    if (!done || slave_error || value != 256) fail($sformatf("APB read after core reset: %h (error %0d)", value, slave_error));
+    wait_link_up(6000, "after core reset");
+    check_defaults("after core reset");
+    expect_progress(800, "after core reset");
+
+    // the far end's own reset in mid-traffic
+    note("the far end's own reset in mid-traffic");
+    to_far.last_gap = 0;
+    far_reset(64, 32'h0);
+    wait_link_up(6000, "after far-end reset");
+    expect_progress(1000, "after far-end reset");
+    reg_read(REG_INIT_DROPS, value);
+    if (value < to_far.last_gap || value > to_far.last_gap + 700) begin
+      fail($sformatf("INIT_DROPS %0d after a far-end reset that lost %0d flits", value, to_far.last_gap));
+    end
+    note($sformatf("far-end reset: INIT_DROPS %0d, flits lost toward the far end %0d", value, to_far.last_gap));
+
+    // exact INIT_DROPS: the far end never drains in its session
+    note("exact INIT_DROPS: the far end never drains in its session");
+    traffic_stop();
+    wait_delivered(8000, "before the exact drop count");
+    far_out_stall = 1;
+    far_reset(64, SKIP_WORD);
+    wait_link_up(6000, "stalled far end");
+    reg_write(REG_INIT_DROPS, 0);
+    budget_to_far = 300;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    cycles(800);
+    to_far.last_gap = 0;
+    far_reset(64, SKIP_WORD);
+    far_out_stall = 0;
+    wait_link_up(6000, "after the stalled far end's reset");
+    reg_expect(REG_INIT_DROPS, 300, "INIT_DROPS after dropping 300 unacknowledged flits");
+    traffic(1, 1, 600000);
+    expect_progress(1000, "after the exact drop count");
+    if (to_far.last_gap != 300) fail($sformatf("%0d flits lost at the far-end reset, expected 300", to_far.last_gap));
+
+    // rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles
+    note("rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles");
+    for (int k = 0; k < 8; k++) begin
+      lane = k % LANES;
+      @(posedge core_clk);
+      #(rx_period[lane] * (0.1 + 0.37 * k));
+      lane_reset_hold[lane] = 1;
+      #(rx_period[lane] * 16.3);
+      lane_reset_hold[lane] = 0;
+      cycles(200);
+    end
+    expect_progress(800, "after lane resets");
+
+    // rx_rst_n while the lane clock is stopped
+    note("rx_rst_n while the lane clock is stopped");
+    for (int k = 0; k < 2; k++) begin
+      lane = rng.below(LANES);
+      rx_clock_run[lane] = 0;
+      #(rx_period[lane] * 2);
+      lane_reset_hold[lane] = 1;
+      #(40.0);
+      rx_clock_run[lane] = 1;
+      #(rx_period[lane] * 16.3);
+      lane_reset_hold[lane] = 0;
+      cycles(300);
+    end
+    traffic_stop();
+    wait_delivered(12000, "after lane resets");
+    traffic(1, 1, 600000);
+
+    // presetn during an APB write, stepped over the handshake; an access in the first cycle after it
+    note("presetn during an APB write, stepped over the handshake; an access in the first cycle after it");
+    reg_write(REG_ACK_STEP, 150);
+    previous = 150;
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(1, REG_ACK_STEP, 32'(200 + k), 0, value, slave_error, done);
+        begin
+          @(posedge pclk);
+          presetn_pulse(pclk_period * (0.3 + 0.6 * k));
+        end
+      join
+      apb_access(0, REG_ACK_STEP, 0, 1, value, slave_error, done);
+      if (!done || slave_error || (value != previous && value != 200 + k)) begin
+        fail($sformatf("presetn step %0d: ACK_STEP reads %0d, expected %0d or %0d", k, value, previous, 200 + k));
+      end
+      reg_write(REG_ACK_STEP, 32'(300 + k));
+      reg_expect(REG_ACK_STEP, 32'(300 + k), "write after presetn");
+      previous = 300 + k;
+    end
+    expect_progress(500, "after presetn steps");
+
+    // core reset during an APB write, stepped over the handshake
+    note("core reset during an APB write, stepped over the handshake");
+    for (int k = 0; k < 3; k++) begin
+      reset_time = -1;
+      done_time = -1;
+      fork
+        begin
+          apb_access(1, REG_REPLAY_TIMEOUT, 32'(2000 + k), 0, value, slave_error, done);
+          done_time = $realtime;
+        end
+        begin
+          @(posedge pclk);
+          #(pclk_period * (0.2 + 1.1 * k));
+          reset_time = $realtime;
+          dut_core_reset(64);
+        end
+      join
+      if (!done) fail($sformatf("core reset step %0d: APB write did not complete", k));
+      reg_read(REG_REPLAY_TIMEOUT, value);
+      if (done_time > reset_time && value != 2000 + k) begin
+        fail($sformatf("core reset step %0d: write completed after the reset but REPLAY_TIMEOUT is %0d", k, value));
+      end
+      if (done_time <= reset_time && value != 1024) begin
+        fail($sformatf("core reset step %0d: write completed before the reset but REPLAY_TIMEOUT is %0d", k, value));
+      end
+      wait_link_up(6000, "after core reset during APB");
+    end
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    expect_progress(1000, "after core resets during APB");
+
+    // every reset together in mid-traffic, at minimum lengths, with accesses right after
+    note("every reset together in mid-traffic, at minimum lengths, with accesses right after");
+    junk_in_reset = 1;
+    reset_all(1);
+    junk_in_reset = 0;
+    apb_access(0, REG_CONTROL_PERIOD, 0, 1, value, slave_error, done);
+    if (!done || slave_error || value != 1024) fail($sformatf("APB read after all resets: %h", value));
+    wait_link_up(6000, "after all resets");
+    check_defaults("after all resets");
+    expect_progress(800, "after all resets");
+
+    // a duplicate REPLAY while the original waits at the drain
+    note("a duplicate REPLAY while the original waits at the drain");
+    traffic_stop();
+    wait_delivered(8000, "before duplicate replays");
+    dut_out_stall = 1;
+    budget_to_dut = 300;
+    rate_to_dut = 1000000;
+    traffic_to_dut = 1;
+    cycles(800);
+    for (int k = 0; k < 300; k++) void'(far.force_replay(seq_add(far.base, k)));
+    cycles(800);
+    dut_out_stall = 0;
+    for (int k = 0; k < 100; k++) begin
+      dut_out_credit_limit = 1;
+      void'(far.force_replay(seq_add(far.base, k % 5)));
+      cycles(8 + k % 13);
+    end
+    dut_out_credit_limit = -1;
+    traffic(1, 1, 1000000);
+    cycles(2400);
+    traffic_stop();
+    wait_delivered(8000, "after duplicate replays");
+
+    // old flits on a slow lane after a far-end reset
+    note("old flits on a slow lane after a far-end reset");
+    cycles(300);
+    pick_skews(0, 0);
+    lane = rng.below(LANES);
+    skew_to_dut[lane] = 64;
+    skew_to_far[(lane + 3) % LANES] = 64;
+    cycles(300);
+    traffic(1, 1, 1000000);
+    cycles(800);
+    far_reset(64, SKIP_WORD);
+    wait_link_up(6000, "far-end reset with a slow lane");
+    expect_progress(800, "after far-end reset with a slow lane");
+    dut_core_reset(64);
+    wait_link_up(6000, "core reset with a slow lane");
+    expect_progress(800, "after core reset with a slow lane");
+    traffic_stop();
+    wait_delivered(8000, "resets end");
+  endtask
+
+  task automatic clear_trial(input int offset, output bit [31:0] value);
+    reg_write(reg_lane(0, 0), 0);
+    cycles(40);
+    @(posedge pclk);
+    fork
+      reg_write(reg_lane(0, 0), 0);
+      begin
+        cycles(offset);
+        skip_corrupt_to_dut[0] = 1;
+      end
+    join
+    cycles(skew_to_dut[0] + 40);
+    reg_read(reg_lane(0, 0), value);
+    if (value > 1) fail($sformatf("clear against an increment: LANE_CRC_ERRORS reads %0d", value));
+  endtask
+
+  // APB: every register
+  task automatic run_apb();
+    bit [31:0] value;
+    bit [31:0] saved;
+    bit slave_error;
+    bit done;
+    longint replay_base;
+    longint nak_base_count;
+    longint rx_replay_base;
+    longint start;
+    int results [8];
+    int low;
+    int high;
+    bit [11:0] unmapped [$];
+    watchdog_cycles = 150000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "apb start");
+
+    // identity and reset values
+    reg_expect(REG_ID, {24'h4F474D, 8'(LANES)}, "ID");
+    check_defaults("reset values");
+    reg_expect(REG_REPLAY_COUNT, 0, "reset value");
+    reg_expect(REG_NAK_COUNT, 0, "reset value");
+    reg_expect(REG_DUP_COUNT, 0, "reset value");
+    reg_expect(REG_TX_POINTERS, 0, "TX_POINTERS before traffic");
+    reg_expect(REG_RX_POINTERS, {4'h0, 12'd4095, 16'h0}, "RX_POINTERS before traffic");
+    for (int i = 0; i < LANES; i++) begin
+      reg_expect(reg_lane(i, 0), 0, "LANE_CRC_ERRORS reset value");
+      reg_expect(reg_lane(i, 8), 0, "LANE_OVERFLOWS reset value");
+    end
+
+    // read-write registers and their widths
+    reg_write(REG_ACK_STEP, 32'hFFFF_FFFF);
+    reg_expect(REG_ACK_STEP, 32'h0000_0FFF, "ACK_STEP width");
+    reg_write(REG_ACK_STEP, 32'h0000_0123);
+    reg_expect(REG_ACK_STEP, 32'h0000_0123, "ACK_STEP");
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, "REPLAY_TIMEOUT width");
+    reg_write(REG_CONTROL_PERIOD, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL_PERIOD, 32'h0000_FFFF, "CONTROL_PERIOD width");
+    reg_write(REG_CONTROL_PERIOD, 32'h0000_0ABC);
+    reg_expect(REG_CONTROL_PERIOD, 32'h0000_0ABC, "CONTROL_PERIOD");
+
+    // paddr[1:0] is ignored
+    for (int k = 1; k < 4; k++) reg_expect(12'(REG_ACK_STEP + k), 32'h0000_0123, "ACK_STEP with paddr[1:0] set");
+
+    // read-only registers: pslverr and no effect
+    unmapped = '{REG_ID, REG_LINK_STATUS, REG_TX_POINTERS, REG_RX_POINTERS};
+    foreach (unmapped[k]) begin
+      reg_read(unmapped[k], saved);
+      apb_access(1, unmapped[k], 32'hFFFF_FFFF, 0, value, slave_error, done);
+      if (!done || !slave_error) fail($sformatf("write to read-only %h gave no pslverr", unmapped[k]));
+      reg_expect(unmapped[k], saved, "read-only register after a write");
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h030, 12'h034, 12'h0FC, 12'h0F0, 12'h10C, 12'h11C, 12'h200, 12'h7FC, 12'hFFC,
+                 12'(12'h100 + 16 * LANES), 12'(12'h104 + 16 * LANES), 12'(12'h108 + 16 * LANES)};
+    foreach (unmapped[k]) begin
+      apb_access(0, unmapped[k], 0, 0, value, slave_error, done);
+      if (!done || !slave_error || value != 0) fail($sformatf("read of unmapped %h: data %h, pslverr %0d", unmapped[k],
+                                                              value, slave_error));
+      apb_access(1, unmapped[k], 32'h0000_0001, 0, value, slave_error, done);
+      if (!done || !slave_error) fail($sformatf("write to unmapped %h gave no pslverr", unmapped[k]));
+    end
+    reg_expect(REG_ACK_STEP, 32'h0000_0123, "ACK_STEP after unmapped writes");
+    reg_expect(REG_CONTROL_PERIOD, 32'h0000_0ABC, "CONTROL_PERIOD after unmapped writes");
+    reg_write(REG_ACK_STEP, 256);
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    reg_write(REG_CONTROL_PERIOD, 1024);
+
+    // pointers after traffic
+    budget_to_far = 1000;
+    budget_to_dut = 1000;
+    rate_to_far = 1000000;
+    rate_to_dut = 1000000;
+    traffic_to_far = 1;
+    traffic_to_dut = 1;
+    wait_delivered(6000, "pointer traffic");
+    traffic_stop();
+    cycles(1300);
+    reg_expect(REG_TX_POINTERS, {4'h0, 12'd1000, 4'h0, 12'd1000}, "TX_POINTERS after 1000 flits");
+    reg_expect(REG_RX_POINTERS, {4'h0, 12'd999, 4'h0, 12'd1000}, "RX_POINTERS after 1000 flits");
+
+    // ACK_STEP: 0 acts as 1, so every drained flit asks for a CONTROL
+    for (int step = 0; step < 3; step++) begin
+      reg_write(REG_ACK_STEP, (step == 2) ? 256 : step);
+      reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
+      cycles(100);
+      start = tx_control_flits;
+      for (int k = 0; k < 20; k++) begin
+        budget_to_dut = 1;
+        traffic_to_dut = 1;
+        cycles(25);
+      end
+      traffic_stop();
+      cycles(200);
+      if (step < 2 && tx_control_flits - start < 15) fail($sformatf("ACK_STEP %0d: %0d CONTROL flits for 20 flits", step,
+                                                                    tx_control_flits - start));
+      if (step == 2 && tx_control_flits - start > 2) fail($sformatf("ACK_STEP 256: %0d CONTROL flits for 20 flits",
+                                                                    tx_control_flits - start));
+    end
+
+    // CONTROL_PERIOD
+    reg_write(REG_CONTROL_PERIOD, 100);
+    cycles(300);
+    start = tx_control_flits;
+    cycles(1000);
+    if (tx_control_flits - start < 8 || tx_control_flits - start > 12) begin
+      fail($sformatf("CONTROL_PERIOD 100: %0d CONTROL flits in 1000 cycles", tx_control_flits - start));
+    end
+    reg_write(REG_CONTROL_PERIOD, 1024);
+    start = tx_control_flits;
+    cycles(1100);
+    if (tx_control_flits - start < 1 || tx_control_flits - start > 2) begin
+      fail($sformatf("CONTROL_PERIOD 1024: %0d CONTROL flits in 1100 cycles", tx_control_flits - start));
+    end
+
+    // REPLAY_TIMEOUT: the newest flit lost on a lane reset, so the timer replays
+    reg_write(REG_REPLAY_TIMEOUT, 64);
+    clear_injection();
+    lane_reset_on_target_to_far = 1;
+    target_to_far_type = TYPE_DATA;
+    target_to_far_seq = int'(seq_add(12'(session_sent_to_far), 9));
+    replay_base = tx_replay_flits;
+    budget_to_far = 10;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    start = cycle;
+    while (tx_replay_flits == replay_base && cycle - start < 2000) cycles(1);
+    if (cycle - start > 300) fail($sformatf("REPLAY_TIMEOUT 64: first REPLAY flit %0d cycles after the burst", cycle - start));
+    wait_delivered(4000, "REPLAY_TIMEOUT 64");
+    traffic_stop();
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    clear_injection();
+    cycles(1300);
+
+    // counters: exact counts, any write clears
+    clear_counters();
+    replay_base = tx_replay_flits;
+    nak_base_count = tx_nak_flits;
+    for (int i = 0; i < LANES; i++) rx_bad_flits[i] = 0;
+    rate_to_dut_data = 40000;
+    rate_to_far_data = 40000;
+    traffic(1, 1, 500000);
+    cycles(1500);
+    traffic_stop();
+    clear_injection();
+    wait_delivered(8000, "counter traffic");
+    cycles(1300);
+    for (int i = 0; i < LANES; i++) reg_expect(reg_lane(i, 0), 32'(rx_bad_flits[i]), "LANE_CRC_ERRORS");
+    reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits - replay_base), "REPLAY_COUNT");
+    reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits - nak_base_count), "NAK_COUNT");
+
+    // DUP_COUNT: REPLAY copies of flits that wait at the drain
+    reg_write(REG_DUP_COUNT, 32'h1234);
+    reg_expect(REG_DUP_COUNT, 0, "DUP_COUNT after a write");
+    rx_replay_base = rx_replay_flits;
+    // the DUT still holds up to LINK_CAPACITY credits, so the copies are of the last 20 of 80 flits
+    dut_out_stall = 1;
+    budget_to_dut = 80;
+    rate_to_dut = 1000000;
+    traffic_to_dut = 1;
+    cycles(600);
+    for (int k = 0; k < 20; k++) void'(far.force_replay(seq_add(far.tx_next, k - 20)));
+    cycles(600);
+    dut_out_stall = 0;
+    wait_delivered(3000, "duplicate count");
+    reg_read(REG_DUP_COUNT, value);
+    if (value < 20 || value > rx_replay_flits - rx_replay_base) begin
+      fail($sformatf("DUP_COUNT %0d after 20 duplicate REPLAY flits (%0d REPLAY flits in all)", value,
+                     rx_replay_flits - rx_replay_base));
+    end
+
+    // any write clears a counter
+    for (int i = 0; i < LANES; i++) begin
+      reg_write(reg_lane(i, 0), 32'hFFFF_FFFF);
+      reg_expect(reg_lane(i, 0), 0, "LANE_CRC_ERRORS after a write");
+    end
+    reg_write(REG_REPLAY_COUNT, 32'h5);
+    reg_expect(REG_REPLAY_COUNT, 0, "REPLAY_COUNT after a write");
+    reg_write(REG_NAK_COUNT, 32'h0);
+    reg_expect(REG_NAK_COUNT, 0, "NAK_COUNT after a write");
+
+    // a clear meeting an increment: the counter keeps the increment, so it reads 0 when the bad flit
+    // comes before the clear and 1 after it, switching once; the switch is found by bisection
+    low = 0;
+    high = 160;
+    clear_trial(low, value);
+    if (value != 0) fail($sformatf("clear against an increment: %0d with the bad flit well before the clear", value));
+    clear_trial(high, value);
+    if (value != 1) fail($sformatf("clear against an increment: %0d with the bad flit well after the clear", value));
+    while (high - low > 1) begin
+      clear_trial((low + high) / 2, value);
+      if (value == 0) low = (low + high) / 2;
+      else high = (low + high) / 2;
+    end
+    for (int k = 0; k < 8; k++) begin
+      clear_trial(low - 3 + k, value);
+      results[k] = int'(value);
+      if (results[k] != ((low - 3 + k >= high) ? 1 : 0)) begin
+        fail($sformatf("clear against an increment: offset %0d reads %0d, switch found between %0d and %0d",
+                       low - 3 + k, value, low, high));
+      end
+    end
+
+    // link_out credit overflow: sticky, write 1 to clear
+    reg_expect(REG_ERROR_STATUS, 0, "ERROR_STATUS before overflow");
+    extra_credit_pulses = 40;
+    cycles(100);
+    reg_expect(REG_ERROR_STATUS, 1, "ERROR_STATUS after more than 63 credits");
+    reg_write(REG_ERROR_STATUS, 0);
+    reg_expect(REG_ERROR_STATUS, 1, "ERROR_STATUS after writing 0");
+    reg_write(REG_ERROR_STATUS, 1);
+    reg_expect(REG_ERROR_STATUS, 0, "ERROR_STATUS after writing 1");
+
+    // the DUT now holds more credits than the bench gave, so the core is reset before more traffic
+    dut_core_reset(64);
+    wait_link_up(6000, "after the overflow");
+    check_defaults("after core reset");
+    traffic(1, 1, 1000000);
+    cycles(500);
+    traffic_stop();
+    wait_delivered(6000, "apb end");
+  endtask
+
+  // LANES 6: sequence wraps with errors, no false NAK
+  task automatic run_lanes6();
+    longint far_start;
+    longint dut_start;
+    longint start_cycle;
+    watchdog_cycles = 200000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "lanes start");
+    data_only_errors = 1;
+    rate_to_dut_data = 4000;
+    rate_to_far_data = 4000;
+    nak_check_enable = 1;
+    far_start = to_far.delivered;
+    dut_start = to_dut.delivered;
+    start_cycle = cycle;
+    while ((to_far.delivered - far_start < 3 * RING + 300 || to_dut.delivered - dut_start < 3 * RING + 300) &&
+           cycle - start_cycle < 60000) begin
+      cycles(100);
+    end
+    note($sformatf("%0d and %0d flits in %0d cycles, %0d NAK CONTROL flits from the DUT, %0d false", to_far.delivered -
+                   far_start, to_dut.delivered - dut_start, cycle - start_cycle, tx_nak_flits, false_naks));
+    if (to_dut.delivered - dut_start < 3 * RING) fail("fewer than three sequence wraps toward the DUT");
+    if (tx_nak_flits == 0) fail("no NAK from the DUT in the wrap run");
+    nak_check_enable = 0;
+    clear_injection();
+    rate_to_dut_data = 4000;
+    rate_to_dut_replay = 100000;
+    rate_to_dut_control = 100000;
+    rate_to_far_data = 4000;
+    rate_to_far_replay = 100000;
+    rate_to_far_control = 100000;
+    cycles(3000);
+    clear_injection();
+    traffic_stop();
+    wait_delivered(10000, "lanes end");
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    core_reset_hold = 1;
+    preset_hold = 1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 0;
+    pwdata = 0;
+    link_in_valid = 0;
+    link_in_data = 0;
+    link_out_credit = 0;
+    errors = 0;
+    cycle = 0;
+    clocks_started = 0;
+    outputs_defined = 0;
+    core_reset_cycles = 0;
+    preset_cycles = 0;
+    far_held = 1;
+    far_reset_word = SKIP_WORD;
+    far_out_stall = 0;
+    dut_out_stall = 0;
+    dut_out_credit_limit = -1;
+    extra_credit_pulses = 0;
+    junk_in_reset = 0;
+    payload_mode = 0;
+    traffic_to_far = 0;
+    traffic_to_dut = 0;
+    budget_to_far = -1;
+    budget_to_dut = -1;
+    id_to_far = 0;
+    id_to_dut = 0;
+    pattern_index_to_far = 0;
+    pattern_index_to_dut = 0;
+    session_sent_to_far = 0;
+    link_in_credits = 0;
+    out_outstanding = 0;
+    out_owed = 0;
+    delivered_to_dut = 0;
+    probe_active = 0;
+    nak_check_enable = 0;
+    false_naks = 0;
+    tx_data_flits = 0;
+    tx_replay_flits = 0;
+    tx_control_flits = 0;
+    tx_nak_flits = 0;
+    tx_init_flits = 0;
+    rx_replay_flits = 0;
+    rx_skip_ones_flits = 0;
+    tx_skip_ones_flits = 0;
+    tx_crc_ones_flits = 0;
+    rx_crc_ones_flits = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_reset_hold[i] = 1;
+      far_lane_hold[i] = 0;
+      to_far_write[i] = 0;
+      for (int k = 0; k < RING_SIZE; k++) to_far_ring[i][k] = SKIP_WORD;
+      tx_aligner[i] = new();
+      tx_assembler[i] = new();
+      rx_aligner[i] = new();
+      rx_assembler[i] = new();
+      inject_aligner[i] = new();
+      tx_run_length[i] = 0;
+      tx_starting[i] = 1;
+      rx_bad_flits[i] = 0;
+      injected_to_dut_bad[i] = 0;
+      injected_to_far_bad[i] = 0;
+      corrupt_in_row_to_dut[i] = 0;
+      corrupt_in_row_to_far[i] = 0;
+      inject_position[i] = 0;
+      inject_now[i] = 0;
+    end
+    for (int s = 0; s < RING; s++) begin
+      dut_data_seen[s] = 0;
+      corrupted_to_dut[s] = 0;
+    end
+    last_target_seq = -1;
+    clear_injection();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.66667;
+    pclk_period = 10.0;
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    far = new("far end", LANES);
+    // The far end must not set the throughput figure itself. Its lanes run on the rx clocks, in any phase,
+    // so it has four data holding registers per lane, numbers up to one flit per lane a cycle, and puts
+    // CONTROL flits on the lanes in turn (ack requests every 256 flits would otherwise always find the same
+    // lane at a flit boundary).
+    far.numbers_per_cycle = LANES;
+    far.hold_depth = 4;
+    far.control_rotation = 1;
+    far.lost_from_drain = 1;
+    far.confirm_monotonic = 1;
+    to_far = new("toward the far end");
+    to_dut = new("toward the DUT");
+    watchdog_cycles = 400000;
+
+    begin
+      flit_t f;
+      for (int k = 0; k < 8; k++) begin
+        f = make_flit(4'(rng.range(1, 4)), 12'(rng.word()), rng.payload());
+        if (flit_crc(f) != flit_crc_serial(f)) fail("CRC table does not match the bit-serial CRC");
+      end
+    end
+
+    pick_clocks();
+    pick_skews(64, 1);
+    note($sformatf("run %s seed %0d, core period %0.5f ns", test_name, seed, core_period));
+    clocks_started = 1;
+
+    // power-on: every reset together at its minimum length, from whatever state the design starts in
+    fork
+      begin
+        repeat (64) @(posedge core_clk);
+        #(core_period * 0.4);
+        core_reset_hold = 0;
+        far.reset();
+        far_held = 0;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #(pclk_period * 0.2);
+        preset_hold = 0;
+        #0.000001;
+      end
+      begin
+        #(core_period * 17.9);
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+      end
+    join
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "errors": run_errors();
+      "stall": run_stall();
+      "resets": run_resets();
+      "apb": run_apb();
+      "lanes6": run_lanes6();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    note($sformatf("flits delivered: %0d to the far end, %0d to the DUT; errors %0d", to_far.delivered,
+                   to_dut.delivered, errors));
+    if (to_far.errors + to_dut.errors > 0 && errors == 0) fail("scoreboard errors");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,977 @@
+`timescale 1ns/1fs
+package ogma_ref_pkg;
+
+  // FLIT FORMAT
+  localparam bit [31:0] SKIP_WORD = 32'hFFFF_FFFF;
+  localparam bit [3:0] TYPE_DATA = 4'h1;
+  localparam bit [3:0] TYPE_REPLAY = 4'h2;
+  localparam bit [3:0] TYPE_CONTROL = 4'h3;
+  localparam bit [3:0] TYPE_INIT = 4'h4;
+  localparam int RING = 4096;
+  localparam int WINDOW = 2048;
+  localparam int MAX_LANES = 8;
+  localparam int SKIP_SPACING = 1016;
+
+  typedef struct packed {
+    bit [3:0] ftype;
+    bit [11:0] seq;
+    bit [223:0] payload;
+  } flit_t;
+
+  // one word leaving a transmit lane, with what it belongs to
+  typedef struct {
+    bit [31:0] word;
+    bit in_flit;
+    int position;
+    flit_t flit;
+  } lane_word_t;
+
+  function automatic bit type_valid(bit [3:0] flit_type);
+    return flit_type inside {TYPE_DATA, TYPE_REPLAY, TYPE_CONTROL, TYPE_INIT};
+  endfunction
+
+  function automatic bit [11:0] seq_add(bit [11:0] a, int b);
+    return 12'(int'(a) + b);
+  endfunction
+
+  function automatic int seq_diff(bit [11:0] a, bit [11:0] b);
+    return int'(12'(a - b));
+  endfunction
+
+  // (b - a) mod 4096 in 1..2047
+  function automatic bit seq_before(bit [11:0] a, bit [11:0] b);
+    int d;
+    d = seq_diff(b, a);
+    return d >= 1 && d < WINDOW;
+  endfunction
+
+  // CRC-16
+  bit [15:0] crc_table [256];
+  bit crc_table_ready = 0;
+
+  function automatic void crc_table_build();
+    bit [15:0] value;
+    for (int b = 0; b < 256; b++) begin
+      value = 16'(b) << 8;
+      for (int k = 0; k < 8; k++) begin
+        value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+      end
+      crc_table[b] = value;
+    end
+    crc_table_ready = 1;
+  endfunction
+
+  function automatic bit [239:0] crc_bits(flit_t f);
+    return {f.ftype, f.seq, f.payload[15:0], f.payload[47:16], f.payload[79:48], f.payload[111:80],
+            f.payload[143:112], f.payload[175:144], f.payload[207:176], f.payload[223:208]};
+  endfunction
+
+  function automatic bit [15:0] flit_crc(flit_t f);
+    bit [239:0] bits;
+    bit [15:0] crc;
+    if (!crc_table_ready) crc_table_build();
+    bits = crc_bits(f);
+    crc = 16'hFFFF;
+    for (int k = 29; k >= 0; k--) begin
+      crc = {crc[7:0], 8'h00} ^ crc_table[crc[15:8] ^ bits[8*k +: 8]];
+    end
+    return crc;
+  endfunction
+
+  // bit-serial form, used once to check the table
+  function automatic bit [15:0] flit_crc_serial(flit_t f);
+    bit [239:0] bits;
+    bit [15:0] crc;
+    bit feedback;
+    bits = crc_bits(f);
+    crc = 16'hFFFF;
+    for (int k = 239; k >= 0; k--) begin
+      feedback = crc[15] ^ bits[k];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] flit_word(flit_t f, bit [15:0] crc, int index);
+    if (index == 0) return {f.ftype, f.seq, f.payload[15:0]};
+    if (index == 7) return {f.payload[223:208], crc};
+    return f.payload[16 + 32 * (index - 1) +: 32];
+  endfunction
+
+  function automatic flit_t make_flit(bit [3:0] flit_type, bit [11:0] seq, bit [223:0] payload);
+    flit_t f;
+    f.ftype = flit_type;
+    f.seq = seq;
+    f.payload = payload;
+    return f;
+  endfunction
+
+  // CONTROL PAYLOAD
+  typedef struct {
+    bit [11:0] cum_ack;
+    bit [11:0] highest;
+    bit [11:0] nak_base;
+    bit [63:0] nak_map;
+    bit [7:0] lane_open;
+    bit [3:0] session;
+  } control_t;
+
+  function automatic bit [223:0] control_pack(control_t c);
+    bit [223:0] p;
+    p = '0;
+    p[11:0] = c.cum_ack;
+    p[23:12] = c.highest;
+    p[35:24] = c.nak_base;
+    p[99:36] = c.nak_map;
+    p[107:100] = c.lane_open;
+    p[111:108] = c.session;
+    return p;
+  endfunction
+
+  function automatic control_t control_unpack(bit [223:0] p);
+    control_t c;
+    c.cum_ack = p[11:0];
+    c.highest = p[23:12];
+    c.nak_base = p[35:24];
+    c.nak_map = p[99:36];
+    c.lane_open = p[107:100];
+    c.session = p[111:108];
+    return c;
+  endfunction
+
+  // PSEUDO-RANDOM NUMBERS
+  // The bench draws from its own generator so that a seed gives the same run in every simulator.
+  class Rng;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) state = 64'h1;
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] value;
+      value = next();
+      return value[63:32];
+    endfunction
+
+    // 0 .. n-1
+    function int below(int n);
+      if (n <= 1) return 0;
+      return int'(word() % 32'(n));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    // true with probability ppm / 1e6
+    function bit chance(int ppm);
+      return below(1000000) < ppm;
+    endfunction
+
+    function bit [223:0] payload();
+      bit [223:0] p;
+      for (int k = 0; k < 7; k++) p[32*k +: 32] = word();
+      return p;
+    endfunction
+  endclass
+
+  // LANE RECEIVE FRONT END
+  // Alignment as the specification states it: in hunt a skip word aligns the lane, and while aligned a
+  // skip is looked for only where a word 0 is due.
+  class LaneAligner;
+    bit hunt;
+    int position;
+
+    function new();
+      hunt = 1;
+      position = 0;
+    endfunction
+
+    function void enter_hunt();
+      hunt = 1;
+      position = 0;
+    endfunction
+
+    // 1 when the word is a flit word; first marks word 0
+    function bit take(bit [31:0] w, output bit first);
+      first = 0;
+      if (hunt) begin
+        if (w == SKIP_WORD) begin
+          hunt = 0;
+          position = 0;
+        end
+        return 0;
+      end
+      if (position == 0) begin
+        if (w == SKIP_WORD) return 0;
+        first = 1;
+        position = 1;
+        return 1;
+      end
+      position = (position + 1) % 8;
+      return 1;
+    endfunction
+  endclass
+
+  class FlitAssembler;
+    bit [31:0] words [8];
+    int count;
+    bit active;
+    real first_time;
+    real last_time;
+
+    function new();
+      count = 0;
+      active = 0;
+    endfunction
+
+    function void clear();
+      count = 0;
+      active = 0;
+    endfunction
+
+    // 1 when a whole flit has been collected
+    function bit push(bit [31:0] w, bit first, real now, output flit_t f, output bit good,
+                      output bit [15:0] crc_field);
+      good = 0;
+      f = '0;
+      crc_field = 0;
+      if (first) begin
+        active = 1;
+        count = 0;
+        first_time = now;
+      end
+      if (!active) return 0;
+      words[count] = w;
+      count++;
+      if (count < 8) return 0;
+      active = 0;
+      count = 0;
+      last_time = now;
+      f.ftype = words[0][31:28];
+      f.seq = words[0][27:16];
+      f.payload = {words[7][31:16], words[6], words[5], words[4], words[3], words[2], words[1], words[0][15:0]};
+      crc_field = words[7][15:0];
+      good = type_valid(f.ftype) && (flit_crc(f) == crc_field);
+      return 1;
+    endfunction
+  endclass
+
+  // TRANSACTION-LEVEL ENGINE
+  // A second Ogma-LLR engine following the specification's sections Lane framing, Protocol and Link start.
+  // Flits land in the reorder store at once, so the received flag has no pending state.
+  class OgmaEngine;
+    string name;
+    int lanes;
+
+    // configuration (the engine's registers)
+    int ack_step;
+    int replay_timeout;
+    int control_period;
+
+    // link in and link out
+    bit [223:0] link_in_queue [$];
+    int link_in_depth;
+    int link_in_freed;
+    int numbers_per_cycle;               // 1 as the specification's striper
+    int out_credits;
+    bit [223:0] out_queue [$];
+    bit [223:0] dropped_queue [$];
+
+    // sender
+    bit [11:0] tx_next;
+    bit [11:0] base;
+    bit [11:0] peer_highest;
+    bit replay_flag [RING];
+    int replay_list [$];
+    bit [223:0] retry_store [WINDOW];
+    int replay_timer;
+    bit base_moved;
+
+    // link control
+    bit [3:0] session;
+    bit lane_open [MAX_LANES];
+    bit lane_confirmed [MAX_LANES];
+
+    // transmit lanes
+    flit_t data_hold [MAX_LANES][$];
+    int hold_depth;                      // 1 as the specification's data holding register
+    bit control_rotation;                // CONTROL flits take the lanes in turn
+    int control_lane;
+    int control_wait;
+    bit replay_hold_valid [MAX_LANES];
+    flit_t replay_hold [MAX_LANES];
+    flit_t current [MAX_LANES];
+    bit [15:0] current_crc [MAX_LANES];
+    int current_position [MAX_LANES];
+    int words_since_skip [MAX_LANES];
+
+    // receiver
+    bit [11:0] drain;
+    bit [11:0] highest;
+    bit received [RING];
+    bit [223:0] reorder_store [WINDOW];
+    bit [11:0] next_new [MAX_LANES];
+    bit bad_mark [MAX_LANES];
+    bit [31:0] nak_pending;
+    bit control_request;
+    bit [11:0] drain_at_last_control;
+    int control_timer;
+    LaneAligner aligner [MAX_LANES];
+    FlitAssembler assembler [MAX_LANES];
+    int bad_in_row [MAX_LANES];
+
+    // counters (the engine's registers)
+    longint init_drops;
+    longint replays_sent;
+    longint naks_sent;
+    longint controls_sent;
+    longint duplicates;
+    longint crc_errors [MAX_LANES];
+    longint realigns [MAX_LANES];
+    longint data_sent;
+    longint delivered;
+    int sessions_started;
+    int empties;
+
+    // bench hooks
+    bit timer_restarts_on_highest;       // variants of the specification's rules, off by default
+    bit lost_from_drain;
+    bit confirm_monotonic;
+    int protocol_errors;
+    string last_protocol_error;
+
+    function new(string name, int lanes);
+      this.name = name;
+      this.lanes = lanes;
+      ack_step = 256;
+      replay_timeout = 1024;
+      control_period = 1024;
+      link_in_depth = 16;
+      numbers_per_cycle = 1;
+      hold_depth = 1;
+      control_rotation = 0;
+      timer_restarts_on_highest = 0;
+      lost_from_drain = 0;
+      confirm_monotonic = 0;
+      for (int i = 0; i < MAX_LANES; i++) begin
+        aligner[i] = new();
+        assembler[i] = new();
+      end
+      reset();
+    endfunction
+
+    // core reset: the engine and its protocol layer
+    function void reset();
+      link_in_queue.delete();
+      link_in_freed = 0;
+      out_credits = 0;
+      out_queue.delete();
+      dropped_queue.delete();
+      session = 0;
+      for (int i = 0; i < MAX_LANES; i++) begin
+        lane_open[i] = 0;
+        lane_confirmed[i] = 0;
+        current_position[i] = 0;
+        words_since_skip[i] = 0;
+        aligner[i].enter_hunt();
+        assembler[i].clear();
+        bad_in_row[i] = 0;
+        crc_errors[i] = 0;
+        realigns[i] = 0;
+      end
+      clear_windows();
+      init_drops = 0;
+      replays_sent = 0;
+      naks_sent = 0;
+      controls_sent = 0;
+      duplicates = 0;
+      data_sent = 0;
+      delivered = 0;
+      sessions_started = 0;
+      empties = 0;
+      protocol_errors = 0;
+    endfunction
+
+    function void clear_windows();
+      tx_next = 0;
+      base = 0;
+      peer_highest = 12'd4095;
+      drain = 0;
+      highest = 12'd4095;
+      foreach (replay_flag[s]) replay_flag[s] = 0;
+      foreach (received[s]) received[s] = 0;
+      replay_list.delete();
+      nak_pending = 0;
+      replay_timer = 0;
+      base_moved = 0;
+      for (int i = 0; i < MAX_LANES; i++) begin
+        next_new[i] = 12'(i);
+        bad_mark[i] = 0;
+        data_hold[i].delete();
+        replay_hold_valid[i] = 0;
+      end
+      control_request = 0;
+      drain_at_last_control = 0;
+      control_timer = 0;
+      control_lane = 0;
+      control_wait = 0;
+    endfunction
+
+    function void note_error(string message);
+      protocol_errors++;
+      last_protocol_error = message;
+    endfunction
+
+    function bit running();
+      if (session == 0) return 0;
+      for (int i = 0; i < lanes; i++) begin
+        if (!lane_confirmed[i]) return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit [7:0] lane_open_vector();
+      bit [7:0] v;
+      v = 0;
+      for (int i = 0; i < lanes; i++) v[i] = lane_open[i];
+      return v;
+    endfunction
+
+    function bit [7:0] lane_confirmed_vector();
+      bit [7:0] v;
+      v = 0;
+      for (int i = 0; i < lanes; i++) v[i] = lane_confirmed[i];
+      return v;
+    endfunction
+
+    function int outstanding();
+      return seq_diff(tx_next, base);
+    endfunction
+
+    function bit in_send_window(bit [11:0] s);
+      return seq_diff(s, base) < seq_diff(tx_next, base);
+    endfunction
+
+    function bit in_receive_window(bit [11:0] s);
+      return seq_diff(s, drain) < WINDOW;
+    endfunction
+
+    function bit [11:0] lane_step(bit [11:0] s, int lane);
+      if (int'(s) + lanes > RING - 1) return 12'(lane);
+      return 12'(int'(s) + lanes);
+    endfunction
+
+    // With lost_from_drain set, "before next_new" is measured from the drain pointer. The specification's
+    // half-ring compare misses the drain flit once next_new is 2048 ahead of it (window full), and then no
+    // NAK and no timer replay ever comes.
+    function bit lost(bit [11:0] s);
+      int lane;
+      int span;
+      lane = int'(s) % lanes;
+      if (!in_receive_window(s) || received[s]) return 0;
+      if (s == next_new[lane] && bad_mark[lane]) return 1;
+      if (!lost_from_drain) return seq_before(s, next_new[lane]);
+      span = seq_diff(next_new[lane], drain);
+      return span <= WINDOW + lanes && seq_diff(s, drain) < span;
+    endfunction
+
+    function void mark_nak_block(bit [11:0] s);
+      nak_pending[s[10:6]] = 1;
+    endfunction
+
+    // EMPTY: drop both windows to number 0
+    function void empty_windows();
+      int dropped;
+      bit [11:0] s;
+      dropped = outstanding();
+      init_drops += dropped;
+      s = base;
+      for (int k = 0; k < dropped; k++) begin
+        dropped_queue.push_back(retry_store[s[10:0]]);
+        s = seq_add(s, 1);
+      end
+      clear_windows();
+      for (int i = 0; i < MAX_LANES; i++) lane_confirmed[i] = 0;
+      empties++;
+    endfunction
+
+    function void close_all_lanes();
+      for (int i = 0; i < MAX_LANES; i++) lane_open[i] = 0;
+    endfunction
+
+    function void lane_open_changed();
+      if (session != 0) control_request = 1;
+    endfunction
+
+    function bit [3:0] next_session(bit [3:0] v);
+      bit [3:0] n;
+      n = v + 1;
+      if (n == 0) n = 1;
+      return n;
+    endfunction
+
+    function void new_session(bit [3:0] v);
+      empty_windows();
+      session = v;
+      close_all_lanes();
+      sessions_started++;
+      lane_open_changed();
+    endfunction
+
+    function void open_lane(int lane);
+      if (!lane_open[lane]) begin
+        lane_open[lane] = 1;
+        lane_open_changed();
+      end
+    endfunction
+
+    function void receive_init(int lane, bit [3:0] x);
+      if (lane_open[lane]) begin
+        if (x == session) return;
+        if (x == 0) begin
+          new_session(next_session(session));
+          return;
+        end
+        empty_windows();
+        session = x;
+        close_all_lanes();
+        sessions_started++;
+        open_lane(lane);
+        lane_open_changed();
+        return;
+      end
+      if (session == 0) begin
+        if (x == 0) begin
+          new_session(4'd1);
+          return;
+        end
+        session = x;
+        sessions_started++;
+        open_lane(lane);
+        return;
+      end
+      if (x == session) open_lane(lane);
+    endfunction
+
+    function void receive_control(bit [223:0] p);
+      control_t c;
+      bit [11:0] new_base;
+      bit [11:0] s;
+      c = control_unpack(p);
+      new_base = seq_add(c.cum_ack, 1);
+      if (seq_diff(new_base, base) <= seq_diff(tx_next, base)) begin
+        if (new_base != base) begin
+          base = new_base;
+          base_moved = 1;
+        end
+      end
+      if (timer_restarts_on_highest && c.highest != peer_highest) base_moved = 1;
+      peer_highest = c.highest;
+      // Lanes close only at EMPTY, so within a session an older CONTROL can only hold fewer lane_open bits.
+      // With confirm_monotonic set such a CONTROL, overtaken on a lane with less skew, cannot take a
+      // confirmation back.
+      for (int i = 0; i < lanes; i++) begin
+        lane_confirmed[i] = c.lane_open[i] || (confirm_monotonic && lane_confirmed[i]);
+      end
+      for (int k = 0; k < 64; k++) begin
+        if (c.nak_map[k]) begin
+          s = seq_add(c.nak_base, k);
+          if (in_send_window(s)) set_replay_flag(s);
+        end
+      end
+    endfunction
+
+    function void set_replay_flag(bit [11:0] s);
+      if (!replay_flag[s]) begin
+        replay_flag[s] = 1;
+        replay_list.push_back(int'(s));
+      end
+    endfunction
+
+    function void receive_data(int lane, flit_t f);
+      bit [11:0] s;
+      bit [11:0] n;
+      bit newly_lost;
+      int guard;
+      s = f.seq;
+      if (int'(s) % lanes != lane) note_error($sformatf("%s: flit %0d of type %0d on lane %0d", name, s, f.ftype, lane));
+      if (f.ftype == TYPE_DATA && in_receive_window(s) && seq_diff(s, next_new[lane]) < WINDOW) begin
+        n = next_new[lane];
+        newly_lost = 0;
+        guard = 0;
+        while (n != s && guard < RING) begin
+          if (in_receive_window(n) && !received[n]) begin
+            mark_nak_block(n);
+            newly_lost = 1;
+          end
+          n = lane_step(n, lane);
+          guard++;
+        end
+        next_new[lane] = lane_step(s, lane);
+        bad_mark[lane] = 0;
+        if (newly_lost) control_request = 1;
+      end
+      if (in_receive_window(s) && !received[s]) begin
+        received[s] = 1;
+        reorder_store[s[10:0]] = f.payload;
+        if (seq_before(highest, s)) highest = s;
+      end else begin
+        duplicates++;
+      end
+    endfunction
+
+    function void receive_flit(int lane, flit_t f, bit good);
+      if (!good) begin
+        crc_errors[lane]++;
+        bad_in_row[lane]++;
+        if (bad_in_row[lane] >= 4) begin
+          bad_in_row[lane] = 0;
+          aligner[lane].enter_hunt();
+          assembler[lane].clear();
+          realigns[lane]++;
+        end
+        if (!bad_mark[lane]) begin
+          bad_mark[lane] = 1;
+          if (lost(next_new[lane])) begin
+            mark_nak_block(next_new[lane]);
+            control_request = 1;
+          end
+        end
+        return;
+      end
+      bad_in_row[lane] = 0;
+      case (f.ftype)
+        TYPE_INIT: receive_init(lane, f.payload[3:0]);
+        TYPE_CONTROL: begin
+          if (lane_open[lane] && f.payload[111:108] == session && session != 0) receive_control(f.payload);
+        end
+        default: begin
+          if (lane_open[lane]) receive_data(lane, f);
+          else duplicates++;
+        end
+      endcase
+    endfunction
+
+    // a word at the lane's receive pins
+    function void receive_word(int lane, bit [31:0] w, real now);
+      bit first;
+      flit_t f;
+      bit good;
+      bit [15:0] crc_field;
+      if (!aligner[lane].take(w, first)) return;
+      if (assembler[lane].push(w, first, now, f, good, crc_field)) receive_flit(lane, f, good);
+    endfunction
+
+    function void lane_reset(int lane);
+      aligner[lane].enter_hunt();
+      assembler[lane].clear();
+    endfunction
+
+    function control_t build_control();
+      control_t c;
+      int start_block;
+      int block;
+      bit found;
+      bit [11:0] s;
+      c.cum_ack = seq_add(drain, -1);
+      c.highest = highest;
+      c.lane_open = lane_open_vector();
+      c.session = session;
+      start_block = int'(drain[10:6]);
+      found = 0;
+      block = start_block;
+      for (int k = 0; k < 32; k++) begin
+        block = (start_block + k) % 32;
+        if (nak_pending[block]) begin
+          found = 1;
+          nak_pending[block] = 0;
+          break;
+        end
+      end
+      if (!found) block = start_block;
+      c.nak_base = 12'({drain[11:6], 6'b0} + 64 * ((block - start_block + 32) % 32));
+      c.nak_map = 0;
+      for (int k = 0; k < 64; k++) begin
+        s = seq_add(c.nak_base, k);
+        c.nak_map[k] = lost(s);
+      end
+      drain_at_last_control = drain;
+      control_timer = 0;
+      control_request = (nak_pending != 0);
+      controls_sent++;
+      if (c.nak_map != 0) naks_sent++;
+      return c;
+    endfunction
+
+    // the next word of a transmit lane
+    function lane_word_t transmit_word(int lane);
+      lane_word_t out;
+      flit_t f;
+      bit send_flit;
+      if (current_position[lane] != 0) begin
+        out.word = flit_word(current[lane], current_crc[lane], current_position[lane]);
+        out.in_flit = 1;
+        out.position = current_position[lane];
+        out.flit = current[lane];
+        current_position[lane] = (current_position[lane] + 1) % 8;
+        words_since_skip[lane]++;
+        return out;
+      end
+      send_flit = 1;
+      if (words_since_skip[lane] >= SKIP_SPACING) begin
+        send_flit = 0;
+      end else if (control_request && session != 0 &&
+                   (!control_rotation || lane == control_lane || control_wait > 16)) begin
+        f = make_flit(TYPE_CONTROL, 12'd0, control_pack(build_control()));
+        control_lane = (lane + 1) % lanes;
+        control_wait = 0;
+      end else if (!lane_confirmed[lane]) begin
+        f = make_flit(TYPE_INIT, 12'd0, {220'd0, session});
+      end else if (replay_hold_valid[lane]) begin
+        f = replay_hold[lane];
+        replay_hold_valid[lane] = 0;
+      end else if (data_hold[lane].size() > 0) begin
+        f = data_hold[lane].pop_front();
+        data_sent++;
+      end else begin
+        send_flit = 0;
+      end
+      if (!send_flit) begin
+        words_since_skip[lane] = 0;
+        out.word = SKIP_WORD;
+        out.in_flit = 0;
+        out.position = 0;
+        out.flit = '0;
+        return out;
+      end
+      current[lane] = f;
+      current_crc[lane] = flit_crc(f);
+      out.word = flit_word(f, current_crc[lane], 0);
+      out.in_flit = 1;
+      out.position = 0;
+      out.flit = f;
+      current_position[lane] = 1;
+      words_since_skip[lane]++;
+      return out;
+    endfunction
+
+    function void pick_replay();
+      int best;
+      int best_distance;
+      int keep [$];
+      int s;
+      if (replay_list.size() == 0) return;
+      best = -1;
+      best_distance = RING;
+      foreach (replay_list[k]) begin
+        s = replay_list[k];
+        if (!replay_flag[s]) continue;
+        if (!in_send_window(12'(s))) begin
+          continue;
+        end
+        keep.push_back(s);
+        if (seq_diff(12'(s), base) < best_distance) begin
+          best_distance = seq_diff(12'(s), base);
+          best = s;
+        end
+      end
+      // flags outside the window stay set until renumbering clears them
+      replay_list = keep;
+      if (best < 0) return;
+      if (replay_hold_valid[best % lanes]) return;
+      replay_flag[best] = 0;
+      replay_hold[best % lanes] = make_flit(TYPE_REPLAY, 12'(best), retry_store[best % WINDOW]);
+      replay_hold_valid[best % lanes] = 1;
+      replays_sent++;
+      foreach (replay_list[k]) begin
+        if (replay_list[k] == best) begin
+          replay_list.delete(k);
+          break;
+        end
+      end
+    endfunction
+
+    // one core clock cycle
+    function void tick();
+      int lane;
+      bit [223:0] p;
+
+      // replay picker
+      pick_replay();
+
+      // numbering
+      for (int k = 0; k < numbers_per_cycle; k++) begin
+        lane = int'(tx_next) % lanes;
+        if (!running() || outstanding() >= WINDOW || link_in_queue.size() == 0) break;
+        if (data_hold[lane].size() >= hold_depth) break;
+        p = link_in_queue.pop_front();
+        link_in_freed++;
+        retry_store[tx_next[10:0]] = p;
+        replay_flag[tx_next] = 0;
+        data_hold[lane].push_back(make_flit(TYPE_DATA, tx_next, p));
+        tx_next = seq_add(tx_next, 1);
+      end
+
+      // replay timer
+      if (base_moved) begin
+        replay_timer = 0;
+        base_moved = 0;
+      end else if (session != 0 && tx_next != seq_add(peer_highest, 1)) begin
+        replay_timer++;
+        if (replay_timer >= replay_timeout) begin
+          replay_timer = 0;
+          if (in_send_window(seq_add(peer_highest, 1))) set_replay_flag(seq_add(peer_highest, 1));
+        end
+      end
+
+      // drain
+      if (received[drain] && out_credits > 0) begin
+        out_queue.push_back(reorder_store[drain[10:0]]);
+        received[drain] = 0;
+        drain = seq_add(drain, 1);
+        out_credits--;
+        delivered++;
+      end
+
+      // CONTROL requests
+      if (control_request) control_wait++;
+      if (session != 0) begin
+        control_timer++;
+        if (control_timer >= control_period) control_request = 1;
+        if (seq_diff(drain, drain_at_last_control) >= ((ack_step == 0) ? 1 : ack_step)) control_request = 1;
+        if (nak_pending != 0) control_request = 1;
+      end
+    endfunction
+
+    function bit link_in_ready();
+      return link_in_queue.size() < link_in_depth;
+    endfunction
+
+    function void link_in_push(bit [223:0] p);
+      link_in_queue.push_back(p);
+    endfunction
+
+    // bench stimulus: replay a number that is still unacknowledged
+    function bit force_replay(bit [11:0] s);
+      if (!in_send_window(s)) return 0;
+      set_replay_flag(s);
+      return 1;
+    endfunction
+  endclass
+
+  // SCOREBOARD
+  // Flits handed to one end's protocol-layer port, in order, against what the other end delivers.
+  // A flit marked droppable was lost to a session change and may be missing; a gap allowance lets one
+  // run of unmarked flits go missing, for a drop the bench cannot see.
+  class Scoreboard;
+    string name;
+    bit [223:0] expected [$];
+    bit droppable [$];
+    int required;
+    int gap_allowance;
+    int last_gap;
+    longint pushed;
+    longint delivered;
+    longint skipped;
+    int errors;
+    string last_error;
+
+    function new(string name);
+      this.name = name;
+      required = 0;
+      gap_allowance = 0;
+      last_gap = 0;
+      pushed = 0;
+      delivered = 0;
+      skipped = 0;
+      errors = 0;
+    endfunction
+
+    function void push(bit [223:0] p);
+      expected.push_back(p);
+      droppable.push_back(0);
+      required++;
+      pushed++;
+    endfunction
+
+    function int pending();
+      return expected.size();
+    endfunction
+
+    function void mark_all_droppable();
+      foreach (droppable[k]) droppable[k] = 1;
+      required = 0;
+    endfunction
+
+    // the sending end dropped this numbered flit at EMPTY
+    function void mark_droppable(bit [223:0] p);
+      for (int k = expected.size() - 1; k >= 0; k--) begin
+        if (expected[k] == p) begin
+          if (!droppable[k]) required--;
+          droppable[k] = 1;
+          return;
+        end
+      end
+    endfunction
+
+    function void allow_gap();
+      gap_allowance++;
+    endfunction
+
+    function void pop_head();
+      if (!droppable[0]) required--;
+      void'(expected.pop_front());
+      void'(droppable.pop_front());
+    endfunction
+
+    // 1 when the flit was the one due
+    function bit deliver(bit [223:0] p);
+      int found;
+      int unmarked;
+      delivered++;
+      if (expected.size() > 0 && expected[0] == p) begin
+        pop_head();
+        return 1;
+      end
+      found = -1;
+      for (int k = 0; k < expected.size(); k++) begin
+        if (expected[k] == p) begin
+          found = k;
+          break;
+        end
+        if (!droppable[k] && gap_allowance == 0) break;
+      end
+      if (found < 0) begin
+        errors++;
+        last_error = $sformatf("%s: delivered flit %h is not the one due (%h, %0d pending)", name,
+                               p[47:0], (expected.size() > 0) ? expected[0][47:0] : 48'h0, expected.size());
+        return 0;
+      end
+      unmarked = 0;
+      for (int k = 0; k < found; k++) begin
+        if (!droppable[0]) unmarked++;
+        skipped++;
+        pop_head();
+      end
+      pop_head();
+      if (unmarked > 0) begin
+        gap_allowance--;
+        last_gap = unmarked;
+      end
+      return 1;
+    endfunction
+  endclass
+
+endpackage
