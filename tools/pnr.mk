@@ -61,3 +61,18 @@ check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl $
 
 $(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
 	test -f $@
+
+# Trial detailed route of the placed design, in the background of other work: about 30 minutes at 8 threads
+.PHONY: route
+route: $(PNR_DIR)/route.odb
+
+$(eval $(call content_stamp,route,flow/route.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/place.odb
+	$(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
+
+# The worst setup paths after placement, each classed as logic depth, placement or port budget
+.PHONY: path-report
+path-report: $(PNR_DIR)/path_report.txt
+
+$(PNR_DIR)/path_report.txt: $(PNR_DIR)/place.odb flow/path_report.tcl
+	$(PNR_TOOL) flow/path_report.tcl > $(PNR_DIR)/path_report.log 2>&1 || { tail -20 $(PNR_DIR)/path_report.log; exit 1; }
