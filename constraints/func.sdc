@@ -46,16 +46,27 @@ set_output_delay {*}$apb -max 4000 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata[*] pready pslverr}]
 
 # SCAN PORTS
-# The chains are stitched in layout. Until scan flops load and drive the scan ports, these two do not apply.
-set chain_starts [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -only_cells]
-set chain_ends [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells]
-if {[lsearch -glob [lmap cell $chain_starts {get_property $cell ref_name}] SDF*] >= 0} {
-  # Scan inputs reach only scan data pins, which scan_en = 0 deselects in functional mode.
-  set_false_path -from [get_ports {scan_in[*]}]
+# Functional mode has no use for the scan ports, but each one still meets its chain's flops: scan_in a scan data
+# pin, which scan_en = 0 deselects, and scan_out the last flop's output. Each port is timed against its own
+# chain's clock. Nothing outside samples them in this mode, so the whole period is given to the block and no
+# exception is needed. Chains 0 to 15 are on core_clk, the next one per lane on that lane's rx_clk, and the last
+# on pclk, as the layout stitches them.
+set chain_clocks {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend chain_clocks core_clk
 }
-if {[lsearch -glob [lmap cell $chain_ends {get_property $cell ref_name}] SDF*] >= 0} {
-  # Chain ends carry no function in functional mode; the tester reads them only while shifting.
-  set_false_path -to [get_ports {scan_out[*]}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend chain_clocks rx_clk$lane
+}
+lappend chain_clocks pclk
+set chain 0
+foreach clock $chain_clocks {
+  set at [at_mean_arrival $clock]
+  set_input_delay {*}$at -max 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$at -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$at -max 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$at -min 0 [get_ports "scan_out\[$chain\]"]
+  incr chain
 }
 
 # CROSSINGS
@@ -75,13 +86,16 @@ set_false_path -hold -from [get_cells *u_rx_lane.drop_gray*] -to [get_cells *u_d
 set_max_delay 600 -ignore_clock_latency -from [get_cells *u_rx_lane.g_entry*data*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells *u_rx_lane.g_entry*data*] -to [get_clocks core_clk]
 
-# Hunt request toggle into rx_clk: it holds until the next request, many flits later.
-set_max_delay 600 -ignore_clock_latency -to [get_cells *u_hunt_sync.stage1*]
-set_false_path -hold -to [get_cells *u_hunt_sync.stage1*]
+# Hunt request toggle from core_clk into rx_clk: it holds until the next request, many flits later.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *u_hunt_sync.stage1*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_hunt_sync.stage1*]
 
-# APB request and acknowledge toggles: each holds until the other side answers it.
-set_max_delay 600 -ignore_clock_latency -to [get_cells {*u_request_sync.stage1* *u_acknowledge_sync.stage1*}]
-set_false_path -hold -to [get_cells {*u_request_sync.stage1* *u_acknowledge_sync.stage1*}]
+# APB request toggle from pclk into core_clk, and acknowledge toggle back: each holds until the other side
+# answers it.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells *u_request_sync.stage1*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells *u_request_sync.stage1*]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *u_acknowledge_sync.stage1*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_acknowledge_sync.stage1*]
 # APB address and write data into core_clk: loaded as the request toggles and held until it is acknowledged, so
 # they are stable for two core periods or more when the synchronized request takes them.
 set_max_delay 600 -ignore_clock_latency -from [get_cells *u_csr_apb.hold_*] -to [get_clocks core_clk]

@@ -39,6 +39,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Functional mode: nothing outside samples the scan ports, so the block takes the whole period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Shift mode: the tester drives the scan ports with the APB's budget on the 100 MHz scan clock.
 [[timing.port]]
 name = "*"
