@@ -180,8 +180,11 @@ The sender keeps ``tx_next``, the next DATA number, and ``base``, the oldest una
 - The picker issues at most one read every four cycles, and at most one every eight cycles for any one lane. It
   waits while the target lane's replay holding register is full.
 - The replay timer counts while ``tx_next`` differs from ``peer_highest + 1``, which means that some flit above the far
-  end's highest received number is outstanding. It restarts whenever ``base`` moves and whenever nothing above
-  ``peer_highest`` is outstanding. At the timeout it starts again, and two cycles later it sets the replay flag of
+  end's highest received number is outstanding. It restarts whenever ``base`` moves, whenever ``peer_highest``
+  moves forward and whenever nothing above ``peer_highest`` is outstanding. A far end that stalls its drain still
+  sends a CONTROL every CONTROL_PERIOD cycles, and each one that reports new arrivals restarts the timer, so the
+  period must stay below REPLAY_TIMEOUT by more than the lane skew and the CONTROL's own latency (768 against
+  1024 by default). At the timeout it starts again, and two cycles later it sets the replay flag of
   ``peer_highest + 1`` if that number lies in ``[base, tx_next)``. During a credit stall at the far end every sent
   flit has arrived, so ``peer_highest`` equals ``tx_next - 1`` and nothing is replayed.
 
@@ -347,7 +350,7 @@ Timers and limits
      - requests a CONTROL when the drain pointer has moved this far since the last CONTROL, 0 acts as 1
    * - control period
      - CONTROL_PERIOD
-     - 1024 cycles
+     - 768 cycles
      - requests a CONTROL when this many cycles have passed since the last CONTROL while a session is set
    * - replay timeout
      - REPLAY_TIMEOUT
@@ -577,7 +580,7 @@ Three things take slots from DATA.
   drains, and it drains as many as it sends. That is one slot in 257, leaving 0.99611. A CONTROL fills a boundary of
   whichever lane is first free, and a lane that runs ahead of the others is the one sending idle skips, so the
   CONTROLs spread over the lanes and each costs one flit slot. The periodic CONTROL adds nothing under load, since
-  the ack step fires every 256 x 8/``LANES`` cycles, well within 1024. No REPLAY is sent without errors.
+  the ack step fires every 256 x 8/``LANES`` cycles, well within 768. No REPLAY is sent without errors.
 - The wrap at ``LANES`` of 5 to 7. 4096 is not a multiple of the lane count, so at each wrap some lanes carry one
   number fewer. The striper numbers flits in order, so the lanes move in step, and 4096 numbers take
   ``ceil(4096/LANES)`` flit times of the busiest lane. That is a share of 4096 / (``LANES`` x ``ceil(4096/LANES)``).

@@ -26,3 +26,21 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - n/a
      - n/a
      - 14,805
+   * - `002 <002_upper_tier_bank_registers.rst>`_
+     - RTL c10bd91, flow 45e894f
+     - global route
+     - -362 (no repair)
+     - not recorded
+     - not timed
+     - 0
+     - 3,736 before the fix (trial)
+     - not recorded
+   * - `003 <003_setup_repair_and_trial_route.rst>`_
+     - RTL c10bd91, flow 45e894f
+     - trial detailed route, ideal clocks
+     - -291.6
+     - -17.76
+     - -5.8 (ideal)
+     - 0
+     - 2
+     - not recorded
