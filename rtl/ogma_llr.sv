@@ -57,6 +57,26 @@ module ogma_llr #(
     .rst_n_out (rst_n)
   );
 
+  // CORE RESET FAN-OUT
+  // Each unit and each lane's core side takes the synchronized reset from a register of its own, placed near
+  // its loads, because one net to every core register misses the period. Every copy releases in the same cycle.
+  localparam int RESET_STRIPER = 0;
+  localparam int RESET_RETRY = 1;
+  localparam int RESET_REORDER = 2;
+  localparam int RESET_WINDOW = 3;
+  localparam int RESET_CSR = 4;
+  localparam int RESET_LANE = 5;
+  localparam int RESET_COPIES = RESET_LANE + LANES;
+
+  logic [RESET_COPIES-1:0] reset_copy_n;
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_copy_n <= {RESET_COPIES{rst_n}};
+  end
+
+  assign unit_rst_n = reset_copy_n | {RESET_COPIES{test_mode}};
+
   // RECEIVE LANES
   logic [LANES-1:0]     flit_valid;
   logic [LANES-1:0]     flit_good;
@@ -87,7 +107,7 @@ module ogma_llr #(
       .rx_data         (rx_data[32*lane +: 32]),
       .core_clk        (clk),
       .core_rst_n      (core_rst_n),
-      .core_rst_sync_n (rst_n),
+      .core_rst_sync_n (unit_rst_n[RESET_LANE + lane]),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
       .flit_valid      (flit_valid[lane]),
@@ -142,7 +162,7 @@ module ogma_llr #(
     .LANES (LANES)
   ) u_window_manager (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RESET_WINDOW]),
     .scan_en          (scan_en),
     .flit_valid       (flit_valid),
     .flit_good        (flit_good),
@@ -198,7 +218,7 @@ module ogma_llr #(
     .LANES (LANES)
   ) u_tx_striper (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_rst_n[RESET_STRIPER]),
     .scan_en          (scan_en),
     .flush            (flush),
     .link_in_valid    (link_in_valid),
@@ -226,7 +246,7 @@ module ogma_llr #(
 
   retry_buffer u_retry_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_rst_n[RESET_RETRY]),
     .scan_en         (scan_en),
     .flush           (flush),
     .wr_valid        (retry_wr_valid),
@@ -246,7 +266,7 @@ module ogma_llr #(
     .LANES (LANES)
   ) u_reorder_buffer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n[RESET_REORDER]),
     .scan_en        (scan_en),
     .flush          (flush),
     .lane_valid     (flit_valid),
@@ -269,7 +289,7 @@ module ogma_llr #(
     .presetn          (presetn),
     .core_clk         (clk),
     .core_rst_n       (core_rst_n),
-    .core_rst_sync_n  (rst_n),
+    .core_rst_sync_n  (unit_rst_n[RESET_CSR]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .paddr            (paddr),

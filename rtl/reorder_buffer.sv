@@ -232,6 +232,8 @@ module reorder_buffer #(
     );
 
     // READ REGISTER
+    // The register holds zero outside its one valid cycle, so the bank gather is a plain OR and
+    // read_ready does not fan out to every data bit.
     logic         read_issued;
     logic         read_returned;
     logic         read_ready;
@@ -252,17 +254,21 @@ module reorder_buffer #(
 
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_returned),
+      .enable      (read_returned || read_ready || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      read_data <= rdata[223:0];
+      if (!rst_n || !read_returned) begin
+        read_data <= 224'd0;
+      end else begin
+        read_data <= rdata[223:0];
+      end
     end
 
     assign read_held[bank] = read_ready;
-    assign read_term[bank] = read_ready ? read_data : 224'd0;
+    assign read_term[bank] = read_data;
   end
 
   // BANK SELECT REGISTER

@@ -413,17 +413,19 @@ module rx_lane
   end
 
   // FOUR BAD FLITS IN A ROW
+  // Counted from the registered flit status, a cycle after the CRC compare, so that the compare
+  // does not also drive the hunt toggle and the realign event.
   logic [1:0] bad_count;
   logic       hunt_issue;
 
-  assign hunt_issue = report && !report_good && (bad_count == 2'd3);
+  assign hunt_issue = flit_valid && !flit_good && (bad_count == 2'd3) && !read_clear;
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin
       bad_count <= 2'd0;
-    end else if (report && report_good) begin
+    end else if (flit_valid && flit_good) begin
       bad_count <= 2'd0;
-    end else if (report) begin
+    end else if (flit_valid) begin
       bad_count <= bad_count + 2'd1;
     end
   end

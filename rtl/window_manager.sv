@@ -66,6 +66,8 @@ module window_manager #(
   logic peer_highest_load;
   logic [11:0] peer_highest_value;
   logic base_moved;
+  logic [31:0] base_upper;
+  logic [31:0] drain_upper;
   logic nak_valid;
   logic [5:0] nak_block;
   logic [63:0] nak_bits;
@@ -119,6 +121,7 @@ module window_manager #(
     .timer_ack(timer_ack),
     .tx_next(tx_next),
     .tx_base(tx_base),
+    .base_upper(base_upper),
     .tx_open(tx_open),
     .base_moved(base_moved),
     .timer_valid(timer_valid),
@@ -221,6 +224,7 @@ module window_manager #(
     .drain_valid(drain_valid),
     .drain_seq(drain_seq),
     .drain_ptr(drain_ptr),
+    .drain_upper(drain_upper),
     .credit_overflow(credit_overflow)
   );
 
@@ -238,6 +242,7 @@ module window_manager #(
     .session(session),
     .lane_open(lane_open),
     .drain(drain_ptr),
+    .drain_upper(drain_upper),
     .highest(highest),
     .loss_event(loss_event),
     .loss_blocks(loss_blocks),
@@ -271,6 +276,7 @@ module window_manager #(
     .window_empty(window_empty),
     .window_clear(window_clear),
     .tx_base(tx_base),
+    .base_upper(base_upper),
     .tx_next(tx_next),
     .base_moved(base_moved),
     .number_take(number_take),

@@ -9,6 +9,7 @@ module wm_control_build #(
   input  logic [3:0] session,
   input  logic [LANES-1:0] lane_open,
   input  logic [11:0] drain,
+  input  logic [31:0] drain_upper,
   input  logic [11:0] highest,
   input  logic loss_event,
   input  logic [31:0] loss_blocks,
@@ -33,7 +34,10 @@ module wm_control_build #(
   logic [11:0] ack_mark_q;
   logic [11:0] ack_step_q;
   logic [15:0] period_limit_q;
+  logic [15:0] period_early_q;
   logic [15:0] period_count_q;
+  logic period_due_q;
+  logic [11:0] drain_moved_q;
   logic [LANES-1:0] lane_open_q;
   logic [111:0] payload_q;
   logic loss_q;
@@ -42,18 +46,14 @@ module wm_control_build #(
   assign active = session != 4'd0;
 
   // REQUESTS
-  logic [11:0] drain_moved;
   logic ack_due;
-  logic period_due;
   logic lanes_changed;
   logic trigger;
   logic start;
 
-  assign drain_moved = drain - ack_mark_q;
-  assign ack_due = drain_moved >= ack_step_q;
-  assign period_due = period_count_q >= period_limit_q;
+  assign ack_due = drain_moved_q >= ack_step_q;
   assign lanes_changed = lane_open != lane_open_q;
-  assign trigger = lanes_changed || ack_due || period_due || pending_q != 32'd0;
+  assign trigger = lanes_changed || ack_due || period_due_q || pending_q != 32'd0;
   assign start = (request_q || loss_q) && active && !assemble_q && !combine_q && !window_clear &&
                  (!control_valid || control_taken);
 
@@ -72,10 +72,12 @@ module wm_control_build #(
     if (!rst_n) begin
       ack_step_q <= 12'd1;
       period_limit_q <= '0;
+      period_early_q <= '0;
       lane_open_q <= '0;
     end else begin
       ack_step_q <= (ack_step == 12'd0) ? 12'd1 : ack_step;
       period_limit_q <= (control_period == 16'd0) ? 16'd0 : control_period - 16'd1;
+      period_early_q <= (control_period <= 16'd1) ? 16'd0 : control_period - 16'd2;
       lane_open_q <= lane_open;
     end
   end
@@ -95,11 +97,17 @@ module wm_control_build #(
     end
   end
 
+  // The period expiry is registered: it is compared one count ahead, against the limit less one,
+  // while the count still runs.
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear || !active || start) begin
       period_count_q <= '0;
-    end else if (!period_due) begin
-      period_count_q <= period_count_q + 16'd1;
+      period_due_q <= period_limit_q == 16'd0;
+    end else begin
+      if (!period_due_q) begin
+        period_count_q <= period_count_q + 16'd1;
+      end
+      period_due_q <= period_count_q >= (period_due_q ? period_limit_q : period_early_q);
     end
   end
 
@@ -108,6 +116,16 @@ module wm_control_build #(
       ack_mark_q <= '0;
     end else if (start) begin
       ack_mark_q <= drain;
+    end
+  end
+
+  // The drain distance since the last CONTROL is registered, so the ack trigger comes one cycle
+  // after the drain pointer reaches the step. It is zeroed while the mark moves.
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear || start) begin
+      drain_moved_q <= '0;
+    end else begin
+      drain_moved_q <= drain - ack_mark_q;
     end
   end
 
@@ -125,7 +143,7 @@ module wm_control_build #(
     .INDEX_W(5)
   ) u_block_first (
     .request(pending_all),
-    .start(drain[10:6]),
+    .upper_mask(drain_upper),
     .found(block_found),
     .wrapped(block_wrapped),
     .index(block_index),

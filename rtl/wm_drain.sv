@@ -9,6 +9,7 @@ module wm_drain (
   output logic drain_valid,
   output logic [11:0] drain_seq,
   output logic [11:0] drain_ptr,
+  output logic [31:0] drain_upper,   // block indices at or above drain_ptr[10:6]
   output logic credit_overflow
 );
 
@@ -22,13 +23,29 @@ module wm_drain (
   assign issue = |(head_ready & bank_q) && credits_q != 6'd0;
   assign drain_take = issue ? bank_q : 8'd0;
 
+  logic [11:0] drain_next;
+
+  assign drain_next = drain_ptr + 12'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
       drain_ptr <= '0;
       bank_q <= 8'd1;
     end else if (issue) begin
-      drain_ptr <= drain_ptr + 12'd1;
+      drain_ptr <= drain_next;
       bank_q <= {bank_q[6:0], bank_q[7]};
+    end
+  end
+
+  // The block mask is registered with the pointer, so that the NAK block search in the CONTROL
+  // build starts from a register and not from a compare against the pointer.
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      drain_upper <= '1;
+    end else if (issue) begin
+      for (int block = 0; block < 32; block++) begin
+        drain_upper[block] <= 5'(block) >= drain_next[10:6];
+      end
     end
   end
 

@@ -74,6 +74,7 @@ module wm_link_control
   // Held flits are served first, in turn; with none held the lowest incoming lane is served at
   // once and the others are held.
   logic [2:0] round_start_q;
+  logic [LANES-1:0] round_mask;
   logic held_found;
   /* verilator lint_off UNUSEDSIGNAL */
   logic held_wrapped;
@@ -86,12 +87,18 @@ module wm_link_control
 
   assign held_any = |held_valid_q;
 
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      round_mask[lane] = 3'(lane) >= round_start_q;
+    end
+  end
+
   wm_ring_first #(
     .WIDTH(LANES),
     .INDEX_W(3)
   ) u_round_robin (
     .request(held_valid_q),
-    .start(round_start_q),
+    .upper_mask(round_mask),
     .found(held_found),
     .wrapped(held_wrapped),
     .index(held_index),

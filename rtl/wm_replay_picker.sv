@@ -7,6 +7,7 @@ module wm_replay_picker #(
   input  logic window_empty,
   input  logic window_clear,
   input  logic [11:0] tx_base,
+  input  logic [31:0] base_upper,      // block indices at or above tx_base[10:6]
   input  logic [11:0] tx_next,
   input  logic base_moved,
   input  logic number_take,
@@ -93,7 +94,7 @@ module wm_replay_picker #(
     .INDEX_W(6)
   ) u_fast_first (
     .request(nak_bits),
-    .start(6'd0),
+    .upper_mask('1),
     .found(fast_found),
     .wrapped(fast_wrapped),
     .index(fast_offset),
@@ -179,6 +180,7 @@ module wm_replay_picker #(
   logic cand_ok_q;
 
   logic [4:0] base_block;
+  logic [31:0] base_onehot;
   logic [31:0] search_request;
   logic search_found;
   logic search_wrapped;
@@ -188,16 +190,18 @@ module wm_replay_picker #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic base_low_only;
 
+  // the base's block, from the registered block mask rather than a decode of tx_base
   assign base_block = tx_base[10:6];
-  assign search_request = block_any_q & ~(exclude_q ? (32'd1 << base_block) : 32'd0);
-  assign base_low_only = exclude_q && block_any_q[base_block];
+  assign base_onehot = base_upper & ~{base_upper[30:0], 1'b0};
+  assign search_request = block_any_q & ~(exclude_q ? base_onehot : 32'd0);
+  assign base_low_only = exclude_q && (block_any_q & base_onehot) != 32'd0;
 
   wm_ring_first #(
     .WIDTH(32),
     .INDEX_W(5)
   ) u_block_first (
     .request(search_request),
-    .start(base_block),
+    .upper_mask(base_upper),
     .found(search_found),
     .wrapped(search_wrapped),
     .index(search_index),
@@ -247,7 +251,7 @@ module wm_replay_picker #(
     .INDEX_W(6)
   ) u_entry_first (
     .request(vector),
-    .start(6'd0),
+    .upper_mask('1),
     .found(vector_found),
     .wrapped(vector_wrapped),
     .index(vector_offset),

@@ -4,12 +4,15 @@ module wm_ring_first #(
   parameter int INDEX_W = 5
 ) (
   input  logic [WIDTH-1:0] request,
-  input  logic [INDEX_W-1:0] start,
+  input  logic [WIDTH-1:0] upper_mask,   // positions at or above the start index
   output logic found,
   output logic wrapped,
   output logic [INDEX_W-1:0] index,
   output logic [WIDTH-1:0] onehot
 );
+
+  localparam int SIZE = 1 << INDEX_W;       // WIDTH rounded up to a power of two
+  localparam int LEVELS = INDEX_W + 1;
 
   // lowest set bit, with a logarithmic prefix OR
   function automatic logic [WIDTH-1:0] lowest(input logic [WIDTH-1:0] vector);
@@ -21,15 +24,8 @@ module wm_ring_first #(
     return vector & ~below;
   endfunction
 
-  logic [WIDTH-1:0] upper_mask;
   logic [WIDTH-1:0] upper;
   logic found_upper;
-
-  always_comb begin
-    for (int position = 0; position < WIDTH; position++) begin
-      upper_mask[position] = INDEX_W'(position) >= start;
-    end
-  end
 
   assign upper = request & upper_mask;
   assign found_upper = |upper;
@@ -38,13 +34,34 @@ module wm_ring_first #(
   assign onehot = found_upper ? lowest(upper) : lowest(request);
 
   // ENCODE
+  // The index comes from its own priority tree over the upper positions followed by all
+  // positions, rather than from the one-hot vector, to keep the search shallow.
+  logic [2*SIZE-1:0] doubled;
+  logic [2*SIZE-1:0] node_valid [LEVELS+1];
+  logic [LEVELS-1:0] node_index [LEVELS+1][2*SIZE];
+
+  assign doubled = {(2*SIZE)'(request) << SIZE} | (2*SIZE)'(upper);
+
   always_comb begin
-    index = '0;
-    for (int position = 0; position < WIDTH; position++) begin
-      if (onehot[position]) begin
-        index = index | INDEX_W'(position);
+    for (int level = 0; level <= LEVELS; level++) begin
+      node_valid[level] = '0;
+      for (int node = 0; node < 2 * SIZE; node++) begin
+        node_index[level][node] = '0;
+      end
+    end
+    node_valid[0] = doubled;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (2 * SIZE) >> (level + 1); node++) begin
+        node_valid[level + 1][node] = node_valid[level][2 * node] || node_valid[level][2 * node + 1];
+        if (node_valid[level][2 * node]) begin
+          node_index[level + 1][node] = node_index[level][2 * node];
+        end else begin
+          node_index[level + 1][node] = node_index[level][2 * node + 1] | (LEVELS'(1) << level);
+        end
       end
     end
   end
+
+  assign index = found ? node_index[LEVELS][0][INDEX_W-1:0] : '0;
 
 endmodule

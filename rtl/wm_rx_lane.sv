@@ -22,8 +22,8 @@ module wm_rx_lane
   output logic accept,             // write this flit (one cycle after flit_valid)
   output logic [11:0] accept_seq,
   output logic dup_event,
-  output logic loss_event,         // new NAK event this cycle
-  output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers
+  output logic loss_event,         // new NAK event, registered
+  output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
   output logic [11:0] lost_start,  // lost range of this lane is [lost_start, lost_end)
   output logic [11:0] lost_end
 );
@@ -152,17 +152,29 @@ module wm_rx_lane
     end
   end
 
+  logic [31:0] marked_blocks;
+
   always_comb begin
-    loss_blocks = '0;
+    marked_blocks = '0;
     if (skipped) begin
-      loss_blocks = skip_range;
+      marked_blocks = skip_range;
     end
     if (bad && !bad_mark_q) begin
-      loss_blocks[from_block] = 1'b1;
+      marked_blocks[from_block] = 1'b1;
     end
   end
 
-  assign loss_event = skipped || (bad && !bad_mark_q);
+  // The marks are registered here, next to the window check, and once more after the lanes
+  // are merged in the CONTROL build.
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      loss_event <= 1'b0;
+      loss_blocks <= '0;
+    end else begin
+      loss_event <= skipped || (bad && !bad_mark_q);
+      loss_blocks <= marked_blocks;
+    end
+  end
 
   // LOST RANGE
   // before(s, next_new) holds for s in [next_new - 2047, next_new); a bad mark adds next_new.

@@ -14,6 +14,7 @@ module wm_sender (
   input  logic timer_ack,
   output logic [11:0] tx_next,
   output logic [11:0] tx_base,
+  output logic [31:0] base_upper,  // block indices at or above tx_base[10:6]
   output logic tx_open,
   output logic base_moved,         // the base changed at the last clock edge
   output logic timer_valid,        // replay flag request for timer_entry
@@ -43,6 +44,7 @@ module wm_sender (
     if (!rst_n || window_clear) begin
       tx_next <= '0;
       tx_base <= '0;
+      base_upper <= '1;
       peer_highest_q <= 12'd4095;
     end else begin
       if (number_take) begin
@@ -50,6 +52,9 @@ module wm_sender (
       end
       if (base_load) begin
         tx_base <= base_value;
+        for (int block = 0; block < 32; block++) begin
+          base_upper[block] <= 5'(block) >= base_value[10:6];
+        end
       end
       if (peer_highest_load && highest_ahead) begin
         peer_highest_q <= peer_highest_value;
@@ -86,22 +91,27 @@ module wm_sender (
   // that number is outstanding. In a credit stall at the peer its highest number still moves
   // with each periodic CONTROL until the whole window has arrived, so the stall never times out
   // as long as the CONTROL period is shorter than the timeout by the lanes' skew.
-  // The timeout is decided one cycle and checked against the send window the next.
+  // The expiry is registered, compared one count ahead against the limit less one, and the
+  // count restarts from the registered move events a cycle after the move. The timeout is
+  // decided one cycle and checked against the send window the next.
   logic [15:0] timer_limit_q;
+  logic [15:0] timer_early_q;
   logic [15:0] timer_count_q;
+  logic timer_expired_q;
   logic [11:0] next_expected_q;
   logic fire_q;
   logic waiting;
   logic fire;
+  logic timer_restart;
+  logic highest_moved_q;
   logic [11:0] expected_offset;
   logic expected_in_window;
 
   assign waiting = tx_next != next_expected_q;
-  assign fire = waiting && !moving && timer_count_q >= timer_limit_q;
+  assign fire = waiting && !moving && timer_expired_q;
+  assign timer_restart = base_moved || highest_moved_q || !waiting || timer_expired_q;
   assign expected_offset = next_expected_q - tx_base;
   assign expected_in_window = expected_offset < outstanding;
-
-  logic highest_moved_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
@@ -124,18 +134,21 @@ module wm_sender (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer_limit_q <= '0;
+      timer_early_q <= '0;
     end else begin
       timer_limit_q <= (replay_timeout == 16'd0) ? 16'd0 : replay_timeout - 16'd1;
+      timer_early_q <= (replay_timeout <= 16'd1) ? 16'd0 : replay_timeout - 16'd2;
     end
   end
 
+  // an expired timer always restarts
   always_ff @(posedge clk) begin
-    if (!rst_n || window_clear) begin
+    if (!rst_n || window_clear || timer_restart) begin
       timer_count_q <= '0;
-    end else if (moving || highest_moved_q || !waiting || fire) begin
-      timer_count_q <= '0;
+      timer_expired_q <= timer_limit_q == 16'd0;
     end else begin
       timer_count_q <= timer_count_q + 16'd1;
+      timer_expired_q <= timer_count_q >= timer_early_q;
     end
   end
 
