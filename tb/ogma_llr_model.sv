@@ -1,5 +1,4 @@
 `timescale 1ns/1fs
-// Pin-level wrapper of the reference engine with the ports of ogma_llr, for running the testbench back to back.
 module ogma_llr_model #(
   parameter int LANES = 8
 ) (
@@ -53,7 +52,6 @@ module ogma_llr_model #(
     engine = new("model", LANES);
     if ($test$plusargs("model_fixes")) begin
       engine.lost_from_drain = 1;
-      engine.timer_restarts_on_highest = 1;
       engine.confirm_monotonic = 1;
     end
     for (int i = 0; i < LANES; i++) begin
@@ -102,7 +100,7 @@ module ogma_llr_model #(
       credit_overflow = 0;
       ack_step = 256;
       replay_timeout = 1024;
-      control_period = 1024;
+      control_period = 768;
       tx_data <= '0;
       link_in_credit <= 0;
       link_out_valid <= 0;

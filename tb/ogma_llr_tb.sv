@@ -1,5 +1,4 @@
 `timescale 1ns/1fs
-// Top-level testbench of ogma_llr: the design at its default size against the reference far end.
 module ogma_llr_tb;
 
   localparam int LANES = 8;

@@ -346,8 +346,7 @@ package ogma_ref_pkg;
     int empties;
 
     // bench hooks
-    bit timer_restarts_on_highest;       // variants of the specification's rules, off by default
-    bit lost_from_drain;
+    bit lost_from_drain;                 // variants of the specification's rules, off by default
     bit confirm_monotonic;
     int protocol_errors;
     string last_protocol_error;
@@ -357,12 +356,11 @@ package ogma_ref_pkg;
       this.lanes = lanes;
       ack_step = 256;
       replay_timeout = 1024;
-      control_period = 1024;
+      control_period = 768;
       link_in_depth = 16;
       numbers_per_cycle = 1;
       hold_depth = 1;
       control_rotation = 0;
-      timer_restarts_on_highest = 0;
       lost_from_drain = 0;
       confirm_monotonic = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
@@ -577,7 +575,7 @@ package ogma_ref_pkg;
           base_moved = 1;
         end
       end
-      if (timer_restarts_on_highest && c.highest != peer_highest) base_moved = 1;
+      if (seq_before(peer_highest, c.highest)) base_moved = 1;
       peer_highest = c.highest;
       // Lanes close only at EMPTY, so within a session an older CONTROL can only hold fewer lane_open bits.
       // With confirm_monotonic set such a CONTROL, overtaken on a lane with less skew, cannot take a

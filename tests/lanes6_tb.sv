@@ -1,5 +1,4 @@
 `timescale 1ns/1fs
-// The top-level testbench with the design built for six lanes, outside the sign-off runs.
 module lanes6_tb;
 
   localparam int LANES = 6;

@@ -1,5 +1,4 @@
 `timescale 1ns/1fs
-// The top-level testbench run against the reference engine in place of the design.
 module model_tb;
 
   localparam int LANES = 8;
