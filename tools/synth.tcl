@@ -39,7 +39,11 @@ if {$keep_units ne ""} {
 }
 
 # CONSTRAINTS
+# The estimate of wires at synthesis ran 75 to 170 ps short of the placed design on window-manager paths, and
+# the tool spends any slack it sees on smaller, slower logic. An extra 100 ps of setup uncertainty on every clock
+# keeps that margin for the layout.
 read_sdc -read_dir /opt/signoff $sdc
+set_clock_uncertainty -setup 120 [all_clocks]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
