@@ -456,10 +456,11 @@ In this section and the next, cycle T is the ``core_clk`` cycle in which ``flit_
   as they are read, and the compare after word 7 gives ``flit_valid`` with the flit's status. From the ``rx_clk[i]``
   edge that samples the last word to ``flit_valid`` takes at most one ``rx_clk`` cycle and four core cycles, which
   came to 5.00 core cycles at worst in a simulated sweep of the clock phase.
-- The window manager decides in cycle T whether the flit is accepted and raises ``rx_accept`` in T+1. It registers
-  the loss marks of a new NAK event in T+1.
-- The CONTROL build starts in T+1, chooses the block and registers the fields in T+2, assembles the bitmap from the
-  lost ranges and the occupied flags in T+3, and offers the CONTROL (``control_valid``) in T+4.
+- The window manager decides in cycle T whether the flit is accepted and raises ``rx_accept`` in T+1. Each lane's
+  bookkeeping registers its loss marks in T+1, and the CONTROL build registers the merged marks of a new NAK event
+  in T+2.
+- The CONTROL build chooses the block and registers the fields in T+3, assembles the bitmap from the lost ranges and
+  the occupied flags in T+4, and offers the CONTROL (``control_valid``) in T+5.
 - An accepted flit waits in its lane's latch in the reorder buffer until its bank write is issued. The landing
   times are given in section Receiver.
 
@@ -530,6 +531,11 @@ is idle apart from the flit measured, no other CONTROL or REPLAY is waiting and 
      - 1
      - 1
      - ``rx_lane``
+   * - loss mark registered in the lane's own bookkeeping, T+1 (NAK only; the NAK steps below each come a cycle
+       later than their label)
+     - 1
+     -
+     - ``window_manager``
    * - loss marks registered (NAK), CONTROL in the service register (replay), T+1
      - 1
      - 1
@@ -559,11 +565,12 @@ is idle apart from the flit measured, no other CONTROL or REPLAY is waiting and 
      - 1
      - ``tx_lane``
    * - total planned (limit)
-     - 10 (14)
+     - 11 (14)
      - 13 (18)
      -
 
-The four and five cycles of margin are kept for timing fixes in the window manager and the lanes. A numbering write
+The three and five cycles of margin are kept for timing fixes in the window manager and the lanes. One cycle of
+the NAK margin went to the lane's loss-mark register, which took a 10-level compare out of the receive path. A numbering write
 at the retry bank in the request cycle adds one cycle to the replay start. The measured figures go in Measured
 figures.
 
@@ -1130,7 +1137,7 @@ as an estimate stands until its run is made.
      - not yet measured
    * - NAK turnaround
      - 14 cycles
-     - 10 cycles
+     - 11 cycles
      - not yet measured
    * - replay start
      - 18 cycles
