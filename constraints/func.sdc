@@ -48,9 +48,9 @@ set_output_delay {*}$apb -min 0 [get_ports {prdata[*] pready pslverr}]
 # SCAN PORTS
 # Functional mode has no use for the scan ports, but each one still meets its chain's flops: scan_in a scan data
 # pin, which scan_en = 0 deselects, and scan_out the last flop's output. Each port is timed against its own
-# chain's clock. Nothing outside samples them in this mode, so the whole period is given to the block and no
-# exception is needed. Chains 0 to 15 are on core_clk, the next one per lane on that lane's rx_clk, and the last
-# on pclk, as the layout stitches them.
+# chain's clock. Nothing outside samples them in this mode, so a token 66 ps (a tenth of the core period) is
+# left outside and no exception is needed. Chains 0 to 15 are on core_clk, the next one per lane on that lane's
+# rx_clk, and the last on pclk, as the layout stitches them.
 set chain_clocks {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend chain_clocks core_clk
@@ -62,9 +62,9 @@ lappend chain_clocks pclk
 set chain 0
 foreach clock $chain_clocks {
   set at [at_mean_arrival $clock]
-  set_input_delay {*}$at -max 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$at -max 66 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$at -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$at -max 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$at -max 66 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$at -min 0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }

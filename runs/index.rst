@@ -44,3 +44,12 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - 0
      - 2
      - not recorded
+   * - `004 <004_depth_fixes_and_reset_fanout.rst>`_
+     - RTL 1429267, synthesis fd5e1c6, SDC of this run's commit
+     - placement, global route
+     - +15.0
+     - 0
+     - not timed (ideal clocks)
+     - 0
+     - not routed
+     - 19,421

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "wm_control_build"
+text = ["ack_step_q <= (ack_step == 12'd0)"]
+reason = "unreachable: the register block already turns an ACK_STEP of 0 into 1, so ack_step never arrives as 0"
+
 # PORTS
 # The specification gives no drivers or loads: every neighbour sits on the same chiplet.
 [[timing.port]]
@@ -39,12 +45,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Functional mode: nothing outside samples the scan ports, so the block takes the whole period.
+# Functional mode: nothing outside samples the scan ports, so only a token budget is left outside.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.066]
+output_ns = [0.0, 0.066]
 
 # Shift mode: the tester drives the scan ports with the APB's budget on the 100 MHz scan clock.
 [[timing.port]]
