@@ -36,7 +36,7 @@ $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/scan_swap.odb: $(STAMP_DIR)/scan_swap.sha $(PNR_DIR)/pdn.odb
 	$(PNR_TOOL) flow/scan_swap.tcl > $(PNR_DIR)/scan_swap.log 2>&1 || { tail -20 $(PNR_DIR)/scan_swap.log; exit 1; }
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_SETTINGS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sha $(PNR_DIR)/scan_swap.odb
 	$(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || { tail -20 $(PNR_DIR)/place.log; exit 1; }
 
@@ -62,13 +62,44 @@ check-floorplan-bad: scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl $
 $(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
 	test -f $@
 
-# Trial detailed route of the placed design, in the background of other work: about 30 minutes at 8 threads
-.PHONY: route
-route: $(PNR_DIR)/route.odb
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage's wall time and peak memory go to a .time file beside its log.
+PNR_CORNERS := flow/corners.tcl
+PYTHON_EXE ?= python3
+stage_time = /usr/bin/time -f "$(1) %e s %M KB" -o $(PNR_DIR)/$(1).time
 
-$(eval $(call content_stamp,route,flow/route.tcl $(PNR_SETTINGS)))
-$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/place.odb
-	$(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
+.PHONY: cts route finish gds layout-picture
+
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+gds: $(PNR_DIR)/final.gds
+
+$(eval $(call content_stamp,cts,flow/cts.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC)))
+$(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sha $(PNR_DIR)/place.odb
+	$(call stage_time,cts) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
+
+# About an hour at 8 threads, nearly all of it in detailed routing
+$(eval $(call content_stamp,route,flow/route.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
+$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/cts.odb
+	$(call stage_time,route) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
+
+$(eval $(call content_stamp,finish,flow/finish.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
+$(PNR_DIR)/final.def: $(STAMP_DIR)/finish.sha $(PNR_DIR)/route.odb
+	$(call stage_time,finish) $(PNR_TOOL) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }
+
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.def
+	test -f $@
+
+# KLayout merges the kit's cell layouts into the routed DEF.
+$(eval $(call content_stamp,gds,flow/gds_merge.py))
+$(PNR_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(PNR_DIR)/final.def
+	$(call stage_time,gds) $(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
+layout-picture: $(PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/final.def $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 # The worst setup paths after placement, each classed as logic depth, placement or port budget
 .PHONY: path-report
