@@ -8,6 +8,7 @@ read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $repo_dir/tools/pnr_hooks.tcl
 
 # GLOBAL PLACEMENT
 set start [clock seconds]
@@ -20,7 +21,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # REPAIR AND LEGALIZATION
 # The scan enable is held by case analysis in functional mode, so its net is buffered only on request.
 estimate_parasitics -placement
-repair_design -case_ports
+buffer_held_inputs
 detailed_placement
 
 # SETUP REPAIR

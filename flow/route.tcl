@@ -1,19 +1,62 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-read_db $pnr_dir/place.odb
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_db $pnr_dir/cts.odb
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 source $rc_script
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $repo_dir/tools/pnr_hooks.tcl
 
-# TRIAL ROUTE
-# Until the clock tree stage exists this route runs on ideal clocks, so it judges the floorplan's
-# routability and not the final wiring.
-global_route -allow_congestion -congestion_report_file $pnr_dir/route_congestion.rpt
+# GLOBAL ROUTE
+# No overflow is accepted: a route that needs it stops the flow here, before the long detailed route.
 set start [clock seconds]
-detailed_route -output_drc $pnr_dir/route_drc.rpt -verbose 1
-puts "route: detailed routing [expr {[clock seconds] - $start}] s"
+global_route -congestion_report_file $pnr_dir/route_congestion.rpt -verbose
+set global_seconds [expr {[clock seconds] - $start}]
 
+estimate_parasitics -global_routing
+report_corner_slacks "route: global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Wires now follow their routes, so hold cells and late paths are repaired once more, and only the touched nets
+# are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/route_congestion_incremental.rpt
+global_connect
+set repair_seconds [expr {[clock seconds] - $start}]
+
+estimate_parasitics -global_routing
+report_corner_slacks "route: after repair on global routes"
+
+# DETAILED ROUTE
+# A route that has not closed in 75 minutes is stopped with its violations left, and the finish stage refuses it.
+# The last few markers are mended on the standing wires.
+set route_time_limit 4500
+detailed_route_bounded $pnr_dir/route_drc.rpt $route_time_limit
+set report [open $pnr_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $markers violations after detailed routing"
+if {$markers > 0} {
+  set markers [mend_route]
+  puts "route: $markers violations after mending"
+}
+set detail_seconds [expr {[clock seconds] - $start}]
 write_db $pnr_dir/route.odb
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules and the kit has no diode cell, so the check is expected to
+# find nothing; any finding stops the flow.
+set antenna_violations [check_antennas -report_file $pnr_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+  error "route: $antenna_violations antenna violations, see $pnr_dir/antenna.rpt"
+}
+
+puts "route: global route $global_seconds s, with repair $repair_seconds s, with detailed route $detail_seconds s"

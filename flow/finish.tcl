@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+read_db $pnr_dir/route.odb
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+
+# FILLER CELLS
+# Plain fillers only: decap cells placed after routing can break the spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ROUTING CHECKS
+set start [clock seconds]
+check_wiring
+drt::check_drc -output_file $pnr_dir/final_drc.rpt
+set report [open $pnr_dir/final_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "finish: $markers routing violations"
+if {$markers > 0} {
+  error "finish: the routed design has $markers violations, see $pnr_dir/final_drc.rpt"
+}
+puts "finish: routing checks [expr {[clock seconds] - $start}] s"
+
+# FINAL VIEWS
+# The netlist for the equivalence check leaves out fillers and taps, which have no function.
+write_db $pnr_dir/final.odb
+write_def $pnr_dir/final.def
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $pnr_dir/final.v
+
+# TIMING ON EXTRACTED PARASITICS
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slacks finish
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
