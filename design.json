@@ -154,7 +154,8 @@
       "+test=errors",
       "+test=stall",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

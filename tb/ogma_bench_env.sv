@@ -152,6 +152,7 @@ module ogma_bench_env #(
   int inject_position [LANES];
   bit [223:0] dut_data_sent [RING];
   bit dut_data_seen [RING];
+  int dut_replays_of [RING];           // REPLAY flits from the DUT per number
   bit [3:0] dut_session_seen;
   bit outputs_defined;
   int core_reset_cycles;
@@ -338,6 +339,7 @@ module ogma_bench_env #(
           dut_data_seen[f.seq] = 1;
         end else begin
           tx_replay_flits++;
+          dut_replays_of[f.seq]++;
           // a REPLAY can go out before its DATA flit when the timer flags a number still held on its lane
           if (dut_data_seen[f.seq] && dut_data_sent[f.seq] != f.payload) begin
             fail($sformatf("DUT REPLAY %0d does not carry the payload of its DATA flit", f.seq));
@@ -1311,11 +1313,27 @@ module ogma_bench_env #(
   endtask
 
   // STALL: credit stalls until the send window is full, wrap, maximum skew on one lane
+  // The first block of the list whose 64 numbers the far end has all received beyond its drain block
+  function automatic int received_block(int blocks [$]);
+    bit [11:0] start;
+    foreach (blocks[k]) begin
+      for (int upper = 0; upper < 2; upper++) begin
+        start = 12'(2048 * upper + 64 * blocks[k]);
+        if (seq_diff(start, far.drain) >= 64 && seq_diff(start, far.drain) + 63 <= seq_diff(far.highest, far.drain)) begin
+          return int'(start);
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic run_stall();
     longint far_replays;
-    longint dut_replays;
     bit [31:0] value;
     int waited;
+    int nak_start [2];
+    int naked [RING];
+    int wrong;
     watchdog_cycles = 90000;
     pick_skews(0, 0);
     skew_to_far[rng.below(LANES)] = 64;
@@ -1325,10 +1343,27 @@ module ogma_bench_env #(
     wait_link_up(4000, "stall start");
     cycles(800);
 
-    // the DUT's protocol layer withholds link_out credits
+    // The DUT's protocol layer withholds link_out credits. With the reorder window part full, 1024 or
+    // more past the drain pointer, the highest number must be the newest sent.
     far_replays = far.replays_sent;
-    dut_replays = tx_replay_flits;
     dut_out_stall = 1;
+    waited = 0;
+    while (far.outstanding() < 1536 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    traffic_to_dut = 0;
+    while (far.link_in_queue.size() > 0 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(300);
+    reg_read(REG_RX_POINTERS, value);
+    if (value[27:16] != seq_add(far.tx_next, -1) || seq_diff(value[27:16], value[11:0]) < 1024) begin
+      fail($sformatf("RX_POINTERS %h with the reorder window part full, newest number sent %0d", value,
+                     seq_add(far.tx_next, -1)));
+    end
+    traffic_to_dut = 1;
     wait_condition_far_full(6000);
     cycles(600);
     reg_read(REG_RX_POINTERS, value);
@@ -1340,20 +1375,57 @@ module ogma_bench_env #(
     if (far.replays_sent != far_replays) fail($sformatf("%0d REPLAY flits from the far end during the DUT's credit stall",
                                                         far.replays_sent - far_replays));
 
-    // the far end's protocol layer withholds credits
+    // The far end's protocol layer withholds credits. While the DUT still numbers new flits, the far end
+    // NAKs two whole blocks that it has received, block 29 first, and later two numbers of that block again.
+    // Each number must be replayed as often as it was NAKed, and nothing else, since the stall itself
+    // replays nothing.
     far_out_stall = 1;
+    for (int n = 0; n < RING; n++) begin
+      dut_replays_of[n] = 0;
+      naked[n] = 0;
+    end
     waited = 0;
+    while (seq_diff(far.highest, far.drain) < 1700 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    nak_start[0] = received_block('{29, 27, 25});
+    nak_start[1] = received_block('{13, 11, 9});
+    for (int k = 0; k < 2; k++) begin
+      if (nak_start[k] < 0) begin
+        fail("no whole received block to NAK during the far end's credit stall");
+        continue;
+      end
+      far.force_nak(12'(nak_start[k]), '1);
+      for (int j = 0; j < 64; j++) naked[seq_add(12'(nak_start[k]), j)] = 1;
+    end
     while (seq_diff(far.highest, far.drain) != WINDOW - 1 && waited < 8000) begin
       @(posedge core_clk);
       waited++;
     end
     cycles(600);
+
+    // two more numbers of the first block, so that the picker searches it again and finds any flag left set
+    if (nak_start[0] >= 0) begin
+      far.force_nak(12'(nak_start[0]), 64'h3);
+      naked[nak_start[0]]++;
+      naked[seq_add(12'(nak_start[0]), 1)]++;
+      cycles(400);
+    end
     reg_read(REG_TX_POINTERS, value);
     if (seq_diff(value[11:0], value[27:16]) != WINDOW) fail($sformatf("TX_POINTERS %h with the send window full", value));
     far_out_stall = 0;
     cycles(1500);
-    if (tx_replay_flits != dut_replays) fail($sformatf("%0d REPLAY flits from the DUT during the far end's credit stall",
-                                                        tx_replay_flits - dut_replays));
+    wrong = 0;
+    for (int n = 0; n < RING; n++) begin
+      if (dut_replays_of[n] != naked[n]) begin
+        if (wrong == 0) fail($sformatf("number %0d replayed %0d times during the far end's credit stall, NAKed %0d times",
+                                       n, dut_replays_of[n], naked[n]));
+        wrong++;
+      end
+    end
+    if (wrong > 0) note($sformatf("%0d numbers replayed other than NAKed in the credit stall (blocks from %0d and %0d)",
+                                  wrong, nak_start[0], nak_start[1]));
     reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY_COUNT after the credit stalls");
 
     // a sequence wrap in each direction
@@ -1408,6 +1480,9 @@ module ogma_bench_env #(
     int waited;
     longint delivered;
     longint replay_base;
+    longint start_controls;
+    bit [31:0] realigns [LANES];
+    int lane_resets [LANES];
     watchdog_cycles = 200000;
     show_settings();
     traffic(1, 1, 600000);
@@ -1427,10 +1502,21 @@ module ogma_bench_env #(
     check_defaults("after core reset");
     expect_progress(800, "after core reset");
 
-    // the far end's own reset in mid-traffic
-    note("the far end's own reset in mid-traffic");
+    // The far end's own reset in mid-traffic, with the DUT's lane 1 held in reset across the new session.
+    // While that lane stays closed the DUT's lane_open vector does not change, so its CONTROL flits come
+    // only from the period.
+    note("the far end's own reset in mid-traffic, the DUT's lane 1 held closed after it");
     to_far.last_gap = 0;
+    lane_reset_hold[1] = 1;
     far_reset(64, 32'h0);
+    cycles(300);
+    start_controls = tx_control_flits;
+    cycles(800);
+    if (tx_control_flits - start_controls > 4) begin
+      fail($sformatf("%0d CONTROL flits in 800 cycles with lane 1 closed and no lane_open change",
+                     tx_control_flits - start_controls));
+    end
+    lane_reset_hold[1] = 0;
     wait_link_up(6000, "after far-end reset");
     expect_progress(1000, "after far-end reset");
     reg_read(REG_INIT_DROPS, value);
@@ -1460,8 +1546,13 @@ module ogma_bench_env #(
     expect_progress(1000, "after the exact drop count");
     if (to_far.last_gap != 300) fail($sformatf("%0d flits lost at the far-end reset, expected 300", to_far.last_gap));
 
-    // rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles
+    // rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles; each
+    // reset enters HUNT once
     note("rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles");
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(reg_lane(i, 4), realigns[i]);
+      lane_resets[i] = 0;
+    end
     for (int k = 0; k < 8; k++) begin
       lane = k % LANES;
       @(posedge core_clk);
@@ -1469,9 +1560,19 @@ module ogma_bench_env #(
       lane_reset_hold[lane] = 1;
       #(rx_period[lane] * 16.3);
       lane_reset_hold[lane] = 0;
+      lane_resets[lane]++;
       cycles(200);
     end
     expect_progress(800, "after lane resets");
+
+    // A lane reset of 250 rx_clk cycles loses about 19 flits of that lane, more than a whole NAK block
+    note("rx_rst_n of one lane for 250 cycles, losing more than a NAK block");
+    lane = 2;
+    lane_reset_hold[lane] = 1;
+    #(rx_period[lane] * 250.3);
+    lane_reset_hold[lane] = 0;
+    lane_resets[lane]++;
+    cycles(300);
 
     // rx_rst_n while the lane clock is stopped
     note("rx_rst_n while the lane clock is stopped");
@@ -1484,10 +1585,18 @@ module ogma_bench_env #(
       rx_clock_run[lane] = 1;
       #(rx_period[lane] * 16.3);
       lane_reset_hold[lane] = 0;
+      lane_resets[lane]++;
       cycles(300);
     end
     traffic_stop();
     wait_delivered(12000, "after lane resets");
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(reg_lane(i, 4), value);
+      if (value - realigns[i] < lane_resets[i] || value - realigns[i] > lane_resets[i] + 1) begin
+        fail($sformatf("LANE_REALIGNS[%0d] rose by %0d over %0d resets of the lane", i, value - realigns[i],
+                       lane_resets[i]));
+      end
+    end
     traffic(1, 1, 600000);
 
     // presetn during an APB write, stepped over the handshake; an access in the first cycle after it
@@ -1916,6 +2025,204 @@ module ogma_bench_env #(
     wait_delivered(10000, "lanes end");
   endtask
 
+  // CORNERS: INVALID TYPES, OVERFLOW, SESSIONS, TIMER SETTINGS
+
+  // Flits of any type, with a correct CRC, queued on a far-end lane as if they were DATA
+  function automatic void far_queue_raw(int lane, bit [3:0] flit_type, int count);
+    for (int k = 0; k < count; k++) far.data_hold[lane].push_back(make_flit(flit_type, 12'd0, rng.payload()));
+  endfunction
+
+  task automatic far_queues_empty(input int timeout, input string what);
+    int waited;
+    int queued;
+    waited = 0;
+    do begin
+      queued = 0;
+      for (int i = 0; i < LANES; i++) queued += far.data_hold[i].size();
+      if (queued > 0) cycles(1);
+      waited++;
+    end while (queued > 0 && waited < timeout);
+    if (queued > 0) fail($sformatf("%s: %0d far-end flits still queued after %0d cycles", what, queued, timeout));
+  endtask
+
+  // Good CRC and an invalid type: counted bad and otherwise ignored. Four in a row send the lane to HUNT.
+  // The lane counters still hold their reset values when this starts.
+  task automatic corner_invalid_types(input int hunt_lane);
+    bit [3:0] kinds [8];
+    bit [31:0] before_status;
+    kinds = '{4'h0, 4'h5, 4'h6, 4'h8, 4'h9, 4'hB, 4'hE, 4'hF};
+    note("good CRC with an invalid type, three on every lane, then a fourth on one lane");
+    reg_read(REG_LINK_STATUS, before_status);
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < 3; k++) far_queue_raw(i, kinds[(i + 3 * k) % 8], 1);
+    end
+    far_queues_empty(400, "invalid types");
+    cycles(150);
+    for (int i = 0; i < LANES; i++) reg_expect(reg_lane(i, 0), 3, $sformatf("three invalid types, LANE_CRC_ERRORS[%0d]", i));
+    reg_expect(REG_DUP_COUNT, 0, "invalid types are not duplicates");
+    reg_expect(REG_LINK_STATUS, before_status, "LINK_STATUS after invalid types");
+
+    far_queue_raw(hunt_lane, 4'hD, 1);
+    far_queues_empty(400, "fourth invalid type");
+    cycles(150);
+    reg_expect(reg_lane(hunt_lane, 0), 4, "fourth invalid type in a row, LANE_CRC_ERRORS");
+    reg_expect(reg_lane(hunt_lane, 4), 1, "fourth invalid type in a row, LANE_REALIGNS");
+    reg_expect(REG_LINK_STATUS, before_status, "LINK_STATUS after a hunt");
+
+    // an INIT of the current session realigns the lane and is ignored as a repeat
+    far.data_hold[hunt_lane].push_back(make_flit(TYPE_INIT, 12'd0, {220'd0, before_status[3:0]}));
+    far_queue_raw(hunt_lane, 4'h7, 1);
+    far_queues_empty(400, "INIT after a hunt");
+    cycles(150);
+    reg_expect(reg_lane(hunt_lane, 0), 5, "invalid type after the realignment, LANE_CRC_ERRORS");
+    reg_expect(reg_lane(hunt_lane, 4), 1, "invalid type after the realignment, LANE_REALIGNS");
+    reg_expect(REG_LINK_STATUS, before_status, "LINK_STATUS after a repeated INIT");
+  endtask
+
+  // Every lane runs about 1.7 times as fast as the core clock with flits back to back, so its elastic
+  // buffer fills and drops words. The ratio is not a whole number, so the drops move through the flit
+  // words and cut flits. The flits are INIT flits of the current session, which are ignored as repeats,
+  // so the lane stays aligned until cut flits send it to HUNT.
+  task automatic corner_overflow(input int hunt_lane);
+    real saved_period [LANES];
+    bit [31:0] value;
+    note("elastic-buffer overflow: every lane 1.7 times as fast as the core, flits back to back");
+    reg_read(REG_LINK_STATUS, value);
+    for (int i = 0; i < LANES; i++) begin
+      saved_period[i] = rx_period[i];
+      rx_period[i] = core_period * 0.6;
+      for (int k = 0; k < 24; k++) far.data_hold[i].push_back(make_flit(TYPE_INIT, 12'd0, {220'd0, value[3:0]}));
+    end
+    far_queues_empty(1000, "overflow burst");
+    for (int i = 0; i < LANES; i++) rx_period[i] = saved_period[i];
+    cycles(200);
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(reg_lane(i, 8), value);
+      if (value == 0 || value > 24 * 8) fail($sformatf("LANE_OVERFLOWS[%0d] reads %0d after 192 words at 1.7 times the rate",
+                                                      i, value));
+      reg_read(reg_lane(i, 0), value);
+      if (value <= ((i == hunt_lane) ? 5 : 3)) fail($sformatf("LANE_CRC_ERRORS[%0d] reads %0d: no cut flit counted", i, value));
+    end
+    reg_read(REG_LINK_STATUS, value);
+    if (!value[4]) fail($sformatf("link stopped after the overflow burst (LINK_STATUS %h)", value));
+    traffic(1, 1, 1000000);
+    expect_progress(600, "after the overflow burst");
+    traffic_stop();
+    wait_delivered(6000, "after the overflow burst");
+  endtask
+
+  // The far end starts session 15 on open lanes (rule 3), then it is reset (rule 2), and next(15) is 1
+  bit corner_watch;
+  bit [3:0] corner_init_session;
+
+  task automatic corner_sessions();
+    bit [31:0] value;
+    note("the far end starts session 15 while the lanes are open, with 200 flits unacknowledged");
+    far_out_stall = 1;
+    far.out_credits = 0;
+    reg_write(REG_INIT_DROPS, 0);
+    budget_to_far = 200;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    cycles(600);
+    reg_read(REG_TX_POINTERS, value);
+    if (seq_diff(value[11:0], value[27:16]) != 200) fail($sformatf("TX_POINTERS %h, expected 200 unacknowledged", value));
+    to_far.last_gap = 0;
+    to_far.allow_gap();
+    far.new_session(4'd15);
+    far_out_stall = 0;
+    wait_link_up(6000, "session 15 started by the far end");
+    reg_expect(REG_INIT_DROPS, 200, "INIT_DROPS after the far end started a session");
+    reg_expect(REG_TX_POINTERS, 0, "TX_POINTERS after the far end started a session");
+    traffic(1, 1, 1000000);
+    expect_progress(600, "in session 15");
+    if (to_far.last_gap != 200) fail($sformatf("%0d flits lost at the session change, expected 200", to_far.last_gap));
+    traffic_stop();
+    wait_delivered(6000, "in session 15");
+
+    // A DUT that went through session 0 would still meet the far end in session 1, so its INIT flits
+    // are watched as well
+    note("far-end reset in session 15: the next session is 1");
+    corner_watch = 1;
+    corner_init_session = 4'd15;
+    fork
+      while (corner_watch) begin
+        @(posedge core_clk);
+        if (dut_session_seen != 4'd15 && dut_session_seen != 4'd1) corner_init_session = dut_session_seen;
+      end
+    join_none
+    far_reset(64, SKIP_WORD);
+    wait_link_up(6000, "after a far-end reset in session 15");
+    corner_watch = 0;
+    cycles(2);
+    if (corner_init_session != 4'd15) fail($sformatf("DUT sent INIT(%0d) after the far-end reset in session 15",
+                                                     corner_init_session));
+    reg_read(REG_LINK_STATUS, value);
+    if (value[3:0] != 4'd1) fail($sformatf("session %0d after 15, expected 1", value[3:0]));
+    traffic(1, 1, 1000000);
+    expect_progress(600, "in session 1 after 15");
+    traffic_stop();
+    wait_delivered(6000, "in session 1 after 15");
+  endtask
+
+  // CONTROL_PERIOD and REPLAY_TIMEOUT at 0, so a CONTROL is always due and the replay timer always expired
+  task automatic corner_timers();
+    longint controls;
+    longint replay_base;
+    longint far_duplicates;
+    // A CONTROL is then due again as soon as one is built. The bound allows 16 cycles for each, more
+    // than the NAK turnaround limit of 14.
+    note("CONTROL_PERIOD 0 on an idle link");
+    reg_write(REG_CONTROL_PERIOD, 0);
+    reg_expect(REG_CONTROL_PERIOD, 0, "CONTROL_PERIOD 0");
+    cycles(50);
+    controls = tx_control_flits;
+    cycles(400);
+    controls = tx_control_flits - controls;
+    note($sformatf("CONTROL_PERIOD 0: %0d CONTROL flits in 400 cycles", controls));
+    if (controls < 25) fail($sformatf("CONTROL_PERIOD 0: %0d CONTROL flits in 400 cycles", controls));
+    reg_write(REG_CONTROL_PERIOD, 768);
+
+    note("REPLAY_TIMEOUT 0 with traffic toward the far end");
+    reg_write(REG_REPLAY_COUNT, 0);
+    replay_base = tx_replay_flits;
+    far_duplicates = far.duplicates;
+    reg_write(REG_REPLAY_TIMEOUT, 0);
+    reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT 0");
+    traffic(1, 0, 1000000);
+    expect_progress(600, "REPLAY_TIMEOUT 0");
+    traffic_stop();
+    wait_delivered(6000, "REPLAY_TIMEOUT 0");
+    reg_write(REG_REPLAY_TIMEOUT, 1024);
+    cycles(300);
+    note($sformatf("REPLAY_TIMEOUT 0: %0d REPLAY flits, %0d duplicates at the far end", tx_replay_flits - replay_base,
+                   far.duplicates - far_duplicates));
+    if (tx_replay_flits == replay_base) fail("REPLAY_TIMEOUT 0: no REPLAY flit while flits were outstanding");
+    reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits - replay_base), "REPLAY_COUNT with REPLAY_TIMEOUT 0");
+  endtask
+
+  task automatic run_corners();
+    int far_control_period;
+    int hunt_lane;
+    watchdog_cycles = 60000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "corners start");
+    // no periodic CONTROL from the far end between the queued flits, so a bad-flit run stays unbroken
+    far_control_period = far.control_period;
+    far.control_period = 65535;
+    cycles(200);
+    hunt_lane = rng.below(LANES);
+    corner_invalid_types(hunt_lane);
+    corner_overflow(hunt_lane);
+    far.control_period = far_control_period;
+    // equal skews, so the far end's INIT flits meet at the link control
+    pick_skews(0, 0);
+    cycles(200);
+    corner_sessions();
+    corner_timers();
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -1993,6 +2300,7 @@ module ogma_bench_env #(
     end
     for (int s = 0; s < RING; s++) begin
       dut_data_seen[s] = 0;
+      dut_replays_of[s] = 0;
       corrupted_to_dut[s] = 0;
     end
     last_target_seq = -1;
@@ -2059,6 +2367,7 @@ module ogma_bench_env #(
       "resets": run_resets();
       "apb": run_apb();
       "lanes6": run_lanes6();
+      "corners": run_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -325,6 +325,8 @@ package ogma_ref_pkg;
     bit [11:0] next_new [MAX_LANES];
     bit bad_mark [MAX_LANES];
     bit [31:0] nak_pending;
+    bit [11:0] forced_nak_base [$];      // bench stimulus: NAK maps sent in place of the built ones
+    bit [63:0] forced_nak_map [$];
     bit control_request;
     bit [11:0] drain_at_last_control;
     int control_timer;
@@ -421,6 +423,8 @@ package ogma_ref_pkg;
         replay_hold_valid[i] = 0;
       end
       control_request = 0;
+      forced_nak_base.delete();
+      forced_nak_map.delete();
       drain_at_last_control = 0;
       control_timer = 0;
       control_lane = 0;
@@ -705,9 +709,13 @@ package ogma_ref_pkg;
         s = seq_add(c.nak_base, k);
         c.nak_map[k] = lost(s);
       end
+      if (forced_nak_base.size() > 0) begin
+        c.nak_base = forced_nak_base.pop_front();
+        c.nak_map = forced_nak_map.pop_front();
+      end
       drain_at_last_control = drain;
       control_timer = 0;
-      control_request = (nak_pending != 0);
+      control_request = (nak_pending != 0) || (forced_nak_base.size() > 0);
       controls_sent++;
       if (c.nak_map != 0) naks_sent++;
       return c;
@@ -859,6 +867,13 @@ package ogma_ref_pkg;
 
     function void link_in_push(bit [223:0] p);
       link_in_queue.push_back(p);
+    endfunction
+
+    // bench stimulus: a CONTROL with this NAK map, whether or not the numbers were lost
+    function void force_nak(bit [11:0] nak_base, bit [63:0] nak_map);
+      forced_nak_base.push_back(nak_base);
+      forced_nak_map.push_back(nak_map);
+      control_request = 1;
     endfunction
 
     // bench stimulus: replay a number that is still unacknowledged

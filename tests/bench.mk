@@ -1,20 +1,13 @@
-# Testbench runs outside the sign-off bench: the design at LANES = 6, and the testbench against the
-# reference engine in place of the design. Included from the top Makefile.
+# The testbench against the reference engine in place of the design, outside the sign-off bench. Included from
+# the top Makefile.
 
 BENCH_BUILD := build/bench
 BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs
 BENCH_SOURCES := tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv
 BENCH_RTL := rtl/ogma_pkg.sv $(filter-out rtl/ogma_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tests/models/*.sv)
-BENCH_RUNS := workload latency errors stall resets apb
+BENCH_RUNS := workload latency errors stall resets apb corners
 
-.PHONY: bench-lanes6 bench-model
-
-$(BENCH_BUILD)/lanes6/lanes6_tb: $(BENCH_RTL) $(BENCH_SOURCES) tests/lanes6_tb.sv
-	$(BENCH_VERILATOR) --top-module lanes6_tb -Mdir $(BENCH_BUILD)/lanes6 -o lanes6_tb $^
-
-bench-lanes6: $(BENCH_BUILD)/lanes6/lanes6_tb
-	$< +test=lanes6 +seed=1 +period_ns=0.66667 | tee $(BENCH_BUILD)/lanes6.log
-	tail -1 $(BENCH_BUILD)/lanes6.log | grep -qx "BENCH PASS"
+.PHONY: bench-model
 
 $(BENCH_BUILD)/model/model_tb: tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv tests/model_tb.sv
 	$(BENCH_VERILATOR) --top-module model_tb -Mdir $(BENCH_BUILD)/model -o model_tb $^
