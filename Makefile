@@ -18,6 +18,9 @@ endef
 
 include tools/tools.mk
 include tools/pnr.mk
+include checks.mk
+include tools/checks.mk
+include tests/bench.mk
 -include model/model.mk
 
 help:
@@ -48,6 +51,19 @@ function:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+# The sign-off bench cannot override LANES, so the six-lane build and its wrap run stand here.
+LANES6_DIR := build/lanes6
+LANES6_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv tests/lanes6_tb.sv
+
+lanes6:
+	mkdir -p $(LANES6_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	  --top-module lanes6_tb -Mdir $(LANES6_DIR) -o lanes6_tb $(LANES6_SOURCES) > $(LANES6_DIR)/build.log 2>&1 \
+	  || (tail -20 $(LANES6_DIR)/build.log; exit 1)
+	$(LANES6_DIR)/lanes6_tb +test=lanes6 +seed=1 +period_ns=0.66667 > $(LANES6_DIR)/lanes6.log 2>&1 || true
+	grep -E '^(FIGURE|BENCH)|flits in' $(LANES6_DIR)/lanes6.log
+	grep -qx 'BENCH PASS' $(LANES6_DIR)/lanes6.log && ! grep -q 'BENCH FAIL' $(LANES6_DIR)/lanes6.log
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early early-synth early-place

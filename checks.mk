@@ -1,0 +1,172 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each check has a rule that runs it on the design and a
+# rule that runs it on a bad case kept in tests/cases and expects it to fail. Included by the top Makefile and
+# run from the repository root. The simulator's own check is in tools/checks.mk.
+
+CHECKS_DIR := build/checks
+CHECK_DEF ?= build/pnr/final.def
+CHECK_NETLIST ?= build/pnr/final.v
+CHECK_SPEF_slow ?= build/pnr/final_slow.spef
+CHECK_SPEF_fast ?= build/pnr/final_fast.spef
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CHECK_STA := timeout 3600 openroad -exit -threads 4
+# The netlists make C++ files of tens of megabytes, which compile in minutes without optimization and in half an
+# hour with it, while the runs are short.
+CHECK_VERILATOR := timeout 3600 verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -Wno-SPECIFYIGN --x-initial unique --x-assign unique --timescale 1ns/1ps
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SIM_MODELS := $(wildcard tests/models/*.sv)
+
+# The placed design serves the checks' bad cases, with parasitics estimated from placement. No rule here has a
+# prerequisite in build/pnr or build/synth, so that a check never starts a synthesis or layout stage; inputs
+# that the check derives from them are made anew on every run.
+PLACED_DEF := build/pnr/place.def
+PLACED_SPEF := $(CHECKS_DIR)/place.spef
+
+.PHONY: checks checks-bad check-vt-share check-vt-share-bad check-gray-bus check-gray-bus-bad check-clocks \
+  check-clocks-bad check-clocks-limit check-scan-shift check-scan-shift-bad check-latency check-latency-bad
+
+checks: check-vt-share check-gray-bus check-clocks check-scan-shift check-latency
+checks-bad: check-vt-share-bad check-gray-bus-bad check-clocks-bad check-clocks-limit check-scan-shift-bad \
+  check-latency-bad
+
+$(PLACED_SPEF): FORCE
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) SPEF_OUT=$@ $(CHECK_STA) scripts/estimate_spef.tcl > $(CHECKS_DIR)/place_spef.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/place_spef.log; exit 1; }
+
+# SLVT SHARE
+check-vt-share:
+	python3 scripts/vt_share.py $(CHECK_DEF)
+	python3 scripts/vt_share.py $(SYNTH_DIR)/ogma_llr.v
+
+check-vt-share-bad:
+	python3 scripts/vt_share.py tests/cases/slvt_heavy.def; test $$? -eq 1
+
+# GRAY BUSES
+# One run for each corner, in functional mode.
+check-gray-bus: $(addprefix check-gray-bus-,$(CHECK_CORNERS))
+
+check-gray-bus-%:
+	mkdir -p $(CHECKS_DIR)
+	CORNER=$* MODE=func LAYOUT_DEF=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF_$*) $(CHECK_STA) scripts/gray_bus.tcl \
+	  > $(CHECKS_DIR)/gray_bus_$*.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL' $(CHECKS_DIR)/gray_bus_$*.log; \
+	  test $$status -eq 0 && grep -q '^PASS gray_bus $*:' $(CHECKS_DIR)/gray_bus_$*.log
+
+# One bit moved to the far corner of the die must fail its bus.
+check-gray-bus-bad:
+	mkdir -p $(CHECKS_DIR)
+	BAD_CASE_IN=$(PLACED_DEF) BAD_CASE_OUT=$(CHECKS_DIR)/gray_bus_far_bit.def $(CHECK_STA) \
+	  tests/cases/gray_bus_far_bit.tcl > $(CHECKS_DIR)/gray_bus_far_bit.log 2>&1
+	LAYOUT_DEF=$(CHECKS_DIR)/gray_bus_far_bit.def SPEF_OUT=$(CHECKS_DIR)/gray_bus_far_bit.spef $(CHECK_STA) \
+	  scripts/estimate_spef.tcl >> $(CHECKS_DIR)/gray_bus_far_bit.log 2>&1
+	CORNER=slow MODE=func LAYOUT_DEF=$(CHECKS_DIR)/gray_bus_far_bit.def SPEF_FILE=$(CHECKS_DIR)/gray_bus_far_bit.spef \
+	  $(CHECK_STA) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus_bad.log 2>&1; test $$? -eq 1
+	grep '^FAIL gray_bus slow g_lane\[0\] wr_gray' $(CHECKS_DIR)/gray_bus_bad.log
+	@echo "Gray-bus check refused the bad case"
+
+# CLOCK TREES
+# One run for each corner and mode.
+check-clocks: $(foreach corner,$(CHECK_CORNERS),$(addprefix check-clocks-$(corner)-,$(CHECK_MODES)))
+
+check-clocks-%:
+	mkdir -p $(CHECKS_DIR)
+	CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) LAYOUT_DEF=$(CHECK_DEF) \
+	  SPEF_FILE=$(CHECK_SPEF_$(word 1,$(subst -, ,$*))) $(CHECK_STA) scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clocks_$*.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^NOTE' $(CHECKS_DIR)/clocks_$*.log; \
+	  test $$status -eq 0 && grep -q '^PASS clock_report' $(CHECKS_DIR)/clocks_$*.log
+
+# The placed design has ideal clocks and no tree, so every tree must be refused as missing.
+check-clocks-bad: $(PLACED_SPEF)
+	CORNER=slow MODE=func LAYOUT_DEF=$(PLACED_DEF) SPEF_FILE=$(PLACED_SPEF) $(CHECK_STA) scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clocks_bad.log 2>&1; test $$? -eq 1
+	test $$(grep -c '^FAIL clock_tree .*: no clock tree' $(CHECKS_DIR)/clocks_bad.log) -eq 10
+	@echo "clock report refused the placed design"
+
+# Limits below what any tree reaches must fail every tree on its figures.
+check-clocks-limit:
+	CORNER=slow MODE=func LAYOUT_DEF=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF_slow) CLOCK_SKEW_LIMIT_PS=1 \
+	  CLOCK_INSERTION_LIMIT_PS=1 $(CHECK_STA) scripts/clock_report.tcl > $(CHECKS_DIR)/clocks_limit.log 2>&1; \
+	  test $$? -eq 1
+	test $$(grep '^FAIL clock_tree ' $(CHECKS_DIR)/clocks_limit.log | grep -vc 'no clock tree') -eq 10
+	@echo "clock report refused the tightened limits"
+
+# SCAN SHIFT
+# The layout's netlist holds the stitched chains. Until the routed one exists, the netlist of the placed design
+# stands in: make check-scan-shift SCAN_NETLIST=build/checks/place_scan.v
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+
+$(CHECKS_DIR)/place_scan.v: FORCE
+	mkdir -p $(CHECKS_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) NETLIST_OUT=$@ $(CHECK_STA) scripts/write_netlist.tcl > $(CHECKS_DIR)/place_scan.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/place_scan.log; exit 1; }
+
+# The project's own clock gate model replaces the kit's, whose latch Verilator does not order as the flops need.
+# The four-state simulator takes the kit's flip-flops as they are, Verilator plain ones.
+$(CHECKS_DIR)/cells.v: scripts/cell_models.py
+	mkdir -p $(CHECKS_DIR)
+	test -n "$(KIT_CELL_MODELS)"
+	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS) --skip $(basename $(notdir $(SIM_MODELS)))
+
+$(CHECKS_DIR)/cells_plain_flops.v: scripts/cell_models.py
+	mkdir -p $(CHECKS_DIR)
+	test -n "$(KIT_CELL_MODELS)"
+	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS) --skip $(basename $(notdir $(SIM_MODELS))) --plain-flops
+
+# scan_shift NAME NETLIST: trace the chains, build the testbench on the netlist and shift through every chain.
+# The run's exit status is kept at the end of its log.
+define scan_shift
+	rm -rf $(CHECKS_DIR)/$(1)
+	mkdir -p $(CHECKS_DIR)/$(1)
+	python3 scripts/scan_chains.py $(2) $(CHECKS_DIR)/$(1)/scan_chains.svh
+	$(CHECK_VERILATOR) --top-module scan_shift_tb -I$(CHECKS_DIR)/$(1) -Mdir $(CHECKS_DIR)/$(1) -o scan_shift_tb \
+	  tests/scan_shift_tb.sv $(2) $(CHECKS_DIR)/cells_plain_flops.v $(SIM_MODELS) > $(CHECKS_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/$(1)/build.log; exit 1; }
+	timeout 600 $(CHECKS_DIR)/$(1)/scan_shift_tb > $(CHECKS_DIR)/$(1)/run.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS_DIR)/$(1)/run.log
+	grep 'SCAN \|exit status' $(CHECKS_DIR)/$(1)/run.log | tail -12
+endef
+
+check-scan-shift: $(CHECKS_DIR)/cells_plain_flops.v
+	test -f $(SCAN_NETLIST)
+	$(call scan_shift,scan_shift,$(SCAN_NETLIST))
+	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan_shift/run.log
+	grep -qx 'exit status 0' $(CHECKS_DIR)/scan_shift/run.log
+
+# One flop in the middle of chain 3 with its scan enable tied low must break that chain only.
+check-scan-shift-bad: $(CHECKS_DIR)/cells_plain_flops.v $(CHECKS_DIR)/place_scan.v
+	python3 tests/cases/break_scan_chain.py $(CHECKS_DIR)/place_scan.v $(CHECKS_DIR)/place_scan_broken.v 3
+	$(call scan_shift,scan_shift_bad,$(CHECKS_DIR)/place_scan_broken.v)
+	grep -q 'SCAN FAIL' $(CHECKS_DIR)/scan_shift_bad/run.log
+	! grep -qx 'exit status 0' $(CHECKS_DIR)/scan_shift_bad/run.log
+	grep -q '^SCAN MISMATCH chain 3 ' $(CHECKS_DIR)/scan_shift_bad/run.log
+	! grep '^SCAN MISMATCH chain' $(CHECKS_DIR)/scan_shift_bad/run.log | grep -qv '^SCAN MISMATCH chain 3 '
+	@echo "scan shift refused the broken chain"
+
+# LATENCY ON THE NETLIST
+# The testbench's latency run, once on the RTL and once on a netlist in its place, with the same seed.
+LATENCY_NETLIST ?= $(SYNTH_DIR)/ogma_llr.v
+LATENCY_BENCH := tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv tb/ogma_llr_tb.sv
+LATENCY_RUN := +test=latency +seed=1 +period_ns=0.66667
+
+check-latency: $(CHECKS_DIR)/cells_plain_flops.v
+	rm -rf $(CHECKS_DIR)/latency_rtl $(CHECKS_DIR)/latency_netlist
+	mkdir -p $(CHECKS_DIR)/latency_rtl $(CHECKS_DIR)/latency_netlist
+	$(CHECK_VERILATOR) --top-module ogma_llr_tb -Mdir $(CHECKS_DIR)/latency_rtl -o bench \
+	  $(RTL_FILES) $(SIM_MODELS) $(LATENCY_BENCH) > $(CHECKS_DIR)/latency_rtl/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/latency_rtl/build.log; exit 1; }
+	$(CHECK_VERILATOR) --top-module ogma_llr_tb -Mdir $(CHECKS_DIR)/latency_netlist -o bench \
+	  $(LATENCY_NETLIST) $(CHECKS_DIR)/cells_plain_flops.v $(SIM_MODELS) $(LATENCY_BENCH) \
+	  > $(CHECKS_DIR)/latency_netlist/build.log 2>&1 || { tail -20 $(CHECKS_DIR)/latency_netlist/build.log; exit 1; }
+	timeout 600 $(CHECKS_DIR)/latency_rtl/bench $(LATENCY_RUN) > $(CHECKS_DIR)/latency_rtl/run.log 2>&1 || true
+	timeout 1800 $(CHECKS_DIR)/latency_netlist/bench $(LATENCY_RUN) > $(CHECKS_DIR)/latency_netlist/run.log 2>&1 || true
+	grep '^FIGURE' $(CHECKS_DIR)/latency_rtl/run.log $(CHECKS_DIR)/latency_netlist/run.log || true
+	python3 scripts/latency_compare.py $(CHECKS_DIR)/latency_rtl/run.log $(CHECKS_DIR)/latency_netlist/run.log
+
+# A netlist run one cycle slower than the RTL, and over the limit, must fail the comparison.
+check-latency-bad:
+	python3 scripts/latency_compare.py tests/cases/latency_rtl.log tests/cases/latency_slow_netlist.log; \
+	  test $$? -eq 1
