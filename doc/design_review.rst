@@ -2,9 +2,10 @@
 Ogma-LLR design review
 ======================
 
-The plan was reviewed before any design work by reviewers who had no part in it. They worked concrete cases through
-it, recomputed its budgets and reported only faults they could show. Findings R1 to R17 come from that review. A
-second review of the changed protocol, resets and clock trees gave S1 to S5. Every fix is in Ogma-LLR specification.
+The plan was reviewed before any design work. The review worked concrete cases through it, recomputed its budgets
+and reported only faults it could show, as R1 to R17. A second review of the changed protocol, resets and clock
+trees gave S1 to S5. The protocol models gave M1 to M3. Every fix is in the Ogma-LLR specification, and the open
+ones are marked as such.
 
 The last column names the testbench run (workload, latency, errors, stall, resets, apb), the own run at
 ``LANES`` = 6 (lanes6), the protocol models (message, cycle) or the flow run that covers the case.
@@ -139,7 +140,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
    * - S2
      - After a far-end reset, old flits on a slow lane were accepted into the new session.
      - serious
-     - INIT is sent on every lane with a session number, and each lane opens on its own INIT.
+     - INIT is sent on every lane with a session number, and each lane opens on its own INIT. Open in part: the
+       message model still finds an end that rejoins the old session (M2).
      - resets (slow lane after a far-end reset), message model
    * - S3
      - A lane reset reached running ``core_clk`` logic with an unsynchronized assertion.
@@ -160,3 +162,24 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - One arrival window of 45 to 95 ps for the whole lane tree, with the RX input hold padding sized for the
        latest input register arrival.
      - flow run (skew per domain, hold on ``rx_data`` at SS and FF)
+   * - M1
+     - A flit is lost on lane 0 while the next number went out on lane 1 and nothing follows. The receiver has no
+       later flit on lane 0 to mark the loss, and its CONTROL reports the highest number as received, so the
+       sender's replay timer never counts. The flit waits until more traffic uses lane 0.
+     - serious
+     - Open. Proposed: a CONTROL bit saying that the entry at the drain pointer is neither received nor pending,
+       which lets the replay timer count and replay ``base``. A credit stall leaves the bit clear (R17 holds).
+     - message model (run messages_loss_specified fails; a bench test is still to come)
+   * - M2
+     - An end that is reset while the far end still sends INIT for a lane it has not confirmed adopts the far end's
+       old session with empty windows. The far end then delivers a flit from before the reset and acknowledges it.
+     - serious
+     - Open. Neither a next-session rule nor a newer-session-wins rule held in the model with two resets; the INIT
+       would have to show that its session started after the receiver's reset.
+     - message model (run messages_reset_specified fails)
+   * - M3
+     - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
+       CONTROL build but not named until the drain leaves its block.
+     - minor
+     - None yet. Recovery comes from the periodic CONTROL or the replay timer, so it costs latency, not data.
+     - message model

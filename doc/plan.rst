@@ -1037,10 +1037,10 @@ stays in one clock domain. There are 16 chains on ``core_clk``, one on ``pclk`` 
      - Domain
    * - 0 to 15
      - ``core_clk``, balanced by length
-   * - 16
-     - ``pclk``
-   * - 17 + i
+   * - 16 + i
      - ``rx_clk[i]``
+   * - 16 + ``LANES``
+     - ``pclk``
 
 ``scan_in[c]`` feeds chain ``c`` and ``scan_out[c]`` ends it. The RTL ties ``scan_out`` to 0, and the chains are
 stitched in layout. The ``reset_sync`` flops are not scanned. No chain ends on the first stage of a synchronizer.
@@ -1058,27 +1058,56 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
   a lane write at one bank. It checks that the drain never reads a slot before its write has landed and that a
   duplicate never lands in a drained slot.
 
-.. list-table:: Model results
+.. list-table:: Model results (``make model``, 4 threads)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 28 16 16 10 30
 
-   * - Model
+   * - Run
      - States
      - Rules fired
      - Time
      - Result
-   * - message
-     - not yet run
-     -
-     -
-     -
-   * - cycle
-     - not yet run
-     -
-     -
-     -
+   * - messages_loss_specified
+     - 13,661
+     - 37,019
+     - 0.2 s
+     - deadlock (M1), listed miss
+   * - messages_loss, M1's proposed fix
+     - 1,193,404
+     - 6,158,786
+     - 58 s
+     - no error
+   * - messages_window, M1's proposed fix
+     - 2,044,882
+     - 9,260,296
+     - 102 s
+     - no error
+   * - messages_reset_specified
+     - 2,102,248
+     - 14,897,223
+     - 29 s
+     - acknowledged a number never sent (M2), listed miss
+   * - messages_reset_newer
+     - 9,835,574
+     - 77,995,278
+     - 176 s
+     - no error with one reset (safety only, lane depth 1)
+   * - cycle_receive
+     - 269,569
+     - 1,999,914
+     - 37 s
+     - no error
+   * - cycle_nak
+     - 361,329
+     - 4,332,587
+     - 54 s
+     - no error
 
-What the models leave out, and the decisions their runs forced, are recorded here with the results.
+The message model found two faults in the protocol as specified, M1 and M2 in the design review table, and a NAK
+that is named late (M3). Both faults are open, so the runs that follow the specification are kept as listed misses
+and ``make model`` ends with two. M1's proposed fix, a CONTROL bit that says the entry at the drain pointer is
+neither received nor pending, passes the model but is not in the RTL. What each model leaves out is listed in
+``model/README.rst``.
 
 
 Measured figures
