@@ -14,7 +14,7 @@ space := $(subst x, ,x)
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
 EQ_CLOCKS = core_clk, pclk, scan_clk$(shell for lane in $$(seq 0 $$(($(LANES) - 1))); do printf ", 'rx_clk[%d]'" $$lane; done)
 
-.PHONY: synth synth-units eq tools-check
+.PHONY: synth synth-units eq eq-final tools-check
 
 synth: $(SYNTH_DIR)/ogma_llr.v
 
@@ -54,3 +54,20 @@ eq: $(SYNTH_DIR)/ogma_llr.v tools/eqcheck.job
 # The tools that the make rules call must be installed.
 tools-check:
 	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Equivalence of the layout's netlist, scan chains stitched, to the RTL. The scan outputs leave both sides, and
+# scan_en is held at 0, the functional mode.
+EQ_FINAL_DIR := build/eq_final
+EQ_FINAL_NETLIST ?= $(PNR_DIR)/final.v
+
+eq-final: tools/eqcheck.job scripts/drop_output.py
+	test -f $(EQ_FINAL_NETLIST)
+	rm -rf $(EQ_FINAL_DIR)/in
+	mkdir -p $(EQ_FINAL_DIR)/in
+	gatesyn ref --top ogma_llr -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  -o $(EQ_FINAL_DIR)/in/ref.v --findings $(EQ_FINAL_DIR)/in/ref.findings $(RTL_FILES)
+	python3 scripts/drop_output.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" tools/eqcheck.job > $(EQ_FINAL_DIR)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(EQ_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml
