@@ -26,12 +26,19 @@ include tests/bench.mk
 help:
 	@echo "make lint        RTL lint"
 	@echo "make bench       sign-off bench checks (lock, design, bench)"
-	@echo "make function    bench with mutants"
+	@echo "make function    sign-off's design, bench and coverage checks"
+	@echo "make mutants     sign-off's mutant check"
 	@echo "make lanes6      own bench run at LANES = 6"
 	@echo "make synth       synthesis"
 	@echo "make pnr         floorplan, power grid, scan swap and placement"
 	@echo "make early       sign-off --early on the netlist and on the placed design"
-	@echo "make eq          equivalence of the netlist to the RTL"
+	@echo "make eq          equivalence of the synthesized netlist to the RTL"
+	@echo "make cts, route  clock trees; global and detailed route"
+	@echo "make gds         fillers, final DEF and netlist, GDS merge"
+	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
+	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
+	@echo "make routed-signoff  sign-off's macro, grid, routing and slack checks on the final layout"
+	@echo "make signoff     everything to GDS, the whole sign-off and the own checks"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make ci          what CI runs"
 
@@ -47,10 +54,10 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff-function
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-mutants
 
 # The sign-off bench cannot override LANES, so the six-lane build and its wrap run stand here.
 LANES6_DIR := build/lanes6
@@ -75,6 +82,18 @@ early-synth: $(SYNTH_DIR)/ogma_llr.v
 
 early-place: $(PNR_DIR)/place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff-early-place
+
+# SIGN-OFF AFTER ROUTING
+# The checks that CI holds the routed design to: macros, supplies, routing and its violations, and slack.
+.PHONY: routed-signoff signoff
+
+routed-signoff: $(PNR_DIR)/final.gds
+	signoff run $(CONFIG) --only lock,macros,grid,routing,slack --out build/signoff-routed
+
+# Everything from a clean checkout to GDS, the whole sign-off, and the own checks
+signoff: $(PNR_DIR)/final.gds
+	signoff run $(CONFIG) --out build/signoff
+	$(MAKE) eq-final checks checks-bad xcheck xcheck-bad lanes6
 
 # CI
 .PHONY: ci

@@ -1,41 +1,87 @@
 #!/usr/bin/env bash
-# Runs every CI step in order, keeps going after a failure, and closes with the pass and fail counts.
+# Runs every CI step, keeps going after a failure, and closes with the pass and fail counts. Steps that do not
+# wait for the layout run beside it, each with its own log under build/ci.
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
 
 passed=0
 failed=0
 failed_steps=()
+
+count() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
 
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: PASS ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
+  "$@"
+  local status=$?
+  count "$name" $status
+  echo "=== $name: $([ $status -eq 0 ] && echo PASS || echo FAIL) ($((SECONDS - start)) s)"
 }
 
-# RTL AND BENCH
-step lint make lint
-step function make function
+# A background group runs its steps in order into one log; its result is read at the end.
+groups=()
+group() {
+  local name=$1
+  shift
+  groups+=("$name")
+  (
+    for command in "$@"; do
+      start=$SECONDS
+      echo "=== $name: $command"
+      bash -c "$command"
+      status=$?
+      echo "=== $name: $command: $([ $status -eq 0 ] && echo PASS || echo FAIL) ($((SECONDS - start)) s)"
+      printf '%s\t%s\n' "$status" "$command" >> "build/ci/$name.status"
+    done
+  ) > "build/ci/$name.log" 2>&1 &
+}
 
-# SYNTHESIS
+rm -f build/ci/*.status
+
+# RTL, BENCH AND MODELS OF THE CELLS
+group function "make lint" "make function" "make mutants" "make lanes6"
+group simulation "make xcheck-rtl" "make xcheck-bad" "make check-latency-bad" "make check-vt-share-bad"
+
+# SYNTHESIS AND PLACEMENT
 step synth make synth
-step early-synth make early-synth
 step equivalence make eq
-
-# LAYOUT
+step xcheck-netlist make xcheck-netlist
 step pnr make pnr
-step early-place make early-place
-step floorplan-check make check-floorplan
-step floorplan-check-refuses-bad make check-floorplan-bad
+group placed "make early-place" "make check-floorplan" "make check-floorplan-bad" "make check-clocks-bad" \
+  "make check-scan-shift-bad"
+
+# CLOCK TREES, ROUTING AND FINAL VIEWS
+step cts make cts
+step route make route
+step finish make gds
+step equivalence-final make eq-final
+step routed-signoff make routed-signoff
+step vt-share make check-vt-share
+step scan-shift make check-scan-shift
+
+wait
+for name in "${groups[@]}"; do
+  cat "build/ci/$name.log"
+  if [ ! -s "build/ci/$name.status" ]; then
+    count "$name" 1
+    continue
+  fi
+  while IFS=$'\t' read -r status command; do
+    count "$name: $command" "$status"
+  done < "build/ci/$name.status"
+done
 
 if [ ${#failed_steps[@]} -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
