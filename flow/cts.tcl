@@ -6,6 +6,7 @@ read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $repo_dir/tools/pnr_hooks.tcl
 
 # The platform's clock wire estimate is about 51 ohm/um, while the tree is routed mostly on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
@@ -287,7 +288,7 @@ foreach corner {slow fast} {
 
 # SCAN ENABLE TREE
 # scan_en is held by case analysis in both modes, so only an explicit request buffers its net.
-repair_design -case_ports
+buffer_held_inputs
 report_corner_slacks "cts before repair"
 
 # SETUP REPAIR

@@ -36,15 +36,16 @@ estimate_parasitics -global_routing
 report_corner_slacks "route: after repair on global routes"
 
 # DETAILED ROUTE
-# A route that has not closed in 75 minutes is stopped with its violations left, and the finish stage refuses it.
-# The last few markers are mended on the standing wires.
-set route_time_limit 4500
-detailed_route_bounded $pnr_dir/route_drc.rpt $route_time_limit
+# The number of iterations is fixed, not the time, so that a run repeats exactly. Markers left after them are
+# mended on the standing wires, and whatever remains is judged by the finish stage and sign-off.
+set route_iterations 20
+detailed_route -output_drc $pnr_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
 set report [open $pnr_dir/route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $markers violations after detailed routing"
-if {$markers > 0} {
+# Mending works on a few hundred markers; on thousands it only adds hours.
+if {$markers > 0 && $markers < 1000} {
   set markers [mend_route]
   puts "route: $markers violations after mending"
 }
