@@ -92,7 +92,7 @@ routed-signoff: $(PNR_DIR)/final.gds
 
 # Everything from a clean checkout to GDS, the whole sign-off, and the own checks
 signoff: $(PNR_DIR)/final.gds
-	signoff run $(CONFIG) --out build/signoff
+	signoff run $(CONFIG) --out build/signoff-full
 	$(MAKE) eq-final checks checks-bad xcheck xcheck-bad lanes6
 
 # CI
