@@ -1110,6 +1110,15 @@ neither received nor pending, passes the model but is not in the RTL. What each 
 ``model/README.rst``.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 1429267, with the bench's line and branch coverage at 99.83% and 99.59%. From here on
+an RTL change needs a reason from a report, a review or a failing test. The open protocol faults M1 and M2 of the
+design review table are such reasons. At this netlist, 63% utilization by the plan's definition gives a die of
+417.3 x 260.8 um (108,842 um2) at 1.6:1.
+
+
 Measured figures
 ================
 
@@ -1127,7 +1136,7 @@ as an estimate stands until its run is made.
    * - synthesized cells, macros included, ``LANES`` = 8
      -
      - 93,060 (80,000 estimated before run 001)
-     - 93,060 (run 001)
+     - 93,060 (run 001), 97,285 at the frozen RTL (run 004)
    * - synthesized cells at ``LANES`` = 4, 5, 6, 7
      -
      -
@@ -1135,7 +1144,7 @@ as an estimate stands until its run is made.
    * - registers
      -
      -
-     - 32,001 (run 001)
+     - 32,001 (run 001), 32,389 (run 004)
    * - cells by unit
      -
      - see Units
@@ -1151,7 +1160,7 @@ as an estimate stands until its run is made.
    * - die
      - 1.6:1
      - 398.6 x 249.1 um (estimate)
-     - 416.5 x 260.3 um (run 002)
+     - 416.5 x 260.3 um (run 002), 417.3 x 260.8 um at the frozen RTL (run 004)
    * - utilization at the floorplan
      - 63%
      - 63%
@@ -1163,15 +1172,15 @@ as an estimate stands until its run is made.
    * - DATA flits per cycle x 8 / ``LANES``
      - at least 0.99
      - 0.991 to 0.993 (estimate)
-     - not yet measured
+     - 0.9916 (run 005, sign-off bench)
    * - NAK turnaround
      - 14 cycles
      - 11 cycles
-     - not yet measured
+     - 11 cycles, RTL and final netlist (run 005)
    * - replay start
      - 18 cycles
      - 13 cycles
-     - not yet measured
+     - 13 cycles, RTL and final netlist (run 005)
    * - drain latency, drain read request to ``link_out_valid``
      -
      - 5 cycles
@@ -1179,23 +1188,23 @@ as an estimate stands until its run is made.
    * - ``core_clk`` insertion, skew
      - 380 ps, 60 ps
      - 330 ps, 40 ps
-     - not yet measured
+     - about 458 ps, 58 ps at SS on placement estimates (run 005); insertion missed
    * - ``rx_clk`` insertion, skew
      - 380 ps, 60 ps
      - 95 ps, 50 ps
-     - not yet measured
+     - up to 319 ps, 132 to 164 ps at SS (run 005); skew missed
    * - Gray bus delay, spread
      - 600 ps, 120 ps
      -
-     - not yet measured
+     - at most 200.8 ps and 49.8 ps at SS on sign-off's extraction (run 005)
    * - hold buffers
      -
      - 4,500 on SRAM inputs, 800 on RX inputs (estimate)
-     - not yet measured
+     - 1,006 on SRAM inputs, 692 on RX inputs, 16,221 elsewhere (run 005)
    * - SLVT share
      - 28%
      -
-     - 6.0% at synthesis (run 001)
+     - 6.0% at synthesis (run 001), 10.45% of instances after routing (run 005)
    * - static IR drop
      - 2.5%
      -
@@ -1203,4 +1212,4 @@ as an estimate stands until its run is made.
    * - scan chain lengths
      -
      -
-     - not yet measured
+     - 1,854 or 1,855 on core_clk, 329 on each rx_clk, 68 on pclk (run 004; shift checked on run 005's netlist)

@@ -53,3 +53,12 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - 0
      - not routed
      - 19,421
+   * - `005 <005_first_full_pass.rst>`_
+     - RTL 1429267, flow 1ecc7e4
+     - detailed route, GDS, whole sign-off
+     - -3.6 (router's extraction)
+     - -0.006
+     - -3.2 (fast)
+     - 0
+     - 0
+     - see record
