@@ -83,3 +83,50 @@ On sign-off's extraction of this layout (SS and FF SPEF):
 
 A second sign-off run with only structure and crossings, after the crossings and unread inputs were listed,
 passed both (9 of 9 crossing items).
+
+The own clock check gives no clock arrival, in shift mode, to the 19,944 core_clk registers behind clock gates:
+with scan_en held at 1 on the gates' test enable, OpenSTA passes no edge through them. Sign-off times these
+registers itself, so the check's shift figures for core_clk leave them out.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/ogma_llr.toml`` on this layout (both modes, SS, TT and FF), as far as it had printed:
+
+::
+
+  PASS  size         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  FAIL  structure    5 of 6 items passed
+          fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input"
+  PASS  bench        20 of 20 items passed
+  PASS  coverage     4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  OPEN  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+  FAIL  crossings    1 of 2 items passed
+          fail unlisted/func: 2316 crossings with no [[crossing]] entry
+  PASS  gatesim      14 of 14 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  rtl          7 of 7 items passed
+
+Structure and crossings were mended in the configuration (the unread APB address and data bits, and every
+crossing by scheme) and pass in a second run with only those two checks. The timing reports of the same run, read
+before its verdict:
+
+================  ==============  ==============
+mode and corner   worst setup     worst hold
+================  ==============  ==============
+func SS           +0.5 ps         +6.3 ps
+func FF           +163.3 ps       -10.9 ps
+shift SS          +280.2 ps       -188.0 ps
+================  ==============  ==============
+
+The func FF hold misses are ends that the repair on global routes left; an ECO stage on the routed database is the
+next step. The shift misses are functional crossings (``request_toggle`` to ``u_request_sync.stage1`` and the
+like), whose D pins shift mode times as scan_clk paths between the pclk and core_clk trees, although scan_en
+deselects D there. Max slew at SS is 0.598 ns against 0.32 ns on the 600 scan_en pins, whose buffer tree is too
+weak, and 0.585 ns on two repair buffers. Each miss stands in ``signoff/pending``.
