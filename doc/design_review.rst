@@ -105,7 +105,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        counted.
      - minor
      - The SRAM clock pins are clocked slightly early first, and about 4,500 hold buffers are counted in the area.
-     - flow run (clock tree and hold repair)
+       Run 005 needed 1,006 hold cells on the SRAM inputs, with each SRAM clocked 20 to 50 ps early.
+     - run 005 (clock tree and hold repair)
    * - R14
      - RX data arrives 60 ps after the ``rx_clk`` pin edge, and a 120 ps tree missed hold on every RX bit.
      - minor
@@ -160,8 +161,9 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        skew against the 60 ps limit.
      - serious
      - One arrival window of 45 to 95 ps for the whole lane tree, with the RX input hold padding sized for the
-       latest input register arrival.
-     - flow run (skew per domain, hold on ``rx_data`` at SS and FF)
+       latest input register arrival. Open: run 005 still puts the RX input registers on an early tap, and each
+       lane's flops spread 155 um from its pins, so the skew is 133 to 186 ps.
+     - run 005 (own clock check, listed in pending)
    * - M1
      - A flit is lost on lane 0 while the next number went out on lane 1 and nothing follows. The receiver has no
        later flit on lane 0 to mark the loss, and its CONTROL reports the highest number as received, so the
