@@ -56,6 +56,7 @@ group simulation "make xcheck-rtl" "make xcheck-bad" "make check-latency-bad" "m
 
 # SYNTHESIS AND PLACEMENT
 step synth make synth
+group synthesized "make early-synth"
 step equivalence make eq
 step xcheck-netlist make xcheck-netlist
 step pnr make pnr
