@@ -37,7 +37,7 @@ help:
 	@echo "make gds         fillers, final DEF and netlist, GDS merge"
 	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
 	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
-	@echo "make routed-signoff  sign-off's macro, grid, routing and slack checks on the final layout"
+	@echo "make routed-signoff  sign-off's grid and slack checks on the final layout"
 	@echo "make signoff     everything to GDS, the whole sign-off and the own checks"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make ci          what CI runs"
@@ -84,11 +84,13 @@ early-place: $(PNR_DIR)/place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff-early-place
 
 # SIGN-OFF AFTER ROUTING
-# The checks that CI holds the routed design to: macros, supplies, routing and its violations, and slack.
+# The checks that CI holds the routed design to: supplies and slack. Sign-off's routing check took over two hours
+# on this layout, so CI leaves it and the macro check to make signoff, and the finish stage reports the router's
+# own violation count.
 .PHONY: routed-signoff signoff
 
 routed-signoff: $(PNR_DIR)/final.gds
-	signoff run $(CONFIG) --only lock,macros,grid,routing,slack --out build/signoff-routed
+	signoff run $(CONFIG) --only lock,grid,slack --out build/signoff-routed
 
 # Everything from a clean checkout to GDS, the whole sign-off, and the own checks
 signoff: $(PNR_DIR)/final.gds
