@@ -84,9 +84,9 @@ early-place: $(PNR_DIR)/place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/place.def --out build/signoff-early-place
 
 # SIGN-OFF AFTER ROUTING
-# The checks that CI holds the routed design to: supplies and slack. Sign-off's routing check took over two hours
-# on this layout, so CI leaves it and the macro check to make signoff, and the finish stage reports the router's
-# own violation count.
+# The checks that CI holds the routed design to: supplies and slack. Sign-off's routing check takes over two
+# hours on this layout, so CI leaves it and the macro check to make signoff, and runs the own routing rule check
+# (check-route-drc) in its place.
 .PHONY: routed-signoff signoff
 
 routed-signoff: $(PNR_DIR)/final.gds

@@ -27,9 +27,9 @@ PLACED_SPEF := $(CHECKS_DIR)/place.spef
 .PHONY: checks checks-bad check-vt-share check-vt-share-bad check-gray-bus check-gray-bus-bad check-clocks \
   check-clocks-bad check-clocks-limit check-scan-shift check-scan-shift-bad check-latency check-latency-bad
 
-checks: check-vt-share check-gray-bus check-clocks check-scan-shift check-latency
+checks: check-vt-share check-gray-bus check-clocks check-scan-shift check-latency check-route-drc
 checks-bad: check-vt-share-bad check-gray-bus-bad check-clocks-bad check-clocks-limit check-scan-shift-bad \
-  check-latency-bad
+  check-latency-bad check-route-drc-bad
 
 $(PLACED_SPEF): FORCE
 	mkdir -p $(CHECKS_DIR)
@@ -170,3 +170,26 @@ check-latency: $(CHECKS_DIR)/cells_plain_flops.v
 check-latency-bad:
 	python3 scripts/latency_compare.py tests/cases/latency_rtl.log tests/cases/latency_slow_netlist.log; \
 	  test $$? -eq 1
+
+# ROUTING RULES
+# OpenROAD's rule checker on the final DEF, with the false markers at its tile edges left out. It needs about
+# 32 GB and ten minutes, so it runs alone.
+ROUTE_DRC_DIR := $(CHECKS_DIR)/route_drc
+
+.PHONY: check-route-drc check-route-drc-bad
+
+check-route-drc:
+	mkdir -p $(ROUTE_DRC_DIR)
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(ROUTE_DRC_DIR)/route_drc.rpt timeout 3600 openroad -no_splash -exit \
+	  scripts/route_drc_count.tcl > $(ROUTE_DRC_DIR)/check.log 2>&1; status=$$?; \
+	  grep "^route_drc:" $(ROUTE_DRC_DIR)/check.log | tail -1; exit $$status
+
+# The bad case is the final DEF with an M4 piece 2 nm beside another net's wire.
+check-route-drc-bad:
+	mkdir -p $(ROUTE_DRC_DIR)/bad
+	python3 tests/cases/route_drc_bad.py $(CHECK_DEF) $(ROUTE_DRC_DIR)/bad/bad.def
+	CHECK_DEF=$(ROUTE_DRC_DIR)/bad/bad.def CHECK_REPORT=$(ROUTE_DRC_DIR)/bad/route_drc.rpt timeout 3600 \
+	  openroad -no_splash -exit scripts/route_drc_count.tcl > $(ROUTE_DRC_DIR)/bad/check.log 2>&1; \
+	  test $$? -eq 1 || { echo "check missed the added M4 piece"; exit 1; }
+	grep -q "Spacing\|EolKeepOut\|Short" $(ROUTE_DRC_DIR)/bad/route_drc.rpt || { echo "no marker on the added piece"; exit 1; }
+	@echo "routing check refused the bad case"
