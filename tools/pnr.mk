@@ -68,10 +68,11 @@ PNR_CORNERS := flow/corners.tcl
 PYTHON_EXE ?= python3
 stage_time = /usr/bin/time -f "$(1) %e s %M KB" -o $(PNR_DIR)/$(1).time
 
-.PHONY: cts route finish gds layout-picture
+.PHONY: cts route eco finish gds layout-picture
 
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 gds: $(PNR_DIR)/final.gds
 
@@ -79,13 +80,27 @@ $(eval $(call content_stamp,cts,flow/cts.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) 
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sha $(PNR_DIR)/place.odb
 	$(call stage_time,cts) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
 
-# About an hour at 8 threads, nearly all of it in detailed routing
+$(eval $(call content_stamp,scan_clock,flow/scan_clock.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) constraints/shift.sdc))
+$(PNR_DIR)/cts_scan.odb: $(STAMP_DIR)/scan_clock.sha $(PNR_DIR)/cts.odb
+	$(call stage_time,scan_clock) $(PNR_TOOL) flow/scan_clock.tcl > $(PNR_DIR)/scan_clock.log 2>&1 || { tail -20 $(PNR_DIR)/scan_clock.log; exit 1; }
+
+# About 15 minutes at 8 threads, most of it in detailed routing
 $(eval $(call content_stamp,route,flow/route.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
-$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/cts.odb
+$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/cts_scan.odb
 	$(call stage_time,route) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
 
+# ECO on the routed design: shift mode first, then functional mode
+$(eval $(call content_stamp,eco,flow/eco.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
+$(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/route.odb
+	ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
+	  > $(PNR_DIR)/eco_shift.log 2>&1 || { tail -20 $(PNR_DIR)/eco_shift.log; exit 1; }
+
+$(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/eco_shift.odb
+	ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(call stage_time,eco) $(PNR_TOOL) flow/eco.tcl \
+	  > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }
+
 $(eval $(call content_stamp,finish,flow/finish.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
-$(PNR_DIR)/final.def: $(STAMP_DIR)/finish.sha $(PNR_DIR)/route.odb
+$(PNR_DIR)/final.def: $(STAMP_DIR)/finish.sha $(PNR_DIR)/eco.odb
 	$(call stage_time,finish) $(PNR_TOOL) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }
 
 $(PNR_DIR)/final.v: $(PNR_DIR)/final.def

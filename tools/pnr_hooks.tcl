@@ -10,3 +10,10 @@ proc buffer_held_inputs {} {
 proc mend_route {} {
   return [finish_route]
 }
+
+# Repair timing and limits on a routed design: extract, repair, route the touched nets, judge the round
+proc repair_on_routes {rules_file hold_margin} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_file] \
+    -route_args [list -droute_end_iter 20]
+}
+
