@@ -1019,6 +1019,16 @@ about 10 ps of register hold time it needs about 58 ps at the slow corner (estim
 ``pclk`` has a small tree at the west edge for the APB slave. ``scan_clk`` reaches every tree through the clock
 muxes and uses the functional trees in shift mode.
 
+In shift mode the trees meet on the crossings, which are then timed as ``scan_clk`` paths, and on the scan
+outputs. The lane and APB trees are much shorter than the core tree, and the ``scan_clk`` wire reaches the muxes
+at different times, so without balancing the crossings miss hold by up to 190 ps (run 005). Each mux's
+``scan_clk`` input therefore gets a delay line of buffers next to the mux, sized so that the mean flop arrival of
+every tree lies within 15 ps of the latest tree at the slow corner. The functional clocks do not pass the lines.
+Whatever hold is left in shift mode is padded on the routed design.
+
+Each clock port drives one buffer next to its pin, ahead of the clock mux. ``scan_en`` has its own buffer tree,
+which is built after the clock tree and kept out of later timing repairs.
+
 Gray pointer flops and their synchronizers are placed together to meet the 600 ps and 120 ps limits of each bus.
 
 

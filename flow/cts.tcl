@@ -59,9 +59,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
-# RX INPUT REGISTERS OFF THE TREE
-# The registers that take rx_data get a buffer of their own on each lane's root net after the tree is built, so
-# that they are clocked early enough for the source-synchronous hold budget.
+# RX INPUT REGISTERS
+# The registers that take rx_data stay on their lane's tree, in the one arrival window of the whole lane, and
+# their hold is padded. They are only noted here, for the figures below.
 set lane_roots {}
 set lane_input_pins {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -75,9 +75,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set iterm [$inst findITerm CLK]
     dict set lane_roots $lane [[$iterm getNet] getName]
     lappend iterms $iterm
-  }
-  foreach iterm $iterms {
-    $iterm disconnect
   }
   dict set lane_input_pins $lane $iterms
   puts "cts: lane $lane, [llength $iterms] RX input registers on root net [dict get $lane_roots $lane]"
@@ -136,6 +133,26 @@ foreach clock [all_clocks] {
   }
 }
 puts "cts: $port_buffers buffers taken off the clock port nets"
+
+# One strong buffer next to each clock port, scan_clk included, so that no port meets the clock mux directly
+set port_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+foreach port_name [concat core_clk pclk scan_clk [lmap lane [lsort -integer [dict keys $lane_roots]] { string cat "rx_clk\[$lane\]" }]] {
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $port_buffer_master clock_port_buffer_[regsub -all {[][]} $port_name {}]]
+  set box [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block [$buffer getName]_net]
+  $buffer_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffer_net
+}
 
 # SRAM CLOCK PINS ON THE TREE
 # Each macro gets a driver of its own, tapped from the input net of the nearest buffer of the core clock tree
@@ -235,32 +252,9 @@ foreach iterm $macro_clock_pins {
     [$driver getName] $best_distance [$best_buffer getName] $best_estimate]
 }
 
-# RX INPUT REGISTERS ON AN EARLY TAP
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-dict for {lane iterms} $lane_input_pins {
-  set root [$block findNet [dict get $lane_roots $lane]]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [iterm_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $iterms]
-  set tap [odb::dbInst_create $block $tap_master rx_input_tap_$lane]
-  $tap setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $tap setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $block rx_input_clock_$lane]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $root
-  [$tap findITerm Y] connect $tap_net
-  foreach iterm $iterms {
-    $iterm connect $tap_net
-  }
-}
 global_connect
 detailed_placement
-set_dont_touch [get_cells {rx_input_tap_* sram_clock_driver_*}]
+set_dont_touch [get_cells {clock_port_buffer_* sram_clock_driver_*}]
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival at the registers once the tree stands, so the constraints
@@ -276,7 +270,7 @@ report_clock_skew -digits 1
 foreach corner {slow fast} {
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set pins [register_clock_pins [dict get $lane_roots $lane]]
-    set inputs [register_clock_pins rx_input_clock_$lane]
+    set inputs [lmap iterm [dict get $lane_input_pins $lane] { get_pins [[$iterm getInst] getName]/CLK }]
     lassign [arrival_window $pins $corner] low high
     lassign [arrival_window $inputs $corner] input_low input_high
     puts [format "cts: %s rx_clk%d flops %.1f to %.1f ps, RX input registers %.1f to %.1f ps" $corner $lane \
@@ -286,9 +280,6 @@ foreach corner {slow fast} {
   puts [format "cts: %s SRAM clock pins %.1f to %.1f ps" $corner $low $high]
 }
 
-# SCAN ENABLE TREE
-# scan_en is held by case analysis in both modes, so only an explicit request buffers its net.
-buffer_held_inputs
 report_corner_slacks "cts before repair"
 
 # SETUP REPAIR
@@ -304,7 +295,8 @@ foreach inst [$block getInsts] {
 }
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 check_placement
 global_connect
 set hold_seconds [expr {[clock seconds] - $start}]

@@ -18,6 +18,11 @@ set global_seconds [expr {[clock seconds] - $start}]
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every data port meets one buffer next to its pin. Clock ports get theirs with the clock tree, and the held
+# inputs (scan_en, test_mode) theirs with the scan enable tree.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 # The scan enable is held by case analysis in functional mode, so its net is buffered only on request.
 estimate_parasitics -placement

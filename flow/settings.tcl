@@ -13,6 +13,7 @@ proc setting_from_env {name default} {
 
 set netlist [setting_from_env NETLIST $repo_dir/build/synth/ogma_llr.v]
 set sdc_file [setting_from_env SDC_FILE $repo_dir/constraints/func.sdc]
+set shift_sdc_file $repo_dir/constraints/shift.sdc
 set pnr_dir [setting_from_env PNR_DIR $repo_dir/build/pnr]
 set picture_file [setting_from_env PICTURE_FILE $repo_dir/doc/layout.png]
 

@@ -66,7 +66,9 @@ group placed "make early-place" "make check-floorplan" "make check-floorplan-bad
 # CLOCK TREES, ROUTING AND FINAL VIEWS
 step cts make cts
 step route make route
+step eco make eco
 step finish make gds
+step route-drc make check-route-drc
 step equivalence-final make eq-final
 step routed-signoff make routed-signoff
 step vt-share make check-vt-share
