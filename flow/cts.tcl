@@ -280,6 +280,9 @@ foreach corner {slow fast} {
   puts [format "cts: %s SRAM clock pins %.1f to %.1f ps" $corner $low $high]
 }
 
+# SCAN ENABLE TREE
+# scan_en is held by case analysis in both modes, so only an explicit request buffers its net.
+buffer_held_inputs
 report_corner_slacks "cts before repair"
 
 # SETUP REPAIR
@@ -296,9 +299,31 @@ foreach inst [$block getInsts] {
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
+# SCAN ENABLE TREE, SECOND PASS
+# Setup repair rebuilt parts of the scan enable tree with small inverters (one INVx1 drove 12 SE pins at 0.6 ns
+# in run 005), since the held net carries no timing. The tree is buffered again and then kept from later repairs.
+buffer_held_inputs
+set scan_enable_cells {}
+set scan_enable_nets {}
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend scan_enable_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend scan_enable_cells [$inst getName]
+      lappend nets [[$inst getFirstOutput] getNet]
+    }
+  }
+}
+detailed_placement
 check_placement
 global_connect
+set_dont_touch [get_nets $scan_enable_nets]
+set_dont_touch [get_cells $scan_enable_cells]
+puts "cts: scan enable tree of [llength $scan_enable_cells] buffers and inverters, [llength $scan_enable_nets] nets"
 set hold_seconds [expr {[clock seconds] - $start}]
 write_db $pnr_dir/cts.odb
 
