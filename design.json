@@ -81,7 +81,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -155,7 +155,8 @@
       "+test=stall",
       "+test=resets",
       "+test=apb",
-      "+test=corners"
+      "+test=corners",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

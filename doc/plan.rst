@@ -786,7 +786,9 @@ Modes
      - every ``clock_mux`` selects ``scan_clk``, every clock gate is open, the reset synchronizers hold their
        outputs inactive and the chains shift
 
-There is no capture mode.
+No capture mode is timed or signed off. With ``test_mode`` = 1 and ``scan_en`` = 0 the logic still runs its
+functional behaviour on ``scan_clk`` with the resets held inactive, as a tester's capture cycle would, and the
+testbench checks that (run testmode).
 
 
 Floorplan

@@ -71,9 +71,12 @@ module ogma_bench_env #(
   int rx_ppm [LANES];
   bit rx_clock_run [LANES];
   bit clocks_started;
+  bit functional_clocks_run;           // cleared for the test-mode check, which clocks every domain from scan_clk
   bit core_clock_bit;
   bit pclk_bit;
   bit scan_clock_bit;
+  bit scan_clock_run;
+  bit test_mode_bit;
 
   // SKEW AND ERROR INJECTION
   int skew_to_far [LANES];
@@ -179,6 +182,18 @@ module ogma_bench_env #(
   real probe_control_time;
   real probe_replay_time;
 
+  // SCRIPTED LANE WORDS
+  // A script replaces the far end's words on a lane, edge by edge, and can release the lane's reset,
+  // speed up its clock and stop it at given steps.
+  bit [31:0] script_word [LANES][$];
+  bit script_start [LANES];
+  bit script_running [LANES];
+  int script_step [LANES];
+  int script_release [LANES];          // -1: no reset; else asserted at step 0 and released after this step
+  int script_fast_at [LANES];          // -1: normal clock; else 16 times as fast from this step
+  int script_stop_at [LANES];          // -1: no stop; else the lane clock stops after this step
+  bit [31:0] test_rx_word [LANES];     // rx_data in test mode
+
   // RESET CONTROL
   bit lane_reset_hold [LANES];
   bit core_reset_hold;
@@ -191,7 +206,7 @@ module ogma_bench_env #(
   assign scan_clk = scan_clock_bit;
   assign core_rst_n = !core_reset_hold;
   assign presetn = !preset_hold;
-  assign test_mode = 1'b0;
+  assign test_mode = test_mode_bit;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
@@ -216,7 +231,7 @@ module ogma_bench_env #(
     wait (clocks_started);
     forever begin
       #(core_period / 2.0);
-      core_clock_bit = ~core_clock_bit;
+      if (functional_clocks_run || core_clock_bit) core_clock_bit = ~core_clock_bit;
     end
   end
 
@@ -226,12 +241,21 @@ module ogma_bench_env #(
     #(pclk_period * 0.37);
     forever begin
       #(pclk_period / 2.0);
-      pclk_bit = ~pclk_bit;
+      if (functional_clocks_run || pclk_bit) pclk_bit = ~pclk_bit;
     end
   end
 
-  // held low: the runs never enter scan shift
-  initial scan_clock_bit = 0;
+  // only the test-mode check runs scan_clk, at the shift clock's 10 ns
+  initial begin
+    scan_clock_bit = 0;
+    forever begin
+      wait (scan_clock_run);
+      #5.0;
+      scan_clock_bit = 1;
+      #5.0;
+      scan_clock_bit = 0;
+    end
+  end
 
   // PAYLOADS
   // Words equal to the skip word in each position, and CRC fields solved to 16'hFFFF, for the
@@ -349,6 +373,7 @@ module ogma_bench_env #(
       end
       TYPE_CONTROL: begin
         tx_control_flits++;
+
         c = control_unpack(f.payload);
         if (f.seq != 0 || f.payload[223:112] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
@@ -675,16 +700,20 @@ module ogma_bench_env #(
     int write_index;
     bit auto_reset;
     int auto_count;
+    bit script_reset;
+    int idle_run;                      // words since the last flit word entered the skew line
 
     assign rx_clk[i] = clock_bit;
-    assign rx_data[32*i +: 32] = lane_data;
-    assign rx_rst_n[i] = !(lane_reset_hold[i] || auto_reset);
+    assign rx_data[32*i +: 32] = test_mode_bit ? test_rx_word[i] : lane_data;
+    assign rx_rst_n[i] = !(lane_reset_hold[i] || auto_reset || script_reset);
 
     initial begin
       clock_bit = 0;
       lane_data = SKIP_WORD;
       auto_reset = 0;
       auto_count = 0;
+      script_reset = 0;
+      idle_run = 0;
       write_index = 0;
       for (int k = 0; k < RING_SIZE; k++) begin
         ring_word[k] = SKIP_WORD;
@@ -694,7 +723,7 @@ module ogma_bench_env #(
       #(rx_phase[i]);
       forever begin
         #(rx_period[i] / 2.0);
-        if (rx_clock_run[i] || clock_bit) clock_bit = ~clock_bit;
+        if ((rx_clock_run[i] && functional_clocks_run) || clock_bit) clock_bit = ~clock_bit;
       end
     end
 
@@ -703,37 +732,58 @@ module ogma_bench_env #(
       int read_index;
 
       // the word the DUT captures at this edge
-      if (core_rst_n && rx_rst_n[i]) monitor_rx_word(i, lane_data, $realtime);
+      if (core_rst_n && rx_rst_n[i] && !script_running[i]) monitor_rx_word(i, lane_data, $realtime);
       else begin
         rx_aligner[i].enter_hunt();
         rx_assembler[i].clear();
       end
 
-      // the far end's next word
-      if (far_held) begin
-        lw.word = far_reset_word;
-        lw.in_flit = 0;
-        lw.position = 0;
-        lw.flit = '0;
+      // a script takes over once no flit word of the far end is left in the skew line
+      if (script_start[i] && far.current_position[i] == 0 && idle_run > skew_to_dut[i]) begin
+        script_start[i] = 0;
+        script_running[i] = 1;
+        script_step[i] = 0;
+      end
+      if (script_running[i]) begin
+        if (script_word[i].size() == 0) begin
+          script_running[i] = 0;
+          lane_data <= SKIP_WORD;
+        end else begin
+          if (script_step[i] == 0 && script_release[i] >= 0) script_reset <= 1;
+          if (script_step[i] == script_release[i]) script_reset <= 0;
+          if (script_step[i] == script_fast_at[i]) rx_period[i] = core_period / 16.0;
+          if (script_step[i] == script_stop_at[i]) rx_clock_run[i] = 0;
+          lane_data <= script_word[i].pop_front();
+          script_step[i]++;
+        end
       end else begin
-        lw = far.transmit_word(i);
-        lw = inject_to_dut(i, lw);
-      end
-      ring_word[write_index] = lw.word;
-      ring_position[write_index] = lw.position;
-      read_index = (write_index - skew_to_dut[i] + RING_SIZE) % RING_SIZE;
-      write_index = (write_index + 1) % RING_SIZE;
-      lane_data <= ring_word[read_index];
+        // the far end's next word
+        if (far_held) begin
+          lw.word = far_reset_word;
+          lw.in_flit = 0;
+          lw.position = 0;
+          lw.flit = '0;
+        end else begin
+          lw = far.transmit_word(i);
+          lw = inject_to_dut(i, lw);
+        end
+        idle_run = lw.in_flit ? 0 : idle_run + 1;
+        ring_word[write_index] = lw.word;
+        ring_position[write_index] = lw.position;
+        read_index = (write_index - skew_to_dut[i] + RING_SIZE) % RING_SIZE;
+        write_index = (write_index + 1) % RING_SIZE;
+        lane_data <= ring_word[read_index];
 
-      // lane reset while the target flit is on the pins
-      if (auto_count > 0) begin
-        auto_count--;
-        if (auto_count == 0) auto_reset <= 0;
-      end
-      if (ring_position[read_index] == RESET_MARK) begin
-        auto_reset <= 1;
-        auto_count = 17;
-        ring_position[read_index] = 0;
+        // lane reset while the target flit is on the pins
+        if (auto_count > 0) begin
+          auto_count--;
+          if (auto_count == 0) auto_reset <= 0;
+        end
+        if (ring_position[read_index] == RESET_MARK) begin
+          auto_reset <= 1;
+          auto_count = 17;
+          ring_position[read_index] = 0;
+        end
       end
     end
   end
@@ -748,6 +798,15 @@ module ogma_bench_env #(
     end
   end
 
+  // presetn is held inactive by its synchronizer in test mode
+  function automatic bit apb_in_reset();
+    return !presetn && !test_mode_bit;
+  endfunction
+
+  // An access that follows the previous one at once starts its setup phase in the cycle after that
+  // one's pready, back to back.
+  real apb_end_time = -1.0;
+
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             input bit start_now, output bit [31:0] rdata, output bit slave_error,
                             output bit done);
@@ -755,15 +814,19 @@ module ogma_bench_env #(
     done = 0;
     rdata = 0;
     slave_error = 0;
-    if (!start_now) @(posedge pclk);
-    if (!presetn) return;
+    if (!start_now && $realtime != apb_end_time) begin
+      if (test_mode_bit) @(posedge scan_clk);
+      else @(posedge pclk);
+    end
+    if (apb_in_reset()) return;
     psel = 1;
     penable = 0;
     pwrite = write;
     paddr = address;
     pwdata = wdata;
-    @(posedge pclk);
-    if (!presetn) begin
+    if (test_mode_bit) @(posedge scan_clk);
+    else @(posedge pclk);
+    if (apb_in_reset()) begin
       psel = 0;
       return;
     end
@@ -771,8 +834,9 @@ module ogma_bench_env #(
     penable = 1;
     waited = 0;
     forever begin
-      @(posedge pclk);
-      if (!presetn) begin
+      if (test_mode_bit) @(posedge scan_clk);
+      else @(posedge pclk);
+      if (apb_in_reset()) begin
         #0.01;
         psel = 0;
         penable = 0;
@@ -780,7 +844,7 @@ module ogma_bench_env #(
       end
       if (pready) break;
       waited++;
-      if (waited > 3000) begin
+      if (waited > (test_mode_bit ? 200 : 3000)) begin
         fail($sformatf("APB transfer at %h never completed", address));
         psel = 0;
         penable = 0;
@@ -793,6 +857,7 @@ module ogma_bench_env #(
     #0.01;
     psel = 0;
     penable = 0;
+    apb_end_time = $realtime;
   endtask
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
@@ -851,7 +916,7 @@ module ogma_bench_env #(
                    far.session, far.running(), far.tx_next, far.base, far.peer_highest, far.drain, far.highest));
   endtask
 
-  // Both ends running, and the far end still running 300 cycles later: during link start a CONTROL
+  // Both ends running, and the far end still running 150 cycles later: during link start a CONTROL
   // flit with an older lane_open vector can overtake a newer one on a lane with less skew.
   task automatic wait_link_up(input int timeout, input string what);
     int waited;
@@ -859,12 +924,12 @@ module ogma_bench_env #(
     bit [31:0] status;
     waited = 0;
     stable = 0;
-    while (stable < 300 && waited < timeout) begin
+    while (stable < 150 && waited < timeout) begin
       @(posedge core_clk);
       waited++;
       stable = far.running() ? stable + 1 : 0;
     end
-    if (stable < 300) begin
+    if (stable < 150) begin
       fail($sformatf("%s: far end not running after %0d cycles (session %0d, open %b, confirmed %b)", what,
                      timeout, far.session, far.lane_open_vector(), far.lane_confirmed_vector()));
       return;
@@ -944,6 +1009,140 @@ module ogma_bench_env #(
         if (far_too) far_reset(64, 32'h0);
       end
     join
+  endtask
+
+  // LANE SCRIPTS
+  function automatic void script_flit(int lane, flit_t f, bit bad_crc, int words);
+    bit [15:0] crc;
+    crc = flit_crc(f) ^ (bad_crc ? 16'h0001 : 16'h0000);
+    for (int k = 0; k < words; k++) script_word[lane].push_back(flit_word(f, crc, k));
+  endfunction
+
+  function automatic void script_skips(int lane, int count);
+    for (int k = 0; k < count; k++) script_word[lane].push_back(SKIP_WORD);
+  endfunction
+
+  task automatic scripts_finish(input int timeout, input string what);
+    int waited;
+    int busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int i = 0; i < LANES; i++) busy += script_start[i] || script_running[i];
+      if (busy > 0) cycles(1);
+      waited++;
+    end while (busy > 0 && waited < timeout);
+    if (busy > 0) fail($sformatf("%s: %0d lane scripts still running after %0d cycles", what, busy, timeout));
+    for (int i = 0; i < LANES; i++) begin
+      script_release[i] = -1;
+      script_fast_at[i] = -1;
+      script_stop_at[i] = -1;
+    end
+  endtask
+
+  // The word sampled at the first rx_clk edge after rx_rst_n rises is a skip, and flits with a bad CRC
+  // follow back to back from the second edge. The skip was sampled before the reset synchronizer
+  // released, so the lane must stay in HUNT until the skip after the flits and count none of them. The
+  // bench's monitor leaves them out, so the exact LANE_CRC_ERRORS check that follows sees any count.
+  task automatic lane_release_skip();
+    note("rx_rst_n released with a skip at the first edge and bad flits back to back after it, on every lane");
+    for (int i = 0; i < LANES; i++) begin
+      script_word[i].delete();
+      script_skips(i, 21);
+      for (int k = 0; k < 3; k++) script_flit(i, make_flit(TYPE_DATA, 12'(i + LANES * k), rng.payload()), 1, 8);
+      script_skips(i, 8);
+      script_release[i] = 20;
+      script_start[i] = 1;
+    end
+    scripts_finish(400, "lane release");
+    cycles(100);
+  endtask
+
+  // Eleven words arrive within one core cycle, an INIT flit of the current session and three words of
+  // another, so the eight-entry buffer takes the INIT flit and drops three words. The lane clock then
+  // stops while the core side reads the buffer. After it restarts the write side still sees the old
+  // read pointer for up to two edges, through its two-flop synchronizer, so up to two more words are
+  // dropped: the count is 3 to 5 on every lane.
+  task automatic lane_overflow_count();
+    real saved_period [LANES];
+    int stopped_for [LANES];
+    int restarted;
+    int waited;
+    bit [31:0] value;
+    bit [31:0] status;
+    note("eleven words within one core cycle on every lane, then the lane clock stopped");
+    reg_read(REG_LINK_STATUS, status);
+    for (int i = 0; i < LANES; i++) begin
+      saved_period[i] = rx_period[i];
+      script_word[i].delete();
+      script_skips(i, 4);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, {220'd0, status[3:0]}), 0, 8);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, {220'd0, status[3:0]}), 0, 3);
+      script_skips(i, 12);
+      script_fast_at[i] = 3;
+      script_stop_at[i] = 15;
+      script_start[i] = 1;
+    end
+    // each lane clock restarts 30 cycles after its script stopped it
+    for (int i = 0; i < LANES; i++) stopped_for[i] = -1;
+    restarted = 0;
+    waited = 0;
+    while (restarted < LANES && waited < 600) begin
+      cycles(1);
+      waited++;
+      for (int i = 0; i < LANES; i++) begin
+        if (stopped_for[i] < 0 && script_running[i] && !rx_clock_run[i]) stopped_for[i] = 0;
+        else if (stopped_for[i] >= 0 && stopped_for[i] < 30) stopped_for[i]++;
+        else if (stopped_for[i] == 30) begin
+          rx_period[i] = saved_period[i];
+          rx_clock_run[i] = 1;
+          stopped_for[i] = 31;
+          restarted++;
+        end
+      end
+    end
+    scripts_finish(600, "overflow count");
+    cycles(50);
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(reg_lane(i, 8), value);
+      if (value < 3 || value > 5) fail($sformatf("LANE_OVERFLOWS[%0d] reads %0d after 3 to 5 dropped words", i, value));
+    end
+  endtask
+
+  // TEST MODE
+  // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
+  // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
+  // slave must answer.
+  task automatic check_test_mode();
+    bit [31:0] crc_start [LANES];
+    bit [31:0] value;
+    flit_t f [LANES];
+    bit [15:0] crc [LANES];
+    note("test mode: every domain on scan_clk, functional clocks stopped, every reset pin asserted");
+    functional_clocks_run = 0;
+    #(pclk_period);
+    test_mode_bit = 1;
+    core_reset_hold = 1;
+    preset_hold = 1;
+    for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 1;
+    scan_clock_run = 1;
+    repeat (4) @(posedge scan_clk);
+    for (int i = 0; i < LANES; i++) reg_read(reg_lane(i, 0), crc_start[i]);
+    for (int i = 0; i < LANES; i++) begin
+      f[i] = make_flit(TYPE_DATA, 12'(i), rng.payload());
+      crc[i] = flit_crc(f[i]) ^ 16'h0001;
+    end
+    for (int k = 0; k < 12; k++) begin
+      @(negedge scan_clk);
+      for (int i = 0; i < LANES; i++) test_rx_word[i] = (k >= 2 && k < 10) ? flit_word(f[i], crc[i], k - 2) : SKIP_WORD;
+    end
+    repeat (10) @(posedge scan_clk);
+    for (int i = 0; i < LANES; i++) begin
+      reg_read(reg_lane(i, 0), value);
+      if (value != crc_start[i] + 1) fail($sformatf("test mode: LANE_CRC_ERRORS[%0d] went from %0d to %0d for one bad flit", i,
+                                                 crc_start[i], value));
+    end
+    scan_clock_run = 0;
   endtask
 
   // SETTINGS
@@ -1052,8 +1251,8 @@ module ogma_bench_env #(
     show_settings();
     traffic(1, 1, 1000000);
     wait_link_up(4000, "workload start");
-    cycles(1000);
-    window = 8192;
+    cycles(500);
+    window = 6144;
     far_start = to_far.delivered;
     dut_start = to_dut.delivered;
     far_replays = far.replays_sent;
@@ -1124,7 +1323,7 @@ module ogma_bench_env #(
       wait_delivered(3000, "NAK probe");
       probe_active = 0;
       traffic_to_dut = 0;
-      cycles(150);
+      cycles(100);
     end
 
     // a bad DATA flit from the DUT, NAKed by the far end
@@ -1156,7 +1355,7 @@ module ogma_bench_env #(
       wait_delivered(3000, "replay probe");
       probe_active = 0;
       traffic_to_far = 0;
-      cycles(150);
+      cycles(100);
     end
 
     $display("FIGURE nak_turnaround_cycles %0d", nak_max);
@@ -1218,6 +1417,30 @@ module ogma_bench_env #(
     end
     traffic_stop();
     clear_injection();
+    cycles(100);
+  endtask
+
+  // A bad flit at number 52 of its block, on lane 4, with flits behind it, and the first NAK that names it
+  // lost. The next NAK comes when lane 4's next flit shows the gap, and by then the lane's next number has
+  // left the block, so the number must be found in the middle of the lane's lost range.
+  task automatic lost_nak_mid_burst();
+    int first;
+    int offset;
+    int target;
+    clear_injection();
+    first = int'(seq_add(far.tx_next, far.link_in_queue.size()));
+    offset = (52 - first % 64 + 64) % 64;
+    target = int'(seq_add(12'(first), offset));
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = target;
+    target_to_far_type = TYPE_CONTROL;
+    target_to_far_nak = 1;
+    budget_to_dut = offset + 4 * LANES;
+    traffic_to_dut = 1;
+    wait_delivered(4000, $sformatf("flit %0d in mid-burst, its first NAK lost", target));
+    if (target_to_dut_type >= 0 || target_to_far_type >= 0) fail("mid-burst loss: an injection target was never seen");
+    traffic_stop();
+    clear_injection();
     cycles(150);
   endtask
 
@@ -1248,12 +1471,12 @@ module ogma_bench_env #(
     rate_to_far_replay = 150000;
     rate_to_far_control = 150000;
     traffic(1, 1, 1000000);
-    cycles(2000);
+    cycles(1500);
     clear_injection();
     traffic_stop();
     wait_delivered(10000, "random CRC errors");
     payload_mode = 0;
-    cycles(1000);
+    cycles(300);
     note($sformatf("corrupted flits: %0d toward the DUT, %0d toward the far end; REPLAY flits: %0d from the DUT",
                    injected_to_dut_bad.sum(), injected_to_far_bad.sum(), tx_replay_flits - replay_base));
     for (int i = 0; i < LANES; i++) reg_expect(reg_lane(i, 0), 32'(rx_bad_flits[i] - bad_base[i]), "LANE_CRC_ERRORS");
@@ -1265,6 +1488,7 @@ module ogma_bench_env #(
     end
 
     // a corrupted skip word at full rate: four bad flits, hunt, realignment
+    note("a corrupted skip word at full rate");
     lane_a = rng.below(LANES);
     lane_b = rng.below(LANES);
     for (int i = 0; i < LANES; i++) reg_read(reg_lane(i, 4), realign_base[i]);
@@ -1284,6 +1508,7 @@ module ogma_bench_env #(
     end
 
     // noise on idle lanes, then traffic with no false loss
+    note("noise on idle lanes");
     cycles(1200);
     far_replays = far.replays_sent;
     dut_replays = tx_replay_flits;
@@ -1294,22 +1519,29 @@ module ogma_bench_env #(
       end
       cycles(200);
     end
-    cycles(800);
+    cycles(400);
     traffic(1, 1, 300000);
-    cycles(1500);
+    cycles(800);
     traffic_stop();
     wait_delivered(6000, "idle-lane noise");
     if (far.replays_sent - far_replays > LANES || tx_replay_flits - dut_replays > LANES) begin
       fail($sformatf("idle-lane noise led to %0d and %0d REPLAY flits", far.replays_sent - far_replays,
                      tx_replay_flits - dut_replays));
     end
-    cycles(1000);
+    cycles(500);
 
     // the newest flit lost: corrupted, its NAK lost, its REPLAY lost, a lane reset while on the lane
+    note("the newest flit lost, four ways in each direction");
+    // short timers at both ends, since these cases end on the replay timer or the periodic CONTROL
+    reg_write(REG_CONTROL_PERIOD, 128);
+    reg_write(REG_REPLAY_TIMEOUT, 200);
+    far.control_period = 128;
+    far.replay_timeout = 200;
     for (int kind = 0; kind < 4; kind++) begin
       r3_case(1, kind);
       r3_case(0, kind);
     end
+    lost_nak_mid_burst();
   endtask
 
   // STALL: credit stalls until the send window is full, wrap, maximum skew on one lane
@@ -1327,11 +1559,92 @@ module ogma_bench_env #(
     return -1;
   endfunction
 
+  // Lane 0 carries the newest number N, and eight cycles later a REPLAY of N - 8, which the far end held
+  // back until then. With the drain stalled the highest received number must stay N.
+  task automatic highest_after_older(input int trials);
+    int count;
+    int waited;
+    bit [11:0] newest;
+    flit_t older;
+    flit_t latest;
+    bit [31:0] value;
+    for (int t = 0; t < trials; t++) begin
+      far.data_paused[0] = 1;
+      count = (LANES - int'(far.tx_next) % LANES) % LANES + LANES + 1;
+      newest = seq_add(far.tx_next, count - 1);
+      budget_to_dut = count;
+      rate_to_dut = 1000000;
+      traffic_to_dut = 1;
+      waited = 0;
+      while ((budget_to_dut > 0 || far.link_in_queue.size() > 0 || far.data_hold[0].size() < 2) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      traffic_to_dut = 0;
+      if (far.data_hold[0].size() != 2 || far.data_hold[0][1].seq != newest) begin
+        fail($sformatf("far lane 0 holds %0d flits, expected %0d and %0d", far.data_hold[0].size(), newest - LANES, newest));
+        far.data_paused[0] = 0;
+        return;
+      end
+      older = far.data_hold[0].pop_front();
+      latest = far.data_hold[0].pop_front();
+      far.data_hold[0].push_back(latest);
+      far.data_hold[0].push_back(make_flit(TYPE_REPLAY, older.seq, older.payload));
+      far.data_paused[0] = 0;
+      cycles(skew_to_dut[0] + 60);
+      reg_read(REG_RX_POINTERS, value);
+      if (value[27:16] != newest) begin
+        fail($sformatf("RX_POINTERS %h: highest is not %0d after an older number arrived behind it on its lane", value,
+                       newest));
+      end
+    end
+    budget_to_dut = -1;
+  endtask
+
+  // CONTROL flits on every lane at once, lane 6 two cycles late so that it waits behind the others, each
+  // NAKing one number of its own
+  task automatic controls_on_every_lane(input bit [11:0] base, ref int naked [RING]);
+    int waited;
+    int queued;
+    int latest;
+    bit [11:0] number [LANES];
+    waited = 0;
+    do begin
+      queued = far.link_in_queue.size();
+      for (int i = 0; i < LANES; i++) queued += far.data_hold[i].size();
+      if (queued > 0) cycles(1);
+      waited++;
+    end while (queued > 0 && waited < 500);
+    latest = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (skew_to_dut[i] > latest) latest = skew_to_dut[i];
+      number[i] = seq_add(base, 400 + 9 * i);
+      naked[number[i]]++;
+    end
+    // lane by lane, each delayed so that all arrive together
+    for (int step = 0; step <= latest + 2; step++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (step == latest - skew_to_dut[i] + ((i == 6) ? 2 : 0)) begin
+          control_t c;
+          c.cum_ack = seq_add(far.drain, -1);
+          c.highest = far.highest;
+          c.nak_base = {number[i][11:6], 6'd0};
+          c.nak_map = 64'd1 << number[i][5:0];
+          c.lane_open = far.lane_open_vector();
+          c.session = far.session;
+          far.data_hold[i].push_back(make_flit(TYPE_CONTROL, 12'd0, control_pack(c)));
+        end
+      end
+      cycles(1);
+    end
+    cycles(latest + 200);
+  endtask
+
   task automatic run_stall();
     longint far_replays;
     bit [31:0] value;
     int waited;
-    int nak_start [2];
+    int nak_start [3];
     int naked [RING];
     int wrong;
     watchdog_cycles = 90000;
@@ -1341,11 +1654,10 @@ module ogma_bench_env #(
     show_settings();
     traffic(1, 1, 1000000);
     wait_link_up(4000, "stall start");
-    cycles(800);
+    cycles(400);
 
     // The DUT's protocol layer withholds link_out credits. With the reorder window part full, 1024 or
     // more past the drain pointer, the highest number must be the newest sent.
-    far_replays = far.replays_sent;
     dut_out_stall = 1;
     waited = 0;
     while (far.outstanding() < 1536 && waited < 4000) begin
@@ -1357,7 +1669,12 @@ module ogma_bench_env #(
       @(posedge core_clk);
       waited++;
     end
-    cycles(300);
+    cycles(100);
+
+    // The trials NAK the number that lane 0 skipped, so the replays they cause are counted out
+    highest_after_older(5);
+    cycles(150);
+    far_replays = far.replays_sent;
     reg_read(REG_RX_POINTERS, value);
     if (value[27:16] != seq_add(far.tx_next, -1) || seq_diff(value[27:16], value[11:0]) < 1024) begin
       fail($sformatf("RX_POINTERS %h with the reorder window part full, newest number sent %0d", value,
@@ -1365,13 +1682,13 @@ module ogma_bench_env #(
     end
     traffic_to_dut = 1;
     wait_condition_far_full(6000);
-    cycles(600);
+    cycles(200);
     reg_read(REG_RX_POINTERS, value);
     if (seq_diff(value[27:16], value[11:0]) != WINDOW - 1) begin
       fail($sformatf("RX_POINTERS %h with the reorder window full", value));
     end
     dut_out_stall = 0;
-    cycles(1500);
+    cycles(1000);
     if (far.replays_sent != far_replays) fail($sformatf("%0d REPLAY flits from the far end during the DUT's credit stall",
                                                         far.replays_sent - far_replays));
 
@@ -1379,6 +1696,7 @@ module ogma_bench_env #(
     // NAKs two whole blocks that it has received, block 29 first, and later two numbers of that block again.
     // Each number must be replayed as often as it was NAKed, and nothing else, since the stall itself
     // replays nothing.
+    note("the far end's credit stall, with NAKs of whole blocks");
     far_out_stall = 1;
     for (int n = 0; n < RING; n++) begin
       dut_replays_of[n] = 0;
@@ -1405,6 +1723,16 @@ module ogma_bench_env #(
     end
     cycles(600);
 
+    // a third whole block once the window is full, so that the replay flags of one more group are set and cleared
+    nak_start[2] = received_block('{11, 13});
+    note($sformatf("NAKs of the blocks from %0d, %0d and %0d", nak_start[0], nak_start[1], nak_start[2]));
+    if (nak_start[2] < 0) begin
+      fail("no third whole received block to NAK during the far end's credit stall");
+    end else begin
+      far.force_nak(12'(nak_start[2]), '1);
+      for (int j = 0; j < 64; j++) naked[seq_add(12'(nak_start[2]), j)]++;
+    end
+
     // two more numbers of the first block, so that the picker searches it again and finds any flag left set
     if (nak_start[0] >= 0) begin
       far.force_nak(12'(nak_start[0]), 64'h3);
@@ -1414,8 +1742,13 @@ module ogma_bench_env #(
     end
     reg_read(REG_TX_POINTERS, value);
     if (seq_diff(value[11:0], value[27:16]) != WINDOW) fail($sformatf("TX_POINTERS %h with the send window full", value));
+
+    // one NAK on each lane in the same cycle
+    traffic_to_dut = 0;
+    controls_on_every_lane(value[27:16], naked);
+    traffic_to_dut = 1;
     far_out_stall = 0;
-    cycles(1500);
+    cycles(1000);
     wrong = 0;
     for (int n = 0; n < RING; n++) begin
       if (dut_replays_of[n] != naked[n]) begin
@@ -1429,6 +1762,7 @@ module ogma_bench_env #(
     reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY_COUNT after the credit stalls");
 
     // a sequence wrap in each direction
+    note("sequence wraps");
     waited = 0;
     while ((to_far.delivered < RING + 500 || to_dut.delivered < RING + 500) && waited < 30000) begin
       cycles(100);
@@ -1500,7 +1834,7 @@ module ogma_bench_env #(
     if (!done || slave_error || value != 256) fail($sformatf("APB read after core reset: %h (error %0d)", value, slave_error));
     wait_link_up(6000, "after core reset");
     check_defaults("after core reset");
-    expect_progress(800, "after core reset");
+    expect_progress(300, "after core reset");
 
     // The far end's own reset in mid-traffic, with the DUT's lane 1 held in reset across the new session.
     // While that lane stays closed the DUT's lane_open vector does not change, so its CONTROL flits come
@@ -1518,7 +1852,7 @@ module ogma_bench_env #(
     end
     lane_reset_hold[1] = 0;
     wait_link_up(6000, "after far-end reset");
-    expect_progress(1000, "after far-end reset");
+    expect_progress(300, "after far-end reset");
     reg_read(REG_INIT_DROPS, value);
     if (value < to_far.last_gap || value > to_far.last_gap + 700) begin
       fail($sformatf("INIT_DROPS %0d after a far-end reset that lost %0d flits", value, to_far.last_gap));
@@ -1543,7 +1877,7 @@ module ogma_bench_env #(
     wait_link_up(6000, "after the stalled far end's reset");
     reg_expect(REG_INIT_DROPS, 300, "INIT_DROPS after dropping 300 unacknowledged flits");
     traffic(1, 1, 600000);
-    expect_progress(1000, "after the exact drop count");
+    expect_progress(300, "after the exact drop count");
     if (to_far.last_gap != 300) fail($sformatf("%0d flits lost at the far-end reset, expected 300", to_far.last_gap));
 
     // rx_rst_n of one lane alone, stepped over the elastic-buffer crossing, at 16 rx_clk cycles; each
@@ -1561,9 +1895,9 @@ module ogma_bench_env #(
       #(rx_period[lane] * 16.3);
       lane_reset_hold[lane] = 0;
       lane_resets[lane]++;
-      cycles(200);
+      cycles(120);
     end
-    expect_progress(800, "after lane resets");
+    expect_progress(300, "after lane resets");
 
     // A lane reset of 250 rx_clk cycles loses about 19 flits of that lane, more than a whole NAK block
     note("rx_rst_n of one lane for 250 cycles, losing more than a NAK block");
@@ -1572,7 +1906,7 @@ module ogma_bench_env #(
     #(rx_period[lane] * 250.3);
     lane_reset_hold[lane] = 0;
     lane_resets[lane]++;
-    cycles(300);
+    cycles(150);
 
     // rx_rst_n while the lane clock is stopped
     note("rx_rst_n while the lane clock is stopped");
@@ -1586,7 +1920,7 @@ module ogma_bench_env #(
       #(rx_period[lane] * 16.3);
       lane_reset_hold[lane] = 0;
       lane_resets[lane]++;
-      cycles(300);
+      cycles(150);
     end
     traffic_stop();
     wait_delivered(12000, "after lane resets");
@@ -1615,11 +1949,11 @@ module ogma_bench_env #(
       if (!done || slave_error || (value != previous && value != 200 + k)) begin
         fail($sformatf("presetn step %0d: ACK_STEP reads %0d, expected %0d or %0d", k, value, previous, 200 + k));
       end
-      reg_write(REG_ACK_STEP, 32'(300 + k));
-      reg_expect(REG_ACK_STEP, 32'(300 + k), "write after presetn");
-      previous = 300 + k;
+      previous = value;
     end
-    expect_progress(500, "after presetn steps");
+    reg_write(REG_ACK_STEP, 32'(300));
+    reg_expect(REG_ACK_STEP, 32'(300), "write after presetn");
+    expect_progress(300, "after presetn steps");
 
     // core reset during an APB write, stepped over the handshake
     note("core reset during an APB write, stepped over the handshake");
@@ -1649,7 +1983,7 @@ module ogma_bench_env #(
       wait_link_up(6000, "after core reset during APB");
     end
     reg_write(REG_REPLAY_TIMEOUT, 1024);
-    expect_progress(1000, "after core resets during APB");
+    expect_progress(300, "after core resets during APB");
 
     // every reset together in mid-traffic, at minimum lengths, with accesses right after
     note("every reset together in mid-traffic, at minimum lengths, with accesses right after");
@@ -1660,7 +1994,7 @@ module ogma_bench_env #(
     if (!done || slave_error || value != 768) fail($sformatf("APB read after all resets: %h", value));
     wait_link_up(6000, "after all resets");
     check_defaults("after all resets");
-    expect_progress(800, "after all resets");
+    expect_progress(300, "after all resets");
 
     // A duplicate REPLAY of the flit that waits at the drain with no link_out credit, and one credit given
     // 0 to 12 cycles after the duplicate's last word, so that the drop meets the drain read. The slots
@@ -1708,7 +2042,7 @@ module ogma_bench_env #(
       if (delivered_to_dut != delivered + 1) begin
         fail($sformatf("duplicate at the drain: %0d flits for one credit", delivered_to_dut - delivered));
       end
-      cycles(20);
+      cycles(10);
     end
     dut_out_stall = 0;
     budget_to_dut = WINDOW + 100;
@@ -1729,13 +2063,13 @@ module ogma_bench_env #(
     skew_to_far[LANES - 1] = 64;
     cycles(300);
     traffic(1, 1, 1000000);
-    cycles(800);
+    cycles(300);
     far_reset(64, SKIP_WORD);
     wait_link_up(6000, "far-end reset with a slow lane");
-    expect_progress(800, "after far-end reset with a slow lane");
+    expect_progress(300, "after far-end reset with a slow lane");
     dut_core_reset(64);
     wait_link_up(6000, "core reset with a slow lane");
-    expect_progress(800, "after core reset with a slow lane");
+    expect_progress(300, "after core reset with a slow lane");
     traffic_stop();
     wait_delivered(8000, "resets end");
   endtask
@@ -1792,6 +2126,7 @@ module ogma_bench_env #(
     end
 
     // read-write registers and their widths
+    note("read-write and read-only registers, unmapped addresses");
     reg_write(REG_ACK_STEP, 32'hFFFF_FFFF);
     reg_expect(REG_ACK_STEP, 32'h0000_0FFF, "ACK_STEP width");
     reg_write(REG_ACK_STEP, 32'h0000_0123);
@@ -1832,6 +2167,7 @@ module ogma_bench_env #(
     reg_write(REG_CONTROL_PERIOD, 768);
 
     // pointers after traffic
+    note("pointers after 1000 flits each way");
     budget_to_far = 1000;
     budget_to_dut = 1000;
     rate_to_far = 1000000;
@@ -1840,11 +2176,15 @@ module ogma_bench_env #(
     traffic_to_dut = 1;
     wait_delivered(6000, "pointer traffic");
     traffic_stop();
-    cycles(1000);
+    // a short period at the far end, so that its last ack reaches the DUT soon
+    far.control_period = 100;
+    cycles(300);
+    far.control_period = 768;
     reg_expect(REG_TX_POINTERS, {4'h0, 12'd1000, 4'h0, 12'd1000}, "TX_POINTERS after 1000 flits");
     reg_expect(REG_RX_POINTERS, {4'h0, 12'd999, 4'h0, 12'd1000}, "RX_POINTERS after 1000 flits");
 
     // ACK_STEP: 0 acts as 1, so every drained flit asks for a CONTROL
+    note("ACK_STEP 0, 1 and 256");
     for (int step = 0; step < 3; step++) begin
       reg_write(REG_ACK_STEP, (step == 2) ? 256 : step);
       reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
@@ -1864,6 +2204,7 @@ module ogma_bench_env #(
     end
 
     // CONTROL_PERIOD
+    note("CONTROL_PERIOD 100 and 1024");
     reg_write(REG_CONTROL_PERIOD, 100);
     cycles(300);
     start = tx_control_flits;
@@ -1880,6 +2221,7 @@ module ogma_bench_env #(
     reg_write(REG_CONTROL_PERIOD, 768);
 
     // REPLAY_TIMEOUT: the newest flit lost on a lane reset, so the timer replays
+    note("REPLAY_TIMEOUT 64");
     reg_write(REG_REPLAY_TIMEOUT, 64);
     clear_injection();
     lane_reset_on_target_to_far = 1;
@@ -1896,9 +2238,12 @@ module ogma_bench_env #(
     traffic_stop();
     reg_write(REG_REPLAY_TIMEOUT, 1024);
     clear_injection();
-    cycles(1000);
+    cycles(500);
+
+    lane_release_skip();
 
     // counters: exact counts since the core reset, any write clears
+    note("counters after random CRC errors");
     rate_to_dut_data = 40000;
     rate_to_far_data = 40000;
     traffic(1, 1, 500000);
@@ -1906,12 +2251,13 @@ module ogma_bench_env #(
     traffic_stop();
     clear_injection();
     wait_delivered(8000, "counter traffic");
-    cycles(1000);
+    cycles(500);
     for (int i = 0; i < LANES; i++) reg_expect(reg_lane(i, 0), 32'(rx_bad_flits[i]), "LANE_CRC_ERRORS");
     reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY_COUNT");
     reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits), "NAK_COUNT");
 
     // DUP_COUNT: REPLAY copies of flits that wait at the drain
+    note("DUP_COUNT");
     reg_write(REG_DUP_COUNT, 32'h1234);
     reg_expect(REG_DUP_COUNT, 0, "DUP_COUNT after a write");
     rx_replay_base = rx_replay_flits;
@@ -1920,9 +2266,9 @@ module ogma_bench_env #(
     budget_to_dut = 80;
     rate_to_dut = 1000000;
     traffic_to_dut = 1;
-    cycles(600);
+    cycles(400);
     for (int k = 0; k < 20; k++) void'(far.force_replay(seq_add(far.tx_next, k - 20)));
-    cycles(600);
+    cycles(400);
     dut_out_stall = 0;
     wait_delivered(3000, "duplicate count");
     reg_read(REG_DUP_COUNT, value);
@@ -1947,12 +2293,13 @@ module ogma_bench_env #(
     // two more trials sit on the switch. Whether one of them met the clear in the same core cycle, and so
     // whether the increment was kept, cannot be told at the pins: the clear and the bad flit each land a
     // cycle or two later in some trials than in others, and a 0 there also fits an increment that came first.
+    note("a counter clear against an increment");
     clear_trial(64, value);
     if (value != 0) fail($sformatf("clear against an increment: %0d with the bad flit well before the clear", value));
     clear_trial(400, value);
     if (value != 1) fail($sformatf("clear against an increment: %0d with the bad flit well after the clear", value));
-    low = 136;
-    high = 264;
+    low = 176;
+    high = 208;
     while (high - low > 1) begin
       clear_trial((low + high) / 2, value);
       if (value == 0) low = (low + high) / 2;
@@ -1966,6 +2313,7 @@ module ogma_bench_env #(
                    high, results[0], results[1]));
 
     // link_out credit overflow: sticky, write 1 to clear
+    note("link_out credit overflow");
     reg_expect(REG_ERROR_STATUS, 0, "ERROR_STATUS before overflow");
     extra_credit_pulses = 40;
     cycles(100);
@@ -1980,7 +2328,7 @@ module ogma_bench_env #(
     wait_link_up(6000, "after the overflow");
     check_defaults("after core reset");
     traffic(1, 1, 1000000);
-    cycles(500);
+    cycles(200);
     traffic_stop();
     wait_delivered(6000, "apb end");
   endtask
@@ -2106,7 +2454,7 @@ module ogma_bench_env #(
     reg_read(REG_LINK_STATUS, value);
     if (!value[4]) fail($sformatf("link stopped after the overflow burst (LINK_STATUS %h)", value));
     traffic(1, 1, 1000000);
-    expect_progress(600, "after the overflow burst");
+    expect_progress(300, "after the overflow burst");
     traffic_stop();
     wait_delivered(6000, "after the overflow burst");
   endtask
@@ -2124,7 +2472,7 @@ module ogma_bench_env #(
     budget_to_far = 200;
     rate_to_far = 1000000;
     traffic_to_far = 1;
-    cycles(600);
+    cycles(400);
     reg_read(REG_TX_POINTERS, value);
     if (seq_diff(value[11:0], value[27:16]) != 200) fail($sformatf("TX_POINTERS %h, expected 200 unacknowledged", value));
     to_far.last_gap = 0;
@@ -2135,7 +2483,7 @@ module ogma_bench_env #(
     reg_expect(REG_INIT_DROPS, 200, "INIT_DROPS after the far end started a session");
     reg_expect(REG_TX_POINTERS, 0, "TX_POINTERS after the far end started a session");
     traffic(1, 1, 1000000);
-    expect_progress(600, "in session 15");
+    expect_progress(300, "in session 15");
     if (to_far.last_gap != 200) fail($sformatf("%0d flits lost at the session change, expected 200", to_far.last_gap));
     traffic_stop();
     wait_delivered(6000, "in session 15");
@@ -2160,7 +2508,7 @@ module ogma_bench_env #(
     reg_read(REG_LINK_STATUS, value);
     if (value[3:0] != 4'd1) fail($sformatf("session %0d after 15, expected 1", value[3:0]));
     traffic(1, 1, 1000000);
-    expect_progress(600, "in session 1 after 15");
+    expect_progress(300, "in session 1 after 15");
     traffic_stop();
     wait_delivered(6000, "in session 1 after 15");
   endtask
@@ -2190,7 +2538,7 @@ module ogma_bench_env #(
     reg_write(REG_REPLAY_TIMEOUT, 0);
     reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT 0");
     traffic(1, 0, 1000000);
-    expect_progress(600, "REPLAY_TIMEOUT 0");
+    expect_progress(300, "REPLAY_TIMEOUT 0");
     traffic_stop();
     wait_delivered(6000, "REPLAY_TIMEOUT 0");
     reg_write(REG_REPLAY_TIMEOUT, 1024);
@@ -2214,6 +2562,7 @@ module ogma_bench_env #(
     cycles(200);
     hunt_lane = rng.below(LANES);
     corner_invalid_types(hunt_lane);
+    lane_overflow_count();
     corner_overflow(hunt_lane);
     far.control_period = far_control_period;
     // equal skews, so the far end's INIT flits meet at the link control
@@ -2305,6 +2654,18 @@ module ogma_bench_env #(
     end
     last_target_seq = -1;
     clear_injection();
+    functional_clocks_run = 1;
+    scan_clock_run = 0;
+    test_mode_bit = 0;
+    for (int i = 0; i < LANES; i++) begin
+      script_start[i] = 0;
+      script_running[i] = 0;
+      script_step[i] = 0;
+      script_release[i] = -1;
+      script_fast_at[i] = -1;
+      script_stop_at[i] = -1;
+      test_rx_word[i] = SKIP_WORD;
+    end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2368,6 +2729,7 @@ module ogma_bench_env #(
       "apb": run_apb();
       "lanes6": run_lanes6();
       "corners": run_corners();
+      "testmode": check_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

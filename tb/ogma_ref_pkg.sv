@@ -307,6 +307,7 @@ package ogma_ref_pkg;
     // transmit lanes
     flit_t data_hold [MAX_LANES][$];
     int hold_depth;                      // 1 as the specification's data holding register
+    bit data_paused [MAX_LANES];         // bench stimulus: the lane sends no DATA from its holding queue
     bit control_rotation;                // CONTROL flits take the lanes in turn
     int control_lane;
     int control_wait;
@@ -420,6 +421,7 @@ package ogma_ref_pkg;
         next_new[i] = 12'(i);
         bad_mark[i] = 0;
         data_hold[i].delete();
+        data_paused[i] = 0;
         replay_hold_valid[i] = 0;
       end
       control_request = 0;
@@ -748,7 +750,7 @@ package ogma_ref_pkg;
       end else if (replay_hold_valid[lane]) begin
         f = replay_hold[lane];
         replay_hold_valid[lane] = 0;
-      end else if (data_hold[lane].size() > 0) begin
+      end else if (data_hold[lane].size() > 0 && !data_paused[lane]) begin
         f = data_hold[lane].pop_front();
         data_sent++;
       end else begin
