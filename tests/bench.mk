@@ -16,5 +16,6 @@ $(BENCH_BUILD)/model/model_tb: tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_b
 bench-model: $(BENCH_BUILD)/model/model_tb
 	for run in $(BENCH_RUNS) lanes6; do \
 	  $< +test=$$run +seed=1 +model_fixes +period_ns=0.66667 > $(BENCH_BUILD)/model_$$run.log; \
-	  tail -1 $(BENCH_BUILD)/model_$$run.log | grep -qx "BENCH PASS" || { echo "model run $$run failed"; exit 1; }; \
+	  grep -qx "BENCH PASS" $(BENCH_BUILD)/model_$$run.log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/model_$$run.log \
+	    || { echo "model run $$run failed"; exit 1; }; \
 	done
