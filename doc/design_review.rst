@@ -110,8 +110,7 @@ The last column names the testbench run (workload, latency, errors, stall, reset
    * - R14
      - RX data arrives 60 ps after the ``rx_clk`` pin edge, and a 120 ps tree missed hold on every RX bit.
      - minor
-     - The RX input registers sit early on the lane tree and the rest is padded. S5 replaces the tap with one
-       arrival window.
+     - The RX input hold is padded. S5 replaced the planned early tap with one arrival window (run 006).
      - flow run (hold on ``rx_data`` at SS and FF)
    * - R15
      - A corrupted skip on an idle lane started a false flit, which stepped ``next_new`` and marked unsent numbers
@@ -160,10 +159,11 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - The planned ``rx_clk`` tree put the input registers at 50 ps and the deepest flop at 120 ps, at least 70 ps of
        skew against the 60 ps limit.
      - serious
-     - One arrival window of 45 to 95 ps for the whole lane tree, with the RX input hold padding sized for the
-       latest input register arrival. Open: run 005 still puts the RX input registers on an early tap, and each
-       lane's flops spread 155 um from its pins, so the skew is 133 to 186 ps.
-     - run 005 (own clock check, listed in pending)
+     - One arrival window for the whole lane tree, with the RX input hold padding sized for the latest input
+       register arrival. Since run 006 the input registers stay on the lane tree, and each lane's skew is 44 to
+       52 ps at SS on placement estimates. The window lies at 187 to 267 ps, later than the planned 45 to 95 ps,
+       so the padding takes 1,790 hold cells.
+     - run 006 (tree figures; own clock check on sign-off's extraction)
    * - M1
      - A flit is lost on lane 0 while the next number went out on lane 1 and nothing follows. The receiver has no
        later flit on lane 0 to mark the loss, and its CONTROL reports the highest number as received, so the
@@ -171,7 +171,9 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - serious
      - Open. Proposed: a CONTROL bit saying that the entry at the drain pointer is neither received nor pending,
        which lets the replay timer count and replay ``base``. A credit stall leaves the bit clear (R17 holds).
-     - message model (run messages_loss_specified fails; a bench test is still to come)
+     - message model (run messages_loss_specified fails). The errors run shows it too: with 1,500 cycles of
+       traffic after a corrupted skip word, the lane in HUNT loses its later numbers, both drains stop, and the
+       run hangs. The run keeps 3,000 cycles of traffic, so it passes and the case stays open.
    * - M2
      - An end that is reset while the far end still sends INIT for a lane it has not confirmed adopts the far end's
        old session with empty windows. The far end then delivers a flit from before the reset and acknowledges it.

@@ -1184,15 +1184,15 @@ as an estimate stands until its run is made.
    * - DATA flits per cycle x 8 / ``LANES``
      - at least 0.99
      - 0.991 to 0.993 (estimate)
-     - 0.9916 (run 005, sign-off bench)
+     - 0.993 (sign-off bench, commit 7d4843a)
    * - NAK turnaround
      - 14 cycles
      - 11 cycles
-     - 11 cycles, RTL and final netlist (run 005)
+     - 11 cycles, RTL and final netlist (run 006)
    * - replay start
      - 18 cycles
      - 13 cycles
-     - 13 cycles, RTL and final netlist (run 005)
+     - 13 cycles, RTL and final netlist (run 006)
    * - drain latency, drain read request to ``link_out_valid``
      -
      - 5 cycles
@@ -1200,23 +1200,25 @@ as an estimate stands until its run is made.
    * - ``core_clk`` insertion, skew
      - 380 ps, 60 ps
      - 330 ps, 40 ps
-     - about 458 ps, 58 ps at SS on placement estimates (run 005); insertion missed
+     - 478 ps and 125 ps at SS, 313 ps and 69 ps at FF, SRAM pins included, on sign-off's extraction (run 006);
+       missed
    * - ``rx_clk`` insertion, skew
      - 380 ps, 60 ps
      - 95 ps, 50 ps
-     - up to 319 ps, 132 to 164 ps at SS (run 005); skew missed
+     - 223 to 256 ps and 4 to 15 ps at SS on sign-off's extraction (run 006)
    * - Gray bus delay, spread
      - 600 ps, 120 ps
      -
-     - at most 200.8 ps and 49.8 ps at SS on sign-off's extraction (run 005)
+     - at most 297.4 ps and 34.4 ps at SS on sign-off's extraction (run 006)
    * - hold buffers
      -
      - 4,500 on SRAM inputs, 800 on RX inputs (estimate)
-     - 1,006 on SRAM inputs, 692 on RX inputs, 16,221 elsewhere (run 005)
+     - 449 on SRAM inputs, 1,790 on RX inputs and 7,437 elsewhere at the tree, 714 more in shift mode
+       (run 006)
    * - SLVT share
      - 28%
      -
-     - 6.0% at synthesis (run 001), 10.45% of instances after routing (run 005)
+     - 6.0% at synthesis (run 001), 10.46% of instances after routing (run 006)
    * - static IR drop
      - 2.5%
      -

@@ -62,3 +62,12 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - 0
      - 0
      - see record
+   * - `006 <006_port_buffers_scan_clock_eco.rst>`_
+     - RTL 1429267, flow f3e935b
+     - detailed route, ECO, GDS, whole sign-off
+     - 0.0 (router's extraction)
+     - 0
+     - 0.0 (fast)
+     - 0
+     - 0
+     - see record
