@@ -72,6 +72,21 @@ lanes6:
 	grep -E '^(FIGURE|BENCH)|flits in' $(LANES6_DIR)/lanes6.log
 	grep -qx 'BENCH PASS' $(LANES6_DIR)/lanes6.log && ! grep -q 'BENCH FAIL' $(LANES6_DIR)/lanes6.log
 
+# Design review cases that the design still fails, outside the sign-off bench. The target fails while they do.
+REVIEW_DIR := build/review_cases
+REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
+  tb/ogma_llr_tb.sv
+
+.PHONY: review-cases
+review-cases:
+	mkdir -p $(REVIEW_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	  --top-module ogma_llr_tb -Mdir $(REVIEW_DIR) -o bench $(REVIEW_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
+	  || (tail -20 $(REVIEW_DIR)/build.log; exit 1)
+	$(REVIEW_DIR)/bench +test=lostlast +seed=1 +period_ns=0.66667 > $(REVIEW_DIR)/lostlast.log 2>&1 || true
+	grep -E '^BENCH' $(REVIEW_DIR)/lostlast.log
+	grep -qx 'BENCH PASS' $(REVIEW_DIR)/lostlast.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/lostlast.log
+
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early early-synth early-place
 

@@ -171,9 +171,9 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - serious
      - Open. Proposed: a CONTROL bit saying that the entry at the drain pointer is neither received nor pending,
        which lets the replay timer count and replay ``base``. A credit stall leaves the bit clear (R17 holds).
-     - message model (run messages_loss_specified fails). The errors run shows it too: with 1,500 cycles of
-       traffic after a corrupted skip word, the lane in HUNT loses its later numbers, both drains stop, and the
-       run hangs. The run keeps 3,000 cycles of traffic, so it passes and the case stays open.
+     - message model (run messages_loss_specified fails); testbench run lostlast (``make review-cases``,
+       outside the sign-off bench): a corrupted skip word each way with 1,500 cycles of traffic behind it leaves
+       677 and 671 flits undelivered after 20,000 cycles. Listed miss.
    * - M2
      - An end that is reset while the far end still sends INIT for a lane it has not confirmed adopts the far end's
        old session with empty windows. The far end then delivers a flit from before the reset and acknowledges it.

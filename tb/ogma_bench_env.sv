@@ -1109,6 +1109,29 @@ module ogma_bench_env #(
     end
   endtask
 
+  // REVIEW CASE M1
+  // A corrupted skip word in each direction with only 1,500 cycles of traffic behind it. The lane in hunt
+  // loses its later numbers, and no later flit on that lane marks them lost, so the specification as written
+  // never replays them (design review case M1). The run is kept out of the sign-off list and fails until the
+  // protocol is changed.
+  task automatic run_lost_last();
+    int lane_a;
+    int lane_b;
+    watchdog_cycles = 60000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "lost-last start");
+    lane_a = rng.below(LANES);
+    lane_b = rng.below(LANES);
+    traffic(1, 1, 1000000);
+    cycles(200);
+    skip_corrupt_to_dut[lane_a] = 1;
+    skip_corrupt_to_far[lane_b] = 1;
+    cycles(1500);
+    traffic_stop();
+    wait_delivered(20000, "flits behind a corrupted skip word");
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -2730,6 +2753,7 @@ module ogma_bench_env #(
       "lanes6": run_lanes6();
       "corners": run_corners();
       "testmode": check_test_mode();
+      "lostlast": run_lost_last();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
