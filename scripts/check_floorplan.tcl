@@ -308,8 +308,9 @@ foreach clock [all_clocks] {
 }
 
 # A chain runs from scan_in[k] through SI and QN of each flop to scan_out[k]. Repair may have put buffers
-# or inverters between two links, so the search goes through them.
-set repeater_pattern {^(BUF|INV|HB[0-9])}
+# or inverters between two links, so the search goes through them; repair also takes the clock inverters
+# (CKINVDC) as repeaters on data nets.
+set repeater_pattern {^(BUF|INV|CKINV|HB[0-9])}
 
 proc fanout_through_repeaters {net} {
   global repeater_pattern
