@@ -11,9 +11,10 @@ proc mend_route {} {
   return [finish_route]
 }
 
-# Repair timing and limits on a routed design: extract, repair, route the touched nets, judge the round
-proc repair_on_routes {rules_file hold_margin} {
+# Repair timing and limits on a routed design: extract, repair, route the touched nets, judge the round.
+# slew_margin is the share of each slew limit, in percent, that the slew repair keeps in hand.
+proc repair_on_routes {rules_file hold_margin {slew_margin 0}} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules_file] \
-    -route_args [list -droute_end_iter 20]
+    -design_args [list -slew_margin $slew_margin] -route_args [list -droute_end_iter 20]
 }
 
