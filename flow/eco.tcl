@@ -21,8 +21,36 @@ set start [clock seconds]
 set rules_file $platform_dir/rcx_patterns.rules
 set before [llength [[ord::get_db_block] getInsts]]
 
+# The scan enable tree was kept from the repairs of the tree stage. The place-and-route tool's timer gives the
+# loads of a net held by case analysis almost no slew, where sign-off's gives their full slew (run 006: 669 SE pins
+# over the 0.32 ns limit at SS, worst 1.187 ns). The functional round therefore frees scan_en, which has no
+# budget in this mode, and releases the tree, so that the slew repair sees and buffers it on the extracted wires.
+# It keeps 10% of each slew limit in hand.
 set hold_margin 3
-repair_on_routes $rules_file $hold_margin
+set slew_margin 0
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set tree_nets {}
+  set tree_cells {}
+  set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend tree_cells [$inst getName]
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  unset_dont_touch [get_nets $tree_nets]
+  unset_dont_touch [get_cells $tree_cells]
+  unset_case_analysis [get_ports $scan_enable_port]
+  puts "eco $mode: scan enable tree of [llength $tree_cells] cells and [llength $tree_nets] nets released"
+  set slew_margin 10
+}
+repair_on_routes $rules_file $hold_margin $slew_margin
 
 puts "eco $mode: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
 puts "eco $mode: [expr {[clock seconds] - $start}] s"
