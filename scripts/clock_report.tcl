@@ -3,6 +3,13 @@
 # limits it. Exits with 1 when a tree is missing or over a limit.
 source [file join [file dirname [info script]] timing_setup.tcl]
 
+# In shift mode scan_en holds every clock gate open by its test enable, and the timer then passes no clock edge
+# through the gate, which left the registers behind the gates without an arrival. The arrival does not depend on
+# the enable, so the report frees scan_en.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT_PS 60]
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT_PS 380]
 set insertion_clocks {core_clk}
