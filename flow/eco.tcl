@@ -23,9 +23,10 @@ set before [llength [[ord::get_db_block] getInsts]]
 
 # The scan enable tree was kept from the repairs of the tree stage. The place-and-route tool's timer gives the
 # loads of a net held by case analysis almost no slew, where sign-off's gives their full slew (run 006: 669 SE pins
-# over the 0.32 ns limit at SS, worst 1.187 ns). The functional round therefore frees scan_en, which has no
-# budget in this mode, and releases the tree, so that the slew repair sees and buffers it on the extracted wires.
-# It keeps 10% of each slew limit in hand.
+# over the 0.32 ns limit at SS, worst 1.187 ns, and six pins at 0.33 ns on the test_mode net). The functional
+# round therefore frees scan_en and test_mode, which have no budget in this mode, and releases the scan enable
+# tree, so that the slew repair sees and buffers them on the extracted wires. scan_clk stays held, since it is a
+# clock. The repair keeps 10% of each slew limit in hand.
 set hold_margin 3
 set slew_margin 0
 if {$mode eq "func"} {
@@ -46,7 +47,7 @@ if {$mode eq "func"} {
   }
   unset_dont_touch [get_nets $tree_nets]
   unset_dont_touch [get_cells $tree_cells]
-  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
   puts "eco $mode: scan enable tree of [llength $tree_cells] cells and [llength $tree_nets] nets released"
   set slew_margin 10
 }

@@ -98,6 +98,7 @@ set utilization_growth_allowed 0.06 ;# repair buffers over the floorplan figure
 # Chain k starts at scan_in[k] and ends at scan_out[k]: the core clock's strips first, then one chain per
 # lane clock in lane order, then the APB clock.
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set core_chain_clock core_clk
 set core_chains 16
 set single_chain_clocks {}
