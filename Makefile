@@ -76,6 +76,7 @@ lanes6:
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
+REVIEW_RUNS := lostlast oldsession
 
 .PHONY: review-cases
 review-cases:
@@ -83,9 +84,16 @@ review-cases:
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
 	  --top-module ogma_llr_tb -Mdir $(REVIEW_DIR) -o bench $(REVIEW_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
 	  || (tail -20 $(REVIEW_DIR)/build.log; exit 1)
-	$(REVIEW_DIR)/bench +test=lostlast +seed=1 +period_ns=0.66667 > $(REVIEW_DIR)/lostlast.log 2>&1 || true
-	grep -E '^BENCH' $(REVIEW_DIR)/lostlast.log
-	grep -qx 'BENCH PASS' $(REVIEW_DIR)/lostlast.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/lostlast.log
+	@misses=0; \
+	for run in $(REVIEW_RUNS); do \
+	  $(REVIEW_DIR)/bench +test=$$run +seed=1 +period_ns=0.66667 > $(REVIEW_DIR)/$$run.log 2>&1; \
+	  echo "$$run:"; \
+	  grep -E '^BENCH' $(REVIEW_DIR)/$$run.log; \
+	  grep -qx 'BENCH PASS' $(REVIEW_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/$$run.log \
+	    || misses=$$((misses + 1)); \
+	done; \
+	echo "review cases: $$misses of $(words $(REVIEW_RUNS)) runs fail"; \
+	[ $$misses -eq 0 ]
 
 # SIGN-OFF BEFORE ROUTING
 .PHONY: early early-synth early-place

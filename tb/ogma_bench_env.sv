@@ -113,6 +113,8 @@ module ogma_bench_env #(
   bit [31:0] far_reset_word;
   bit far_out_stall;
   int far_lane_hold [LANES];           // far receive lane held in reset for this many cycles
+  bit far_lanes_follow_dut_reset;      // far receive lanes held in reset from the DUT's reset to its first flit
+  bit far_lane_following [LANES];
 
   // PROTOCOL LAYERS
   Scoreboard to_far;
@@ -157,6 +159,9 @@ module ogma_bench_env #(
   bit dut_data_seen [RING];
   int dut_replays_of [RING];           // REPLAY flits from the DUT per number
   bit [3:0] dut_session_seen;
+  bit [3:0] dut_session_sent;          // session field of the DUT's last INIT or CONTROL flit
+  bit [3:0] dut_control_session;       // session and lane_open of the DUT's last CONTROL flit
+  bit [7:0] dut_control_lanes;
   bit outputs_defined;
   int core_reset_cycles;
   bit [32*LANES-1:0] tx_data_in_reset;
@@ -172,6 +177,21 @@ module ogma_bench_env #(
   longint tx_skip_ones_flits;
   longint tx_crc_ones_flits;
   longint rx_crc_ones_flits;
+
+  // ACKNOWLEDGEMENT WATCH
+  // Far-end CONTROL flits captured at the DUT, each with the first number its cum_ack covers that the
+  // DUT has not sent since its reset (-1: none). A flit counts as taken when the DUT's last CONTROL before
+  // it showed the same session and its lane open.
+  typedef struct {
+    longint cycle;
+    int lane;
+    bit [3:0] session;
+    bit [11:0] cum_ack;
+    int unsent;
+    bit taken;
+  } ack_seen_t;
+  bit ack_watch;
+  ack_seen_t ack_seen [$];
 
   // LATENCY PROBE
   bit probe_active;
@@ -375,6 +395,9 @@ module ogma_bench_env #(
         tx_control_flits++;
 
         c = control_unpack(f.payload);
+        dut_session_sent = c.session;
+        dut_control_session = c.session;
+        dut_control_lanes = c.lane_open;
         if (f.seq != 0 || f.payload[223:112] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
@@ -397,6 +420,7 @@ module ogma_bench_env #(
       TYPE_INIT: begin
         tx_init_flits++;
         if (f.seq != 0 || f.payload[223:4] != 0) fail("DUT INIT flit with reserved fields set");
+        dut_session_sent = f.payload[3:0];
         if (f.payload[3:0] != dut_session_seen) begin
           dut_session_seen = f.payload[3:0];
           for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
@@ -450,6 +474,27 @@ module ogma_bench_env #(
     if (f.ftype == TYPE_REPLAY) begin
       rx_replay_flits++;
       rx_replay_seq = int'(f.seq);
+    end
+    if (f.ftype == TYPE_CONTROL && ack_watch) begin
+      ack_seen_t seen;
+      int covered;
+      c = control_unpack(f.payload);
+      seen.cycle = cycle;
+      seen.lane = lane;
+      seen.session = c.session;
+      seen.cum_ack = c.cum_ack;
+      seen.unsent = -1;
+      seen.taken = c.session != 0 && c.session == dut_control_session && dut_control_lanes[lane];
+      covered = seq_diff(seq_add(c.cum_ack, 1), 12'd0);
+      if (covered <= WINDOW) begin
+        for (int k = 0; k < covered; k++) begin
+          if (!dut_data_seen[k]) begin
+            seen.unsent = k;
+            break;
+          end
+        end
+      end
+      ack_seen.push_back(seen);
     end
     if (f.ftype == TYPE_CONTROL && probe_active && probe_control_time < 0 && probe_seq >= 0) begin
       c = control_unpack(f.payload);
@@ -562,11 +607,14 @@ module ogma_bench_env #(
 
   // CORE CLOCK: DUT PINS, CHANNEL TO THE FAR END, PROTOCOL LAYERS, FAR END
   bit [31:0] to_far_ring [LANES][RING_SIZE];
+  bit to_far_in_reset [LANES][RING_SIZE];  // word sampled while core_rst_n was asserted
   int to_far_write [LANES];
 
   always @(posedge core_clk) begin
     bit [31:0] w;
     bit [31:0] delayed;
+    bit delayed_in_reset;
+    int read_index;
     bit [223:0] p;
     bit [11:0] predicted;
     cycle++;
@@ -599,10 +647,18 @@ module ogma_bench_env #(
         tx_starting[i] = 1;
       end
       to_far_ring[i][to_far_write[i]] = w;
-      delayed = to_far_ring[i][(to_far_write[i] - skew_to_far[i] + RING_SIZE) % RING_SIZE];
+      to_far_in_reset[i][to_far_write[i]] = !core_rst_n;
+      read_index = (to_far_write[i] - skew_to_far[i] + RING_SIZE) % RING_SIZE;
+      delayed = to_far_ring[i][read_index];
+      delayed_in_reset = to_far_in_reset[i][read_index];
       to_far_write[i] = (to_far_write[i] + 1) % RING_SIZE;
       delayed = inject_to_far(i, delayed);
-      if (far_lane_hold[i] > 0) begin
+      // the lane is released at the first flit word, so it stays in hunt until the DUT's next skip
+      if (far_lanes_follow_dut_reset && delayed_in_reset) far_lane_following[i] = 1;
+      if (far_lane_following[i]) begin
+        far.lane_reset(i);
+        if (!delayed_in_reset && delayed != SKIP_WORD) far_lane_following[i] = 0;
+      end else if (far_lane_hold[i] > 0) begin
         far_lane_hold[i]--;
         far.lane_reset(i);
       end else if (!far_held) begin
@@ -1130,6 +1186,202 @@ module ogma_bench_env #(
     cycles(1500);
     traffic_stop();
     wait_delivered(20000, "flits behind a corrupted skip word");
+  endtask
+
+  // REVIEW CASE M2
+  // The far end still sends INIT(s) on lane 0, which it has not seen confirmed, when the DUT is reset with
+  // its flit 0 on the lane toward the far end. If the DUT then takes that INIT and adopts session s with
+  // empty windows, the far end keeps its window: it delivers the old flit 0, acknowledges number 0 before
+  // the DUT has sent it again, and drops the DUT's next flit 0 as a duplicate (design review case M2).
+  // The DUT opens only lane 0 in that session, so the far end's flits on the other lanes are dropped too.
+  // The run is kept out of the sign-off list and fails until the protocol is changed.
+  longint old_reset_cycle;
+  longint old_release_cycle;
+  longint old_flit_cycle;              // the far end delivered the DUT's flit 0 from before the reset
+  longint adopted_cycle;               // first INIT or CONTROL of a session from the DUT after the reset
+  bit [3:0] adopted_session;
+  int far_empties_at_reset;
+  int acks_unsent;
+  longint first_id;                    // the first flit given to the DUT after the reset
+
+  // A captured CONTROL is judged 32 cycles later, once the DUT's own flits show which session it took.
+  task automatic watch_old_session();
+    ack_seen_t seen;
+    while (ack_watch) begin
+      @(posedge core_clk);
+      if (old_flit_cycle < 0 && far.drain != 0 && far.empties == far_empties_at_reset) old_flit_cycle = cycle;
+      if (adopted_cycle < 0 && cycle > old_release_cycle && dut_session_sent != 0) begin
+        adopted_cycle = cycle;
+        adopted_session = dut_session_sent;
+      end
+      while (ack_seen.size() > 0 && cycle - ack_seen[0].cycle >= 32) begin
+        seen = ack_seen.pop_front();
+        if (!seen.taken || seen.unsent < 0 || seen.session != dut_session_sent) continue;
+        acks_unsent++;
+        if (acks_unsent > 1) continue;
+        fail({$sformatf("far-end CONTROL of session %0d on lane %0d at cycle %0d acknowledges number %0d (cum_ack %0d), ",
+                        seen.session, seen.lane, seen.cycle, seen.unsent, seen.cum_ack),
+              $sformatf("which the DUT has not sent since its reset; the DUT showed session %0d from cycle %0d, and ",
+                        adopted_session, adopted_cycle),
+              $sformatf("the far end delivered the DUT's flit 0 from before the reset at cycle %0d ", old_flit_cycle),
+              $sformatf("(reset asserted at cycle %0d, released at cycle %0d)", old_reset_cycle, old_release_cycle)});
+      end
+    end
+  endtask
+
+  task automatic run_old_session();
+    bit [31:0] status;
+    bit [31:0] pointers;
+    bit [3:0] session;
+    int waited;
+    int target;
+    longint sent;
+    longint far_duplicates;
+    int lost;
+    bit aligned;
+    watchdog_cycles = 20000;
+    far.control_period = 64;
+    skew_to_far[0] = 64;
+    show_settings();
+    traffic(0, 0, 0);
+
+    // link start with the DUT's receive lane 0 held in reset, so the far end's lane 0 stays unconfirmed
+    lane_reset_hold[0] = 1;
+    waited = 0;
+    while (waited < 4000 && !(far.session != 0 && far.lane_confirmed_vector() == 8'((1 << LANES) - 2))) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(150);
+    reg_read(REG_LINK_STATUS, status);
+    session = status[3:0];
+    if (!status[4] || session != far.session || status[15:8] != 8'((1 << LANES) - 2) || far.lane_confirmed[0]) begin
+      fail($sformatf("setup: DUT LINK_STATUS %h, far end in session %0d with lanes confirmed %b", status, far.session,
+                     far.lane_confirmed_vector()));
+      return;
+    end
+    note($sformatf("DUT running in session %0d with receive lane 0 closed; far end lanes confirmed %b", session,
+                   far.lane_confirmed_vector()));
+
+    // The DUT's receive lane leaves reset in hunt and takes the far end's INIT only after the far end's
+    // next skip on lane 0, which comes every 1016 words. The flit is offered about 85 cycles before the
+    // DUT's reset ends, so that this skip arrives some 150 cycles after it.
+    target = SKIP_SPACING + skew_to_dut[0] - 240;
+    waited = 0;
+    while (far.words_since_skip[0] >= target && waited < 1100) begin
+      cycles(1);
+      waited++;
+    end
+    while (far.words_since_skip[0] < target && waited < 2200) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2200) begin
+      fail($sformatf("setup: the far end's lane 0 sent no skip in %0d cycles", waited));
+      return;
+    end
+    sent = tx_data_flits;
+    budget_to_far = 1;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    waited = 0;
+    while (tx_data_flits == sent && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (!dut_data_seen[0] || far.received[0] || far.drain != 0) begin
+      fail($sformatf("setup: flit 0 not on its way to the far end (sent %0d, far end received %0d, drain %0d)",
+                     dut_data_seen[0], far.received[0], far.drain));
+      return;
+    end
+
+    // core reset at its minimum length while flit 0 is on the lane; the far end's receive lanes are held
+    // in reset from the DUT's reset words to its first flit word, so it never sees the DUT's INIT(0)
+    far_empties_at_reset = far.empties;
+    old_flit_cycle = -1;
+    adopted_cycle = -1;
+    old_release_cycle = 64'h7FFF_FFFF_FFFF;
+    acks_unsent = 0;
+    ack_seen.delete();
+    ack_watch = 1;
+    far_lanes_follow_dut_reset = 1;
+    first_id = id_to_far;
+    fork
+      watch_old_session();
+    join_none
+    old_reset_cycle = cycle;
+    dut_session_sent = 0;
+    dut_control_session = 0;
+    dut_control_lanes = 0;
+    fork
+      dut_core_reset(64);
+      begin
+        cycles(8);
+        lane_reset_hold[0] = 0;
+      end
+    join
+    old_release_cycle = cycle;
+    note($sformatf("core reset from cycle %0d to %0d with flit 0 on lane 0 toward the far end", old_reset_cycle,
+                   old_release_cycle));
+
+    // the DUT running again and every far-end lane aligned
+    aligned = 0;
+    status = 0;
+    while (cycle - old_release_cycle < 6000) begin
+      reg_read(REG_LINK_STATUS, status);
+      aligned = 1;
+      for (int i = 0; i < LANES; i++) if (far.aligner[i].hunt) aligned = 0;
+      if (status[4] && aligned) break;
+      cycles(20);
+    end
+    if (!status[4] || !aligned) begin
+      fail($sformatf("link not up again 6000 cycles after the reset (LINK_STATUS %h, far-end lanes aligned %0d)",
+                     status, aligned));
+      show_state();
+    end
+    note($sformatf("after the reset: DUT LINK_STATUS %h, far end in session %0d with %0d window clears since the reset",
+                   status, far.session, far.empties - far_empties_at_reset));
+
+    // traffic both ways
+    far_duplicates = far.duplicates;
+    to_far.allow_gap();
+    budget_to_far = 400;
+    budget_to_dut = 400;
+    rate_to_dut = 1000000;
+    traffic_to_far = 1;
+    traffic_to_dut = 1;
+    waited = 0;
+    while ((to_far.required > 0 || to_dut.required > 0 || budget_to_far > 0 || budget_to_dut > 0) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    traffic_stop();
+    cycles(100);
+    ack_watch = 0;
+    far_lanes_follow_dut_reset = 0;
+    note($sformatf("old flit 0 delivered by the far end at cycle %0d; %0d far-end CONTROL flits acknowledged numbers not sent",
+                   old_flit_cycle, acks_unsent));
+    reg_read(REG_TX_POINTERS, pointers);
+    if (to_far.last_gap > 0) begin
+      lost = int'(to_far.last_gap_first[47:16] - 32'(first_id));
+      fail({$sformatf("%0d flits given to the DUT after its reset never reached the far end's link_out (numbers %0d ",
+                      to_far.last_gap, lost),
+            $sformatf("to %0d since the reset); the far end counted %0d duplicates, and the DUT's base passed them ",
+                      lost + to_far.last_gap - 1, far.duplicates - far_duplicates),
+            $sformatf("(tx_next %0d, base %0d)", pointers[11:0], pointers[27:16])});
+    end
+    if (to_far.required > 0) begin
+      fail($sformatf("%0d flits given to the DUT after its reset still not delivered by the far end after %0d cycles",
+                     to_far.required, waited));
+    end
+    if (to_dut.required > 0) begin
+      reg_read(REG_LINK_STATUS, status);
+      reg_read(REG_RX_POINTERS, pointers);
+      fail({$sformatf("%0d flits from the far end still not delivered by the DUT after %0d cycles: ", to_dut.required,
+                      waited),
+            $sformatf("the DUT has lanes %b open, the far end has lanes %b confirmed, the DUT's drain is at %0d",
+                      status[15:8], far.lane_confirmed_vector(), pointers[11:0])});
+    end
   endtask
 
   // TEST MODE
@@ -2618,6 +2870,11 @@ module ogma_bench_env #(
     far_held = 1;
     far_reset_word = SKIP_WORD;
     far_out_stall = 0;
+    far_lanes_follow_dut_reset = 0;
+    ack_watch = 0;
+    dut_session_sent = 0;
+    dut_control_session = 0;
+    dut_control_lanes = 0;
     dut_out_stall = 0;
     dut_out_credit_limit = -1;
     extra_credit_pulses = 0;
@@ -2653,8 +2910,12 @@ module ogma_bench_env #(
     for (int i = 0; i < LANES; i++) begin
       lane_reset_hold[i] = 1;
       far_lane_hold[i] = 0;
+      far_lane_following[i] = 0;
       to_far_write[i] = 0;
-      for (int k = 0; k < RING_SIZE; k++) to_far_ring[i][k] = SKIP_WORD;
+      for (int k = 0; k < RING_SIZE; k++) begin
+        to_far_ring[i][k] = SKIP_WORD;
+        to_far_in_reset[i][k] = 0;
+      end
       tx_aligner[i] = new();
       tx_assembler[i] = new();
       rx_aligner[i] = new();
@@ -2754,6 +3015,7 @@ module ogma_bench_env #(
       "corners": run_corners();
       "testmode": check_test_mode();
       "lostlast": run_lost_last();
+      "oldsession": run_old_session();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

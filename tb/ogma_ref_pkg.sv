@@ -897,6 +897,7 @@ package ogma_ref_pkg;
     int required;
     int gap_allowance;
     int last_gap;
+    bit [223:0] last_gap_first;        // first unmarked flit of the last gap
     longint pushed;
     longint delivered;
     longint skipped;
@@ -976,7 +977,10 @@ package ogma_ref_pkg;
       end
       unmarked = 0;
       for (int k = 0; k < found; k++) begin
-        if (!droppable[0]) unmarked++;
+        if (!droppable[0]) begin
+          if (unmarked == 0) last_gap_first = expected[0];
+          unmarked++;
+        end
         skipped++;
         pop_head();
       end
