@@ -180,7 +180,12 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - serious
      - Open. Neither a next-session rule nor a newer-session-wins rule held in the model with two resets; the INIT
        would have to show that its session started after the receiver's reset.
-     - message model (run messages_reset_specified fails)
+     - message model (run messages_reset_specified fails); testbench run oldsession (``make review-cases``,
+       outside the sign-off bench): the core reset with flit 0 in flight on a lane of 64 cycles' skew, while the far
+       end's lane 0 is unconfirmed, leads to a far-end acknowledgement of a number that the block has not sent, one
+       flit lost and 399 flits not delivered. At the pins this needs the far end to miss every INIT(0) after the
+       reset (the run holds the far end's receive lanes in reset across it); without that loss the far end starts
+       session 2 and the run passes. Listed miss.
    * - M3
      - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
        CONTROL build but not named until the drain leaves its block.
