@@ -72,11 +72,11 @@ lanes6:
 	grep -E '^(FIGURE|BENCH)|flits in' $(LANES6_DIR)/lanes6.log
 	grep -qx 'BENCH PASS' $(LANES6_DIR)/lanes6.log && ! grep -q 'BENCH FAIL' $(LANES6_DIR)/lanes6.log
 
-# Design review cases that the design still fails, outside the sign-off bench. The target fails while they do.
+# Design review cases, outside the sign-off bench. The target fails while any of them fails.
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
-REVIEW_RUNS := lostlast oldsession
+REVIEW_RUNS := lostlast oldsession lateblock
 
 .PHONY: review-cases
 review-cases:
@@ -88,7 +88,7 @@ review-cases:
 	for run in $(REVIEW_RUNS); do \
 	  $(REVIEW_DIR)/bench +test=$$run +seed=1 +period_ns=0.66667 > $(REVIEW_DIR)/$$run.log 2>&1; \
 	  echo "$$run:"; \
-	  grep -E '^BENCH' $(REVIEW_DIR)/$$run.log; \
+	  grep -E '^(BENCH|FIGURE)' $(REVIEW_DIR)/$$run.log; \
 	  grep -qx 'BENCH PASS' $(REVIEW_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/$$run.log \
 	    || misses=$$((misses + 1)); \
 	done; \

@@ -61,6 +61,7 @@ module ogma_bench_env #(
   real core_period;
   real pclk_period;
   Rng rng;
+  Rng setup_rng;                       // lanes, skews and reset offsets chosen once the clocks run
   int errors;
   longint cycle;
   int watchdog_cycles;
@@ -162,6 +163,7 @@ module ogma_bench_env #(
   bit [3:0] dut_session_sent;          // session field of the DUT's last INIT or CONTROL flit
   bit [3:0] dut_control_session;       // session and lane_open of the DUT's last CONTROL flit
   bit [7:0] dut_control_lanes;
+  bit [11:0] dut_nak_base;             // nak_base of the DUT's last CONTROL flit with a NAK
   bit outputs_defined;
   int core_reset_cycles;
   bit [32*LANES-1:0] tx_data_in_reset;
@@ -173,6 +175,8 @@ module ogma_bench_env #(
   longint rx_bad_flits [LANES];
   longint rx_replay_flits;
   int rx_replay_seq;                   // last REPLAY flit captured by the DUT
+  int watch_replay_seq;                // first REPLAY of this number captured by the DUT (-1: none)
+  real watch_replay_time;
   longint rx_skip_ones_flits;
   longint tx_skip_ones_flits;
   longint tx_crc_ones_flits;
@@ -403,6 +407,7 @@ module ogma_bench_env #(
         end
         if (c.nak_map != 0) begin
           tx_nak_flits++;
+          dut_nak_base = c.nak_base;
           if (probe_active && probe_nak_time < 0 && probe_seq >= 0 && seq_diff(12'(probe_seq), c.nak_base) < 64 &&
               c.nak_map[seq_diff(12'(probe_seq), c.nak_base)]) begin
             probe_nak_time = first_time;
@@ -474,6 +479,7 @@ module ogma_bench_env #(
     if (f.ftype == TYPE_REPLAY) begin
       rx_replay_flits++;
       rx_replay_seq = int'(f.seq);
+      if (int'(f.seq) == watch_replay_seq && watch_replay_time < 0) watch_replay_time = capture_time;
     end
     if (f.ftype == TYPE_CONTROL && ack_watch) begin
       ack_seen_t seen;
@@ -1022,14 +1028,14 @@ module ogma_bench_env #(
 
   // RESETS
   task automatic dut_core_reset(input int length_cycles);
-    #(core_period * (0.05 + 0.9 * rng.below(1000) / 1000.0));
+    #(core_period * (0.05 + 0.9 * setup_rng.below(1000) / 1000.0));
     core_reset_hold = 1;
     session_sent_to_far = 0;
     dut_session_seen = 0;
     to_far.mark_all_droppable();
     for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
     repeat (length_cycles) @(posedge core_clk);
-    #(core_period * (0.05 + 0.9 * rng.below(1000) / 1000.0));
+    #(core_period * (0.05 + 0.9 * setup_rng.below(1000) / 1000.0));
     core_reset_hold = 0;
   endtask
 
@@ -1049,7 +1055,7 @@ module ogma_bench_env #(
     fork
       dut_core_reset(64);
       begin
-        #(pclk_period * rng.below(100) / 100.0);
+        #(pclk_period * setup_rng.below(100) / 100.0);
         preset_hold = 1;
         repeat (4) @(posedge pclk);
         #(pclk_period * 0.3);
@@ -1177,6 +1183,9 @@ module ogma_bench_env #(
     show_settings();
     traffic(0, 0, 0);
     wait_link_up(4000, "lost-last start");
+    // These lanes still come from the traffic generator, as when the case was written. Whether the loss is
+    // recovered depends on where the corrupted skip falls on its lane against the end of the traffic, and
+    // for seed 1 the lanes from the set-up generator (0 and 6) recover where lanes 4 and 6 do not.
     lane_a = rng.below(LANES);
     lane_b = rng.below(LANES);
     traffic(1, 1, 1000000);
@@ -1381,6 +1390,125 @@ module ogma_bench_env #(
                       waited),
             $sformatf("the DUT has lanes %b open, the far end has lanes %b confirmed, the DUT's drain is at %0d",
                       status[15:8], far.lane_confirmed_vector(), pointers[11:0])});
+    end
+  endtask
+
+  // REVIEW CASE M3
+  // The drain waits at a lost flit in the middle of its block while the far end withholds its replay, and
+  // the flit 2,040 numbers ahead, whose block index is the drain's, arrives bad. The next CONTROL build
+  // takes that NAK event for the drain's own block (design review case M3), so the late flit is named only
+  // once the drain has reached its block. It must still be replayed and delivered. The far end's window ends
+  // 7 numbers after it, so no later flit on its lane shows the loss, and the far end's replay timer stays
+  // stopped since its newest flit has arrived.
+  task automatic run_late_block();
+    bit [31:0] pointers;
+    int first;
+    int drain_flit;
+    int late_flit;
+    int late_lane;
+    int waited;
+    longint naks;
+    longint delivered_start;
+    real release_time;
+    real reach_time;
+    watchdog_cycles = 30000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "late-block start");
+    reg_read(REG_RX_POINTERS, pointers);
+    delivered_start = delivered_to_dut;
+
+    // the drain flit at number 40 of its block, at least 64 numbers after the first flit sent
+    first = int'(seq_add(far.tx_next, far.link_in_queue.size()));
+    drain_flit = int'(seq_add(12'(first), 64 + (40 - (first + 64) % 64 + 64) % 64));
+    late_flit = int'(seq_add(12'(drain_flit), WINDOW - 8));
+    late_lane = late_flit % LANES;
+    if (late_flit / 64 % 32 != drain_flit / 64 % 32) begin
+      fail($sformatf("flits %0d and %0d are in blocks of different index", drain_flit, late_flit));
+    end
+    note($sformatf("flit %0d lost with its replay withheld, then flit %0d on lane %0d bad", drain_flit, late_flit,
+                   late_lane));
+    clear_injection();
+    far.replay_withheld = drain_flit;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = drain_flit;
+    traffic(0, 1, 1000000);
+    budget_to_dut = seq_diff(12'(drain_flit), 12'(first)) + WINDOW;
+    waited = 0;
+    while (target_to_dut_type >= 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (target_to_dut_type >= 0) begin
+      fail($sformatf("flit %0d never reached the injector", drain_flit));
+      far.replay_withheld = -1;
+      return;
+    end
+    cycles(skew_to_dut[drain_flit % LANES] + 40);
+
+    // the late flit, timed at the DUT's pins
+    probe_seq = late_flit;
+    probe_lane = late_lane;
+    probe_bad_time = -1;
+    probe_nak_time = -1;
+    probe_control_time = -1;
+    probe_replay_time = -1;
+    probe_active = 1;
+    watch_replay_seq = late_flit;
+    watch_replay_time = -1;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = late_flit;
+    waited = 0;
+    while (probe_bad_time < 0 && waited < 6000) begin
+      cycles(1);
+      waited++;
+    end
+    if (probe_bad_time < 0) begin
+      fail($sformatf("no bad copy of flit %0d at the DUT", late_flit));
+      far.replay_withheld = -1;
+      probe_active = 0;
+      return;
+    end
+    naks = tx_nak_flits;
+    waited = 0;
+    while (tx_nak_flits == naks && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (tx_nak_flits == naks) fail($sformatf("no NAK from the DUT within 1000 cycles of the bad flit %0d", late_flit));
+    else note($sformatf("first NAK after the bad flit: block from %0d, flit %0d %s", dut_nak_base, late_flit,
+                        (probe_nak_time < 0) ? "not named" : "named"));
+
+    // the drain flit's replay, then the drain runs up to the late flit
+    far.replay_withheld = -1;
+    release_time = $realtime;
+    reach_time = -1;
+    waited = 0;
+    while (watch_replay_time < 0 && waited < 8000) begin
+      cycles(1);
+      waited++;
+      if (reach_time < 0 && delivered_to_dut - delivered_start >= seq_diff(12'(late_flit), pointers[11:0])) begin
+        reach_time = $realtime;
+      end
+    end
+    probe_active = 0;
+    watch_replay_seq = -1;
+    if (watch_replay_time < 0) begin
+      fail($sformatf("flit %0d not replayed within %0d cycles of the drain flit's release", late_flit, waited));
+    end else begin
+      note({$sformatf("flit %0d, cycles after its bad copy: drain flit's replay released at %0d, ", late_flit,
+                      cycles_between(probe_bad_time, release_time)),
+            $sformatf("drain at the flit at %0d, its REPLAY at %0d",
+                      (reach_time < 0) ? -1 : cycles_between(probe_bad_time, reach_time),
+                      cycles_between(probe_bad_time, watch_replay_time))});
+      $display("FIGURE late_flit_replay_cycles %0d", cycles_between(probe_bad_time, watch_replay_time));
+      if (reach_time >= 0) begin
+        $display("FIGURE late_flit_wait_at_drain_cycles %0d", cycles_between(reach_time, watch_replay_time));
+      end
+    end
+    wait_delivered(6000, "flits up to the late flit");
+    if (delivered_to_dut - delivered_start <= seq_diff(12'(late_flit), pointers[11:0])) begin
+      fail($sformatf("flit %0d not delivered", late_flit));
     end
   endtask
 
@@ -1764,8 +1892,8 @@ module ogma_bench_env #(
 
     // a corrupted skip word at full rate: four bad flits, hunt, realignment
     note("a corrupted skip word at full rate");
-    lane_a = rng.below(LANES);
-    lane_b = rng.below(LANES);
+    lane_a = setup_rng.below(LANES);
+    lane_b = setup_rng.below(LANES);
     for (int i = 0; i < LANES; i++) reg_read(reg_lane(i, 4), realign_base[i]);
     far_replays = far.realigns[lane_b];
     traffic(1, 1, 1000000);
@@ -1820,16 +1948,26 @@ module ogma_bench_env #(
   endtask
 
   // STALL: credit stalls until the send window is full, wrap, maximum skew on one lane
-  // The first block of the list whose 64 numbers the far end has all received beyond its drain block
-  function automatic int received_block(int blocks [$]);
+  // 64 numbers that the far end has all received beyond its drain block
+  function automatic bit whole_block_received(bit [11:0] start);
+    return seq_diff(start, far.drain) >= 64 && seq_diff(start, far.drain) + 63 <= seq_diff(far.highest, far.drain);
+  endfunction
+
+  // The first preferred block that the far end has received whole, else the received block nearest its
+  // drain. Where the window lies depends on the lane skews and the start state, so the preferred blocks
+  // are not always in it. The blocks from taken_a and taken_b are passed over (-1: none).
+  function automatic int received_block(int preferred [$], int taken_a, int taken_b);
     bit [11:0] start;
-    foreach (blocks[k]) begin
+    foreach (preferred[k]) begin
       for (int upper = 0; upper < 2; upper++) begin
-        start = 12'(2048 * upper + 64 * blocks[k]);
-        if (seq_diff(start, far.drain) >= 64 && seq_diff(start, far.drain) + 63 <= seq_diff(far.highest, far.drain)) begin
-          return int'(start);
-        end
+        start = 12'(2048 * upper + 64 * preferred[k]);
+        if (int'(start) != taken_a && int'(start) != taken_b && whole_block_received(start)) return int'(start);
       end
+    end
+    start = {far.drain[11:6], 6'd0};
+    for (int k = 0; k < RING / 64; k++) begin
+      start = seq_add(start, 64);
+      if (int'(start) != taken_a && int'(start) != taken_b && whole_block_received(start)) return int'(start);
     end
     return -1;
   endfunction
@@ -1924,8 +2062,8 @@ module ogma_bench_env #(
     int wrong;
     watchdog_cycles = 90000;
     pick_skews(0, 0);
-    skew_to_far[rng.below(LANES)] = 64;
-    skew_to_dut[rng.below(LANES)] = 64;
+    skew_to_far[setup_rng.below(LANES)] = 64;
+    skew_to_dut[setup_rng.below(LANES)] = 64;
     show_settings();
     traffic(1, 1, 1000000);
     wait_link_up(4000, "stall start");
@@ -1968,9 +2106,9 @@ module ogma_bench_env #(
                                                         far.replays_sent - far_replays));
 
     // The far end's protocol layer withholds credits. While the DUT still numbers new flits, the far end
-    // NAKs two whole blocks that it has received, block 29 first, and later two numbers of that block again.
-    // Each number must be replayed as often as it was NAKed, and nothing else, since the stall itself
-    // replays nothing.
+    // NAKs two whole blocks that it has received (29 and 13 where the window allows), and later two numbers
+    // of the first block again. Each number must be replayed as often as it was NAKed, and nothing else,
+    // since the stall itself replays nothing.
     note("the far end's credit stall, with NAKs of whole blocks");
     far_out_stall = 1;
     for (int n = 0; n < RING; n++) begin
@@ -1982,8 +2120,8 @@ module ogma_bench_env #(
       @(posedge core_clk);
       waited++;
     end
-    nak_start[0] = received_block('{29, 27, 25});
-    nak_start[1] = received_block('{13, 11, 9});
+    nak_start[0] = received_block('{29, 27, 25}, -1, -1);
+    nak_start[1] = received_block('{13, 11, 9}, nak_start[0], -1);
     for (int k = 0; k < 2; k++) begin
       if (nak_start[k] < 0) begin
         fail("no whole received block to NAK during the far end's credit stall");
@@ -1999,7 +2137,7 @@ module ogma_bench_env #(
     cycles(600);
 
     // a third whole block once the window is full, so that the replay flags of one more group are set and cleared
-    nak_start[2] = received_block('{11, 13});
+    nak_start[2] = received_block('{11, 13}, nak_start[0], nak_start[1]);
     note($sformatf("NAKs of the blocks from %0d, %0d and %0d", nak_start[0], nak_start[1], nak_start[2]));
     if (nak_start[2] < 0) begin
       fail("no third whole received block to NAK during the far end's credit stall");
@@ -2186,7 +2324,7 @@ module ogma_bench_env #(
     // rx_rst_n while the lane clock is stopped
     note("rx_rst_n while the lane clock is stopped");
     for (int k = 0; k < 2; k++) begin
-      lane = rng.below(LANES);
+      lane = setup_rng.below(LANES);
       rx_clock_run[lane] = 0;
       #(rx_period[lane] * 2);
       lane_reset_hold[lane] = 1;
@@ -2835,7 +2973,7 @@ module ogma_bench_env #(
     far_control_period = far.control_period;
     far.control_period = 65535;
     cycles(200);
-    hunt_lane = rng.below(LANES);
+    hunt_lane = setup_rng.below(LANES);
     corner_invalid_types(hunt_lane);
     lane_overflow_count();
     corner_overflow(hunt_lane);
@@ -2903,6 +3041,9 @@ module ogma_bench_env #(
     tx_init_flits = 0;
     rx_replay_flits = 0;
     rx_replay_seq = -1;
+    watch_replay_seq = -1;
+    watch_replay_time = -1;
+    dut_nak_base = 0;
     rx_skip_ones_flits = 0;
     tx_skip_ones_flits = 0;
     tx_crc_ones_flits = 0;
@@ -2956,6 +3097,10 @@ module ogma_bench_env #(
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.66667;
     pclk_period = 10.0;
     rng = new(64'(seed) * 64'd7919 + 64'd17);
+    // Choices made once the clocks run come from a generator of their own. The traffic generator draws for
+    // every flit that passes an injector, even at a zero error rate, and at power-up tx_data holds whatever
+    // its registers started with, so its draws differ between the RTL and a netlist in a random start state.
+    setup_rng = new(64'(seed) * 64'd7919 + 64'd29);
     far = new("far end", LANES);
     // The far end must not set the throughput figure itself. Its lanes run on the rx clocks, in any phase,
     // so it has four data holding registers per lane, numbers up to one flit per lane a cycle, and puts
@@ -3016,6 +3161,7 @@ module ogma_bench_env #(
       "testmode": check_test_mode();
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
+      "lateblock": run_late_block();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

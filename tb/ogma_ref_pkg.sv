@@ -308,6 +308,7 @@ package ogma_ref_pkg;
     flit_t data_hold [MAX_LANES][$];
     int hold_depth;                      // 1 as the specification's data holding register
     bit data_paused [MAX_LANES];         // bench stimulus: the lane sends no DATA from its holding queue
+    int replay_withheld;                 // bench stimulus: this number is never replayed (-1: none)
     bit control_rotation;                // CONTROL flits take the lanes in turn
     int control_lane;
     int control_wait;
@@ -424,6 +425,7 @@ package ogma_ref_pkg;
         data_paused[i] = 0;
         replay_hold_valid[i] = 0;
       end
+      replay_withheld = -1;
       control_request = 0;
       forced_nak_base.delete();
       forced_nak_map.delete();
@@ -790,6 +792,7 @@ package ogma_ref_pkg;
           continue;
         end
         keep.push_back(s);
+        if (s == replay_withheld) continue;
         if (seq_diff(12'(s), base) < best_distance) begin
           best_distance = seq_diff(12'(s), base);
           best = s;
