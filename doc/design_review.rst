@@ -191,4 +191,7 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        CONTROL build but not named until the drain leaves its block.
      - minor
      - None yet. Recovery comes from the periodic CONTROL or the replay timer, so it costs latency, not data.
-     - message model
+     - message model; testbench run lateblock (``make review-cases``, outside the sign-off bench): with the drain
+       held at number 104, number 2144 of the same block index is corrupted. The first NAK names the drain's block,
+       the drain then waits 654 cycles at 2144 (within the 768-cycle CONTROL period) and the flit is replayed and
+       delivered. Passes.

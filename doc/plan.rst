@@ -1188,11 +1188,11 @@ as an estimate stands until its run is made.
    * - NAK turnaround
      - 14 cycles
      - 11 cycles
-     - 11 cycles, RTL and final netlist (run 006)
+     - 11 cycles, RTL and final netlist (run 007)
    * - replay start
      - 18 cycles
      - 13 cycles
-     - 13 cycles, RTL and final netlist (run 006)
+     - 13 cycles, RTL and final netlist (run 007)
    * - drain latency, drain read request to ``link_out_valid``
      -
      - 5 cycles
@@ -1200,16 +1200,16 @@ as an estimate stands until its run is made.
    * - ``core_clk`` insertion, skew
      - 380 ps, 60 ps
      - 330 ps, 40 ps
-     - 478 ps and 125 ps at SS, 313 ps and 69 ps at FF, SRAM pins included, on sign-off's extraction (run 006);
+     - 480 ps and 127 ps at SS, 315 ps and 70 ps at FF, SRAM pins included, on sign-off's extraction (run 007);
        missed
    * - ``rx_clk`` insertion, skew
      - 380 ps, 60 ps
      - 95 ps, 50 ps
-     - 223 to 256 ps and 4 to 15 ps at SS on sign-off's extraction (run 006)
+     - 223 to 256 ps and 4 to 14 ps at SS on sign-off's extraction (run 007)
    * - Gray bus delay, spread
      - 600 ps, 120 ps
      -
-     - at most 297.4 ps and 34.4 ps at SS on sign-off's extraction (run 006)
+     - at most 297.4 ps and 34.4 ps at SS on sign-off's extraction (run 007)
    * - hold buffers
      -
      - 4,500 on SRAM inputs, 800 on RX inputs (estimate)
@@ -1218,7 +1218,7 @@ as an estimate stands until its run is made.
    * - SLVT share
      - 28%
      -
-     - 6.0% at synthesis (run 001), 10.46% of instances after routing (run 006)
+     - 6.0% at synthesis (run 001), 10.48% of instances after routing (run 007)
    * - static IR drop
      - 2.5%
      -
@@ -1226,4 +1226,4 @@ as an estimate stands until its run is made.
    * - scan chain lengths
      -
      -
-     - 1,854 or 1,855 on core_clk, 329 on each rx_clk, 68 on pclk (run 004; shift checked on run 005's netlist)
+     - 1,854 or 1,855 on core_clk, 329 on each rx_clk, 68 on pclk (run 004; shift checked on run 007's netlist)
