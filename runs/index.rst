@@ -71,3 +71,12 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - 0
      - 0
      - see record
+   * - `007 <007_held_net_slew_eco.rst>`_
+     - RTL 1429267, flow a4b7349 (functional ECO on run 006's routed layout)
+     - ECO, GDS, whole sign-off
+     - +10.7 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, shift FF)
+     - 0
+     - 0
+     - see record
