@@ -5,13 +5,14 @@ CONFIG := signoff/ogma_llr.toml
 
 # CONTENT STAMPS
 # A checkout is laid anew each session while build/ is kept, so stages depend on the content of their inputs
-# through these stamps, not on file dates. A stamp is rewritten only when the hash of its inputs changes.
+# through these stamps, not on file dates. A stamp is rewritten only when the hash of its inputs changes. CI runs
+# several make commands at once, so each writes its hash to a file named by its shell's process number.
 STAMP_DIR := build/stamps
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ echo "$(3)"; cat $(2); } | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+	@new=$$@.new.$$$$$$$$; { echo "$(3)"; cat $(2); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 .PHONY: FORCE help
