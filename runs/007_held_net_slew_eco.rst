@@ -66,14 +66,46 @@ run 006                                  432.8            411.1              1,1
 ``-max_slew 50``                         432.8            415.0              1,051
 ``-distance_between_buffers 100``        452.7            431.3              1,140
 ``-distance_between_buffers 160``        432.8            411.1              1,169
-``-clone_clock_gates``                   432.8            411.1              1,169 (no gate copied)
+gate copies by the tree stage allowed    432.8            411.1              1,169 (no gate copied)
 clock gates as ICGx5 in SLVT             418.4            393.1              1,035
 clock gates as ICGx8DC in SLVT           legalization failed (DPL-0036)
 =======================================  ===============  =================  ==============
 
-None of them comes near the 380 ps limit at SS on sign-off's extraction, where run 006 measured 478 ps. Meeting
-it needs the gates near the root of the tree, with their own branches balanced, or fewer registers behind each
-gate. The trials are not part of the flow.
+None of them comes near the 380 ps limit at SS on sign-off's extraction, where run 006 measured 478 ps.
+
+A second set of trials, with ``flow/trials/cts_trial.tcl`` (the tree stage of ``flow/cts.tcl`` with the changes
+below selected by environment variables, four threads, run 006's placement), tested the gates as the cause. The
+gates were split by location into groups of at most 24 or 32 registers, each group with its own copy of the gate at
+its centre. In a second kind of trial the core_clk sinks were cut into a 6 by 4 grid of tiles, each tile with a tap
+buffer, and the tree was built below the taps and then over them.
+
+=============================================================  ==============  ==============  ==============
+tree stage                                                     latest (ps)     gate lead (ps)  gate copies
+=============================================================  ==============  ==============  ==============
+run 006                                                        432.8           164.9           0
+gates split to 32 registers, ICGx2 RVT                         433.8           147.3           498
+gates split to 24 registers, ICGx3 SLVT                        432.4           111.0           751
+as above, ``-sink_clustering_size 64``, diameter 80 um         431.1           121.2           751
+``-sink_buffer_max_cap_derate 1.0``                            432.8           164.9           0
+as above, BUFx12f, BUFx16f and BUFx24 only                     439.9           160.3           0
+6 x 4 taps, gates split to 24, trees below the taps            556 (traced)    n/a             751
+=============================================================  ==============  ==============  ==============
+
+The gate lead is the time by which the tree reaches a clock gate before that gate's last register.
+Splitting the gates cut it from 165 to 111 ps, and the latest register stayed at 431 to 434 ps. The gates are
+therefore not what sets the insertion delay. For the tap trial the tree stage's own report gave 363 ps right after
+the build, but traced with placement estimates on the saved database (``flow/trials/clock_path.tcl``) the latest
+path reads 556 ps: the tree over the taps used BUFx8 cells 60 to 90 um apart and wandered around the keep-out, and
+each tap had a tree of four more levels below it.
+
+The clock path to the latest register of the 24-register trial shows where the time goes. The port buffer and the
+clock mux reach the tree's root at 65 ps. Eleven buffer levels follow, 21 to 52 ps each, over about 550 um of path
+for a register 190 um from the root: the H-tree's levels lie at the centres of ever smaller boxes, so the path
+runs from south of the keep-out up to its north-west corner and back. The gate copy and one buffer behind it add
+47 ps. Meeting 380 ps at sign-off (placement estimates read about 10% under sign-off's extraction) needs about
+345 ps here, which takes a tree of fewer and longer stages: a trunk of large buffers placed by hand along the
+plan's route round the keep-out, with taps balanced by hand, as the specification's section on clock trees plans.
+None of the trials is part of the flow.
 
 Sign-off
 --------
