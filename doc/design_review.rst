@@ -178,9 +178,14 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - An end that is reset while the far end still sends INIT for a lane it has not confirmed adopts the far end's
        old session with empty windows. The far end then delivers a flit from before the reset and acknowledges it.
      - serious
-     - Open. Neither a next-session rule nor a newer-session-wins rule held in the model with two resets; the INIT
-       would have to show that its session started after the receiver's reset.
-     - message model (run messages_reset_specified fails); testbench run oldsession (``make review-cases``,
+     - Open in the specification and the RTL. Neither a next-session rule nor a newer-session-wins rule held in the
+       model with two resets. The message model's finding 7 gives rules that hold: each end keeps a 4-bit
+       incarnation number without reset, counted up at each core reset, which its INIT carries and the far end
+       echoes, and a lane opens only on an INIT that echoes our present number. It needs a register that no reset
+       clears, against the plan's reset rule and the four-state check, and it locks the link out after eight core
+       resets of one end that the far end never hears.
+     - message model (run messages_reset_specified fails; runs messages_incarnation and four more pass with the
+       rules of finding 7, and two broken variants of them fail); testbench run oldsession (``make review-cases``,
        outside the sign-off bench): the core reset with flit 0 in flight on a lane of 64 cycles' skew, while the far
        end's lane 0 is unconfirmed, leads to a far-end acknowledgement of a number that the block has not sent, one
        flit lost and 399 flits not delivered. At the pins this needs the far end to miss every INIT(0) after the

@@ -17,7 +17,10 @@ const
   RESETS: 0;              -- core resets of either end
   RUNNING: 1;             -- 1: start with the link running in session 1
   DRAIN_MISSING: 0;       -- 1: proposed CONTROL bit and replay timer fallback
-  INIT_ORDER: 0;          -- 1: proposed rules 3, 5 and 7, newer sessions win; 2: rule 5 only
+  INIT_ORDER: 0;          -- 1: proposed rules 3, 5 and 7, newer sessions win; 2: rule 5 only;
+                          -- 3: incarnation handshake
+  COUNT_RESETS: 1;        -- 0: a core reset leaves the incarnation as it was (broken)
+  ECHO_CHECK: 1;          -- 0: an INIT opens its lane whatever it echoes (broken)
   DELIVERY: 1;            -- 0: leave out the delivery check
 
 type
@@ -28,6 +31,7 @@ type
   block_t: 0..BLOCKS-1;
   bit_t: 0..BLOCK-1;
   session_t: 0..15;
+  incarnation_t: 0..15;
   count_t: 0..MAX_GIVE;
   index_t: 0..MAX_GIVE-1;
   kind_t: enum { DATA, REPLAY, CONTROL, INIT };
@@ -48,6 +52,9 @@ type
     nak: array [bit_t] of boolean;        -- CONTROL
     lane_open: array [lane_t] of boolean; -- CONTROL
     session: session_t;                   -- CONTROL, INIT
+    incarnation: incarnation_t;           -- INIT, the sender's own
+    echo: incarnation_t;                  -- INIT, the receiver's as the sender recorded it
+    echo_valid: boolean;                  -- INIT, the sender has recorded one
     drain_missing: boolean;               -- CONTROL, proposed
     drained: count_t;                     -- CONTROL, ghost: flits its builder delivered in the session
     overtaken: boolean;                   -- ghost: a later flit of another lane arrived first
@@ -62,6 +69,11 @@ type
     session: session_t;
     lane_open: array [lane_t] of boolean;
     lane_confirmed: array [lane_t] of boolean;
+
+    -- incarnation handshake
+    incarnation: incarnation_t;           -- kept through a core reset
+    peer_known: boolean;
+    peer_incarnation: incarnation_t;
 
     -- sender
     tx_next: seq_t;
@@ -196,7 +208,9 @@ begin
   for k: 0..DEPTH-1 do
     if k < channel[e][l].count then
       if channel[e][l].entry[k].kind = INIT & channel[e][l].entry[k].session = engine[e].session then
-        return true;
+        if INIT_ORDER != 3 | channel[e][l].entry[k].incarnation = engine[e].incarnation then
+          return true;
+        end;
       end;
     end;
   end;
@@ -347,6 +361,11 @@ begin
   empty_windows(e);
   engine[e].session := 0;
   close_lanes(e);
+  engine[e].peer_known := false;
+  engine[e].peer_incarnation := 0;
+  if INIT_ORDER = 3 & COUNT_RESETS = 1 then
+    engine[e].incarnation := (engine[e].incarnation + 1) % 16;
+  end;
 end;
 
 -- x is one of the seven session numbers after v
@@ -397,6 +416,55 @@ begin
           -- stale
         end;
       end;
+    end;
+  end;
+end;
+
+-- INCARNATION HANDSHAKE
+-- The ghost checks and the CONTROL test compare session numbers, so each
+-- pair of incarnations (A's, B's) is given a number of its own. A CONTROL
+-- in the block carries both incarnations instead.
+function pair_code(e: engine_t; own: incarnation_t; peer: incarnation_t): session_t;
+var a: incarnation_t;
+var b: incarnation_t;
+begin
+  if e = 0 then
+    a := own;
+    b := peer;
+  else
+    a := peer;
+    b := own;
+  end;
+  assert a < 4 & b < 3 "incarnation beyond the model's session numbers";
+  return 1 + a + 4 * b;
+end;
+
+procedure record_peer(e: engine_t; x: incarnation_t);
+begin
+  alias E: engine[e] do
+    E.peer_known := true;
+    E.peer_incarnation := x;
+    E.session := pair_code(e, E.incarnation, x);
+  end;
+end;
+
+procedure take_init_handshake(e: engine_t; l: lane_t; f: flit_t);
+var heard: boolean;
+begin
+  alias E: engine[e] do
+    heard := ECHO_CHECK = 0 | (f.echo_valid & f.echo = E.incarnation);
+    if !E.peer_known then
+      assert E.given = 0 & E.delivered = 0 "recorded a peer with a window in use";
+      record_peer(e, f.incarnation);
+      if heard then E.lane_open[l] := true; end;
+    elsif f.incarnation = E.peer_incarnation then
+      if heard then E.lane_open[l] := true; end;
+    elsif newer(f.incarnation, E.peer_incarnation) then
+      new_session(e, 0);
+      record_peer(e, f.incarnation);
+      if heard then E.lane_open[l] := true; end;
+    else
+      -- older incarnation, stale
     end;
   end;
 end;
@@ -594,13 +662,19 @@ end;
 startstate
 begin
   for e: engine_t do
+    -- the power-up reset counts nothing
+    engine[e].incarnation := 0;
     core_reset(e);
+    engine[e].incarnation := 0;
     for l: lane_t do
       channel[e][l].count := 0;
       undefine channel[e][l].entry;
     end;
     if RUNNING = 1 then
       engine[e].session := 1;
+      if INIT_ORDER = 3 then
+        record_peer(e, 0);
+      end;
       for l: lane_t do
         engine[e].lane_open[l] := true;
         engine[e].lane_confirmed[l] := true;
@@ -728,8 +802,12 @@ ruleset e: engine_t do
       undefine f;
       f.kind := INIT;
       f.session := engine[e].session;
+      if INIT_ORDER = 3 then
+        f.incarnation := engine[e].incarnation;
+        f.echo := engine[e].peer_incarnation;
+        f.echo_valid := engine[e].peer_known;
+      end;
       push(e, l, f);
-
     end;
 
     -- RECEIVE, channel[1-e][l] arrives at e
@@ -741,7 +819,12 @@ ruleset e: engine_t do
       f := channel[1 - e][l].entry[0];
       pop(1 - e, l);
       switch f.kind
-        case INIT: take_init(e, l, f.session);
+        case INIT:
+          if INIT_ORDER = 3 then
+            take_init_handshake(e, l, f);
+          else
+            take_init(e, l, f.session);
+          end;
         case CONTROL: take_control(e, l, f);
         else take_numbered(e, l, f);
       end;

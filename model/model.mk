@@ -6,6 +6,7 @@ MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CFLAGS := -O2 -mcx16
+MODEL_RUNS :=
 
 .PHONY: model
 
@@ -15,6 +16,7 @@ model:
 	@misses=0; \
 	while read -r name source expected settings; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  [ -z "$(MODEL_RUNS)" ] || echo "$$name" | grep -qE '$(MODEL_RUNS)' || continue; \
 	  MODEL_THREADS=$(MODEL_THREADS) MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT) MODEL_CFLAGS="$(MODEL_CFLAGS)" \
 	    model/run_model.sh $(MODEL_OUT) $$name model/$$source.m $$settings < /dev/null; \
 	  status=$$?; \
