@@ -54,6 +54,7 @@ module ogma_bench_env #(
   localparam int LINK_CAPACITY = 32;   // link-out buffer of each protocol layer model
   localparam int RING_SIZE = 128;      // skew lines, more than the 64-cycle maximum
   localparam int RESET_MARK = 1000;
+  localparam int ACK_WAIT = 60;        // cycles from a delivery at link_out to its CONTROL at ACK_STEP 1
 
   // RUN SETTINGS
   string test_name;
@@ -161,8 +162,9 @@ module ogma_bench_env #(
   int dut_replays_of [RING];           // REPLAY flits from the DUT per number
   bit [3:0] dut_session_seen;
   bit [3:0] dut_session_sent;          // session field of the DUT's last INIT or CONTROL flit
-  bit [3:0] dut_control_session;       // session and lane_open of the DUT's last CONTROL flit
+  bit [3:0] dut_control_session;       // session, lane_open and cum_ack of the DUT's last CONTROL flit
   bit [7:0] dut_control_lanes;
+  bit [11:0] dut_control_ack;
   bit [11:0] dut_nak_base;             // nak_base of the DUT's last CONTROL flit with a NAK
   bit outputs_defined;
   int core_reset_cycles;
@@ -402,6 +404,7 @@ module ogma_bench_env #(
         dut_session_sent = c.session;
         dut_control_session = c.session;
         dut_control_lanes = c.lane_open;
+        dut_control_ack = c.cum_ack;
         if (f.seq != 0 || f.payload[223:112] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
@@ -2228,6 +2231,9 @@ module ogma_bench_env #(
     longint delivered;
     longint replay_base;
     longint start_controls;
+    bit [3:0] old_session;
+    bit [3:0] new_session;
+    bit [7:0] open_lanes;
     bit [31:0] realigns [LANES];
     int lane_resets [LANES];
     watchdog_cycles = 200000;
@@ -2251,17 +2257,40 @@ module ogma_bench_env #(
 
     // The far end's own reset in mid-traffic, with the DUT's lane 1 held in reset across the new session.
     // While that lane stays closed the DUT's lane_open vector does not change, so its CONTROL flits come
-    // only from the period.
+    // only from the period, at most two in 800 cycles of 768.
     note("the far end's own reset in mid-traffic, the DUT's lane 1 held closed after it");
     to_far.last_gap = 0;
+    old_session = dut_control_session;
+    open_lanes = 8'((1 << LANES) - 1) & ~8'h02;
     lane_reset_hold[1] = 1;
     far_reset(64, 32'h0);
-    cycles(300);
+
+    // The reset words put the DUT's lanes in HUNT, and the far end's INIT flits follow back to back with a
+    // skip only every 1016 to 1024 words, so the new session and the lane openings can take over 1000 cycles.
+    // The count starts once a CONTROL shows the new session with every lane but lane 1 open.
+    waited = 0;
+    while ((dut_control_session == old_session || dut_control_session == 0 || dut_control_lanes != open_lanes) &&
+           waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("far-end reset: no CONTROL with a new session and lane_open %b (last: session %0d, %b)",
+                     open_lanes, dut_control_session, dut_control_lanes));
+    end
+    note($sformatf("far-end reset: session %0d, lane_open %b, %0d cycles after the release", dut_control_session,
+                   dut_control_lanes, waited));
+    new_session = dut_control_session;
+    cycles(100);
     start_controls = tx_control_flits;
     cycles(800);
-    if (tx_control_flits - start_controls > 4) begin
+    if (tx_control_flits - start_controls > 2) begin
       fail($sformatf("%0d CONTROL flits in 800 cycles with lane 1 closed and no lane_open change",
                      tx_control_flits - start_controls));
+    end
+    if (dut_control_session != new_session || dut_control_lanes != open_lanes) begin
+      fail($sformatf("CONTROL with session %0d, lane_open %b while lane 1 was held closed", dut_control_session,
+                     dut_control_lanes));
     end
     lane_reset_hold[1] = 0;
     wait_link_up(6000, "after far-end reset");
@@ -2516,6 +2545,10 @@ module ogma_bench_env #(
     longint replay_base;
     longint rx_replay_base;
     longint start;
+    longint flit_controls;
+    longint delivered;
+    int waited;
+    bit [11:0] drain;
     int results [2];
     int low;
     int high;
@@ -2596,24 +2629,46 @@ module ogma_bench_env #(
     reg_expect(REG_TX_POINTERS, {4'h0, 12'd1000, 4'h0, 12'd1000}, "TX_POINTERS after 1000 flits");
     reg_expect(REG_RX_POINTERS, {4'h0, 12'd999, 4'h0, 12'd1000}, "RX_POINTERS after 1000 flits");
 
-    // ACK_STEP: 0 acts as 1, so every drained flit asks for a CONTROL
+    // ACK_STEP: 0 acts as 1, so every drained flit asks for a CONTROL. Flits drained close together may share
+    // one, so each flit is sent only once the CONTROL for the one before is on the pins, and must then be
+    // acknowledged by exactly one CONTROL of its own. The specification gives no latency for that CONTROL,
+    // and the bench allows ACK_WAIT cycles after the delivery at link_out.
     note("ACK_STEP 0, 1 and 256");
     for (int step = 0; step < 3; step++) begin
       reg_write(REG_ACK_STEP, (step == 2) ? 256 : step);
       reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
       cycles(100);
+      reg_read(REG_RX_POINTERS, value);
+      drain = value[11:0];
       start = tx_control_flits;
       for (int k = 0; k < 20; k++) begin
+        flit_controls = tx_control_flits;
+        delivered = delivered_to_dut;
         budget_to_dut = 1;
         traffic_to_dut = 1;
-        cycles(25);
+        waited = 0;
+        while (delivered_to_dut == delivered && waited < 1000) begin
+          cycles(1);
+          waited++;
+        end
+        if (delivered_to_dut != delivered + 1) fail($sformatf("ACK_STEP %0d: flit %0d not delivered", step, k));
+        if (step == 2) continue;
+        waited = 0;
+        while (!(tx_control_flits > flit_controls && dut_control_ack == seq_add(drain, k)) && waited < ACK_WAIT) begin
+          cycles(1);
+          waited++;
+        end
+        if (tx_control_flits - flit_controls != 1 || dut_control_ack != seq_add(drain, k)) begin
+          fail($sformatf("ACK_STEP %0d: %0d CONTROL flits for drained number %0d, last cum_ack %0d", step,
+                         tx_control_flits - flit_controls, seq_add(drain, k), dut_control_ack));
+        end
       end
       traffic_stop();
       cycles(200);
-      if (step < 2 && tx_control_flits - start < 15) fail($sformatf("ACK_STEP %0d: %0d CONTROL flits for 20 flits", step,
-                                                                    tx_control_flits - start));
-      if (step == 2 && tx_control_flits - start > 2) fail($sformatf("ACK_STEP 256: %0d CONTROL flits for 20 flits",
-                                                                    tx_control_flits - start));
+      if (tx_control_flits - start != ((step == 2) ? 0 : 20)) begin
+        fail($sformatf("ACK_STEP %0d: %0d CONTROL flits for 20 flits", (step == 2) ? 256 : step,
+                       tx_control_flits - start));
+      end
     end
 
     // CONTROL_PERIOD
