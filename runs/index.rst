@@ -4,6 +4,7 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 007's second whole run.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +73,8 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
      - 0
      - see record
    * - `007 <007_held_net_slew_eco.rst>`_
-     - RTL 1429267, flow a4b7349 (functional ECO on run 006's routed layout)
-     - ECO, GDS, whole sign-off
+     - RTL 1429267, flow a4b7349 (functional ECO on run 006's routed layout), whole sign-off at 120e1bd
+     - ECO, GDS, whole sign-off (FAIL on clocks and ir, both in pending)
      - +10.7 (sign-off, SS)
      - 0
      - +1.9 (sign-off, shift FF)
