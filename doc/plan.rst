@@ -822,8 +822,13 @@ Outline
 
 The die is a 1.6:1 rectangle. The core sits 1.08 um (four rows) inside it on every side, which keeps the rows and
 rails clear of the pins. Utilization is counted as cells and macros over the core less the TSV keep-out, with the
-flops at their scan size, and it is set to 63%. The keep-out is W/5 by H/3 of the die, so the free area is
-``(W - 2.16)(H - 2.16) - WH/15``.
+flops at their scan size. The keep-out is W/5 by H/3 of the die, so the free area is ``(W - 2.16)(H - 2.16) - WH/15``.
+
+The outline was fixed at RTL freeze and is now a limit of the specification: at most 108,850 um2. The die is
+417.312 x 260.820 um (108,843 um2), which is 63% utilization on the frozen netlist. The floorplan stage takes these
+figures from the settings and no longer sizes the die from the netlist, so it reports the utilization that each
+netlist gives at the frozen outline. The floorplan check holds the die to these figures, the area to the limit, the
+width over height to 1.6 and the keep-out to the die's shares.
 
 .. list-table::
    :header-rows: 1

@@ -47,27 +47,14 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %.1f um2 of cells (%d flops at scan size), %.1f um2 in %d macros" \
   $cell_area $swapped $macro_area $macro_count]
 
-# DIE FROM THE UTILIZATION
-# Free area is the core less the keep-out, which scales with the die.
-proc free_area {height} {
-  global aspect_ratio core_margin keepout_width_share keepout_height_share
-  set width [expr {$aspect_ratio * $height}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  return [expr {$core - $keepout_width_share * $keepout_height_share * $width * $height}]
-}
-
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set low 10.0
-set high 10000.0
-while {$high - $low > 0.001} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_area $middle] < $needed} { set low $middle } else { set high $middle }
-}
+# FROZEN DIE
 set site [[$db findMaster $tap_master] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set die_height [expr {ceil($high / $row_height) * $row_height}]
-set die_width [expr {ceil($aspect_ratio * $die_height / $site_width) * $site_width}]
+lassign $die_size die_width die_height
+if {$die_width * $die_height > $die_area_limit} {
+  error [format "floorplan: die %.3f x %.3f um exceeds the outline of %.0f um2" $die_width $die_height $die_area_limit]
+}
 
 # The lower tier of macros must fit under the keep-out with a south band below it.
 set macro_height 0.0
@@ -77,10 +64,8 @@ foreach name $macro_masters {
 set tier_share [expr {$keepout_centre_y_share - $keepout_height_share / 2}]
 set least_height [expr {($core_margin + $south_band_min + $macro_height + $macro_halo + $macro_grid_y) / $tier_share}]
 if {$die_height < $least_height} {
-  puts [format "floorplan: die height %.2f um leaves no south band under the lower tier, raised to fit it" \
-    $die_height]
-  set die_height [expr {ceil($least_height / $row_height) * $row_height}]
-  set die_width [expr {ceil($aspect_ratio * $die_height / $site_width) * $site_width}]
+  error [format "floorplan: die height %.2f um leaves no south band under the lower tier (%.2f um needed)" \
+    $die_height $least_height]
 }
 
 initialize_floorplan \

@@ -41,7 +41,9 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
 # FLOORPLAN
-set target_utilization 0.63     ;# (cells + macros) / (core - keep-out), scan flops counted
+# The outline was fixed at RTL freeze: 63% utilization at that netlist, width over height 1.6.
+set die_size {417.312 260.820}
+set die_area_limit 108850.0     ;# um2, the specification's outline
 set aspect_ratio 1.6            ;# die width over height
 set core_margin 1.08            ;# die edge to core, room for the pins outside the grid
 set keepout_width_share 0.2

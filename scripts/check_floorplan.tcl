@@ -21,6 +21,7 @@ set failures 0
 # The specification's floorplan and scan figures, which the flow's settings must match.
 set spec_utilization 0.63
 set spec_aspect_ratio 1.6
+set spec_die_area 108850.0       ;# um2 at most, fixed at RTL freeze
 set spec_keepout {0.2 0.333333 0.4 0.55}  ;# width and height shares, centre x and y shares
 set spec_highest_signal_layer M7
 set spec_chains [expr {17 + $lanes}]
@@ -51,8 +52,12 @@ proc inside {box x0 y0 x1 y1} {
 # SETTINGS
 set keepout_setting [list $keepout_width_share $keepout_height_share $keepout_centre_x_share $keepout_centre_y_share]
 set mismatches {}
-if {abs($target_utilization - $spec_utilization) > 1e-6} {
-  lappend mismatches "utilization $target_utilization"
+lassign $die_size setting_width setting_height
+if {$setting_width * $setting_height > $spec_die_area + 1e-6} {
+  lappend mismatches "die $die_size"
+}
+if {abs($die_area_limit - $spec_die_area) > 1e-6} {
+  lappend mismatches "outline limit $die_area_limit"
 }
 if {abs($aspect_ratio - $spec_aspect_ratio) > 1e-6} {
   lappend mismatches "aspect ratio $aspect_ratio"
@@ -80,8 +85,12 @@ set core [$block getCoreArea]
 set die_width [micron [$die dx]]
 set die_height [micron [$die dy]]
 set ratio [expr {$die_width / $die_height}]
-result outline [expr {abs($ratio - $spec_aspect_ratio) < 0.01 * $spec_aspect_ratio}] \
-  [format "die %.3f x %.3f um, width over height %.4f (target %.2f)" $die_width $die_height $ratio $spec_aspect_ratio]
+set die_area [expr {$die_width * $die_height}]
+set outline_ok [expr {abs($ratio - $spec_aspect_ratio) < 0.01 * $spec_aspect_ratio && $die_area <= $spec_die_area
+  && abs($die_width - $setting_width) < 1e-3 && abs($die_height - $setting_height) < 1e-3}]
+result outline $outline_ok [format "die %.3f x %.3f um (%.0f um2, at most %.0f), width over height %.4f (target %.2f),\
+  frozen at %.3f x %.3f um" $die_width $die_height $die_area $spec_die_area $ratio $spec_aspect_ratio \
+  $setting_width $setting_height]
 
 # KEEP-OUT
 # The rectangle follows from the die and the specification's shares; the layout's own may only be larger.

@@ -79,3 +79,9 @@ max = 18
 [[goal]]
 figure = "macro_area_um2"       # 16 x 256x128 and 8 x 256x256
 min = 44800
+
+# OUTLINE
+# Fixed at RTL freeze: 63% utilization at the frozen netlist gives 417.3 x 260.8 um, width to height 1.6.
+[[goal]]
+figure = "die_area_um2"
+max = 108850
