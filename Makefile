@@ -116,9 +116,12 @@ early-place: $(PNR_DIR)/place.def
 routed-signoff: $(PNR_DIR)/final.gds
 	signoff run $(CONFIG) --only lock,grid,slack --out build/signoff-routed
 
-# Everything from a clean checkout to GDS, the whole sign-off, and the own checks
+# Everything from a clean checkout to GDS, the whole sign-off, and the own checks. The run's figures go to
+# runs/signoff.csv. Six cores leave room for layout runs beside it.
+SIGNOFF_JOBS ?= 6
+
 signoff: $(PNR_DIR)/final.gds
-	signoff run $(CONFIG) --out build/signoff-full
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full
 	$(MAKE) eq-final checks checks-bad xcheck xcheck-bad lanes6
 
 # CI
