@@ -120,9 +120,12 @@ routed-signoff: $(PNR_DIR)/final.gds
 # runs/signoff.csv. Six cores leave room for layout runs beside it.
 SIGNOFF_JOBS ?= 6
 
+# The own checks run whatever sign-off's verdict, and every one of them runs when another fails.
 signoff: $(PNR_DIR)/final.gds
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full
-	$(MAKE) eq-final checks checks-bad xcheck xcheck-bad lanes6
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full || status=1; \
+	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 || status=1; \
+	exit $$status
 
 # CI
 .PHONY: ci
