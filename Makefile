@@ -38,6 +38,7 @@ help:
 	@echo "make gds         fillers, final DEF and netlist, GDS merge"
 	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
 	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
+	@echo "make gray-report, latency-report  Gray-bus and latency reports in build/reports"
 	@echo "make routed-signoff  sign-off's grid and slack checks on the final layout"
 	@echo "make signoff     everything to GDS, the whole sign-off and the own checks"
 	@echo "make model       protocol models (outside CI)"

@@ -29,7 +29,7 @@ PLACED_SPEF := $(CHECKS_DIR)/place.spef
 
 checks: check-vt-share check-gray-bus check-clocks check-scan-shift check-latency check-route-drc
 checks-bad: check-vt-share-bad check-gray-bus-bad check-clocks-bad check-clocks-limit check-scan-shift-bad \
-  check-latency-bad check-route-drc-bad
+  check-latency-bad check-route-drc-bad gray-report-bad latency-report-bad
 
 $(PLACED_SPEF): FORCE
 	mkdir -p $(CHECKS_DIR)
@@ -66,6 +66,46 @@ check-gray-bus-bad:
 	  $(CHECK_STA) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus_bad.log 2>&1; test $$? -eq 1
 	grep '^FAIL gray_bus slow g_lane\[0\] wr_gray' $(CHECKS_DIR)/gray_bus_bad.log
 	@echo "Gray-bus check refused the bad case"
+
+# GRAY-BUS REPORT
+# The check's runs at the three corners of the extraction, gathered into one table for the hand-off. The run that
+# made the layout is named in the report, for example:
+#   make gray-report REPORT_RUN="run 008" CHECK_DEF=DEF CHECK_SPEF_slow=SS.spef CHECK_SPEF_typical=TT.spef ...
+REPORTS_DIR := build/reports
+REPORT_RUN ?= the current build
+REPORT_CORNERS := slow typical fast
+CHECK_SPEF_typical ?= build/pnr/final_typical.spef
+GRAY_REPORT_LOGS = $(foreach corner,$(REPORT_CORNERS),\
+  $(corner)=$(CHECK_SPEF_$(corner)):$(CHECKS_DIR)/gray_bus_$(corner).log)
+
+.PHONY: gray-report gray-report-bad latency-report-bad
+
+# A bus over its limit fails its corner's run, but the report is still written, and judged, from every log.
+gray-report:
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(foreach corner,$(REPORT_CORNERS),$(CHECKS_DIR)/gray_bus_$(corner).log)
+	-$(MAKE) --no-print-directory -k $(addprefix check-gray-bus-,$(REPORT_CORNERS))
+	python3 scripts/gray_report.py --run "$(REPORT_RUN)" --layout $(CHECK_DEF) --lanes $(LANES) \
+	  --out $(REPORTS_DIR)/gray_bus.rst $(GRAY_REPORT_LOGS)
+
+# A slow-corner log cut short after lane 2 must be refused.
+gray-report-bad:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/gray_report.py --run "bad case" --layout none --lanes 8 --out $(CHECKS_DIR)/gray_report_bad.rst \
+	  slow=none:tests/cases/gray_bus_cut.log > $(CHECKS_DIR)/gray_report_bad.log; test $$? -eq 1
+	grep -q 'no closing verdict' $(CHECKS_DIR)/gray_report_bad.log
+	grep -q '9 buses measured, 24 expected' $(CHECKS_DIR)/gray_report_bad.log
+	@echo "Gray-bus report refused the cut log"
+
+# A netlist run whose lane 5 takes 15 cycles of NAK turnaround, one over the limit, must be refused.
+latency-report-bad:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/latency_report.py --run "bad case" --netlist none --lanes 8 \
+	  --out $(CHECKS_DIR)/latency_report_bad.rst --rtl tests/cases/latency_seed1_rtl.log \
+	  --gates tests/cases/latency_seed1_slow_lane.log > $(CHECKS_DIR)/latency_report_bad.log; test $$? -eq 1
+	grep -q 'NAK turnaround on lane 5 (netlist): 15 cycles, limit 14' $(CHECKS_DIR)/latency_report_bad.log
+	grep -q "seed 1: the netlist's cycles differ from the RTL's" $(CHECKS_DIR)/latency_report_bad.log
+	@echo "latency report refused the slow lane"
 
 # CLOCK TREES
 # One run for each corner and mode.

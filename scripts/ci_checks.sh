@@ -52,7 +52,8 @@ rm -f build/ci/*.status
 
 # RTL, BENCH AND MODELS OF THE CELLS
 group function "make lint" "make function" "make mutants" "make lanes6"
-group simulation "make xcheck-rtl" "make xcheck-bad" "make check-latency-bad" "make check-vt-share-bad"
+group simulation "make xcheck-rtl" "make xcheck-bad" "make check-latency-bad" "make check-vt-share-bad" \
+  "make gray-report-bad" "make latency-report-bad"
 
 # SYNTHESIS AND PLACEMENT
 step synth make synth

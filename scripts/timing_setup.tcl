@@ -1,6 +1,6 @@
 # Sourced by the layout timing checks. Loads one corner and one mode of the layout with its parasitics, taken
-# from the environment: CORNER (slow or fast), MODE (func or shift), LAYOUT_DEF and SPEF_FILE. MODE_SDC replaces
-# the mode's constraints, for a test.
+# from the environment: CORNER (slow, typical or fast), MODE (func or shift), LAYOUT_DEF and SPEF_FILE. MODE_SDC
+# replaces the mode's constraints, for a test.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [setting_from_env CORNER slow]
 set mode [setting_from_env MODE func]
@@ -11,6 +11,7 @@ set mode_sdc [setting_from_env MODE_SDC $repo_dir/constraints/$mode.sdc]
 # The SRAM macros have one view, which serves both corners.
 switch $corner {
   slow { set corner_libs $slow_libs }
+  typical { set corner_libs [lmap lib $slow_libs { string map {_SS_nldm_ _TT_nldm_} $lib }] }
   fast { set corner_libs [lmap lib $slow_libs { string map {_SS_nldm_ _FF_nldm_} $lib }] }
   default { error "unknown corner $corner" }
 }

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Writes the latency report from the testbench's latency runs on the RTL and on a netlist, one log per seed.
+
+Usage: latency_report.py --run NAME --netlist FILE --lanes N --out REPORT.rst --rtl LOG... --gates LOG...
+Exits with 1 when a run did not pass, a lane's figure is missing, a figure is over its limit, or the netlist
+differs from the RTL on the same seed.
+"""
+import argparse
+import re
+import statistics
+import sys
+import textwrap
+
+from latency_compare import LIMITS
+
+CORE_PERIOD_NS = 1 / 1.5
+FIGURES = {"nak_turnaround_cycles": "NAK turnaround", "replay_start_cycles": "replay start"}
+PROBE_LINE = re.compile(r"^\[[\d.]+ ns, cycle \d+\] (NAK turnaround|replay start), flit \d+ on lane (\d+): "
+                        r"(\d+) cycles\s*$")
+SEED_LINE = re.compile(r"^\[[\d.]+ ns, cycle \d+\] run latency seed (\d+),")
+
+
+def simple_table(headers, rows):
+    """An RST simple table, one line a row."""
+    widths = [max(len(str(item)) for item in column) for column in zip(headers, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    def line(items):
+        return "  ".join(str(item).ljust(width) for item, width in zip(items, widths)).rstrip()
+    return [rule, line(headers), rule] + [line(row) for row in rows] + [rule]
+
+
+def read_run(path, lanes):
+    """Seed and per-lane cycles of one run, or a problem."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return None, None, str(error)
+    if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
+        return None, None, f"{path}: the run did not pass"
+    if not lines or lines[-1] != "exit status 0":
+        return None, None, f"{path}: the simulator did not end with exit status 0"
+    seed = None
+    cycles = {name: {} for name in FIGURES}
+    by_text = {text: name for name, text in FIGURES.items()}
+    for line in lines:
+        match = SEED_LINE.match(line)
+        if match:
+            seed = int(match.group(1))
+        match = PROBE_LINE.match(line)
+        if match:
+            figure = by_text[match.group(1)]
+            lane = int(match.group(2))
+            if lane in cycles[figure]:
+                return None, None, f"{path}: two {match.group(1)} probes on lane {lane}"
+            cycles[figure][lane] = int(match.group(3))
+    if seed is None:
+        return None, None, f"{path}: no seed line"
+    for figure, text in FIGURES.items():
+        missing = [lane for lane in range(lanes) if lane not in cycles[figure]]
+        if missing:
+            return None, None, f"{path}: no {text} on lanes {missing}"
+    return seed, cycles, ""
+
+
+def typical(values):
+    value = statistics.median(values)
+    return f"{value:g}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--gates", nargs="+", required=True)
+    args = parser.parse_args()
+
+    problems = []
+    runs = {"rtl": {}, "gates": {}}
+    for view, paths in (("rtl", args.rtl), ("gates", args.gates)):
+        for path in paths:
+            seed, cycles, problem = read_run(path, args.lanes)
+            if problem:
+                problems.append(problem)
+            elif seed in runs[view]:
+                problems.append(f"{path}: seed {seed} given twice")
+            else:
+                runs[view][seed] = cycles
+    seeds = sorted(set(runs["rtl"]) | set(runs["gates"]))
+    for seed in seeds:
+        for view, name in (("rtl", "RTL"), ("gates", "netlist")):
+            if seed not in runs[view]:
+                problems.append(f"seed {seed}: no passing {name} run")
+        if seed in runs["rtl"] and seed in runs["gates"] and runs["rtl"][seed] != runs["gates"][seed]:
+            problems.append(f"seed {seed}: the netlist's cycles differ from the RTL's")
+    if not seeds:
+        problems.append("no run passed")
+
+    # per figure, view and lane: the cycles of every seed
+    values = {figure: {view: {lane: [runs[view][seed][figure][lane] for seed in sorted(runs[view])]
+                              for lane in range(args.lanes)} for view in runs} for figure in FIGURES}
+    over = []
+    for figure, text in FIGURES.items():
+        for view in runs:
+            for lane in range(args.lanes):
+                if values[figure][view][lane] and max(values[figure][view][lane]) > LIMITS[figure]:
+                    over.append(f"{text} on lane {lane} ({'RTL' if view == 'rtl' else 'netlist'}): "
+                                f"{max(values[figure][view][lane])} cycles, limit {LIMITS[figure]}")
+    problems += over
+
+    text = [".. Generated by scripts/latency_report.py (make latency-report) from the testbench's latency runs.", ""]
+    title = f"NAK turnaround and replay start of {args.run}"
+    text += [title, "=" * len(title), ""]
+    text.append(f"The testbench's latency run went through the RTL and through {args.run}'s netlist "
+                f"(``{args.netlist}``) with the kit's cell models, from unknown values and without delays, on seeds "
+                f"{', '.join(str(seed) for seed in seeds)}. Each seed draws the lanes' clock offsets, frequency "
+                f"offsets and skews anew. The links carry no other traffic, so no probe waits behind another flit.")
+    text.append("")
+    text.append("- NAK turnaround runs from the edge that captures the last word of a bad DATA flit at ``rx_data`` "
+                "to the edge that loads the first word of the NAK CONTROL flit into the ``tx_data`` register. The "
+                "far end sends one bad flit on each lane in turn.")
+    text.append("- Replay start runs from the last word of the far end's NAK at ``rx_data`` to the first word of "
+                "the REPLAY flit at ``tx_data``. The far end NAKs one of the engine's flits on each lane in turn.")
+    text.append("")
+    text.append(f"Both are counted in whole core cycles ({CORE_PERIOD_NS:.3f} ns), rounded up. The worst is the "
+                f"largest count over the seeds and the typical one their median. The limits are "
+                f"{LIMITS['nak_turnaround_cycles']} and {LIMITS['replay_start_cycles']} cycles.")
+    text.append("")
+    rows = []
+    for lane in list(range(args.lanes)) + [None]:
+        lanes = range(args.lanes) if lane is None else [lane]
+        for view, name in (("rtl", "RTL"), ("gates", "netlist")):
+            row = ["all" if lane is None else lane, name]
+            for figure in FIGURES:
+                collected = [value for each in lanes for value in values[figure][view][each]]
+                row += [max(collected), typical(collected)] if collected else ["not run", "not run"]
+            rows.append(row)
+    text += ["Cycles per lane:", ""]
+    text += simple_table(["Lane", "View", "NAK worst", "NAK typical", "Replay worst", "Replay typical"], rows)
+    text.append("")
+    if problems:
+        text += ["The report is incomplete or a figure misses its limit:", ""]
+        text += [f"- {problem}" for problem in problems]
+        text.append("")
+
+    with open(args.out, "w") as handle:
+        for line in text:
+            handle.write(textwrap.fill(line, 118, subsequent_indent="  " if line.startswith("- ") else "") + "\n")
+
+    for problem in problems:
+        print(f"FAIL latency_report: {problem}")
+    worst = {figure: max((value for view in runs for lane in range(args.lanes)
+                          for value in values[figure][view][lane]), default=-1) for figure in FIGURES}
+    summary = ", ".join(f"{text} at most {worst[figure]} cycles" for figure, text in FIGURES.items())
+    verdict = "FAIL" if problems else "PASS"
+    print(f"{verdict} latency_report: {len(seeds)} seeds, {summary}; written to {args.out}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
