@@ -41,3 +41,33 @@ xcheck-bad: tests/cases/unreset_pslverr.sed
 	! grep -qx 'exit status 0' $(XCHECK_DIR)/bad.log
 	grep -q '^XCHECK unknown control output .* pslverr x' $(XCHECK_DIR)/bad.log
 	@echo "four-state check refused the RTL without the pslverr reset"
+
+# LATENCY REPORT
+# The testbench's latency run on the RTL and on the layout's netlist with the kit's cell models, once for each
+# seed, in the four-state simulator. The run that made the netlist is named in the report, for example:
+#   make latency-report REPORT_RUN="run 008" LATENCY_REPORT_NETLIST=FINAL.v
+LATENCY_REPORT_DIR := $(CHECKS_DIR)/latency_report
+LATENCY_REPORT_NETLIST ?= $(CHECK_NETLIST)
+LATENCY_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+LATENCY_SIM := timeout 900 poppy sim --top ogma_llr_tb --threads 4 --timescale 1ns/1ps
+
+.PHONY: latency-report
+
+latency-report: $(CHECKS_DIR)/cells.v
+	test -f $(LATENCY_REPORT_NETLIST)
+	rm -rf $(LATENCY_REPORT_DIR)
+	mkdir -p $(LATENCY_REPORT_DIR) $(REPORTS_DIR)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(LATENCY_BENCH) > $(LATENCY_REPORT_DIR)/rtl.f
+	printf '%s\n' $(LATENCY_REPORT_NETLIST) $(CHECKS_DIR)/cells.v $(SIM_MODELS) $(LATENCY_BENCH) \
+	  > $(LATENCY_REPORT_DIR)/gates.f
+	for seed in $(LATENCY_SEEDS); do \
+	  $(LATENCY_SIM) --seed $$seed -f $(LATENCY_REPORT_DIR)/rtl.f $(subst +seed=1,+seed=$$seed,$(LATENCY_RUN)) \
+	    > $(LATENCY_REPORT_DIR)/rtl_$$seed.log 2>&1; \
+	  echo "exit status $$?" >> $(LATENCY_REPORT_DIR)/rtl_$$seed.log; \
+	  $(LATENCY_SIM) --seed $$seed -nospecify -f $(LATENCY_REPORT_DIR)/gates.f \
+	    $(subst +seed=1,+seed=$$seed,$(LATENCY_RUN)) > $(LATENCY_REPORT_DIR)/gates_$$seed.log 2>&1; \
+	  echo "exit status $$?" >> $(LATENCY_REPORT_DIR)/gates_$$seed.log; \
+	done
+	python3 scripts/latency_report.py --run "$(REPORT_RUN)" --netlist $(LATENCY_REPORT_NETLIST) --lanes $(LANES) \
+	  --out $(REPORTS_DIR)/latency.rst --rtl $(foreach seed,$(LATENCY_SEEDS),$(LATENCY_REPORT_DIR)/rtl_$(seed).log) \
+	  --gates $(foreach seed,$(LATENCY_SEEDS),$(LATENCY_REPORT_DIR)/gates_$(seed).log)
