@@ -6,6 +6,10 @@ One row per run that decided something. Slack is setup at the slow corner in ``f
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
 ``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 007's second whole run.
 
+Two reports for the hand-off are generated from the latest layout and written again for each release:
+`Gray pointer buses of run 008 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
+of run 008 <latency_report.rst>`_ (``make latency-report``).
+
 .. list-table::
    :header-rows: 1
 
