@@ -4,7 +4,10 @@
 
 PNR_DIR := build/pnr
 PNR_TOOL := laypnr -exit
-PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -exit
+# OpenROAD keeps highlights and labels for its GUI, so the pictures are drawn in it, off screen. With -exit it
+# stops at the script's end or its first error instead of waiting in the GUI.
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen timeout 1800 openroad -gui -exit
+PICTURE_CAPTION ?= Ogma-LLR, final layout
 PNR_NETLIST := $(SYNTH_DIR)/ogma_llr.v
 PNR_SETTINGS := flow/settings.tcl
 PNR_SDC := constraints/func.sdc constraints/ogma_llr.sdc
@@ -40,9 +43,11 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl tools/pnr_
 $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sha $(PNR_DIR)/scan_swap.odb
 	$(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || { tail -20 $(PNR_DIR)/place.log; exit 1; }
 
-# The place-and-route tool draws no pictures, so OpenROAD draws one from the placed DEF.
+# The place-and-route tool draws no pictures, so OpenROAD draws one from the placed DEF. The README's pictures
+# come from the final layout (layout-picture).
 picture: $(PNR_DIR)/place.odb flow/picture.tcl
-	$(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	PICTURE_FILE=$(PNR_DIR)/place.png $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 check-floorplan: $(PNR_DIR)/place.odb scripts/check_floorplan.tcl
 	openroad -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
@@ -112,9 +117,11 @@ $(PNR_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(PNR_DIR)/final.def
 	$(call stage_time,gds) $(PYTHON_EXE) flow/gds_merge.py $(PNR_DIR)/final.def $@ > $(PNR_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 
+# The floorplan coloured by unit, and the core_clk tree. Name the run in the caption, for example
+#   make layout-picture PICTURE_CAPTION="Ogma-LLR, run 008, final layout"
 layout-picture: $(PNR_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$(PNR_DIR)/final.def $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$(PNR_DIR)/final.def CLOCK_PICTURE_FILE=doc/clock_tree.png PICTURE_CAPTION="$(PICTURE_CAPTION)" \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
 # The worst setup paths after placement, each classed as logic depth, placement or port budget
 .PHONY: path-report
