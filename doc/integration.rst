@@ -2,94 +2,264 @@
 Ogma-LLR integration notes
 ==========================
 
-These notes cover what the chip must provide around one Ogma-LLR engine. The ports and registers are specified in
-Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a delivered block can
-be read from the ID register.
+One Ogma-LLR engine sits between the PHY lanes on its south edge and the memory protocol layer on its north edge,
+with its APB registers, clocks and scan ports on the west edge. These notes give what the chip must provide around
+it and what the delivered block does at its pins, beyond what the views state. The ports and registers are
+specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
+delivered block can be read from the ID register.
 
-
-Resets
-======
-
-- ``core_rst_n`` must also reset the protocol layer's side of both flit links, in the same assertion. Both credit
-  counts then start at 0 on both sides, and the engine issues the first 16 link_in credits once the reset ends.
-- ``pclk`` and every ``rx_clk[i]`` must run while ``core_rst_n`` is asserted, because the core reset reaches the
-  APB slave and the receive lanes through synchronizers on those clocks. If the PHY stops a lane clock, that lane's
-  ``rx_rst_n[i]`` must be asserted with the core reset and held for its minimum length after the clock restarts.
-- Each reset may be asserted and released on its own, in any order. The minimum lengths are given in the
-  specification, section Resets, and a shorter pulse may leave the crossings inconsistent.
-- A core reset of one engine makes both engines start a new session. The reset engine loses the flits it held,
-  and the other engine drops its unacknowledged flits and counts them in its INIT_DROPS. Some of those may already
-  have been delivered, so the protocol layers must treat them as possibly lost.
-
-
-Flit links and credits
-======================
-
-The credit rules are in Ogma-LLR ports and registers, section Flit links. At integration:
-
-- The link-in buffer holds 16 flits. Full rate needs the loop from a freed slot, through the credit pulse and the
-  protocol layer, back to a flit in that slot to close within 16 core cycles. The engine's own share of the loop is
-  3 cycles, one from numbering to the credit pulse and two from ``link_in_valid`` to the earliest numbering. That
-  leaves 13 for the protocol layer and the wires.
-- The protocol layer must never have more than 63 link_out credits outstanding at the engine (credits given less
-  flits received). A 64th sets ERROR_STATUS bit 0 and is lost. For full rate it must give enough credits to cover
-  its own loop.
-- The flit links run on ``core_clk`` at full rate, one flit per cycle in each direction at ``LANES`` = 8.
+Every figure below comes from run 008, the layout of the present RTL, unless another run is named. The block is not
+signed off yet. The misses that are still open are listed at the end.
 
 
 Clocks
 ======
 
-- ``core_clk`` and ``pclk`` come from the chip's balanced trees. ``rx_clk[i]`` comes from the PHY's clock recovery of
-  lane ``i`` with its data. ``scan_clk`` comes from the tester and is used in shift mode only.
-- Each clock passes a clock mux inside the block, next to its port, so the chip need not mux them for test.
-- The periods and relations are given in the specification, section Clocks.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
 
+   * - Clock
+     - Pins
+     - Period
+     - Source and use
+   * - ``core_clk``
+     - west
+     - 0.66667 ns
+     - the chip's balanced tree, all logic but the receive lanes' front ends and the APB slave
+   * - ``rx_clk[i]``
+     - south, lane ``i``
+     - 0.6666 ns
+     - the PHY's clock recovery of lane ``i``, within 100 ppm, sent with the lane's data
+   * - ``pclk``
+     - west
+     - 10 ns
+     - the chip's balanced tree, APB slave
+   * - ``scan_clk``
+     - west
+     - 10 ns
+     - the tester, shift mode only
 
-Port budgets
-============
+The clocks are asynchronous to each other. Each passes a clock mux inside the block next to its pin, so the chip
+need not mux them for test. The crossings are the block's own concern, and the Gray-coded pointer buses between each
+``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 008 (at most 381.9 ps of delay and 99.4 ps
+of spread against limits of 600 and 120 ps).
 
-The ``core_clk`` and ``pclk`` budgets count from the mean clock arrival at the block's registers, because the chip
-balances those trees across blocks. The block's insertion delay is therefore not taken out of them. In exchange every
-port register of the block sits within 30 ps of that mean arrival, at every corner, and the timing model states the
-port timing from the mean. The RX budget counts from the ``rx_clk[i]`` pin, since the PHY sends data and clock
-together.
+The insertion delays below come from the own clock check on sign-off's extraction, functional mode. They are from
+the clock pin to the latest register or SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 16 22 18
+   :widths: 20 20 20 40
+
+   * - Clock
+     - Insertion, SS
+     - Insertion, FF
+     - Note
+   * - ``core_clk``
+     - 463.4 ps
+     - 308.0 ps
+     - misses the specification's 380 ps, and its skew (157.2 ps at SS) misses 60 ps
+   * - ``rx_clk[i]``
+     - 225.8 to 266.7 ps
+     - 151.2 to 184.5 ps
+     - skew at most 21.3 ps at SS and 25.1 ps at FF
+   * - ``pclk``
+     - 122.9 ps
+     - 77.6 ps
+     - skew 1.4 ps at SS
+
+
+Resets
+======
+
+``core_rst_n``, ``presetn`` and ``rx_rst_n[i]`` are active low, assert asynchronously at the pin and are released
+through a synchronizer in each domain that they reach. Each may be asserted and released on its own, in any order,
+as long as it is held for its minimum length with the clocks below running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run meanwhile
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - ``core_clk``, ``pclk`` and every ``rx_clk[i]``, because the core reset reaches the APB slave and the receive
+       lanes through synchronizers on those clocks
+   * - ``rx_rst_n[i]``
+     - 16 ``rx_clk[i]`` cycles
+     - ``rx_clk[i]`` and ``core_clk``, with the 16 cycles counted from the restart of a stopped lane clock
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``pclk`` and ``core_clk``
+
+The derivations are in Ogma-LLR specification, section Resets. A shorter pulse may leave a crossing with stale
+state on one side.
+
+At power-up we expect the chip to do the following:
+
+- Start ``core_clk``, ``pclk`` and every lane clock, with all three resets asserted.
+- Hold each reset for its minimum length once its clocks run. If the PHY cannot yet give a lane clock, keep that
+  lane's ``rx_rst_n[i]`` asserted and release it 16 cycles after the clock starts.
+- Release the resets in any order. DATA starts only once every lane has been opened in both directions, so a lane
+  held in reset holds up the link.
+
+The same rule holds for a lane clock that stops later: its ``rx_rst_n[i]`` must be asserted with any core reset and
+held for 16 cycles after the clock restarts.
+
+A core reset of one engine makes both engines start a new session. The reset engine loses the flits it held, and the
+other engine drops its unacknowledged flits and counts them in its INIT_DROPS. Some of those may already have been
+delivered, so the protocol layers must treat them as possibly lost. An APB access that is waiting when the core reset
+arrives, or that starts during it, waits and is then carried out once on the reset register values.
+
+
+Flit links after a core reset
+=============================
+
+``core_rst_n`` must also reset the protocol layer's side of both flit links, in the same assertion. Both credit
+counts then start at 0 on both sides.
+
+As the RTL is built, the core side leaves reset on the third ``core_clk`` rising edge after ``core_rst_n`` is
+released: two synchronizer stages and the register that fans the reset out to the units. The first
+``link_in_credit`` pulse is launched on the fourth edge, or on the fifth when the release falls so close to an edge
+that the first stage misses it. Sixteen pulses follow in consecutive cycles, one for each slot of the link-in
+buffer, and after that one pulse for each slot that frees.
+
+``link_out_credit`` is counted from that same fourth edge on. A pulse sampled on an earlier edge is lost, so the
+protocol layer should give its first link_out credits no earlier than it sees the first ``link_in_credit`` pulse.
+Flits leave on ``link_out_valid`` only once a session runs with the far end.
+
+At full rate:
+
+- The link-in buffer holds 16 flits. The loop from a freed slot, through the credit pulse and the protocol layer,
+  back to a flit in that slot must close within 16 core cycles. The engine's own share is 3 cycles, one from
+  numbering to the credit pulse and two from ``link_in_valid`` to the earliest numbering, which leaves 13 for the
+  protocol layer and the wires.
+- The protocol layer must never have more than 63 link_out credits outstanding at the engine (credits given less
+  flits received). A 64th sets ERROR_STATUS bit 0 and is lost. For full rate it must give enough credits to cover
+  its own loop.
+- Both links run on ``core_clk``, one flit per cycle in each direction at ``LANES`` = 8.
+
+The credit rules are in Ogma-LLR ports and registers, section Flit links.
+
+
+Port timing
+===========
+
+The ``core_clk`` and ``pclk`` budgets count from the mean clock arrival at the block's registers, because the chip
+balances those trees across blocks. Sign-off takes it as the arrival at one register clock pin near the mean (for
+``core_clk`` in run 008, ``u_tx_striper.g_entry[10].payload[127]``), so the block's insertion delay is not taken out
+of the budgets. The RX budget counts from the ``rx_clk[i]`` pin, since the PHY sends data and clock together. Every
+switching port has a buffer next to its pin (sign-off's electrical check).
+
+The slacks are sign-off's slack check on run 008, functional mode, over every port of the group. Setup is at SS.
+Hold is the worst of SS, TT and FF, which was FF for every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 24 15 15
 
    * - Ports
      - Clock
      - Budget outside the block
-     - Counted from
+     - Setup slack
+     - Hold slack
    * - ``rx_data`` of lane ``i``
      - ``rx_clk[i]``
-     - input, 0.06 ns min, 0.26 ns max
-     - the ``rx_clk[i]`` pin
+     - input, 0.06 ns min, 0.26 ns max, from the pin
+     - 121.0 ps
+     - 31.0 ps
    * - ``tx_data``
      - ``core_clk``
      - output, 0.27 ns
-     - mean arrival
+     - 158.5 ps
+     - 52.6 ps
    * - ``link_in_data``, ``link_in_valid``, ``link_out_credit``
      - ``core_clk``
      - input, 0.33 ns
-     - mean arrival
+     - 1.5 ps
+     - 26.8 ps
    * - ``link_out_data``, ``link_out_valid``, ``link_in_credit``
      - ``core_clk``
      - output, 0.33 ns
-     - mean arrival
+     - 63.0 ps
+     - 53.2 ps
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - ``pclk``
      - input, 4.0 ns
-     - mean arrival
+     - 5.57 ns
+     - 28.8 ps
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
      - output, 4.0 ns
-     - mean arrival
+     - 5.69 ns
+     - 99.0 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - chain's clock
+     - 66 ps, not used outside
+     - 178.1 ps
+     - 14.2 ps
 
 The ``core_clk`` and ``pclk`` ports have no minimum outside delay (0 ns), so their hold is checked against the
-mean arrival as well. The PHY retimes ``tx_data``.
+mean arrival as well. The worst setup path of the whole block is the input ``link_in_data[184]``, so the link-in
+budget of 0.33 ns has no margin left at SS. The PHY retimes ``tx_data``.
+
+The resets are asynchronous at their pins. Inside the block each reaches its synchronizers within 600 ps, with
+176.4 ps to spare at SS.
+
+In shift mode every port is timed against ``scan_clk`` with 4.0 ns outside the block. Setup has 176.4 ps of slack at
+SS. Hold misses by 5.4 ps at SS from ``scan_in[24]`` and by 3.2 ps at FF inside a receive lane (see Open items).
+
+The specification asks that the port registers of ``tx_data`` and of the flit links sit within 30 ps of the mean
+arrival. Run 008's clock check did not measure that window for the port registers alone, so the slacks above are
+the figures to rely on.
+
+
+Power and IR drop
+=================
+
+Sign-off's power check gives 302.6 mW at TT in functional mode, with the activity of the testbench's sustained
+workload run (6.7 us of traffic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Part
+     - Power
+   * - SRAM macros (24)
+     - 220.5 mW
+   * - registers
+     - 32.9 mW
+   * - combinational cells
+     - 31.8 mW
+   * - clock tree
+     - 17.4 mW
+   * - total, leakage included
+     - 302.6 mW
+
+The SRAM figure is an estimate, since the macros have a single typical view. The activity comes from a run without
+cell delays, so glitch power is left out.
+
+The supply pins are on the M9 straps, 46 pin shapes for VDD and 47 for VSS. Sign-off's static IR drop from those
+pins, with ideal supplies there, is as follows:
+
+- VDD: 2.24% (15.7 mV) at (35.7, 201.2) um, within the specification's 2.5%.
+- VSS: 2.90% (20.3 mV) at a clock leaf buffer at (36.5, 200.9) um, which misses 2.5%.
+
+The chip's grid above the M9 pins adds its own drop, so the chip's budget must allow for both levels.
+
+
+Keep-out and layers
+===================
+
+- The TSV keep-out takes no cells, macros or wires on any layer, the power grid included. The abstract carries it as
+  an obstruction on every layer, and chip-level wiring must stay out of it too.
+- Signals use M1 to M7, and M8 and M9 carry power.
+- The pins are on M4 to M7: lanes on the south edge (M5), flit links on the north edge over the column above the
+  keep-out (M5, M7), and APB, clocks, resets and scan on the west edge (M4, M6).
 
 
 Test
@@ -99,15 +269,15 @@ Test
   section Modes. Both inputs are static in each mode. There is no capture mode.
 - In shift mode every domain runs on ``scan_clk`` (10 ns), the reset synchronizers hold their outputs inactive and
   every clock gate is open.
-- ``scan_in`` and ``scan_out`` carry ``17 + LANES`` chains, each within one clock domain. The chain numbering is in
-  the specification, section Scan. Chain lengths go with the hand-off.
+- ``scan_in`` and ``scan_out`` carry ``17 + LANES`` chains, each within one clock domain. Run 008 has 32,388 scan
+  flops in 25 chains: 16 on ``core_clk``, one on each ``rx_clk[i]`` and one on ``pclk``. The chain numbering is in
+  the specification, section Scan.
 
 
 Constraints
 ===========
 
-There is one SDC per mode, ``constraints/func.sdc`` and ``constraints/shift.sdc``, and both read the common part in
-``constraints/ogma_llr.sdc``.
+There is one SDC per mode, func and shift, each on a common part.
 
 - func creates ``core_clk``, one clock per lane (``rx_clk0`` upwards) on the ``rx_clk[i]`` ports and ``pclk``,
   holds ``test_mode`` and ``scan_en`` at 0, and sets the port budgets above.
@@ -116,25 +286,67 @@ There is one SDC per mode, ``constraints/func.sdc`` and ``constraints/shift.sdc`
 - Every crossing between clocks is bounded by a maximum delay without the clock latency, and its hold check is
   removed. There are no clock groups and no blanket false paths. Every exception carries its reason in the file.
 
-
-Power and keep-out
-==================
-
-- The supply pins are on M9. The block's own static IR drop is at most 2.5% per rail from those pins. The chip's
-  grid above them adds its own drop, so the chip's budget must allow for both levels.
-- The TSV keep-out takes no cells, macros or wires on any layer, the power grid included. The abstract carries it as
-  an obstruction on every layer, and chip-level wiring must stay out of it too.
-- Signals use M1 to M7, and M8 and M9 carry power.
+The SDC handed off stands alone, with the budgets written as numbers and the clocks propagated as built.
 
 
-Views handed off
-================
+Views
+=====
 
-- GDS of the routed block.
-- LEF abstract with pins, obstructions and the keep-out.
-- Liberty timing model at the slow, typical and fast corners, each written in a session of its own.
-- Netlist and SPEF of the routed block.
-- The SDC of each mode, as above.
-- The Gray-bus report (datapath delay and bit-to-bit spread of every pointer bus) and the latency measurements.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-All are built by the project's make flow from the routed database. Sign-off compares each with that database.
+   * - View
+     - Content
+     - Corners and modes
+   * - GDS
+     - the routed block with fill, merged with the cells' and macros' layouts
+     - any
+   * - LEF abstract
+     - size, every pin with its layer, obstructions on M1 to M7 with the keep-out, supply pins on M9
+     - any
+   * - Liberty timing model
+     - the port arcs of the routed block, each corner written in a session of its own
+     - SS, TT and FF, func only
+   * - SDC
+     - clocks, mode settings, port budgets and crossing bounds
+     - func and shift
+   * - SPEF
+     - the routed block's parasitics
+     - SS, TT and FF
+   * - netlist
+     - the routed block, with and without fill, tap and other physical cells
+     - any
+
+``make views`` builds every view into ``build/views`` from the final routed database. The LEF, the Liberty models
+and both SDC files are also kept in the repository under ``views``, and sign-off compares them with a fresh build.
+The GDS, the netlists and the SPEF files are only built. The Gray-bus report and the latency measurements go with
+the views, as Gray pointer buses of run 008 and NAK turnaround and replay start of run 008 in the runs folder
+(``make gray-report`` and ``make latency-report``). NAK turnaround is 11 cycles and replay start 13 on every lane,
+against limits of 14 and 18, on the RTL and on the final netlist alike.
+
+No timing model is given for shift mode, whose timing is checked on the flat block by sign-off.
+
+
+Session numbers after a core reset (review case M2)
+===================================================
+
+Not fixed; see the design review table, case M2. The fault needs the far end to lose every INIT(0) on a lane after
+a core reset of this engine. Any rule that the chip must follow will be given here once the case is closed.
+
+
+Open items
+==========
+
+Every item below stands in sign-off's pending list with its figure.
+
+- ``core_clk`` tree: insertion 463.4 ps at SS against 380 ps, and skew 157.2 ps at SS and 71.7 ps at FF with the
+  SRAM clock pins against 60 ps (own clock check).
+- Static IR drop on VSS: 2.90% against 2.5% (sign-off's ir check). VDD passes at 2.24%.
+- Hold in shift mode: -5.4 ps at SS from ``scan_in[24]`` into the first flop of the ``pclk`` chain, and -3.2 ps at
+  FF on an elastic-buffer read in lane 3. Both need a hold cell added on the routed design.
+- Clock-pin slew at TT: 70.6 ps on 11 of 32,389 register clock pins against 60 ps in run 007. It has not been judged
+  on run 008.
+
+Not yet run on run 008's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's clocks,
+corners, sdc, constrained, exceptions and goals checks. Sign-off's DRC drew 227 of the die's 1,134 windows.
