@@ -145,8 +145,8 @@ At full rate:
 The credit rules are in Ogma-LLR ports and registers, section Flit links.
 
 
-Port timing
-===========
+Port budgets
+============
 
 The ``core_clk`` and ``pclk`` budgets count from the mean clock arrival at the block's registers, because the chip
 balances those trees across blocks. Sign-off takes it as the arrival at one register clock pin near the mean (for
