@@ -83,7 +83,7 @@ GRAY_REPORT_LOGS = $(foreach corner,$(REPORT_CORNERS),\
 # A bus over its limit fails its corner's run, but the report is still written, and judged, from every log.
 gray-report:
 	mkdir -p $(REPORTS_DIR)
-	rm -f $(foreach corner,$(REPORT_CORNERS),$(CHECKS_DIR)/gray_bus_$(corner).log)
+	rm -f $(REPORTS_DIR)/gray_bus.rst $(foreach corner,$(REPORT_CORNERS),$(CHECKS_DIR)/gray_bus_$(corner).log)
 	-$(MAKE) --no-print-directory -k $(addprefix check-gray-bus-,$(REPORT_CORNERS))
 	python3 scripts/gray_report.py --run "$(REPORT_RUN)" --layout $(CHECK_DEF) --lanes $(LANES) \
 	  --out $(REPORTS_DIR)/gray_bus.rst $(GRAY_REPORT_LOGS)
