@@ -55,7 +55,7 @@ LATENCY_SIM := timeout 900 poppy sim --top ogma_llr_tb --threads 4 --timescale 1
 
 latency-report: $(CHECKS_DIR)/cells.v
 	test -f $(LATENCY_REPORT_NETLIST)
-	rm -rf $(LATENCY_REPORT_DIR)
+	rm -rf $(LATENCY_REPORT_DIR) $(REPORTS_DIR)/latency.rst
 	mkdir -p $(LATENCY_REPORT_DIR) $(REPORTS_DIR)
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(LATENCY_BENCH) > $(LATENCY_REPORT_DIR)/rtl.f
 	printf '%s\n' $(LATENCY_REPORT_NETLIST) $(CHECKS_DIR)/cells.v $(SIM_MODELS) $(LATENCY_BENCH) \
