@@ -144,7 +144,8 @@ save_image -width 1100 -area [list -110 -24 [expr {$die_width + 190}] [expr {$di
   $picture_file
 
 # CLOCK TREE PICTURE
-# Only the nets from the core_clk port to the register clock pins are drawn, over the macros' outlines.
+# Only the nets from the core_clk port to the register and SRAM clock pins are drawn, through buffers, the clock
+# mux and the clock gates.
 if {$clock_picture_file ne ""} {
   gui::clear_highlights -1
   gui::clear_labels
@@ -164,8 +165,8 @@ if {$clock_picture_file ne ""} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "CORE" || [[$iterm getMTerm] getSigType] eq "CLOCK"
-            && ![string match {*ICG*} [[$inst getMaster] getName]]} {
+        if {[[$inst getMaster] getType] ne "CORE" || ([[$iterm getMTerm] getSigType] eq "CLOCK"
+            && ![string match {*ICG*} [[$inst getMaster] getName]])} {
           continue
         }
         foreach output [$inst getITerms] {
