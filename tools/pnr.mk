@@ -122,3 +122,38 @@ path-report: $(PNR_DIR)/path_report.txt
 
 $(PNR_DIR)/path_report.txt: $(PNR_DIR)/place.odb flow/path_report.tcl
 	$(PNR_TOOL) flow/path_report.tcl > $(PNR_DIR)/path_report.log 2>&1 || { tail -20 $(PNR_DIR)/path_report.log; exit 1; }
+
+# HAND-OFF VIEWS
+# From the final routed database: one run for the netlists and the abstract, one for each mode's SDC, and one for
+# each corner's parasitics and timing model, since a model written with several corners loaded takes the slow
+# clock-to-output. The GDS is the merged one of the finish stage.
+VIEWS_DIR := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_TOOL = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(call stage_time,$(1)) $(PNR_TOOL) flow/views.tcl \
+  > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/ogma_llr.gds $(VIEWS_DIR)/ogma_llr.lef $(VIEW_MODES:%=$(VIEWS_DIR)/ogma_llr_%.sdc) \
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/ogma_llr_%.lib)
+
+$(eval $(call content_stamp,views,flow/views.tcl $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
+
+$(VIEWS_DIR)/ogma_llr.gds: $(PNR_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Also the netlists, with and without fillers and taps
+$(VIEWS_DIR)/ogma_llr.lef: $(STAMP_DIR)/views.sha $(PNR_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=physical $(call VIEW_TOOL,views_physical)
+
+# The func run also writes the model's SDC, which has no driving cell on the clock ports.
+$(VIEWS_DIR)/ogma_llr_%.sdc: $(STAMP_DIR)/views.sha $(PNR_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=sdc VIEW_MODE=$* $(call VIEW_TOOL,views_sdc_$*)
+
+# Also the corner's SPEF
+$(VIEWS_DIR)/ogma_llr_%.lib: $(VIEWS_DIR)/ogma_llr_func.sdc
+	VIEW_STEP=model VIEW_CORNER=$* $(call VIEW_TOOL,views_model_$*)
