@@ -193,3 +193,54 @@ check-route-drc-bad:
 	  test $$? -eq 1 || { echo "check missed the added M4 piece"; exit 1; }
 	grep -q "Spacing\|EolKeepOut\|Short" $(ROUTE_DRC_DIR)/bad/route_drc.rpt || { echo "no marker on the added piece"; exit 1; }
 	@echo "routing check refused the bad case"
+
+# HAND-OFF VIEWS
+# The committed timing model of each corner against flat timing of the final layout with that corner's SPEF from
+# make views, port by port, and the committed abstract's pins and keep-out against the final DEF.
+VIEW_CHECK_DIR := $(CHECKS_DIR)/views
+VIEW_CHECK_CORNERS := SS TT FF
+
+.PHONY: check-views check-views-bad check-views-pins
+
+check-views: check-views-pins $(addprefix check-views-timing-,$(VIEW_CHECK_CORNERS))
+
+check-views-pins:
+	python3 scripts/check_views.py pins views/ogma_llr.lef $(CHECK_DEF)
+
+# view_slacks NAME CORNER MODEL_LIB: the worst slack at every port, flat and through the model
+define view_slacks
+	mkdir -p $(VIEW_CHECK_DIR)
+	test -f $(VIEWS_DIR)/ogma_llr_$(2).spef
+	python3 scripts/check_views.py wrapper $(3) $(VIEW_CHECK_DIR)/$(1)_wrapper.v
+	VIEW_SIDE=flat CORNER=$(2) LAYOUT_DEF=$(CHECK_DEF) SPEF_FILE=$(VIEWS_DIR)/ogma_llr_$(2).spef \
+	  REPORT=$(VIEW_CHECK_DIR)/$(1)_flat.txt $(CHECK_STA) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/$(1)_flat.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/$(1)_flat.log; exit 1; }
+	VIEW_SIDE=model CORNER=$(2) MODEL_LIB=$(3) MODEL_WRAPPER=$(VIEW_CHECK_DIR)/$(1)_wrapper.v \
+	  REPORT=$(VIEW_CHECK_DIR)/$(1)_model.txt $(CHECK_STA) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/$(1)_model.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/$(1)_model.log; exit 1; }
+	python3 scripts/check_views.py timing $(VIEW_CHECK_DIR)/$(1)_flat.txt $(VIEW_CHECK_DIR)/$(1)_model.txt \
+	  > $(VIEW_CHECK_DIR)/$(1).log; echo "exit status $$?" >> $(VIEW_CHECK_DIR)/$(1).log
+	grep -v '^FAIL timing ' $(VIEW_CHECK_DIR)/$(1).log; grep -m 10 '^FAIL timing ' $(VIEW_CHECK_DIR)/$(1).log || true
+endef
+
+check-views-timing-%:
+	$(call view_slacks,$*,$*,views/ogma_llr_$*.lib)
+	grep -qx 'exit status 0' $(VIEW_CHECK_DIR)/$*.log
+
+# The bad views: the SS model with core_clk 25 ps late, as a driving cell on the clock port would make it, and
+# an abstract with one pin moved to another layer, one to another side and one along its edge.
+check-views-bad:
+	mkdir -p $(VIEW_CHECK_DIR)
+	python3 tests/cases/bad_views.py views/ogma_llr_SS.lib views/ogma_llr.lef $(VIEW_CHECK_DIR)/bad_SS.lib \
+	  $(VIEW_CHECK_DIR)/bad.lef
+	python3 scripts/check_views.py pins $(VIEW_CHECK_DIR)/bad.lef $(CHECK_DEF) > $(VIEW_CHECK_DIR)/bad_pins.log; \
+	  test $$? -eq 1
+	grep -q '^FAIL pins tx_data\[0\]: layer M7 in the abstract, M5 in the layout' $(VIEW_CHECK_DIR)/bad_pins.log
+	grep -q '^FAIL pins tx_data\[1\]: side north in the abstract, south in the layout' $(VIEW_CHECK_DIR)/bad_pins.log
+	grep -q '^FAIL pins tx_data\[2\]: at ' $(VIEW_CHECK_DIR)/bad_pins.log
+	$(call view_slacks,bad,SS,$(VIEW_CHECK_DIR)/bad_SS.lib)
+	grep -qx 'exit status 1' $(VIEW_CHECK_DIR)/bad.log
+	grep -q '^FAIL timing link_in_valid setup' $(VIEW_CHECK_DIR)/bad.log
+	grep -q '^FAIL timing tx_data\[0\] setup' $(VIEW_CHECK_DIR)/bad.log
+	grep -q '^FAIL timing tx_data\[0\] hold' $(VIEW_CHECK_DIR)/bad.log
+	@echo "view check refused the bad views"
