@@ -112,3 +112,29 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# HAND-OFF VIEWS
+# The small views that an integrator reads are committed; make views writes them again from the final layout.
+[[rebuilt]]
+committed = "views/ogma_llr.lef"
+built = "build/views/ogma_llr.lef"
+
+[[rebuilt]]
+committed = "views/ogma_llr_SS.lib"
+built = "build/views/ogma_llr_SS.lib"
+
+[[rebuilt]]
+committed = "views/ogma_llr_TT.lib"
+built = "build/views/ogma_llr_TT.lib"
+
+[[rebuilt]]
+committed = "views/ogma_llr_FF.lib"
+built = "build/views/ogma_llr_FF.lib"
+
+[[rebuilt]]
+committed = "views/ogma_llr_func.sdc"
+built = "build/views/ogma_llr_func.sdc"
+
+[[rebuilt]]
+committed = "views/ogma_llr_shift.sdc"
+built = "build/views/ogma_llr_shift.sdc"
