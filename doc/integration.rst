@@ -130,11 +130,109 @@ Power and keep-out
 Views handed off
 ================
 
-- GDS of the routed block.
-- LEF abstract with pins, obstructions and the keep-out.
-- Liberty timing model at the slow, typical and fast corners, each written in a session of its own.
-- Netlist and SPEF of the routed block.
-- The SDC of each mode, as above.
-- The Gray-bus report (datapath delay and bit-to-bit spread of every pointer bus) and the latency measurements.
+``make views`` writes every view from the final routed database into ``build/views``. The views that an integrator
+reads are also committed under ``views/``, and sign-off's rebuilt check compares each of them with the one just
+built. The GDS, the netlists and the SPEF files are built only. The Gray-bus report and the latency measurements
+come from the own checks (``make checks``).
 
-All are built by the project's make flow from the routed database. Sign-off compares each with that database.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``build/views/ogma_llr.gds``
+     - The merged GDS of the finish stage, fill included
+   * - Netlist
+     - ``build/views/ogma_llr.v``
+     - The routed netlist without fillers and taps. The layout has no decap cells.
+   * - Physical netlist
+     - ``build/views/ogma_llr_physical.v``
+     - Every cell, fillers and taps included, with the supply connections
+   * - Parasitics
+     - ``build/views/ogma_llr_SS.spef``, ``_TT``, ``_FF``
+     - Extracted by the place-and-route tool with the kit's rules (``rcx_patterns.rules``). The kit has a single
+       set of rules, so the three files hold the same extraction.
+   * - Constraints
+     - ``views/ogma_llr_func.sdc``, ``views/ogma_llr_shift.sdc``
+     - The mode's SDC with the common part in one file. It sources nothing, names the register whose clock pin
+       the ``core_clk``, ``pclk`` and ``scan_clk`` budgets count from, and propagates the clocks.
+   * - Abstract
+     - ``views/ogma_llr.lef``
+     - 417.312 by 260.82 um. 1,118 signal pins on the die edge (M4 to M7) and VDD and VSS on the M9 straps. M1 to
+       M8 are obstructed over the whole block, and the TSV keep-out on M1 to M9 and the bump layer.
+   * - Timing model
+     - ``views/ogma_llr_SS.lib``, ``_TT``, ``_FF``
+     - Functional mode: setup and hold of every input against its clock, clock-to-output delays over the load,
+       clock tree delays, pulse width and period
+
+The SDC's reference register is the one whose clock arrival lies nearest the mean of its clock at SS, TT and FF
+together. Its pin name and the three means stand at the head of the file, so a chip-level run can check that
+its own tree keeps that register near the mean.
+
+Each timing model is written in a session that loads its corner alone, because with several corners loaded every
+model takes the slow clock-to-output. It is written from the functional SDC without a driving cell on the clock
+ports, which the model would count into every arc, and without the block's OCV derates and clock uncertainty, since
+the chip applies its own to the model's arcs. The model leaves out exceptions with ``-to`` or ``-through``. On this
+block those bound only paths between clocks inside the block, so no port arc depends on them. The reset inputs
+have maximum-delay bounds in the SDC and no clock, and there is no model of shift mode.
+
+Checks of the views
+-------------------
+
+``make check-views`` holds the committed views to the final layout:
+
+- For each corner, the worst setup and hold slack at every port is taken twice in OpenROAD, on the flat layout
+  with the corner's SPEF and on a wrapper that holds the model alone. Both runs take the clocks and case analysis
+  of the functional view SDC, give each budgeted port its clock with no delay outside, and leave out derates,
+  uncertainty and exceptions, as the model does. This covers port-to-register, register-to-port and port-to-port
+  arcs. Through the model a slack may read at most 2 ps better than flat and at most 5 ps worse. A model that
+  reads better can hide a miss at the chip, so that side is held to the size of table interpolation. One that
+  reads worse only costs margin, and 5 ps is under 1% of the core period.
+- The abstract's size, every pin's layer, side and position against the final DEF, the supplies on M9 alone, and
+  the obstruction of M1 to M7 and of the keep-out.
+
+``make check-views-bad`` gives the check an SS model whose ``core_clk`` arrives 25 ps late, as a driving cell on
+the clock port would make it, and an abstract with one pin moved to M7, one to the north edge and one 0.144 um
+along its edge. Both must fail.
+
+On run 008's final layout every pin of the abstract matches the DEF, and the models match flat timing at every
+port but two. In the table a positive figure means that the model reads a slack better than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Slacks compared
+     - Model better, at most
+     - Model worse, at most
+     - ``psel``, ``penable`` hold
+   * - SS
+     - 2,154 at 1,095 ports
+     - +0.38 ps
+     - -3.32 ps
+     - -21.6 ps
+   * - TT
+     - 2,154 at 1,095 ports
+     - +0.31 ps
+     - -2.48 ps
+     - -15.3 ps
+   * - FF
+     - 2,154 at 1,095 ports
+     - +0.21 ps
+     - -2.35 ps
+     - -11.5 ps
+
+The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata[31:16]``), which reach no timed
+end in either view. Clock, reset and mode inputs carry no budget and are not compared.
+
+Every register-to-port setup slack reads 1.8 to 3.3 ps worse through the model, and every other input's hold
+slack 0.5 to 2.9 ps worse. We have not traced the cause of either.
+
+The hold slack of ``psel`` and ``penable`` reads worse through the model than the 5 ps allowed, so ``make
+check-views`` fails and the miss stands in ``signoff/pending``. The model's writer times the AO32x1 in front of
+``u_csr_apb.busy``, whose two B inputs share one net, at 26.6 ps at SS, where OpenROAD takes 45.0 ps. The model is
+pessimistic there, so it hides no hold miss.

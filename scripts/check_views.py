@@ -190,7 +190,8 @@ def read_def_pins(path):
         x, y, orientation = pin["at"]
         if orientation != "N":
             raise SystemExit(f"FAIL pins: {name} is placed {orientation}, which this check does not turn")
-        placed_pins[name] = [(layer, tuple(round(value / units, 3) for value in (x + box[0], y + box[1], x + box[2], y + box[3])))
+        placed_pins[name] = [(layer, tuple(round(value / units, 3)
+                                           for value in (x + box[0], y + box[1], x + box[2], y + box[3])))
                              for layer, box in pin["shapes"]]
     return die, placed_pins, blockages
 

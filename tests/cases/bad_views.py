@@ -4,8 +4,9 @@
   bad_views.py MODEL.lib VIEW.lef BAD.lib BAD.lef
 
 The model's core_clk arrives 25 ps later, as a driving cell on the clock port would make it: every clock-to-output
-delay and hold constraint of core_clk gets 25 ps more and every setup constraint 25 ps less. In the abstract tx_data[0] moves from M5 to M7, tx_data[1] from the south edge to the north one,
-and tx_data[2] 0.144 um along the south edge.
+delay and hold constraint of core_clk gets 25 ps more and every setup constraint 25 ps less. In the abstract
+tx_data[0] moves from M5 to M7, tx_data[1] from the south edge to the north one, and tx_data[2] 0.144 um along
+the south edge.
 """
 import re
 import sys
