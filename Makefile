@@ -37,6 +37,8 @@ help:
 	@echo "make cts, route  clock trees; global and detailed route"
 	@echo "make gds         fillers, final DEF and netlist, GDS merge"
 	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
+	@echo "make views       hand-off views from the final layout (GDS, netlists, SPEF, SDC, LEF, Liberty)"
+	@echo "make check-views the views against the final layout (check-views-bad: on bad views)"
 	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
 	@echo "make routed-signoff  sign-off's grid and slack checks on the final layout"
 	@echo "make signoff     everything to GDS, the whole sign-off and the own checks"

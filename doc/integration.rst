@@ -170,14 +170,18 @@ come from the own checks (``make checks``).
 
 The SDC's reference register is the one whose clock arrival lies nearest the mean of its clock at SS, TT and FF
 together. Its pin name and the three means stand at the head of the file, so a chip-level run can check that
-its own tree keeps that register near the mean.
+its own tree keeps that register near the mean. On run 008's final layout at SS, OpenROAD read the same worst
+hold slack (20.7 ps) through the functional view SDC as through ``constraints/func.sdc``, and a worst setup slack
+0.8 ps better (1.8 against 1.0 ps), because the mode's own file takes the register nearest the mean at SS alone.
 
 Each timing model is written in a session that loads its corner alone, because with several corners loaded every
 model takes the slow clock-to-output. It is written from the functional SDC without a driving cell on the clock
 ports, which the model would count into every arc, and without the block's OCV derates and clock uncertainty, since
 the chip applies its own to the model's arcs. The model leaves out exceptions with ``-to`` or ``-through``. On this
 block those bound only paths between clocks inside the block, so no port arc depends on them. The reset inputs
-have maximum-delay bounds in the SDC and no clock, and there is no model of shift mode.
+have maximum-delay bounds in the SDC and no clock, and there is no model of shift mode. Each clock-to-output arc
+comes as two timing groups. The one with ``sdf_cond : "1'b1"`` holds the early delays and the other the late ones,
+so a timer that reads both takes the early delays for hold and the late ones for setup.
 
 Checks of the views
 -------------------
@@ -187,10 +191,11 @@ Checks of the views
 - For each corner, the worst setup and hold slack at every port is taken twice in OpenROAD, on the flat layout
   with the corner's SPEF and on a wrapper that holds the model alone. Both runs take the clocks and case analysis
   of the functional view SDC, give each budgeted port its clock with no delay outside, and leave out derates,
-  uncertainty and exceptions, as the model does. This covers port-to-register, register-to-port and port-to-port
-  arcs. Through the model a slack may read at most 2 ps better than flat and at most 5 ps worse. A model that
-  reads better can hide a miss at the chip, so that side is held to the size of table interpolation. One that
-  reads worse only costs margin, and 5 ps is under 1% of the core period.
+  uncertainty and exceptions, as the model does. This covers the port-to-register and register-to-port arcs, and
+  a path from port to port wherever it sets a port's worst slack. The model holds no port-to-port arc.
+- Through the model a slack may read at most 2 ps better than flat and at most 5 ps worse. A model that reads
+  better can hide a miss at the chip, so that side is held to what the two timers' interpolation leaves (at
+  most 0.4 ps on run 008). One that reads worse only costs margin, and 5 ps is under 1% of the core period.
 - The abstract's size, every pin's layer, side and position against the final DEF, the supplies on M9 alone, and
   the obstruction of M1 to M7 and of the keep-out.
 
