@@ -235,7 +235,9 @@ The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata
 end in either view. Clock, reset and mode inputs carry no budget and are not compared.
 
 Every register-to-port setup slack reads 1.8 to 3.3 ps worse through the model, and every other input's hold
-slack 0.5 to 2.9 ps worse. We have not traced the cause of either.
+slack 0.5 to 2.9 ps worse. Both fit a clock that arrives later in the model. The place-and-route tool's
+timer, which writes the model, puts the clock pin of ``u_tx_striper.link_in_credit`` 2.3 ps later than OpenROAD
+at SS (371.6 against 369.4 ps), with the same data path delays.
 
 The hold slack of ``psel`` and ``penable`` reads worse through the model than the 5 ps allowed, so ``make
 check-views`` fails and the miss stands in ``signoff/pending``. The model's writer times the AO32x1 in front of
