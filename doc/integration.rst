@@ -203,8 +203,8 @@ Checks of the views
 the clock port would make it, and an abstract with one pin moved to M7, one to the north edge and one 0.144 um
 along its edge. Both must fail.
 
-On run 008's final layout every pin of the abstract matches the DEF, and the models match flat timing at every
-port but two. In the table a positive figure means that the model reads a slack better than flat timing.
+On run 008's final layout sign-off's rebuilt check passed on the six committed views (``--only lock,rebuilt``),
+every pin of the abstract matches the DEF, and the models match flat timing at every port but two. In the table a positive figure means that the model reads a slack better than flat timing.
 
 .. list-table::
    :header-rows: 1
