@@ -42,7 +42,7 @@ help:
 	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
 	@echo "make gray-report, latency-report  Gray-bus and latency reports in build/reports"
 	@echo "make routed-signoff  sign-off's grid and slack checks on the final layout"
-	@echo "make signoff     everything to GDS, the whole sign-off and the own checks"
+	@echo "make signoff     everything to GDS, the views, the whole sign-off and the own checks"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make ci          what CI runs"
 
@@ -123,12 +123,13 @@ routed-signoff: $(PNR_DIR)/final.gds
 # runs/signoff.csv. Six cores leave room for layout runs beside it.
 SIGNOFF_JOBS ?= 6
 
-# The own checks run whatever sign-off's verdict, and every one of them runs when another fails.
-signoff: $(PNR_DIR)/final.gds
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full || status=1; \
-	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 || status=1; \
-	exit $$status
+# The own checks run whatever sign-off's verdict, and every one of them runs when another fails. Each verdict
+# goes to a file first, so that make -n only prints the sign-off command.
+signoff: $(PNR_DIR)/final.gds views
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full; echo $$? > build/signoff-full.status
+	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 check-views check-views-bad gray-report \
+	  latency-report; echo $$? > build/own-checks.status
+	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
 
 # CI
 .PHONY: ci
