@@ -33,10 +33,17 @@ module ogma_llr_model #(
 
   import ogma_ref_pkg::*;
 
+  localparam int CONTROL_SPACING = 3;
+
   OgmaEngine engine;
   bit [32:0] elastic [LANES][8];         // {first, word}
-  int elastic_count [LANES];
-  int elastic_read [LANES];
+  int write_pointer [LANES];             // words written, modulo 16, in rx_clk
+  int read_pointer [LANES];              // words read, modulo 16, in core_clk
+  int write_seen [LANES][2];             // write pointer through two core_clk flops
+  int read_seen [LANES][2];              // read pointer through two rx_clk flops
+  bit [1:0] lane_release [LANES];        // reset_sync of rx_rst_n in rx_clk
+  bit [1:0] lane_reset_seen [LANES];     // rx_rst_n through two core_clk flops, active low
+  bit lane_reset_counted [LANES];
   longint overflows [LANES];
   int credit_count;
   int credits_owed;
@@ -45,6 +52,9 @@ module ogma_llr_model #(
   bit [11:0] ack_step;
   bit [15:0] replay_timeout;
   bit [15:0] control_period;
+  int control_hold;                      // cycles before the next CONTROL may leave
+  bit control_free;
+  bit request;
 
   assign scan_out = '0;
 
@@ -56,27 +66,45 @@ module ogma_llr_model #(
     end
     if ($test$plusargs("model_without_drain_bit")) engine.drain_missing_rule = 0;
     for (int i = 0; i < LANES; i++) begin
-      elastic_count[i] = 0;
-      elastic_read[i] = 0;
+      buffer_clear(i);
+      lane_release[i] = 0;
+      lane_reset_seen[i] = 0;
+      lane_reset_counted[i] = 1;
       overflows[i] = 0;
     end
   end
 
+  function automatic void buffer_clear(int lane);
+    write_pointer[lane] = 0;
+    read_pointer[lane] = 0;
+    write_seen[lane] = '{0, 0};
+    read_seen[lane] = '{0, 0};
+  endfunction
+
   // RECEIVE LANES
+  // The lane's own reset releases two rx_clk edges after rx_rst_n rises, so the words of those edges are
+  // dropped. The write side sees the read pointer two edges late and the read side the write pointer two core
+  // edges late, so a full buffer drops words that the core side may already have read.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    always @(posedge rx_clk[i]) begin
+    always @(posedge rx_clk[i] or negedge rx_rst_n[i]) begin
       bit first;
       bit [31:0] w;
+      bit released;
       w = rx_data[32*i +: 32];
-      if (!rx_rst_n[i] || !core_rst_n) begin
+      released = lane_release[i][1];
+      lane_release[i] = rx_rst_n[i] ? {lane_release[i][0], 1'b1} : 2'b00;
+      if (!rx_rst_n[i] || !released || !core_rst_n) begin
         engine.lane_reset(i);
-        elastic_count[i] = 0;
-      end else if (engine.aligner[i].take(w, first)) begin
-        if (elastic_count[i] >= 8) begin
-          overflows[i]++;
-        end else begin
-          elastic[i][(elastic_read[i] + elastic_count[i]) % 8] = {first, w};
-          elastic_count[i]++;
+        buffer_clear(i);
+      end else begin
+        read_seen[i] = '{read_pointer[i], read_seen[i][0]};
+        if (engine.aligner[i].take(w, first)) begin
+          if ((write_pointer[i] - read_seen[i][1] + 16) % 16 >= 8) begin
+            overflows[i]++;
+          end else begin
+            elastic[i][write_pointer[i] % 8] = {first, w};
+            write_pointer[i] = (write_pointer[i] + 1) % 16;
+          end
         end
       end
     end
@@ -92,13 +120,16 @@ module ogma_llr_model #(
     if (!core_rst_n) begin
       engine.reset();
       for (int i = 0; i < LANES; i++) begin
-        elastic_count[i] = 0;
+        buffer_clear(i);
         overflows[i] = 0;
+        lane_reset_seen[i] = {lane_reset_seen[i][0], rx_rst_n[i]};
+        lane_reset_counted[i] = !lane_reset_seen[i][1];
       end
       credit_count = 0;
       credits_owed = 16;
       freed_seen = 0;
       credit_overflow = 0;
+      control_hold = 0;
       ack_step = 256;
       replay_timeout = 1024;
       control_period = 768;
@@ -111,14 +142,27 @@ module ogma_llr_model #(
       engine.replay_timeout = replay_timeout;
       engine.control_period = control_period;
       for (int i = 0; i < LANES; i++) begin
-        if (elastic_count[i] > 0) begin
-          entry = elastic[i][elastic_read[i]];
-          elastic_read[i] = (elastic_read[i] + 1) % 8;
-          elastic_count[i]--;
+        // lane reset seen by the core side
+        lane_reset_seen[i] = {lane_reset_seen[i][0], rx_rst_n[i]};
+        if (!lane_reset_seen[i][1]) begin
+          if (!lane_reset_counted[i]) begin
+            engine.realigns[i]++;
+            engine.assembler[i].clear();
+          end
+          lane_reset_counted[i] = 1;
+          buffer_clear(i);
+          continue;
+        end
+        lane_reset_counted[i] = 0;
+
+        if (read_pointer[i] != write_seen[i][1]) begin
+          entry = elastic[i][read_pointer[i] % 8];
+          read_pointer[i] = (read_pointer[i] + 1) % 16;
           if (engine.assembler[i].push(entry[31:0], entry[32], $realtime, f, good, crc_field)) begin
             engine.receive_flit(i, f, good);
           end
         end
+        write_seen[i] = '{write_pointer[i], write_seen[i][0]};
       end
       if (link_in_valid) engine.link_in_push(link_in_data);
       if (link_out_credit) begin
@@ -142,8 +186,20 @@ module ogma_llr_model #(
       end else begin
         link_in_credit <= 0;
       end
+      // At most one CONTROL leaves per cycle, on the lowest lane at a boundary, and the build's three
+      // stages (block and fields, bitmap, offer) let one out every third cycle. The engine alone would
+      // start one on every lane at a boundary while NAK-pending blocks remain.
+      control_free = control_hold == 0;
+      if (control_hold > 0) control_hold--;
       for (int i = 0; i < LANES; i++) begin
+        request = engine.control_request;
+        if (!control_free) engine.control_request = 0;
         lw = engine.transmit_word(i);
+        if (!control_free) engine.control_request = request;
+        else if (lw.in_flit && lw.position == 0 && lw.flit.ftype == TYPE_CONTROL) begin
+          control_free = 0;
+          control_hold = CONTROL_SPACING - 1;
+        end
         tx_data[32*i +: 32] <= lw.word;
       end
     end
