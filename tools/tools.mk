@@ -71,3 +71,27 @@ eq-final: tools/eqcheck.job scripts/drop_output.py
 	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" tools/eqcheck.job > $(EQ_FINAL_DIR)/job.yaml
 	echo "constants: {scan_en: 0}" >> $(EQ_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml
+
+# MUTANT PROOFS
+# Sign-off's mutant check leaves mutants 103 and 109 alive. Each is applied to the RTL by its sed script in
+# tests/cases, the unit that holds it is synthesized, and the checker proves the unit's netlist equal to the
+# original RTL and to the mutated RTL at the unit's pins. The bad cases change the unit's function and must be
+# refused with exit 1 by the proof against the original RTL.
+EQ_MUTANT_DIR := build/eq_mutants
+PICKER_FILES := rtl/ogma_pkg.sv rtl/wm_ring_first.sv rtl/wm_seq_lane.sv rtl/wm_replay_picker.sv
+CSR_FILES := rtl/ogma_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/csr_apb.sv
+EQ_MUTANT_103 = tests/cases/mutant_$(1).sed rtl/wm_replay_picker.sv wm_replay_picker $(LANES) clk rst_n $(PICKER_FILES)
+EQ_MUTANT_109 = tests/cases/mutant_$(1).sed rtl/csr_apb.sv csr_apb $(LANES) "pclk core_clk" none $(CSR_FILES)
+
+.PHONY: eq-mutants eq-mutants-bad
+
+eq-mutants: tools/eq_mutant.sh tools/eqcheck_mutant.job
+	tools/eq_mutant.sh $(EQ_MUTANT_DIR)/103 $(call EQ_MUTANT_103,103)
+	tools/eq_mutant.sh $(EQ_MUTANT_DIR)/109 $(call EQ_MUTANT_109,109)
+
+eq-mutants-bad: tools/eq_mutant.sh tools/eqcheck_mutant.job
+	tools/eq_mutant.sh $(EQ_MUTANT_DIR)/103_early $(call EQ_MUTANT_103,103_early); test $$? -eq 1
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQ_MUTANT_DIR)/103_early/original.out
+	tools/eq_mutant.sh $(EQ_MUTANT_DIR)/109_dead $(call EQ_MUTANT_109,109_dead); test $$? -eq 1
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQ_MUTANT_DIR)/109_dead/original.out
+	@echo "mutant proofs refused both bad cases"
