@@ -34,6 +34,7 @@ help:
 	@echo "make pnr         floorplan, power grid, scan swap and placement"
 	@echo "make early       sign-off --early on the netlist and on the placed design"
 	@echo "make eq          equivalence of the synthesized netlist to the RTL"
+	@echo "make eq-mutants  equivalence of sign-off's surviving mutants to the RTL (eq-mutants-bad: bad cases)"
 	@echo "make cts, route  clock trees; global and detailed route"
 	@echo "make gds         fillers, final DEF and netlist, GDS merge"
 	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
