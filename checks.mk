@@ -284,3 +284,29 @@ check-views-bad:
 	grep -q '^FAIL timing tx_data\[0\] setup' $(VIEW_CHECK_DIR)/bad.log
 	grep -q '^FAIL timing tx_data\[0\] hold' $(VIEW_CHECK_DIR)/bad.log
 	@echo "view check refused the bad views"
+
+# HOLD CELLS
+# Hold cells of a layout by what they pad: SRAM inputs, RX inputs, shift-mode paths (scan chains and clock
+# crossings) and the rest. Pin directions come from the kit's LEF files.
+HOLD_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x256.lef))
+
+.PHONY: hold-cells hold-cells-bad
+
+hold-cells:
+	test -n "$(HOLD_CELL_LEFS)"
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_cells.py $(CHECK_DEF) $(HOLD_CELL_LEFS) > $(CHECKS_DIR)/hold_cells.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/hold_cells.log; test $$status -eq 0 && grep -q '^PASS hold_cells' $(CHECKS_DIR)/hold_cells.log
+
+# A DEF without hold cells, and one whose hold cell lost its master, must both be refused.
+hold-cells-bad:
+	test -n "$(HOLD_CELL_LEFS)"
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_cells.py tests/cases/hold_cells_none.def $(HOLD_CELL_LEFS) \
+	  > $(CHECKS_DIR)/hold_cells_none.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL hold_cells: .*no hold cells' $(CHECKS_DIR)/hold_cells_none.log
+	python3 scripts/hold_cells.py tests/cases/hold_cells_garbled.def $(HOLD_CELL_LEFS) \
+	  > $(CHECKS_DIR)/hold_cells_garbled.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL hold_cells: .*line 9: component not understood' $(CHECKS_DIR)/hold_cells_garbled.log
+	@echo "hold cell count refused both bad cases"
