@@ -313,7 +313,7 @@ def main():
     units = ", ".join(f"{unit} {count}" for unit, count in other_units.most_common(6))
     print(f"hold_cells: other by endpoint unit: {units}; {from_ports} start at input ports, "
           f"{mixed_scan} also reach scan inputs, {mixed_domains} also start in another clock domain")
-    print(f"PASS hold_cells: " + ", ".join(f"{kind} {counts[kind]}" for kind in CLASSES))
+    print("PASS hold_cells: " + ", ".join(f"{kind} {counts[kind]}" for kind in CLASSES))
     return 0
 
 
