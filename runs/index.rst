@@ -94,3 +94,27 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0
      - 21,423
+
+Hold cells by class
+-------------------
+
+Hold cells of each final layout, counted by ``make hold-cells`` on its final DEF. A cell counts for SRAM inputs
+when its fan-out reaches a macro pin, for RX inputs when it is fed from ``rx_data``, and for shift mode when every
+end it pads is a scan input or ``scan_out`` or it starts at ``scan_in``. Paths fed from both clock domains, such as
+the elastic buffer's word read, count as other (about 800 in run 008).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold cells
+     - SRAM inputs
+     - RX inputs
+     - Shift mode
+     - Other
+   * - 008
+     - 16,840
+     - 3,897 (reorder bank 6: 1,257)
+     - 2,165
+     - 7,152
+     - 3,626
