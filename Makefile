@@ -128,7 +128,7 @@ SIGNOFF_JOBS ?= 6
 # goes to a file first, so that make -n only prints the sign-off command.
 signoff: $(PNR_DIR)/final.gds views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full; echo $$? > build/signoff-full.status
-	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 check-views check-views-bad gray-report \
+	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells gray-report \
 	  latency-report; echo $$? > build/own-checks.status
 	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
 
