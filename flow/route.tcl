@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-read_db $pnr_dir/cts_scan.odb
+read_db $pnr_dir/grid_ends.odb
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $sdc_file
