@@ -31,7 +31,7 @@ $(eval $(call content_stamp,pins,flow/pins.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/pins.odb: $(STAMP_DIR)/pins.sha $(PNR_DIR)/macros.odb
 	$(PNR_TOOL) flow/pins.tcl > $(PNR_DIR)/pins.log 2>&1 || { tail -20 $(PNR_DIR)/pins.log; exit 1; }
 
-$(eval $(call content_stamp,pdn,flow/pdn.tcl $(PNR_SETTINGS)))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl flow/power_grid.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/pdn.odb: $(STAMP_DIR)/pdn.sha $(PNR_DIR)/pins.odb
 	$(PNR_TOOL) flow/pdn.tcl > $(PNR_DIR)/pdn.log 2>&1 || { tail -20 $(PNR_DIR)/pdn.log; exit 1; }
 
@@ -89,9 +89,14 @@ $(eval $(call content_stamp,scan_clock,flow/scan_clock.tcl tools/pnr_hooks.tcl $
 $(PNR_DIR)/cts_scan.odb: $(STAMP_DIR)/scan_clock.sha $(PNR_DIR)/cts.odb
 	$(call stage_time,scan_clock) $(PNR_TOOL) flow/scan_clock.tcl > $(PNR_DIR)/scan_clock.log 2>&1 || { tail -20 $(PNR_DIR)/scan_clock.log; exit 1; }
 
+$(eval $(call content_stamp,grid_ends,flow/grid_ends.tcl flow/power_grid.tcl flow/row_end_straps.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/grid_ends.odb: $(STAMP_DIR)/grid_ends.sha $(PNR_DIR)/cts_scan.odb
+	$(call stage_time,grid_ends) $(PNR_TOOL) flow/grid_ends.tcl > $(PNR_DIR)/grid_ends.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/grid_ends.log; exit 1; }
+
 # About 15 minutes at 8 threads, most of it in detailed routing
 $(eval $(call content_stamp,route,flow/route.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
-$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/cts_scan.odb
+$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/grid_ends.odb
 	$(call stage_time,route) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
 
 # ECO on the routed design: shift mode first, then functional mode
