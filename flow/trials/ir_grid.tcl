@@ -23,11 +23,10 @@ foreach net_name {VDD VSS} {
 }
 
 # REDRAW
-# The grid commands are taken from the flow's own pdn.tcl, without its settings, database and thread lines,
-# so that the trial draws exactly what the flow would. Redraw in the place-and-route tool: OpenROAD's pdngen
-# on the routed layout left out the M2 to M5 stacks of rails that touch a macro halo, which the flow has.
-set pdn_file [open [file join $repo_dir flow pdn.tcl]]
-set pdn_commands [read $pdn_file]
-close $pdn_file
-set pdn_commands [regsub -all -line {^(source|set_thread_count|read_db|write_db) .*$} $pdn_commands {}]
-eval $pdn_commands
+# The flow's own grid script draws it, with the row end straps of the stage after the clock trees, so that the
+# trial draws exactly what the flow would. Redraw in the place-and-route tool: OpenROAD's pdngen on the routed
+# layout left out the M2 to M5 stacks of rails that touch a macro halo, which the flow has.
+if {![info exists row_end_straps]} {
+  set row_end_straps 1
+}
+source [file join $repo_dir flow power_grid.tcl]
