@@ -5,20 +5,29 @@ set input [setting_from_env ECO_INPUT route]
 set output [setting_from_env ECO_OUTPUT eco]
 read_db $pnr_dir/$input.odb
 source [file join [file dirname [info script]] corners.tcl]
-set ::clock_tree_built 1
-read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
-set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $repo_dir/tools/pnr_hooks.tcl
+set rules_file $platform_dir/rcx_patterns.rules
+
+# CONSTRAINTS ON EXTRACTED WIRES
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read. The
+# wires are extracted first, so that the pick is made on the routed trees, as sign-off makes it on its own
+# extraction. Read before extraction, the SDC took a register 25 to 30 ps later than the mean at the slow corner
+# (run 008), and this repair met port hold that sign-off then missed.
+extract_parasitics -for_timing -ext_model_file $rules_file
+set ::clock_tree_built 1
+read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
+set_propagated_clock [all_clocks]
+set budget_clock [dict get {func core_clk shift scan_clk} $mode]
+puts "eco $mode: $budget_clock port budgets count from [get_full_name [lindex [at_mean_arrival $budget_clock] end]]"
 
 # ECO ON THE ROUTED DESIGN
 # The last misses are repaired on extracted wires, and only the nets that the repair touches are routed again.
 # Shift mode runs first, for the hold of the crossings and the scan outputs, which functional mode does not
 # time; functional mode runs last, so that its setup, hold and slew have the final say.
 set start [clock seconds]
-set rules_file $platform_dir/rcx_patterns.rules
 set before [llength [[ord::get_db_block] getInsts]]
 
 # The scan enable tree was kept from the repairs of the tree stage. The place-and-route tool's timer gives the
@@ -27,10 +36,9 @@ set before [llength [[ord::get_db_block] getInsts]]
 # round therefore frees scan_en and test_mode, which have no budget in this mode, and releases the scan enable
 # tree, so that the slew repair sees and buffers them on the extracted wires. scan_clk stays held, since it is a
 # clock. The repair keeps 10% of each slew limit in hand.
-# In shift mode the APB and scan inputs reach registers whose scan_clk arrives well after the mean arrival that
-# their budgets count from. Sign-off saw five such ends 0.1 to 5.5 ps short of hold at SS where this repair had
-# met them with 3 ps in hand (run 008), so shift mode keeps 12 ps.
-set hold_margin [dict get {func 3 shift 12} $mode]
+# Both modes keep 3 ps of hold in hand. With the budgets taken on extracted wires, this timer reads the two ends
+# that sign-off missed on run 008's layout about 7 ps worse than sign-off does.
+set hold_margin 3
 set slew_margin 0
 if {$mode eq "func"} {
   set block [ord::get_db_block]
