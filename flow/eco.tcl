@@ -23,6 +23,122 @@ set_propagated_clock [all_clocks]
 set budget_clock [dict get {func core_clk shift scan_clk} $mode]
 puts "eco $mode: $budget_clock port budgets count from [get_full_name [lindex [at_mean_arrival $budget_clock] end]]"
 
+# SCAN CLOCK BALANCE
+# The delay lines of the tree stage were sized on estimated wires, and the routed trees drift from them (run 008:
+# lanes 0 and 3 about 80 ps ahead of the core tree at the slow corner). The lane flops then launch so early into the
+# core tree that the hold cells of shift mode take the setup slack of functional mode on the shared paths. Each tree
+# more than 15 ps ahead of the core tree, which every other tree meets on crossings, therefore gets further stages
+# ahead of its mux's scan_clk pins, which the functional clocks do not pass. The new nets are routed before the
+# repair. Whole stages of about 32 ps can't bring every tree within 15 ps of the latest one, as the tree stage aims.
+proc tree_arrival {mux} {
+  set net [[$mux getFirstOutput] getNet]
+  set pins {}
+  foreach pin [get_fanout -from [get_nets [$net getName]] -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend pins $pin
+    }
+  }
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    sta::with_output_to_variable text { report_arrival -scene slow -digits 2 [lindex $pins $index] }
+    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no scan_clk arrival behind [$mux getName]"
+  }
+  return [list [expr {$sum / $count}] [llength $pins]]
+}
+
+if {$mode eq "shift"} {
+  set block [ord::get_db_block]
+  set scan_pins [dict create]
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict lappend scan_pins [$inst getName] $iterm
+      }
+    }
+  }
+
+  set arrivals [dict create]
+  set largest 0
+  dict for {mux_name iterms} $scan_pins {
+    lassign [tree_arrival [$block findInst $mux_name]] arrival flops
+    dict set arrivals $mux_name $arrival
+    if {$flops > $largest} {
+      set largest $flops
+      set core_arrival $arrival
+    }
+  }
+  set stage_delay 32.0          ;# one BUFx4 line stage at the slow corner, as routed
+  set tolerance 15.0
+  set line_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set added 0
+
+  global_route -start_incremental
+  dict for {mux_name arrival} $arrivals {
+    set stages 0
+    if {$core_arrival - $arrival > $tolerance} {
+      set stages [expr {max(1, int(round(($core_arrival - $arrival) / $stage_delay)))}]
+    }
+    puts [format "eco shift: %s tree at %.1f ps, core tree at %.1f ps, %d stages added" $mux_name $arrival \
+      $core_arrival $stages]
+    if {$stages == 0} {
+      continue
+    }
+    set mux [$block findInst $mux_name]
+    set iterms [dict get $scan_pins $mux_name]
+    lassign [$mux getLocation] x y
+    set net [[lindex $iterms 0] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set cell [odb::dbInst_create $block $line_master scan_clock_trim_${mux_name}_$stage]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $block [$cell getName]_net]
+      $net setSigType CLOCK
+      [$cell findITerm Y] connect $net
+      incr added
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if {$added > 0} {
+    detailed_placement
+    check_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -droute_end_iter 20
+    set_dont_touch [get_cells scan_clock_trim_*]
+    extract_parasitics -for_timing -ext_model_file $rules_file
+    dict for {mux_name iterms} $scan_pins {
+      puts [format "eco shift: %s tree now at %.1f ps, was %.1f ps" $mux_name \
+        [lindex [tree_arrival [$block findInst $mux_name]] 0] [dict get $arrivals $mux_name]]
+    }
+    # The mean arrival has moved, so the budgets are taken again from the balanced trees.
+    read_sdc $shift_sdc_file
+    set_propagated_clock [all_clocks]
+    puts "eco shift: scan_clk port budgets now count from [get_full_name [lindex [at_mean_arrival scan_clk] end]]"
+  } else {
+    global_route -end_incremental
+  }
+}
+
 # ECO ON THE ROUTED DESIGN
 # The last misses are repaired on extracted wires, and only the nets that the repair touches are routed again.
 # Shift mode runs first, for the hold of the crossings and the scan outputs, which functional mode does not
