@@ -178,7 +178,22 @@ if {$mode eq "func"} {
   puts "eco $mode: scan enable tree of [llength $tree_cells] cells and [llength $tree_nets] nets released"
   set slew_margin 10
 }
+
+# Sign-off holds the clock-pin slew at TT to 60 ps, and the leaf nets were sized for their sinks where the tree
+# left them. Registers and clock gates are therefore locked during the repair, which would otherwise move them
+# towards their data and stretch their leaf nets (run 007: one register 34 um, 70.6 ps at TT).
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend sinks $inst
+  }
+}
+puts "eco $mode: [llength $sinks] clock sinks locked"
 repair_on_routes $rules_file $hold_margin $slew_margin
+foreach inst $sinks {
+  $inst setPlacementStatus PLACED
+}
 
 puts "eco $mode: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
 puts "eco $mode: [expr {[clock seconds] - $start}] s"
