@@ -5,20 +5,145 @@ set input [setting_from_env ECO_INPUT route]
 set output [setting_from_env ECO_OUTPUT eco]
 read_db $pnr_dir/$input.odb
 source [file join [file dirname [info script]] corners.tcl]
-set ::clock_tree_built 1
-read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
-set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $repo_dir/tools/pnr_hooks.tcl
+set rules_file $platform_dir/rcx_patterns.rules
+
+# CONSTRAINTS ON EXTRACTED WIRES
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read. The
+# wires are extracted first, so that the pick is made on the routed trees, as sign-off makes it on its own
+# extraction. Read before extraction, the SDC took a register 25 to 30 ps later than the mean at the slow corner
+# (run 008), and this repair met port hold that sign-off then missed.
+extract_parasitics -for_timing -ext_model_file $rules_file
+set ::clock_tree_built 1
+read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
+set_propagated_clock [all_clocks]
+set budget_clock [dict get {func core_clk shift scan_clk} $mode]
+puts "eco $mode: $budget_clock port budgets count from [get_full_name [lindex [at_mean_arrival $budget_clock] end]]"
+
+# SCAN CLOCK BALANCE
+# The delay lines of the tree stage were sized on estimated wires, and the routed trees drift from them (run 008:
+# lanes 0 and 3 about 80 ps ahead of the core tree at the slow corner). The lane flops then launch so early into the
+# core tree that the hold cells of shift mode take the setup slack of functional mode on the shared paths. Each tree
+# more than 15 ps ahead of the core tree, which every other tree meets on crossings, therefore gets further stages
+# ahead of its mux's scan_clk pins, which the functional clocks do not pass. The new nets are routed before the
+# repair. Whole stages of about 32 ps can't bring every tree within 15 ps of the latest one, as the tree stage aims.
+proc tree_arrival {mux} {
+  set net [[$mux getFirstOutput] getNet]
+  set pins {}
+  foreach pin [get_fanout -from [get_nets [$net getName]] -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend pins $pin
+    }
+  }
+  set step [expr {max(1, [llength $pins] / 400)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    sta::with_output_to_variable text { report_arrival -scene slow -digits 2 [lindex $pins $index] }
+    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no scan_clk arrival behind [$mux getName]"
+  }
+  return [list [expr {$sum / $count}] [llength $pins]]
+}
+
+if {$mode eq "shift"} {
+  set block [ord::get_db_block]
+  set scan_pins [dict create]
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict lappend scan_pins [$inst getName] $iterm
+      }
+    }
+  }
+
+  set arrivals [dict create]
+  set largest 0
+  dict for {mux_name iterms} $scan_pins {
+    lassign [tree_arrival [$block findInst $mux_name]] arrival flops
+    dict set arrivals $mux_name $arrival
+    if {$flops > $largest} {
+      set largest $flops
+      set core_arrival $arrival
+    }
+  }
+  set stage_delay 32.0          ;# one BUFx4 line stage at the slow corner, as routed
+  set tolerance 15.0
+  set line_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set added 0
+
+  global_route -start_incremental
+  dict for {mux_name arrival} $arrivals {
+    set stages 0
+    if {$core_arrival - $arrival > $tolerance} {
+      set stages [expr {max(1, int(round(($core_arrival - $arrival) / $stage_delay)))}]
+    }
+    puts [format "eco shift: %s tree at %.1f ps, core tree at %.1f ps, %d stages added" $mux_name $arrival \
+      $core_arrival $stages]
+    if {$stages == 0} {
+      continue
+    }
+    set mux [$block findInst $mux_name]
+    set iterms [dict get $scan_pins $mux_name]
+    lassign [$mux getLocation] x y
+    set net [[lindex $iterms 0] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set cell [odb::dbInst_create $block $line_master scan_clock_trim_${mux_name}_$stage]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $block [$cell getName]_net]
+      $net setSigType CLOCK
+      [$cell findITerm Y] connect $net
+      incr added
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if {$added > 0} {
+    detailed_placement
+    check_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -droute_end_iter 20
+    set_dont_touch [get_cells scan_clock_trim_*]
+    extract_parasitics -for_timing -ext_model_file $rules_file
+    dict for {mux_name iterms} $scan_pins {
+      puts [format "eco shift: %s tree now at %.1f ps, was %.1f ps" $mux_name \
+        [lindex [tree_arrival [$block findInst $mux_name]] 0] [dict get $arrivals $mux_name]]
+    }
+    # The mean arrival has moved, so the budgets are taken again from the balanced trees.
+    read_sdc $shift_sdc_file
+    set_propagated_clock [all_clocks]
+    puts "eco shift: scan_clk port budgets now count from [get_full_name [lindex [at_mean_arrival scan_clk] end]]"
+  } else {
+    global_route -end_incremental
+  }
+}
 
 # ECO ON THE ROUTED DESIGN
 # The last misses are repaired on extracted wires, and only the nets that the repair touches are routed again.
 # Shift mode runs first, for the hold of the crossings and the scan outputs, which functional mode does not
 # time; functional mode runs last, so that its setup, hold and slew have the final say.
 set start [clock seconds]
-set rules_file $platform_dir/rcx_patterns.rules
 set before [llength [[ord::get_db_block] getInsts]]
 
 # The scan enable tree was kept from the repairs of the tree stage. The place-and-route tool's timer gives the
@@ -27,10 +152,9 @@ set before [llength [[ord::get_db_block] getInsts]]
 # round therefore frees scan_en and test_mode, which have no budget in this mode, and releases the scan enable
 # tree, so that the slew repair sees and buffers them on the extracted wires. scan_clk stays held, since it is a
 # clock. The repair keeps 10% of each slew limit in hand.
-# In shift mode the APB and scan inputs reach registers whose scan_clk arrives well after the mean arrival that
-# their budgets count from. Sign-off saw five such ends 0.1 to 5.5 ps short of hold at SS where this repair had
-# met them with 3 ps in hand (run 008), so shift mode keeps 12 ps.
-set hold_margin [dict get {func 3 shift 12} $mode]
+# Both modes keep 3 ps of hold in hand. With the budgets taken on extracted wires, this timer reads the two ends
+# that sign-off missed on run 008's layout about 7 ps worse than sign-off does.
+set hold_margin 3
 set slew_margin 0
 if {$mode eq "func"} {
   set block [ord::get_db_block]
@@ -54,7 +178,22 @@ if {$mode eq "func"} {
   puts "eco $mode: scan enable tree of [llength $tree_cells] cells and [llength $tree_nets] nets released"
   set slew_margin 10
 }
+
+# Sign-off holds the clock-pin slew at TT to 60 ps, and the leaf nets were sized for their sinks where the tree
+# left them. Registers and clock gates are therefore locked during the repair, which would otherwise move them
+# towards their data and stretch their leaf nets (run 007: one register 34 um, 70.6 ps at TT).
+set sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend sinks $inst
+  }
+}
+puts "eco $mode: [llength $sinks] clock sinks locked"
 repair_on_routes $rules_file $hold_margin $slew_margin
+foreach inst $sinks {
+  $inst setPlacementStatus PLACED
+}
 
 puts "eco $mode: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added"
 puts "eco $mode: [expr {[clock seconds] - $start}] s"
