@@ -6,8 +6,9 @@
 CHECKS_DIR := build/checks
 CHECK_DEF ?= build/pnr/final.def
 CHECK_NETLIST ?= build/pnr/final.v
-CHECK_SPEF_slow ?= build/pnr/final_slow.spef
-CHECK_SPEF_fast ?= build/pnr/final_fast.spef
+# Sign-off's own extraction of the final layout, from the whole run of make signoff
+CHECK_SPEF_slow ?= build/signoff-full/parasitics/SS.spef
+CHECK_SPEF_fast ?= build/signoff-full/parasitics/FF.spef
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 CHECK_STA := timeout 3600 openroad -exit -threads 4
@@ -74,7 +75,7 @@ check-gray-bus-bad:
 REPORTS_DIR := build/reports
 REPORT_RUN ?= the current build
 REPORT_CORNERS := slow typical fast
-CHECK_SPEF_typical ?= build/pnr/final_typical.spef
+CHECK_SPEF_typical ?= build/signoff-full/parasitics/TT.spef
 GRAY_REPORT_LOGS = $(foreach corner,$(REPORT_CORNERS),\
   $(corner)=$(CHECK_SPEF_$(corner)):$(CHECKS_DIR)/gray_bus_$(corner).log)
 
