@@ -18,3 +18,8 @@ proc repair_on_routes {rules_file hold_margin {slew_margin 0}} {
     -design_args [list -slew_margin $slew_margin] -route_args [list -droute_end_iter 20]
 }
 
+
+# Keep the given clock nets on a range of routing layers
+proc trunk_layers {nets bottom top} {
+  set_net_routing -layers $bottom-$top [get_nets $nets]
+}
