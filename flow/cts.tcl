@@ -80,16 +80,37 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   puts "cts: lane $lane, [llength $iterms] RX input registers on root net [dict get $lane_roots $lane]"
 }
 
+# CORE CLOCK TRUNK
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # CLOCK TREES
-# The tree builder starts at the clock ports and balances the branches behind the clock gates against the rest.
+# The tree builder works below the core clock's taps and from the mux of every other clock. Every clock gate's
+# output is listed as well, since a net behind a gate gets no tree otherwise.
 # No tree is delayed to spare hold cells on crossings, since the crossings carry no hold check.
-# The tree is built from SLVT buffers, since at 13 to 15 levels the buffer delay is most of the insertion delay.
-# They are about 2,500 cells, a small part of the SLVT share.
+# The trees are built from SLVT buffers, since the buffer delay is most of the insertion delay.
+set tree_nets [dict values $tap_nets]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] eq "core_clk"} {
+      continue
+    }
+    foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
+      lappend tree_nets [[[[$iterm getInst] getFirstOutput] getNet] getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_nets [lsort -unique $tree_nets]
+puts "cts: trees on [llength $tree_nets] nets, [dict size $tap_nets] of them core clock taps"
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_skew 40
 set sink_slew 75
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew $tree_skew \
-  -max_sink_slew $sink_slew -no_tree_balance
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew $tree_skew -max_sink_slew $sink_slew -no_tree_balance
 set tree_seconds [expr {[clock seconds] - $start}]
 
 # CLOCK PORT NETS
@@ -134,9 +155,10 @@ foreach clock [all_clocks] {
 }
 puts "cts: $port_buffers buffers taken off the clock port nets"
 
-# One strong buffer next to each clock port, scan_clk included, so that no port meets the clock mux directly
+# One strong buffer next to each clock port, scan_clk included, so that no port meets the clock mux directly.
+# The core clock's port buffer is the trunk's first stage.
 set port_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-foreach port_name [concat core_clk pclk scan_clk [lmap lane [lsort -integer [dict keys $lane_roots]] { string cat "rx_clk\[$lane\]" }]] {
+foreach port_name [concat pclk scan_clk [lmap lane [lsort -integer [dict keys $lane_roots]] { string cat "rx_clk\[$lane\]" }]] {
   set port [$block findBTerm $port_name]
   set port_net [$port getNet]
   set loads [$port_net getITerms]
@@ -154,107 +176,115 @@ foreach port_name [concat core_clk pclk scan_clk [lmap lane [lsort -integer [dic
   [$buffer findITerm Y] connect $buffer_net
 }
 
-# SRAM CLOCK PINS ON THE TREE
-# Each macro gets a driver of its own, tapped from the input net of the nearest buffer of the core clock tree
-# whose arrival, with the driver and its wire to the macro pin, is 20 to 50 ps before the registers. That
-# earns the SRAM input pins part of their 50 ps hold time. The nearest leaf buffer alone left the macros up to
-# 90 ps late behind 90 um of wire, and a macro pin straight on a tree net slowed every register behind that net.
-# Only buffers reached from the root through other buffers count, since a macro behind a clock gate would be
-# gated with that gate's registers.
-proc late_arrival {pin} {
-  sta::with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+# CLOCK ARRIVALS
+proc late_arrival {pin corner} {
+  sta::with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
   if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text all late]} {
     return $late
   }
   return ""
 }
 
-estimate_parasitics -placement
-set tree_buffers {}
-set leaf_arrivals {}
-set nets [list [$block findNet $core_root]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output_net [[$inst findITerm Y] getNet]
-    lappend nets $output_net
-    lappend tree_buffers [list $inst $net [late_arrival [$inst getName]/A]]
-    foreach load [$output_net getITerms] {
-      if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-        lappend leaf_arrivals [late_arrival [$inst getName]/Y]
-        break
-      }
+# Earliest, mean and latest late arrival at the given pins, at the slow corner, which is the latest of both
+proc late_window {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend values $arrival
     }
   }
+  if {![llength $values]} {
+    return {0 0 0 0}
+  }
+  set values [lsort -real $values]
+  list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] [llength $values]
 }
-set leaf_arrivals [lsort -real $leaf_arrivals]
-set register_arrival [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
-set sram_lead 20.0
-set driver_delay 18.0
-puts [format "cts: %d buffers on the core clock tree, leaf buffers' median output arrival %.1f ps at slow" \
-  [llength $tree_buffers] $register_arrival]
 
+proc tap_windows {} {
+  global tap_nets
+  set windows {}
+  dict for {region net} $tap_nets {
+    dict set windows $region [late_window [register_clock_pins $net]]
+  }
+  return $windows
+}
+
+# TAP BALANCE
+# The trees below the taps differ by a level or two with the size of their regions. Buffers ahead of a tap's
+# buffer bring its latest register up to the latest of all taps, so that the skew is about that of the widest
+# region.
+set balance_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set balance_step 15.0           ;# ps at SS of one balance buffer, estimate
+estimate_parasitics -placement
+set windows [tap_windows]
+set latest 0
+dict for {region window} $windows {
+  set latest [expr {max($latest, [lindex $window 2])}]
+}
+set balance_count 0
+dict for {region window} $windows {
+  lassign $window low mean high count
+  set steps [expr {int(floor(($latest - $high) / $balance_step))}]
+  puts [format "cts: tap %-7s %5d registers, late arrival %.1f to %.1f ps at SS, mean %.1f, %d balance buffers" \
+    $region $count $low $high $mean $steps]
+  set tap [$block findInst clock_tap_$region]
+  set tap_input [$tap findITerm A]
+  set net [$tap_input getNet]
+  lassign [$tap getLocation] x y
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [add_clock_buffer clock_balance_${region}_$step $balance_master [micron $x] [micron $y] $net]
+    incr balance_count
+  }
+  $tap_input disconnect
+  $tap_input connect $net
+}
+puts "cts: $balance_count balance buffers ahead of the taps"
+
+# SRAM CLOCK PINS ON THE TAPS
+# Each macro is clocked from the tap of its own channel through a driver beside its pin. Delay buffers at the
+# tap bring the pin to the early edge of the registers' window, since an early SRAM clock helps both the read
+# paths, which leave the macro 218 ps after its clock at SS, and the 50 ps hold of its inputs.
+detailed_placement
+estimate_parasitics -placement
+set register_window [late_window [register_clock_pins [$core_root_net getName]]]
+set sram_target [expr {[lindex $register_window 0] + 5.0}]
+puts [format "cts: core registers %.1f to %.1f ps at SS, SRAM clock pins aimed at %.1f ps" \
+  [lindex $register_window 0] [lindex $register_window 2] $sram_target]
 set macro_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set sram_drivers {}
 foreach iterm $macro_clock_pins {
-  lassign [iterm_centre $iterm] x y
-  set best ""
-  set best_distance 1e18
-  set closest ""
-  set closest_error 1e18
-  foreach candidate $tree_buffers {
-    lassign $candidate buffer input_net arrival
-    if {$arrival eq ""} {
-      continue
-    }
-    set box [$buffer getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) \
-      / double($dbu)}]
-    # Elmore delay of an M5 wire of 19 ohm/um and 0.2 fF/um into the 25 fF macro pin
-    set wire_delay [expr {0.69 * 19.0 * $distance * (0.1 * $distance + 25.0) / 1000.0}]
-    set estimate [expr {$arrival + $driver_delay + $wire_delay}]
-    set lead [expr {$register_arrival - $estimate}]
-    if {$lead >= $sram_lead && $lead <= $sram_lead + 30.0 && $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-      set best_estimate $estimate
-    }
-    set error [expr {abs($register_arrival - $sram_lead - $estimate)}]
-    if {$error < $closest_error} {
-      set closest $candidate
-      set closest_error $error
-      set closest_estimate $estimate
-      set closest_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    set best $closest
-    set best_distance $closest_distance
-    set best_estimate $closest_estimate
-  }
-  lassign $best best_buffer best_net
-  set macro [$iterm getInst]
-  set driver [odb::dbInst_create $block $macro_driver_master sram_clock_driver_[llength $sram_drivers]]
-  lappend sram_drivers $driver
-  $driver setLocation {*}[lrange [$best_buffer getLocation] 0 1]
-  $driver setPlacementStatus PLACED
-  set driver_net [odb::dbNet_create $block [$driver getName]_net]
-  $driver_net setSigType CLOCK
-  [$driver findITerm A] connect $best_net
-  [$driver findITerm Y] connect $driver_net
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set region [sink_region [micron $x] [micron $y]]
+  set name sram_clock_driver_[llength $sram_drivers]
+  set driver_net [add_clock_buffer $name $macro_driver_master {*}[nearest_legal [micron $x] [micron $y]] \
+    [$block findNet [dict get $tap_nets $region]]]
   $iterm connect $driver_net
-  puts [format "cts: %s/clk on %s through %s, %.1f um from %s, about %.1f ps" [$macro getName] [$best_net getName] \
-    [$driver getName] $best_distance [$best_buffer getName] $best_estimate]
+  lappend sram_drivers [list $iterm $name $region]
+}
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach entry $sram_drivers {
+    lassign $entry iterm name region
+    set macro [[$iterm getInst] getName]
+    set arrival [late_arrival $macro/clk slow]
+    set steps [expr {int(round(($sram_target - $arrival) / $balance_step))}]
+    puts [format "cts: %s/clk on tap %s, %.1f ps at SS, %d delay buffers added" $macro $region $arrival \
+      [expr {max(0, $steps)}]]
+    set driver_input [[$block findInst $name] findITerm A]
+    set net [$driver_input getNet]
+    lassign [[$block findInst clock_tap_$region] getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [add_clock_buffer sram_clock_delay_${round}_${name}_$step $balance_master [micron $x] [micron $y] $net]
+    }
+    $driver_input disconnect
+    $driver_input connect $net
+  }
 }
 
 global_connect
 detailed_placement
-set_dont_touch [get_cells {clock_port_buffer_* sram_clock_driver_*}]
+set_dont_touch [get_cells {clock_port_buffer_* sram_clock_driver_* sram_clock_delay_* clock_balance_*}]
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival at the registers once the tree stands, so the constraints
@@ -278,6 +308,81 @@ foreach corner {slow fast} {
   }
   lassign [arrival_window [lmap iterm $macro_clock_pins { get_pins [[$iterm getInst] getName]/clk }] $corner] low high
   puts [format "cts: %s SRAM clock pins %.1f to %.1f ps" $corner $low $high]
+}
+
+# CLOCK TRUNK FIGURES
+# Output arrival of every trunk cell, feed first and then branch by branch, with the distance from the cell
+# before it
+proc trunk_figures {names} {
+  set block [ord::get_db_block]
+  set previous ""
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set output "$name/[[[$inst getFirstOutput] getMTerm] getName]"
+    set distance [expr {$previous eq "" ? 0.0 : (abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])) / 1000.0}]
+    puts [format "cts: stage %-28s %-20s at (%.1f, %.1f), %.1f um from the last, output %.1f ps at SS, %.1f ps at FF" \
+      $name [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance \
+      [late_arrival $output slow] [late_arrival $output fast]]
+    set previous [list $x $y]
+  }
+}
+
+set feed_cells [lsearch -all -inline -regexp $trunk_cells {^clock_(port_buffer|feed)}]
+trunk_figures [concat $feed_cells [list [$clock_mux getName] clock_root]]
+dict for {region net} $tap_nets {
+  set names [lsort -dictionary [lsearch -all -inline -glob $trunk_cells clock_trunk_${region}_*]]
+  foreach inst [$block getInsts] {
+    if {[string match clock_balance_${region}_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  trunk_figures [concat clock_root $names clock_tap_$region]
+  lassign [late_window [register_clock_pins $net]] low mean high count
+  puts [format "cts: tap %-7s %5d registers, %.1f to %.1f ps at SS, mean %.1f" $region $count $low $high $mean]
+}
+
+# PORT REGISTERS
+# The port budgets count from the mean arrival at the core clock's registers.
+set port_registers {}
+foreach pin [concat [get_fanout -from [get_ports {link_in_data[*] link_in_valid link_out_credit}] -endpoints_only] \
+               [get_fanin -to [get_ports {tx_data[*] link_out_data[*] link_out_valid link_in_credit}] -startpoints_only]] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+    continue
+  }
+  if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell]/CLK 1
+  }
+}
+set core_register_pins [lsearch -all -inline -not -glob [lmap pin [register_clock_pins [$core_root_net getName]] \
+  { get_full_name $pin }] */clk]
+foreach corner {slow fast} {
+  set sum 0.0
+  set count 0
+  foreach pin $core_register_pins {
+    set arrival [late_arrival $pin $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / max(1, $count)}]
+  set worst 0.0
+  set worst_pin none
+  foreach pin [dict keys $port_registers] {
+    set arrival [late_arrival $pin $corner]
+    if {$arrival eq ""} {
+      puts "cts: no clock arrival at port register $pin"
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $pin
+    }
+  }
+  puts [format "cts: %s mean core register arrival %.1f ps, %d port registers, farthest %+.1f ps (%s)" $corner $mean \
+    [dict size $port_registers] $worst $worst_pin]
 }
 
 # SCAN ENABLE TREE
