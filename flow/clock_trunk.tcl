@@ -366,4 +366,4 @@ detailed_placement
 foreach name $trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
-set_dont_touch [get_cells [concat $trunk_cells [list [$clock_mux getName]]]]
+set_dont_touch [get_cells $trunk_cells]

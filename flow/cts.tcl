@@ -287,7 +287,9 @@ for {set round 0} {$round < 2} {incr round} {
 
 global_connect
 detailed_placement
-set_dont_touch [get_cells {clock_port_buffer_* sram_clock_driver_* sram_clock_delay_* clock_balance_*}]
+# The core clock's mux is kept from changes only now, since the scan clock's port buffer was put ahead of it.
+set_dont_touch [get_cells [concat {clock_port_buffer_* sram_clock_driver_* sram_clock_delay_* clock_balance_*} \
+  [list [$clock_mux getName]]]]
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival at the registers once the tree stands, so the constraints
