@@ -242,16 +242,19 @@ placement. The second pair is the one to compare with the prototype.
 
 The whole tree stage with the trunk has not yet run to its end on run 008's placement. A first attempt built the
 trunk and the trees below the taps (255 nets in 57 s) and then stopped, because the stage's clean-up of the port
-nets tried to move the trunk's port buffer, which is kept from changes. That is mended, and the second attempt was
-still waiting for a layout slot when this note was written. Its insertion, skew, SRAM window, tap balance, hold
-cells and slack are therefore not yet known.
+nets tried to move the trunk's port buffer, which is kept from changes. The second attempt stopped in the same way
+on the clock mux, when the scan clock's port buffer was put ahead of it, and the third on the tap buffer of bank 0,
+when the first balance buffer was put ahead of it. All three are mended. The insertion, skew, SRAM window, hold
+cells and slack of the whole stage are therefore not yet known.
 
-From the trunk alone the tap inputs arrive at 204.6 to 238.4 ps at SS. The tree builder's report of the first
-attempt gives 35 to 43 ps for most of the nets behind clock gates and 77 to 140 ps for the largest nets. Which net
-each figure belongs to was not kept, since the second attempt wrote over that log. With about 25 ps for a tap
-buffer and a clock gate, the latest register would land near 370 to 390 ps at SS. That is an estimate, not a
-result. It lies at the specification's 380 ps and above the planned 330 ps. The two slowest parts of the trunk are
-the clock mux (56.7 ps) and the 262.7 um feed under the keep-out, so they come first when the insertion is cut.
+The third attempt measured one tap before it stopped. The 339 registers behind the tap of bank 0 arrive at 334.4
+to 464.3 ps at SS, 425.0 ps on average. That is 130 ps of spread within one tap and 84 ps over the limit of
+380 ps, so the trunk as built does not meet the specification's section Clock trees. The spread comes from the
+registers behind the bank's clock gates, whose trees the builder does not balance against the gates' tap.
+
+From the trunk alone the tap input of bank 0 arrives at 238.4 ps at SS, so the tap buffer and the tree below it
+take 96 to 226 ps there. The two slowest parts of the trunk are the clock mux (56.7 ps) and the 262.7 um feed
+under the keep-out, and the trees behind the clock gates are the slowest part below the taps.
 
 Not checked
 -----------

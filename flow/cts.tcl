@@ -232,6 +232,7 @@ dict for {region window} $windows {
   puts [format "cts: tap %-7s %5d registers, late arrival %.1f to %.1f ps at SS, mean %.1f, %d balance buffers" \
     $region $count $low $high $mean $steps]
   set tap [$block findInst clock_tap_$region]
+  unset_dont_touch [get_cells clock_tap_$region]
   set tap_input [$tap findITerm A]
   set net [$tap_input getNet]
   lassign [$tap getLocation] x y
@@ -241,6 +242,7 @@ dict for {region window} $windows {
   }
   $tap_input disconnect
   $tap_input connect $net
+  set_dont_touch [get_cells clock_tap_$region]
 }
 puts "cts: $balance_count balance buffers ahead of the taps"
 
