@@ -5,7 +5,8 @@ Ogma-LLR design review
 The plan was reviewed before any design work. The review worked concrete cases through it, recomputed its budgets
 and reported only faults it could show, as R1 to R17. A second review of the changed protocol, resets and clock
 trees gave S1 to S5. The protocol models gave M1 to M3. Every fix is in the Ogma-LLR specification, and the open
-ones are marked as such.
+ones are marked as such. The core clock trunk was reviewed before the flow adopts it, as T1 to T10, all open (see
+Core clock trunk below).
 
 The last column names the testbench run (workload, latency, errors, stall, resets, apb), the own run at
 ``LANES`` = 6 (lanes6), the protocol models (message, cycle) or the flow run that covers the case.
@@ -208,3 +209,201 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        held at number 104, number 2144 of the same block index is corrupted. The first NAK names the drain's block,
        the drain then waits 654 cycles at 2144 (within the 768-cycle CONTROL period) and the flit is replayed and
        delivered. Passes.
+
+Core clock trunk
+----------------
+
+The review covers the design note Core clock trunk, its trunk script and the tree stage's changes for it. We read
+the logs of the prototype's three attempts on run 008's placed database. The fourth attempt had not run when we
+looked, so we ran the tree stage ourselves on the same database, in memory, with the fix for the third stop in
+place. It passed the tap balance and the SRAM step and printed every figure of the stage that comes before timing
+repair, so that fix holds that far. Setup and hold repair, routing and the ECO were not run. A second session built
+the trunk alone, as the design note's stage table was made, and read the slew and load of every stage. Figures are
+late arrivals with the constraints' 5% derate on the stage's placement estimates, with the SRAM clock pins counted.
+Our run repeats the third attempt's one figure exactly (bank 0's tap, 339 registers at 334.4 to 464.3 ps at SS,
+four balance buffers).
+
+.. list-table:: core_clk after the tap balance and the SRAM step, before timing repair (review run)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Latest register of each tap, spread (ps)
+     - Port register farthest from the mean (ps)
+   * - SS
+     - 539.4
+     - 204.7
+     - 21.1
+     - -135.7
+   * - FF
+     - 359.5
+     - 132.4
+     - 13.7
+     - -85.5
+   * - Limit
+     - 380
+     - 60
+     -
+     - 30 either way
+
+The taps' windows before the balance show where the skew comes from. Every tap except ``east0`` drives clock gates,
+and its registers span 117 to 201 ps, with those behind the gates at the late end.
+
+.. list-table:: Register windows by tap at SS (review run)
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Before the balance (ps)
+     - Balance buffers
+     - After the balance, SRAM pins counted (ps)
+   * - ``bank0`` to ``bank7``
+     - 338 to 1,402
+     - 300.5 to 467.4, 117 to 139 within a tap
+     - 4 to 7
+     - 335.0 to 539.4
+   * - ``column``
+     - 3,841
+     - 342.8 to 491.8
+     - 2
+     - 334.7 to 523.2
+   * - ``east0``
+     - 3,012
+     - 328.2 to 331.1
+     - 13
+     - 515.4 to 518.3
+   * - ``east1``
+     - 5,119
+     - 332.9 to 497.9
+     - 2
+     - 361.1 to 526.1
+   * - ``upper0`` to ``upper2``
+     - 938 each
+     - 287.8 to 460.5, 130 to 136 within a tap
+     - 5 to 7
+     - 371.7 to 537.7
+   * - ``west``
+     - 7,088
+     - 335.4 to 536.2
+     - 0
+     - 335.4 to 536.1
+
+The findings are listed in the order in which they must be settled before the flow adopts the trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - What must change
+     - Covered by
+   * - T1
+     - The trees below a tap are not balanced against its clock gates. Every gate's output is its own root in the
+       tree builder's net list, so each gated net is built and balanced alone and the tap's own tree takes the
+       gate as a plain sink. The 232 nets built besides the taps and the lane roots reach their sinks 35.5 to
+       166.0 ps after their root (median 79.7). A tap's registers then span 117 to 201 ps, with the gated ones
+       at the late end. Run 008's tree stage built from the ports through the gates and had 115.1 ps of skew at
+       SS on the same estimates.
+     - serious
+     - Build each tap's tree through its gates, so that gated branches are balanced against the direct registers.
+       One way to try is to build the gated nets first and the tap nets in a second call, whose balance counts the
+       time behind existing gates. The stage must stop when a tap's window is wider than the tree skew.
+     - Review run (windows by tap). No check of the stage fails on it yet.
+   * - T2
+     - The insertion is 539.4 ps at SS against 380 ps. The trunk brings the tap inputs to 204.6 to 238.4 ps, and the
+       earliest register of each tap arrives at 287.8 to 342.8 ps, so at most 37 ps remain for what a gate and its
+       tree add. Balancing as in T1 by delaying the direct registers would meet the skew but leave each tap at its
+       gated tail, 418 to 536 ps before the balance.
+     - serious
+     - Gated branches must start high in each tap's tree (gates driven from its first level) and their trees
+       must be shallow, or the trunk must get shorter. The feed of 262.7 um and the mux take 125 ps to the root.
+       The design note needs a budget from the port through the tap, the gate and the gated tree that sums to
+       380 ps at SS.
+     - Own clock check on the stage's views, insertion at SS.
+   * - T3
+     - The tap balance puts each tap's latest register on the latest of all taps. After it the taps' latest
+       registers lie within 21.1 ps at SS and 13.7 ps at FF, so the step holds across corners. It cannot bring
+       the skew below the widest tap's window and moves early registers later. It added 78 buffers, and 13 of them
+       moved the 3,012 registers of ``east0`` from 328.2 to 515.4 ps (14.4 ps a buffer against the assumed 15).
+     - serious
+     - Once T1 narrows the windows, balance every tap's window on one target within the limit, check both
+       edges of the window and measure again after the buffers go in.
+     - Review run (windows by tap).
+   * - T4
+     - The port registers are left to chance. Of 708 port registers on ``tx_data`` and the flit links the farthest
+       (``u_tx_striper.input_valid``) lies 135.7 ps before the mean of 475.2 ps at SS and 85.5 ps before the mean
+       of 315.5 ps at FF. The specification allows 30 ps at every corner, and sign-off's clocks check would refuse
+       it.
+     - serious
+     - Hang the port registers on a leaf aimed at the mean arrival, at both corners, and make the stage fail
+       when one lies farther than 30 ps from it.
+     - The stage's port register line (reports, does not fail). Sign-off's clocks check.
+   * - T5
+     - The SRAM clock pins land at 334.7 to 402.4 ps at SS and 227.8 to 276.7 ps at FF, against a target of
+       340.4 ps at SS (earliest register plus 5 ps). Only the pins on the column tap and retry bank 2 reach it, and
+       20 of 24 lie 18 to 62 ps late. Their drivers hang on the tap's output, behind the tap's balance buffers and
+       buffer, and the delay step can only add delay. The retry pins still lie about 26 to 55 ps before the
+       earliest register of their bank's tap (from the windows before the balance at 14.4 ps a buffer), which helps
+       the 50 ps input hold. The read paths of reorder banks 6 and 7 (402 ps, 218 ps clock to output) lose up to
+       67 ps of setup into any register at the window's early edge. Setup slack, SRAM input
+       hold and hold cells were not measured, since repair was not run.
+     - serious
+     - Take each SRAM driver from ahead of its tap's balance buffers, aim each pin at its own bank registers'
+       earliest arrival less a stated lead, and let the step remove delay as well as add it. Report SRAM input
+       hold slack and hold cells by bank.
+     - The stage's SRAM lines. Hold cells by endpoint after repair (not run).
+   * - T6
+     - The clock mux moved to the root saves one buffer stage on ``core_clk`` at most, since the feed is the same
+       262.7 um either side of it. ``scan_clk`` now reaches the mux at (212.2, 120.2) um unbuffered from its port
+       buffer at the west edge, on the net that also feeds the eight lane muxes along the south edge. Its delay
+       and slew were not obtained (our estimate gave that net no wire), and the shift-mode delay lines and timing
+       were not run.
+     - serious
+     - Keep the mux next to the pin and start the feed after it, as the specification's section Clock trees says,
+       or give ``scan_clk`` a repeated feed of its own to the root. Then run the scan clock stage and time shift
+       mode.
+     - Not yet covered.
+   * - T7
+     - The trunk has not been routed, and its setup may not reach the router. The M6 to M7 range is set in the
+       session only. The views of the prototype had to set it again from the nets' rule, and the route and ECO
+       stages do not. The rule gives widths for M6 and M7 only (the place-and-route tool warns for every other
+       layer). The sign-off notes record two stops on clock nets with non-default rules during repair after the
+       tree and at global route. The trunk cells are fixed and kept from changes, but the balance buffers, SRAM
+       drivers and delay buffers are only kept from changes, so the detailed placement after each repair can move
+       them. Run 007's clock-pin slew misses came from two leaf nets that later repair
+       stretched.
+     - serious
+     - Set the trunk's layers again in the route and ECO stages, from the rule as the views do, or show that they
+       are saved. Mark every cell placed by hand FIRM. Route a trial through the ECO and read the trunk's routed
+       length, layers and arrivals.
+     - Not yet covered.
+   * - T8
+     - The stage table adds up. Built alone, the trunk gives the design note's arrivals to 0.01 ps, and the
+       stages sum to within 0.1 ps. Input slews of the trunk's cells are at most 50.3 ps at SS and 45.0 ps at
+       FF, and output slews up to the branch ends at most 30.8 ps, well within 0.32 ns. The highest is at bank
+       0's tap after 147.6 um of wire, over the 140 um stage rule, since a repeater moved off a macro. The first
+       buffer of every branch stands at the root (0.2 um of wire), so each branch has one repeater on its route.
+     - minor
+     - Give the stage table the slews, and hold the stage rule when a repeater moves.
+     - Trunk built alone (review session).
+   * - T9
+     - The branches have the same cells but not the same wire. They run 46.4 to 271.1 um with 6.9 to 42.0 fF of
+       wire, and the tap inputs arrive 204.6 to 238.4 ps at SS and 139.6 to 166.8 ps at FF. The wire keeps about
+       80% of its delay from SS to FF and the cells 58 to 71%, so the balance set at SS shifts at FF. On this
+       placement the shift is small against T1 (taps' latest registers 13.7 ps apart at FF).
+     - minor
+     - Report the branch wire and load in the design note and judge the balance at both corners.
+     - Trunk built alone (review session). Review run at FF.
+   * - T10
+     - The script finds macros, channels and sinks by query and its own cells by the names it gives them. The
+       clock mux is taken as the first load of the ``core_clk`` port net without a check of its cell, so another
+       load or a port buffer already in the netlist would be moved to the root instead. The keep-out is the first
+       blockage, as in the macro and pin stages. Clock-pin slew at TT was not measured. The largest register slew
+       that the tree builder reports is 37.7 ps at SS, and our run found no slew miss at SS or FF.
+     - minor
+     - Check that the load taken is the mux and the port's only load, and stop otherwise. Measure the clock-pin
+       slew at TT on the stage's views.
+     - Sign-off's clocks check (TT slew). Not yet covered otherwise.
