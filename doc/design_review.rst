@@ -218,8 +218,10 @@ the logs of the prototype's three attempts on run 008's placed database. The fou
 looked, so we ran the tree stage ourselves on the same database, in memory, with the fix for the third stop in
 place. It passed the tap balance and the SRAM step and printed every figure of the stage that comes before timing
 repair, so that fix holds that far. Setup and hold repair, routing and the ECO were not run. A second session built
-the trunk alone, as the design note's stage table was made, and read the slew and load of every stage. Figures are
-late arrivals with the constraints' 5% derate on the stage's placement estimates, with the SRAM clock pins counted.
+the trunk alone, as the design note's stage table was made, and read the slew and load of every stage. A third
+session wrote the stage's DEF and placement-estimated SPEF, on which the own clock check ran at SS and FF in
+functional mode. Figures are late arrivals with the constraints' 5% derate on the stage's placement estimates, with
+the SRAM clock pins counted.
 Our run repeats the third attempt's one figure exactly (bank 0's tap, 339 registers at 334.4 to 464.3 ps at SS,
 four balance buffers).
 
@@ -246,6 +248,10 @@ four balance buffers).
      - 60
      -
      - 30 either way
+
+The own clock check agrees. It fails ``core_clk`` with 535.4 ps of insertion and 204.7 ps of skew at SS, and
+356.3 ps and 132.4 ps at FF, against 501.2 ps and 115.1 ps at SS and 426.3 ps and 162.8 ps at FF for run 008's tree
+stage on the same estimates. It also fails every ``rx_clk`` lane at SS (T1).
 
 The taps' windows before the balance show where the skew comes from. Every tap except ``east0`` drives clock gates,
 and its registers span 117 to 201 ps, with those behind the gates at the late end.
@@ -306,12 +312,16 @@ The findings are listed in the order in which they must be settled before the fl
        gate as a plain sink. The 232 nets built besides the taps and the lane roots reach their sinks 35.5 to
        166.0 ps after their root (median 79.7). A tap's registers then span 117 to 201 ps, with the gated ones
        at the late end. Run 008's tree stage built from the ports through the gates and had 115.1 ps of skew at
-       SS on the same estimates.
+       SS on the same estimates. The change reaches the lane trees too, whose gates are listed in the same way.
+       The own clock check gives the eight ``rx_clk`` lanes 81.1 to 104.3 ps of skew at SS and 46.7 to 60.7 ps at
+       FF, where run 008's tree stage had 3.5 to 21.6 ps and 5.7 to 25.4 ps.
      - serious
      - Build each tap's tree through its gates, so that gated branches are balanced against the direct registers.
        One way to try is to build the gated nets first and the tap nets in a second call, whose balance counts the
-       time behind existing gates. The stage must stop when a tap's window is wider than the tree skew.
-     - Review run (windows by tap). No check of the stage fails on it yet.
+       time behind existing gates. The lane trees must return to run 008's figures. The stage must stop when a
+       tap's window is wider than the tree skew.
+     - Review run (windows by tap). Own clock check on the stage's views, which fails ``core_clk`` and the
+       lanes. No check inside the stage fails on it yet.
    * - T2
      - The insertion is 539.4 ps at SS against 380 ps. The trunk brings the tap inputs to 204.6 to 238.4 ps, and the
        earliest register of each tap arrives at 287.8 to 342.8 ps, so at most 37 ps remain for what a gate and its
@@ -401,8 +411,9 @@ The findings are listed in the order in which they must be settled before the fl
      - The script finds macros, channels and sinks by query and its own cells by the names it gives them. The
        clock mux is taken as the first load of the ``core_clk`` port net without a check of its cell, so another
        load or a port buffer already in the netlist would be moved to the root instead. The keep-out is the first
-       blockage, as in the macro and pin stages. Clock-pin slew at TT was not measured. The largest register slew
-       that the tree builder reports is 37.7 ps at SS, and our run found no slew miss at SS or FF.
+       blockage, as in the macro and pin stages. Clock-pin slew at TT was not measured, and the own clock check
+       skipped clock slew, since the constraints set no clock slew limit. The largest register slew that the tree
+       builder reports is 37.7 ps at SS, and our run found no slew miss at SS or FF.
      - minor
      - Check that the load taken is the mux and the port's only load, and stop otherwise. Measure the clock-pin
        slew at TT on the stage's views.
