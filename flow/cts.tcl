@@ -84,32 +84,38 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # CLOCK TREES
-# The tree builder works below the core clock's taps and from the mux of every other clock. Every clock gate's
-# output is listed as well, since a net behind a gate gets no tree otherwise.
+# The tree builder works below the core clock's taps and from the mux of every other clock. A net behind a clock
+# gate gets no tree unless it is listed, and a listed gate net is balanced on its own. The gated nets are
+# therefore built first, and the roots in a second call, which counts the time behind each gate and so starts
+# the gated branches early enough to end with the rest.
 # No tree is delayed to spare hold cells on crossings, since the crossings carry no hold check.
 # The trees are built from SLVT buffers, since the buffer delay is most of the insertion delay.
-set tree_nets [dict values $tap_nets]
+set root_nets [dict values $tap_nets]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_full_name $source] eq "core_clk"} {
       continue
     }
     foreach iterm [[[$block findBTerm [get_full_name $source]] getNet] getITerms] {
-      lappend tree_nets [[[[$iterm getInst] getFirstOutput] getNet] getName]
+      lappend root_nets [[[[$iterm getInst] getFirstOutput] getNet] getName]
     }
   }
 }
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_nets [lsort -unique $tree_nets]
-puts "cts: trees on [llength $tree_nets] nets, [dict size $tap_nets] of them core clock taps"
+set root_nets [lsort -unique $root_nets]
+set gated_nets [lsort -unique $gated_nets]
+puts "cts: trees on [llength $gated_nets] gated nets, then on [llength $root_nets] roots, [dict size $tap_nets] of them core clock taps"
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_skew 40
 set sink_slew 75
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew $tree_skew -max_sink_slew $sink_slew -no_tree_balance
+clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew $tree_skew -max_sink_slew $sink_slew -no_tree_balance
 set tree_seconds [expr {[clock seconds] - $start}]
 
