@@ -262,57 +262,55 @@ foreach region [lsort [dict keys $region_sinks]] {
 }
 
 # ROOT
-# The clock mux goes to the legal point whose longest route to a tap is shortest, on a 4 um grid.
+# The clock mux stays next to the pin, and a fed trunk carries its output to the root, where the branches divide.
+# The root is the legal point, on a 4 um grid, whose longest way from the pin to a tap is shortest, and of those
+# the one with the shortest branches. A root at the middle of the taps would send the clock east and back again to
+# the taps near the pin, whose trees are the deepest.
+lassign [box_microns [$core_port getBBox]] port_x0 port_y0 port_x1 port_y1
+lassign [nearest_legal [expr {($port_x0 + $port_x1) / 2}] [expr {($port_y0 + $port_y1) / 2}]] port_x port_y
 lassign $core_box cx0 cy0 cx1 cy1
-set root_reach 1e18
+set root_cost {1e18 1e18}
 for {set x [expr {$cx0 + 3}]} {$x < $cx1} {set x [expr {$x + 4}]} {
   for {set y [expr {$cy0 + 3}]} {$y < $cy1} {set y [expr {$y + 4}]} {
     if {![legal_point $x $y]} {
       continue
     }
+    set feed [lindex [trunk_route $port_x $port_y $x $y] 1]
     set reach 0.0
+    set branch_max 0.0
     dict for {region tap} $taps {
-      set reach [expr {max($reach, [lindex [trunk_route $x $y {*}$tap] 1])}]
-      if {$reach >= $root_reach} {
+      set branch [lindex [trunk_route $x $y {*}$tap] 1]
+      set reach [expr {max($reach, $feed + $branch)}]
+      set branch_max [expr {max($branch_max, $branch)}]
+      if {$reach > [lindex $root_cost 0]} {
         break
       }
     }
-    if {$reach < $root_reach} {
-      set root_reach $reach
+    if {$reach < [lindex $root_cost 0] || ($reach == [lindex $root_cost 0] && $branch_max < [lindex $root_cost 1])} {
+      set root_cost [list $reach $branch_max]
       set root [list $x $y]
     }
   }
 }
 lassign $root root_x root_y
-set branch_stages [expr {int(ceil($root_reach / $trunk_stage_max))}]
-puts [format "clock trunk: root at (%.1f, %.1f), longest branch %.1f um, %d stages a branch" $root_x $root_y \
-  $root_reach $branch_stages]
+puts [format "clock trunk: root at (%.1f, %.1f), longest way from the pin %.1f um, longest branch %.1f um" \
+  $root_x $root_y {*}$root_cost]
 
-# PORT TO MUX
-# A buffer at the port and repeaters at even steps carry the clock to the mux, which stands at the root.
+# PIN TO ROOT
+# A buffer at the port drives the mux beside it, and repeaters at even steps carry the mux output to the root.
 set trunk_nets {}
 set trunk_cells {}
-set trunk_stages {}
-lassign [box_microns [$core_port getBBox]] port_x0 port_y0 port_x1 port_y1
-lassign [nearest_legal [expr {($port_x0 + $port_x1) / 2}] [expr {($port_y0 + $port_y1) / 2}]] port_x port_y
-lassign [trunk_route $port_x $port_y $root_x $root_y] feed_route feed_length
-set feed_stages [expr {max(1, int(ceil($feed_length / $trunk_stage_max)))}]
 set mux_input_iterms [lmap iterm [$core_port_net getITerms] { if {[$iterm getInst] eq $clock_mux} { set iterm } else continue }]
-set net $core_port_net
-for {set stage 0} {$stage < $feed_stages} {incr stage} {
-  set name [expr {$stage == 0 ? "clock_port_buffer_core_clk" : "clock_feed_$stage"}]
-  lassign [route_stop $feed_route [expr {$stage * $feed_length / $feed_stages}]] x y
-  set net [add_clock_buffer $name $trunk_buffer_master $x $y $net]
-  lappend trunk_nets [$net getName]
-  lappend trunk_cells $name
-  lappend trunk_stages [list feed $stage $name [expr {$feed_length / $feed_stages}]]
-}
+set port_buffer_net [add_clock_buffer clock_port_buffer_core_clk $trunk_buffer_master $port_x $port_y $core_port_net]
+lappend trunk_nets [$port_buffer_net getName]
+lappend trunk_cells clock_port_buffer_core_clk
 foreach iterm $mux_input_iterms {
   $iterm disconnect
-  $iterm connect $net
+  $iterm connect $port_buffer_net
 }
 set dbu [$block getDbUnitsPerMicron]
-$clock_mux setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+lassign [nearest_legal [expr {$port_x + 3}] $port_y] mux_x mux_y
+$clock_mux setLocation [expr {round($mux_x * $dbu)}] [expr {round($mux_y * $dbu)}]
 $clock_mux setPlacementStatus PLACED
 
 # The mux took 68 ps at SS in its RVT flavour, the slowest stage of the trunk, so it takes the SLVT one.
@@ -320,21 +318,35 @@ set fast_mux [[ord::get_db] findMaster [regsub {_(R|L)$} [[$clock_mux getMaster]
 if {$fast_mux ne "NULL"} {
   $clock_mux swapMaster $fast_mux
 }
-puts [format "clock trunk: port to mux %.1f um in %d stages" $feed_length $feed_stages]
 
-# BRANCHES
-# The mux drives one strong root buffer, which drives the first buffer of every branch beside it. Each branch
-# has the same number of buffers at even steps along its route, and ends in the tap's buffer.
 set root_iterms [lmap iterm [$core_root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 foreach iterm $root_iterms {
   $iterm disconnect
 }
-set root_net [add_clock_buffer clock_root $trunk_root_master $root_x $root_y $core_root_net]
-lappend trunk_nets [$core_root_net getName] [$root_net getName]
+lassign [trunk_route $mux_x $mux_y $root_x $root_y] feed_route feed_length
+set feed_stages [expr {max(1, int(ceil($feed_length / $trunk_stage_max)))}]
+set net $core_root_net
+lappend trunk_nets [$core_root_net getName]
+for {set stage 0} {$stage < $feed_stages} {incr stage} {
+  lassign [route_stop $feed_route [expr {$stage * $feed_length / $feed_stages}]] x y
+  set net [add_clock_buffer clock_feed_$stage $trunk_buffer_master $x $y $net]
+  lappend trunk_nets [$net getName]
+  lappend trunk_cells clock_feed_$stage
+}
+puts [format "clock trunk: mux at (%.1f, %.1f), mux to root %.1f um in %d stages" $mux_x $mux_y $feed_length $feed_stages]
+
+# BRANCHES
+# A strong root buffer drives the first buffer of every branch beside it. Each branch has as many buffers as
+# its length needs, at even steps along its route, and ends in the tap's buffer. The branches therefore differ
+# in delay, and the tap balance below evens them out together with the trees.
+set root_net [add_clock_buffer clock_root $trunk_root_master $root_x $root_y $net]
+lappend trunk_nets [$root_net getName]
 lappend trunk_cells clock_root
 set tap_nets {}
+set branch_nets {}
 dict for {region tap} $taps {
   lassign [trunk_route $root_x $root_y {*}$tap] route length
+  set branch_stages [expr {max(1, int(ceil($length / $trunk_stage_max)))}]
   set net $root_net
   for {set stage 0} {$stage < $branch_stages} {incr stage} {
     lassign [route_stop $route [expr {$stage * $length / $branch_stages}]] x y
@@ -343,15 +355,15 @@ dict for {region tap} $taps {
     lappend trunk_nets [$net getName]
     lappend trunk_cells $name
   }
+  dict set branch_nets $region [$net getName]
   set tap_net [add_clock_buffer clock_tap_$region $trunk_buffer_master {*}$tap $net]
   lappend trunk_cells clock_tap_$region
   foreach iterm [dict get $region_sinks $region] {
     $iterm connect $tap_net
   }
   dict set tap_nets $region [$tap_net getName]
-  lappend trunk_stages [list $region $branch_stages clock_tap_$region [expr {$length / $branch_stages}]]
-  puts [format "clock trunk: tap %-7s at (%.1f, %.1f), %5d sinks, branch %.1f um" $region {*}$tap \
-    [llength [dict get $region_sinks $region]] $length]
+  puts [format "clock trunk: tap %-7s at (%.1f, %.1f), %5d sinks, branch %.1f um in %d stages" $region {*}$tap \
+    [llength [dict get $region_sinks $region]] $length $branch_stages]
 }
 
 # LAYERS AND RULE

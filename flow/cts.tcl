@@ -101,9 +101,16 @@ foreach clock [all_clocks] {
     }
   }
 }
+# The gates take the SLVT flavour of their cell, since in the RVT one a gate was the slowest stage of a gated
+# branch (33 ps at SS driving one buffer).
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    set fast_gate [[ord::get_db] findMaster [regsub {_(R|L)$} $master_name _SL]]
+    if {$fast_gate ne "NULL"} {
+      $inst swapMaster $fast_gate
+    }
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -219,45 +226,87 @@ proc tap_windows {} {
   return $windows
 }
 
+# DELAY CHAINS
+# A chain of count buffers from a net to one load, built anew at each call
+proc delay_chain {prefix master source_net load count x y} {
+  set block [ord::get_db_block]
+  $load disconnect
+  for {set index 0} {[set inst [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  set net $source_net
+  for {set index 0} {$index < $count} {incr index} {
+    set net [add_clock_buffer ${prefix}_$index $master $x $y $net]
+  }
+  $load connect $net
+}
+
 # TAP BALANCE
-# The trees below the taps differ by a level or two with the size of their regions. Buffers ahead of a tap's
-# buffer bring its latest register up to the latest of all taps, so that the skew is about that of the widest
-# region.
+# The trees below the taps end at different times, since they differ in depth and their branches in length.
+# Buffers between a branch and its tap bring each tap's latest register up to the latest of all, which leaves
+# the skew of the widest tap. The step of a buffer is measured after the first round and the chains are set
+# again, so that the balance holds to within one step.
 set balance_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set balance_step 15.0           ;# ps at SS of one balance buffer, estimate
+set balance_step 15.0           ;# ps at SS of one balance buffer, first estimate
 estimate_parasitics -placement
-set windows [tap_windows]
+set first_windows [tap_windows]
 set latest 0
-dict for {region window} $windows {
+dict for {region window} $first_windows {
   set latest [expr {max($latest, [lindex $window 2])}]
 }
-set balance_count 0
-dict for {region window} $windows {
+proc balance_tap {region count} {
+  global block tap_nets branch_nets balance_master
+  set tap [$block findInst clock_tap_$region]
+  lassign [$tap getLocation] x y
+  unset_dont_touch [get_cells clock_tap_$region]
+  delay_chain clock_balance_$region $balance_master [$block findNet [dict get $branch_nets $region]] \
+    [$tap findITerm A] $count [micron $x] [micron $y]
+  set_dont_touch [get_cells clock_tap_$region]
+}
+set balance_counts {}
+dict for {region window} $first_windows {
   lassign $window low mean high count
   set steps [expr {int(floor(($latest - $high) / $balance_step))}]
   puts [format "cts: tap %-7s %5d registers, late arrival %.1f to %.1f ps at SS, mean %.1f, %d balance buffers" \
     $region $count $low $high $mean $steps]
-  set tap [$block findInst clock_tap_$region]
-  unset_dont_touch [get_cells clock_tap_$region]
-  set tap_input [$tap findITerm A]
-  set net [$tap_input getNet]
-  lassign [$tap getLocation] x y
-  for {set step 0} {$step < $steps} {incr step} {
-    set net [add_clock_buffer clock_balance_${region}_$step $balance_master [micron $x] [micron $y] $net]
-    incr balance_count
-  }
-  $tap_input disconnect
-  $tap_input connect $net
-  set_dont_touch [get_cells clock_tap_$region]
+  balance_tap $region $steps
+  dict set balance_counts $region $steps
 }
-puts "cts: $balance_count balance buffers ahead of the taps"
-
-# SRAM CLOCK PINS ON THE TAPS
-# Each macro is clocked from the tap of its own channel through a driver beside its pin. Delay buffers at the
-# tap bring the pin to the early edge of the registers' window, since an early SRAM clock helps both the read
-# paths, which leave the macro 218 ps after its clock at SS, and the 50 ps hold of its inputs.
 detailed_placement
 estimate_parasitics -placement
+set balance_total 0
+dict for {region window} [tap_windows] {
+  set steps [dict get $balance_counts $region]
+  set step $balance_step
+  if {$steps > 0} {
+    set step [expr {max(5.0, ([lindex $window 2] - [lindex [dict get $first_windows $region] 2]) / $steps)}]
+  }
+  set steps [expr {max(0, $steps + int(floor(($latest - [lindex $window 2]) / $step)))}]
+  if {$steps != [dict get $balance_counts $region]} {
+    balance_tap $region $steps
+  }
+  puts [format "cts: tap %-7s %.1f ps a balance buffer, %d balance buffers" $region $step $steps]
+  incr balance_total $steps
+}
+detailed_placement
+estimate_parasitics -placement
+set low_all 1e9
+set high_all 0
+dict for {region window} [tap_windows] {
+  lassign $window low mean high count
+  set low_all [expr {min($low_all, $low)}]
+  set high_all [expr {max($high_all, $high)}]
+  puts [format "cts: tap %-7s balanced, %.1f to %.1f ps at SS, mean %.1f" $region $low $high $mean]
+}
+puts [format "cts: %d balance buffers, taps' registers %.1f to %.1f ps at SS" $balance_total $low_all $high_all]
+
+# SRAM CLOCK PINS
+# Each macro is clocked through a driver beside its pin from the branch of its own channel, ahead of the tap's
+# balance buffers. Delay buffers at the branch end bring the pin to the early edge of the registers' window,
+# since an early SRAM clock helps both the read paths, which leave the macro 218 ps after its clock at SS, and
+# the 50 ps hold of its inputs. The chain is set from the first measurement and set again with the measured step.
 set register_window [late_window [register_clock_pins [$core_root_net getName]]]
 set sram_target [expr {[lindex $register_window 0] + 5.0}]
 puts [format "cts: core registers %.1f to %.1f ps at SS, SRAM clock pins aimed at %.1f ps" \
@@ -269,35 +318,64 @@ foreach iterm $macro_clock_pins {
   set region [sink_region [micron $x] [micron $y]]
   set name sram_clock_driver_[llength $sram_drivers]
   set driver_net [add_clock_buffer $name $macro_driver_master {*}[nearest_legal [micron $x] [micron $y]] \
-    [$block findNet [dict get $tap_nets $region]]]
+    [$block findNet [dict get $branch_nets $region]]]
   $iterm connect $driver_net
   lappend sram_drivers [list $iterm $name $region]
 }
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  foreach entry $sram_drivers {
-    lassign $entry iterm name region
-    set macro [[$iterm getInst] getName]
-    set arrival [late_arrival $macro/clk slow]
-    set steps [expr {int(round(($sram_target - $arrival) / $balance_step))}]
-    puts [format "cts: %s/clk on tap %s, %.1f ps at SS, %d delay buffers added" $macro $region $arrival \
-      [expr {max(0, $steps)}]]
-    set driver_input [[$block findInst $name] findITerm A]
-    set net [$driver_input getNet]
-    lassign [[$block findInst clock_tap_$region] getLocation] x y
-    for {set step 0} {$step < $steps} {incr step} {
-      set net [add_clock_buffer sram_clock_delay_${round}_${name}_$step $balance_master [micron $x] [micron $y] $net]
-    }
-    $driver_input disconnect
-    $driver_input connect $net
+detailed_placement
+estimate_parasitics -placement
+set sram_bare {}
+set sram_counts {}
+foreach entry $sram_drivers {
+  lassign $entry iterm name region
+  set arrival [late_arrival [[$iterm getInst] getName]/clk slow]
+  set steps [expr {max(0, int(round(($sram_target - $arrival) / $balance_step)))}]
+  lassign [[$block findInst clock_tap_$region] getLocation] x y
+  delay_chain sram_clock_delay_$name $balance_master [$block findNet [dict get $branch_nets $region]] \
+    [[$block findInst $name] findITerm A] $steps [micron $x] [micron $y]
+  dict set sram_bare $name $arrival
+  dict set sram_counts $name $steps
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_drivers {
+  lassign $entry iterm name region
+  set bare [dict get $sram_bare $name]
+  set steps [dict get $sram_counts $name]
+  set step $balance_step
+  if {$steps > 0} {
+    set step [expr {max(5.0, ([late_arrival [[$iterm getInst] getName]/clk slow] - $bare) / $steps)}]
   }
+  set new_steps [expr {max(0, int(round(($sram_target - $bare) / $step)))}]
+  if {$new_steps != $steps} {
+    lassign [[$block findInst clock_tap_$region] getLocation] x y
+    delay_chain sram_clock_delay_$name $balance_master [$block findNet [dict get $branch_nets $region]] \
+      [[$block findInst $name] findITerm A] $new_steps [micron $x] [micron $y]
+  }
+  dict set sram_counts $name $new_steps
 }
 
 global_connect
 detailed_placement
-# The core clock's mux is kept from changes only now, since the scan clock's port buffer was put ahead of it.
-set_dont_touch [get_cells [concat {clock_port_buffer_* sram_clock_driver_* sram_clock_delay_* clock_balance_*} \
-  [list [$clock_mux getName]]]]
+estimate_parasitics -placement
+foreach entry $sram_drivers {
+  lassign $entry iterm name region
+  set macro [[$iterm getInst] getName]
+  puts [format "cts: %s/clk on branch %s, %.1f ps at SS without delay buffers, %d delay buffers, %.1f ps at SS" \
+    $macro $region [dict get $sram_bare $name] [dict get $sram_counts $name] [late_arrival $macro/clk slow]]
+}
+
+# Every cell placed by the script is fixed where it stands and kept from changes. The core clock's mux is kept
+# only now, since the scan clock's port buffer was put ahead of it.
+set hand_placed [concat [list [$clock_mux getName]] [lmap inst [$block getInsts] {
+  if {[regexp {^(clock_port_buffer|sram_clock_driver|sram_clock_delay|clock_balance)_} [$inst getName]]} {
+    $inst getName
+  } else continue
+}]]
+foreach name $hand_placed {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $hand_placed]
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean clock arrival at the registers once the tree stands, so the constraints
@@ -341,8 +419,8 @@ proc trunk_figures {names} {
   }
 }
 
-set feed_cells [lsearch -all -inline -regexp $trunk_cells {^clock_(port_buffer|feed)}]
-trunk_figures [concat $feed_cells [list [$clock_mux getName] clock_root]]
+set feed_cells [lsearch -all -inline -glob $trunk_cells clock_feed_*]
+trunk_figures [concat clock_port_buffer_core_clk [list [$clock_mux getName]] $feed_cells clock_root]
 dict for {region net} $tap_nets {
   set names [lsort -dictionary [lsearch -all -inline -glob $trunk_cells clock_trunk_${region}_*]]
   foreach inst [$block getInsts] {
