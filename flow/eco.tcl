@@ -13,6 +13,18 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $repo_dir/tools/pnr_hooks.tcl
 
+# CLOCK TRUNK LAYERS
+# The range of layers that keeps the trunk on M6 and M7 is a setting of the session, not of the database, so
+# it is set again here from the trunk's routing rule, which the database keeps.
+set trunk_nets [lmap net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { $net getName } else continue
+}]
+puts "clock trunk: [llength $trunk_nets] nets on M6 and M7"
+if {[llength $trunk_nets]} {
+  trunk_layers $trunk_nets M6 M7
+}
+
 # ECO ON THE ROUTED DESIGN
 # The last misses are repaired on extracted wires, and only the nets that the repair touches are routed again.
 # Shift mode runs first, for the hold of the crossings and the scan outputs, which functional mode does not
