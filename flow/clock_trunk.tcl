@@ -217,6 +217,49 @@ proc sink_region {x y} {
   return $best
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# Placement leaves some gates far from the registers behind them (a lane's payload gate at the west edge with
+# registers spread over 217 um to the east), and the tree behind such a gate took five levels. Each gate of
+# the core clock moves to the centre of its registers' bounding box, so that its tree reaches every register
+# in the shortest way. A gate whose centre lies in another region stays, since its wide tree would then be the
+# latest of the region that it joins (upper-tier channel 2 ended 30 ps later in a trial).
+set gate_reach_max 100.0       ;# um from a gate to its farthest register, above which the gate moves
+set moved_gates 0
+foreach iterm [$core_root_net getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [lrange [$load getAvgXY] 1 2] x y
+      lappend xs [micron $x]
+      lappend ys [micron $y]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  lassign [nearest_legal [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
+  lassign [lrange [$iterm getAvgXY] 1 2] gate_x gate_y
+  set gate_x [micron $gate_x]
+  set gate_y [micron $gate_y]
+  set reach 0.0
+  foreach register_x $xs register_y $ys {
+    set reach [expr {max($reach, abs($register_x - $gate_x) + abs($register_y - $gate_y))}]
+  }
+  if {$reach < $gate_reach_max || [sink_region $x $y] ne [sink_region $gate_x $gate_y]} {
+    continue
+  }
+  $gate setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  incr moved_gates
+}
+detailed_placement
+puts "clock trunk: $moved_gates clock gates moved to the centre of their registers"
+
 set region_sinks {}
 foreach iterm [$core_root_net getITerms] {
   if {![$iterm isInputSignal]} {
