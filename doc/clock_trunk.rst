@@ -2,34 +2,34 @@ Core clock trunk
 ================
 
 The ``core_clk`` tree is built in two parts. A trunk of long stages, placed by script, carries the clock from the
-port to one tap in each region of the floorplan. Below each tap the tree builder builds a leaf tree over that
-region's registers and clock gates. The SRAM clock pins hang on the tap of their own channel. The trunk replaces
-the tree builder's H-tree of runs 007 and 008, whose eleven levels wandered round the TSV keep-out and left 463.4 ps
-of insertion and 157.2 ps of skew at SS (run 008, sign-off extraction).
+pin through the clock mux to a root west of the keep-out, and from there to one tap in each region of the
+floorplan. Below each tap the tree builder builds a leaf tree over the region's registers and clock gates, and
+balances the branches behind the gates against the rest. The SRAM clock pins hang on the branch of their own
+channel. The trunk replaces the tree builder's H-tree of runs 007 and 008, whose eleven levels wandered round the
+TSV keep-out and left 463.4 ps of insertion and 157.2 ps of skew at SS (run 008, sign-off extraction).
 
-The figures come from the prototype on run 008's placed database. The root, the taps and the branches were
-printed by the tree stage with the trunk. The stage delays were read in a timing session that built the same
-trunk alone, before the trees below the taps and before legalization. Parasitics are estimated from placement,
-with clock wires priced at M5 and the trunk at M6 and M7. Figures are late arrivals, so they carry the 5% late
-derate of the constraints.
+Every figure in this note comes from the tree stage run on run 008's placed database, with the parasitics that
+the stage estimates from placement (clock wires priced at M5, the trunk at M6 and M7). Insertion and skew are those
+of the own clock check in functional mode, on the stage's views written before timing repair, as in the review.
+Tap windows, stage outputs and SRAM arrivals are those that the stage itself prints. Figures are late arrivals, so they carry the 5% late derate of the constraints. The attempts are listed at the end.
+The design as described is attempt 8 unless a section says otherwise.
 
-Root
-----
+Clock mux and root
+------------------
 
-The clock mux (the ``clock_mux`` instance of ``core_clk``) is moved from the west edge to the root. The
-specification's section Clock trees still keeps it next to the pin and has to follow once the flow adopts the trunk. The root is
-the legal point, on a 4 um grid over the core, whose longest route to any tap is shortest. A route has three
-straight legs, may cross the macros, and never enters the keep-out. A legal point lies outside the keep-out and
-the macros' halos.
+The clock mux stays next to the pin, as the specification's section Clock trees asks. The port drives one
+BUFx16f at the pin, which drives the mux beside it. The mux takes the SLVT flavour of its cell. A BUFx16f beside
+the mux drives the feed to the root, where a BUFx24 drives the first buffer of every branch.
 
-On run 008's placement the root lies at (212.1, 120.1) um, against the keep-out's east edge and 7 um above its
-south edge. The longest branch from there runs 271.1 um, to the tap of retry bank 0. The feed from the port to the
-root runs 262.7 um.
+The root is the legal point, on a 4 um grid, whose longest way from the pin to a tap is shortest. Among the points
+that tie, the one with the shortest longest branch is taken. A way has three straight legs, may cross the macros,
+and never enters the keep-out. On run 008's placement the root lies at (120.1, 112.1) um, 5 um west of the
+keep-out and 12 um above its south edge. The longest way from the pin runs 481.0 um, to the tap of retry bank 7,
+and the feed from the mux to the root runs 130.4 um in one stage.
 
-The port drives one buffer next to the pin. From there a feed of its own, with repeaters at even steps, runs to the
-mux under the keep-out's south edge. The mux takes the SLVT flavour of its cell, since in the RVT one it was the
-slowest stage of the trunk (68 ps at SS in a first trial). A BUFx24 beside the mux drives the first buffer of every
-branch.
+The prototype put the root at the middle of the taps, east of the keep-out, and took the clock 262.7 um east and
+then back west to the taps near the pin. Those taps, the west band and upper-tier channel 0, have the deepest
+trees, and they ended last.
 
 Taps
 ----
@@ -37,232 +37,450 @@ Taps
 Every clock pin on the mux's output belongs to one region, found from its location:
 
 - a bank channel, for pins below the middle of the gap between the lower tier and the keep-out, by the retry bank
-  above which they lie (the channel between the bank's two macros and the south band below it);
+  above which they lie;
 - an upper-tier channel, for pins above the upper tier's lower edge, by the gap between reorder banks around them.
   The gap over the keep-out is the column;
 - the west or east band otherwise, by the side of the keep-out's centre line.
 
 A band with more than 3,000 sinks is cut in two at the median of its sinks from west to east, so the east band has
-two taps. A tap stands at the centre of its region's sinks, on the middle line of a channel.
+two taps. A tap stands at the centre of its region's sinks, on the middle line of a channel. A sink here is a
+register clock pin or a clock gate on the mux's output. Two thirds of the domain's 29,690 registers sit behind the
+167 clock gates.
 
-.. list-table:: Taps on run 008's placement
+A branch has as many stages as its length needs at 140 um a stage, with its first buffer at the root. The
+branches therefore differ in delay, and the tap balance evens them out together with the trees.
+
+.. list-table:: Taps and branches on run 008's placement (attempt 8), late arrivals at SS
    :header-rows: 1
 
    * - Tap
-     - Region
-     - Location (um)
-     - Sinks
+     - Registers
      - Branch (um)
-   * - ``bank0`` to ``bank7``
-     - retry bank channels 0 to 7
-     - x of the channel's middle, y 34.0 to 56.8
-     - 103 to 255
-     - 92.8 to 271.1
-   * - ``west``
-     - band west of the keep-out
-     - (84.5, 136.4)
-     - 804
-     - 189.3
-   * - ``east0``, ``east1``
-     - band east of the keep-out, two halves
-     - (244.5, 134.1), (303.7, 137.0)
-     - 3,012 each
-     - 46.4, 108.6
+     - Stages
+     - Branch end (ps)
+     - Registers before the balance (ps)
+     - Balance buffers
+     - Registers after the balance (ps)
+   * - ``bank0``
+     - 339
+     - 171.1
+     - 2
+     - 195.9
+     - 351.1 to 354.4
+     - 4
+     - 408.1 to 411.5
+   * - ``bank1``
+     - 799
+     - 104.5
+     - 1
+     - 165.8
+     - 330.3 to 334.4
+     - 5
+     - 401.7 to 405.8
+   * - ``bank2``
+     - 1,402
+     - 66.2
+     - 1
+     - 164.8
+     - 339.5 to 348.2
+     - 4
+     - 396.6 to 405.3
+   * - ``bank3``
+     - 1,297
+     - 128.4
+     - 1
+     - 166.4
+     - 349.9 to 358.3
+     - 4
+     - 406.5 to 415.0
+   * - ``bank4``
+     - 1,295
+     - 176.8
+     - 2
+     - 194.6
+     - 370.8 to 377.6
+     - 2
+     - 399.0 to 405.8
+   * - ``bank5``
+     - 1,327
+     - 221.8
+     - 2
+     - 200.5
+     - 377.3 to 387.8
+     - 2
+     - 405.2 to 415.7
+   * - ``bank6``
+     - 1,019
+     - 279.3
+     - 2
+     - 205.3
+     - 376.8 to 383.0
+     - 2
+     - 404.5 to 410.7
+   * - ``bank7``
+     - 338
+     - 347.6
+     - 3
+     - 238.3
+     - 394.3 to 397.8
+     - 1
+     - 407.9 to 411.3
    * - ``column``
-     - above the keep-out, between reorder banks 2 and 3
-     - (184.1, 208.3)
-     - 1,798
-     - 116.2
-   * - ``upper0`` to ``upper2``
-     - channels between reorder banks 0 and 1, 4 and 5, 6 and 7
-     - (40.3, 217.0), (298.5, 184.3), (377.0, 183.2)
-     - 30 each
-     - 268.7, 150.6, 228.0
-
-A sink here is a register clock pin or a clock gate on the mux's output. Two thirds of the domain's 29,690
-registers sit behind the 167 clock gates, so a bank channel's tap has only about a hundred sinks, most of them
-gates, and an upper-tier channel's tap has 30 gates and nothing else.
+     - 3,841
+     - 160.4
+     - 2
+     - 194.3
+     - 386.4 to 402.1
+     - 1
+     - 400.1 to 415.8
+   * - ``east0``
+     - 3,136
+     - 175.8
+     - 2
+     - 195.4
+     - 347.0 to 358.9
+     - 4
+     - 403.9 to 415.8
+   * - ``east1``
+     - 4,995
+     - 237.7
+     - 2
+     - 202.3
+     - 395.6 to 419.4
+     - 0
+     - 395.6 to 419.4
+   * - ``upper0``
+     - 938
+     - 184.7
+     - 2
+     - 194.2
+     - 373.1 to 413.8
+     - 0
+     - 373.1 to 413.8
+   * - ``upper1``
+     - 938
+     - 261.2
+     - 2
+     - 205.0
+     - 399.3 to 404.0
+     - 1
+     - 412.5 to 417.2
+   * - ``upper2``
+     - 938
+     - 340.9
+     - 3
+     - 241.3
+     - 390.0 to 412.0
+     - 0
+     - 390.0 to 412.0
+   * - ``west``
+     - 7,088
+     - 61.1
+     - 1
+     - 164.4
+     - 392.9 to 417.3
+     - 0
+     - 392.9 to 417.3
 
 Trunk stages
 ------------
 
-Each branch has the same number of stages, so every tap is reached through the same cells. A stage drives at most
-140 um of wire, which sets two stages for the longest branch and two for the feed. Repeaters stand at even steps
-along the route. Where a step falls on a macro, the repeater moves along the route to the nearest legal point.
+Delays count from the output of the stage before, so each one holds the wire into the stage. The table follows
+the way to ``east1``, whose registers end last, as the stage reported it after the tap balance.
 
-The table gives the feed and the longest branch, to the tap of bank 0. Delays count from the output of the stage
-before, so each one holds the wire into the stage. They were read with the trunk alone built on run 008's
-placement, before the trees below the taps and before legalization.
-
-.. list-table:: Trunk stages, late arrivals with the 5% derate
+.. list-table:: Trunk stages to the east band's second tap (attempt 8), late arrivals
    :header-rows: 1
 
    * - Stage
      - Cell
      - Wire into it (um)
-     - Delay SS (ps)
-     - Delay FF (ps)
      - Output SS (ps)
      - Output FF (ps)
    * - port buffer
      - BUFx16f SLVT
      - 0
-     - 29.7
-     - 17.1
-     - 29.7
-     - 17.1
-   * - feed repeater
-     - BUFx16f SLVT
-     - 131.4
-     - 38.8
-     - 28.2
-     - 68.6
-     - 45.2
+     - 25.2
+     - 15.1
    * - clock mux
      - OA222x2 SLVT
-     - 132.0
-     - 56.7
-     - 40.3
-     - 125.2
-     - 85.5
+     - 3.9
+     - 64.8
+     - 40.4
+   * - feed buffer
+     - BUFx16f SLVT
+     - 0.9
+     - 89.7
+     - 55.3
    * - root buffer
      - BUFx24 SLVT
-     - 0.8
-     - 32.6
-     - 21.0
-     - 157.9
-     - 106.6
+     - 128.3
+     - 136.8
+     - 89.8
    * - branch stage 1
      - BUFx16f SLVT
-     - 0.2
-     - 28.5
-     - 19.3
-     - 186.3
-     - 125.8
+     - 2.9
+     - 166.0
+     - 109.5
    * - branch stage 2
      - BUFx16f SLVT
-     - 123.6
-     - 37.6
-     - 26.8
-     - 223.9
-     - 152.7
-   * - tap input
-     - 
-     - 147.6
-     - 14.5
-     - 14.1
-     - 238.4
-     - 166.8
+     - 117.9
+     - 202.3
+     - 135.5
+   * - tap buffer
+     - BUFx16f SLVT
+     - 118.7
+     - 235.3
+     - 160.1
 
-A stage of 130 um costs about 38 ps at SS, of which 10 to 15 ps is wire. The clock mux is still the slowest stage.
-The tap buffer's own delay depends on the tree below it, which that session did not build.
+Ahead of the root the clock spends 136.8 ps at SS, of which the mux takes 39.6 ps although it drives one buffer
+beside it. A stage of about 120 um costs 33 to 36 ps at SS. The farthest tap, ``bank7``, is reached at 238.3 ps
+by its third stage.
 
-The derate adds 5% to every late arrival and takes 5% off every early one. Between registers on two different
-taps the path from the port to the root is common and its derate cancels. The branch and the tree below the tap,
-about 80 ps and 100 ps at SS, are not common, so a hold check between two taps sees about 18 ps more skew than
-the late arrivals show.
-
-Branch balance
---------------
-
-Every branch has the root buffer, two BUFx16f stages and the tap's BUFx16f, so the branches differ only in their
-wire. The branches round the keep-out run 46 to 271 um:
-
-- Banks 0 to 3 are reached down the keep-out's east edge and then west at the tap's height, over the lower tier's
-  macros. The west band is reached along the keep-out's south edge.
-- Banks 4 to 7, the east band and the upper-tier channels 1 and 2 are reached east along the middle band and then
-  down or up their channel.
-- The column and upper-tier channel 0 are reached up the keep-out's east edge. The wire to channel 0 then crosses
-  reorder banks 1 and 2 on M6 and M7.
-
-With the trunk alone the tap inputs arrive between 204.6 ps (``east0``) and 238.4 ps (``bank0``) at SS, and between
-139.6 and 166.8 ps at FF. That 34 ps at SS and 27 ps at FF is the wire that the short branches lack. The trees below the taps add a
-larger difference, since they range from a few gates to 3,000 sinks. Once they are built, each tap is measured and
-buffers (BUFx12f, about 15 ps each at SS) are put ahead of its buffer until its latest register is within one step
-of the latest register of all taps. The steps are counted down, so no tap ends later than the latest one.
+Where an even step falls on a macro, the repeater moves along the route to the nearest legal point, and a stage
+can then drive more than 140 um. In attempt 6 the third stage to ``upper2`` drove 170.9 um for that reason (T8
+in the review). The stage does not check the rule.
 
 Trees below the taps
 --------------------
 
-The tree builder is given the tap nets, the output net of every clock gate and the mux outputs of the other clocks
-(``-clk_nets``). It then leaves the trunk alone. A gated net that is not listed would get no tree.
+The tree builder is called twice. The first call builds a tree on the output net of every clock gate. The second
+builds the tap nets and the mux outputs of the other clocks, and counts the time behind each gate when it
+balances, so it drives the gates from a higher level or pads their way in, and a gated register ends with the
+registers that the tap drives directly. A single call over all these nets built each gated net alone, and a
+tap's registers then spanned 117 to 201 ps with the gated ones at the late end (review, T1). With two calls the
+taps span 3.3 to 40.7 ps (attempt 8). The lane trees are built the same way and return to run 008's figures,
+with 3.5 to 13.1 ps of skew and 253.2 to 289.1 ps of insertion at SS.
 
 The trees keep the stage's settings: SLVT BUFx8, BUFx12f and BUFx16f, 40 ps of skew within a tree and 75 ps of
-slew at the sinks. The builder balances each listed net on its own, so a gated branch is not balanced against the
-registers that its gate's tap drives directly. The tap balance above evens out the taps, but not the registers of
-one tap.
+slew at the sinks. The clock gates take the SLVT flavour of their cell (ICGx2) before the trees are built.
+
+The deepest trees are those of gated groups whose registers placement has spread far from their gate. A lane's
+payload gates drive 32 registers each, spread over up to 217 um (lane 0's gates stand at x = 42 um, their
+registers run to x = 252 um). The builder took four or five levels behind such a gate, 97 to 126 ps, and these
+registers were the latest of the west band and of ``east1`` (attempt 3).
+
+A core clock gate whose farthest register lies 100 um or more from it is therefore moved to the centre of its
+registers' bounding box before the regions are found, and then legalized. A gate whose centre lies in another
+region stays, since its wide tree would then set the time of the region that it joins. On run 008's placement 33
+of the 167 gates move. Moving every gate that stays in its region (125 gates, attempt 6) also moved the reorder
+latch gates of ``upper2`` away from its tap, and that tap then ended 15 ps later. With the 100 um rule the
+latest registers of ``east1`` end 14.8 ps earlier and those of the column 9.5 ps earlier than without a move
+(attempt 3). ``east0`` and ``bank5``, which take moved gates, end 27.9 and 8.3 ps later, still ahead of the
+latest tap.
+
+Tap balance
+-----------
+
+Buffers (BUFx12f) between a branch end and its tap bring each tap's latest register up to the latest of all taps.
+Since buffers can only add delay, this gives the lowest insertion for a skew of the widest tap's window, and no
+other target does better on both. The first round assumes 15 ps a buffer. The stage then measures every tap again,
+takes the step that each chain gave (13.2 to 14.3 ps at SS), and sets each chain anew, adding or removing
+buffers. The stage prints both edges of every tap's window after the balance.
 
 SRAM clock pins
 ---------------
 
-Each macro's clock pin is driven by a BUFx12f beside the pin, whose input hangs on the tap of the macro's own
-channel. Reorder banks 2 and 3, whose pins face the column, hang on the column's tap. Delay buffers at the tap bring the pin to 5 ps after the earliest register of the domain. We chose the
-early edge of the window for two reasons:
+Each macro's clock pin is driven by a BUFx12f beside the pin, whose input hangs on the branch end of the macro's
+own channel, ahead of the tap's balance buffers. Reorder banks 2 and 3, whose pins face the column, hang on the
+column's branch. Delay buffers at the branch end bring the pin to 5 ps after the earliest register of the domain,
+at the early edge of the registers' window. The chain is set from a first measurement and set again with the
+step that it gave.
+
+We chose the early edge of the window for two reasons:
 
 - The read data leaves a macro 218 ps after its clock at SS, and goes to registers clocked anywhere in the
   window. Every picosecond earlier at the macro is setup slack on the read paths.
 - The SRAM inputs need about 50 ps of hold. Their data is launched by the bank registers, which are clocked later
   than the macro at this edge, so the hold that the macro's clock gains saves hold buffers at the pins.
 
-The write paths into the macros lose the same amount of setup, but they are short, since the bank registers stand
-in a strip along the macro pins. The window that the prototype reaches is not yet known (see the results).
+Without delay buffers the pins arrive at 197.1 to 297.2 ps at SS. With 5 to 12 delay buffers each they land at
+371.1 to 385.4 ps, against the target of 378.1 ps and a registers' window of 373.1 to 419.4 ps (attempt 8). The
+step of about 14 ps leaves a pin up to 7 ps off the target, so the earliest pins lie 2.0 ps ahead of the window.
+
+Port registers
+--------------
+
+The port budgets count from the mean arrival at the core clock's registers, and the port registers of
+``tx_data`` and the flit links must lie within 30 ps of it. With the taps balanced, the farthest of the 708 lies
+11.6 ps after the mean of 408.5 ps at SS and 10.6 ps after the mean of 273.7 ps at FF (attempt 8). The stage
+reports this and does not fail on it.
 
 Layers and routing rule
 -----------------------
 
 The trunk nets, from the port buffer to the taps, get a non-default rule of double width and double spacing on M6
-and M7, and are kept to M6 and M7 by the place-and-route tool's own net setting (a hook in the tool folder). The
-leaf trees keep the tree builder's rules on M4 to M7.
+and M7, and are kept to M6 and M7 by the place-and-route tool's own net setting (a hook in the tool folder). That
+setting belongs to the session, while the rule is saved with the database, so the route and ECO stages set the
+range again on every net that has the trunk's rule. The leaf trees keep the tree builder's rules on M4 to M7.
 
-Prototype results
------------------
+The trunk's cells are placed FIRM once legalized. The clock mux, the port buffers, the balance buffers, the SRAM
+drivers and their delay buffers are placed FIRM after the stage's last legalization before repair, and every one
+is kept from changes.
 
-The run 008 figures are the own clock check on sign-off's extraction of the final layout, as recorded for that run,
-and the same check on run 008's tree stage database with the parasitics that the tree stage estimates from
-placement. The second pair is the one to compare with the prototype.
+Insertion budget
+----------------
 
-.. list-table:: core_clk in func mode, late arrivals, SRAM pins counted
+The specification allows 380 ps of insertion at SS. Attempt 8 ends at 421.9 ps, and the way to the latest
+register of its latest tap (``g_lane[5].u_rx_lane.g_payload_word[6].data[2]`` on ``east1``, behind one of
+lane 5's payload gates) adds up as follows. The figures are the early arrivals of that way at SS, as the capture
+side of a setup check sees them, so the late insertion is about 10% higher.
+
+.. list-table:: Way to the latest register of east1 (attempt 8), early arrivals at SS
    :header-rows: 1
 
-   * - Layout and parasitics
-     - Insertion SS (ps)
-     - Skew SS (ps)
-     - Insertion FF (ps)
-     - Skew FF (ps)
-   * - run 008 final layout, sign-off extraction
-     - 463.4
-     - 157.2
-     - not recorded
-     - 71.6
-   * - run 008 tree stage, placement estimate
-     - 501.2
-     - 115.1
-     - 426.3
-     - 162.8
+   * - Part
+     - Delay (ps)
+   * - pin, port buffer, mux and feed buffer
+     - 71.4
+   * - feed wire and root buffer
+     - 40.8
+   * - two branch stages
+     - 56.9
+   * - tap buffer
+     - 29.1
+   * - tree to the gate (three buffers)
+     - 75.9
+   * - gate
+     - 30.5
+   * - gated tree (two buffers)
+     - 51.4
+   * - total
+     - 356.0
 
-The whole tree stage with the trunk has not yet run to its end on run 008's placement. A first attempt built the
-trunk and the trees below the taps (255 nets in 57 s) and then stopped, because the stage's clean-up of the port
-nets tried to move the trunk's port buffer, which is kept from changes. The second attempt stopped in the same way
-on the clock mux, when the scan clock's port buffer was put ahead of it, and the third on the tap buffer of bank 0,
-when the first balance buffer was put ahead of it. All three are mended. The insertion, skew, SRAM window, hold
-cells and slack of the whole stage are therefore not yet known.
+The tap balance does not set the insertion, since ``east1``, the latest tap before the balance, gets no balance
+buffer and the others are brought up to it. To meet 380 ps the latest registers have to end about 42 ps earlier
+at SS, some 38 ps of early arrival on this way. Of the 356.0 ps the trunk up to the tap takes 198.2 ps, and the
+rest is a tree of 4,995 registers whose gated groups are spread, so the limit asks for both a shorter
+trunk to the far taps (fewer stages, or a mux that costs less than 30 ps) and shallower trees behind the gates,
+for instance gates copied next to each part of a spread group.
 
-The third attempt measured one tap before it stopped. The 339 registers behind the tap of bank 0 arrive at 334.4
-to 464.3 ps at SS, 425.0 ps on average. That is 130 ps of spread within one tap and 84 ps over the limit of
-380 ps, so the trunk as built does not meet the specification's section Clock trees. The spread comes from the
-registers behind the bank's clock gates, whose trees the builder does not balance against the gates' tap.
+Attempts
+--------
 
-From the trunk alone the tap input of bank 0 arrives at 238.4 ps at SS, so the tap buffer and the tree below it
-take 96 to 226 ps there. The two slowest parts of the trunk are the clock mux (56.7 ps) and the 262.7 um feed
-under the keep-out, and the trees behind the clock gates are the slowest part below the taps.
+Every attempt ran the tree stage on run 008's placement in one of the shared layout slots. Attempt 0 is the
+prototype as reviewed. Its figures before repair are the review's, and its hold cells and setup WNS come from a
+whole run of the same script. Hold cells and setup WNS are those at the end of the whole stage, after setup and
+hold repair. Lane skew is the range over the eight ``rx_clk`` lanes.
+
+.. list-table:: Tree stage attempts, own clock check before repair
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - core_clk SS insertion / skew (ps)
+     - core_clk FF insertion / skew (ps)
+     - Lane skew SS, FF (ps)
+     - SRAM pins and registers, late at SS (ps)
+     - Hold cells
+     - Setup WNS SS (ps)
+   * - 0
+     - prototype: trunk from a root east of the keep-out, one builder call over every gated net
+     - 535.4 / 204.7
+     - 356.3 / 132.4
+     - 81.1 to 104.3, 46.7 to 60.7
+     - 334.7 to 402.4 against 335.4 to 536.2
+     - 24,132
+     - -51.1
+   * - 1
+     - gated nets built first, then the taps and lane roots, so that the gates are balanced
+     - 482.9 / 56.2
+     - 328.1 / 45.2
+     - 2.9 to 17.3, 9.6 to 20.6
+     - up to 445.2 against 431.3 to 486.9
+     - not run
+     - not run
+   * - 2
+     - as 1, with SLVT clock gates
+     - 475.1 / 54.3
+     - 327.3 / 42.2
+     - 3.2 to 13.1, 2.6 to 16.0
+     - not kept
+     - not run
+     - not run
+   * - 3
+     - as 2, with the mux at the pin, the root at the shortest way from the pin, branch stages by length,
+       the tap balance measured and set again, SRAM drivers on the branch ends
+     - 438.0 / 53.2
+     - 301.0 / 42.4
+     - 3.4 to 13.1, 2.5 to 16.0
+     - 386.2 to 399.4 against 386.7 to 434.2
+     - 14,468
+     - met
+   * - 4
+     - as 3, without the root buffer (a BUFx24 as the feed's last stage)
+     - 438.6 / 53.2
+     - 313.7 / 42.3
+     - 2.6 to 16.0 (both corners)
+     - about as 3
+     - 19,906
+     - -6.8
+   * - 5
+     - as 3, with every core clock gate moved to the centre of its registers
+     - 447.5 / 52.9
+     - 308.8 / 44.0
+     - 2.8 to 16.2, 5.8 to 19.3
+     - 396.0 to 411.3 against 398.1 to 441.9
+     - 8,967
+     - met
+   * - 6
+     - as 3, with the gates moved whose centre stays in their region (125)
+     - 429.6 / 51.1
+     - 299.2 / 45.6
+     - 3.2 to 12.0, 2.6 to 14.2
+     - 380.9 to 395.1 against 383.2 to 427.0
+     - 14,738
+     - met
+   * - 7
+     - as 6, with BUFx24 trunk stages of up to 180 um
+     - 446.9 / 44.3
+     - 317.0 / 44.3
+     - 3.2 to 12.0, 2.4 to 14.2
+     - 404.1 to 417.1 against 404.9 to 441.8
+     - 15,020
+     - met
+   * - 8
+     - as 6, moving only the gates whose farthest register lies 100 um or more away (33)
+     - 421.9 / 52.3
+     - 291.4 / 41.3
+     - 3.5 to 13.1, 2.5 to 16.0
+     - 371.1 to 385.4 against 373.1 to 419.4
+     - 13,347
+     - met
+
+Notes on the attempts:
+
+- Attempt 1 fixed the skew and the lanes at once, which shows that the spread of attempt 0 came from building
+  the gated nets and the taps apart. Its insertion then stood at the gated tail.
+- The gates' SLVT cell (attempt 2) gained 7.8 ps at SS. The builder's option that lets it copy clock gates was
+  tried with it and made no copy, so it is not used.
+- Attempt 3 took 45 ps off the insertion, mostly at the west band and upper-tier channel 0, which no longer wait
+  for the clock to come back from the east. Repair then met setup at both corners and needed 40% fewer hold cells
+  than attempt 0. Of its hold cells 256 pad SRAM inputs and 1,804 the RX input registers, where attempt 0 had 25
+  and none.
+- The root buffer of attempt 3 costs no time that its removal saves (attempt 4), since its delay is that of the
+  feed's wire and the 15 branch inputs, which the feed's last stage then drives instead.
+- Moving every gate (attempt 5) took 49 and 55 ps off the latest registers of ``east1`` and the west band, but
+  moved 192 registers onto upper-tier channel 2, which then ended 30 ps later and set the insertion. Attempt 6
+  keeps each gate in its region, and attempt 8 moves only the gates that are far from their registers.
+- Stronger and longer trunk stages (attempt 7) made the west band and upper-tier channel 0 end 23 and 34 ps later
+  than in attempt 6. The cause was not traced.
+- Hold cell counts vary between runs of nearly the same tree (attempts 3 and 4, 14,468 and 19,906), so one run
+  of each is not a measure of a change.
+
+Commands: each attempt is the branch's tree stage script on run 008's placed database (``PNR_DIR`` on the
+attempt's own folder, through the shared layout slots), with the stage's DEF and placement-estimated SPEF
+written before setup repair, and then the own clock check (``scripts/clock_report.tcl``) at SS and FF in
+functional mode on those views. Attempts 1 and 2 stopped after the views.
 
 Not checked
 -----------
 
-- The trunk has not been routed. The double-width rule, the M6 and M7 range and the wire over the macros are
-  only in the estimate, which prices the trunk by its layers. Whether the routing hook's layer setting reaches the
-  route stage from the saved database was not checked.
-- In shift mode ``scan_clk`` now reaches the core clock's mux 210 um farther from its port. The delay lines of the
-  scan clock stage were not run on the prototype, and shift mode was not checked.
-- The tap balance and the SRAM delay buffers use one assumed step (15 ps at SS) and one round of measurement each.
-- Sign-off's clock check, the slew at TT and the routed figures do not exist for the trunk yet.
+- The insertion is over the specification's 380 ps at SS in every attempt, so the route stage was not run and the
+  trunk has not been routed. The route and ECO stages set the trunk's layers again, but a routed trunk's length,
+  layers and arrivals were not read.
+- Shift mode was not checked. ``scan_clk`` reaches the core clock's mux near the pins again, as in run 008,
+  but the scan clock stage and shift-mode timing were not run on these attempts.
+- The SRAM input hold slack by bank was not reported. Hold cells are counted by endpoint only.
+- The clock-pin slew at TT and sign-off's clocks check were not run. The stage still does not fail when a tap's
+  window is wider than the tree skew or when a port register lies more than 30 ps from the mean.
+- Attempts 1 and 2 ran only to the figures before repair.
