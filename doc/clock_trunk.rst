@@ -311,7 +311,8 @@ Layers and routing rule
 The trunk nets, from the port buffer to the taps, get a non-default rule of double width and double spacing on M6
 and M7, and are kept to M6 and M7 by the place-and-route tool's own net setting (a hook in the tool folder). That
 setting belongs to the session, while the rule is saved with the database, so the route and ECO stages set the
-range again on every net that has the trunk's rule. The leaf trees keep the tree builder's rules on M4 to M7.
+range again on every net that has the trunk's rule. On attempt 8's saved database those lines find the 32 trunk
+nets by their rule. The leaf trees keep the tree builder's rules on M4 to M7.
 
 The trunk's cells are placed FIRM once legalized. The clock mux, the port buffers, the balance buffers, the SRAM
 drivers and their delay buffers are placed FIRM after the stage's last legalization before repair, and every one
@@ -446,6 +447,22 @@ hold repair. Lane skew is the range over the eight ``rx_clk`` lanes.
      - 371.1 to 385.4 against 373.1 to 419.4
      - 13,347
      - met
+   * - 9
+     - as 8, with every clock gate at the x4 size
+     - 430.2 / 42.7
+     - 300.7 / 43.2
+     - 2.3 to 6.4, 2.7 to 7.3
+     - 388.9 to 400.8 against 390.1 to 427.5
+     - 14,348
+     - -7.6
+   * - 10
+     - as 8, with the x4 size for the gates of more than 64 registers
+     - 425.3 / 40.7
+     - 290.9 / 35.1
+     - 3.2 to 14.1, 2.6 to 17.0
+     - 386.0 to 399.6 against 388.0 to 421.5
+     - 14,092
+     - met
 
 Notes on the attempts:
 
@@ -464,6 +481,12 @@ Notes on the attempts:
   keeps each gate in its region, and attempt 8 moves only the gates that are far from their registers.
 - Stronger and longer trunk stages (attempt 7) made the west band and upper-tier channel 0 end 23 and 34 ps later
   than in attempt 6. The cause was not traced.
+- The x4 gates (attempt 9) made the upper-tier channels end 12 to 46 ps earlier and narrowed the lanes to
+  7.3 ps of skew, but the east band's second tap, whose latest registers sit behind the lanes' 32-register
+  payload gates, ended 8 ps later and set the insertion.
+- With the x4 size only on the large gates (attempt 10) the upper-tier channels keep their gain and the skew
+  falls to 40.7 ps at SS and 35.1 ps at FF, while the insertion is 3.4 ps above attempt 8. The flow keeps
+  attempt 8, since insertion is the limit that fails, and attempt 10 is the better tree once it is met.
 - Hold cell counts vary between runs of nearly the same tree (attempts 3 and 4, 14,468 and 19,906), so one run
   of each is not a measure of a change.
 
