@@ -492,7 +492,7 @@ Notes on the attempts:
 
 Commands: each attempt is the branch's tree stage script on run 008's placed database (``PNR_DIR`` on the
 attempt's own folder, through the shared layout slots), with the stage's DEF and placement-estimated SPEF
-written before setup repair, and then the own clock check (``scripts/clock_report.tcl``) at SS and FF in
+written before setup repair, and then the own clock check at SS and FF in
 functional mode on those views. Attempts 1 and 2 stopped after the views.
 
 Not checked
