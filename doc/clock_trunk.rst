@@ -358,10 +358,9 @@ for instance gates copied next to each part of a spread group.
 Attempts
 --------
 
-Every attempt ran the tree stage on run 008's placement in one of the shared layout slots. Attempt 0 is the
-prototype as reviewed. Its figures before repair are the review's, and its hold cells and setup WNS come from a
-whole run of the same script. Hold cells and setup WNS are those at the end of the whole stage, after setup and
-hold repair. Lane skew is the range over the eight ``rx_clk`` lanes.
+Every attempt ran the tree stage on run 008's placement. Attempt 0 is the prototype as reviewed. Its figures
+before repair are the review's, and its hold cells and setup WNS come from a whole run of the same script. Hold
+cells and setup WNS are those at the end of the whole stage, after setup and hold repair. Lane skew is the range over the eight ``rx_clk`` lanes.
 
 .. list-table:: Tree stage attempts, own clock check before repair
    :header-rows: 1
@@ -491,9 +490,8 @@ Notes on the attempts:
   of each is not a measure of a change.
 
 Commands: each attempt is the branch's tree stage script on run 008's placed database (``PNR_DIR`` on the
-attempt's own folder, through the shared layout slots), with the stage's DEF and placement-estimated SPEF
-written before setup repair, and then the own clock check at SS and FF in
-functional mode on those views. Attempts 1 and 2 stopped after the views.
+attempt's own folder), with the stage's DEF and placement-estimated SPEF written before setup repair, and then
+the own clock check at SS and FF in functional mode on those views. Attempts 1 and 2 stopped after the views.
 
 Not checked
 -----------
