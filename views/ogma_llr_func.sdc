@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {g_lane[6].u_rx_lane.g_payload_word[1].data[31]$_DFF_P_/CLK} ;# 373.9, 290.8, 247.6
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[5].data[1]$_DFF_P_/CLK} ;# 211.7, 164.5, 140.2
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[3].data[30]$_DFF_P_/CLK} ;# 197.3, 152.0, 128.1
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[2].data[1]$_DFF_P_/CLK} ;# 204.5, 157.7, 132.8
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[7].data[4]$_DFF_P_/CLK} ;# 238.5, 185.2, 157.1
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[28]$_DFF_P_/CLK} ;# 221.8, 169.5, 142.2
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[12]$_DFF_P_/CLK} ;# 217.3, 167.2, 141.0
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[4].data[6]$_DFF_P_/CLK} ;# 201.8, 154.5, 129.5
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[1].data[2]$_DFF_P_/CLK} ;# 220.8, 170.9, 145.0
-set mean_arrival_pin(pclk) {u_csr_apb.hold_addr[5]$_DFFE_PP_/CLK} ;# 112.7, 85.4, 71.4
+set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[14].payload[108]$_DFF_P_/CLK} ;# 373.7, 290.7, 247.5
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[5].data[16]$_DFF_P_/CLK} ;# 205.9, 159.3, 135.4
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[3].data[30]$_DFF_P_/CLK} ;# 198.0, 152.5, 128.5
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[6].data[0]$_DFF_P_/CLK} ;# 203.4, 156.8, 131.9
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[7].data[4]$_DFF_P_/CLK} ;# 244.4, 190.2, 161.6
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[17]$_DFF_P_/CLK} ;# 221.9, 169.4, 142.0
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[3]$_DFF_P_/CLK} ;# 215.7, 165.9, 139.9
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[4].data[2]$_DFF_P_/CLK} ;# 202.6, 155.1, 130.0
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[6].data[27]$_DFF_P_/CLK} ;# 221.4, 171.3, 145.2
+set mean_arrival_pin(pclk) {u_csr_apb.prdata[15]$_DFFE_PP_/CLK} ;# 112.6, 85.3, 71.4
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS

@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports {core_clk pclk rx_clk[*]}]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(scan_clk) {u_tx_striper.g_entry[3].payload[71]$_DFF_P_/CLK} ;# 447.8, 342.0, 285.7
+set mean_arrival_pin(scan_clk) {u_tx_striper.g_entry[7].payload[29]$_DFF_P_/CLK} ;# 449.0, 342.8, 286.1
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
