@@ -12,7 +12,10 @@ The trunk is not yet in the flow. Attempt 8 meets the skew limit at SS and FF (5
 lanes within theirs, but its insertion at SS is 421.9 ps against 380 ps, and it has not been routed. It is kept
 as a trial: ``flow/trials/clock_trunk.tcl`` with ``flow/trials/clock_trunk_cts.patch`` for the tree stage (copy
 the script into ``flow/`` and apply the patch). The route and ECO stages already keep any trunk net on M6 and M7
-from its routing rule, and do nothing when there is none.
+from its routing rule, and do nothing when there is none. A run of attempt 8 on from the tree stage stopped in
+the scan clock stage, which puts its delay line on the clock mux's scan_clk input, because the trunk keeps the mux
+from changes (ODB-0370 on ``_128598_``). The trunk must leave the mux's scan_clk pin free, or build that line
+itself, before it can be routed.
 
 Every figure in this note comes from the tree stage run on run 008's placed database, with the parasitics that
 the stage estimates from placement (clock wires priced at M5, the trunk at M6 and M7). Insertion and skew are those
