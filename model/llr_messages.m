@@ -20,6 +20,10 @@ const
   INIT_ORDER: 0;          -- 1: proposed rules 3, 5 and 7, newer sessions win; 2: rule 5 only;
                           -- 3: incarnation handshake
   COUNT_RESETS: 1;        -- 0: a core reset leaves the incarnation as it was (broken)
+  FULL_RESETS: 0;         -- presetn with a core reset of one end, as at its power-up
+  FAR_RESET: 1;           -- 1: the far end's core is reset with each full reset; 0: it runs on (broken)
+  PRESETS: 0;             -- presetn alone
+  PRESET_KEEPS: 1;        -- 0: presetn alone clears the incarnation that the next core reset steps (broken)
   ECHO_CHECK: 1;          -- 0: an INIT opens its lane whatever it echoes (broken)
   DELIVERY: 1;            -- 0: leave out the delivery check
 
@@ -30,8 +34,9 @@ type
   slot_t: 0..SLOTS-1;
   block_t: 0..BLOCKS-1;
   bit_t: 0..BLOCK-1;
-  session_t: 0..15;
+  session_t: 0..25;
   incarnation_t: 0..15;
+  epoch_t: 0..RESETS+2*FULL_RESETS+1;
   count_t: 0..MAX_GIVE;
   index_t: 0..MAX_GIVE-1;
   kind_t: enum { DATA, REPLAY, CONTROL, INIT };
@@ -55,6 +60,7 @@ type
     incarnation: incarnation_t;           -- INIT, the sender's own
     echo: incarnation_t;                  -- INIT, the receiver's as the sender recorded it
     echo_valid: boolean;                  -- INIT, the sender has recorded one
+    epoch: epoch_t;                       -- INIT, CONTROL, ghost: the sender's resets so far
     drain_missing: boolean;               -- CONTROL, proposed
     drained: count_t;                     -- CONTROL, ghost: flits its builder delivered in the session
     overtaken: boolean;                   -- ghost: a later flit of another lane arrived first
@@ -72,8 +78,11 @@ type
 
     -- incarnation handshake
     incarnation: incarnation_t;           -- kept through a core reset
+    stored: incarnation_t;                -- the register that the next core reset steps
     peer_known: boolean;
     peer_incarnation: incarnation_t;
+    epoch: epoch_t;                       -- ghost: resets of this end so far
+    peer_epoch: epoch_t;                  -- ghost: the far end's, as recorded
 
     -- sender
     tx_next: seq_t;
@@ -103,6 +112,8 @@ var
   channel: array [engine_t] of array [lane_t] of queue_t;  -- channel[e][l] is sent by e on lane l
   faults_left: 0..FAULTS;
   resets_left: 0..RESETS;
+  full_resets_left: 0..FULL_RESETS;
+  presets_left: 0..PRESETS;
 
 -- ARITHMETIC
 function wrap(value: -3*SEQ..3*SEQ): seq_t;
@@ -208,8 +219,14 @@ begin
   for k: 0..DEPTH-1 do
     if k < channel[e][l].count then
       if channel[e][l].entry[k].kind = INIT & channel[e][l].entry[k].session = engine[e].session then
-        if INIT_ORDER != 3 | channel[e][l].entry[k].incarnation = engine[e].incarnation then
+        if INIT_ORDER != 3 then
           return true;
+        end;
+        alias f: channel[e][l].entry[k] do
+          if f.incarnation = engine[e].incarnation & f.epoch = engine[e].epoch
+             & f.echo_valid = engine[e].peer_known & f.echo = engine[e].peer_incarnation then
+            return true;
+          end;
         end;
       end;
     end;
@@ -363,8 +380,37 @@ begin
   close_lanes(e);
   engine[e].peer_known := false;
   engine[e].peer_incarnation := 0;
+  engine[e].peer_epoch := 0;
+  if INIT_ORDER = 3 then
+    engine[e].epoch := engine[e].epoch + 1;
+  end;
   if INIT_ORDER = 3 & COUNT_RESETS = 1 then
-    engine[e].incarnation := (engine[e].incarnation + 1) % 16;
+    engine[e].stored := (engine[e].stored + 1) % 16;
+  end;
+  engine[e].incarnation := engine[e].stored;
+end;
+
+-- presetn with the core reset clears the register, to the value it has after
+-- power-up
+procedure full_reset(e: engine_t);
+begin
+  core_reset(e);
+  engine[e].stored := 0;
+  engine[e].incarnation := 0;
+end;
+
+-- Flits that a later flit of another lane has overtaken are dropped on the
+-- way to an end that is reset.
+procedure drop_overtaken(e: engine_t);
+begin
+  for l: lane_t do
+    for k := DEPTH - 1 to 0 by -1 do
+      if k < channel[1 - e][l].count then
+        if channel[1 - e][l].entry[k].overtaken then
+          drop(1 - e, l, k);
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -421,12 +467,12 @@ begin
 end;
 
 -- INCARNATION HANDSHAKE
--- The ghost checks and the CONTROL test compare session numbers, so each
--- pair of incarnations (A's, B's) is given a number of its own. A CONTROL
--- in the block carries both incarnations instead.
-function pair_code(e: engine_t; own: incarnation_t; peer: incarnation_t): session_t;
-var a: incarnation_t;
-var b: incarnation_t;
+-- The ghost checks compare session numbers, so each pair of lives (the
+-- resets of A and of B so far) is given a number of its own. The protocol
+-- itself compares only incarnations, which a full reset can repeat.
+function pair_code(e: engine_t; own: epoch_t; peer: epoch_t): session_t;
+var a: epoch_t;
+var b: epoch_t;
 begin
   if e = 0 then
     a := own;
@@ -435,16 +481,33 @@ begin
     a := peer;
     b := own;
   end;
-  assert a < 4 & b < 3 "incarnation beyond the model's session numbers";
-  return 1 + a + 4 * b;
+  assert a < 5 & b < 5 "reset beyond the model's session numbers";
+  return 1 + a + 5 * b;
 end;
 
-procedure record_peer(e: engine_t; x: incarnation_t);
+procedure record_peer(e: engine_t; x: incarnation_t; life: epoch_t);
 begin
   alias E: engine[e] do
     E.peer_known := true;
     E.peer_incarnation := x;
-    E.session := pair_code(e, E.incarnation, x);
+    E.peer_epoch := life;
+    E.session := pair_code(e, E.epoch, life);
+  end;
+end;
+
+-- After a full reset an incarnation can come back, so the record may have been
+-- taken from an INIT of an earlier life of the far end. While no lane is open
+-- nothing has been taken under the record, and the lane opens in the life of
+-- its INIT. Once a lane is open, a lane of another life would mix the two.
+procedure open_lane(e: engine_t; l: lane_t; f: flit_t);
+begin
+  alias E: engine[e] do
+    if f.epoch != E.peer_epoch then
+      assert forall m: lane_t do !E.lane_open[m] end "opened a lane of another life of the far end";
+      E.peer_epoch := f.epoch;
+      E.session := pair_code(e, E.epoch, f.epoch);
+    end;
+    E.lane_open[l] := true;
   end;
 end;
 
@@ -455,14 +518,14 @@ begin
     heard := ECHO_CHECK = 0 | (f.echo_valid & f.echo = E.incarnation);
     if !E.peer_known then
       assert E.given = 0 & E.delivered = 0 "recorded a peer with a window in use";
-      record_peer(e, f.incarnation);
-      if heard then E.lane_open[l] := true; end;
+      record_peer(e, f.incarnation, f.epoch);
+      if heard then open_lane(e, l, f); end;
     elsif f.incarnation = E.peer_incarnation then
-      if heard then E.lane_open[l] := true; end;
+      if heard & !E.lane_open[l] then open_lane(e, l, f); end;
     elsif newer(f.incarnation, E.peer_incarnation) then
       new_session(e, 0);
-      record_peer(e, f.incarnation);
-      if heard then E.lane_open[l] := true; end;
+      record_peer(e, f.incarnation, f.epoch);
+      if heard then open_lane(e, l, f); end;
     else
       -- older incarnation, stale
     end;
@@ -470,12 +533,22 @@ begin
 end;
 
 -- CONTROL RECEIVED
+-- With the handshake a CONTROL carries both incarnations, and they are compared
+-- with ours. The session number it carries is then only the ghost of its pair.
+function control_fits(e: engine_t; f: flit_t): boolean;
+begin
+  if INIT_ORDER != 3 then
+    return f.session = engine[e].session;
+  end;
+  return engine[e].peer_known & f.incarnation = engine[e].peer_incarnation & f.echo = engine[e].incarnation;
+end;
+
 procedure take_control(e: engine_t; l: lane_t; f: flit_t);
 var acked: seq_t;
 var n: seq_t;
 begin
   alias E: engine[e] do
-    if E.lane_open[l] & f.session = E.session then
+    if E.lane_open[l] & control_fits(e, f) then
       acked := wrap(f.cum_ack + 1);
       if distance(E.base, acked) <= distance(E.base, E.tx_next) then
         assert E.given - distance(acked, E.tx_next) = f.drained "acknowledged a number the peer has not drained";
@@ -580,6 +653,12 @@ begin
     f.highest := E.highest;
     f.lane_open := E.lane_open;
     f.session := E.session;
+    if INIT_ORDER = 3 then
+      f.incarnation := E.incarnation;
+      f.echo := E.peer_incarnation;
+      f.echo_valid := true;
+      f.epoch := E.epoch;
+    end;
     f.drain_missing := DRAIN_MISSING = 1 & !E.received[slot_of(E.drain)];
     f.drained := E.delivered;
   end;
@@ -593,10 +672,11 @@ var f: flit_t;
 var saved: array [block_t] of boolean;
 begin
   p := 1 - e;
-  if engine[e].session = 0 | engine[e].session != engine[p].session then return false; end;
+  if engine[e].session = 0 then return false; end;
   saved := engine[e].nak_pending;
   build_control(e, f);
   engine[e].nak_pending := saved;
+  if !control_fits(p, f) then return false; end;
   if engine[p].lane_confirmed != f.lane_open then return true; end;
   if engine[p].base != wrap(f.cum_ack + 1) then return true; end;
   if engine[p].peer_highest != f.highest then return true; end;
@@ -636,7 +716,7 @@ end;
 -- given has been delivered.
 function complete(): boolean;
 begin
-  return faults_left = 0 & resets_left = 0
+  return faults_left = 0 & resets_left = 0 & full_resets_left = 0 & presets_left = 0
     & engine[0].session != 0 & engine[0].session = engine[1].session
     & forall e: engine_t do
         engine[e].given = give_limit(e) & engine[1 - e].delivered = give_limit(e)
@@ -663,9 +743,12 @@ startstate
 begin
   for e: engine_t do
     -- the power-up reset counts nothing
-    engine[e].incarnation := 0;
+    engine[e].stored := 0;
+    engine[e].epoch := 0;
     core_reset(e);
+    engine[e].stored := 0;
     engine[e].incarnation := 0;
+    engine[e].epoch := 0;
     for l: lane_t do
       channel[e][l].count := 0;
       undefine channel[e][l].entry;
@@ -673,7 +756,7 @@ begin
     if RUNNING = 1 then
       engine[e].session := 1;
       if INIT_ORDER = 3 then
-        record_peer(e, 0);
+        record_peer(e, 0, 0);
       end;
       for l: lane_t do
         engine[e].lane_open[l] := true;
@@ -683,6 +766,8 @@ begin
   end;
   faults_left := FAULTS;
   resets_left := RESETS;
+  full_resets_left := FULL_RESETS;
+  presets_left := PRESETS;
 end;
 
 ruleset e: engine_t do
@@ -767,17 +852,40 @@ ruleset e: engine_t do
     resets_left > 0
   ==>
   begin
-    for l: lane_t do
-      for k := DEPTH - 1 to 0 by -1 do
-        if k < channel[1 - e][l].count then
-          if channel[1 - e][l].entry[k].overtaken then
-            drop(1 - e, l, k);
-          end;
-        end;
-      end;
-    end;
+    drop_overtaken(e);
     core_reset(e);
     resets_left := resets_left - 1;
+  end;
+
+  -- The far end's core reset is asserted while this end is in reset and
+  -- released once every flit this end sent before its reset has arrived, so
+  -- those flits are dropped. Both ends are released together here. A release
+  -- of either end first acts as a loss of the INIT flits that the other end
+  -- drops while it is still in reset.
+  rule "full reset"
+    full_resets_left > 0
+  ==>
+  begin
+    drop_overtaken(e);
+    if FAR_RESET = 1 then
+      for l: lane_t do
+        channel[e][l].count := 0;
+        undefine channel[e][l].entry;
+      end;
+      core_reset(1 - e);
+    end;
+    full_reset(e);
+    full_resets_left := full_resets_left - 1;
+  end;
+
+  rule "presetn alone"
+    presets_left > 0
+  ==>
+  begin
+    if PRESET_KEEPS = 0 then
+      engine[e].stored := 0;
+    end;
+    presets_left := presets_left - 1;
   end;
 
   ruleset l: lane_t do
@@ -806,6 +914,7 @@ ruleset e: engine_t do
         f.incarnation := engine[e].incarnation;
         f.echo := engine[e].peer_incarnation;
         f.echo_valid := engine[e].peer_known;
+        f.epoch := engine[e].epoch;
       end;
       push(e, l, f);
     end;
@@ -861,11 +970,13 @@ ruleset e: engine_t do
 end;
 
 rule "faults stop"
-  faults_left > 0 | resets_left > 0
+  faults_left > 0 | resets_left > 0 | full_resets_left > 0 | presets_left > 0
 ==>
 begin
   faults_left := 0;
   resets_left := 0;
+  full_resets_left := 0;
+  presets_left := 0;
 end;
 
 -- Keeps the finished state from counting as stuck.
