@@ -201,12 +201,12 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        reset (the run holds the far end's receive lanes in reset across it); without that loss the far end starts
        session 2 and the run passes. Listed miss.
 
-       A fix that keeps every flop reset is on the branches h-m2 (RTL) and h-m2tb (testbench), not merged. The
+       A fix that keeps every flop reset is on the branch m2-incarnation (RTL and testbench), not merged. The
        incarnation sits in the CSR unit on core_clk, steps at every core reset and clears only while presetn and
        core_rst_n are asserted together; a full reset of one end needs a core reset of the far end released after
        the old flits have arrived. The message model holds with one and two core resets and a full reset of either
        end (runs messages_power_up, messages_power_up_fresh, messages_power_up_two), and the variants without the
-       far-end reset or with a register that presetn alone clears fail. On the branches the sign-off bench passes
+       far-end reset or with a register that presetn alone clears fail. On that branch the sign-off bench passes
        9 of 9 runs with oldsession among them. Placement of that RTL missed setup by 37.3 ps at SS, against the
        specification's bar of 33 ps, on a reorder-buffer read path that detours about 550 um through buffers, so the
        fix waits for the placement to close.

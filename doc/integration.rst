@@ -210,7 +210,8 @@ The resets are asynchronous at their pins. Inside the block each reaches its syn
 176.4 ps to spare at SS.
 
 In shift mode every port is timed against ``scan_clk`` with 4.0 ns outside the block. Setup has 176.4 ps of slack at
-SS. Hold misses by 5.4 ps at SS from ``scan_in[24]`` and by 3.2 ps at FF inside a receive lane (see Open items).
+SS. In run 008 hold missed by 5.4 ps at SS from ``scan_in[24]`` and by 3.2 ps at FF inside a receive lane; in run
+009 both are met, and one APB crossing misses by 0.8 ps at FF (see Open items).
 
 The specification asks that the port registers of ``tx_data`` and of the flit links sit within 30 ps of the mean
 arrival. Run 008's clock check did not measure that window for the port registers alone, so the slacks above are
@@ -246,8 +247,11 @@ cell delays, so glitch power is left out.
 The supply pins are on the M9 straps, 46 pin shapes for VDD and 47 for VSS. Sign-off's static IR drop from those
 pins, with ideal supplies there, is as follows:
 
-- VDD: 2.24% (15.7 mV) at (35.7, 201.2) um, within the specification's 2.5%.
-- VSS: 2.90% (20.3 mV) at a clock leaf buffer at (36.5, 200.9) um, which misses 2.5%.
+- VDD: 1.70% (11.9 mV) at a clock leaf buffer at (189.8, 250.8) um, within the specification's 2.5%.
+- VSS: 1.77% (12.4 mV) at a clock buffer at (129.1, 188.5) um, within 2.5%.
+
+These are run 009's figures, with the row end straps of the grid. Run 008 dropped 2.24% on VDD and 2.90% on VSS.
+Run 009's power at the workload is 301.4 mW; the table gives run 008's breakdown.
 
 The chip's grid above the M9 pins adds its own drop, so the chip's budget must allow for both levels.
 
@@ -421,16 +425,15 @@ Open items
 
 Every item below stands in sign-off's pending list with its figure.
 
-- ``core_clk`` tree: insertion 463.4 ps at SS against 380 ps, and skew 157.2 ps at SS and 71.7 ps at FF with the
-  SRAM clock pins against 60 ps (own clock check).
-- Static IR drop on VSS: 2.90% against 2.5% (sign-off's ir check). VDD passes at 2.24%.
-- Hold in shift mode: -5.4 ps at SS from ``scan_in[24]`` into the first flop of the ``pclk`` chain, and -3.2 ps at
-  FF on an elastic-buffer read in lane 3. Both need a hold cell added on the routed design.
-- Clock-pin slew at TT: 70.6 ps on 11 of 32,389 register clock pins against 60 ps in run 007. It has not been judged
-  on run 008.
+- ``core_clk`` tree: insertion 461.6 ps at SS against 380 ps, and skew 155.3 ps at SS and 67.6 ps at FF with the
+  SRAM clock pins against 60 ps (own clock check, run 009).
+- Hold in shift mode at FF: -0.8 ps on one APB crossing into ``core_clk`` (run 009, sign-off's slack check). Run
+  008's two shift-mode misses are met in run 009, and its static drop now passes (1.70% on VDD, 1.77% on VSS).
+- Clock-pin slew at TT: 70.6 ps on 11 of 32,389 register clock pins against 60 ps in run 007. Sign-off's clocks
+  check has not judged it on runs 008 and 009.
+- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.3 to 21.3 ps
+  worse than flat timing on run 009, against 5 ps allowed (own view check, see Checks of the views).
 
-- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.5 to 21.6 ps
-  worse than flat timing, against 5 ps allowed (own view check, see Checks of the views).
-
-Not yet run on run 008's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's clocks,
-corners, sdc, constrained, exceptions and goals checks. Sign-off's DRC drew 227 of the die's 1,134 windows.
+Not yet run on run 009's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's clocks
+check. The whole run of make signoff on run 008's layout passed corners before the memory limit stopped it.
+Sign-off's DRC drew 227 of the die's 1,134 windows.

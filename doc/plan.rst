@@ -1003,7 +1003,12 @@ Power grid
   strap saw 19 mV of drop (run 007), most of it in the single-cut M2 to M5 via stack and the 18 nm rails. Straps
   every 2.7 um cut that to 8.8 mV on the same placement, but in the first layout of run 008 they left 42 routing
   markers in the channels between the upper tier's macros, so the grid keeps 5.4 um. Run 008 then dropped 2.24% on
-  VDD and 2.90% on VSS, again at clock leaf buffers at a row end, and the drop stays open.
+  VDD and 2.90% on VSS, again at clock leaf buffers at a row end.
+- Row end straps. An in-between M5 strap pair, at half the pitch, stands over every row that ends more than half a
+  pitch past the last strap of its net, and only there (31 pieces, 2,510 um of M5 on run 009). They are drawn in a
+  grid stage after the clock trees, which draws the whole grid again, because drawn before placement they changed
+  the placement and the tree stage's hold padding enough to crowd the channel between reorder banks 0 and 1. Run
+  009 drops 1.70% on VDD and 1.77% on VSS.
 - M8 straps (east-west) and M9 straps (north-south), 1.6 um wide with a strap of each net every 10.8 um, carry
   the supply across the block. M8 joins M5 by via stacks through M6 and M7 of two cut rows, which leave the M6
   tracks under the M8 straps open. The block's supply pins are the M9 straps.

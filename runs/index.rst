@@ -94,6 +94,16 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0
      - 21,423
+   * - `009 <009_row_end_straps_and_shift_eco.rst>`_
+     - RTL b0b2588, flow 2b653c9 (run 008's placement and trees); whole make signoff of 9851138 on run 008's layout
+     - grid stage, route, ECO, GDS; sign-off in groups (FAIL on shift FF hold, in pending); the whole run stopped
+       by the memory limit
+     - +14.3 (sign-off, SS)
+     - 0
+     - -0.8 (sign-off, shift FF; pending)
+     - 0
+     - 0
+     - 20,777
 
 Hold cells by class
 -------------------
@@ -118,3 +128,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,165
      - 7,152
      - 3,626
+   * - 009
+     - 8,925
+     - 2,497 (reorder bank 6: 1,096)
+     - 1,824
+     - 2,945
+     - 1,659
