@@ -124,9 +124,6 @@ rx_clk and pclk tree pass. The core_clk tree fails as in run 008, and the view c
 (``signoff/pending``).
 
 The ECO's timer read the shift-mode crossing at FF as met with 3 ps in hand, where sign-off reads -0.8 ps, and the
-SRAM write data pins end at 0.0 ps. The ECO now keeps 6 ps (commit e599f8a). Run 009b repeats the ECO with it on
-run 009's routed database: 1,234 and 24 cells added, 0 markers; its slack group had not finished when this record
-was written.
-
-Not run on run 009: a whole sign-off, sign-off's clocks check, and the checks after it. Review case M2's fix is on
-a branch and not in this run (see the design review table).
+SRAM write data pins end at 0.0 ps. Run 009b repeats the ECO with 6 ps in hand on run 009's routed database (flow
+of commit e599f8a, in ``/var/cache/ogma-r009b``): 1,234 and 24 cells added, 0 markers. Its slack group had not
+finished when this record was written, so the flow keeps 3 ps and gives run 009's layout.
