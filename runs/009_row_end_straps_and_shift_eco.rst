@@ -67,9 +67,16 @@ new grid stage, routing, the ECO, finish and the GDS merge ran in ``/var/cache/o
 ``--only`` groups.
 
 Sign-off's groups on run 009 (``/var/cache/ogma-r009/so-a`` to ``so-c``): routing (6 of 6, 2,736 s), lvs,
-grid, placement, macros and power pass. The ir group's only miss is its pending row, under which nothing fails any
-more. The slack figures below are the worst of sign-off's timing reports of the slack group, whose audit had not
-ended when this record was written.
+drc (3 of 3), grid, placement, macros, power, electrical (13 of 13, worst slew 0.279 ns at SS) and parasitics pass.
+The ir group's only miss is its pending row, under which nothing fails any more, and the slack check passed 41 of
+43 items:
+
+::
+
+    fail pending/hold/shift/SS: nothing fails under the pending row ogma_llr:slack:hold/shift/SS: remove the row
+    fail hold/shift/FF: -0.000826 ns (at least 0), u_csr_apb.hold_write$_DFFE_PP_/QN to
+      u_csr_apb.access_write$_DFFE_PP_/D; 1 of 68898 endpoints miss, by 0.000826 ns in all
+    figures: period_ns=0.66667 setup_slack_ns=0.014287 hold_slack_ns=-0.000826
 
 ::
 
