@@ -103,16 +103,18 @@ At power-up we expect the chip to do the following:
 - Start ``core_clk``, ``pclk`` and every lane clock, with all three resets asserted.
 - Hold each reset for its minimum length once its clocks run. If the PHY cannot yet give a lane clock, keep that
   lane's ``rx_rst_n[i]`` asserted and release it 16 cycles after the clock starts.
-- Release the resets in any order. DATA starts only once every lane has been opened in both directions, so a lane
-  held in reset holds up the link.
+- Release the resets in any order. An engine numbers DATA only once the far end has opened every lane of its
+  receive direction, so a receive lane held in reset holds up the far end's DATA.
 
 The same rule holds for a lane clock that stops later: its ``rx_rst_n[i]`` must be asserted with any core reset and
 held for 16 cycles after the clock restarts.
 
 A core reset of one engine makes both engines start a new session. The reset engine loses the flits it held, and the
 other engine drops its unacknowledged flits and counts them in its INIT_DROPS. Some of those may already have been
-delivered, so the protocol layers must treat them as possibly lost. An APB access that is waiting when the core reset
-arrives, or that starts during it, waits and is then carried out once on the reset register values.
+delivered, so the protocol layers must treat them as possibly lost. An APB access that completes within 4 ``pclk``
+cycles of the core reset's assertion may carry the result of before the reset, and a write is then undone by it. Any
+other access that is waiting when the reset arrives, or that starts during it, waits and is then carried out once on
+the reset register values.
 
 
 Flit links after a core reset

@@ -234,7 +234,7 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
      - CONTROL_PERIOD
      - RW
      - timer default
-     - [15:0] longest time between CONTROL flits in core cycles
+     - [15:0] control period in core cycles
    * - 0x010
      - LINK_STATUS
      - RO
@@ -438,6 +438,7 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - 0, transfers dropped
      - an access in the first cycle after the reset completes normally
 
-The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. An APB access waiting at a core
-reset is carried out once after it, on the reset register values. An access cut by ``presetn`` is carried out once
-or not at all.
+The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. An APB access that completes within 4
+``pclk`` cycles of a core reset's assertion may carry the result of before the reset, and a write is then undone by it.
+Any other access waiting at a core reset, or starting during it, is carried out once after it, on the reset register
+values. An access cut by ``presetn`` is carried out once or not at all.

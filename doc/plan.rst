@@ -141,9 +141,9 @@ Each receive lane has two states in its ``rx_clk``, HUNT and ALIGNED. A lane res
   Payload and CRC can take any value, the skip word's included.
 - Skip words are never written to the elastic buffer. Each buffered word carries a tag that marks word 0.
 
-Four bad flits in a row on a lane put it back in HUNT, and a good flit clears the count. The count is kept in
-``core_clk`` and the request reaches the lane's ``rx_clk`` side as a toggle through a synchronizer. The lane
-enters HUNT at its next word 0 position, so the flit in progress is completed first.
+Four bad flits in a row on a lane put it back in HUNT, and a good flit clears the count. The count starts again at
+the hunt request. It is kept in ``core_clk`` and the request reaches the lane's ``rx_clk`` side as a toggle through
+a synchronizer. The lane enters HUNT at its next word 0 position, so the flit in progress is completed first.
 
 The core side assembles the flit from the tagged words. A word 0 that arrives before word 7 of the flit in progress
 means that words were lost at a full elastic buffer. The cut flit is then reported as bad, and the new word 0
@@ -240,8 +240,8 @@ CONTROL flits
 -------------
 
 A CONTROL is requested by each new NAK event, when the drain pointer has moved by ACK_STEP or more since the last
-CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed since the last CONTROL while a
-session is set. A CONTROL is also requested while any NAK-pending block remains, so that the pending blocks go out
+CONTROL, when ``lane_open`` changes, and CONTROL_PERIOD cycles after the last CONTROL was built while a session is
+set. A CONTROL is also requested while any NAK-pending block remains, so that the pending blocks go out
 one per CONTROL, back to back. A request holds until a CONTROL is built, and requests merge.
 
 At the build, nak_base is the first NAK-pending block at or after the drain pointer's block, and that block's flag is
@@ -366,7 +366,8 @@ Timers and limits
    * - control period
      - CONTROL_PERIOD
      - 768 cycles
-     - requests a CONTROL when this many cycles have passed since the last CONTROL while a session is set
+     - requests a CONTROL this many cycles after the last one was built, while a session is set. An idle link sends
+       one every CONTROL_PERIOD + 1 cycles, and at most one every 3 cycles
    * - replay timeout
      - REPLAY_TIMEOUT
      - 1024 cycles
@@ -724,9 +725,11 @@ the counters clear. Every lane sends skip words during the reset and INIT(0) aft
 link_in credits. The far end then starts a new session with us by the rules of Link start and sessions.
 
 The receive side of each lane holds its buffer empty and drops its words once the reset has crossed into its
-``rx_clk``. The ``pclk`` side of the APB crossing holds ``pready`` low. An APB access that is waiting when the reset
-arrives, or that starts during it, waits and is then carried out once on the reset register values, whether or not
-the core side had seen it before the reset.
+``rx_clk``. The ``pclk`` side of the APB crossing holds ``pready`` low. An access that completes within 4 ``pclk``
+cycles of the assertion may carry the result of before the reset, and a write is then undone by it. The ``pclk`` side
+sees the reset only through its synchronizer, so an access whose acknowledge had already crossed completes there.
+Any other access that is waiting when the reset arrives, or that starts during it, waits and is then carried out once
+on the reset register values, whether or not the core side had seen it before the reset.
 
 Receive lane reset alone
 ------------------------
