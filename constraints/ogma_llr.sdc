@@ -12,6 +12,7 @@ set_timing_derate -late 1.05 -net_delay
 foreach macro {fakeram_256x128 fakeram7_256x256} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
