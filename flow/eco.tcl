@@ -164,9 +164,10 @@ set before [llength [[ord::get_db_block] getInsts]]
 # round therefore frees scan_en and test_mode, which have no budget in this mode, and releases the scan enable
 # tree, so that the slew repair sees and buffers them on the extracted wires. scan_clk stays held, since it is a
 # clock. The repair keeps 10% of each slew limit in hand.
-# Both modes keep 3 ps of hold in hand. With the budgets taken on extracted wires, this timer reads the two ends
-# that sign-off missed on run 008's layout about 7 ps worse than sign-off does.
-set hold_margin 3
+# Both modes keep 6 ps of hold in hand. With the budgets taken on extracted wires, this timer read the two ends that
+# sign-off missed on run 008's layout about 7 ps worse than sign-off, but on run 009's layout it read a pclk to
+# core_clk crossing in shift mode at FF 3.8 ps better (sign-off: -0.8 ps with 3 ps in hand).
+set hold_margin 6
 set slew_margin 0
 if {$mode eq "func"} {
   set block [ord::get_db_block]
