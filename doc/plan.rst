@@ -708,8 +708,10 @@ pin.
   ``rx_clk[i]`` (the receive side of lane ``i``), ``presetn`` into ``core_clk`` (the core side of the APB crossing)
   and ``core_rst_n`` into ``pclk`` (the ``pclk`` side of the APB crossing).
 - Lane ``i``'s elastic buffer keeps both pointers cleared while either side is in reset, its own or the other
-  side's as synchronized. The APB crossing keeps both toggles and the held address and data cleared, with ``pready``
-  low, while ``presetn`` or the synchronized core reset is active.
+  side's as synchronized. The APB crossing keeps both toggles and the held address and write data cleared, with
+  ``pready`` low, while ``presetn`` or the synchronized core reset is active. The held read data and error are
+  cleared by ``presetn`` alone and keep their values through a core reset, because the ``pclk`` side can still
+  complete a transfer on an acknowledge given before the reset reaches it.
 
 A port never accepts a transfer while the logic behind it is in reset. Every output port shows its reset value
 within 4 cycles of its own clock after the assertion of any reset that reaches it. The values are listed in

@@ -440,10 +440,20 @@ module csr_apb #(
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
       acknowledge_toggle <= 1'b0;
-      held_rdata <= '0;
-      held_error <= 1'b0;
     end else if (access_valid) begin
       acknowledge_toggle <= request_seen;
+    end
+  end
+
+  // The pclk side sees a core reset only through its synchronizer, so it can still complete a
+  // transfer on an acknowledge given before the reset. The read data and error therefore keep
+  // their values through a core reset until the next access replaces them, and only the APB
+  // reset clears them.
+  always_ff @(posedge core_clk) begin
+    if (!preset_in_core_n) begin
+      held_rdata <= '0;
+      held_error <= 1'b0;
+    end else if (access_valid && !core_clear) begin
       held_rdata <= access_write ? 32'd0 : read_value;
       held_error <= read_error;
     end

@@ -49,7 +49,7 @@ reason = "APB request held from its toggle until the acknowledge, taken on the s
 scheme = "qualified"
 from = ["u_csr_apb.held_rdata", "u_csr_apb.held_error"]
 to = ["u_csr_apb.prdata", "u_csr_apb.pslverr"]
-reason = "APB read data and error held from the acknowledge toggle until the next request, taken on the synchronized acknowledge"
+reason = "APB read data and error held from the acknowledge toggle until the next request, a core reset included, taken on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
