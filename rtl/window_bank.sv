@@ -90,13 +90,16 @@ module window_bank #(
   end
 
   // FLAGS
+  // A replay flag set in the cycle of its clear stays set, so a NAK that lands with the picker's
+  // clear replays the number again. Numbering never meets a NAK's set, which is masked to the
+  // send window.
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
       occupied_q <= '0;
       replay_q <= '0;
     end else begin
       occupied_q <= (occupied_q | occupy_set) & ~head_hit;
-      replay_q <= (replay_q | replay_set) & ~replay_clear;
+      replay_q <= (replay_q & ~replay_clear) | replay_set;
     end
   end
 

@@ -210,6 +210,7 @@ module wm_replay_picker #(
 
   // READ
   logic in_base_block;
+  logic read_whole;
   logic [63:0] keep;
   logic slow_issue;
   logic slow_drop;
@@ -217,6 +218,11 @@ module wm_replay_picker #(
 
   assign read_group = block_q;
   assign in_base_block = block_q == base_block;
+
+  // A set reaches the banks the cycle after group_valid, and a NAK that meets the clear of the
+  // entry left out below flags it again. A read that may have missed either never excludes the
+  // base's block, which would otherwise stay out until the base moves or another set arrives.
+  assign read_whole = !group_valid && !set_prev_q && !cleared_q;
 
   // an entry numbered in the read cycle, or issued but not yet cleared, is left out
   always_comb begin
@@ -342,7 +348,7 @@ module wm_replay_picker #(
             state_q <= PICK_CHECK;
           end else begin
             state_q <= PICK_SEARCH;
-            if (!low_q && in_base_block && !base_moved && !group_valid) begin
+            if (!low_q && in_base_block && !base_moved && read_whole) begin
               exclude_q <= 1'b1;
             end
           end
