@@ -5,6 +5,7 @@ module reorder_buffer #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,     // only enables the checks
   input  logic                 flush,
   input  logic [LANES-1:0]     lane_valid,
   input  logic [12*LANES-1:0]  lane_seq,
@@ -324,9 +325,10 @@ module reorder_buffer #(
   end
 
   // CHECKS
-  // A lane latch is never reloaded while its flit still waits for the bank.
+  // A lane latch is never reloaded while its flit still waits for the bank. test_mode holds rst_n inactive
+  // while the flops shift, so the checks also wait for functional mode.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert ((lane_valid & request & ~granted) == '0);
       assert ((lane_accept & pending) == '0);
       assert ((read_held & (read_held - 8'd1)) == 8'd0);

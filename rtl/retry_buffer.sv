@@ -3,6 +3,7 @@ module retry_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,         // only enables the checks
   input  logic         flush,
   input  logic         wr_valid,
   input  logic [11:0]  wr_seq,
@@ -64,7 +65,7 @@ module retry_buffer (
 
     // The request register holds one read; reads come at least 4 cycles apart
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && !test_mode) begin
         assert (!(read_wait && read_hit && write_hit));
       end
     end
@@ -166,8 +167,9 @@ module retry_buffer (
   assign rd_data_payload = read_gather[223:0];
 
   // CHECKS
+  // test_mode holds rst_n inactive while the flops shift, so the checks also wait for functional mode.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert ((read_valid & (read_valid - 8'd1)) == 8'd0);
     end
   end

@@ -6,6 +6,7 @@ module tx_lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,         // only enables the checks
   input  logic         flush,
   input  logic         data_offer,        // early: the striper points at this lane and has a flit
   input  logic         data_load,         // numbered DATA flit for this lane
@@ -283,8 +284,9 @@ module tx_lane #(
   end
 
   // CHECKS
+  // test_mode holds rst_n inactive while the flops shift, so the checks also wait for functional mode.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(data_load && (data_count == 2'd2)));
       assert (!(data_load && !data_offer));
       assert (!(replay_load && replay_full && !take_replay));

@@ -5,6 +5,7 @@ module tx_striper #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                test_mode,      // only enables the checks
   input  logic                flush,
   input  logic                link_in_valid,
   input  logic [223:0]        link_in_data,
@@ -241,6 +242,7 @@ module tx_striper #(
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .flush            (flush),
       .data_offer       (data_offer && (next_lane == 3'(lane))),
       .data_load        (number_take && (next_lane == 3'(lane))),
@@ -262,8 +264,9 @@ module tx_striper #(
   end
 
   // CHECKS
+  // test_mode holds rst_n inactive while the flops shift, so the checks also wait for functional mode.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(queue_push && (queued == 4'(QUEUE_ENTRIES)) && !queue_pop));
     end
   end
