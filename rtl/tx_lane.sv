@@ -18,9 +18,10 @@ module tx_lane #(
   input  logic [223:0] replay_payload,
   output logic         replay_hold_full,
   input  logic         control_valid,
+  input  logic         control_turn,      // this lane has not sent a CONTROL in the current round
   input  logic         control_grant,     // this lane takes the pending CONTROL flit
   input  logic [223:0] control_payload,
-  output logic         control_ready,     // at a flit boundary with no skip due
+  output logic         control_ready,     // at a flit boundary with no skip due, in its turn
   input  logic         init_owed,
   input  logic [3:0]   session,
   output logic [31:0]  tx_data
@@ -129,6 +130,7 @@ module tx_lane #(
 
   // ARBITRATION AT A FLIT BOUNDARY
   logic       busy;                           // words 1 to 7 of a flit are going out
+  logic       boundary;
   logic [2:0] word_index;
   logic [6:0] flits_since_skip;
   logic       skip_due;                       // registered: flits_since_skip has reached 127
@@ -136,12 +138,13 @@ module tx_lane #(
   logic       take_init;
   logic       load_flit;
 
-  assign control_ready = !busy && !skip_due;
+  assign boundary = !busy && !skip_due;
+  assign control_ready = boundary && control_turn;
 
   assign take_control = control_ready && control_grant;
-  assign take_init = control_ready && !control_grant && init_owed;
-  assign take_replay = control_ready && !control_grant && !init_owed && replay_full && !flush;
-  assign take_data = control_ready && !control_grant && !init_owed && !replay_full && data_available;
+  assign take_init = boundary && !control_grant && init_owed;
+  assign take_replay = boundary && !control_grant && !init_owed && replay_full && !flush;
+  assign take_data = boundary && !control_grant && !init_owed && !replay_full && data_available;
   assign load_flit = take_control || take_init || take_replay || take_data;
 
   // NEXT FLIT

@@ -196,9 +196,26 @@ module tx_striper #(
   assign wr_payload = head_payload;
 
   // CONTROL FLIT GRANT
-  // The lowest lane at a boundary takes it.
+  // The lanes take CONTROL flits in turn, so that no lane falls behind the others by more than one flit. Numbering
+  // in order would otherwise stall on the full DATA queue of a lane that keeps drawing the CONTROL, since the
+  // requests come at a fixed spacing and meet the same lane at its boundary. The lowest waiting lane at a boundary
+  // takes it.
   logic [LANES-1:0] control_ready;
   logic [LANES-1:0] control_grant;
+  logic [LANES-1:0] control_sent;     // lanes that have sent a CONTROL in this round
+  logic [LANES-1:0] control_waiting;
+  logic             control_last;     // one lane is left in this round
+
+  assign control_waiting = ~control_sent;
+  assign control_last = (control_waiting & (control_waiting - LANES'(1))) == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control_sent <= '0;
+    end else if (control_taken) begin
+      control_sent <= control_last ? '0 : (control_sent | control_grant);
+    end
+  end
 
   always_comb begin
     control_grant = '0;
@@ -254,6 +271,7 @@ module tx_striper #(
       .replay_payload   (replay_payload),
       .replay_hold_full (replay_hold_full[lane]),
       .control_valid    (control_valid),
+      .control_turn     (control_waiting[lane]),
       .control_grant    (control_grant[lane]),
       .control_payload  (control_payload),
       .control_ready    (control_ready[lane]),
