@@ -32,6 +32,8 @@ module wm_control_build #(
   logic request_q;
   logic [31:0] pending_q;
   logic [5:0] block_q;
+  logic [11:0] drain_q;               // drain pointer of the start cycle, for every field
+  logic drain_missing_q;
   logic [11:0] ack_mark_q;
   logic [11:0] ack_step_q;
   logic [15:0] period_limit_q;
@@ -174,6 +176,8 @@ module wm_control_build #(
   always_ff @(posedge clk) begin
     if (start) begin
       block_q <= block_found ? {drain[11] ^ block_wrapped, block_index} : drain[11:6];
+      drain_q <= drain;
+      drain_missing_q <= drain_missing;
     end
   end
 
@@ -278,14 +282,14 @@ module wm_control_build #(
   assign bitmap = lost & in_window & ~occupied_bits;
 
   // PAYLOAD
-  // A highest number that lags behind the drain pointer is sent as drain - 1. The drain entry bit
-  // is taken from flags up to two cycles old, so a flit accepted in those cycles is still reported
-  // missing, until the next CONTROL.
+  // Every field is taken from the drain pointer that chose block_q. A highest number that lags
+  // behind it is sent as drain - 1. The drain entry bit is taken from flags up to two cycles old,
+  // so a flit accepted in those cycles is still reported missing, until the next CONTROL.
   logic [11:0] highest_rel;
   logic [11:0] highest_field;
 
-  assign highest_rel = highest + 12'd1 - drain;
-  assign highest_field = (highest_rel > 12'd2048) ? drain - 12'd1 : highest;
+  assign highest_rel = highest + 12'd1 - drain_q;
+  assign highest_field = (highest_rel > 12'd2048) ? drain_q - 12'd1 : highest;
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_empty || window_clear) begin
@@ -300,12 +304,12 @@ module wm_control_build #(
   always_ff @(posedge clk) begin
     if (assemble_q) begin
       payload_q <= '0;
-      payload_q[11:0] <= drain - 12'd1;
+      payload_q[11:0] <= drain_q - 12'd1;
       payload_q[23:12] <= highest_field;
       payload_q[35:24] <= {block_q, 6'd0};
       payload_q[100 +: LANES] <= lane_open;
       payload_q[111:108] <= session;
-      payload_q[112] <= drain_missing;
+      payload_q[112] <= drain_missing_q;
     end
     if (combine_q) begin
       payload_q[99:36] <= bitmap;
