@@ -140,7 +140,6 @@ module window_manager #(
   logic [LANES-1:0] loss_event_lane;
   logic [32*LANES-1:0] loss_blocks_lane;
   logic [12*LANES-1:0] accept_seq;
-  logic [12*LANES-1:0] lost_start;
   logic [12*LANES-1:0] lost_end;
   logic [LANES-1:0] pending_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -172,7 +171,6 @@ module window_manager #(
       .dup_event(dup_event[lane]),
       .loss_event(loss_event_lane[lane]),
       .loss_blocks(loss_blocks_lane[32*lane +: 32]),
-      .lost_start(lost_start[12*lane +: 12]),
       .lost_end(lost_end[12*lane +: 12])
     );
 
@@ -258,7 +256,6 @@ module window_manager #(
     .highest(highest),
     .loss_event(loss_event),
     .loss_blocks(loss_blocks),
-    .lost_start(lost_start),
     .lost_end(lost_end),
     .occupied_group(occupied_group),
     .occupied_bits(occupied_bits),

@@ -14,7 +14,6 @@ module wm_control_build #(
   input  logic [11:0] highest,
   input  logic loss_event,
   input  logic [31:0] loss_blocks,
-  input  logic [12*LANES-1:0] lost_start,
   input  logic [12*LANES-1:0] lost_end,
   output logic [4:0] occupied_group,
   input  logic [63:0] occupied_bits,
@@ -186,11 +185,11 @@ module wm_control_build #(
   // BITMAP
   // The assemble stage registers how block_q meets each lane's lost range and the window, while
   // the banks register their occupied flags; the combine stage builds the masks from that
-  // snapshot, so flags, ranges and drain pointer are all taken in the same cycle.
-  logic [LANES-1:0] start_hit_q;
+  // snapshot. The lost ranges were registered in the start cycle and run from drain_q, and the
+  // window is taken from the drain pointer of the assemble cycle, together with the flags, so
+  // that a number drained in between is not reported.
   logic [LANES-1:0] end_hit_q;
   logic [LANES-1:0] middle_q;
-  logic [6*LANES-1:0] start_offset_q;
   logic [6*LANES-1:0] end_offset_q;
   logic window_first_q;
   logic window_last_q;
@@ -198,22 +197,21 @@ module wm_control_build #(
   logic [5:0] drain_offset_q;
   logic [2:0] block_lane_q;
   logic [2:0] block_lane;
+  logic [5:0] block_distance;
+
+  assign block_distance = block_q - drain_q[11:6];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_range
-    logic [11:0] first;
     logic [11:0] limit;
-    logic [5:0] distance;
+    logic [5:0] span;
 
-    assign first = lost_start[12*lane +: 12];
     assign limit = lost_end[12*lane +: 12];
-    assign distance = block_q - first[11:6];
+    assign span = limit[11:6] - drain_q[11:6];
 
     always_ff @(posedge clk) begin
       if (assemble_q) begin
-        start_hit_q[lane] <= block_q == first[11:6];
         end_hit_q[lane] <= block_q == limit[11:6];
-        middle_q[lane] <= !distance[5] && distance != 6'd0 && block_q != limit[11:6];
-        start_offset_q[6*lane +: 6] <= first[5:0];
+        middle_q[lane] <= block_distance < span;
         end_offset_q[6*lane +: 6] <= limit[5:0];
       end
     end
@@ -250,7 +248,6 @@ module wm_control_build #(
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 64; position++) begin
         lane_mask[lane][position] = middle_q[lane] ||
-                                    (start_hit_q[lane] && 6'(position) >= start_offset_q[6*lane +: 6]) ||
                                     (end_hit_q[lane] && 6'(position) < end_offset_q[6*lane +: 6]);
       end
     end

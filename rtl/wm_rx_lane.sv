@@ -24,8 +24,7 @@ module wm_rx_lane
   output logic dup_event,
   output logic loss_event,         // new NAK event, registered
   output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
-  output logic [11:0] lost_start,  // lost range of this lane is [lost_start, lost_end)
-  output logic [11:0] lost_end
+  output logic [11:0] lost_end     // lost range of this lane is [drain, lost_end), registered
 );
 
   localparam logic [11:0] FIRST = 12'(LANE_INDEX);
@@ -128,6 +127,15 @@ module wm_rx_lane
     end
   end
 
+  // WINDOW OF NEXT_NEW
+  // A DATA flit at the top of the window leaves next_new up to LANES past the window, so next_new
+  // is behind the drain pointer only from 2048 + LANES ahead onwards.
+  logic [11:0] next_lead;
+  logic next_ahead;
+
+  assign next_lead = next_new_q - drain;
+  assign next_ahead = next_lead < 12'(2048 + LANES);
+
   // LOSS MARKS
   // A skip marks every block from the old next number to the new flit; when both fall in the
   // same block index 32 blocks apart, the range covers the whole ring.
@@ -177,14 +185,15 @@ module wm_rx_lane
   end
 
   // LOST RANGE
-  // before(s, next_new) holds for s in [next_new - 2047, next_new); a bad mark adds next_new.
+  // The range ends at next_new, or after it with a bad mark, and is empty while next_new is behind
+  // the drain pointer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_start <= FIRST + 12'd2049;
       lost_end <= FIRST;
-    end else begin
-      lost_start <= next_new_q + 12'd2049;
+    end else if (next_ahead) begin
       lost_end <= next_new_q + 12'(bad_mark_q);
+    end else begin
+      lost_end <= drain;
     end
   end
 
