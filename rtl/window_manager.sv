@@ -69,7 +69,8 @@ module window_manager #(
   logic peer_drain_missing_value;
   logic base_moved;
   logic [31:0] base_upper;
-  logic [31:0] drain_upper;
+  logic [63:0] drain_upper;
+  logic [63:0] drain_window;
   logic nak_valid;
   logic [5:0] nak_block;
   logic [63:0] nak_bits;
@@ -138,7 +139,7 @@ module window_manager #(
   // RECEIVE LANES
   logic [LANES-1:0] occupied_hit;
   logic [LANES-1:0] loss_event_lane;
-  logic [32*LANES-1:0] loss_blocks_lane;
+  logic [64*LANES-1:0] loss_blocks_lane;
   logic [12*LANES-1:0] accept_seq;
   logic [12*LANES-1:0] lost_end;
   logic [LANES-1:0] pending_valid;
@@ -170,7 +171,7 @@ module window_manager #(
       .accept_seq(accept_seq[12*lane +: 12]),
       .dup_event(dup_event[lane]),
       .loss_event(loss_event_lane[lane]),
-      .loss_blocks(loss_blocks_lane[32*lane +: 32]),
+      .loss_blocks(loss_blocks_lane[64*lane +: 64]),
       .lost_end(lost_end[12*lane +: 12])
     );
 
@@ -190,12 +191,12 @@ module window_manager #(
   end
 
   logic loss_event;
-  logic [31:0] loss_blocks;
+  logic [63:0] loss_blocks;
 
   always_comb begin
     loss_blocks = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      loss_blocks = loss_blocks | loss_blocks_lane[32*lane +: 32];
+      loss_blocks = loss_blocks | loss_blocks_lane[64*lane +: 64];
     end
   end
 
@@ -233,6 +234,7 @@ module window_manager #(
     .drain_seq(drain_seq),
     .drain_ptr(drain_ptr),
     .drain_upper(drain_upper),
+    .drain_window(drain_window),
     .drain_missing(drain_missing),
     .credit_overflow(credit_overflow)
   );
@@ -252,6 +254,7 @@ module window_manager #(
     .lane_open(lane_open),
     .drain(drain_ptr),
     .drain_upper(drain_upper),
+    .drain_window(drain_window),
     .drain_missing(drain_missing),
     .highest(highest),
     .loss_event(loss_event),

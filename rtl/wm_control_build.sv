@@ -9,11 +9,12 @@ module wm_control_build #(
   input  logic [3:0] session,
   input  logic [LANES-1:0] lane_open,
   input  logic [11:0] drain,
-  input  logic [31:0] drain_upper,
+  input  logic [63:0] drain_upper,
+  input  logic [63:0] drain_window,
   input  logic drain_missing,
   input  logic [11:0] highest,
   input  logic loss_event,
-  input  logic [31:0] loss_blocks,
+  input  logic [63:0] loss_blocks,
   input  logic [12*LANES-1:0] lost_end,
   output logic [4:0] occupied_group,
   input  logic [63:0] occupied_bits,
@@ -29,7 +30,7 @@ module wm_control_build #(
   logic assemble_q;
   logic combine_q;
   logic request_q;
-  logic [31:0] pending_q;
+  logic [63:0] pending_q;
   logic [5:0] block_q;
   logic [11:0] drain_q;               // drain pointer of the start cycle, for every field
   logic drain_missing_q;
@@ -43,7 +44,7 @@ module wm_control_build #(
   logic [LANES-1:0] lane_open_q;
   logic [112:0] payload_q;
   logic loss_q;
-  logic [31:0] loss_blocks_q;
+  logic [63:0] loss_blocks_q;
 
   assign active = session != 4'd0;
 
@@ -55,7 +56,7 @@ module wm_control_build #(
 
   assign ack_due = drain_moved_q >= ack_step_q;
   assign lanes_changed = lane_open != lane_open_q;
-  assign trigger = lanes_changed || ack_due || period_due_q || pending_q != 32'd0;
+  assign trigger = lanes_changed || ack_due || period_due_q || (pending_q & drain_window) != 64'd0;
   assign start = (request_q || loss_q) && active && !assemble_q && !combine_q && !window_clear &&
                  (!control_valid || control_taken);
 
@@ -132,22 +133,23 @@ module wm_control_build #(
   end
 
   // NAK BLOCK CHOICE
+  // Each mark names its block by s[11:6]. Marks of blocks that the drain pointer has left are
+  // dropped, so the search from the drain pointer's block meets only blocks of the window.
   logic block_found;
-  logic block_wrapped;
-  logic [4:0] block_index;
-  logic [31:0] block_onehot;
-  logic [31:0] pending_all;
+  logic [5:0] block_index;
+  logic [63:0] block_onehot;
+  logic [63:0] pending_all;
 
-  assign pending_all = pending_q | loss_blocks_q;
+  assign pending_all = (pending_q | loss_blocks_q) & drain_window;
 
   wm_ring_first #(
-    .WIDTH(32),
-    .INDEX_W(5)
+    .WIDTH(64),
+    .INDEX_W(6)
   ) u_block_first (
     .request(pending_all),
     .upper_mask(drain_upper),
     .found(block_found),
-    .wrapped(block_wrapped),
+    .wrapped(),
     .index(block_index),
     .onehot(block_onehot)
   );
@@ -174,7 +176,7 @@ module wm_control_build #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      block_q <= block_found ? {drain[11] ^ block_wrapped, block_index} : drain[11:6];
+      block_q <= block_found ? block_index : drain[11:6];
       drain_q <= drain;
       drain_missing_q <= drain_missing;
     end

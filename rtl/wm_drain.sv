@@ -15,7 +15,8 @@ module wm_drain #(
   output logic drain_valid,
   output logic [11:0] drain_seq,
   output logic [11:0] drain_ptr,
-  output logic [31:0] drain_upper,   // block indices at or above drain_ptr[10:6]
+  output logic [63:0] drain_upper,   // blocks at or above drain_ptr[11:6]
+  output logic [63:0] drain_window,  // blocks that hold a number of the receive window
   output logic drain_missing,        // the entry at drain_ptr is neither received nor pending
   output logic credit_overflow
 );
@@ -44,14 +45,29 @@ module wm_drain #(
     end
   end
 
-  // The block mask is registered with the pointer, so that the NAK block search in the CONTROL
-  // build starts from a register and not from a compare against the pointer.
+  // The block masks are registered with the pointer, so that the NAK block search in the CONTROL
+  // build starts from registers and not from a compare against the pointer. The window holds 33
+  // blocks while the pointer is inside a block, and 32 when it is on a block edge.
+  logic [5:0] next_block;
+  logic [5:0] block_lead [64];
+
+  assign next_block = drain_next[11:6];
+
+  always_comb begin
+    for (int block = 0; block < 64; block++) begin
+      block_lead[block] = 6'(block) - next_block;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
       drain_upper <= '1;
+      drain_window <= 64'h0000_0000_FFFF_FFFF;
     end else if (issue) begin
-      for (int block = 0; block < 32; block++) begin
-        drain_upper[block] <= 5'(block) >= drain_next[10:6];
+      for (int block = 0; block < 64; block++) begin
+        drain_upper[block] <= 6'(block) >= next_block;
+        drain_window[block] <= block_lead[block] < 6'd32 ||
+                               (block_lead[block] == 6'd32 && drain_next[5:0] != 6'd0);
       end
     end
   end

@@ -23,7 +23,7 @@ module wm_rx_lane
   output logic [11:0] accept_seq,
   output logic dup_event,
   output logic loss_event,         // new NAK event, registered
-  output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
+  output logic [63:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
   output logic [11:0] lost_end     // lost range of this lane is [drain, lost_end), registered
 );
 
@@ -131,44 +131,70 @@ module wm_rx_lane
   // A DATA flit at the top of the window leaves next_new up to LANES past the window, so next_new
   // is behind the drain pointer only from 2048 + LANES ahead onwards.
   logic [11:0] next_lead;
+  logic next_in_window;
   logic next_ahead;
 
   assign next_lead = next_new_q - drain;
+  assign next_in_window = !next_lead[11];
   assign next_ahead = next_lead < 12'(2048 + LANES);
 
   // LOSS MARKS
-  // A skip marks every block from the old next number to the new flit; when both fall in the
-  // same block index 32 blocks apart, the range covers the whole ring.
-  logic [4:0] from_block;
-  logic [4:0] to_block;
-  logic whole_ring;
-  logic [31:0] skip_range;
+  // A skip marks the blocks from its first skipped number inside the window to the number just
+  // below the flit. With next_new behind the drain pointer, the first is the lane's first number
+  // at or after the drain pointer, which lies in the drain pointer's block or the next.
+  localparam int LAST_NUMBER = 4095 - (4095 - LANE_INDEX) % LANES;
+  localparam logic [11:0] WRAP_STEP = 12'(LANE_INDEX + 4096 - LAST_NUMBER);
 
-  assign from_block = next_new_q[10:6];
-  assign to_block = flit_seq[10:6];
-  assign whole_ring = next_new_q[11:6] != flit_seq[11:6] && from_block == to_block;
+  logic [11:0] step_back;
+  logic skip_marks;
+  logic [11:0] last_skipped;
+  logic [5:0] last_block;
+  logic [2:0] block_end_lane;
+  logic [6:0] lane_tail;
+  logic [5:0] lane_first_block;
+  logic [5:0] first_block;
+  logic [63:0] skip_range;
+
+  // the lane's number before its first one is the last below 4096
+  assign step_back = (flit_seq == FIRST) ? WRAP_STEP : 12'(LANES);
+  assign skip_marks = skipped && window_offset >= step_back;
+  assign last_skipped = flit_seq - 12'(LANES);
+  assign last_block = last_skipped[11:6];
+
+  // distance from the lane's last number in the drain pointer's block to the block's end
+  wm_seq_lane #(
+    .LANES(LANES)
+  ) u_block_end_lane (
+    .seq({drain[11:6], 6'(63 - LANE_INDEX)}),
+    .lane(block_end_lane)
+  );
+
+  assign lane_tail = {1'b0, drain[5:0]} + 7'(block_end_lane);
+  assign lane_first_block = drain[11:6] + 6'(lane_tail[6]);
+  assign first_block = next_in_window ? next_new_q[11:6] : lane_first_block;
 
   always_comb begin
-    for (int block = 0; block < 32; block++) begin
-      if (whole_ring) begin
-        skip_range[block] = 1'b1;
-      end else if (from_block <= to_block) begin
-        skip_range[block] = 5'(block) >= from_block && 5'(block) <= to_block;
+    for (int block = 0; block < 64; block++) begin
+      if (first_block <= last_block) begin
+        skip_range[block] = 6'(block) >= first_block && 6'(block) <= last_block;
       end else begin
-        skip_range[block] = 5'(block) >= from_block || 5'(block) <= to_block;
+        skip_range[block] = 6'(block) >= first_block || 6'(block) <= last_block;
       end
     end
   end
 
-  logic [31:0] marked_blocks;
+  logic bad_marks;
+  logic [63:0] marked_blocks;
+
+  assign bad_marks = bad && !bad_mark_q && next_in_window;
 
   always_comb begin
     marked_blocks = '0;
-    if (skipped) begin
+    if (skip_marks) begin
       marked_blocks = skip_range;
     end
-    if (bad && !bad_mark_q) begin
-      marked_blocks[from_block] = 1'b1;
+    if (bad_marks) begin
+      marked_blocks[next_new_q[11:6]] = 1'b1;
     end
   end
 
@@ -179,7 +205,7 @@ module wm_rx_lane
       loss_event <= 1'b0;
       loss_blocks <= '0;
     end else begin
-      loss_event <= skipped || (bad && !bad_mark_q);
+      loss_event <= skip_marks || bad_marks;
       loss_blocks <= marked_blocks;
     end
   end
