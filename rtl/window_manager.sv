@@ -141,6 +141,8 @@ module window_manager #(
   logic [LANES-1:0] loss_event_lane;
   logic [64*LANES-1:0] loss_blocks_lane;
   logic [12*LANES-1:0] accept_seq;
+  logic [LANES-1:0] lost_valid;
+  logic [LANES-1:0] lost_wrapped;
   logic [12*LANES-1:0] lost_end;
   logic [LANES-1:0] pending_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -172,6 +174,8 @@ module window_manager #(
       .dup_event(dup_event[lane]),
       .loss_event(loss_event_lane[lane]),
       .loss_blocks(loss_blocks_lane[64*lane +: 64]),
+      .lost_valid(lost_valid[lane]),
+      .lost_wrapped(lost_wrapped[lane]),
       .lost_end(lost_end[12*lane +: 12])
     );
 
@@ -259,6 +263,8 @@ module window_manager #(
     .highest(highest),
     .loss_event(loss_event),
     .loss_blocks(loss_blocks),
+    .lost_valid(lost_valid),
+    .lost_wrapped(lost_wrapped),
     .lost_end(lost_end),
     .occupied_group(occupied_group),
     .occupied_bits(occupied_bits),

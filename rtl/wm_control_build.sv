@@ -15,6 +15,8 @@ module wm_control_build #(
   input  logic [11:0] highest,
   input  logic loss_event,
   input  logic [63:0] loss_blocks,
+  input  logic [LANES-1:0] lost_valid,
+  input  logic [LANES-1:0] lost_wrapped,
   input  logic [12*LANES-1:0] lost_end,
   output logic [4:0] occupied_group,
   input  logic [63:0] occupied_bits,
@@ -32,6 +34,7 @@ module wm_control_build #(
   logic request_q;
   logic [63:0] pending_q;
   logic [5:0] block_q;
+  logic block_wrapped_q;              // block_q lies below the drain pointer's block, past 63
   logic [11:0] drain_q;               // drain pointer of the start cycle, for every field
   logic drain_missing_q;
   logic [11:0] ack_mark_q;
@@ -136,6 +139,7 @@ module wm_control_build #(
   // Each mark names its block by s[11:6]. Marks of blocks that the drain pointer has left are
   // dropped, so the search from the drain pointer's block meets only blocks of the window.
   logic block_found;
+  logic block_wrapped;
   logic [5:0] block_index;
   logic [63:0] block_onehot;
   logic [63:0] pending_all;
@@ -149,7 +153,7 @@ module wm_control_build #(
     .request(pending_all),
     .upper_mask(drain_upper),
     .found(block_found),
-    .wrapped(),
+    .wrapped(block_wrapped),
     .index(block_index),
     .onehot(block_onehot)
   );
@@ -177,6 +181,7 @@ module wm_control_build #(
   always_ff @(posedge clk) begin
     if (start) begin
       block_q <= block_found ? block_index : drain[11:6];
+      block_wrapped_q <= block_wrapped;
       drain_q <= drain;
       drain_missing_q <= drain_missing;
     end
@@ -187,7 +192,8 @@ module wm_control_build #(
   // BITMAP
   // The assemble stage registers how block_q meets each lane's lost range and the window, while
   // the banks register their occupied flags; the combine stage builds the masks from that
-  // snapshot. The lost ranges were registered in the start cycle and run from drain_q, and the
+  // snapshot. The lost ranges were registered in the start cycle and run from drain_q, so block_q
+  // and each range's end are compared as 7-bit numbers counted on from the block of drain_q. The
   // window is taken from the drain pointer of the assemble cycle, together with the flags, so
   // that a number drained in between is not reported.
   logic [LANES-1:0] end_hit_q;
@@ -199,21 +205,16 @@ module wm_control_build #(
   logic [5:0] drain_offset_q;
   logic [2:0] block_lane_q;
   logic [2:0] block_lane;
-  logic [5:0] block_distance;
-
-  assign block_distance = block_q - drain_q[11:6];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_range
     logic [11:0] limit;
-    logic [5:0] span;
 
     assign limit = lost_end[12*lane +: 12];
-    assign span = limit[11:6] - drain_q[11:6];
 
     always_ff @(posedge clk) begin
       if (assemble_q) begin
-        end_hit_q[lane] <= block_q == limit[11:6];
-        middle_q[lane] <= block_distance < span;
+        end_hit_q[lane] <= lost_valid[lane] && block_q == limit[11:6];
+        middle_q[lane] <= lost_valid[lane] && {block_wrapped_q, block_q} < {lost_wrapped[lane], limit[11:6]};
         end_offset_q[6*lane +: 6] <= limit[5:0];
       end
     end

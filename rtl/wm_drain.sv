@@ -47,27 +47,28 @@ module wm_drain #(
 
   // The block masks are registered with the pointer, so that the NAK block search in the CONTROL
   // build starts from registers and not from a compare against the pointer. The window holds 33
-  // blocks while the pointer is inside a block, and 32 when it is on a block edge.
-  logic [5:0] next_block;
-  logic [5:0] block_lead [64];
+  // blocks while the pointer is inside a block, and 32 when it is on a block edge. The masks are
+  // stepped from a one-hot copy of the pointer's block rather than decoded from the pointer.
+  logic [63:0] block_onehot_q;
+  logic block_leave;
+  logic block_inside;
 
-  assign next_block = drain_next[11:6];
-
-  always_comb begin
-    for (int block = 0; block < 64; block++) begin
-      block_lead[block] = 6'(block) - next_block;
-    end
-  end
+  assign block_leave = drain_ptr[5:0] == 6'd63;
+  assign block_inside = drain_ptr[5:0] == 6'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
+      block_onehot_q <= 64'd1;
       drain_upper <= '1;
       drain_window <= 64'h0000_0000_FFFF_FFFF;
     end else if (issue) begin
-      for (int block = 0; block < 64; block++) begin
-        drain_upper[block] <= 6'(block) >= next_block;
-        drain_window[block] <= block_lead[block] < 6'd32 ||
-                               (block_lead[block] == 6'd32 && drain_next[5:0] != 6'd0);
+      if (block_leave) begin
+        block_onehot_q <= {block_onehot_q[62:0], block_onehot_q[63]};
+        drain_upper <= block_onehot_q[63] ? '1 : drain_upper & ~block_onehot_q;
+        drain_window <= drain_window & ~block_onehot_q;
+      end
+      if (block_inside) begin
+        drain_window <= drain_window | {block_onehot_q[31:0], block_onehot_q[63:32]};
       end
     end
   end

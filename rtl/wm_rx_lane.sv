@@ -24,6 +24,8 @@ module wm_rx_lane
   output logic dup_event,
   output logic loss_event,         // new NAK event, registered
   output logic [63:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
+  output logic lost_valid,         // next_new is not behind the drain pointer, registered
+  output logic lost_wrapped,       // lost_end lies below the drain pointer's block, past 4095
   output logic [11:0] lost_end     // lost range of this lane is [drain, lost_end), registered
 );
 
@@ -139,46 +141,74 @@ module wm_rx_lane
   assign next_ahead = next_lead < 12'(2048 + LANES);
 
   // LOSS MARKS
-  // A skip marks the blocks from its first skipped number inside the window to the number just
-  // below the flit. With next_new behind the drain pointer, the first is the lane's first number
-  // at or after the drain pointer, which lies in the drain pointer's block or the next.
+  // A skip marks the blocks from its first skipped number inside the window up to the flit's own
+  // block, less that block when the lane's number before the flit lies in the block below. With
+  // next_new behind the drain pointer, the first is the lane's first number at or after the drain
+  // pointer, which lies in the drain pointer's block or the next. The compare for the number
+  // before the flit is taken against a sum of registers, so the flit's number passes through one
+  // subtraction, as in the flit's own window check.
   localparam int LAST_NUMBER = 4095 - (4095 - LANE_INDEX) % LANES;
-  localparam logic [11:0] WRAP_STEP = 12'(LANE_INDEX + 4096 - LAST_NUMBER);
 
-  logic [11:0] step_back;
+  logic [11:0] drain_past;
+  logic [11:0] before_offset;
+  logic last_in_window;
+  logic before_in_window;
   logic skip_marks;
-  logic [11:0] last_skipped;
-  logic [5:0] last_block;
-  logic [2:0] block_end_lane;
-  logic [6:0] lane_tail;
-  logic [5:0] lane_first_block;
+  logic [5:0] flit_block;
+  logic block_start;
+
+  // the number before the lane's first one is its last below 4096
+  assign drain_past = drain + 12'(LANES);
+  assign before_offset = flit_seq - drain_past;
+  assign last_in_window = 12'(LAST_NUMBER) - drain < 12'd2048;
+  assign before_in_window = (flit_seq == FIRST) ? last_in_window : !before_offset[11];
+  assign skip_marks = skipped && before_in_window;
+
+  assign flit_block = flit_seq[11:6];
+  assign block_start = flit_seq[5:0] < 6'(LANES);
+
+  // FIRST SKIPPED BLOCK
+  // The first block is registered for the drain pointer as it is and for one step on, and bit 0 of
+  // the pointer tells which holds, so the skip range starts from registers. next_new moves only
+  // with a DATA flit of this lane, and none follows in the next cycle.
+  function automatic logic [5:0] first_skipped_block(input logic [11:0] next_new, input logic [11:0] from);
+    logic [11:0] lead;
+    logic [6:0] tail;
+    lead = next_new - from;
+    // distance from the lane's last number in the block of from to the block's end
+    tail = {1'b0, from[5:0]} + 7'((64 * int'(from[11:6]) + 63 - LANE_INDEX) % LANES);
+    return lead[11] ? from[11:6] + 6'(tail[6]) : next_new[11:6];
+  endfunction
+
+  logic [5:0] first_stay_q;
+  logic [5:0] first_step_q;
+  logic drain_parity_q;
   logic [5:0] first_block;
   logic [63:0] skip_range;
 
-  // the lane's number before its first one is the last below 4096
-  assign step_back = (flit_seq == FIRST) ? WRAP_STEP : 12'(LANES);
-  assign skip_marks = skipped && window_offset >= step_back;
-  assign last_skipped = flit_seq - 12'(LANES);
-  assign last_block = last_skipped[11:6];
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      first_stay_q <= '0;
+      first_step_q <= '0;
+      drain_parity_q <= 1'b0;
+    end else begin
+      first_stay_q <= first_skipped_block(next_new_q, drain);
+      first_step_q <= first_skipped_block(next_new_q, drain + 12'd1);
+      drain_parity_q <= drain[0];
+    end
+  end
 
-  // distance from the lane's last number in the drain pointer's block to the block's end
-  wm_seq_lane #(
-    .LANES(LANES)
-  ) u_block_end_lane (
-    .seq({drain[11:6], 6'(63 - LANE_INDEX)}),
-    .lane(block_end_lane)
-  );
-
-  assign lane_tail = {1'b0, drain[5:0]} + 7'(block_end_lane);
-  assign lane_first_block = drain[11:6] + 6'(lane_tail[6]);
-  assign first_block = next_in_window ? next_new_q[11:6] : lane_first_block;
+  assign first_block = (drain[0] != drain_parity_q) ? first_step_q : first_stay_q;
 
   always_comb begin
     for (int block = 0; block < 64; block++) begin
-      if (first_block <= last_block) begin
-        skip_range[block] = 6'(block) >= first_block && 6'(block) <= last_block;
+      if (first_block <= flit_block) begin
+        skip_range[block] = 6'(block) >= first_block && 6'(block) <= flit_block;
       end else begin
-        skip_range[block] = 6'(block) >= first_block || 6'(block) <= last_block;
+        skip_range[block] = 6'(block) >= first_block || 6'(block) <= flit_block;
+      end
+      if (6'(block) == flit_block && block_start) begin
+        skip_range[block] = 1'b0;
       end
     end
   end
@@ -213,13 +243,19 @@ module wm_rx_lane
   // LOST RANGE
   // The range ends at next_new, or after it with a bad mark, and is empty while next_new is behind
   // the drain pointer.
+  logic [11:0] lost_limit;
+
+  assign lost_limit = next_new_q + 12'(bad_mark_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lost_valid <= 1'b0;
+      lost_wrapped <= 1'b0;
       lost_end <= FIRST;
-    end else if (next_ahead) begin
-      lost_end <= next_new_q + 12'(bad_mark_q);
     end else begin
-      lost_end <= drain;
+      lost_valid <= next_ahead;
+      lost_wrapped <= lost_limit[11:6] < drain[11:6];
+      lost_end <= lost_limit;
     end
   end
 
