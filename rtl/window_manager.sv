@@ -69,7 +69,8 @@ module window_manager #(
   logic peer_drain_missing_value;
   logic base_moved;
   logic [31:0] base_upper;
-  logic [31:0] drain_upper;
+  logic [63:0] drain_upper;
+  logic [63:0] drain_window;
   logic nak_valid;
   logic [5:0] nak_block;
   logic [63:0] nak_bits;
@@ -138,9 +139,10 @@ module window_manager #(
   // RECEIVE LANES
   logic [LANES-1:0] occupied_hit;
   logic [LANES-1:0] loss_event_lane;
-  logic [32*LANES-1:0] loss_blocks_lane;
+  logic [64*LANES-1:0] loss_blocks_lane;
   logic [12*LANES-1:0] accept_seq;
-  logic [12*LANES-1:0] lost_start;
+  logic [LANES-1:0] lost_valid;
+  logic [LANES-1:0] lost_wrapped;
   logic [12*LANES-1:0] lost_end;
   logic [LANES-1:0] pending_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -171,8 +173,9 @@ module window_manager #(
       .accept_seq(accept_seq[12*lane +: 12]),
       .dup_event(dup_event[lane]),
       .loss_event(loss_event_lane[lane]),
-      .loss_blocks(loss_blocks_lane[32*lane +: 32]),
-      .lost_start(lost_start[12*lane +: 12]),
+      .loss_blocks(loss_blocks_lane[64*lane +: 64]),
+      .lost_valid(lost_valid[lane]),
+      .lost_wrapped(lost_wrapped[lane]),
       .lost_end(lost_end[12*lane +: 12])
     );
 
@@ -192,12 +195,12 @@ module window_manager #(
   end
 
   logic loss_event;
-  logic [31:0] loss_blocks;
+  logic [63:0] loss_blocks;
 
   always_comb begin
     loss_blocks = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      loss_blocks = loss_blocks | loss_blocks_lane[32*lane +: 32];
+      loss_blocks = loss_blocks | loss_blocks_lane[64*lane +: 64];
     end
   end
 
@@ -235,6 +238,7 @@ module window_manager #(
     .drain_seq(drain_seq),
     .drain_ptr(drain_ptr),
     .drain_upper(drain_upper),
+    .drain_window(drain_window),
     .drain_missing(drain_missing),
     .credit_overflow(credit_overflow)
   );
@@ -254,11 +258,13 @@ module window_manager #(
     .lane_open(lane_open),
     .drain(drain_ptr),
     .drain_upper(drain_upper),
+    .drain_window(drain_window),
     .drain_missing(drain_missing),
     .highest(highest),
     .loss_event(loss_event),
     .loss_blocks(loss_blocks),
-    .lost_start(lost_start),
+    .lost_valid(lost_valid),
+    .lost_wrapped(lost_wrapped),
     .lost_end(lost_end),
     .occupied_group(occupied_group),
     .occupied_bits(occupied_bits),

@@ -9,12 +9,14 @@ module wm_control_build #(
   input  logic [3:0] session,
   input  logic [LANES-1:0] lane_open,
   input  logic [11:0] drain,
-  input  logic [31:0] drain_upper,
+  input  logic [63:0] drain_upper,
+  input  logic [63:0] drain_window,
   input  logic drain_missing,
   input  logic [11:0] highest,
   input  logic loss_event,
-  input  logic [31:0] loss_blocks,
-  input  logic [12*LANES-1:0] lost_start,
+  input  logic [63:0] loss_blocks,
+  input  logic [LANES-1:0] lost_valid,
+  input  logic [LANES-1:0] lost_wrapped,
   input  logic [12*LANES-1:0] lost_end,
   output logic [4:0] occupied_group,
   input  logic [63:0] occupied_bits,
@@ -30,8 +32,11 @@ module wm_control_build #(
   logic assemble_q;
   logic combine_q;
   logic request_q;
-  logic [31:0] pending_q;
+  logic [63:0] pending_q;
   logic [5:0] block_q;
+  logic block_wrapped_q;              // block_q lies below the drain pointer's block, past 63
+  logic [11:0] drain_q;               // drain pointer of the start cycle, for every field
+  logic drain_missing_q;
   logic [11:0] ack_mark_q;
   logic [11:0] ack_step_q;
   logic [15:0] period_limit_q;
@@ -42,7 +47,7 @@ module wm_control_build #(
   logic [LANES-1:0] lane_open_q;
   logic [112:0] payload_q;
   logic loss_q;
-  logic [31:0] loss_blocks_q;
+  logic [63:0] loss_blocks_q;
 
   assign active = session != 4'd0;
 
@@ -54,7 +59,7 @@ module wm_control_build #(
 
   assign ack_due = drain_moved_q >= ack_step_q;
   assign lanes_changed = lane_open != lane_open_q;
-  assign trigger = lanes_changed || ack_due || period_due_q || pending_q != 32'd0;
+  assign trigger = lanes_changed || ack_due || period_due_q || (pending_q & drain_window) != 64'd0;
   assign start = (request_q || loss_q) && active && !assemble_q && !combine_q && !window_clear &&
                  (!control_valid || control_taken);
 
@@ -131,17 +136,19 @@ module wm_control_build #(
   end
 
   // NAK BLOCK CHOICE
+  // Each mark names its block by s[11:6]. Marks of blocks that the drain pointer has left are
+  // dropped, so the search from the drain pointer's block meets only blocks of the window.
   logic block_found;
   logic block_wrapped;
-  logic [4:0] block_index;
-  logic [31:0] block_onehot;
-  logic [31:0] pending_all;
+  logic [5:0] block_index;
+  logic [63:0] block_onehot;
+  logic [63:0] pending_all;
 
-  assign pending_all = pending_q | loss_blocks_q;
+  assign pending_all = (pending_q | loss_blocks_q) & drain_window;
 
   wm_ring_first #(
-    .WIDTH(32),
-    .INDEX_W(5)
+    .WIDTH(64),
+    .INDEX_W(6)
   ) u_block_first (
     .request(pending_all),
     .upper_mask(drain_upper),
@@ -173,7 +180,10 @@ module wm_control_build #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      block_q <= block_found ? {drain[11] ^ block_wrapped, block_index} : drain[11:6];
+      block_q <= block_found ? block_index : drain[11:6];
+      block_wrapped_q <= block_wrapped;
+      drain_q <= drain;
+      drain_missing_q <= drain_missing;
     end
   end
 
@@ -182,11 +192,12 @@ module wm_control_build #(
   // BITMAP
   // The assemble stage registers how block_q meets each lane's lost range and the window, while
   // the banks register their occupied flags; the combine stage builds the masks from that
-  // snapshot, so flags, ranges and drain pointer are all taken in the same cycle.
-  logic [LANES-1:0] start_hit_q;
+  // snapshot. The lost ranges were registered in the start cycle and run from drain_q, so block_q
+  // and each range's end are compared as 7-bit numbers counted on from the block of drain_q. The
+  // window is taken from the drain pointer of the assemble cycle, together with the flags, so
+  // that a number drained in between is not reported.
   logic [LANES-1:0] end_hit_q;
   logic [LANES-1:0] middle_q;
-  logic [6*LANES-1:0] start_offset_q;
   logic [6*LANES-1:0] end_offset_q;
   logic window_first_q;
   logic window_last_q;
@@ -196,20 +207,14 @@ module wm_control_build #(
   logic [2:0] block_lane;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_range
-    logic [11:0] first;
     logic [11:0] limit;
-    logic [5:0] distance;
 
-    assign first = lost_start[12*lane +: 12];
     assign limit = lost_end[12*lane +: 12];
-    assign distance = block_q - first[11:6];
 
     always_ff @(posedge clk) begin
       if (assemble_q) begin
-        start_hit_q[lane] <= block_q == first[11:6];
-        end_hit_q[lane] <= block_q == limit[11:6];
-        middle_q[lane] <= !distance[5] && distance != 6'd0 && block_q != limit[11:6];
-        start_offset_q[6*lane +: 6] <= first[5:0];
+        end_hit_q[lane] <= lost_valid[lane] && block_q == limit[11:6];
+        middle_q[lane] <= lost_valid[lane] && {block_wrapped_q, block_q} < {lost_wrapped[lane], limit[11:6]};
         end_offset_q[6*lane +: 6] <= limit[5:0];
       end
     end
@@ -246,7 +251,6 @@ module wm_control_build #(
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 64; position++) begin
         lane_mask[lane][position] = middle_q[lane] ||
-                                    (start_hit_q[lane] && 6'(position) >= start_offset_q[6*lane +: 6]) ||
                                     (end_hit_q[lane] && 6'(position) < end_offset_q[6*lane +: 6]);
       end
     end
@@ -278,14 +282,14 @@ module wm_control_build #(
   assign bitmap = lost & in_window & ~occupied_bits;
 
   // PAYLOAD
-  // A highest number that lags behind the drain pointer is sent as drain - 1. The drain entry bit
-  // is taken from flags up to two cycles old, so a flit accepted in those cycles is still reported
-  // missing, until the next CONTROL.
+  // Every field is taken from the drain pointer that chose block_q. A highest number that lags
+  // behind it is sent as drain - 1. The drain entry bit is taken from flags up to two cycles old,
+  // so a flit accepted in those cycles is still reported missing, until the next CONTROL.
   logic [11:0] highest_rel;
   logic [11:0] highest_field;
 
-  assign highest_rel = highest + 12'd1 - drain;
-  assign highest_field = (highest_rel > 12'd2048) ? drain - 12'd1 : highest;
+  assign highest_rel = highest + 12'd1 - drain_q;
+  assign highest_field = (highest_rel > 12'd2048) ? drain_q - 12'd1 : highest;
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_empty || window_clear) begin
@@ -300,12 +304,12 @@ module wm_control_build #(
   always_ff @(posedge clk) begin
     if (assemble_q) begin
       payload_q <= '0;
-      payload_q[11:0] <= drain - 12'd1;
+      payload_q[11:0] <= drain_q - 12'd1;
       payload_q[23:12] <= highest_field;
       payload_q[35:24] <= {block_q, 6'd0};
       payload_q[100 +: LANES] <= lane_open;
       payload_q[111:108] <= session;
-      payload_q[112] <= drain_missing;
+      payload_q[112] <= drain_missing_q;
     end
     if (combine_q) begin
       payload_q[99:36] <= bitmap;

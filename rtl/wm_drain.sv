@@ -15,7 +15,8 @@ module wm_drain #(
   output logic drain_valid,
   output logic [11:0] drain_seq,
   output logic [11:0] drain_ptr,
-  output logic [31:0] drain_upper,   // block indices at or above drain_ptr[10:6]
+  output logic [63:0] drain_upper,   // blocks at or above drain_ptr[11:6]
+  output logic [63:0] drain_window,  // blocks that hold a number of the receive window
   output logic drain_missing,        // the entry at drain_ptr is neither received nor pending
   output logic credit_overflow
 );
@@ -44,14 +45,30 @@ module wm_drain #(
     end
   end
 
-  // The block mask is registered with the pointer, so that the NAK block search in the CONTROL
-  // build starts from a register and not from a compare against the pointer.
+  // The block masks are registered with the pointer, so that the NAK block search in the CONTROL
+  // build starts from registers and not from a compare against the pointer. The window holds 33
+  // blocks while the pointer is inside a block, and 32 when it is on a block edge. The masks are
+  // stepped from a one-hot copy of the pointer's block rather than decoded from the pointer.
+  logic [63:0] block_onehot_q;
+  logic block_leave;
+  logic block_inside;
+
+  assign block_leave = drain_ptr[5:0] == 6'd63;
+  assign block_inside = drain_ptr[5:0] == 6'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || window_clear) begin
+      block_onehot_q <= 64'd1;
       drain_upper <= '1;
+      drain_window <= 64'h0000_0000_FFFF_FFFF;
     end else if (issue) begin
-      for (int block = 0; block < 32; block++) begin
-        drain_upper[block] <= 5'(block) >= drain_next[10:6];
+      if (block_leave) begin
+        block_onehot_q <= {block_onehot_q[62:0], block_onehot_q[63]};
+        drain_upper <= block_onehot_q[63] ? '1 : drain_upper & ~block_onehot_q;
+        drain_window <= drain_window & ~block_onehot_q;
+      end
+      if (block_inside) begin
+        drain_window <= drain_window | {block_onehot_q[31:0], block_onehot_q[63:32]};
       end
     end
   end

@@ -23,9 +23,10 @@ module wm_rx_lane
   output logic [11:0] accept_seq,
   output logic dup_event,
   output logic loss_event,         // new NAK event, registered
-  output logic [31:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
-  output logic [11:0] lost_start,  // lost range of this lane is [lost_start, lost_end)
-  output logic [11:0] lost_end
+  output logic [63:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
+  output logic lost_valid,         // next_new is not behind the drain pointer, registered
+  output logic lost_wrapped,       // lost_end lies below the drain pointer's block, past 4095
+  output logic [11:0] lost_end     // lost range of this lane is [drain, lost_end), registered
 );
 
   localparam logic [11:0] FIRST = 12'(LANE_INDEX);
@@ -128,39 +129,102 @@ module wm_rx_lane
     end
   end
 
-  // LOSS MARKS
-  // A skip marks every block from the old next number to the new flit; when both fall in the
-  // same block index 32 blocks apart, the range covers the whole ring.
-  logic [4:0] from_block;
-  logic [4:0] to_block;
-  logic whole_ring;
-  logic [31:0] skip_range;
+  // WINDOW OF NEXT_NEW
+  // A DATA flit at the top of the window leaves next_new up to LANES past the window, so next_new
+  // is behind the drain pointer only from 2048 + LANES ahead onwards.
+  logic [11:0] next_lead;
+  logic next_in_window;
+  logic next_ahead;
 
-  assign from_block = next_new_q[10:6];
-  assign to_block = flit_seq[10:6];
-  assign whole_ring = next_new_q[11:6] != flit_seq[11:6] && from_block == to_block;
+  assign next_lead = next_new_q - drain;
+  assign next_in_window = !next_lead[11];
+  assign next_ahead = next_lead < 12'(2048 + LANES);
+
+  // LOSS MARKS
+  // A skip marks the blocks from its first skipped number inside the window up to the flit's own
+  // block, less that block when the lane's number before the flit lies in the block below. With
+  // next_new behind the drain pointer, the first is the lane's first number at or after the drain
+  // pointer, which lies in the drain pointer's block or the next. The compare for the number
+  // before the flit is taken against a sum of registers, so the flit's number passes through one
+  // subtraction, as in the flit's own window check.
+  localparam int LAST_NUMBER = 4095 - (4095 - LANE_INDEX) % LANES;
+
+  logic [11:0] drain_past;
+  logic [11:0] before_offset;
+  logic last_in_window;
+  logic before_in_window;
+  logic skip_marks;
+  logic [5:0] flit_block;
+  logic block_start;
+
+  // the number before the lane's first one is its last below 4096
+  assign drain_past = drain + 12'(LANES);
+  assign before_offset = flit_seq - drain_past;
+  assign last_in_window = 12'(LAST_NUMBER) - drain < 12'd2048;
+  assign before_in_window = (flit_seq == FIRST) ? last_in_window : !before_offset[11];
+  assign skip_marks = skipped && before_in_window;
+
+  assign flit_block = flit_seq[11:6];
+  assign block_start = flit_seq[5:0] < 6'(LANES);
+
+  // FIRST SKIPPED BLOCK
+  // The first block is registered for the drain pointer as it is and for one step on, and bit 0 of
+  // the pointer tells which holds, so the skip range starts from registers. next_new moves only
+  // with a DATA flit of this lane, and none follows in the next cycle.
+  function automatic logic [5:0] first_skipped_block(input logic [11:0] next_new, input logic [11:0] from);
+    logic [11:0] lead;
+    logic [6:0] tail;
+    lead = next_new - from;
+    // distance from the lane's last number in the block of from to the block's end
+    tail = {1'b0, from[5:0]} + 7'((64 * int'(from[11:6]) + 63 - LANE_INDEX) % LANES);
+    return lead[11] ? from[11:6] + 6'(tail[6]) : next_new[11:6];
+  endfunction
+
+  logic [5:0] first_stay_q;
+  logic [5:0] first_step_q;
+  logic drain_parity_q;
+  logic [5:0] first_block;
+  logic [63:0] skip_range;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear) begin
+      first_stay_q <= '0;
+      first_step_q <= '0;
+      drain_parity_q <= 1'b0;
+    end else begin
+      first_stay_q <= first_skipped_block(next_new_q, drain);
+      first_step_q <= first_skipped_block(next_new_q, drain + 12'd1);
+      drain_parity_q <= drain[0];
+    end
+  end
+
+  assign first_block = (drain[0] != drain_parity_q) ? first_step_q : first_stay_q;
 
   always_comb begin
-    for (int block = 0; block < 32; block++) begin
-      if (whole_ring) begin
-        skip_range[block] = 1'b1;
-      end else if (from_block <= to_block) begin
-        skip_range[block] = 5'(block) >= from_block && 5'(block) <= to_block;
+    for (int block = 0; block < 64; block++) begin
+      if (first_block <= flit_block) begin
+        skip_range[block] = 6'(block) >= first_block && 6'(block) <= flit_block;
       end else begin
-        skip_range[block] = 5'(block) >= from_block || 5'(block) <= to_block;
+        skip_range[block] = 6'(block) >= first_block || 6'(block) <= flit_block;
+      end
+      if (6'(block) == flit_block && block_start) begin
+        skip_range[block] = 1'b0;
       end
     end
   end
 
-  logic [31:0] marked_blocks;
+  logic bad_marks;
+  logic [63:0] marked_blocks;
+
+  assign bad_marks = bad && !bad_mark_q && next_in_window;
 
   always_comb begin
     marked_blocks = '0;
-    if (skipped) begin
+    if (skip_marks) begin
       marked_blocks = skip_range;
     end
-    if (bad && !bad_mark_q) begin
-      marked_blocks[from_block] = 1'b1;
+    if (bad_marks) begin
+      marked_blocks[next_new_q[11:6]] = 1'b1;
     end
   end
 
@@ -171,20 +235,27 @@ module wm_rx_lane
       loss_event <= 1'b0;
       loss_blocks <= '0;
     end else begin
-      loss_event <= skipped || (bad && !bad_mark_q);
+      loss_event <= skip_marks || bad_marks;
       loss_blocks <= marked_blocks;
     end
   end
 
   // LOST RANGE
-  // before(s, next_new) holds for s in [next_new - 2047, next_new); a bad mark adds next_new.
+  // The range ends at next_new, or after it with a bad mark, and is empty while next_new is behind
+  // the drain pointer.
+  logic [11:0] lost_limit;
+
+  assign lost_limit = next_new_q + 12'(bad_mark_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lost_start <= FIRST + 12'd2049;
+      lost_valid <= 1'b0;
+      lost_wrapped <= 1'b0;
       lost_end <= FIRST;
     end else begin
-      lost_start <= next_new_q + 12'd2049;
-      lost_end <= next_new_q + 12'(bad_mark_q);
+      lost_valid <= next_ahead;
+      lost_wrapped <= lost_limit[11:6] < drain[11:6];
+      lost_end <= lost_limit;
     end
   end
 
