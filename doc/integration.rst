@@ -413,11 +413,16 @@ check-views`` fails and the miss stands in ``signoff/pending``. The model's writ
 pessimistic there, so it hides no hold miss.
 
 
-Session numbers after a core reset (review case M2)
-===================================================
+Full resets and the far end
+===========================
 
-Not fixed; see the design review table, case M2. The fault needs the far end to lose every INIT(0) on a lane after
-a core reset of this engine. Any rule that the chip must follow will be given here once the case is closed.
+Each engine keeps an incarnation number that a core reset steps and only a full reset (``presetn`` with
+``core_rst_n``) clears. Two conditions follow for the chip, given in Ogma-LLR specification, section Link start and
+sessions:
+
+- A full reset of one engine, power-up aside, must come with a core reset of the far engine, asserted during the
+  full reset and released only after every flit sent before it has arrived.
+- At most 7 core resets of one engine may follow each other while the far engine takes none of its INIT flits.
 
 
 Open items

@@ -190,8 +190,9 @@ Link out
   sent since the core reset never exceeds the number of credits received.
 - The credit count saturates at 63. While no flit drains, the 64th outstanding credit is lost and sets ERROR_STATUS
   bit 0. A protocol layer that keeps at most 63 credits outstanding never sets it.
-- Within a session every flit given to the far end's link in is delivered once, in order and with its payload
-  intact. At a new session the far end drops its unacknowledged flits and counts them in its INIT_DROPS. Some of
+- A session lasts from the link start after a core reset of either engine to the next core reset of either. Within
+  a session every flit given to the far end's link in is delivered once, in order and with its payload intact. At
+  a new session the far end drops its unacknowledged flits and counts them in its INIT_DROPS. Some of
   them may have been delivered before the session changed. No flit is delivered twice, and no flit of an earlier
   session is delivered after a new one starts.
 
@@ -204,7 +205,8 @@ Registers
 =========
 
 The registers are 32 bits wide at byte addresses, and ``paddr[1:0]`` is ignored. Bits not listed read 0 and ignore
-writes. The registers and counters live in ``core_clk`` and are reset by ``core_rst_n`` only.
+writes. The registers and counters live in ``core_clk`` and are reset by ``core_rst_n`` only, except the incarnation
+in LINK_STATUS, which a core reset steps and only a full reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +240,9 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
    * - 0x010
      - LINK_STATUS
      - RO
-     - 0
-     - [3:0] session, [4] running, [15:8] lane_open, [23:16] lane_confirmed
+     - see fields
+     - [3:0] incarnation (0 after a full reset, one more after each core reset), [4] running, [15:8] lane_open,
+       [23:16] lane_confirmed, [27:24] peer_incarnation, [28] peer_known (the last three reset 0)
    * - 0x014
      - TX_POINTERS
      - RO
@@ -254,7 +257,7 @@ writes. The registers and counters live in ``core_clk`` and are reset by ``core_
      - INIT_DROPS
      - WC
      - 0
-     - [31:0] unacknowledged flits dropped at new sessions
+     - [31:0] unacknowledged flits dropped when a reset of the far end empties the windows
    * - 0x020
      - ERROR_STATUS
      - W1C
@@ -305,9 +308,11 @@ Counters
 --------
 
 - Every counter is 32 bits and saturates at 2^32 - 1.
-- INIT_DROPS adds ``(tx_next - base) mod 4096`` each time the windows are emptied.
-- REPLAY_COUNT counts each replay read as it is issued. A replay dropped at a new session is counted although it is
-  never sent.
+- INIT_DROPS adds ``(tx_next - base) mod 4096`` each time an INIT from a new incarnation of the far end empties
+  the windows (rule 5 of the specification, section Link start and sessions). The first INIT after our own core
+  reset empties nothing and adds nothing.
+- REPLAY_COUNT counts each replay read as it is issued. A replay dropped when the windows are emptied is counted
+  although it is never sent.
 - DUP_COUNT adds, in each cycle, the number of lanes that dropped a flit in that cycle.
 - LANE_REALIGNS[i] counts each run of four bad flits, when the hunt request is issued, and the start of each
   assertion of ``rx_rst_n[i]`` seen by the core side while the core is out of reset.
@@ -400,7 +405,7 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - skip word 32'hFFFF_FFFF on every lane
      - unaffected
      - unaffected
-     - skips, then INIT flits on every lane
+     - skips, then INIT flits on every lane, carrying the incarnation as stepped or cleared
    * - ``link_in_credit``
      - 0
      - unaffected
@@ -438,6 +443,9 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - 0, transfers dropped
      - an access in the first cycle after the reset completes normally
 
-The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. An APB access waiting at a core
+The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. A core reset steps the incarnation by
+one, and ``presetn`` asserted with ``core_rst_n`` for at least 4 ``core_clk`` cycles clears it to 0 (a full reset,
+specification, section Resets), so power-up leaves it at 0. A full reset of one engine needs a core reset of the far
+engine, as the specification states in section Link start and sessions. An APB access waiting at a core
 reset is carried out once after it, on the reset register values. An access cut by ``presetn`` is carried out once
 or not at all.

@@ -80,7 +80,8 @@ Flit types
      - acknowledge, NAK bitmap and link state (table below), seq 0
    * - 4'h4
      - INIT
-     - session number in payload[3:0], other payload bits and seq 0
+     - incarnation in payload[3:0], echo in payload[7:4], echo valid in payload[8] (see Link start and
+       sessions), other payload bits and seq 0
    * - 4'h0, 4'h5 to 4'hE
      - invalid
      - the flit is bad
@@ -113,13 +114,16 @@ A flit is bad when its CRC does not match or its type is invalid.
      - lane_open
      - bit i set when its receive lane i is open, bits at and above ``LANES`` are 0
    * - 111:108
-     - session
-     - its session number
+     - incarnation
+     - its own incarnation
    * - 112
      - drain_missing
      - set when the entry at its drain pointer is neither received nor pending, so that its drain waits for a
        flit that has not arrived
-   * - 223:113
+   * - 116:113
+     - echo
+     - the receiver's incarnation as its sender has recorded it
+   * - 223:117
      -
      - 0
 
@@ -168,8 +172,8 @@ The sender keeps ``tx_next``, the next DATA number, and ``base``, the oldest una
   DATA queue of lane ``s mod LANES``. Each lane queues up to two DATA flits.
 - INIT and CONTROL flits are served one per cycle. When several lanes deliver one in the same cycle, the
   lowest-numbered lane is served at once and each of the others is held, one per lane, and served in turn.
-- A CONTROL flit is used when it is good, arrives on an open lane and carries our session number. Its cum_ack moves
-  ``base`` to cum_ack + 1 if that number lies in ``[base, tx_next]``.
+- A CONTROL flit is used when it is good, arrives on an open lane and belongs to our session (see Link start and
+  sessions). Its cum_ack moves ``base`` to cum_ack + 1 if that number lies in ``[base, tx_next]``.
 - Its highest field replaces ``peer_highest`` only when it lies 1 to 2047 ahead of it, and its lane_open field is
   ORed into ``lane_confirmed``. An older CONTROL can arrive last on a slow lane, so within a session both only move
   forward. Its drain_missing bit replaces ``peer_drain_missing`` in every case.
@@ -240,16 +244,18 @@ CONTROL flits
 -------------
 
 A CONTROL is requested by each new NAK event, when the drain pointer has moved by ACK_STEP or more since the last
-CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed since the last CONTROL while a
-session is set. A CONTROL is also requested while any NAK-pending block remains, so that the pending blocks go out
-one per CONTROL, back to back. A request holds until a CONTROL is built, and requests merge.
+CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed since the last CONTROL while the
+far end's incarnation is recorded. No CONTROL is built without that record. A CONTROL is also requested while any
+NAK-pending block remains, so that the pending blocks go out one per CONTROL, back to back. A request holds until a
+CONTROL is built, and requests merge.
 
 At the build, nak_base is the first NAK-pending block at or after the drain pointer's block, and that block's flag is
 cleared. The search runs over the 32 block indices from ``drain[10:6]``, so a pending mark at the drain pointer's own
 index stands for the drain pointer's block and not for the block 2048 numbers away. With no block pending, nak_base
 is the drain pointer's block, so the periodic CONTROL repeats the lost bitmap from the drain pointer. Bitmap bit k is
-``lost(nak_base + k)``. The other fields are ``drain - 1``, ``highest``, ``lane_open``, ``session`` and
-drain_missing, which is set when the entry at ``drain`` is neither received nor pending.
+``lost(nak_base + k)``. The other fields are ``drain - 1``, ``highest``, ``lane_open``, ``incarnation``,
+``peer_incarnation`` as the echo, and drain_missing, which is set when the entry at ``drain`` is neither received
+nor pending.
 
 A change of drain_missing requests no CONTROL of its own. The far end learns it from the next CONTROL, at the latest
 the periodic one, so a flit lost behind the last traffic on its lane is replayed within about CONTROL_PERIOD plus
@@ -276,58 +282,98 @@ it one flit slot and the other lanes keep running.
 Link start and sessions
 =======================
 
-After a core reset an engine sends only INIT flits, and DATA starts once both ends have exchanged INIT in the same
-session. A reset of one end therefore cannot leave the two windows apart, and flits still travelling on a slow lane
+After a core reset an engine sends only INIT flits, and DATA starts once both ends have exchanged INIT. Each end
+keeps an incarnation number that steps at every core reset, and a session is one pair of incarnations, ours and the
+far end's. An INIT carries the sender's incarnation and echoes the receiver's as the sender has recorded it. A lane
+opens only on an INIT that echoes our present incarnation, so it opens only once the far end has heard of our last
+reset. A reset of one end therefore cannot leave the two windows apart, and flits still travelling on a slow lane
 from before the reset cannot enter the new session.
 
-Link control keeps ``session`` (4 bits, 0 means none), ``lane_open[i]`` on the receive side and
-``lane_confirmed[i]``, which records that the far end's last CONTROL in our session reported our lane ``i`` open.
-After a core reset the session is 0, every lane is closed and nothing is confirmed.
-
-While lane ``i`` is not confirmed it sends INIT carrying our session number at every flit boundary where no CONTROL
-is due, and it carries no DATA or REPLAY. A good INIT(x) received on lane ``i`` is handled by the first rule that
-matches:
+Link control keeps these registers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 18 22 54
+   :widths: 24 8 68
+
+   * - Register
+     - Bits
+     - Behaviour
+   * - ``incarnation``
+     - 4
+     - Steps by one, modulo 16, at every core reset and holds its new value from the start of the reset. It clears
+       to 0 while ``presetn`` and ``core_rst_n`` are both asserted (a full reset, section Resets), and only then.
+       ``presetn`` alone leaves it. It is 0 after power-up.
+   * - ``peer_incarnation``, ``peer_known``
+     - 4 + 1
+     - The record of the far end's incarnation and its valid bit. A core reset clears both.
+   * - ``lane_open[i]``
+     - ``LANES``
+     - Receive lane ``i`` takes flits other than INIT. A core reset closes every lane.
+   * - ``lane_confirmed[i]``
+     - ``LANES``
+     - The far end's last CONTROL of our session reported our lane ``i`` open. A core reset clears it.
+
+The INIT payload is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 3:0
+     - incarnation
+     - the sender's ``incarnation``
+   * - 7:4
+     - echo
+     - the sender's ``peer_incarnation``, 0 while ``peer_known`` is 0
+   * - 8
+     - echo valid
+     - the sender's ``peer_known``
+   * - 223:9
+     -
+     - 0
+
+While lane ``i`` is not confirmed it sends INIT at every flit boundary where no CONTROL is due, and it carries no
+DATA or REPLAY. A good INIT with incarnation x received on lane ``i`` is "heard" when its echo valid bit is 1 and
+its echo equals our ``incarnation``. It is handled by the first rule that matches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 50
 
    * - Rule
      - Lane ``i``
      - Condition
      - Action
    * - 1
-     - open
-     - x = session
-     - ignored as a repeat
+     - any
+     - ``peer_known`` is 0
+     - record x, then open lane ``i`` if heard (the windows are empty since the core reset)
    * - 2
-     - open
-     - x = 0
-     - new session with session = next(session), since the far end was reset
+     - closed
+     - ``peer_incarnation`` is x, heard
+     - open lane ``i``
    * - 3
      - open
-     - x differs from session
-     - empty the windows, set session = x, close every lane and then open lane ``i``, since the far end started
-       session x
+     - ``peer_incarnation`` is x, heard
+     - ignored as a repeat
    * - 4
-     - closed
-     - session = 0, x = 0
-     - new session with session = 1, since both ends are fresh
+     - any
+     - ``peer_incarnation`` is x, not heard
+     - ignored, since the far end has not yet heard our incarnation
    * - 5
-     - closed
-     - session = 0, x not 0
-     - adopt session = x and open lane ``i`` (the windows are already empty)
+     - any
+     - ``(x - peer_incarnation) mod 16`` is 1 to 7
+     - empty the windows, close every lane and record x, then open lane ``i`` if heard, since the far end was
+       reset
    * - 6
-     - closed
-     - session = x, not 0
-     - open lane ``i``
-   * - 7
-     - closed
-     - session not 0, x differs
-     - ignored as stale, since it was sent before the far end saw our INIT
+     - any
+     - any other x
+     - ignored as stale, since it was sent before the far end's last core reset
 
-``next(v)`` is ``v + 1`` modulo 16, skipping 0. A new session empties the windows, sets the session number and closes
-every lane. Emptying means:
+Recording x sets ``peer_incarnation`` to x and ``peer_known`` to 1. Emptying the windows means:
 
 - The unacknowledged flits, ``(tx_next - base) mod 4096`` of them, are dropped and added to INIT_DROPS.
 - Both windows restart at number 0. ``tx_next``, ``base`` and ``drain`` become 0, ``peer_highest`` and ``highest``
@@ -342,10 +388,21 @@ Emptying is decided in the cycle in which the INIT is served. A CONTROL that is 
 withdrawn in that cycle. The flush follows one cycle later. No flit is numbered in the flush cycle, INIT_DROPS takes
 ``(tx_next - base) mod 4096`` as it stands in that cycle, and all window state clears at its end.
 
-Flits other than INIT are taken only on open lanes, and a CONTROL is used only if it carries our session number. A
-lane closes only at a core reset and when the windows are emptied. A receive lane reset or a HUNT leaves it open. The
-link runs, and DATA may be numbered, while the session is not 0 and every lane is confirmed. A change of
+Flits other than INIT are taken only on open lanes. A CONTROL belongs to our session, and is used, only if
+``peer_known`` is 1, its incarnation field equals ``peer_incarnation`` and its echo field equals our
+``incarnation``. A lane closes only at a core reset and by rule 5. A receive lane reset or a HUNT leaves it open. The
+link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A change of
 ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
+
+The rules hold only while the far end can tell our incarnations apart, which sets two conditions on the chip:
+
+- A full reset of one end returns its incarnation to 0, which the far end may hold as its record. The far end's
+  ``core_rst_n`` must therefore be asserted while the first end is in its full reset and released only after every
+  flit that the first end sent before its reset has arrived (the longest lane flight, 64 cycles of skew
+  included). Power-up meets this when both ends are reset together.
+- At most 7 core resets of one end may follow each other while the far end takes none of its INITs. After 8 to 15
+  the far end drops the new incarnation as stale by rule 6 and the link stays down until the far end's core is
+  reset too. After 16 the incarnation repeats and the windows can come apart.
 
 
 Timers and limits
@@ -366,7 +423,8 @@ Timers and limits
    * - control period
      - CONTROL_PERIOD
      - 768 cycles
-     - requests a CONTROL when this many cycles have passed since the last CONTROL while a session is set
+     - requests a CONTROL when this many cycles have passed since the last CONTROL while the far end's
+       incarnation is recorded
    * - replay timeout
      - REPLAY_TIMEOUT
      - 1024 cycles
@@ -433,7 +491,7 @@ Units
    * - Window manager
      - ``window_manager``, ``window_bank`` per bank
      - occupied and replay flags in eight bank slices, pending slots, NAK and ack generation, CONTROL build, replay
-       picker and timer, INIT and sessions, link_out credits
+       picker and timer, INIT rules and records, link_out credits
      - 30,000
      - 39,005
    * - Configuration and counters
@@ -705,8 +763,8 @@ pin.
 - All other flops are reset synchronously, so they can all be scan flops.
 - Where a reset enters another domain's running logic, it is synchronized for assertion and release by ``sync_bit``.
   This applies to ``rx_rst_n[i]`` into ``core_clk`` (the core side of lane ``i``), ``core_rst_n`` into each
-  ``rx_clk[i]`` (the receive side of lane ``i``), ``presetn`` into ``core_clk`` (the core side of the APB crossing)
-  and ``core_rst_n`` into ``pclk`` (the ``pclk`` side of the APB crossing).
+  ``rx_clk[i]`` (the receive side of lane ``i``), ``presetn`` into ``core_clk`` (the core side of the APB crossing
+  and ``incarnation``) and ``core_rst_n`` into ``pclk`` (the ``pclk`` side of the APB crossing).
 - Lane ``i``'s elastic buffer keeps both pointers cleared while either side is in reset, its own or the other
   side's as synchronized. The APB crossing keeps both toggles and the held address and data cleared, with ``pready``
   low, while ``presetn`` or the synchronized core reset is active.
@@ -718,10 +776,11 @@ Ogma-LLR ports and registers, section Reset behaviour.
 Core reset alone
 ----------------
 
-``core_rst_n`` returns the whole ``core_clk`` domain to its reset state. The session is 0, every lane is closed, both
-windows are at number 0, the link-in buffer is empty, both credit counts are 0, the registers take their defaults and
-the counters clear. Every lane sends skip words during the reset and INIT(0) after it, and the engine then issues 16
-link_in credits. The far end then starts a new session with us by the rules of Link start and sessions.
+``core_rst_n`` returns the whole ``core_clk`` domain to its reset state, except ``incarnation``, which steps by
+one. The record of the far end's incarnation clears, every lane is closed, both windows are at number 0, the link-in
+buffer is empty, both credit counts are 0, the registers take their defaults and the counters clear. Every lane sends
+skip words during the reset and INIT with the new incarnation after it, and the engine then issues 16 link_in
+credits. The far end then starts a new session with us by the rules of Link start and sessions.
 
 The receive side of each lane holds its buffer empty and drops its words once the reset has crossed into its
 ``rx_clk``. The ``pclk`` side of the APB crossing holds ``pready`` low. An APB access that is waiting when the reset
@@ -743,7 +802,16 @@ APB reset alone
 ``presetn`` returns the APB slave to idle, with ``pready``, ``pslverr`` and ``prdata`` at 0, and clears the core side
 of the crossing. The registers and counters live in ``core_clk`` and keep their values. An access cut by
 ``presetn`` is either carried out once, if its request reached the core side before the reset, or not at all. It is
-never carried out twice.
+never carried out twice. ``incarnation`` keeps its value.
+
+Full reset
+----------
+
+A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, and ``incarnation`` clears
+to 0 while both are asserted as seen in ``core_clk``. ``presetn`` reaches ``core_clk`` through its synchronizer, so
+the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the resets are asserted
+together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once, however long it lasts.
+Power-up is a full reset. A full reset of one end needs a core reset of the far end (Link start and sessions).
 
 Minimum lengths
 ---------------
