@@ -18,7 +18,9 @@ module csr_apb #(
   input  logic             pwrite,
   input  logic [31:0]      pwdata,      // no register has a writable bit above 15
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [3:0]       session,
+  output logic [3:0]       incarnation,
+  input  logic [3:0]       peer_incarnation,
+  input  logic             peer_known,
   input  logic             running,
   input  logic [LANES-1:0] lane_open,
   input  logic [LANES-1:0] lane_confirmed,
@@ -162,6 +164,23 @@ module csr_apb #(
   assign preset_in_core_n = preset_seen_core | test_mode;
   assign core_clear = !core_rst_sync_n || !preset_in_core_n;
 
+  // INCARNATION
+  // Steps once at the start of each core reset and clears only while the APB reset is seen with it,
+  // so neither reset alone repeats a value that the far end may hold as its record.
+  logic core_running_q;
+
+  always_ff @(posedge core_clk) begin
+    core_running_q <= core_rst_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n && !preset_in_core_n) begin
+      incarnation <= '0;
+    end else if (!core_rst_sync_n && core_running_q) begin
+      incarnation <= incarnation + 4'd1;
+    end
+  end
+
   // REQUEST DETECTION
   logic        request_synced;
   logic        request_delayed;
@@ -205,7 +224,8 @@ module csr_apb #(
   end
 
   // INPUT REGISTERS
-  logic [3:0]       session_q;
+  logic [3:0]       peer_incarnation_q;
+  logic             peer_known_q;
   logic             running_q;
   logic [LANES-1:0] lane_open_q;
   logic [LANES-1:0] lane_confirmed_q;
@@ -224,7 +244,8 @@ module csr_apb #(
   logic [LANES-1:0] overflow_q;
 
   always_ff @(posedge core_clk) begin
-    session_q <= session;
+    peer_incarnation_q <= peer_incarnation;
+    peer_known_q <= peer_known;
     running_q <= running;
     lane_open_q <= lane_open;
     lane_confirmed_q <= lane_confirmed;
@@ -408,10 +429,12 @@ module csr_apb #(
         4'h2: read_value = {16'd0, replay_timeout};
         4'h3: read_value = {16'd0, control_period};
         4'h4: begin
-          read_value[3:0] = session_q;
+          read_value[3:0] = incarnation;
           read_value[4] = running_q;
           read_value[8 +: LANES] = lane_open_q;
           read_value[16 +: LANES] = lane_confirmed_q;
+          read_value[27:24] = peer_incarnation_q;
+          read_value[28] = peer_known_q;
           read_error = access_write;
         end
         4'h5: begin

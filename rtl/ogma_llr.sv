@@ -83,8 +83,7 @@ module ogma_llr #(
   logic [4*LANES-1:0]   flit_type;
   logic [12*LANES-1:0]  flit_seq;
   logic [224*LANES-1:0] flit_payload;
-  logic [112*LANES-1:0] flit_fields;
-  logic [LANES-1:0]     flit_drain_missing;
+  logic [117*LANES-1:0] flit_fields;
   logic [LANES-1:0]     lane_crc_error;
   logic [LANES-1:0]     lane_realign;
   logic [LANES-1:0]     lane_overflow;
@@ -122,8 +121,7 @@ module ogma_llr #(
       .lane_reset      (lane_reset[lane])
     );
 
-    assign flit_fields[112*lane +: 112] = flit_payload[224*lane +: 112];
-    assign flit_drain_missing[lane] = flit_payload[224*lane + 112];
+    assign flit_fields[117*lane +: 117] = flit_payload[224*lane +: 117];
   end
 
   // WINDOW MANAGER
@@ -144,7 +142,9 @@ module ogma_llr #(
   logic              control_valid;
   logic [223:0]      control_payload;
   logic [LANES-1:0]  init_owed;
-  logic [3:0]        session;
+  logic [3:0]        incarnation;
+  logic [3:0]        peer_incarnation;
+  logic              peer_known;
   logic              replay_valid;
   logic [11:0]       replay_seq;
   logic [LANES-1:0]  lane_open;
@@ -171,7 +171,6 @@ module ogma_llr #(
     .flit_type        (flit_type),
     .flit_seq         (flit_seq),
     .flit_fields      (flit_fields),
-    .flit_drain_missing(flit_drain_missing),
     .write_landed     (write_landed),
     .landed_addr      (landed_addr),
     .link_out_credit  (link_out_credit),
@@ -190,7 +189,9 @@ module ogma_llr #(
     .control_valid    (control_valid),
     .control_payload  (control_payload),
     .init_owed        (init_owed),
-    .session          (session),
+    .incarnation      (incarnation),
+    .peer_incarnation (peer_incarnation),
+    .peer_known       (peer_known),
     .replay_valid     (replay_valid),
     .replay_seq       (replay_seq),
     .lane_open        (lane_open),
@@ -231,7 +232,7 @@ module ogma_llr #(
     .control_valid    (control_valid),
     .control_payload  (control_payload),
     .init_owed        (init_owed),
-    .session          (session),
+    .init_fields      ({peer_known, peer_incarnation, incarnation}),
     .rd_data_valid    (retry_rd_data_valid),
     .rd_data_seq      (retry_rd_data_seq),
     .rd_data_payload  (retry_rd_data_payload),
@@ -306,7 +307,9 @@ module ogma_llr #(
     .ack_step         (ack_step),
     .replay_timeout   (replay_timeout),
     .control_period   (control_period),
-    .session          (session),
+    .incarnation      (incarnation),
+    .peer_incarnation (peer_incarnation),
+    .peer_known       (peer_known),
     .lane_open        (lane_open),
     .lane_confirmed   (lane_confirmed),
     .running          (running),

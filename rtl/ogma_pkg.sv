@@ -15,10 +15,14 @@ package ogma_pkg;
   localparam int CTL_NAK_BASE = 24;
   localparam int CTL_NAK_MAP = 36;
   localparam int CTL_LANE_OPEN = 100;
-  localparam int CTL_SESSION = 108;
+  localparam int CTL_INCARNATION = 108;
+  localparam int CTL_DRAIN_MISSING = 112;
+  localparam int CTL_ECHO = 113;
 
   // INIT PAYLOAD FIELDS
-  localparam int INIT_SESSION = 0;
+  localparam int INIT_INCARNATION = 0;
+  localparam int INIT_ECHO = 4;
+  localparam int INIT_ECHO_VALID = 8;
 
   function automatic logic type_valid(input logic [3:0] flit_type);
     return (flit_type == TYPE_DATA) || (flit_type == TYPE_REPLAY) ||

@@ -21,7 +21,7 @@ module tx_lane #(
   input  logic [223:0] control_payload,
   output logic         control_ready,     // at a flit boundary with no skip due
   input  logic         init_owed,
-  input  logic [3:0]   session,
+  input  logic [8:0]   init_fields,       // incarnation, echo and echo valid
   output logic [31:0]  tx_data
 );
 
@@ -156,7 +156,7 @@ module tx_lane #(
     if (init_owed) begin
       queued_type = TYPE_INIT;
       queued_seq = 12'd0;
-      queued_payload = {220'd0, session};
+      queued_payload = {215'd0, init_fields};
     end else if (replay_full) begin
       queued_type = TYPE_REPLAY;
       queued_seq = replay_hold_seq;

@@ -13,7 +13,7 @@ module tx_striper #(
   input  logic                control_valid,
   input  logic [223:0]        control_payload,
   input  logic [LANES-1:0]    init_owed,
-  input  logic [3:0]          session,
+  input  logic [8:0]          init_fields,
   input  logic                rd_data_valid,
   input  logic [11:0]         rd_data_seq,
   input  logic [223:0]        rd_data_payload,
@@ -256,7 +256,7 @@ module tx_striper #(
       .control_payload  (control_payload),
       .control_ready    (control_ready[lane]),
       .init_owed        (init_owed[lane]),
-      .session          (session),
+      .init_fields      (init_fields),
       .tx_data          (tx_data[32*lane +: 32])
     );
   end

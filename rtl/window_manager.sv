@@ -13,8 +13,7 @@ module window_manager #(
   input  logic [LANES-1:0] flit_good,
   input  logic [4*LANES-1:0] flit_type,
   input  logic [12*LANES-1:0] flit_seq,
-  input  logic [112*LANES-1:0] flit_fields,
-  input  logic [LANES-1:0] flit_drain_missing,   // payload bit 112 of each lane
+  input  logic [117*LANES-1:0] flit_fields,      // payload[116:0] of each lane
 
   // REORDER BUFFER AND LINK OUT
   input  logic [7:0] write_landed,
@@ -41,7 +40,9 @@ module window_manager #(
   output logic control_valid,
   output logic [223:0] control_payload,
   output logic [LANES-1:0] init_owed,
-  output logic [3:0] session,
+  input  logic [3:0] incarnation,
+  output logic [3:0] peer_incarnation,
+  output logic peer_known,
   output logic replay_valid,
   output logic [11:0] replay_seq,
 
@@ -87,10 +88,11 @@ module window_manager #(
     .flit_good(flit_good),
     .flit_type(flit_type),
     .flit_fields(flit_fields),
-    .flit_drain_missing(flit_drain_missing),
     .tx_base(tx_base),
     .tx_next(tx_next),
-    .session(session),
+    .incarnation(incarnation),
+    .peer_incarnation(peer_incarnation),
+    .peer_known(peer_known),
     .lane_open(lane_open),
     .lane_confirmed(lane_confirmed),
     .window_empty(window_empty),
@@ -107,7 +109,7 @@ module window_manager #(
 
   assign flush = window_clear;
   assign init_owed = ~lane_confirmed;
-  assign running = session != 4'd0 && &lane_confirmed;
+  assign running = peer_known && &lane_confirmed;
 
   // SEND WINDOW
   wm_sender u_sender (
@@ -250,7 +252,9 @@ module window_manager #(
     .rst_n(rst_n),
     .window_empty(window_empty),
     .window_clear(window_clear),
-    .session(session),
+    .incarnation(incarnation),
+    .peer_incarnation(peer_incarnation),
+    .peer_known(peer_known),
     .lane_open(lane_open),
     .drain(drain_ptr),
     .drain_upper(drain_upper),

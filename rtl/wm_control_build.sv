@@ -6,7 +6,9 @@ module wm_control_build #(
   input  logic rst_n,
   input  logic window_empty,
   input  logic window_clear,
-  input  logic [3:0] session,
+  input  logic [3:0] incarnation,
+  input  logic [3:0] peer_incarnation,
+  input  logic peer_known,
   input  logic [LANES-1:0] lane_open,
   input  logic [11:0] drain,
   input  logic [31:0] drain_upper,
@@ -40,11 +42,11 @@ module wm_control_build #(
   logic period_due_q;
   logic [11:0] drain_moved_q;
   logic [LANES-1:0] lane_open_q;
-  logic [112:0] payload_q;
+  logic [116:0] payload_q;
   logic loss_q;
   logic [31:0] loss_blocks_q;
 
-  assign active = session != 4'd0;
+  assign active = peer_known;
 
   // REQUESTS
   logic ack_due;
@@ -304,15 +306,16 @@ module wm_control_build #(
       payload_q[23:12] <= highest_field;
       payload_q[35:24] <= {block_q, 6'd0};
       payload_q[100 +: LANES] <= lane_open;
-      payload_q[111:108] <= session;
+      payload_q[111:108] <= incarnation;
       payload_q[112] <= drain_missing;
+      payload_q[116:113] <= peer_incarnation;
     end
     if (combine_q) begin
       payload_q[99:36] <= bitmap;
     end
   end
 
-  assign control_payload = {111'd0, payload_q};
+  assign control_payload = {107'd0, payload_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

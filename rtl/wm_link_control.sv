@@ -1,4 +1,4 @@
-// INIT and CONTROL flits from the lanes, one per cycle: sessions, lanes, acks and NAKs.
+// INIT and CONTROL flits from the lanes, one per cycle: incarnation records, lanes, acks and NAKs.
 module wm_link_control
   import ogma_pkg::*;
 #(
@@ -9,11 +9,12 @@ module wm_link_control
   input  logic [LANES-1:0] flit_valid,
   input  logic [LANES-1:0] flit_good,
   input  logic [4*LANES-1:0] flit_type,
-  input  logic [112*LANES-1:0] flit_fields,
-  input  logic [LANES-1:0] flit_drain_missing,   // payload bit 112
+  input  logic [117*LANES-1:0] flit_fields,
   input  logic [11:0] tx_base,
   input  logic [11:0] tx_next,
-  output logic [3:0] session,
+  input  logic [3:0] incarnation,
+  output logic [3:0] peer_incarnation,
+  output logic peer_known,
   output logic [LANES-1:0] lane_open,
   output logic [LANES-1:0] lane_confirmed,
   output logic window_empty,           // EMPTY decided in this cycle
@@ -30,7 +31,8 @@ module wm_link_control
 
   typedef struct packed {
     logic init;
-    logic [3:0] session;
+    logic [3:0] incarnation;     // the sender's
+    logic heard;                 // echoes our incarnation
     logic [11:0] ack_next;       // cum_ack + 1
     logic [11:0] highest;
     logic [5:0] block;           // nak_base / 64
@@ -38,6 +40,13 @@ module wm_link_control
     logic [LANES-1:0] lanes;
     logic drain_missing;
   } link_flit_t;
+
+  // x is one of the seven values after the record, modulo 16
+  function automatic logic newer(input logic [3:0] offered, input logic [3:0] record);
+    logic [3:0] ahead;
+    ahead = offered - record;
+    return ahead != 4'd0 && !ahead[3];
+  endfunction
 
   // INPUT CAPTURE
   // A lane delivers at most one flit in eight cycles and held flits are served in turn, one per
@@ -48,30 +57,51 @@ module wm_link_control
   logic [LANES-1:0] incoming_valid;
   logic [LANES-1:0] held_valid_q;
   logic held_any;
+  link_flit_t service_q;
+
+  // Each candidate is compared with the record and with the incarnation that the flit in service
+  // may record in this cycle, so the INIT rules only select registered compare bits.
+  logic [LANES-1:0] same_record;
+  logic [LANES-1:0] newer_record;
+  logic [LANES-1:0] same_recording;
+  logic [LANES-1:0] newer_recording;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [111:0] fields;             // nak_base[5:0] is zero by format
+    logic [116:0] fields;             // nak_base[5:0] is zero by format
     /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0] flit_kind;
+    logic [3:0] echo;
+    logic echo_valid;
 
-    assign fields = flit_fields[112*lane +: 112];
+    assign fields = flit_fields[117*lane +: 117];
     assign flit_kind = flit_type[4*lane +: 4];
     assign incoming_valid[lane] = flit_valid[lane] && flit_good[lane] &&
                                   (flit_kind == TYPE_INIT || flit_kind == TYPE_CONTROL);
 
+    // A CONTROL is built only with a record, so its echo is always valid
+    assign echo = (flit_kind == TYPE_INIT) ? fields[INIT_ECHO +: 4] : fields[CTL_ECHO +: 4];
+    assign echo_valid = (flit_kind == TYPE_INIT) ? fields[INIT_ECHO_VALID] : 1'b1;
+
     always_comb begin
       incoming[lane].init = flit_kind == TYPE_INIT;
-      incoming[lane].session = (flit_kind == TYPE_INIT) ? fields[INIT_SESSION +: 4] : fields[CTL_SESSION +: 4];
+      incoming[lane].incarnation = (flit_kind == TYPE_INIT) ? fields[INIT_INCARNATION +: 4] :
+                                                              fields[CTL_INCARNATION +: 4];
+      incoming[lane].heard = echo_valid && echo == incarnation;
       incoming[lane].ack_next = fields[CTL_CUM_ACK +: 12] + 12'd1;
       incoming[lane].highest = fields[CTL_HIGHEST +: 12];
       incoming[lane].block = fields[CTL_NAK_BASE + 6 +: 6];
       incoming[lane].bitmap = fields[CTL_NAK_MAP +: 64];
       incoming[lane].lanes = fields[CTL_LANE_OPEN +: LANES];
-      incoming[lane].drain_missing = flit_drain_missing[lane];
+      incoming[lane].drain_missing = fields[CTL_DRAIN_MISSING];
     end
 
     assign candidate[lane] = held_any ? held_q[lane] : incoming[lane];
+
+    assign same_record[lane] = candidate[lane].incarnation == peer_incarnation;
+    assign newer_record[lane] = newer(candidate[lane].incarnation, peer_incarnation);
+    assign same_recording[lane] = candidate[lane].incarnation == service_q.incarnation;
+    assign newer_recording[lane] = newer(candidate[lane].incarnation, service_q.incarnation);
   end
 
   // ARBITRATION
@@ -150,10 +180,13 @@ module wm_link_control
   end
 
   // SERVICE REGISTER
-  link_flit_t service_q;
   logic service_valid_q;
   logic [LANES-1:0] service_lane_q;
   link_flit_t granted;
+  logic same_record_q;
+  logic newer_record_q;
+  logic same_recording_q;
+  logic newer_recording_q;
 
   always_comb begin
     granted = '0;
@@ -176,58 +209,59 @@ module wm_link_control
 
   always_ff @(posedge clk) begin
     service_q <= granted;
+    same_record_q <= |(grant & same_record);
+    newer_record_q <= |(grant & newer_record);
+    same_recording_q <= |(grant & same_recording);
+    newer_recording_q <= |(grant & newer_recording);
   end
 
   // INIT RULES
   logic arrived_open;
   logic is_init;
-  logic [3:0] offered;
-  logic rule_reset;
-  logic rule_switch;
-  logic rule_fresh;
-  logic rule_adopt;
-  logic rule_join;
-  logic [3:0] next_session;
+  logic recorded_q;            // the record was loaded in the last cycle
+  logic same;
+  logic is_newer;
+  logic rule_record;
+  logic rule_open;
+  logic rule_renew;
+  logic record_load;
 
   assign arrived_open = |(service_lane_q & lane_open);
   assign is_init = service_valid_q && service_q.init;
-  assign offered = service_q.session;
-  assign next_session = (session == 4'd15) ? 4'd1 : session + 4'd1;
+  assign same = recorded_q ? same_recording_q : same_record_q;
+  assign is_newer = recorded_q ? newer_recording_q : newer_record_q;
 
-  assign rule_reset = is_init && arrived_open && offered == 4'd0 && session != 4'd0;
-  assign rule_switch = is_init && arrived_open && offered != 4'd0 && offered != session;
-  assign rule_fresh = is_init && !arrived_open && session == 4'd0 && offered == 4'd0;
-  assign rule_adopt = is_init && !arrived_open && session == 4'd0 && offered != 4'd0;
-  assign rule_join = is_init && !arrived_open && session != 4'd0 && offered == session;
+  assign rule_record = is_init && !peer_known;
+  assign rule_open = is_init && peer_known && same && service_q.heard && !arrived_open;
+  assign rule_renew = is_init && peer_known && is_newer;
+  assign record_load = rule_record || rule_renew;
 
-  assign window_empty = rule_reset || rule_switch || rule_fresh;
+  assign window_empty = rule_renew;
 
   // CONTROL USE
   logic control_ok;
 
-  assign control_ok = service_valid_q && !service_q.init && arrived_open &&
-                      session != 4'd0 && offered == session;
+  assign control_ok = service_valid_q && !service_q.init && arrived_open && peer_known && same &&
+                      service_q.heard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      session <= '0;
+      peer_known <= 1'b0;
+      peer_incarnation <= '0;
+      recorded_q <= 1'b0;
       lane_open <= '0;
       lane_confirmed <= '0;
       window_clear <= 1'b0;
     end else begin
       window_clear <= window_empty;
-      if (rule_reset) begin
-        session <= next_session;
-      end else if (rule_switch || rule_adopt) begin
-        session <= offered;
-      end else if (rule_fresh) begin
-        session <= 4'd1;
+      recorded_q <= record_load;
+      if (record_load) begin
+        peer_known <= 1'b1;
+        peer_incarnation <= service_q.incarnation;
       end
-      if (rule_switch) begin
-        lane_open <= service_lane_q;
-      end else if (window_empty) begin
-        lane_open <= '0;
-      end else if (rule_adopt || rule_join) begin
+      if (rule_renew) begin
+        lane_open <= service_q.heard ? service_lane_q : '0;
+      end else if ((rule_record && service_q.heard) || rule_open) begin
         lane_open <= lane_open | service_lane_q;
       end
       if (window_empty) begin
