@@ -1207,6 +1207,21 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
      - 77,995,278
      - 176 s
      - no error with one reset (safety only, lane depth 1)
+   * - messages_incarnation, M2's fix
+     - 2,259,833
+     - 13,710,541
+     - 101 s
+     - no error
+   * - messages_incarnation_burst, M2's fix
+     - 787,719
+     - 4,136,117
+     - 42 s
+     - no error (the reset sequence of M2 at the pins)
+   * - messages_power_up, M2's fix
+     - 1,461,072
+     - 6,964,236
+     - 62 s
+     - no error (a full reset of either end)
    * - cycle_receive
      - 269,569
      - 1,999,914
@@ -1221,8 +1236,10 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
 The message model found two faults in the protocol as first specified, M1 and M2 in the design review table, and a
 NAK that is named late (M3). The runs of the protocol as first specified are kept as listed misses, and ``make model``
 ends with two. M1 is fixed by the CONTROL's drain_missing bit and the replay timer's fallback to ``base`` (sections
-Flit types and Sender), and the runs messages_loss and messages_window check that fix. M2 is open. What each model
-leaves out is listed in ``model/README.rst``.
+Flit types and Sender), and the runs messages_loss and messages_window check that fix. M2 is fixed by the
+incarnation handshake (section Link start and sessions). The runs messages_incarnation to messages_power_up_two
+check it with one and two core resets and a full reset of either end, and messages_incarnation_burst with the
+reset sequence at the pins that first showed it. What each model leaves out is listed in ``model/README.rst``.
 
 
 RTL freeze

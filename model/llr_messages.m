@@ -25,6 +25,8 @@ const
   PRESETS: 0;             -- presetn alone
   PRESET_KEEPS: 1;        -- 0: presetn alone clears the incarnation that the next core reset steps (broken)
   ECHO_CHECK: 1;          -- 0: an INIT opens its lane whatever it echoes (broken)
+  LANE_HOLD: 0;           -- 1: A's receive lane 0 starts in reset and drops what arrives until released
+  BURST: 0;               -- 1: after a core reset of A every flit of A arrives bad at B until the burst ends
   DELIVERY: 1;            -- 0: leave out the delivery check
 
 type
@@ -114,6 +116,8 @@ var
   resets_left: 0..RESETS;
   full_resets_left: 0..FULL_RESETS;
   presets_left: 0..PRESETS;
+  lane_held: boolean;
+  burst: boolean;
 
 -- ARITHMETIC
 function wrap(value: -3*SEQ..3*SEQ): seq_t;
@@ -716,7 +720,7 @@ end;
 -- given has been delivered.
 function complete(): boolean;
 begin
-  return faults_left = 0 & resets_left = 0 & full_resets_left = 0 & presets_left = 0
+  return faults_left = 0 & resets_left = 0 & full_resets_left = 0 & presets_left = 0 & !lane_held & !burst
     & engine[0].session != 0 & engine[0].session = engine[1].session
     & forall e: engine_t do
         engine[e].given = give_limit(e) & engine[1 - e].delivered = give_limit(e)
@@ -768,6 +772,8 @@ begin
   resets_left := RESETS;
   full_resets_left := FULL_RESETS;
   presets_left := PRESETS;
+  lane_held := LANE_HOLD = 1;
+  burst := false;
 end;
 
 ruleset e: engine_t do
@@ -855,6 +861,9 @@ ruleset e: engine_t do
     drop_overtaken(e);
     core_reset(e);
     resets_left := resets_left - 1;
+    if BURST = 1 & e = 0 then
+      burst := true;
+    end;
   end;
 
   -- The far end's core reset is asserted while this end is in reset and
@@ -927,15 +936,21 @@ ruleset e: engine_t do
     begin
       f := channel[1 - e][l].entry[0];
       pop(1 - e, l);
-      switch f.kind
-        case INIT:
-          if INIT_ORDER = 3 then
-            take_init_handshake(e, l, f);
-          else
-            take_init(e, l, f.session);
-          end;
-        case CONTROL: take_control(e, l, f);
-        else take_numbered(e, l, f);
+      if lane_held & e = 0 & l = 0 then
+        -- dropped by the lane reset
+      elsif burst & e = 1 then
+        take_bad(e, l);
+      else
+        switch f.kind
+          case INIT:
+            if INIT_ORDER = 3 then
+              take_init_handshake(e, l, f);
+            else
+              take_init(e, l, f.session);
+            end;
+          case CONTROL: take_control(e, l, f);
+          else take_numbered(e, l, f);
+        end;
       end;
     end;
 
@@ -970,13 +985,29 @@ ruleset e: engine_t do
 end;
 
 rule "faults stop"
-  faults_left > 0 | resets_left > 0 | full_resets_left > 0 | presets_left > 0
+  faults_left > 0 | resets_left > 0 | full_resets_left > 0 | presets_left > 0 | lane_held | burst
 ==>
 begin
   faults_left := 0;
   resets_left := 0;
   full_resets_left := 0;
   presets_left := 0;
+  lane_held := false;
+  burst := false;
+end;
+
+rule "release lane"
+  lane_held
+==>
+begin
+  lane_held := false;
+end;
+
+rule "burst ends"
+  burst
+==>
+begin
+  burst := false;
 end;
 
 -- Keeps the finished state from counting as stuck.
