@@ -170,7 +170,11 @@ module csr_apb #(
   logic core_running_q;
 
   always_ff @(posedge core_clk) begin
-    core_running_q <= core_rst_sync_n;
+    if (!core_rst_sync_n) begin
+      core_running_q <= 1'b0;
+    end else begin
+      core_running_q <= 1'b1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
