@@ -141,8 +141,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
    * - S2
      - After a far-end reset, old flits on a slow lane were accepted into the new session.
      - serious
-     - INIT is sent on every lane with a session number, and each lane opens on its own INIT. Open in part: the
-       message model still finds an end that rejoins the old session (M2).
+     - INIT is sent on every lane, and each lane opens on its own INIT. An end that rejoined the old session is
+       case M2.
      - resets (slow lane after a far-end reset), message model
    * - S3
      - A lane reset reached running ``core_clk`` logic with an unsynchronized assertion.
@@ -184,32 +184,18 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - An end that is reset while the far end still sends INIT for a lane it has not confirmed adopts the far end's
        old session with empty windows. The far end then delivers a flit from before the reset and acknowledges it.
      - serious
-     - Not fixed. Neither a next-session rule nor a newer-session-wins rule held in the model with two resets.
-       The message model's finding 7 gives rules that hold: each end keeps a 4-bit incarnation number that no
-       reset clears, counted up at each core reset, which its INIT carries and the far end echoes, and a lane
-       opens only on an INIT that echoes our present number. Any reset value of that number brings the fault back
-       after a reset of one end whose last session had the same number. A register that no reset clears breaks
-       the rule that every flop outside the reset synchronizers is reset (specification, section Resets),
-       and the four-state check would see an unknown lane state after reset. It would also lock the link
-       out after eight core resets of one end that the far end never hears. The fault needs the far end to lose
-       every INIT(0) on a lane after the reset.
-     - message model (run messages_reset_specified fails; runs messages_incarnation and four more pass with the
-       rules of finding 7, and two broken variants of them fail); testbench run oldsession (``make review-cases``,
-       outside the sign-off bench): the core reset with flit 0 in flight on a lane of 64 cycles' skew, while the far
-       end's lane 0 is unconfirmed, leads to a far-end acknowledgement of a number that the block has not sent, one
-       flit lost and 399 flits not delivered. At the pins this needs the far end to miss every INIT(0) after the
-       reset (the run holds the far end's receive lanes in reset across it); without that loss the far end starts
-       session 2 and the run passes. Listed miss.
-
-       A fix that keeps every flop reset is on the branch m2-incarnation (RTL and testbench), not merged. The
-       incarnation sits in the CSR unit on core_clk, steps at every core reset and clears only while presetn and
-       core_rst_n are asserted together; a full reset of one end needs a core reset of the far end released after
-       the old flits have arrived. The message model holds with one and two core resets and a full reset of either
-       end (runs messages_power_up, messages_power_up_fresh, messages_power_up_two), and the variants without the
-       far-end reset or with a register that presetn alone clears fail. On that branch the sign-off bench passes
-       9 of 9 runs with oldsession among them. Placement of that RTL missed setup by 37.3 ps at SS, against the
-       specification's bar of 33 ps, on a reorder-buffer read path that detours about 550 um through buffers, so the
-       fix waits for the placement to close.
+     - Fixed by the incarnation handshake (specification, Link start and sessions). Each end keeps a 4-bit
+       incarnation in the CSR unit, which steps at every core reset and clears only while ``presetn`` and
+       ``core_rst_n`` are asserted together, and a record of the far end's. An INIT carries both, and a lane opens
+       only on an INIT that echoes our present incarnation. Neither a next-session rule nor a newer-session-wins
+       rule held in the model with two resets. A full reset of one end needs a core reset of the far end released
+       after the old flits have arrived, and at most 7 core resets of one end may pass unheard.
+     - message model: runs messages_incarnation to messages_power_up_two and messages_incarnation_burst (the reset
+       sequence at the pins) pass, and messages_reset_specified and messages_burst_sessions fail with the session
+       rules; testbench run oldsession (``make review-cases``, outside the sign-off bench): the core reset with flit
+       0 in flight on a lane of 64 cycles' skew, while the far end's lane 0 is unconfirmed and its receive lanes
+       are held in reset across the block's reset. With the session rules the far end acknowledged a number that
+       the block had not sent, one flit was lost and 399 were not delivered.
    * - M3
      - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
        CONTROL build but not named until the drain leaves its block.
