@@ -32,7 +32,8 @@ module wm_link_control
   typedef struct packed {
     logic init;
     logic [3:0] incarnation;     // the sender's
-    logic heard;                 // echoes our incarnation
+    logic init_heard;            // the INIT fields echo our incarnation
+    logic control_heard;         // the CONTROL fields echo our incarnation
     logic [11:0] ack_next;       // cum_ack + 1
     logic [11:0] highest;
     logic [5:0] block;           // nak_base / 64
@@ -71,23 +72,18 @@ module wm_link_control
     logic [116:0] fields;             // nak_base[5:0] is zero by format
     /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0] flit_kind;
-    logic [3:0] echo;
-    logic echo_valid;
 
     assign fields = flit_fields[117*lane +: 117];
     assign flit_kind = flit_type[4*lane +: 4];
     assign incoming_valid[lane] = flit_valid[lane] && flit_good[lane] &&
                                   (flit_kind == TYPE_INIT || flit_kind == TYPE_CONTROL);
 
-    // A CONTROL is built only with a record, so its echo is always valid
-    assign echo = (flit_kind == TYPE_INIT) ? fields[INIT_ECHO +: 4] : fields[CTL_ECHO +: 4];
-    assign echo_valid = (flit_kind == TYPE_INIT) ? fields[INIT_ECHO_VALID] : 1'b1;
-
     always_comb begin
       incoming[lane].init = flit_kind == TYPE_INIT;
       incoming[lane].incarnation = (flit_kind == TYPE_INIT) ? fields[INIT_INCARNATION +: 4] :
                                                               fields[CTL_INCARNATION +: 4];
-      incoming[lane].heard = echo_valid && echo == incarnation;
+      incoming[lane].init_heard = fields[INIT_ECHO_VALID] && fields[INIT_ECHO +: 4] == incarnation;
+      incoming[lane].control_heard = fields[CTL_ECHO +: 4] == incarnation;
       incoming[lane].ack_next = fields[CTL_CUM_ACK +: 12] + 12'd1;
       incoming[lane].highest = fields[CTL_HIGHEST +: 12];
       incoming[lane].block = fields[CTL_NAK_BASE + 6 +: 6];
@@ -216,8 +212,11 @@ module wm_link_control
   end
 
   // INIT RULES
+  // Both echo tests are made at the capture and the flit type picks one here, which keeps the type
+  // decode at the lanes as light as with one field.
   logic arrived_open;
   logic is_init;
+  logic heard;
   logic recorded_q;            // the record was loaded in the last cycle
   logic same;
   logic is_newer;
@@ -228,11 +227,12 @@ module wm_link_control
 
   assign arrived_open = |(service_lane_q & lane_open);
   assign is_init = service_valid_q && service_q.init;
+  assign heard = service_q.init ? service_q.init_heard : service_q.control_heard;
   assign same = recorded_q ? same_recording_q : same_record_q;
   assign is_newer = recorded_q ? newer_recording_q : newer_record_q;
 
   assign rule_record = is_init && !peer_known;
-  assign rule_open = is_init && peer_known && same && service_q.heard && !arrived_open;
+  assign rule_open = is_init && peer_known && same && heard && !arrived_open;
   assign rule_renew = is_init && peer_known && is_newer;
   assign record_load = rule_record || rule_renew;
 
@@ -242,7 +242,7 @@ module wm_link_control
   logic control_ok;
 
   assign control_ok = service_valid_q && !service_q.init && arrived_open && peer_known && same &&
-                      service_q.heard;
+                      heard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,8 +260,8 @@ module wm_link_control
         peer_incarnation <= service_q.incarnation;
       end
       if (rule_renew) begin
-        lane_open <= service_q.heard ? service_lane_q : '0;
-      end else if ((rule_record && service_q.heard) || rule_open) begin
+        lane_open <= heard ? service_lane_q : '0;
+      end else if ((rule_record && heard) || rule_open) begin
         lane_open <= lane_open | service_lane_q;
       end
       if (window_empty) begin
