@@ -364,10 +364,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - A DATA or REPLAY flit whose entry is occupied, or whose lane still has a write pending
      - The flit is dropped and counted in DUP_COUNT.
    * - A CONTROL and a REPLAY waiting for one lane's flit boundary
-     - The CONTROL goes first and the REPLAY goes at the lane's next boundary, 8 words later, or 9 when a skip is
-       due. The full order at a boundary is skip if due, CONTROL, INIT if owed, REPLAY, DATA, idle skip.
+     - If the lane has not sent a CONTROL in the current round, the CONTROL goes first and the REPLAY goes at the
+       lane's next boundary, 8 words later, or 9 when a skip is due. Otherwise the REPLAY goes and the CONTROL waits
+       for a lane of the round. The full order at a boundary is skip if due, CONTROL if the lane is in the round,
+       INIT if owed, REPLAY, DATA, idle skip.
    * - One CONTROL and several lanes at a flit boundary in the same cycle
-     - The lowest-numbered lane takes it.
+     - The lowest-numbered lane that has not sent a CONTROL in the current round takes it. A round ends when every
+       lane has sent one (Ogma-LLR specification, section Lane arbitration).
    * - An APB write to a counter and an increment in the same core cycle
      - The increment is kept. The counter becomes 1, and INIT_DROPS becomes the amount added.
    * - An APB read of a counter and an increment in the same core cycle

@@ -263,11 +263,18 @@ Lane arbitration
 At each of its flit boundaries a lane sends the first of the following that applies:
 
 1. a skip, if one is due,
-2. a pending CONTROL (when several lanes are at a boundary in the same cycle, the lowest-numbered lane takes it),
+2. a pending CONTROL, if the lane has not sent one in the current round (when several such lanes are at a boundary in
+   the same cycle, the lowest-numbered lane takes it),
 3. an INIT, if the lane still owes one,
 4. the flit in its replay holding register,
 5. the oldest flit in its DATA queue,
 6. an idle skip.
+
+The lanes take CONTROL flits in rounds. A lane that has sent a CONTROL passes the pending ones over until every lane
+has sent one, and the next round then starts with all lanes. A CONTROL therefore waits for a lane of the round, at
+most 7 cycles, or 8 when that lane has a skip due. On an idle link every lane is at a boundary, so the CONTROL leaves
+in the cycle it is offered. The rounds keep the CONTROLs from putting any lane more than one flit slot behind
+another (section Throughput).
 
 Each lane has its own DATA queue and replay holding register, so a CONTROL or a REPLAY costs the lane that carries
 it one flit slot and the other lanes keep running.
@@ -456,10 +463,12 @@ Transmit path
   lanes and the retry banks.
 - The striper takes ``tx_next`` when the window is open and the link running, a flit is in the head register and
   the DATA queue of lane ``tx_next mod LANES`` has room. In that cycle it writes the retry bank and loads the queue.
+- The striper keeps one bit per lane for the CONTROL round and offers a pending CONTROL only to the lanes whose bit
+  is clear. The lowest of them at a boundary takes it.
 - At a flit boundary the lane loads word 0 into its ``tx_data`` port register, then the other seven words one per
-  cycle. The CRC is built word by word and placed in word 7. An idle lane is at a boundary in every cycle, so word 0
-  of a CONTROL is on ``tx_data`` one cycle after the window manager offers it, and word 0 of a REPLAY two cycles
-  after the retry read data reach the lane.
+  cycle. The CRC is built word by word and placed in word 7. An idle lane is at a boundary in every cycle, so on an
+  idle link word 0 of a CONTROL is on ``tx_data`` one cycle after the window manager offers it, and word 0 of a
+  REPLAY two cycles after the retry read data reach the lane.
 
 Receive path
 ------------
@@ -603,10 +612,9 @@ Three things take slots from DATA.
 - Skip words. Under load a lane sends 127 flits (1016 words) and then one skip, which leaves 1016/1017 = 0.99902 of
   its words for flits.
 - CONTROL flits. With both directions at full rate each engine sends one CONTROL for every ACK_STEP (256) flits it
-  drains, and it drains as many as it sends. That is one slot in 257, leaving 0.99611. A CONTROL fills a boundary of
-  whichever lane is first free, and a lane that runs ahead of the others is the one sending idle skips, so the
-  CONTROLs spread over the lanes and each costs one flit slot. The periodic CONTROL adds nothing under load, since
-  the ack step fires every 256 x 8/``LANES`` cycles, well within 768. No REPLAY is sent without errors.
+  drains, and it drains as many as it sends. That is one slot in 257, leaving 0.99611. The CONTROLs go round the
+  lanes (section Lane arbitration), so each costs one flit slot of one lane. The periodic CONTROL adds nothing under
+  load, since the ack step fires every 256 x 8/``LANES`` cycles, well within 768. No REPLAY is sent without errors.
 - The wrap at ``LANES`` of 5 to 7. 4096 is not a multiple of the lane count, so at each wrap some lanes carry one
   number fewer. The striper numbers flits in order, so the lanes move in step, and 4096 numbers take
   ``ceil(4096/LANES)`` flit times of the busiest lane. That is a share of 4096 / (``LANES`` x ``ceil(4096/LANES)``).
@@ -645,11 +653,32 @@ The goal is 0.99 x ``LANES``/8 DATA flits per cycle, counted in the lower direct
 clock offset of 100 ppm between the two ends costs 0.01% of it.
 
 The count above takes each CONTROL and each skip once. The striper numbers flits in order, so a lane held up by a
-CONTROL or a skip also holds up the striper when that lane's turn comes, and at ``LANES`` = 8 the striper has no
-spare rate to catch up. Each lane therefore queues two DATA flits, so that the wait is absorbed. A cycle count of the
-lanes and the striper under full load (estimate) gives 0.988 with one holding register per lane, below the goal, and
-0.991 to 0.993 over the lane counts with the two-flit queue. The margin is thus 0.1% to 0.3% rather than the 0.5% of
-the table. The workload run measures the figure.
+CONTROL or a skip also holds up the striper when that lane's number comes, and at ``LANES`` = 8 the striper has no
+spare rate to catch up. Each lane therefore queues two DATA flits. The CONTROL rounds keep every lane within one
+flit slot of the others, and the second entry absorbs that slot. Ack requests come at a fixed spacing, so without
+the rounds they would meet the same lane at its boundary each time, and that lane would stop the striper after every
+CONTROL while the other lanes ran dry.
+
+We measured the workload run with the testbench top built at each ``LANES``, over 6,144 cycles after 500 of warm-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40
+
+   * - ``LANES``
+     - DATA share of ``LANES``/8, seeds 1 to 3
+   * - 4
+     - 0.9948 to 0.9954
+   * - 5
+     - 0.9926 to 0.9954
+   * - 6
+     - 0.9944 to 0.9948
+   * - 7
+     - 0.9947 to 0.9959
+   * - 8
+     - 0.9940 to 0.9951
+
+The margin over the goal is thus 0.26% at worst.
 
 
 Clocks
@@ -1218,8 +1247,8 @@ as an estimate stands until its run is made.
      - 9.72 um (run 002)
    * - DATA flits per cycle x 8 / ``LANES``
      - at least 0.99
-     - 0.991 to 0.993 (estimate)
-     - 0.993 (sign-off bench, commit 7d4843a)
+     - 0.9937 to 0.9951 (Throughput)
+     - 0.9926 at worst over ``LANES`` 4 to 8 and 0.9948 on the sign-off bench at 8 (Throughput, commit 429438f)
    * - NAK turnaround
      - 14 cycles
      - 11 cycles
