@@ -7,7 +7,7 @@ const
   ADDRESSES: 2;           -- per bank, as 256
   SLOTS: 4;               -- LANES * ADDRESSES
   BLOCK: 2;               -- numbers per NAK block, as 64
-  BLOCKS: 2;              -- NAK-pending blocks over the window ring, as 32
+  BLOCKS: 4;              -- NAK-pending blocks over the whole ring, as 64
   GAP: 3;                 -- cycles between flits of one lane, 8 in the block
   LOSSES: 1;              -- 0: no bad flits, NAK-pending blocks or CONTROL builds
   OLDEST: 3;              -- duplicates come from up to this far below the drain
@@ -21,6 +21,8 @@ const
   LATE_WRITE: 0;          -- 1: a lane write reaches its bank one cycle later
   HEAD_FLAG: 1;           -- the drain takes the head only when its flag is set
   SET_WINS: 1;            -- a NAK event beats the clear of the block being built
+  BLOCK_NAMES: 1;         -- a mark names its block; 0: it holds the block's index in the window ring, as s[10:6]
+  MARKS: BLOCKS / (2 - BLOCK_NAMES);
 
 type
   seq_t: 0..SEQ-1;
@@ -63,7 +65,7 @@ var
   bank: array [lane_t] of bank_state_t;
   drain: tag_t;                           -- ghost tag; the register holds drain mod SEQ
   drain_read: entry_t;                    -- drain_valid and drain_seq
-  nak_pending: array [block_t] of boolean;
+  nak_pending: array [block_t] of boolean;  -- marks 0 to MARKS-1
   owed: array [slot_t] of boolean;        -- ghost: marked lost and not yet named in a CONTROL
   next_out: tag_t;                        -- ghost: next tag the drain must read
 
@@ -90,7 +92,7 @@ end;
 
 function block_of(t: tag_t): block_t;
 begin
-  return (t % SLOTS) / BLOCK;
+  return seq_of(t) / BLOCK;
 end;
 
 function add(t: tag_t; o: -TAGS..TAGS): tag_t;
@@ -112,13 +114,6 @@ begin
   return (seq_of(t) - seq_of(drain) + SEQ) % SEQ < WINDOW;
 end;
 
-function before(a: tag_t; b: tag_t): boolean;
-var d: 0..SEQ-1;
-begin
-  d := (seq_of(b) - seq_of(a) + SEQ) % SEQ;
-  return d >= 1 & d <= WINDOW - 1;
-end;
-
 function pending_at(t: tag_t): boolean;
 begin
   return lane[lane_of(t)].pending.valid & seq_of(lane[lane_of(t)].pending.tag) = seq_of(t);
@@ -130,20 +125,32 @@ begin
   return in_window(t) & !bank[lane_of(t)].occupied[address_of(t)] & !pending_at(t);
 end;
 
+-- A lane's lost range runs from the drain to next_new. DATA at the top of
+-- the window leaves next_new up to LANES past it, and from WINDOW + LANES
+-- ahead on next_new counts as behind the drain, with an empty range.
 function lost(t: tag_t): boolean;
 var l: lane_t;
+    lead: 0..SEQ-1;
 begin
   l := lane_of(t);
+  lead := (seq_of(lane[l].next_new) - seq_of(drain) + SEQ) % SEQ;
   return missing(t)
-         & (before(t, lane[l].next_new) | (seq_of(t) = seq_of(lane[l].next_new) & lane[l].bad_mark));
+         & ((lead < WINDOW + LANES & (seq_of(t) - seq_of(drain) + SEQ) % SEQ < lead)
+            | (seq_of(t) = seq_of(lane[l].next_new) & lane[l].bad_mark));
 end;
 
--- The block search starts at the drain's block, so a number at the top of
--- the window whose block index is the drain's own is not named until the
--- drain has left that block; the periodic CONTROL covers it then.
-function nameable(t: tag_t): boolean;
+-- the mark that stands for the block of t
+function mark_of(t: tag_t): block_t;
 begin
-  return (seq_of(t) - seq_of(drain) + drain % BLOCK + SEQ) % SEQ < WINDOW;
+  return block_of(t) % MARKS;
+end;
+
+-- blocks that hold a number of the window
+function block_in_window(b: block_t): boolean;
+var d: 0..BLOCKS-1;
+begin
+  d := (b - block_of(drain) + BLOCKS) % BLOCKS;
+  return d < WINDOW / BLOCK | (d = WINDOW / BLOCK & drain % BLOCK != 0);
 end;
 
 -- the tag of window slot s
@@ -196,9 +203,14 @@ end;
 
 procedure normalise();
 var k: tag_t;
+    moved: array [block_t] of boolean;
 begin
   k := next_out - next_out % SLOTS;
   if k != 0 then
+    for b: block_t do
+      moved[b] := b < MARKS & nak_pending[(b + k / BLOCK) % MARKS];
+    end;
+    nak_pending := moved;
     drain := add(drain, -k);
     next_out := add(next_out, -k);
     shift_tag(drain_read, k);
@@ -263,7 +275,7 @@ ruleset c0: 0..9; c1: 0..9; credit: boolean; build: boolean do
 rule "cycle"
   choice_possible(0, c0) & choice_possible(1, c1)
   & (credit -> bank[lane_of(drain)].head_ready | HEAD_FLAG = 0)
-  & (build -> LOSSES = 1 & exists b: block_t do nak_pending[b] end)
+  & (build -> LOSSES = 1 & exists b: block_t do nak_pending[b % MARKS] & block_in_window(b) end)
 ==>
 var
   choice: array [lane_t] of 0..9;
@@ -389,10 +401,10 @@ begin
       if choice[l] = 1 then
         if !L.bad_mark then
           next_lane[l].bad_mark := true;
-          if LOSSES = 1 & missing(L.next_new) then
-            next_nak[block_of(L.next_new)] := true;
-            nak_set[block_of(L.next_new)] := true;
-            if nameable(L.next_new) then
+          if LOSSES = 1 & in_window(L.next_new) then
+            next_nak[mark_of(L.next_new)] := true;
+            nak_set[mark_of(L.next_new)] := true;
+            if missing(L.next_new) then
               next_owed[slot_of(L.next_new)] := true;
             end;
           end;
@@ -408,10 +420,10 @@ begin
         if choice[l] <= 5 & in_window(t) & (seq_of(t) - seq_of(L.next_new) + SEQ) % SEQ < WINDOW then
           n := L.next_new;
           while seq_of(n) != seq_of(t) do
-            if LOSSES = 1 & missing(n) then
-              next_nak[block_of(n)] := true;
-              nak_set[block_of(n)] := true;
-              if nameable(n) then
+            if LOSSES = 1 & in_window(n) then
+              next_nak[mark_of(n)] := true;
+              nak_set[mark_of(n)] := true;
+              if missing(n) then
                 next_owed[slot_of(n)] := true;
               end;
             end;
@@ -450,19 +462,20 @@ begin
     end;
   end;
 
-  -- CONTROL BUILD: the first NAK-pending block from the drain's block
+  -- CONTROL BUILD: the first NAK-pending block of the window from the drain's block
   if build then
     first := add(drain, -(drain % BLOCK));
     chosen := -1;
     for j: block_t do
-      if chosen = -1 & nak_pending[(block_of(drain) + j) % BLOCKS] then
-        chosen := (block_of(drain) + j) % BLOCKS;
+      if chosen = -1 & nak_pending[(block_of(drain) + j) % MARKS]
+         & block_in_window((block_of(drain) + j) % BLOCKS) then
+        chosen := (block_of(drain) + j) % MARKS;
         first := add(first, BLOCK * j);
       end;
     end;
     for k: 0..BLOCK-1 do
       t := add(first, k);
-      if lost(t) & !nak_set[block_of(t)] then
+      if lost(t) & !nak_set[mark_of(t)] then
         next_owed[slot_of(t)] := false;
       end;
     end;
@@ -480,7 +493,10 @@ begin
   drain_read := next_drain_read;
   lane := next_lane;
   bank := next_bank;
-  nak_pending := next_nak;
+  -- marks of blocks that the drain has left are dropped
+  for b: block_t do
+    nak_pending[b] := next_nak[b] & (block_in_window(b) | BLOCK_NAMES = 0);
+  end;
   for b: lane_t do
     if !bank[b].sram_ce then
       undefine bank[b].sram_tag;
@@ -515,7 +531,7 @@ invariant "accepted number held twice"
 -- named it.
 invariant "NAK event lost"
   forall s: slot_t do
-    owed[s] -> nak_pending[block_of(window_tag(s))]
+    owed[s] -> nak_pending[mark_of(window_tag(s))]
   end;
 
 -- The drain passes exactly the numbers it has read.
