@@ -214,11 +214,13 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
        CONTROL build but not named until the drain leaves its block.
      - minor
-     - None yet. Recovery comes from the periodic CONTROL or the replay timer, so it costs latency, not data.
-     - message model; testbench run lateblock (``make review-cases``, outside the sign-off bench): with the drain
-       held at number 104, number 2144 of the same block index is corrupted. The first NAK names the drain's block,
-       the drain then waits 654 cycles at 2144 (within the 768-cycle CONTROL period) and the flit is replayed and
-       delivered. Passes.
+     - A NAK-pending mark names its block by ``s[11:6]``, 64 marks over the ring. A mark is dropped when the drain
+       pointer leaves its block, and the search runs over the blocks of the window from the drain pointer's block
+       (specification, Receiver and CONTROL flits).
+     - cycle model (run cycle_nak passes, the index marks fail in run cycle_block_index); testbench run lateblock
+       (``make review-cases``, outside the sign-off bench): with the drain held at number 104, number 2144 of the
+       same block index is corrupted. The first NAK after it names block 2112 with 2144, and the flit is replayed
+       132 cycles after its bad copy, against 2,778 before. Passes.
 
 Core clock trunk
 ----------------

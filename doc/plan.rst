@@ -222,12 +222,17 @@ that has not been drained.
   The numbers of lane ``i`` that it skipped are then lost.
 - A bad flit on open lane ``i`` sets ``bad_mark[i]`` and leaves ``next_new[i]`` alone, because the flit may have been
   a REPLAY or a CONTROL.
-- A number ``s`` in the window is lost when it is neither received nor pending and either
-  ``before(s, next_new[s mod LANES])`` holds or ``s`` equals ``next_new[s mod LANES]`` with ``bad_mark[s mod LANES]``
-  set.
-- A new NAK event is a good DATA flit that skipped numbers, or a bad flit that set ``bad_mark`` from 0 to 1. It marks
-  the 64-number blocks holding the newly lost numbers as NAK-pending. There are 32 such blocks over the 2048-number
-  ring, indexed by ``s[10:6]``.
+- A number ``s`` in the window, with ``i = s mod LANES``, is lost when it is neither received nor pending and either
+  lies in ``[drain, next_new[i])`` or equals ``next_new[i]`` with ``bad_mark[i]`` set. A REPLAY does not move
+  ``next_new``, so when a lane's last numbers came as REPLAY flits, ``next_new[i]`` can fall behind the drain
+  pointer, and the lane then has no lost numbers. ``next_new[i]`` counts as behind when
+  ``(next_new[i] - drain) mod 4096`` is ``2048 + LANES`` or more, because a DATA flit at the top of the window leaves
+  it up to ``LANES`` past the window.
+- A new NAK event is a good DATA flit that skipped numbers inside the window, or a bad flit that set ``bad_mark``
+  from 0 to 1 while ``next_new`` lies in the window. It marks as NAK-pending the 64-number blocks that hold the
+  numbers it skipped inside the window, or for a bad flit the block of next_new if next_new lies in the window. A
+  mark names its block by ``s[11:6]``, so there are 64 marks over the 4096-number ring, and the mark of a block that
+  the drain pointer has left is dropped.
 - ``highest`` starts at ``drain - 1`` (4095). A good accepted DATA or REPLAY flit in the window beyond ``highest``
   raises it. ``highest`` is merged from the newest accepted number of each lane, one lane every three cycles, so it
   can lag an accept by up to ``3 x LANES + 3`` cycles. A CONTROL never carries it below its own cum_ack, and a value
@@ -244,12 +249,13 @@ CONTROL, when ``lane_open`` changes, and when CONTROL_PERIOD cycles have passed 
 session is set. A CONTROL is also requested while any NAK-pending block remains, so that the pending blocks go out
 one per CONTROL, back to back. A request holds until a CONTROL is built, and requests merge.
 
-At the build, nak_base is the first NAK-pending block at or after the drain pointer's block, and that block's flag is
-cleared. The search runs over the 32 block indices from ``drain[10:6]``, so a pending mark at the drain pointer's own
-index stands for the drain pointer's block and not for the block 2048 numbers away. With no block pending, nak_base
+At the build, nak_base is the first NAK-pending block of the window at or after the drain pointer's block, and that
+block's mark is cleared. While the drain pointer is inside a block, the window touches 33 blocks, and the drain
+pointer's block and the block 2048 numbers ahead of it each have a mark of their own. With no block pending, nak_base
 is the drain pointer's block, so the periodic CONTROL repeats the lost bitmap from the drain pointer. Bitmap bit k is
 ``lost(nak_base + k)``. The other fields are ``drain - 1``, ``highest``, ``lane_open``, ``session`` and
-drain_missing, which is set when the entry at ``drain`` is neither received nor pending.
+drain_missing, which is set when the entry at ``drain`` is neither received nor pending. nak_base and these fields
+are taken from the same value of ``drain``.
 
 A change of drain_missing requests no CONTROL of its own. The far end learns it from the next CONTROL, at the latest
 the periodic one, so a flit lost behind the last traffic on its lane is replayed within about CONTROL_PERIOD plus
@@ -474,12 +480,13 @@ In this section and the next, cycle T is the ``core_clk`` cycle in which ``flit_
 - The window manager decides in cycle T whether the flit is accepted and raises ``rx_accept`` in T+1. Each lane's
   bookkeeping registers its loss marks in T+1, and the CONTROL build registers the merged marks of a new NAK event
   in T+2.
-- The CONTROL build chooses the block and registers the fields in T+3, assembles the bitmap from the lost ranges and
-  the occupied flags in T+4, and offers the CONTROL (``control_valid``) in T+5.
-- The drain_missing bit is registered with the other fields. It is taken from the registered head flag of the drain
-  pointer's bank and a registered compare of each lane's pending write with the next entry of its bank, so it
-  shows the flags of up to two cycles before. A flit accepted in those cycles is reported missing until the next
-  CONTROL, which at worst costs the far end one needless replay.
+- The CONTROL build chooses the block in T+3 and registers with it the drain pointer and drain_missing bit from
+  which every field is taken. It assembles the bitmap from the lost ranges and the occupied flags in T+4, and
+  offers the CONTROL (``control_valid``) in T+5.
+- The drain_missing bit is taken from the registered head flag of the drain pointer's bank and a registered
+  compare of each lane's pending write with the next entry of its bank, so it shows the flags of up to two cycles
+  before. A flit accepted in those cycles is reported missing until the next CONTROL, which at worst costs the far
+  end one needless replay.
 - An accepted flit waits in its lane's latch in the reorder buffer until its bank write is issued. The landing
   times are given in section Receiver.
 
@@ -1102,8 +1109,9 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
   and corruption on every lane, skew between lanes, a credit-stalled drain, the replay timer, the periodic CONTROL,
   and INIT after a reset of one end. It checks ownership, data, order and deadlock.
 - The cycle model follows the window manager pipeline with its flag tables, the lane latches and the drain meeting
-  a lane write at one bank. It checks that the drain never reads a slot before its write has landed and that a
-  duplicate never lands in a drained slot.
+  a lane write at one bank. It checks that the drain never reads a slot before its write has landed, that a
+  duplicate never lands in a drained slot and that every number marked lost stays NAK-pending until a CONTROL names
+  it.
 
 .. list-table:: Model results (``make model``, 4 threads)
    :header-rows: 1
@@ -1142,19 +1150,20 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
    * - cycle_receive
      - 269,569
      - 1,999,914
-     - 37 s
+     - 33 s
      - no error
    * - cycle_nak
-     - 361,329
-     - 4,332,587
-     - 54 s
+     - 177,613
+     - 1,761,711
+     - 28 s
      - no error
 
 The message model found two faults in the protocol as first specified, M1 and M2 in the design review table, and a
 NAK that is named late (M3). The runs of the protocol as first specified are kept as listed misses, and ``make model``
 ends with two. M1 is fixed by the CONTROL's drain_missing bit and the replay timer's fallback to ``base`` (sections
-Flit types and Sender), and the runs messages_loss and messages_window check that fix. M2 is open. What each model
-leaves out is listed in ``model/README.rst``.
+Flit types and Sender), and the runs messages_loss and messages_window check that fix. M2 is open. M3 is fixed by
+NAK-pending marks that name their block (section Receiver), which run cycle_nak checks. What each model leaves out
+is listed in ``model/README.rst``.
 
 
 RTL freeze
