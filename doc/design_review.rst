@@ -50,8 +50,10 @@ The last column names the testbench run (workload, latency, errors, stall, reset
    * - R5
      - ``presetn`` or ``core_rst_n`` alone left the APB toggles unequal, so a write was repeated or invented.
      - serious
-     - Both toggles and the held data stay cleared, with ``pready`` low, while either reset is active. Each side sees
-       the other's reset through a synchronizer.
+     - Both toggles and the held address and write data stay cleared, with ``pready`` low, while either reset is
+       active. The held read data and error keep their values through a core reset, since the ``pclk`` side can still
+       complete a transfer acknowledged before the reset reached it. Each side sees the other's reset through a
+       synchronizer.
      - resets, apb
    * - R6
      - At ``LANES`` = 6 the next number of a lane after the wrap belonged to another lane, so every wrap gave a false

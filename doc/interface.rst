@@ -441,7 +441,7 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - after a lane reset the lane aligns on the first skip word sampled once its reset synchronizer releases,
        and after a core reset it resumes with the next whole flit
    * - ``prdata``, ``pready``, ``pslverr``
-     - 0, transfers wait
+     - 0, transfers wait, except one that completes within 4 ``pclk`` cycles of the assertion
      - unaffected
      - 0, transfers dropped
      - an access in the first cycle after the reset completes normally
