@@ -296,8 +296,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# The repair is held to 7% of the instances in new cells. Where setup is short before it, it pads every end, and
+# the 15,700 cells that it put in on the first layout of this netlist overflowed the upper tier's channels at
+# global route. The route stage and the routed ECO pad what is left, on routed wires.
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 7
 
 # SCAN ENABLE TREE, SECOND PASS
 # Setup repair rebuilt parts of the scan enable tree with small inverters (one INVx1 drove 12 SE pins at 0.6 ns
