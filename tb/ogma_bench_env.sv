@@ -769,6 +769,15 @@ module ogma_bench_env #(
     end
   endfunction
 
+  // INIT BURST TOWARD THE FAR END
+  // While armed, every INIT flit whose word 0 equals that of the first INIT to arrive is corrupted, so the
+  // far end misses the DUT's INIT flits until their payload changes.
+  bit init_burst_armed;
+  bit init_burst_known;
+  bit [31:0] init_burst_word;
+  bit [31:0] inject_first_word [LANES];
+  longint init_burst_flits;
+
   // ERROR INJECTION TOWARD THE FAR END
   function automatic bit [31:0] inject_to_far(int lane, bit [31:0] w);
     bit first;
@@ -788,8 +797,13 @@ module ogma_bench_env #(
       inject_position[lane] = 0;
       inject_type[lane] = w[31:28];
       inject_seq[lane] = w[27:16];
+      inject_first_word[lane] = w;
       inject_now[lane] = 0;
       inject_nak[lane] = 0;
+      if (init_burst_armed && !init_burst_known && w[31:28] == TYPE_INIT) begin
+        init_burst_known = 1;
+        init_burst_word = w;
+      end
       return w;
     end
     inject_position[lane]++;
@@ -817,6 +831,10 @@ module ogma_bench_env #(
                   (!data_only_errors && t == TYPE_REPLAY && rng.chance(rate_to_far_replay)) ||
                   (!data_only_errors && t == TYPE_CONTROL && rng.chance(rate_to_far_control)))) begin
       inject_now[lane] = 1;
+    end
+    if (init_burst_armed && init_burst_known && t == TYPE_INIT && inject_first_word[lane] == init_burst_word) begin
+      inject_now[lane] = 1;
+      init_burst_flits++;
     end
     if (inject_now[lane]) begin
       corrupt_in_row_to_far[lane]++;
@@ -1805,6 +1823,127 @@ module ogma_bench_env #(
     wait_delivered(6000, "flits up to the late flit");
     if (delivered_to_dut - delivered_start <= seq_diff(12'(late_flit), pointers[11:0])) begin
       fail($sformatf("flit %0d not delivered", late_flit));
+    end
+  endtask
+
+  // CORE RESET WHOSE INIT FLITS THE FAR END MISSES
+  // The DUT's receive lane is held in reset from a full reset on, so the DUT opens every other lane and runs
+  // while the far end keeps that lane unconfirmed and sends INIT on it. After about 3,000 cycles of DATA
+  // toward the far end the DUT's core is reset, and every INIT flit it sends arrives bad at the far end until
+  // the DUT has taken an INIT of the far end and its own INIT payload changes. The lane leaves reset 60 cycles
+  // after the core. Every flit given to either link in must then be delivered once and in order, and the link
+  // must run again. An end that joins the far end's old session with empty windows fails here (design review,
+  // case M2).
+  task automatic missed_init_case(input int lane, input int reset_cycles, input int run_cycles);
+    bit [31:0] status;
+    bit [7:0] all_lanes;
+    bit [7:0] other_lanes;
+    int waited;
+    longint far_start;
+    longint reset_cycle;
+    longint release_cycle;
+    longint recovered_cycle;
+    all_lanes = 8'((1 << LANES) - 1);
+    other_lanes = all_lanes & ~(8'd1 << lane);
+    note($sformatf("receive lane %0d held in reset, core reset of %0d cycles after %0d cycles of DATA", lane,
+                   reset_cycles, run_cycles));
+
+    // full reset of the DUT and core reset of the far end, both longer than the longest flight
+    traffic_stop();
+    lane_reset_hold[lane] = 1;
+    fork
+      dut_core_reset(200);
+      far_reset(200, SKIP_WORD);
+      begin
+        cycles(4);
+        preset_hold = 1;
+        repeat (8) @(posedge pclk);
+        preset_hold = 0;
+      end
+    join
+    to_far.gap_allowance = 0;
+
+    // the DUT runs on every lane but one, the far end has that lane unconfirmed
+    reset_cycle = cycle;
+    status = 0;
+    while (cycle - reset_cycle < 6000) begin
+      cycles(50);
+      reg_read(REG_LINK_STATUS, status);
+      if (status[4] && status[15:8] == other_lanes && far.lane_open_vector() == all_lanes &&
+          far.lane_confirmed_vector() == other_lanes) break;
+    end
+    if (!(status[4] && status[15:8] == other_lanes && far.lane_confirmed_vector() == other_lanes) || far.running()) begin
+      fail($sformatf("setup: DUT LINK_STATUS %h, far end lanes open %b and confirmed %b (lane %0d held)", status,
+                     far.lane_open_vector(), far.lane_confirmed_vector(), lane));
+      show_state();
+      lane_reset_hold[lane] = 0;
+      return;
+    end
+
+    // DATA toward the far end, then the core reset
+    far_start = to_far.delivered;
+    traffic(1, 1, 1000000);
+    cycles(run_cycles);
+    if (to_far.delivered - far_start < run_cycles / 2) begin
+      fail($sformatf("setup: the far end delivered %0d flits in %0d cycles", to_far.delivered - far_start, run_cycles));
+    end
+    init_burst_known = 0;
+    init_burst_flits = 0;
+    init_burst_armed = 1;
+    reset_cycle = cycle;
+    dut_core_reset(reset_cycles);
+    release_cycle = cycle;
+    cycles(60);
+    lane_reset_hold[lane] = 0;
+
+    // both ends running on every lane
+    recovered_cycle = -1;
+    while (cycle - release_cycle < 8000) begin
+      reg_read(REG_LINK_STATUS, status);
+      if (status[4] && status[15:8] == all_lanes && status[23:16] == all_lanes && far.running() &&
+          far.lane_open_vector() == all_lanes) begin
+        recovered_cycle = cycle;
+        break;
+      end
+      cycles(20);
+    end
+    if (recovered_cycle < 0) begin
+      fail($sformatf("link not running %0d cycles after the core reset: DUT LINK_STATUS %h, far end lanes open %b and confirmed %b",
+                     cycle - release_cycle, status, far.lane_open_vector(), far.lane_confirmed_vector()));
+      show_state();
+    end else begin
+      note($sformatf("link running %0d cycles after the core reset, %0d INIT flits of the DUT corrupted",
+                     recovered_cycle - release_cycle, init_burst_flits));
+    end
+    if (!init_burst_known || init_burst_flits == 0) fail("setup: no INIT flit of the DUT reached the far end after the reset");
+
+    // traffic on, then every flit delivered
+    cycles(1500);
+    traffic_stop();
+    waited = 0;
+    while ((to_far.required > 0 || to_dut.required > 0) && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    init_burst_armed = 0;
+    if (to_far.required > 0) begin
+      fail($sformatf("%0d flits given to the DUT's link_in after its reset (cycle %0d to %0d) not delivered by the far end",
+                     to_far.required, reset_cycle, release_cycle));
+    end
+    if (to_dut.required > 0) begin
+      fail($sformatf("%0d flits given to the far end's link_in not delivered by the DUT", to_dut.required));
+    end
+    if (to_far.required > 0 || to_dut.required > 0) show_state();
+  endtask
+
+  task automatic run_missed_init();
+    watchdog_cycles = 80000;
+    show_settings();
+    traffic(0, 0, 0);
+    missed_init_case(0, 64, 3000);
+    missed_init_case(LANES - 1, 104, 3000);
+    for (int k = 0; k < 2; k++) begin
+      missed_init_case(setup_rng.below(LANES), setup_rng.range(64, 104), setup_rng.range(2800, 3200));
     end
   endtask
 
@@ -3387,6 +3526,9 @@ module ogma_bench_env #(
     far_reset_word = SKIP_WORD;
     far_out_stall = 0;
     far_lanes_follow_dut_reset = 0;
+    init_burst_armed = 0;
+    init_burst_known = 0;
+    init_burst_flits = 0;
     ack_watch = 0;
     dut_session_sent = 0;
     dut_control_session = 0;
@@ -3560,6 +3702,7 @@ module ogma_bench_env #(
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
       "lateblock": run_late_block();
+      "missedinit": run_missed_init();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
