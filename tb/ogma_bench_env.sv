@@ -160,9 +160,10 @@ module ogma_bench_env #(
   bit [223:0] dut_data_sent [RING];
   bit dut_data_seen [RING];
   int dut_replays_of [RING];           // REPLAY flits from the DUT per number
-  bit [3:0] dut_session_seen;
-  bit [3:0] dut_session_sent;          // session field of the DUT's last INIT or CONTROL flit
-  bit [3:0] dut_control_session;       // session, lane_open and cum_ack of the DUT's last CONTROL flit
+  bit [8:0] dut_pair_seen;             // echo valid, echo and incarnation of the DUT's last INIT flit
+  bit [8:0] dut_pair_sent;             // the same of the DUT's last INIT or CONTROL flit
+  control_t dut_control;               // the DUT's last CONTROL flit since its core reset
+  bit dut_control_seen;
   bit [7:0] dut_control_lanes;
   bit [11:0] dut_control_ack;
   bit [11:0] dut_nak_base;             // nak_base of the DUT's last CONTROL flit with a NAK
@@ -192,7 +193,7 @@ module ogma_bench_env #(
   real rx_lane_disturbed [LANES];
   real windows_cleared_time;           // last reset or session change at either end
   int far_empties_seen;
-  bit [3:0] dut_session_checked;
+  bit [8:0] dut_pair_checked;
   longint tx_drain_missing_flits;      // DUT CONTROL flits with bit 112 set
   longint drain_bit_set_checks;        // DUT CONTROL flits whose bit 112 was judged, each way
   longint drain_bit_clear_checks;
@@ -231,11 +232,12 @@ module ogma_bench_env #(
   // ACKNOWLEDGEMENT WATCH
   // Far-end CONTROL flits captured at the DUT, each with the first number its cum_ack covers that the
   // DUT has not sent since its reset (-1: none). A flit counts as taken when the DUT's last CONTROL before
-  // it showed the same session and its lane open.
+  // it belonged to the same session and showed its lane open.
   typedef struct {
     longint cycle;
     int lane;
-    bit [3:0] session;
+    bit [3:0] incarnation;
+    bit [3:0] echo;
     bit [11:0] cum_ack;
     int unsent;
     bit taken;
@@ -279,6 +281,49 @@ module ogma_bench_env #(
   assign test_mode = test_mode_bit;
   assign scan_en = 1'b0;
   assign scan_in = '0;
+
+  // INCARNATION WATCH
+  // The DUT's incarnation as its resets at the pins set it. A core reset steps it once, and presetn asserted in
+  // at least 6 core cycles of the core reset clears it (a full reset). A shorter overlap leaves it unknown until
+  // the next INIT or CONTROL flit of the DUT shows it.
+  bit [3:0] dut_incarnation;
+  bit dut_incarnation_known;
+  bit incarnation_in_reset;
+  int full_reset_cycles;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && !test_mode_bit) begin
+      if (!incarnation_in_reset) begin
+        incarnation_in_reset = 1;
+        dut_incarnation++;
+        full_reset_cycles = 0;
+      end
+      if (!presetn) full_reset_cycles++;
+      if (full_reset_cycles >= 6) begin
+        dut_incarnation = 0;
+        dut_incarnation_known = 1;
+      end else if (full_reset_cycles > 0) begin
+        dut_incarnation_known = 0;
+      end
+    end else begin
+      incarnation_in_reset = 0;
+    end
+  end
+
+  // LINK START WATCH
+  // Since the DUT's core reset: the receive lanes on which an INIT echoing its incarnation reached its pins,
+  // and the lanes that a far-end CONTROL echoing it reported open. The DUT may show a lane open only after
+  // the first, and send DATA only once the second covers every lane. Flits are taken as the far end sent
+  // them, whether or not the DUT was aligned or took them good, because the DUT keeps its framing through a
+  // core reset and the bench's copy does not.
+  bit rx_heard [LANES];
+  bit [7:0] rx_confirmed;
+
+  function automatic void link_start_flit(int lane, flit_t f);
+    if (!dut_incarnation_known) return;
+    if (f.ftype == TYPE_INIT && f.payload[8] && f.payload[7:4] == dut_incarnation) rx_heard[lane] = 1;
+    if (f.ftype == TYPE_CONTROL && f.payload[116:113] == dut_incarnation) rx_confirmed |= f.payload[107:100];
+  endfunction
 
   // CHECKS
   function automatic void fail(string message);
@@ -414,6 +459,20 @@ module ogma_bench_env #(
     return p;
   endfunction
 
+  // A DUT CONTROL flit that the far end uses: sent by the incarnation it recorded, to its present one
+  function automatic bit far_session_control(control_t c);
+    return far.peer_known && c.incarnation == far.peer_incarnation && c.echo == far.incarnation;
+  endfunction
+
+  function automatic void check_incarnation(bit [3:0] x, string what);
+    if (!dut_incarnation_known) begin
+      dut_incarnation = x;
+      dut_incarnation_known = 1;
+    end else if (x != dut_incarnation) begin
+      fail($sformatf("DUT %s flit carries incarnation %0d, expected %0d from its resets", what, x, dut_incarnation));
+    end
+  endfunction
+
   // CONTROL BIT 112
   // The bit must be set when the far end has not yet numbered the flit at the DUT's drain pointer, and clear
   // when a good copy of that flit reached an open, undisturbed lane at least 40 cycles before the CONTROL
@@ -422,7 +481,7 @@ module ogma_bench_env #(
     bit [11:0] drain;
     int lane;
     if (c.drain_missing) tx_drain_missing_flits++;
-    if (far_held || c.session == 0 || c.session != far.session) return;
+    if (far_held || !far_session_control(c)) return;
     if ((first_time - windows_cleared_time) / core_period < 300.0) return;
     drain = seq_add(c.cum_ack, 1);
     lane = int'(drain) % LANES;
@@ -507,7 +566,7 @@ module ogma_bench_env #(
   // A lane that has carried only skip words for a while is aligned at the DUT, or in HUNT waiting for the
   // next word 0, so the copy can start again with the next flit.
   function automatic bit loss_can_resync(int lane);
-    return !far_held && far.session != 0 && dut_control_session == far.session && dut_control_lanes[lane] &&
+    return !far_held && dut_control_seen && far_session_control(dut_control) && dut_control_lanes[lane] &&
            ($realtime - windows_cleared_time) / core_period >= 300.0 && rx_period[lane] > 0.99 * core_period;
   endfunction
 
@@ -586,7 +645,7 @@ module ogma_bench_env #(
     bit [11:0] s;
     int lane;
     int judged;
-    if (far_held || c.session == 0 || c.session != far.session) return;
+    if (far_held || !far_session_control(c)) return;
     if ((first_time - windows_cleared_time) / core_period < 300.0) return;
     drain = seq_add(c.cum_ack, 1);
     judged = 0;
@@ -624,6 +683,11 @@ module ogma_bench_env #(
           tx_data_flits++;
           dut_data_sent[f.seq] = f.payload;
           dut_data_seen[f.seq] = 1;
+          if (dut_incarnation_known && rx_confirmed != 8'((1 << LANES) - 1)) begin
+            fail($sformatf("DUT sent DATA %0d before a far-end CONTROL echoing its incarnation %0d showed every lane open (%b)",
+                           f.seq, dut_incarnation, rx_confirmed));
+            rx_confirmed = 8'((1 << LANES) - 1);
+          end
         end else begin
           tx_replay_flits++;
           dut_replays_of[f.seq]++;
@@ -638,12 +702,21 @@ module ogma_bench_env #(
         tx_control_flits++;
 
         c = control_unpack(f.payload);
-        dut_session_sent = c.session;
-        dut_control_session = c.session;
+        dut_pair_sent = {1'b1, c.echo, c.incarnation};
+        dut_control = c;
+        dut_control_seen = 1;
         dut_control_lanes = c.lane_open;
         dut_control_ack = c.cum_ack;
-        if (f.seq != 0 || f.payload[223:113] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
+        if (f.seq != 0 || f.payload[223:117] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
+        end
+        check_incarnation(c.incarnation, "CONTROL");
+        for (int i = 0; i < LANES; i++) begin
+          if (c.lane_open[i] && dut_incarnation_known && !rx_heard[i]) begin
+            fail($sformatf("DUT CONTROL shows receive lane %0d open, but no INIT echoing its incarnation %0d reached the lane since its reset",
+                           i, dut_incarnation));
+            rx_heard[i] = 1;
+          end
         end
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
@@ -670,10 +743,13 @@ module ogma_bench_env #(
       end
       TYPE_INIT: begin
         tx_init_flits++;
-        if (f.seq != 0 || f.payload[223:4] != 0) fail("DUT INIT flit with reserved fields set");
-        dut_session_sent = f.payload[3:0];
-        if (f.payload[3:0] != dut_session_seen) begin
-          dut_session_seen = f.payload[3:0];
+        if (f.seq != 0 || f.payload[223:9] != 0 || (!f.payload[8] && f.payload[7:4] != 0)) begin
+          fail($sformatf("DUT INIT flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
+        end
+        check_incarnation(f.payload[3:0], "INIT");
+        dut_pair_sent = f.payload[8:0];
+        if (f.payload[8:0] != dut_pair_seen) begin
+          dut_pair_seen = f.payload[8:0];
           for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
         end
       end
@@ -746,10 +822,12 @@ module ogma_bench_env #(
       c = control_unpack(f.payload);
       seen.cycle = cycle;
       seen.lane = lane;
-      seen.session = c.session;
+      seen.incarnation = c.incarnation;
+      seen.echo = c.echo;
       seen.cum_ack = c.cum_ack;
       seen.unsent = -1;
-      seen.taken = c.session != 0 && c.session == dut_control_session && dut_control_lanes[lane];
+      seen.taken = dut_control_seen && c.incarnation == dut_control.echo && c.echo == dut_control.incarnation &&
+                   dut_control_lanes[lane];
       covered = seq_diff(seq_add(c.cum_ack, 1), 12'd0);
       if (covered <= WINDOW) begin
         for (int k = 0; k < covered; k++) begin
@@ -920,10 +998,15 @@ module ogma_bench_env #(
     end
 
     // resets and session changes, for the check of CONTROL bit 112
-    if (!core_rst_n || far_held || far.empties != far_empties_seen || dut_session_sent != dut_session_checked) begin
+    if (!core_rst_n) begin
+      dut_control_seen = 0;
+      rx_confirmed = 0;
+      for (int i = 0; i < LANES; i++) rx_heard[i] = 0;
+    end
+    if (!core_rst_n || far_held || far.empties != far_empties_seen || dut_pair_sent != dut_pair_checked) begin
       windows_cleared_time = $realtime;
       far_empties_seen = far.empties;
-      dut_session_checked = dut_session_sent;
+      dut_pair_checked = dut_pair_sent;
       for (int i = 0; i < LANES; i++) loss_lane_unknown(i);
       if (!loss_forgotten) begin
         for (int s = 0; s < RING; s++) loss_forget(s);
@@ -950,6 +1033,8 @@ module ogma_bench_env #(
       delayed = to_far_ring[i][read_index];
       delayed_in_reset = to_far_in_reset[i][read_index];
       to_far_write[i] = (to_far_write[i] + 1) % RING_SIZE;
+      // the injector frames the flits of the DUT's new life from its first skip
+      if (delayed_in_reset) inject_aligner[i].enter_hunt();
       delayed = inject_to_far(i, delayed);
       // the lane is released at the first flit word, so it stays in hunt until the DUT's next skip
       if (far_lanes_follow_dut_reset && delayed_in_reset) far_lane_following[i] = 1;
@@ -1052,6 +1137,8 @@ module ogma_bench_env #(
     logic [31:0] lane_data;
     bit [31:0] ring_word [RING_SIZE];
     int ring_position [RING_SIZE];
+    flit_t ring_flit [RING_SIZE];      // the far end's flit that starts at this word
+    bit ring_first [RING_SIZE];
     int write_index;
     bit auto_reset;
     int auto_count;
@@ -1073,6 +1160,7 @@ module ogma_bench_env #(
       for (int k = 0; k < RING_SIZE; k++) begin
         ring_word[k] = SKIP_WORD;
         ring_position[k] = 0;
+        ring_first[k] = 0;
       end
       wait (clocks_started);
       #(rx_phase[i]);
@@ -1129,9 +1217,12 @@ module ogma_bench_env #(
         idle_run = lw.in_flit ? 0 : idle_run + 1;
         ring_word[write_index] = lw.word;
         ring_position[write_index] = lw.position;
+        ring_flit[write_index] = lw.flit;
+        ring_first[write_index] = lw.in_flit && lw.position == 0;
         read_index = (write_index - skew_to_dut[i] + RING_SIZE) % RING_SIZE;
         write_index = (write_index + 1) % RING_SIZE;
         lane_data <= ring_word[read_index];
+        if (ring_first[read_index] && core_rst_n && rx_rst_n[i]) link_start_flit(i, ring_flit[read_index]);
 
         // lane reset while the target flit is on the pins
         if (auto_count > 0) begin
@@ -1271,8 +1362,9 @@ module ogma_bench_env #(
     reg_read(REG_LINK_STATUS, status);
     note($sformatf("DUT: LINK_STATUS %h, tx_next %0d base %0d, drain %0d highest %0d", status, tx_pointers[11:0],
                    tx_pointers[27:16], rx_pointers[11:0], rx_pointers[27:16]));
-    note($sformatf("far end: session %0d running %0d, tx_next %0d base %0d peer_highest %0d, drain %0d highest %0d",
-                   far.session, far.running(), far.tx_next, far.base, far.peer_highest, far.drain, far.highest));
+    note($sformatf("far end: incarnation %0d, record %0d (known %0d), running %0d, tx_next %0d base %0d peer_highest %0d, drain %0d highest %0d",
+                   far.incarnation, far.peer_incarnation, far.peer_known, far.running(), far.tx_next, far.base,
+                   far.peer_highest, far.drain, far.highest));
   endtask
 
   // Both ends running, and the far end still running 150 cycles later: during link start a CONTROL
@@ -1289,8 +1381,8 @@ module ogma_bench_env #(
       stable = far.running() ? stable + 1 : 0;
     end
     if (stable < 150) begin
-      fail($sformatf("%s: far end not running after %0d cycles (session %0d, open %b, confirmed %b)", what,
-                     timeout, far.session, far.lane_open_vector(), far.lane_confirmed_vector()));
+      fail($sformatf("%s: far end not running after %0d cycles (record %0d known %0d, open %b, confirmed %b)", what,
+                     timeout, far.peer_incarnation, far.peer_known, far.lane_open_vector(), far.lane_confirmed_vector()));
       return;
     end
     status = 0;
@@ -1304,8 +1396,12 @@ module ogma_bench_env #(
       fail($sformatf("%s: DUT not running (LINK_STATUS %h)", what, status));
       return;
     end
-    if (status[3:0] != far.session || status[15:8] != 8'((1 << LANES) - 1) || status[23:16] != 8'((1 << LANES) - 1)) begin
-      fail($sformatf("%s: LINK_STATUS %h, far-end session %0d", what, status, far.session));
+    // incarnation and record against the far end's, which can differ only while a reset is under way
+    if (status[15:8] != 8'((1 << LANES) - 1) || status[23:16] != 8'((1 << LANES) - 1) || !status[28] ||
+        status[27:24] != far.incarnation || status[3:0] != far.peer_incarnation ||
+        (dut_incarnation_known && status[3:0] != dut_incarnation)) begin
+      fail($sformatf("%s: LINK_STATUS %h, far end at incarnation %0d with record %0d, DUT at %0d from its resets",
+                     what, status, far.incarnation, far.peer_incarnation, dut_incarnation));
     end
   endtask
 
@@ -1328,7 +1424,7 @@ module ogma_bench_env #(
     #(core_period * (0.05 + 0.9 * setup_rng.below(1000) / 1000.0));
     core_reset_hold = 1;
     session_sent_to_far = 0;
-    dut_session_seen = 0;
+    dut_pair_seen = 0;
     to_far.mark_all_droppable();
     for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
     repeat (length_cycles) @(posedge core_clk);
@@ -1336,18 +1432,20 @@ module ogma_bench_env #(
     core_reset_hold = 0;
   endtask
 
-  task automatic far_reset(input int length_cycles, input bit [31:0] reset_word);
+  // resets > 1 stands for that many core resets in a row of which the DUT hears none
+  task automatic far_reset(input int length_cycles, input bit [31:0] reset_word, input int resets = 1);
     far_reset_word = reset_word;
     far_held = 1;
-    far.reset();
+    repeat (resets) far.reset();
     to_dut.mark_all_droppable();
     to_far.allow_gap();
     repeat (length_cycles) @(posedge core_clk);
-    far.reset();
+    far.reset_state();
     far_held = 0;
   endtask
 
-  // all resets asserted together, each held for its minimum length
+  // All resets asserted together, each held for its minimum length. The far end's core reset must outlast the
+  // longest flight of the DUT's flits, since the DUT's full reset returns its incarnation to 0.
   task automatic reset_all(input bit far_too);
     fork
       dut_core_reset(64);
@@ -1365,7 +1463,7 @@ module ogma_bench_env #(
         for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
       end
       begin
-        if (far_too) far_reset(64, 32'h0);
+        if (far_too) far_reset(64 + RING_SIZE, 32'h0);
       end
     join
   endtask
@@ -1435,8 +1533,8 @@ module ogma_bench_env #(
       saved_period[i] = rx_period[i];
       script_word[i].delete();
       script_skips(i, 4);
-      script_flit(i, make_flit(TYPE_INIT, 12'd0, {220'd0, status[3:0]}), 0, 8);
-      script_flit(i, make_flit(TYPE_INIT, 12'd0, {220'd0, status[3:0]}), 0, 3);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, init_pack(status[27:24], status[3:0], 1)), 0, 8);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, init_pack(status[27:24], status[3:0], 1)), 0, 3);
       script_skips(i, 12);
       script_fast_at[i] = 3;
       script_stop_at[i] = 15;
@@ -1512,17 +1610,17 @@ module ogma_bench_env #(
   endtask
 
   // REVIEW CASE M2
-  // The far end still sends INIT(s) on lane 0, which it has not seen confirmed, when the DUT is reset with
-  // its flit 0 on the lane toward the far end. If the DUT then takes that INIT and adopts session s with
-  // empty windows, the far end keeps its window: it delivers the old flit 0, acknowledges number 0 before
-  // the DUT has sent it again, and drops the DUT's next flit 0 as a duplicate (design review case M2).
-  // The DUT opens only lane 0 in that session, so the far end's flits on the other lanes are dropped too.
-  // The run is kept out of the sign-off list and fails until the protocol is changed.
+  // The far end still sends INIT on lane 0, which it has not seen confirmed, when the DUT is reset with its
+  // flit 0 on the lane toward the far end. If the DUT then took that INIT and joined the far end's old session
+  // with empty windows, the far end would keep its window: it would deliver the old flit 0, acknowledge number
+  // 0 before the DUT has sent it again, and drop the DUT's next flit 0 as a duplicate (design review case M2).
+  // The DUT would open only lane 0 in that session, so the far end's flits on the other lanes would be dropped
+  // too. The far end's INIT echoes the DUT's old incarnation, so the DUT must keep lane 0 closed.
   longint old_reset_cycle;
   longint old_release_cycle;
   longint old_flit_cycle;              // the far end delivered the DUT's flit 0 from before the reset
-  longint adopted_cycle;               // first INIT or CONTROL of a session from the DUT after the reset
-  bit [3:0] adopted_session;
+  longint adopted_cycle;               // first INIT or CONTROL from the DUT after the reset with a record
+  bit [8:0] adopted_pair;
   int far_empties_at_reset;
   int acks_unsent;
   longint first_id;                    // the first flit given to the DUT after the reset
@@ -1533,19 +1631,20 @@ module ogma_bench_env #(
     while (ack_watch) begin
       @(posedge core_clk);
       if (old_flit_cycle < 0 && far.drain != 0 && far.empties == far_empties_at_reset) old_flit_cycle = cycle;
-      if (adopted_cycle < 0 && cycle > old_release_cycle && dut_session_sent != 0) begin
+      if (adopted_cycle < 0 && cycle > old_release_cycle && dut_pair_sent[8]) begin
         adopted_cycle = cycle;
-        adopted_session = dut_session_sent;
+        adopted_pair = dut_pair_sent;
       end
       while (ack_seen.size() > 0 && cycle - ack_seen[0].cycle >= 32) begin
         seen = ack_seen.pop_front();
-        if (!seen.taken || seen.unsent < 0 || seen.session != dut_session_sent) continue;
+        if (!seen.taken || seen.unsent < 0 || {1'b1, seen.incarnation, seen.echo} != dut_pair_sent) continue;
         acks_unsent++;
         if (acks_unsent > 1) continue;
-        fail({$sformatf("far-end CONTROL of session %0d on lane %0d at cycle %0d acknowledges number %0d (cum_ack %0d), ",
-                        seen.session, seen.lane, seen.cycle, seen.unsent, seen.cum_ack),
-              $sformatf("which the DUT has not sent since its reset; the DUT showed session %0d from cycle %0d, and ",
-                        adopted_session, adopted_cycle),
+        fail({$sformatf("far-end CONTROL of incarnation %0d to %0d on lane %0d at cycle %0d acknowledges number %0d ",
+                        seen.incarnation, seen.echo, seen.lane, seen.cycle, seen.unsent),
+              $sformatf("(cum_ack %0d), which the DUT has not sent since its reset; the DUT recorded incarnation %0d ",
+                        seen.cum_ack, adopted_pair[7:4]),
+              $sformatf("from cycle %0d, and ", adopted_cycle),
               $sformatf("the far end delivered the DUT's flit 0 from before the reset at cycle %0d ", old_flit_cycle),
               $sformatf("(reset asserted at cycle %0d, released at cycle %0d)", old_reset_cycle, old_release_cycle)});
       end
@@ -1555,7 +1654,6 @@ module ogma_bench_env #(
   task automatic run_old_session();
     bit [31:0] status;
     bit [31:0] pointers;
-    bit [3:0] session;
     int waited;
     int target;
     longint sent;
@@ -1571,19 +1669,18 @@ module ogma_bench_env #(
     // link start with the DUT's receive lane 0 held in reset, so the far end's lane 0 stays unconfirmed
     lane_reset_hold[0] = 1;
     waited = 0;
-    while (waited < 4000 && !(far.session != 0 && far.lane_confirmed_vector() == 8'((1 << LANES) - 2))) begin
+    while (waited < 4000 && !(far.peer_known && far.lane_confirmed_vector() == 8'((1 << LANES) - 2))) begin
       cycles(1);
       waited++;
     end
     cycles(150);
     reg_read(REG_LINK_STATUS, status);
-    session = status[3:0];
-    if (!status[4] || session != far.session || status[15:8] != 8'((1 << LANES) - 2) || far.lane_confirmed[0]) begin
-      fail($sformatf("setup: DUT LINK_STATUS %h, far end in session %0d with lanes confirmed %b", status, far.session,
-                     far.lane_confirmed_vector()));
+    if (!status[4] || status[27:24] != far.incarnation || status[15:8] != 8'((1 << LANES) - 2) || far.lane_confirmed[0]) begin
+      fail($sformatf("setup: DUT LINK_STATUS %h, far end at incarnation %0d with lanes confirmed %b", status,
+                     far.incarnation, far.lane_confirmed_vector()));
       return;
     end
-    note($sformatf("DUT running in session %0d with receive lane 0 closed; far end lanes confirmed %b", session,
+    note($sformatf("DUT running at incarnation %0d with receive lane 0 closed; far end lanes confirmed %b", status[3:0],
                    far.lane_confirmed_vector()));
 
     // The DUT's receive lane leaves reset in hunt and takes the far end's INIT only after the far end's
@@ -1633,8 +1730,8 @@ module ogma_bench_env #(
       watch_old_session();
     join_none
     old_reset_cycle = cycle;
-    dut_session_sent = 0;
-    dut_control_session = 0;
+    dut_pair_sent = 0;
+    dut_control_seen = 0;
     dut_control_lanes = 0;
     fork
       dut_core_reset(64);
@@ -1662,8 +1759,8 @@ module ogma_bench_env #(
                      status, aligned));
       show_state();
     end
-    note($sformatf("after the reset: DUT LINK_STATUS %h, far end in session %0d with %0d window clears since the reset",
-                   status, far.session, far.empties - far_empties_at_reset));
+    note($sformatf("after the reset: DUT LINK_STATUS %h, far end with record %0d and %0d window clears since the reset",
+                   status, far.peer_incarnation, far.empties - far_empties_at_reset));
 
     // traffic both ways
     far_duplicates = far.duplicates;
@@ -1918,7 +2015,7 @@ module ogma_bench_env #(
     if (!init_burst_known || init_burst_flits == 0) fail("setup: no INIT flit of the DUT reached the far end after the reset");
 
     // traffic on, then every flit delivered
-    cycles(1500);
+    cycles(600);
     traffic_stop();
     waited = 0;
     while ((to_far.required > 0 || to_dut.required > 0) && waited < 8000) begin
@@ -2485,7 +2582,8 @@ module ogma_bench_env #(
           c.nak_base = {number[i][11:6], 6'd0};
           c.nak_map = 64'd1 << number[i][5:0];
           c.lane_open = far.lane_open_vector();
-          c.session = far.session;
+          c.incarnation = far.incarnation;
+          c.echo = far.peer_incarnation;
           c.drain_missing = !far.received[far.drain];
           far.data_hold[i].push_back(make_flit(TYPE_CONTROL, 12'd0, control_pack(c)));
         end
@@ -2693,8 +2791,7 @@ module ogma_bench_env #(
     longint delivered;
     longint replay_base;
     longint start_controls;
-    bit [3:0] old_session;
-    bit [3:0] new_session;
+    bit [3:0] far_incarnation;
     bit [7:0] open_lanes;
     bit [31:0] realigns [LANES];
     int lane_resets [LANES];
@@ -2722,27 +2819,26 @@ module ogma_bench_env #(
     // only from the period, at most two in 800 cycles of 768.
     note("the far end's own reset in mid-traffic, the DUT's lane 1 held closed after it");
     to_far.last_gap = 0;
-    old_session = dut_control_session;
     open_lanes = 8'((1 << LANES) - 1) & ~8'h02;
     lane_reset_hold[1] = 1;
     far_reset(64, 32'h0);
+    far_incarnation = far.incarnation;
 
     // The reset words put the DUT's lanes in HUNT, and the far end's INIT flits follow back to back with a
     // skip only every 1016 to 1024 words, so the new session and the lane openings can take over 1000 cycles.
-    // The count starts once a CONTROL shows the new session with every lane but lane 1 open.
+    // The count starts once a CONTROL echoes the far end's new incarnation with every lane but lane 1 open.
     waited = 0;
-    while ((dut_control_session == old_session || dut_control_session == 0 || dut_control_lanes != open_lanes) &&
+    while ((!dut_control_seen || dut_control.echo != far_incarnation || dut_control_lanes != open_lanes) &&
            waited < 4000) begin
       cycles(1);
       waited++;
     end
     if (waited >= 4000) begin
-      fail($sformatf("far-end reset: no CONTROL with a new session and lane_open %b (last: session %0d, %b)",
-                     open_lanes, dut_control_session, dut_control_lanes));
+      fail($sformatf("far-end reset: no CONTROL echoing incarnation %0d with lane_open %b (last: echo %0d, %b)",
+                     far_incarnation, open_lanes, dut_control.echo, dut_control_lanes));
     end
-    note($sformatf("far-end reset: session %0d, lane_open %b, %0d cycles after the release", dut_control_session,
-                   dut_control_lanes, waited));
-    new_session = dut_control_session;
+    note($sformatf("far-end reset: incarnation %0d echoed, lane_open %b, %0d cycles after the release",
+                   dut_control.echo, dut_control_lanes, waited));
     cycles(100);
     start_controls = tx_control_flits;
     cycles(800);
@@ -2750,8 +2846,8 @@ module ogma_bench_env #(
       fail($sformatf("%0d CONTROL flits in 800 cycles with lane 1 closed and no lane_open change",
                      tx_control_flits - start_controls));
     end
-    if (dut_control_session != new_session || dut_control_lanes != open_lanes) begin
-      fail($sformatf("CONTROL with session %0d, lane_open %b while lane 1 was held closed", dut_control_session,
+    if (dut_control.echo != far_incarnation || dut_control_lanes != open_lanes) begin
+      fail($sformatf("CONTROL echoing %0d with lane_open %b while lane 1 was held closed", dut_control.echo,
                      dut_control_lanes));
     end
     lane_reset_hold[1] = 0;
@@ -3348,7 +3444,7 @@ module ogma_bench_env #(
     reg_expect(REG_LINK_STATUS, before_status, "LINK_STATUS after a hunt");
 
     // an INIT of the current session realigns the lane and is ignored as a repeat
-    far.data_hold[hunt_lane].push_back(make_flit(TYPE_INIT, 12'd0, {220'd0, before_status[3:0]}));
+    far.data_hold[hunt_lane].push_back(make_flit(TYPE_INIT, 12'd0, far.init_payload()));
     far_queue_raw(hunt_lane, 4'h7, 1);
     far_queues_empty(400, "INIT after a hunt");
     cycles(150);
@@ -3369,7 +3465,7 @@ module ogma_bench_env #(
     for (int i = 0; i < LANES; i++) begin
       saved_period[i] = rx_period[i];
       rx_period[i] = core_period * 0.6;
-      for (int k = 0; k < 24; k++) far.data_hold[i].push_back(make_flit(TYPE_INIT, 12'd0, {220'd0, value[3:0]}));
+      for (int k = 0; k < 24; k++) far.data_hold[i].push_back(make_flit(TYPE_INIT, 12'd0, far.init_payload()));
     end
     far_queues_empty(1000, "overflow burst");
     for (int i = 0; i < LANES; i++) rx_period[i] = saved_period[i];
@@ -3389,13 +3485,76 @@ module ogma_bench_env #(
     wait_delivered(6000, "after the overflow burst");
   endtask
 
-  // The far end starts session 15 on open lanes (rule 3), then it is reset (rule 2), and next(15) is 1
-  bit corner_watch;
-  bit [3:0] corner_init_session;
+  // INIT flits on an open lane that the DUT must ignore, with flits unacknowledged so that emptying the
+  // windows would show in TX_POINTERS: no echo and another echo of the recorded incarnation (rule 4), and
+  // incarnations 8 ahead of the record and 1 behind it (rule 6).
+  task automatic corner_stale_inits();
+    bit [31:0] status;
+    bit [31:0] pointers;
+    bit [31:0] after;
+    bit [3:0] x;
+    bit [3:0] echo;
+    int lane;
+    note("INIT flits to ignore: no echo, another echo, incarnations 8 ahead of the record and 1 behind it");
+    far_out_stall = 1;
+    far.out_credits = 0;
+    budget_to_far = 40;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    cycles(300);
+    reg_read(REG_LINK_STATUS, status);
+    reg_read(REG_TX_POINTERS, pointers);
+    reg_write(REG_INIT_DROPS, 0);
+    if (seq_diff(pointers[11:0], pointers[27:16]) < 40) fail($sformatf("TX_POINTERS %h, expected 40 or more unacknowledged", pointers));
+    x = far.incarnation;
+    echo = far.peer_incarnation;
+    lane = setup_rng.below(LANES);
+    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x, 4'd0, 0)));
+    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x, echo + 4'd1, 1)));
+    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x + 4'd8, echo, 1)));
+    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x - 4'd1, echo, 1)));
+    far_queues_empty(400, "INIT flits to ignore");
+    cycles(skew_to_dut[lane] + 100);
+    reg_expect(REG_LINK_STATUS, status, "LINK_STATUS after INIT flits to ignore");
+    reg_read(REG_TX_POINTERS, after);
+    if (after[11:0] != pointers[11:0] || seq_diff(after[27:16], pointers[27:16]) > seq_diff(pointers[11:0], pointers[27:16])) begin
+      fail($sformatf("TX_POINTERS %h after INIT flits to ignore, %h before", after, pointers));
+    end
+    reg_expect(REG_INIT_DROPS, 0, "INIT_DROPS after INIT flits to ignore");
+    far_out_stall = 0;
+    wait_delivered(6000, "after INIT flits to ignore");
+  endtask
 
-  task automatic corner_sessions();
+  // Both incarnations wrap. The far end steps to 15 by seven unheard resets at a time, the most that the DUT
+  // must take as new, and is reset once more with 200 flits unacknowledged at the DUT, which must take 0 as the
+  // next incarnation, empty its windows and count the 200 in INIT_DROPS. The DUT's core is then reset until its
+  // INIT flits carry 15 and once more, and the far end must take 0 from it.
+  task automatic wait_record(input bit dut_records, input string what);
+    int waited;
+    waited = 0;
+    while (waited < 3000 && (dut_records ? !(dut_pair_sent[8] && dut_pair_sent[7:4] == far.incarnation)
+                                         : !(far.peer_known && far.peer_incarnation == dut_incarnation))) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      fail($sformatf("%s: no record after 3000 cycles (far end at %0d with record %0d, DUT at %0d echoing %0d)", what,
+                     far.incarnation, far.peer_incarnation, dut_incarnation, dut_pair_sent[7:4]));
+    end
+  endtask
+
+  task automatic corner_wraps();
     bit [31:0] value;
-    note("the far end starts session 15 while the lanes are open, with 200 flits unacknowledged");
+    int steps;
+    note("far-end core resets up to incarnation 15, up to seven at a time");
+    while (far.incarnation != 4'd15) begin
+      steps = 4'(4'd15 - far.incarnation);
+      far_reset(64, SKIP_WORD, (steps > 7) ? 7 : steps);
+      wait_record(1, $sformatf("far-end incarnation %0d", far.incarnation));
+    end
+    wait_link_up(6000, "far end at incarnation 15");
+
+    note("far-end reset from incarnation 15 to 0 with 200 flits unacknowledged at the DUT");
     far_out_stall = 1;
     far.out_credits = 0;
     reg_write(REG_INIT_DROPS, 0);
@@ -3406,41 +3565,31 @@ module ogma_bench_env #(
     reg_read(REG_TX_POINTERS, value);
     if (seq_diff(value[11:0], value[27:16]) != 200) fail($sformatf("TX_POINTERS %h, expected 200 unacknowledged", value));
     to_far.last_gap = 0;
-    to_far.allow_gap();
-    far.new_session(4'd15);
-    far_out_stall = 0;
-    wait_link_up(6000, "session 15 started by the far end");
-    reg_expect(REG_INIT_DROPS, 200, "INIT_DROPS after the far end started a session");
-    reg_expect(REG_TX_POINTERS, 0, "TX_POINTERS after the far end started a session");
-    traffic(1, 1, 1000000);
-    expect_progress(300, "in session 15");
-    if (to_far.last_gap != 200) fail($sformatf("%0d flits lost at the session change, expected 200", to_far.last_gap));
-    traffic_stop();
-    wait_delivered(6000, "in session 15");
-
-    // A DUT that went through session 0 would still meet the far end in session 1, so its INIT flits
-    // are watched as well
-    note("far-end reset in session 15: the next session is 1");
-    corner_watch = 1;
-    corner_init_session = 4'd15;
-    fork
-      while (corner_watch) begin
-        @(posedge core_clk);
-        if (dut_session_seen != 4'd15 && dut_session_seen != 4'd1) corner_init_session = dut_session_seen;
-      end
-    join_none
     far_reset(64, SKIP_WORD);
-    wait_link_up(6000, "after a far-end reset in session 15");
-    corner_watch = 0;
-    cycles(2);
-    if (corner_init_session != 4'd15) fail($sformatf("DUT sent INIT(%0d) after the far-end reset in session 15",
-                                                     corner_init_session));
-    reg_read(REG_LINK_STATUS, value);
-    if (value[3:0] != 4'd1) fail($sformatf("session %0d after 15, expected 1", value[3:0]));
+    far_out_stall = 0;
+    if (far.incarnation != 4'd0) fail($sformatf("far end at incarnation %0d after 15", far.incarnation));
+    wait_link_up(6000, "far end at incarnation 0 after 15");
+    reg_expect(REG_INIT_DROPS, 200, "INIT_DROPS after the far end's reset");
+    reg_expect(REG_TX_POINTERS, 0, "TX_POINTERS after the far end's reset");
     traffic(1, 1, 1000000);
-    expect_progress(300, "in session 1 after 15");
+    expect_progress(300, "far end at incarnation 0 after 15");
+    if (to_far.last_gap != 200) fail($sformatf("%0d flits lost at the far end's reset, expected 200", to_far.last_gap));
     traffic_stop();
-    wait_delivered(6000, "in session 1 after 15");
+    wait_delivered(6000, "far end at incarnation 0 after 15");
+
+    note("DUT core resets up to incarnation 15 and once more");
+    while (dut_incarnation != 4'd15) begin
+      dut_core_reset(64);
+      wait_record(0, $sformatf("DUT incarnation %0d", dut_incarnation));
+    end
+    dut_core_reset(64);
+    wait_link_up(6000, "DUT at incarnation 0 after 15");
+    reg_read(REG_LINK_STATUS, value);
+    if (value[3:0] != 4'd0) fail($sformatf("LINK_STATUS %h: incarnation %0d after 15, expected 0", value, value[3:0]));
+    traffic(1, 1, 1000000);
+    expect_progress(300, "DUT at incarnation 0 after 15");
+    traffic_stop();
+    wait_delivered(6000, "DUT at incarnation 0 after 15");
   endtask
 
   // CONTROL_PERIOD and REPLAY_TIMEOUT at 0, so a CONTROL is always due and the replay timer always expired
@@ -3498,7 +3647,8 @@ module ogma_bench_env #(
     // equal skews, so the far end's INIT flits meet at the link control
     pick_skews(0, 0);
     cycles(200);
-    corner_sessions();
+    corner_stale_inits();
+    corner_wraps();
     corner_timers();
   endtask
 
@@ -3530,8 +3680,8 @@ module ogma_bench_env #(
     init_burst_known = 0;
     init_burst_flits = 0;
     ack_watch = 0;
-    dut_session_sent = 0;
-    dut_control_session = 0;
+    dut_pair_sent = 0;
+    dut_control_seen = 0;
     dut_control_lanes = 0;
     dut_out_stall = 0;
     dut_out_credit_limit = -1;
@@ -3570,7 +3720,7 @@ module ogma_bench_env #(
     rx_crc_ones_flits = 0;
     windows_cleared_time = 0.0;
     far_empties_seen = 0;
-    dut_session_checked = 0;
+    dut_pair_checked = 0;
     tx_drain_missing_flits = 0;
     drain_bit_set_checks = 0;
     drain_bit_clear_checks = 0;
@@ -3674,7 +3824,7 @@ module ogma_bench_env #(
         repeat (64) @(posedge core_clk);
         #(core_period * 0.4);
         core_reset_hold = 0;
-        far.reset();
+        far.full_reset();
         far_held = 0;
       end
       begin

@@ -55,6 +55,8 @@ module ogma_llr_model #(
   int control_hold;                      // cycles before the next CONTROL may leave
   bit control_free;
   bit request;
+  bit in_core_reset;
+  bit [1:0] preset_seen;                 // presetn through two core_clk flops, active low
 
   assign scan_out = '0;
 
@@ -117,8 +119,13 @@ module ogma_llr_model #(
     bit good;
     bit [15:0] crc_field;
     lane_word_t lw;
+    // The incarnation steps once at the start of a core reset, and clears while presetn is asserted too.
+    preset_seen = {preset_seen[0], presetn};
     if (!core_rst_n) begin
-      engine.reset();
+      if (!in_core_reset) engine.reset();
+      else engine.reset_state();
+      if (!preset_seen[1]) engine.incarnation = 0;
+      in_core_reset = 1;
       for (int i = 0; i < LANES; i++) begin
         buffer_clear(i);
         overflows[i] = 0;
@@ -133,11 +140,12 @@ module ogma_llr_model #(
       ack_step = 256;
       replay_timeout = 1024;
       control_period = 768;
-      tx_data <= '0;
+      tx_data <= {LANES{SKIP_WORD}};
       link_in_credit <= 0;
       link_out_valid <= 0;
       link_out_data <= '0;
     end else begin
+      in_core_reset = 0;
       engine.ack_step = ack_step;
       engine.replay_timeout = replay_timeout;
       engine.control_period = control_period;
@@ -250,7 +258,8 @@ module ogma_llr_model #(
         value = {16'h0, control_period};
       end
       12'h010: begin
-        value = {8'h0, engine.lane_confirmed_vector(), engine.lane_open_vector(), 3'h0, engine.running(), engine.session};
+        value = {3'h0, engine.peer_known, engine.peer_incarnation, engine.lane_confirmed_vector(),
+                 engine.lane_open_vector(), 3'h0, engine.running(), engine.incarnation};
         return write;
       end
       12'h014: begin

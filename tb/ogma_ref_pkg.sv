@@ -99,6 +99,11 @@ package ogma_ref_pkg;
     return f.payload[16 + 32 * (index - 1) +: 32];
   endfunction
 
+  // INIT PAYLOAD
+  function automatic bit [223:0] init_pack(bit [3:0] incarnation, bit [3:0] echo, bit echo_valid);
+    return {215'd0, echo_valid, echo_valid ? echo : 4'd0, incarnation};
+  endfunction
+
   function automatic flit_t make_flit(bit [3:0] flit_type, bit [11:0] seq, bit [223:0] payload);
     flit_t f;
     f.ftype = flit_type;
@@ -114,8 +119,9 @@ package ogma_ref_pkg;
     bit [11:0] nak_base;
     bit [63:0] nak_map;
     bit [7:0] lane_open;
-    bit [3:0] session;
+    bit [3:0] incarnation;
     bit drain_missing;
+    bit [3:0] echo;
   } control_t;
 
   function automatic bit [223:0] control_pack(control_t c);
@@ -126,8 +132,9 @@ package ogma_ref_pkg;
     p[35:24] = c.nak_base;
     p[99:36] = c.nak_map;
     p[107:100] = c.lane_open;
-    p[111:108] = c.session;
+    p[111:108] = c.incarnation;
     p[112] = c.drain_missing;
+    p[116:113] = c.echo;
     return p;
   endfunction
 
@@ -138,8 +145,9 @@ package ogma_ref_pkg;
     c.nak_base = p[35:24];
     c.nak_map = p[99:36];
     c.lane_open = p[107:100];
-    c.session = p[111:108];
+    c.incarnation = p[111:108];
     c.drain_missing = p[112];
+    c.echo = p[116:113];
     return c;
   endfunction
 
@@ -304,7 +312,9 @@ package ogma_ref_pkg;
     bit base_moved;
 
     // link control
-    bit [3:0] session;
+    bit [3:0] incarnation;               // steps at each core reset, 0 after a full reset
+    bit [3:0] peer_incarnation;          // record of the far end's incarnation
+    bit peer_known;
     bit lane_open [MAX_LANES];
     bit lane_confirmed [MAX_LANES];
 
@@ -377,17 +387,30 @@ package ogma_ref_pkg;
         aligner[i] = new();
         assembler[i] = new();
       end
-      reset();
+      full_reset();
     endfunction
 
-    // core reset: the engine and its protocol layer
+    // core reset: the engine and its protocol layer, with the incarnation stepped
     function void reset();
+      incarnation++;
+      reset_state();
+    endfunction
+
+    // full reset: core and APB reset together, as at power-up
+    function void full_reset();
+      incarnation = 0;
+      reset_state();
+    endfunction
+
+    // the state that a core reset clears, the incarnation aside
+    function void reset_state();
       link_in_queue.delete();
       link_in_freed = 0;
       out_credits = 0;
       out_queue.delete();
       dropped_queue.delete();
-      session = 0;
+      peer_incarnation = 0;
+      peer_known = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         lane_open[i] = 0;
         lane_confirmed[i] = 0;
@@ -448,7 +471,7 @@ package ogma_ref_pkg;
     endfunction
 
     function bit running();
-      if (session == 0) return 0;
+      if (!peer_known) return 0;
       for (int i = 0; i < lanes; i++) begin
         if (!lane_confirmed[i]) return 0;
       end
@@ -525,22 +548,7 @@ package ogma_ref_pkg;
     endfunction
 
     function void lane_open_changed();
-      if (session != 0) control_request = 1;
-    endfunction
-
-    function bit [3:0] next_session(bit [3:0] v);
-      bit [3:0] n;
-      n = v + 1;
-      if (n == 0) n = 1;
-      return n;
-    endfunction
-
-    function void new_session(bit [3:0] v);
-      empty_windows();
-      session = v;
-      close_all_lanes();
-      sessions_started++;
-      lane_open_changed();
+      if (peer_known) control_request = 1;
     endfunction
 
     function void open_lane(int lane);
@@ -550,32 +558,46 @@ package ogma_ref_pkg;
       end
     endfunction
 
-    function void receive_init(int lane, bit [3:0] x);
-      if (lane_open[lane]) begin
-        if (x == session) return;
-        if (x == 0) begin
-          new_session(next_session(session));
-          return;
-        end
+    function bit [223:0] init_payload();
+      return init_pack(incarnation, peer_incarnation, peer_known);
+    endfunction
+
+    // INIT RULES
+    // A lane opens only on an INIT that echoes our present incarnation. An incarnation 1 to 7 ahead of the
+    // record is a new life of the far end, and any other is from before its last core reset.
+    function void receive_init(int lane, bit [223:0] p);
+      bit [3:0] x;
+      bit heard;
+      bit [7:0] open_before;
+      x = p[3:0];
+      heard = p[8] && p[7:4] == incarnation;
+      if (!peer_known) begin
+        peer_incarnation = x;
+        peer_known = 1;
+        sessions_started++;
+        if (heard) open_lane(lane);
+        return;
+      end
+      if (x == peer_incarnation) begin
+        if (heard) open_lane(lane);
+        return;
+      end
+      if (4'(x - peer_incarnation) >= 1 && 4'(x - peer_incarnation) <= 7) begin
+        open_before = lane_open_vector();
         empty_windows();
-        session = x;
         close_all_lanes();
+        peer_incarnation = x;
         sessions_started++;
-        open_lane(lane);
-        lane_open_changed();
-        return;
+        if (heard) lane_open[lane] = 1;
+        if (lane_open_vector() != open_before) lane_open_changed();
       end
-      if (session == 0) begin
-        if (x == 0) begin
-          new_session(4'd1);
-          return;
-        end
-        session = x;
-        sessions_started++;
-        open_lane(lane);
-        return;
-      end
-      if (x == session) open_lane(lane);
+    endfunction
+
+    // a CONTROL of our session: sent by the incarnation we recorded, to our present one
+    function bit control_ours(bit [223:0] p);
+      control_t c;
+      c = control_unpack(p);
+      return peer_known && c.incarnation == peer_incarnation && c.echo == incarnation;
     endfunction
 
     function void receive_control(bit [223:0] p);
@@ -667,9 +689,9 @@ package ogma_ref_pkg;
       end
       bad_in_row[lane] = 0;
       case (f.ftype)
-        TYPE_INIT: receive_init(lane, f.payload[3:0]);
+        TYPE_INIT: receive_init(lane, f.payload);
         TYPE_CONTROL: begin
-          if (lane_open[lane] && f.payload[111:108] == session && session != 0) receive_control(f.payload);
+          if (lane_open[lane] && control_ours(f.payload)) receive_control(f.payload);
         end
         default: begin
           if (lane_open[lane]) receive_data(lane, f);
@@ -702,7 +724,8 @@ package ogma_ref_pkg;
       c.cum_ack = seq_add(drain, -1);
       c.highest = highest;
       c.lane_open = lane_open_vector();
-      c.session = session;
+      c.incarnation = incarnation;
+      c.echo = peer_incarnation;
       c.drain_missing = drain_missing_rule && !received[drain];
       start_block = int'(drain[10:6]);
       found = 0;
@@ -751,13 +774,13 @@ package ogma_ref_pkg;
       send_flit = 1;
       if (words_since_skip[lane] >= SKIP_SPACING) begin
         send_flit = 0;
-      end else if (control_request && session != 0 &&
+      end else if (control_request && peer_known &&
                    (!control_rotation || lane == control_lane || control_wait > 16)) begin
         f = make_flit(TYPE_CONTROL, 12'd0, control_pack(build_control()));
         control_lane = (lane + 1) % lanes;
         control_wait = 0;
       end else if (!lane_confirmed[lane]) begin
-        f = make_flit(TYPE_INIT, 12'd0, {220'd0, session});
+        f = make_flit(TYPE_INIT, 12'd0, init_payload());
       end else if (replay_hold_valid[lane]) begin
         f = replay_hold[lane];
         replay_hold_valid[lane] = 0;
@@ -852,7 +875,7 @@ package ogma_ref_pkg;
       // flit may be the last on its lane, where no later flit shows the loss.
       above_outstanding = tx_next != seq_add(peer_highest, 1);
       drain_waiting = peer_drain_missing && base != tx_next;
-      if (base_moved || session == 0 || !(above_outstanding || drain_waiting)) begin
+      if (base_moved || !peer_known || !(above_outstanding || drain_waiting)) begin
         replay_timer = 0;
         base_moved = 0;
       end else begin
@@ -875,7 +898,7 @@ package ogma_ref_pkg;
 
       // CONTROL requests
       if (control_request) control_wait++;
-      if (session != 0) begin
+      if (peer_known) begin
         control_timer++;
         if (control_timer >= control_period) control_request = 1;
         if (seq_diff(drain, drain_at_last_control) >= ((ack_step == 0) ? 1 : ack_step)) control_request = 1;
