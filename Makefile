@@ -81,7 +81,7 @@ lanes6:
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
-REVIEW_RUNS := lostlast oldsession lateblock
+REVIEW_RUNS := lostlast lateblock
 
 .PHONY: review-cases
 review-cases:

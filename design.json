@@ -156,7 +156,9 @@
       "+test=resets",
       "+test=apb",
       "+test=corners",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=missedinit",
+      "+test=oldsession"
     ],
     "timescale": "1ns/1ps"
   },
