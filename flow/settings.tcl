@@ -94,6 +94,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set highest_signal_layer M7
 set place_density 0.72
+set channel_mouth_gap 20.0     ;# um between facing reorder banks that makes a channel
+set channel_mouth_side 12.0    ;# um each side of the channel
+set channel_mouth_depth 36.0   ;# um below the banks
+set channel_mouth_density 0.4
 set utilization_growth_allowed 0.06 ;# repair buffers over the floorplan figure
 
 # SCAN
