@@ -595,7 +595,8 @@ module ogma_bench_env #(
       lane = int'(s) % LANES;
       if (loss_state[lane] != LOSS_EXACT || loss_time[s] < 0 || loss_time_epoch[s] != loss_epoch[lane]) continue;
       if (rx_have[s] || !c.lane_open[lane] || seq_diff(s, drain) >= WINDOW) continue;
-      if (!seq_before(s, loss_next_new[lane])) continue;
+      if (seq_diff(loss_next_new[lane], drain) >= WINDOW + LANES ||
+          seq_diff(s, drain) >= seq_diff(loss_next_new[lane], drain)) continue;
       if ((first_time - loss_time[s]) / core_period < real'(LOSS_SETTLE)) continue;
       judged++;
       if (!c.nak_map[k]) begin
@@ -3507,7 +3508,6 @@ module ogma_bench_env #(
     far.numbers_per_cycle = LANES;
     far.hold_depth = 4;
     far.control_rotation = 1;
-    far.lost_from_drain = 1;
     far.confirm_monotonic = 1;
     to_far = new("toward the far end");
     to_dut = new("toward the DUT");

@@ -60,10 +60,7 @@ module ogma_llr_model #(
 
   initial begin
     engine = new("model", LANES);
-    if ($test$plusargs("model_fixes")) begin
-      engine.lost_from_drain = 1;
-      engine.confirm_monotonic = 1;
-    end
+    if ($test$plusargs("model_fixes")) engine.confirm_monotonic = 1;
     if ($test$plusargs("model_without_drain_bit")) engine.drain_missing_rule = 0;
     for (int i = 0; i < LANES; i++) begin
       buffer_clear(i);

@@ -330,7 +330,7 @@ package ogma_ref_pkg;
     bit [223:0] reorder_store [WINDOW];
     bit [11:0] next_new [MAX_LANES];
     bit bad_mark [MAX_LANES];
-    bit [31:0] nak_pending;
+    bit [63:0] nak_pending;              // one mark for each block s[11:6]
     bit [11:0] forced_nak_base [$];      // bench stimulus: NAK maps sent in place of the built ones
     bit [63:0] forced_nak_map [$];
     bit control_request;
@@ -354,8 +354,7 @@ package ogma_ref_pkg;
     int empties;
 
     // bench hooks
-    bit lost_from_drain;                 // variants of the specification's rules, off by default
-    bit confirm_monotonic;
+    bit confirm_monotonic;               // a variant of the specification's rules, off by default
     bit drain_missing_rule;              // 0: the rules before CONTROL bit 112, which is then neither sent nor used
     int protocol_errors;
     string last_protocol_error;
@@ -370,7 +369,6 @@ package ogma_ref_pkg;
       numbers_per_cycle = 1;
       hold_depth = 1;
       control_rotation = 0;
-      lost_from_drain = 0;
       confirm_monotonic = 0;
       drain_missing_rule = 1;
       for (int i = 0; i < MAX_LANES; i++) begin
@@ -486,22 +484,32 @@ package ogma_ref_pkg;
       return 12'(int'(s) + lanes);
     endfunction
 
-    // With lost_from_drain set, "before next_new" is measured from the drain pointer. The specification's
-    // half-ring compare misses the drain flit once next_new is 2048 ahead of it (window full), and then no
-    // NAK and no timer replay ever comes.
+    // A lane's lost range runs from the drain pointer up to next_new, and takes next_new too while bad_mark is
+    // set. A DATA flit at the top of the window leaves next_new up to LANES past it, so next_new counts as
+    // behind the drain pointer from 2048 + LANES ahead on, and the range is then empty.
     function bit lost(bit [11:0] s);
       int lane;
       int span;
       lane = int'(s) % lanes;
       if (!in_receive_window(s) || received[s]) return 0;
-      if (s == next_new[lane] && bad_mark[lane]) return 1;
-      if (!lost_from_drain) return seq_before(s, next_new[lane]);
       span = seq_diff(next_new[lane], drain);
-      return span <= WINDOW + lanes && seq_diff(s, drain) < span;
+      if (span >= WINDOW + lanes) return 0;
+      return seq_diff(s, drain) < span + int'(bad_mark[lane]);
     endfunction
 
     function void mark_nak_block(bit [11:0] s);
-      nak_pending[s[10:6]] = 1;
+      nak_pending[s[11:6]] = 1;
+    endfunction
+
+    // the blocks that hold a number of the receive window, 33 with the drain pointer inside a block
+    function bit [63:0] window_blocks();
+      bit [63:0] blocks;
+      bit [5:0] top;
+      top = 6'(seq_add(drain, WINDOW - 1) >> 6);
+      blocks = 0;
+      for (bit [5:0] b = drain[11:6]; b != top; b++) blocks[b] = 1;
+      blocks[top] = 1;
+      return blocks;
     endfunction
 
     // EMPTY: drop both windows to number 0
@@ -617,25 +625,26 @@ package ogma_ref_pkg;
     function void receive_data(int lane, flit_t f);
       bit [11:0] s;
       bit [11:0] n;
-      bit newly_lost;
+      bit marked;
       int guard;
       s = f.seq;
       if (int'(s) % lanes != lane) note_error($sformatf("%s: flit %0d of type %0d on lane %0d", name, s, f.ftype, lane));
       if (f.ftype == TYPE_DATA && in_receive_window(s) && seq_diff(s, next_new[lane]) < WINDOW) begin
+        // skipped numbers mark their blocks inside the window, received or not
         n = next_new[lane];
-        newly_lost = 0;
+        marked = 0;
         guard = 0;
         while (n != s && guard < RING) begin
-          if (in_receive_window(n) && !received[n]) begin
+          if (in_receive_window(n)) begin
             mark_nak_block(n);
-            newly_lost = 1;
+            marked = 1;
           end
           n = lane_step(n, lane);
           guard++;
         end
         next_new[lane] = lane_step(s, lane);
         bad_mark[lane] = 0;
-        if (newly_lost) control_request = 1;
+        if (marked) control_request = 1;
       end
       if (in_receive_window(s) && !received[s]) begin
         received[s] = 1;
@@ -658,7 +667,7 @@ package ogma_ref_pkg;
         end
         if (!bad_mark[lane]) begin
           bad_mark[lane] = 1;
-          if (lost(next_new[lane])) begin
+          if (in_receive_window(next_new[lane])) begin
             mark_nak_block(next_new[lane]);
             control_request = 1;
           end
@@ -695,8 +704,7 @@ package ogma_ref_pkg;
 
     function control_t build_control();
       control_t c;
-      int start_block;
-      int block;
+      bit [5:0] block;
       bit found;
       bit [11:0] s;
       c.cum_ack = seq_add(drain, -1);
@@ -704,19 +712,20 @@ package ogma_ref_pkg;
       c.lane_open = lane_open_vector();
       c.session = session;
       c.drain_missing = drain_missing_rule && !received[drain];
-      start_block = int'(drain[10:6]);
+      // marks of blocks that the drain pointer has left are dropped
+      nak_pending &= window_blocks();
       found = 0;
-      block = start_block;
-      for (int k = 0; k < 32; k++) begin
-        block = (start_block + k) % 32;
+      block = drain[11:6];
+      for (int k = 0; k < 64; k++) begin
         if (nak_pending[block]) begin
           found = 1;
           nak_pending[block] = 0;
           break;
         end
+        block++;
       end
-      if (!found) block = start_block;
-      c.nak_base = 12'({drain[11:6], 6'b0} + 64 * ((block - start_block + 32) % 32));
+      if (!found) block = drain[11:6];
+      c.nak_base = {block, 6'b0};
       c.nak_map = 0;
       for (int k = 0; k < 64; k++) begin
         s = seq_add(c.nak_base, k);
@@ -879,7 +888,7 @@ package ogma_ref_pkg;
         control_timer++;
         if (control_timer >= control_period) control_request = 1;
         if (seq_diff(drain, drain_at_last_control) >= ((ack_step == 0) ? 1 : ack_step)) control_request = 1;
-        if (nak_pending != 0) control_request = 1;
+        if ((nak_pending & window_blocks()) != 0) control_request = 1;
       end
     endfunction
 
