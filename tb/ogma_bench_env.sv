@@ -228,6 +228,12 @@ module ogma_bench_env #(
   longint nak_complete_controls;       // DUT CONTROL flits with at least one number judged
   longint nak_complete_numbers;
 
+  // NAK SOUNDNESS
+  // The far end's flits as they leave its lanes, for the check that every number a CONTROL names is lost.
+  bit far_sent [RING];                 // a DATA or REPLAY of the number left the far end since it was numbered
+  bit far_data_sent [RING];
+  longint nak_sound_numbers;           // NAK bits of the DUT judged
+
   // ACKNOWLEDGEMENT WATCH
   // Far-end CONTROL flits captured at the DUT, each with the first number its cum_ack covers that the
   // DUT has not sent since its reset (-1: none). A flit counts as taken when the DUT's last CONTROL before
@@ -464,6 +470,8 @@ module ogma_bench_env #(
   function automatic void loss_forget(int s);
     rx_have[s] = 0;
     loss_time[s] = -1.0;
+    far_sent[s] = 0;
+    far_data_sent[s] = 0;
   endfunction
 
   // The far end numbers from its tx_next on, so a number is new again once it is passed.
@@ -608,6 +616,60 @@ module ogma_bench_env #(
     if (judged > 0) nak_complete_controls++;
   endfunction
 
+  // NAK SOUNDNESS
+  function automatic void far_flit_sent(flit_t f);
+    if (f.ftype != TYPE_DATA && f.ftype != TYPE_REPLAY) return;
+    far_sent[f.seq] = 1;
+    if (f.ftype == TYPE_DATA) far_data_sent[f.seq] = 1;
+  endfunction
+
+  // the number before s on its lane, where numbering wraps from a lane's last number to the lane's index
+  function automatic bit [11:0] lane_before(bit [11:0] s);
+    if (int'(s) >= LANES) return 12'(int'(s) - LANES);
+    return 12'(int'(s) + LANES * ((RING - 1 - int'(s)) / LANES));
+  endfunction
+
+  // Every number that a DUT CONTROL names must lie in its window, must have left the far end, and must have no
+  // good copy that reached an open, undisturbed lane 40 cycles or more before the CONTROL. A bad flit may stand
+  // for the next DATA flit of its lane, so that number may be named before it is sent. Numbers are judged
+  // against the far end's numbering of the current pass only.
+  function automatic void check_nak_sound(control_t c, real first_time);
+    bit [11:0] drain;
+    bit [11:0] s;
+    bit [11:0] previous;
+    int lane;
+    int numbered;
+    bit sent;
+    bit next_on_lane;
+    if (c.nak_map == 0 || far_held || c.session == 0 || c.session != far.session) return;
+    if ((first_time - windows_cleared_time) / core_period < 300.0) return;
+    drain = seq_add(c.cum_ack, 1);
+    numbered = seq_diff(far.tx_next, drain);
+    for (int k = 0; k < 64; k++) begin
+      if (!c.nak_map[k]) continue;
+      s = seq_add(c.nak_base, k);
+      lane = int'(s) % LANES;
+      previous = lane_before(s);
+      nak_sound_numbers++;
+      sent = seq_diff(s, drain) < numbered && far_sent[s];
+      next_on_lane = int'(s) < LANES ||
+                     ((seq_diff(previous, drain) < numbered || seq_diff(drain, previous) <= LANES) &&
+                      far_data_sent[previous]);
+      if (seq_diff(s, drain) >= WINDOW) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, outside its window", c.nak_base,
+                       c.cum_ack, s));
+      end else if (!sent && !next_on_lane) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, which the far end has not sent",
+                       c.nak_base, c.cum_ack, s));
+      end else if (rx_good_time[s] > windows_cleared_time && rx_good_payload[s] == far.retry_store[s[10:0]] &&
+                   c.lane_open[lane] && (rx_good_time[s] - rx_lane_disturbed[lane]) / core_period > 1200.0 &&
+                   (first_time - rx_good_time[s]) / core_period >= 40.0) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, received on lane %0d %0d cycles before",
+                       c.nak_base, c.cum_ack, s, lane, cycles_between(rx_good_time[s], first_time)));
+      end
+    end
+  endfunction
+
   // DUT TRANSMIT MONITOR
   function automatic void check_dut_flit(int lane, flit_t f, bit good, bit [15:0] crc_field, real first_time);
     control_t c;
@@ -648,6 +710,7 @@ module ogma_bench_env #(
         end
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
+        check_nak_sound(c, first_time);
         if (stall_watch && dut_out_stall) begin
           stall_controls++;
           if (c.drain_missing) stall_drain_missing++;
@@ -1108,6 +1171,7 @@ module ogma_bench_env #(
         end else begin
           lw = far.transmit_word(i);
           lw = inject_to_dut(i, lw);
+          if (lw.in_flit && lw.position == 0) far_flit_sent(lw.flit);
         end
         idle_run = lw.in_flit ? 0 : idle_run + 1;
         ring_word[write_index] = lw.word;
@@ -3438,6 +3502,7 @@ module ogma_bench_env #(
     loss_forgotten = 0;
     nak_complete_controls = 0;
     nak_complete_numbers = 0;
+    nak_sound_numbers = 0;
     for (int i = 0; i < LANES; i++) begin
       loss_state[i] = LOSS_UNKNOWN;
       loss_epoch[i] = 0;
@@ -3568,6 +3633,7 @@ module ogma_bench_env #(
                    tx_drain_missing_flits, drain_bit_set_checks, drain_bit_clear_checks));
     note($sformatf("NAK completeness: %0d lost numbers judged in %0d DUT CONTROL flits", nak_complete_numbers,
                    nak_complete_controls));
+    note($sformatf("NAK soundness: %0d named numbers judged", nak_sound_numbers));
     note($sformatf("flits delivered: %0d to the far end, %0d to the DUT; errors %0d", to_far.delivered,
                    to_dut.delivered, errors));
     if (to_far.errors + to_dut.errors > 0 && errors == 0) fail("scoreboard errors");
