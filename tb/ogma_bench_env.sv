@@ -99,6 +99,7 @@ module ogma_bench_env #(
   bit target_to_far_nak;
   int target_to_far_seq;               // -1: any
   int target_to_dut_seq;
+  int replays_corrupted_to_dut;        // every REPLAY of this number toward the DUT is corrupted (-1: none)
   int last_target_seq;
   int skip_corrupt_to_dut [LANES];     // skip words still to be corrupted, per lane
   int skip_corrupt_to_far [LANES];
@@ -233,6 +234,19 @@ module ogma_bench_env #(
   bit far_sent [RING];                 // a DATA or REPLAY of the number left the far end since it was numbered
   bit far_data_sent [RING];
   longint nak_sound_numbers;           // NAK bits of the DUT judged
+
+  // LOSS MARK WATCH
+  // While the watch is on, a DUT CONTROL takes nak_base from the drain pointer's block or from a block that the
+  // run expects to be marked. The log keeps the CONTROL flits for the runs' own messages.
+  typedef struct {
+    real first_time;
+    control_t c;
+  } control_seen_t;
+  bit mark_watch;
+  bit [11:0] mark_allowed [$];
+  longint mark_watch_controls;
+  bit control_log_on;
+  control_seen_t control_log [$];
 
   // ACKNOWLEDGEMENT WATCH
   // Far-end CONTROL flits captured at the DUT, each with the first number its cum_ack covers that the
@@ -670,6 +684,26 @@ module ogma_bench_env #(
     end
   endfunction
 
+  // LOSS MARK WATCH
+  function automatic void check_mark_watch(control_t c, real first_time);
+    bit [11:0] drain;
+    control_seen_t seen;
+    if (control_log_on) begin
+      seen.first_time = first_time;
+      seen.c = c;
+      control_log.push_back(seen);
+    end
+    if (!mark_watch) return;
+    mark_watch_controls++;
+    drain = seq_add(c.cum_ack, 1);
+    if (c.nak_base == {drain[11:6], 6'd0}) return;
+    foreach (mark_allowed[k]) begin
+      if (c.nak_base == mark_allowed[k]) return;
+    end
+    fail($sformatf("DUT CONTROL with cum_ack %0d takes nak_base %0d (bitmap %h), a block that holds no number skipped in the window",
+                   c.cum_ack, c.nak_base, c.nak_map));
+  endfunction
+
   // DUT TRANSMIT MONITOR
   function automatic void check_dut_flit(int lane, flit_t f, bit good, bit [15:0] crc_field, real first_time);
     control_t c;
@@ -711,6 +745,7 @@ module ogma_bench_env #(
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
         check_nak_sound(c, first_time);
+        check_mark_watch(c, first_time);
         if (stall_watch && dut_out_stall) begin
           stall_controls++;
           if (c.drain_missing) stall_drain_missing++;
@@ -916,6 +951,8 @@ module ogma_bench_env #(
         lw.position = RESET_MARK;         // rx_rst_n is asserted when this word reaches the pins
         return lw;
       end
+      hit = 1;
+    end else if (lw.flit.ftype == TYPE_REPLAY && int'(lw.flit.seq) == replays_corrupted_to_dut) begin
       hit = 1;
     end else if (corrupt_in_row_to_dut[lane] < 2 &&
                  ((lw.flit.ftype == TYPE_DATA && rng.chance(rate_to_dut_data)) ||
@@ -1873,6 +1910,199 @@ module ogma_bench_env #(
     end
   endtask
 
+  // LOSS MARKS AND LOST NUMBERS
+  // Each run starts on a fresh link, so the far end numbers from 0 and the numbers below are absolute. Both
+  // ends' timers are stopped while a run watches, so that only the stimulus makes CONTROL and REPLAY flits.
+  bit [31:0] marks_saved_registers [3];
+  int marks_saved_far [3];
+
+  task automatic marks_start(input string what, input int ack_step);
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, what);
+    clear_injection();
+    if (far.tx_next != 0 || delivered_to_dut != 0) begin
+      fail($sformatf("%s: far end at %0d and %0d flits delivered, not a fresh link", what, far.tx_next,
+                     delivered_to_dut));
+    end
+    reg_read(REG_ACK_STEP, marks_saved_registers[0]);
+    reg_read(REG_REPLAY_TIMEOUT, marks_saved_registers[1]);
+    reg_read(REG_CONTROL_PERIOD, marks_saved_registers[2]);
+    marks_saved_far = '{far.control_period, far.replay_timeout, far.hold_depth};
+    if (ack_step > 0) reg_write(REG_ACK_STEP, 32'(ack_step));
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
+    far.control_period = 65535;
+    far.replay_timeout = 65535;
+  endtask
+
+  task automatic marks_finish(input int timeout, input string what);
+    mark_watch = 0;
+    mark_allowed.delete();
+    control_log_on = 0;
+    control_log.delete();
+    probe_active = 0;
+    clear_injection();
+    far.replay_withheld = -1;
+    for (int i = 0; i < LANES; i++) far.data_paused[i] = 0;
+    far.control_period = marks_saved_far[0];
+    far.replay_timeout = marks_saved_far[1];
+    far.hold_depth = marks_saved_far[2];
+    reg_write(REG_ACK_STEP, marks_saved_registers[0]);
+    reg_write(REG_REPLAY_TIMEOUT, marks_saved_registers[1]);
+    reg_write(REG_CONTROL_PERIOD, marks_saved_registers[2]);
+    wait_delivered(timeout, what);
+    traffic_stop();
+  endtask
+
+  function automatic void probe_number(bit [11:0] s);
+    probe_seq = int'(s);
+    probe_lane = int'(s) % LANES;
+    probe_bad_time = -1;
+    probe_nak_time = -1;
+    probe_control_time = -1;
+    probe_replay_time = -1;
+    probe_active = 1;
+  endfunction
+
+  // delivered flits count the DUT's drain pointer on a fresh link
+  task automatic wait_drain_at(input bit [11:0] s, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (12'(delivered_to_dut) != s && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (12'(delivered_to_dut) != s) begin
+      fail($sformatf("%s: the DUT's drain is at %0d after %0d cycles, not at %0d", what, 12'(delivered_to_dut),
+                     timeout, s));
+    end
+  endtask
+
+  task automatic wait_good_copy(input bit [11:0] s, input real since, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (rx_good_time[s] <= since && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (rx_good_time[s] <= since) fail($sformatf("%s: no good copy of %0d at the DUT within %0d cycles", what, s, timeout));
+  endtask
+
+  task automatic wait_probe_bad(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (probe_bad_time < 0 && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (probe_bad_time < 0) fail($sformatf("%s: no bad copy of %0d at the DUT within %0d cycles", what, probe_seq, timeout));
+  endtask
+
+  task automatic wait_probe_nak(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (probe_nak_time < 0 && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (probe_nak_time < 0) fail($sformatf("%s: no DUT CONTROL named %0d within %0d cycles", what, probe_seq, timeout));
+  endtask
+
+  task automatic wait_numbered(input bit [11:0] s, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (far.tx_next != s && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.tx_next != s) fail($sformatf("%s: far end numbered up to %0d, not %0d", what, far.tx_next, s));
+  endtask
+
+  function automatic string logged_controls(real after, int limit);
+    string text;
+    int count;
+    text = "";
+    count = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time <= after || count >= limit) continue;
+      text = {text, $sformatf(" nak_base %0d bitmap %h cum_ack %0d at %0d cycles;", control_log[k].c.nak_base,
+                              control_log[k].c.nak_map, control_log[k].c.cum_ack,
+                              cycles_between(after, control_log[k].first_time))};
+      count++;
+    end
+    return (count == 0) ? " none" : text;
+  endfunction
+
+  // WINDOW TOP
+  // The DUT's drain waits at 1982, since every REPLAY of 1982 arrives bad, while the far end fills its window up
+  // to 4029 = 1982 + 2047. DATA 4029 then arrives bad on a quiet link, with its lane's next_new at 4029, and a
+  // CONTROL must name it within the NAK turnaround of 14 cycles. Its block 3968 lies 2048 numbers after the
+  // drain's block 1920 and has the same block index.
+  task automatic run_window_top();
+    bit [11:0] held;
+    bit [11:0] top;
+    bit [31:0] pointers;
+    longint flits;
+    int quiet;
+    int waited;
+    int turnaround;
+    held = 12'd1982;
+    top = seq_add(held, WINDOW - 1);
+    watchdog_cycles = 40000;
+    // every drained flit is acknowledged, so that the far end's base follows the drain to 1982
+    marks_start("window top start", 1);
+    note($sformatf("DATA %0d and every REPLAY of it bad, the far end filling its window up to %0d", held, top));
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = held;
+    replays_corrupted_to_dut = int'(held);
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(top);
+    wait_numbered(top, 8000, "window top");
+
+    // quiet: no CONTROL or REPLAY from either end for 300 cycles
+    quiet = 0;
+    waited = 0;
+    flits = tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent;
+    while (quiet < 300 && waited < 4000) begin
+      cycles(1);
+      waited++;
+      quiet++;
+      if (tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent != flits) begin
+        flits = tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent;
+        quiet = 0;
+      end
+    end
+    reg_read(REG_RX_POINTERS, pointers);
+    if (quiet < 300 || pointers[11:0] != held || pointers[27:16] != seq_add(top, -1) || far.base != held) begin
+      fail($sformatf("window top: set-up not reached (quiet for %0d cycles, DUT drain %0d highest %0d, far base %0d)",
+                     quiet, pointers[11:0], pointers[27:16], far.base));
+    end
+
+    note($sformatf("DATA %0d bad on lane %0d", top, top % LANES));
+    probe_number(top);
+    control_log.delete();
+    control_log_on = 1;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = top;
+    budget_to_dut = 1;
+    wait_probe_bad(1000, "window top");
+    if (probe_bad_time >= 0) begin
+      while (probe_nak_time < 0 && cycles_between(probe_bad_time, $realtime) < 600) cycles(1);
+      turnaround = (probe_nak_time < 0) ? -1 : cycles_between(probe_bad_time, probe_nak_time);
+      $display("FIGURE window_top_nak_cycles %0d", turnaround);
+      if (turnaround < 0 || turnaround > 14) begin
+        fail({$sformatf("DATA %0d arrived bad with the drain at %0d and was %s; DUT CONTROL flits after it:", top, held,
+                        (turnaround < 0) ? "not named in 600 cycles" :
+                        $sformatf("named after %0d cycles, limit 14", turnaround)),
+              logged_controls(probe_bad_time, 6)});
+      end else begin
+        note($sformatf("DATA %0d named %0d cycles after its bad copy", top, turnaround));
+      end
+    end
+    marks_finish(10000, "window top end");
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -1959,6 +2189,7 @@ module ogma_bench_env #(
     target_to_far_nak = 0;
     target_to_dut_seq = -1;
     target_to_far_seq = -1;
+    replays_corrupted_to_dut = -1;
     lane_reset_on_target_to_dut = 0;
     lane_reset_on_target_to_far = 0;
     data_only_errors = 0;
@@ -3503,6 +3734,9 @@ module ogma_bench_env #(
     nak_complete_controls = 0;
     nak_complete_numbers = 0;
     nak_sound_numbers = 0;
+    mark_watch = 0;
+    mark_watch_controls = 0;
+    control_log_on = 0;
     for (int i = 0; i < LANES; i++) begin
       loss_state[i] = LOSS_UNKNOWN;
       loss_epoch[i] = 0;
@@ -3625,6 +3859,7 @@ module ogma_bench_env #(
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
       "lateblock": run_late_block();
+      "windowtop": run_window_top();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
