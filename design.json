@@ -157,7 +157,8 @@
       "+test=apb",
       "+test=corners",
       "+test=testmode",
-      "+test=windowtop"
+      "+test=windowtop",
+      "+test=skipmarks"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2103,6 +2103,90 @@ module ogma_bench_env #(
     marks_finish(10000, "window top end");
   endtask
 
+  // SKIP MARKS
+  // DATA 1080 (lane 0, number 56 of block 1024) arrives bad and is NAKed while the far end withholds its replay,
+  // then DATA 1088, the first of block 1088, arrives good. Only block 1024 holds a skipped number. Then lanes 0
+  // and 1 fall behind the drain: the far end holds their DATA flits from 1200 and 1201 and brings 1200 to 1217 in
+  // as REPLAY flits, so the drain passes both lanes' next_new. A bad REPLAY on lane 0, and later DATA 1232 on lane
+  // 0, which skips only numbers behind the drain, must mark no block, and no CONTROL may name a number of the top
+  // of the window, where neither lane has sent anything.
+  task automatic run_skip_marks();
+    bit [11:0] lost;
+    bit [11:0] next;
+    bit [11:0] lag;
+    bit [31:0] pointers;
+    real since;
+    int replays [6];
+    bit named;
+    watchdog_cycles = 40000;
+    lost = 12'd1080;
+    next = 12'd1088;
+    lag = 12'd1200;
+    marks_start("skip marks start", 0);
+
+    note($sformatf("DATA %0d bad with its replay withheld, then DATA %0d good", lost, next));
+    far.replay_withheld = lost;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = lost;
+    probe_number(lost);
+    control_log.delete();
+    control_log_on = 1;
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(lost) + 1;
+    wait_probe_nak(3000, "skip marks");
+    mark_allowed = '{12'(lost & 12'hFC0)};
+    mark_watch = 1;
+    since = $realtime;
+    budget_to_dut = seq_diff(next, lost);
+    wait_good_copy(next, since, 2000, "skip marks");
+    cycles(200);
+    reg_read(REG_RX_POINTERS, pointers);
+    if (pointers[11:0] != lost) fail($sformatf("skip marks: the DUT's drain is at %0d, not at %0d", pointers[11:0], lost));
+    named = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time > rx_good_time[next] && control_log[k].c.nak_base == {lost[11:6], 6'd0} &&
+          control_log[k].c.nak_map[lost[5:0]]) named = 1;
+    end
+    if (!named) fail($sformatf("DATA %0d skipped the lost %0d, and no DUT CONTROL named %0d after it", next, lost, lost));
+    mark_watch = 0;
+    mark_allowed.delete();
+    far.replay_withheld = -1;
+    budget_to_dut = seq_diff(lag, next) - 1;
+    wait_drain_at(lag, 4000, "skip marks");
+
+    note($sformatf("DATA of lanes 0 and 1 held from %0d, REPLAY flits %0d to %0d, then a bad REPLAY of %0d", lag,
+                   lag, seq_add(lag, 17), seq_add(lag, 24)));
+    far.data_paused[0] = 1;
+    far.data_paused[1] = 1;
+    budget_to_dut = 26;
+    wait_numbered(seq_add(lag, 26), 500, "skip marks");
+    replays = '{0, 8, 16, 1, 9, 17};
+    foreach (replays[k]) begin
+      if (!far.force_replay(seq_add(lag, replays[k]))) fail($sformatf("skip marks: %0d not in the far end's window",
+                                                                     seq_add(lag, replays[k])));
+    end
+    wait_drain_at(seq_add(lag, 24), 2000, "skip marks");
+    mark_watch = 1;
+    probe_number(seq_add(lag, 24));
+    target_to_dut_type = TYPE_REPLAY;
+    target_to_dut_seq = seq_add(lag, 24);
+    void'(far.force_replay(seq_add(lag, 24)));
+    wait_probe_bad(1000, "skip marks");
+    cycles(200);
+
+    note($sformatf("REPLAY of %0d good, then DATA of lane 0 up to %0d", seq_add(lag, 24), seq_add(lag, 32)));
+    void'(far.force_replay(seq_add(lag, 24)));
+    wait_drain_at(seq_add(lag, 25), 1000, "skip marks");
+    far.data_paused[0] = 0;
+    since = $realtime;
+    budget_to_dut = 7;
+    wait_good_copy(seq_add(lag, 32), since, 1000, "skip marks");
+    cycles(200);
+    mark_watch = 0;
+    note($sformatf("skip marks: %0d DUT CONTROL flits watched", mark_watch_controls));
+    marks_finish(6000, "skip marks end");
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -3860,6 +3944,7 @@ module ogma_bench_env #(
       "oldsession": run_old_session();
       "lateblock": run_late_block();
       "windowtop": run_window_top();
+      "skipmarks": run_skip_marks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
