@@ -158,7 +158,8 @@
       "+test=corners",
       "+test=testmode",
       "+test=windowtop",
-      "+test=skipmarks"
+      "+test=skipmarks",
+      "+test=lostrange"
     ],
     "timescale": "1ns/1ps"
   },

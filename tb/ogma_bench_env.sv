@@ -2187,6 +2187,64 @@ module ogma_bench_env #(
     marks_finish(6000, "skip marks end");
   endtask
 
+  // LOST RANGE
+  // DATA 1072 (lane 0) arrives bad and is NAKed, and its REPLAY is drained. The far end then holds lane 0's DATA
+  // flits and sends 1080 and 1088 as REPLAY flits, so the drain moves to 1096 while lane 0's next_new stays at
+  // 1072. The far end fills its window on the other lanes, and DATA 3073 (lane 1, block 3072) arrives bad. The
+  // CONTROL that names 3073 must name nothing else: lane 0 has sent no DATA after 1072, and the numbers of lane
+  // 0 in block 3072, such as 3128, are held at the far end.
+  task automatic run_lost_range();
+    bit [11:0] first;
+    bit [11:0] loss;
+    bit named;
+    watchdog_cycles = 40000;
+    first = 12'd1072;
+    loss = 12'd3073;
+    marks_start("lost range start", 1);
+
+    note($sformatf("DATA %0d bad, NAKed and replayed", first));
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = first;
+    probe_number(first);
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(first) + 1;
+    wait_probe_nak(3000, "lost range");
+    wait_drain_at(seq_add(first, 1), 3000, "lost range");
+
+    note($sformatf("DATA of lane 0 held from %0d, REPLAY flits %0d and %0d, then DATA %0d bad", seq_add(first, 8),
+                   seq_add(first, 8), seq_add(first, 16), loss));
+    far.data_paused[0] = 1;
+    far.hold_depth = WINDOW;
+    budget_to_dut = 24;
+    wait_numbered(seq_add(first, 25), 500, "lost range");
+    if (!far.force_replay(seq_add(first, 8)) || !far.force_replay(seq_add(first, 16))) begin
+      fail("lost range: REPLAY flits outside the far end's window");
+    end
+    wait_drain_at(seq_add(first, 24), 2000, "lost range");
+    probe_number(loss);
+    control_log.delete();
+    control_log_on = 1;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = loss;
+    budget_to_dut = seq_diff(loss, far.tx_next) + 8;
+    wait_probe_nak(6000, "lost range");
+    named = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time < probe_bad_time || control_log[k].c.nak_base != {loss[11:6], 6'd0}) continue;
+      if (!control_log[k].c.nak_map[loss[5:0]]) continue;
+      named = 1;
+      for (int b = 0; b < 64; b++) begin
+        if (control_log[k].c.nak_map[b] && b != int'(loss[5:0])) begin
+          fail($sformatf("DUT CONTROL that names %0d (cum_ack %0d) also names %0d, which is not lost", loss,
+                         control_log[k].c.cum_ack, seq_add(control_log[k].c.nak_base, b)));
+        end
+      end
+      break;
+    end
+    if (probe_nak_time >= 0 && !named) fail($sformatf("lost range: the CONTROL naming %0d is not in the log", loss));
+    marks_finish(10000, "lost range end");
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -3945,6 +4003,7 @@ module ogma_bench_env #(
       "lateblock": run_late_block();
       "windowtop": run_window_top();
       "skipmarks": run_skip_marks();
+      "lostrange": run_lost_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -5,7 +5,7 @@ BENCH_BUILD := build/bench
 BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs
 BENCH_SOURCES := tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv
 BENCH_RTL := rtl/ogma_pkg.sv $(filter-out rtl/ogma_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tests/models/*.sv)
-BENCH_RUNS := workload latency errors stall resets apb corners windowtop skipmarks
+BENCH_RUNS := workload latency errors stall resets apb corners windowtop skipmarks lostrange
 
 .PHONY: bench-model
 
