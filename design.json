@@ -158,7 +158,10 @@
       "+test=corners",
       "+test=testmode",
       "+test=missedinit",
-      "+test=oldsession"
+      "+test=oldsession",
+      "+test=windowtop",
+      "+test=skipmarks",
+      "+test=lostrange"
     ],
     "timescale": "1ns/1ps"
   },

@@ -99,6 +99,7 @@ module ogma_bench_env #(
   bit target_to_far_nak;
   int target_to_far_seq;               // -1: any
   int target_to_dut_seq;
+  int replays_corrupted_to_dut;        // every REPLAY of this number toward the DUT is corrupted (-1: none)
   int last_target_seq;
   int skip_corrupt_to_dut [LANES];     // skip words still to be corrupted, per lane
   int skip_corrupt_to_far [LANES];
@@ -228,6 +229,25 @@ module ogma_bench_env #(
   bit loss_forgotten;
   longint nak_complete_controls;       // DUT CONTROL flits with at least one number judged
   longint nak_complete_numbers;
+
+  // NAK SOUNDNESS
+  // The far end's flits as they leave its lanes, for the check that every number a CONTROL names is lost.
+  bit far_sent [RING];                 // a DATA or REPLAY of the number left the far end since it was numbered
+  bit far_data_sent [RING];
+  longint nak_sound_numbers;           // NAK bits of the DUT judged
+
+  // LOSS MARK WATCH
+  // While the watch is on, a DUT CONTROL takes nak_base from the drain pointer's block or from a block that the
+  // run expects to be marked. The log keeps the CONTROL flits for the runs' own messages.
+  typedef struct {
+    real first_time;
+    control_t c;
+  } control_seen_t;
+  bit mark_watch;
+  bit [11:0] mark_allowed [$];
+  longint mark_watch_controls;
+  bit control_log_on;
+  control_seen_t control_log [$];
 
   // ACKNOWLEDGEMENT WATCH
   // Far-end CONTROL flits captured at the DUT, each with the first number its cum_ack covers that the
@@ -523,6 +543,8 @@ module ogma_bench_env #(
   function automatic void loss_forget(int s);
     rx_have[s] = 0;
     loss_time[s] = -1.0;
+    far_sent[s] = 0;
+    far_data_sent[s] = 0;
   endfunction
 
   // The far end numbers from its tx_next on, so a number is new again once it is passed.
@@ -654,7 +676,8 @@ module ogma_bench_env #(
       lane = int'(s) % LANES;
       if (loss_state[lane] != LOSS_EXACT || loss_time[s] < 0 || loss_time_epoch[s] != loss_epoch[lane]) continue;
       if (rx_have[s] || !c.lane_open[lane] || seq_diff(s, drain) >= WINDOW) continue;
-      if (!seq_before(s, loss_next_new[lane])) continue;
+      if (seq_diff(loss_next_new[lane], drain) >= WINDOW + LANES ||
+          seq_diff(s, drain) >= seq_diff(loss_next_new[lane], drain)) continue;
       if ((first_time - loss_time[s]) / core_period < real'(LOSS_SETTLE)) continue;
       judged++;
       if (!c.nak_map[k]) begin
@@ -664,6 +687,80 @@ module ogma_bench_env #(
     end
     nak_complete_numbers += judged;
     if (judged > 0) nak_complete_controls++;
+  endfunction
+
+  // NAK SOUNDNESS
+  function automatic void far_flit_sent(flit_t f);
+    if (f.ftype != TYPE_DATA && f.ftype != TYPE_REPLAY) return;
+    far_sent[f.seq] = 1;
+    if (f.ftype == TYPE_DATA) far_data_sent[f.seq] = 1;
+  endfunction
+
+  // the number before s on its lane, where numbering wraps from a lane's last number to the lane's index
+  function automatic bit [11:0] lane_before(bit [11:0] s);
+    if (int'(s) >= LANES) return 12'(int'(s) - LANES);
+    return 12'(int'(s) + LANES * ((RING - 1 - int'(s)) / LANES));
+  endfunction
+
+  // Every number that a DUT CONTROL names must lie in its window, must have left the far end, and must have no
+  // good copy that reached an open, undisturbed lane 40 cycles or more before the CONTROL. A bad flit may stand
+  // for the next DATA flit of its lane, so that number may be named before it is sent. Numbers are judged
+  // against the far end's numbering of the current pass only.
+  function automatic void check_nak_sound(control_t c, real first_time);
+    bit [11:0] drain;
+    bit [11:0] s;
+    bit [11:0] previous;
+    int lane;
+    int numbered;
+    bit sent;
+    bit next_on_lane;
+    if (c.nak_map == 0 || far_held || c.session == 0 || c.session != far.session) return;
+    if ((first_time - windows_cleared_time) / core_period < 300.0) return;
+    drain = seq_add(c.cum_ack, 1);
+    numbered = seq_diff(far.tx_next, drain);
+    for (int k = 0; k < 64; k++) begin
+      if (!c.nak_map[k]) continue;
+      s = seq_add(c.nak_base, k);
+      lane = int'(s) % LANES;
+      previous = lane_before(s);
+      nak_sound_numbers++;
+      sent = seq_diff(s, drain) < numbered && far_sent[s];
+      next_on_lane = int'(s) < LANES ||
+                     ((seq_diff(previous, drain) < numbered || seq_diff(drain, previous) <= LANES) &&
+                      far_data_sent[previous]);
+      if (seq_diff(s, drain) >= WINDOW) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, outside its window", c.nak_base,
+                       c.cum_ack, s));
+      end else if (!sent && !next_on_lane) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, which the far end has not sent",
+                       c.nak_base, c.cum_ack, s));
+      end else if (rx_good_time[s] > windows_cleared_time && rx_good_payload[s] == far.retry_store[s[10:0]] &&
+                   c.lane_open[lane] && (rx_good_time[s] - rx_lane_disturbed[lane]) / core_period > 1200.0 &&
+                   (first_time - rx_good_time[s]) / core_period >= 40.0) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, received on lane %0d %0d cycles before",
+                       c.nak_base, c.cum_ack, s, lane, cycles_between(rx_good_time[s], first_time)));
+      end
+    end
+  endfunction
+
+  // LOSS MARK WATCH
+  function automatic void check_mark_watch(control_t c, real first_time);
+    bit [11:0] drain;
+    control_seen_t seen;
+    if (control_log_on) begin
+      seen.first_time = first_time;
+      seen.c = c;
+      control_log.push_back(seen);
+    end
+    if (!mark_watch) return;
+    mark_watch_controls++;
+    drain = seq_add(c.cum_ack, 1);
+    if (c.nak_base == {drain[11:6], 6'd0}) return;
+    foreach (mark_allowed[k]) begin
+      if (c.nak_base == mark_allowed[k]) return;
+    end
+    fail($sformatf("DUT CONTROL with cum_ack %0d takes nak_base %0d (bitmap %h), a block that holds no number skipped in the window",
+                   c.cum_ack, c.nak_base, c.nak_map));
   endfunction
 
   // DUT TRANSMIT MONITOR
@@ -720,6 +817,8 @@ module ogma_bench_env #(
         end
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
+        check_nak_sound(c, first_time);
+        check_mark_watch(c, first_time);
         if (stall_watch && dut_out_stall) begin
           stall_controls++;
           if (c.drain_missing) stall_drain_missing++;
@@ -948,6 +1047,8 @@ module ogma_bench_env #(
         lw.position = RESET_MARK;         // rx_rst_n is asserted when this word reaches the pins
         return lw;
       end
+      hit = 1;
+    end else if (lw.flit.ftype == TYPE_REPLAY && int'(lw.flit.seq) == replays_corrupted_to_dut) begin
       hit = 1;
     end else if (corrupt_in_row_to_dut[lane] < 2 &&
                  ((lw.flit.ftype == TYPE_DATA && rng.chance(rate_to_dut_data)) ||
@@ -1213,6 +1314,7 @@ module ogma_bench_env #(
         end else begin
           lw = far.transmit_word(i);
           lw = inject_to_dut(i, lw);
+          if (lw.in_flit && lw.position == 0) far_flit_sent(lw.flit);
         end
         idle_run = lw.in_flit ? 0 : idle_run + 1;
         ring_word[write_index] = lw.word;
@@ -2044,6 +2146,341 @@ module ogma_bench_env #(
     end
   endtask
 
+  // LOSS MARKS AND LOST NUMBERS
+  // Each run starts on a fresh link, so the far end numbers from 0 and the numbers below are absolute. Both
+  // ends' timers are stopped while a run watches, so that only the stimulus makes CONTROL and REPLAY flits.
+  bit [31:0] marks_saved_registers [3];
+  int marks_saved_far [3];
+
+  task automatic marks_start(input string what, input int ack_step);
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, what);
+    clear_injection();
+    if (far.tx_next != 0 || delivered_to_dut != 0) begin
+      fail($sformatf("%s: far end at %0d and %0d flits delivered, not a fresh link", what, far.tx_next,
+                     delivered_to_dut));
+    end
+    reg_read(REG_ACK_STEP, marks_saved_registers[0]);
+    reg_read(REG_REPLAY_TIMEOUT, marks_saved_registers[1]);
+    reg_read(REG_CONTROL_PERIOD, marks_saved_registers[2]);
+    marks_saved_far = '{far.control_period, far.replay_timeout, far.hold_depth};
+    if (ack_step > 0) reg_write(REG_ACK_STEP, 32'(ack_step));
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF);
+    reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
+    far.control_period = 65535;
+    far.replay_timeout = 65535;
+  endtask
+
+  task automatic marks_finish(input int timeout, input string what);
+    mark_watch = 0;
+    mark_allowed.delete();
+    control_log_on = 0;
+    control_log.delete();
+    probe_active = 0;
+    clear_injection();
+    far.replay_withheld = -1;
+    for (int i = 0; i < LANES; i++) far.data_paused[i] = 0;
+    far.control_period = marks_saved_far[0];
+    far.replay_timeout = marks_saved_far[1];
+    far.hold_depth = marks_saved_far[2];
+    reg_write(REG_ACK_STEP, marks_saved_registers[0]);
+    reg_write(REG_REPLAY_TIMEOUT, marks_saved_registers[1]);
+    reg_write(REG_CONTROL_PERIOD, marks_saved_registers[2]);
+    wait_delivered(timeout, what);
+    traffic_stop();
+  endtask
+
+  function automatic void probe_number(bit [11:0] s);
+    probe_seq = int'(s);
+    probe_lane = int'(s) % LANES;
+    probe_bad_time = -1;
+    probe_nak_time = -1;
+    probe_control_time = -1;
+    probe_replay_time = -1;
+    probe_active = 1;
+  endfunction
+
+  // delivered flits count the DUT's drain pointer on a fresh link
+  task automatic wait_drain_at(input bit [11:0] s, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (12'(delivered_to_dut) != s && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (12'(delivered_to_dut) != s) begin
+      fail($sformatf("%s: the DUT's drain is at %0d after %0d cycles, not at %0d", what, 12'(delivered_to_dut),
+                     timeout, s));
+    end
+  endtask
+
+  task automatic wait_good_copy(input bit [11:0] s, input real since, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (rx_good_time[s] <= since && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (rx_good_time[s] <= since) fail($sformatf("%s: no good copy of %0d at the DUT within %0d cycles", what, s, timeout));
+  endtask
+
+  task automatic wait_probe_bad(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (probe_bad_time < 0 && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (probe_bad_time < 0) fail($sformatf("%s: no bad copy of %0d at the DUT within %0d cycles", what, probe_seq, timeout));
+  endtask
+
+  task automatic wait_probe_nak(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (probe_nak_time < 0 && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (probe_nak_time < 0) fail($sformatf("%s: no DUT CONTROL named %0d within %0d cycles", what, probe_seq, timeout));
+  endtask
+
+  task automatic wait_numbered(input bit [11:0] s, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (far.tx_next != s && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.tx_next != s) fail($sformatf("%s: far end numbered up to %0d, not %0d", what, far.tx_next, s));
+  endtask
+
+  function automatic string logged_controls(real after, int limit);
+    string text;
+    int count;
+    text = "";
+    count = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time <= after || count >= limit) continue;
+      text = {text, $sformatf(" nak_base %0d bitmap %h cum_ack %0d at %0d cycles;", control_log[k].c.nak_base,
+                              control_log[k].c.nak_map, control_log[k].c.cum_ack,
+                              cycles_between(after, control_log[k].first_time))};
+      count++;
+    end
+    return (count == 0) ? " none" : text;
+  endfunction
+
+  // WINDOW TOP
+  // The DUT's drain waits at 1982, since every REPLAY of 1982 arrives bad, while the far end fills its window up
+  // to 4029 = 1982 + 2047. DATA 4029 then arrives bad on a quiet link, with its lane's next_new at 4029, and a
+  // CONTROL must name it within the NAK turnaround of 14 cycles. Its block 3968 lies 2048 numbers after the
+  // drain's block 1920 and has the same block index.
+  task automatic run_window_top();
+    bit [11:0] held;
+    bit [11:0] top;
+    bit [31:0] pointers;
+    longint flits;
+    int quiet;
+    int waited;
+    int turnaround;
+    held = 12'd1982;
+    top = seq_add(held, WINDOW - 1);
+    watchdog_cycles = 40000;
+    // every drained flit is acknowledged, so that the far end's base follows the drain to 1982
+    marks_start("window top start", 1);
+    note($sformatf("DATA %0d and every REPLAY of it bad, the far end filling its window up to %0d", held, top));
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = held;
+    replays_corrupted_to_dut = int'(held);
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(top);
+    wait_numbered(top, 8000, "window top");
+
+    // quiet: no CONTROL or REPLAY from either end for 300 cycles
+    quiet = 0;
+    waited = 0;
+    flits = tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent;
+    while (quiet < 300 && waited < 4000) begin
+      cycles(1);
+      waited++;
+      quiet++;
+      if (tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent != flits) begin
+        flits = tx_control_flits + tx_replay_flits + far.replays_sent + far.controls_sent;
+        quiet = 0;
+      end
+    end
+    reg_read(REG_RX_POINTERS, pointers);
+    if (quiet < 300 || pointers[11:0] != held || pointers[27:16] != seq_add(top, -1) || far.base != held) begin
+      fail($sformatf("window top: set-up not reached (quiet for %0d cycles, DUT drain %0d highest %0d, far base %0d)",
+                     quiet, pointers[11:0], pointers[27:16], far.base));
+    end
+
+    note($sformatf("DATA %0d bad on lane %0d", top, top % LANES));
+    probe_number(top);
+    control_log.delete();
+    control_log_on = 1;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = top;
+    budget_to_dut = 1;
+    wait_probe_bad(1000, "window top");
+    if (probe_bad_time >= 0) begin
+      while (probe_nak_time < 0 && cycles_between(probe_bad_time, $realtime) < 600) cycles(1);
+      turnaround = (probe_nak_time < 0) ? -1 : cycles_between(probe_bad_time, probe_nak_time);
+      $display("FIGURE window_top_nak_cycles %0d", turnaround);
+      if (turnaround < 0 || turnaround > 14) begin
+        fail({$sformatf("DATA %0d arrived bad with the drain at %0d and was %s; DUT CONTROL flits after it:", top, held,
+                        (turnaround < 0) ? "not named in 600 cycles" :
+                        $sformatf("named after %0d cycles, limit 14", turnaround)),
+              logged_controls(probe_bad_time, 6)});
+      end else begin
+        note($sformatf("DATA %0d named %0d cycles after its bad copy", top, turnaround));
+      end
+    end
+    marks_finish(10000, "window top end");
+  endtask
+
+  // SKIP MARKS
+  // DATA 1080 (lane 0, number 56 of block 1024) arrives bad and is NAKed while the far end withholds its replay,
+  // then DATA 1088, the first of block 1088, arrives good. Only block 1024 holds a skipped number. Then lanes 0
+  // and 1 fall behind the drain: the far end holds their DATA flits from 1200 and 1201 and brings 1200 to 1217 in
+  // as REPLAY flits, so the drain passes both lanes' next_new. A bad REPLAY on lane 0, and later DATA 1232 on lane
+  // 0, which skips only numbers behind the drain, must mark no block, and no CONTROL may name a number of the top
+  // of the window, where neither lane has sent anything.
+  task automatic run_skip_marks();
+    bit [11:0] lost;
+    bit [11:0] next;
+    bit [11:0] lag;
+    bit [31:0] pointers;
+    real since;
+    int replays [6];
+    bit named;
+    watchdog_cycles = 40000;
+    lost = 12'd1080;
+    next = 12'd1088;
+    lag = 12'd1200;
+    marks_start("skip marks start", 0);
+
+    note($sformatf("DATA %0d bad with its replay withheld, then DATA %0d good", lost, next));
+    far.replay_withheld = lost;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = lost;
+    probe_number(lost);
+    control_log.delete();
+    control_log_on = 1;
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(lost) + 1;
+    wait_probe_nak(3000, "skip marks");
+    mark_allowed = '{12'(lost & 12'hFC0)};
+    mark_watch = 1;
+    since = $realtime;
+    budget_to_dut = seq_diff(next, lost);
+    wait_good_copy(next, since, 2000, "skip marks");
+    cycles(200);
+    reg_read(REG_RX_POINTERS, pointers);
+    if (pointers[11:0] != lost) fail($sformatf("skip marks: the DUT's drain is at %0d, not at %0d", pointers[11:0], lost));
+    named = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time > rx_good_time[next] && control_log[k].c.nak_base == {lost[11:6], 6'd0} &&
+          control_log[k].c.nak_map[lost[5:0]]) named = 1;
+    end
+    if (!named) fail($sformatf("DATA %0d skipped the lost %0d, and no DUT CONTROL named %0d after it", next, lost, lost));
+    mark_watch = 0;
+    mark_allowed.delete();
+    far.replay_withheld = -1;
+    budget_to_dut = seq_diff(lag, next) - 1;
+    wait_drain_at(lag, 4000, "skip marks");
+
+    note($sformatf("DATA of lanes 0 and 1 held from %0d, REPLAY flits %0d to %0d, then a bad REPLAY of %0d", lag,
+                   lag, seq_add(lag, 17), seq_add(lag, 24)));
+    far.data_paused[0] = 1;
+    far.data_paused[1] = 1;
+    budget_to_dut = 26;
+    wait_numbered(seq_add(lag, 26), 500, "skip marks");
+    replays = '{0, 8, 16, 1, 9, 17};
+    foreach (replays[k]) begin
+      if (!far.force_replay(seq_add(lag, replays[k]))) fail($sformatf("skip marks: %0d not in the far end's window",
+                                                                     seq_add(lag, replays[k])));
+    end
+    wait_drain_at(seq_add(lag, 24), 2000, "skip marks");
+    mark_watch = 1;
+    probe_number(seq_add(lag, 24));
+    target_to_dut_type = TYPE_REPLAY;
+    target_to_dut_seq = seq_add(lag, 24);
+    void'(far.force_replay(seq_add(lag, 24)));
+    wait_probe_bad(1000, "skip marks");
+    cycles(200);
+
+    note($sformatf("REPLAY of %0d good, then DATA of lane 0 up to %0d", seq_add(lag, 24), seq_add(lag, 32)));
+    void'(far.force_replay(seq_add(lag, 24)));
+    wait_drain_at(seq_add(lag, 25), 1000, "skip marks");
+    far.data_paused[0] = 0;
+    since = $realtime;
+    budget_to_dut = 7;
+    wait_good_copy(seq_add(lag, 32), since, 1000, "skip marks");
+    cycles(200);
+    mark_watch = 0;
+    note($sformatf("skip marks: %0d DUT CONTROL flits watched", mark_watch_controls));
+    marks_finish(6000, "skip marks end");
+  endtask
+
+  // LOST RANGE
+  // DATA 1072 (lane 0) arrives bad and is NAKed, and its REPLAY is drained. The far end then holds lane 0's DATA
+  // flits and sends 1080 and 1088 as REPLAY flits, so the drain moves to 1096 while lane 0's next_new stays at
+  // 1072. The far end fills its window on the other lanes, and DATA 3073 (lane 1, block 3072) arrives bad. The
+  // CONTROL that names 3073 must name nothing else: lane 0 has sent no DATA after 1072, and the numbers of lane
+  // 0 in block 3072, such as 3128, are held at the far end.
+  task automatic run_lost_range();
+    bit [11:0] first;
+    bit [11:0] loss;
+    bit named;
+    watchdog_cycles = 40000;
+    first = 12'd1072;
+    loss = 12'd3073;
+    marks_start("lost range start", 1);
+
+    note($sformatf("DATA %0d bad, NAKed and replayed", first));
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = first;
+    probe_number(first);
+    traffic(0, 1, 1000000);
+    budget_to_dut = int'(first) + 1;
+    wait_probe_nak(3000, "lost range");
+    wait_drain_at(seq_add(first, 1), 3000, "lost range");
+
+    note($sformatf("DATA of lane 0 held from %0d, REPLAY flits %0d and %0d, then DATA %0d bad", seq_add(first, 8),
+                   seq_add(first, 8), seq_add(first, 16), loss));
+    far.data_paused[0] = 1;
+    far.hold_depth = WINDOW;
+    budget_to_dut = 24;
+    wait_numbered(seq_add(first, 25), 500, "lost range");
+    if (!far.force_replay(seq_add(first, 8)) || !far.force_replay(seq_add(first, 16))) begin
+      fail("lost range: REPLAY flits outside the far end's window");
+    end
+    wait_drain_at(seq_add(first, 24), 2000, "lost range");
+    probe_number(loss);
+    control_log.delete();
+    control_log_on = 1;
+    target_to_dut_type = TYPE_DATA;
+    target_to_dut_seq = loss;
+    budget_to_dut = seq_diff(loss, far.tx_next) + 8;
+    wait_probe_nak(6000, "lost range");
+    named = 0;
+    foreach (control_log[k]) begin
+      if (control_log[k].first_time < probe_bad_time || control_log[k].c.nak_base != {loss[11:6], 6'd0}) continue;
+      if (!control_log[k].c.nak_map[loss[5:0]]) continue;
+      named = 1;
+      for (int b = 0; b < 64; b++) begin
+        if (control_log[k].c.nak_map[b] && b != int'(loss[5:0])) begin
+          fail($sformatf("DUT CONTROL that names %0d (cum_ack %0d) also names %0d, which is not lost", loss,
+                         control_log[k].c.cum_ack, seq_add(control_log[k].c.nak_base, b)));
+        end
+      end
+      break;
+    end
+    if (probe_nak_time >= 0 && !named) fail($sformatf("lost range: the CONTROL naming %0d is not in the log", loss));
+    marks_finish(10000, "lost range end");
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -2130,6 +2567,7 @@ module ogma_bench_env #(
     target_to_far_nak = 0;
     target_to_dut_seq = -1;
     target_to_far_seq = -1;
+    replays_corrupted_to_dut = -1;
     lane_reset_on_target_to_dut = 0;
     lane_reset_on_target_to_far = 0;
     data_only_errors = 0;
@@ -3729,6 +4167,10 @@ module ogma_bench_env #(
     loss_forgotten = 0;
     nak_complete_controls = 0;
     nak_complete_numbers = 0;
+    nak_sound_numbers = 0;
+    mark_watch = 0;
+    mark_watch_controls = 0;
+    control_log_on = 0;
     for (int i = 0; i < LANES; i++) begin
       loss_state[i] = LOSS_UNKNOWN;
       loss_epoch[i] = 0;
@@ -3799,7 +4241,6 @@ module ogma_bench_env #(
     far.numbers_per_cycle = LANES;
     far.hold_depth = 4;
     far.control_rotation = 1;
-    far.lost_from_drain = 1;
     far.confirm_monotonic = 1;
     to_far = new("toward the far end");
     to_dut = new("toward the DUT");
@@ -3853,6 +4294,9 @@ module ogma_bench_env #(
       "oldsession": run_old_session();
       "lateblock": run_late_block();
       "missedinit": run_missed_init();
+      "windowtop": run_window_top();
+      "skipmarks": run_skip_marks();
+      "lostrange": run_lost_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3861,6 +4305,7 @@ module ogma_bench_env #(
                    tx_drain_missing_flits, drain_bit_set_checks, drain_bit_clear_checks));
     note($sformatf("NAK completeness: %0d lost numbers judged in %0d DUT CONTROL flits", nak_complete_numbers,
                    nak_complete_controls));
+    note($sformatf("NAK soundness: %0d named numbers judged", nak_sound_numbers));
     note($sformatf("flits delivered: %0d to the far end, %0d to the DUT; errors %0d", to_far.delivered,
                    to_dut.delivered, errors));
     if (to_far.errors + to_dut.errors > 0 && errors == 0) fail("scoreboard errors");
