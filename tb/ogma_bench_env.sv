@@ -76,6 +76,7 @@ module ogma_bench_env #(
   bit functional_clocks_run;           // cleared for the test-mode check, which clocks every domain from scan_clk
   bit core_clock_bit;
   bit pclk_bit;
+  real pclk_stretch;                   // added once to a pclk half period, to move its phase to core_clk
   bit scan_clock_bit;
   bit scan_clock_run;
   bit test_mode_bit;
@@ -307,10 +308,12 @@ module ogma_bench_env #(
 
   initial begin
     pclk_bit = 0;
+    pclk_stretch = 0.0;
     wait (clocks_started);
     #(pclk_period * 0.37);
     forever begin
-      #(pclk_period / 2.0);
+      #(pclk_period / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
       if (functional_clocks_run || pclk_bit) pclk_bit = ~pclk_bit;
     end
   end
@@ -2837,6 +2840,7 @@ module ogma_bench_env #(
     expect_progress(300, "after core reset with a slow lane");
     traffic_stop();
     wait_delivered(8000, "resets end");
+    apb_read_core_reset();
   endtask
 
   // The clear starts 160 cycles after a pclk edge, and the bad flit reaches the pins about offset cycles
@@ -3361,6 +3365,80 @@ module ogma_bench_env #(
     cycles(200);
     corner_sessions();
     corner_timers();
+  endtask
+
+  // APB READ ACROSS A CORE RESET
+  task automatic core_reset_after(input real delay, input int length_cycles);
+    #(delay);
+    core_reset_hold = 1;
+    session_sent_to_far = 0;
+    dut_session_seen = 0;
+    to_far.mark_all_droppable();
+    for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+    repeat (length_cycles) @(posedge core_clk);
+    #(core_period * 0.5);
+    core_reset_hold = 0;
+  endtask
+
+  // CONTROL_PERIOD holds 505 when a read of it starts, and core_rst_n falls a stepped fraction of a core cycle
+  // after pclk edge S+4 or S+5, where S samples the setup phase, for 64 to 127 core cycles. The pclk phase to
+  // core_clk moves by 0.37 core cycles from trial to trial. The read returns 505 or the reset value 768 with
+  // pslverr low, and 505 only if it completes within 4 pclk cycles of the assertion.
+  task automatic apb_read_core_reset();
+    bit [31:0] value;
+    bit slave_error;
+    bit done;
+    real fraction;
+    real reset_time;
+    real done_time;
+    real after;
+    int edges;
+    int length;
+    int old_value;
+    int reset_value;
+    note("APB reads of CONTROL_PERIOD at 505 with core_rst_n asserted after pclk edge S+4 or S+5");
+    old_value = 0;
+    reset_value = 0;
+    for (int k = 0; k < 16; k++) begin
+      edges = 4 + k % 2;
+      fraction = 0.03 + 0.94 * (k / 2) / 7.0;
+      length = setup_rng.range(64, 126);
+      pclk_stretch = core_period * 0.37;
+      reg_write(REG_CONTROL_PERIOD, 505);
+      #(pclk_period * 0.5);
+      done_time = -1.0;
+      fork
+        begin
+          apb_access(0, REG_CONTROL_PERIOD, 0, 0, value, slave_error, done);
+          done_time = $realtime - 0.01;
+        end
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          repeat (edges) @(posedge pclk);
+          reset_time = $realtime + core_period * fraction;
+          core_reset_after(core_period * fraction, length);
+        end
+      join
+      after = (done_time - reset_time) / pclk_period;
+      if (!done) begin
+        fail($sformatf("APB read of CONTROL_PERIOD with core_rst_n asserted %0.2f core cycles after edge S+%0d did not complete",
+                       fraction, edges));
+      end else if (slave_error || (value != 505 && value != 768) || (value == 505 && after > 4.0)) begin
+        fail({$sformatf("APB read of CONTROL_PERIOD at 505 with core_rst_n asserted %0.2f core cycles after edge S+%0d ",
+                        fraction, edges),
+              $sformatf("for %0d cycles: completed %0.2f pclk cycles after the assertion with prdata %0d and pslverr %0d, ",
+                        length + 1, after, value, slave_error),
+              "expected 505 within 4 pclk cycles or 768 at any time, with pslverr 0"});
+      end else if (value == 505) begin
+        old_value++;
+      end else begin
+        reset_value++;
+      end
+    end
+    note($sformatf("APB reads across a core reset: %0d returned 505, %0d returned 768", old_value, reset_value));
+    wait_link_up(6000, "after APB reads across core resets");
+    check_defaults("after APB reads across core resets");
   endtask
 
   // COVERAGE RUNS END
