@@ -180,6 +180,8 @@ module ogma_bench_env #(
   int rx_replay_seq;                   // last REPLAY flit captured by the DUT
   int watch_replay_seq;                // first REPLAY of this number captured by the DUT (-1: none)
   real watch_replay_time;
+  real rx_control_time [LANES];        // last word of the last good CONTROL captured on each lane
+  real dut_replay_time [RING];         // first word of the last REPLAY of each number on tx_data
   longint rx_skip_ones_flits;
   longint tx_skip_ones_flits;
   longint tx_crc_ones_flits;
@@ -630,6 +632,7 @@ module ogma_bench_env #(
         end else begin
           tx_replay_flits++;
           dut_replays_of[f.seq]++;
+          dut_replay_time[f.seq] = first_time;
           // a REPLAY can go out before its DATA flit when the timer flags a number still held on its lane
           if (dut_data_seen[f.seq] && dut_data_sent[f.seq] != f.payload) begin
             fail($sformatf("DUT REPLAY %0d does not carry the payload of its DATA flit", f.seq));
@@ -738,6 +741,7 @@ module ogma_bench_env #(
       stall_controls++;
       if (c.drain_missing) stall_drain_missing++;
     end
+    if (f.ftype == TYPE_CONTROL) rx_control_time[lane] = capture_time;
     if (f.ftype == TYPE_REPLAY) begin
       rx_replay_flits++;
       rx_replay_seq = int'(f.seq);
@@ -2066,6 +2070,7 @@ module ogma_bench_env #(
     if (replay_max > 18) fail($sformatf("replay start %0d cycles, limit 18", replay_max));
     reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits), "NAK CONTROL flits seen at tx_data");
     reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY flits seen at tx_data");
+    late_nak_at_picker();
   endtask
 
   // ERRORS: CRC errors of every flit type, skip-valued words, hunt, idle noise, lost newest flit
@@ -3441,6 +3446,148 @@ module ogma_bench_env #(
     check_defaults("after APB reads across core resets");
   endtask
 
+  // NAK MEETING THE REPLAY PICKER
+  // CONTROL C1 on one lane NAKs x and y = x + LANES, so x takes the direct path and y the picker. C2 on another
+  // lane reaches the pins 8 to 13 cycles after C1, and so is decoded about when the picker issues y's read. C2 NAKs z = x + 1, which must leave as a REPLAY within LATE_NAK_LIMIT cycles of C2 at the pins, or x
+  // and y again, which must then leave again. The far end acknowledges nothing from the burst to C2.
+  localparam int LATE_NAK_LIMIT = 26;
+  localparam int LATE_NAK_WAIT = 300;
+
+  function automatic flit_t far_control(bit [11:0] cum_ack, bit [11:0] nak_base, bit [63:0] nak_map);
+    control_t c;
+    c.cum_ack = cum_ack;
+    c.highest = far.highest;
+    c.nak_base = nak_base;
+    c.nak_map = nak_map;
+    c.lane_open = far.lane_open_vector();
+    c.session = far.session;
+    c.drain_missing = !far.received[far.drain];
+    return make_flit(TYPE_CONTROL, 12'd0, control_pack(c));
+  endfunction
+
+  task automatic late_nak_trial(input int offset, input bit again, output int replay_cycles);
+    bit [11:0] first;
+    bit [11:0] x;
+    bit [11:0] y;
+    bit [11:0] z;
+    bit [63:0] map_first;
+    bit [63:0] map_second;
+    int lane_first;
+    int lane_second;
+    int latest;
+    int waited;
+    real start_time;
+    real first_time;
+    real second_time;
+    int trial_offset;
+    replay_cycles = -1;
+
+    // everything sent so far acknowledged, then a burst that holds x, y and z in one block
+    far.control_request = 1;
+    latest = 0;
+    for (int i = 0; i < LANES; i++) if (skew_to_dut[i] > latest) latest = skew_to_dut[i];
+    cycles(latest + 40);
+    first = 12'(session_sent_to_far);
+    x = (int'(first[5:0]) + LANES + 1 > 63) ? seq_add({first[11:6], 6'd0}, 64) : first;
+    y = seq_add(x, LANES);
+    z = seq_add(x, 1);
+    budget_to_far = seq_diff(y, first) + 1;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    wait_delivered(2000, "burst before a late NAK");
+    traffic_to_far = 0;
+    cycles(20);
+    dut_replays_of[x] = 0;
+    dut_replays_of[y] = 0;
+    dut_replays_of[z] = 0;
+
+    // C1 and C2 queued so that C2's last word follows C1's by offset cycles at the pins
+    lane_first = setup_rng.below(LANES);
+    lane_second = (lane_first + 1 + setup_rng.below(LANES - 1)) % LANES;
+    map_first = (64'd1 << x[5:0]) | (64'd1 << y[5:0]);
+    map_second = again ? map_first : (64'd1 << z[5:0]);
+    latest = (skew_to_dut[lane_first] > skew_to_dut[lane_second]) ? skew_to_dut[lane_first] : skew_to_dut[lane_second];
+    start_time = $realtime;
+    for (int step = 0; step <= latest + offset; step++) begin
+      if (step == latest - skew_to_dut[lane_first]) begin
+        far.data_hold[lane_first].push_back(far_control(seq_add(first, -1), {x[11:6], 6'd0}, map_first));
+      end
+      if (step == latest - skew_to_dut[lane_second] + offset) begin
+        far.data_hold[lane_second].push_back(far_control(seq_add(first, -1), {x[11:6], 6'd0}, map_second));
+      end
+      cycles(1);
+    end
+    waited = 0;
+    while ((rx_control_time[lane_first] < start_time || rx_control_time[lane_second] < start_time) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("late NAK: C1 on lane %0d or C2 on lane %0d never reached the DUT", lane_first, lane_second));
+      return;
+    end
+    first_time = rx_control_time[lane_first];
+    second_time = rx_control_time[lane_second];
+    trial_offset = cycles_between(first_time, second_time);
+
+    // the REPLAY flits
+    waited = 0;
+    while (waited < LATE_NAK_WAIT && (again ? (dut_replays_of[x] < 2 || dut_replays_of[y] < 2) :
+                                       (dut_replays_of[x] < 1 || dut_replays_of[y] < 1 || dut_replays_of[z] < 1))) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(30);
+    note($sformatf("late NAK: C1 on lane %0d NAKed %0d and %0d, C2 on lane %0d %0d cycles later NAKed %s; REPLAY flits %0d, %0d, %0d",
+                   lane_first, x, y, lane_second, trial_offset, again ? "both again" : $sformatf("%0d", z),
+                   dut_replays_of[x], dut_replays_of[y], dut_replays_of[z]));
+    if (!again) begin
+      if (dut_replays_of[z] == 0) begin
+        fail({$sformatf("late NAK: C2 on lane %0d, %0d cycles after C1 on lane %0d at the pins, NAKed %0d, ", lane_second,
+                        trial_offset, lane_first, z),
+              $sformatf("and it was not replayed within %0d cycles; C1's %0d and %0d were replayed %0d and %0d times",
+                        LATE_NAK_WAIT, x, y, dut_replays_of[x], dut_replays_of[y])});
+      end else begin
+        replay_cycles = cycles_between(second_time, dut_replay_time[z]);
+        if (replay_cycles > LATE_NAK_LIMIT) begin
+          fail($sformatf("late NAK: %0d replayed %0d cycles after C2 at the pins (C2 %0d cycles after C1), limit %0d", z,
+                         replay_cycles, trial_offset, LATE_NAK_LIMIT));
+        end
+      end
+      if (dut_replays_of[x] != 1 || dut_replays_of[y] != 1 || dut_replays_of[z] > 1) begin
+        fail($sformatf("late NAK: %0d, %0d and %0d NAKed once each but replayed %0d, %0d and %0d times", x, y, z,
+                       dut_replays_of[x], dut_replays_of[y], dut_replays_of[z]));
+      end
+    end else begin
+      // y's first read may still be ahead of C2, and the two NAKs then share it
+      if (dut_replays_of[x] != 2 || dut_replays_of[y] > 2 || dut_replays_of[y] == 0 ||
+          (dut_replays_of[y] != 2 && second_time >= dut_replay_time[y])) begin
+        fail($sformatf("late NAK: C1 and C2 (%0d cycles apart at the pins) each NAKed %0d and %0d, replayed %0d and %0d times",
+                       trial_offset, x, y, dut_replays_of[x], dut_replays_of[y]));
+      end
+    end
+  endtask
+
+  task automatic late_nak_at_picker();
+    int worst;
+    int replay_cycles;
+    int ack_step;
+    note("late NAK: C2 NAKs x + 1, or x and y again, while the picker reads y from C1");
+    watchdog_cycles = int'(cycle) + 40000;
+    ack_step = far.ack_step;
+    far.ack_step = 1 << 20;
+    worst = 0;
+    for (int k = 0; k < 15; k++) begin
+      late_nak_trial(8 + k % 5, 0, replay_cycles);
+      if (replay_cycles > worst) worst = replay_cycles;
+    end
+    for (int k = 0; k < 5; k++) late_nak_trial(8 + k, 1, replay_cycles);
+    far.ack_step = ack_step;
+    far.control_request = 1;
+    cycles(200);
+    $display("FIGURE late_nak_replay_cycles %0d", worst);
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -3522,6 +3669,7 @@ module ogma_bench_env #(
       loss_assembler[i] = new();
       loss_lane_reset(i);
       rx_lane_disturbed[i] = 0.0;
+      rx_control_time[i] = -1.0;
       lane_reset_hold[i] = 1;
       far_lane_hold[i] = 0;
       far_lane_following[i] = 0;
