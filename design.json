@@ -156,7 +156,8 @@
       "+test=resets",
       "+test=apb",
       "+test=corners",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=ackstep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -182,6 +182,8 @@ module ogma_bench_env #(
   real watch_replay_time;
   real rx_control_time [LANES];        // last word of the last good CONTROL captured on each lane
   real dut_replay_time [RING];         // first word of the last REPLAY of each number on tx_data
+  bit nak_base_watch;                  // judge nak_base and the NAK map of every DUT CONTROL, with no loss
+  longint nak_base_checks;
   longint rx_skip_ones_flits;
   longint tx_skip_ones_flits;
   longint tx_crc_ones_flits;
@@ -653,6 +655,7 @@ module ogma_bench_env #(
         end
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
+        if (nak_base_watch) check_nak_base(c);
         if (stall_watch && dut_out_stall) begin
           stall_controls++;
           if (c.drain_missing) stall_drain_missing++;
@@ -3588,6 +3591,52 @@ module ogma_bench_env #(
     $display("FIGURE late_nak_replay_cycles %0d", worst);
   endtask
 
+  // ACK STEP 1
+  // Clean traffic from the far end at 0.1 to 0.5 of full rate with ACK_STEP 1, so that a CONTROL is built at
+  // almost every drained flit, then at 0.5 with the drain stopped and started again. With nothing lost, every
+  // CONTROL must name the block of cum_ack + 1 with an empty NAK map.
+  function automatic void check_nak_base(control_t c);
+    bit [11:0] drain;
+    bit [11:0] block;
+    drain = seq_add(c.cum_ack, 1);
+    block = {drain[11:6], 6'd0};
+    nak_base_checks++;
+    if (c.nak_base != block || c.nak_map != 0) begin
+      fail($sformatf("DUT CONTROL with cum_ack %0d has nak_base %0d and NAK map %h, expected nak_base %0d with no flit lost",
+                     c.cum_ack, c.nak_base, c.nak_map, block));
+    end
+  endfunction
+
+  task automatic run_ack_step();
+    watchdog_cycles = 40000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "ack-step start");
+    reg_write(REG_ACK_STEP, 1);
+    cycles(100);
+    nak_base_watch = 1;
+    for (int step = 1; step <= 5; step++) begin
+      traffic(0, 1, 100000 * step);
+      cycles(600);
+    end
+
+    // link_out credits withheld and then given again, so that the drain runs through several block edges at
+    // one flit per cycle
+    for (int k = 0; k < 2; k++) begin
+      dut_out_stall = 1;
+      cycles(800);
+      dut_out_stall = 0;
+      cycles(400);
+    end
+    traffic_stop();
+    wait_delivered(4000, "ack-step end");
+    cycles(100);
+    nak_base_watch = 0;
+    note($sformatf("ACK_STEP 1: %0d DUT CONTROL flits judged for nak_base", nak_base_checks));
+    if (nak_base_checks < 500) fail($sformatf("ACK_STEP 1: only %0d DUT CONTROL flits judged", nak_base_checks));
+    reg_expect(REG_NAK_COUNT, 0, "NAK_COUNT after clean traffic");
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -3662,6 +3711,8 @@ module ogma_bench_env #(
     loss_forgotten = 0;
     nak_complete_controls = 0;
     nak_complete_numbers = 0;
+    nak_base_watch = 0;
+    nak_base_checks = 0;
     for (int i = 0; i < LANES; i++) begin
       loss_state[i] = LOSS_UNKNOWN;
       loss_epoch[i] = 0;
@@ -3786,6 +3837,7 @@ module ogma_bench_env #(
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
       "lateblock": run_late_block();
+      "ackstep": run_ack_step();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
