@@ -80,6 +80,8 @@ module ogma_bench_env #(
   bit scan_clock_bit;
   bit scan_clock_run;
   bit test_mode_bit;
+  bit scan_enable_bit;
+  bit [16+LANES:0] scan_in_bits;
 
   // SKEW AND ERROR INJECTION
   int skew_to_far [LANES];
@@ -282,8 +284,8 @@ module ogma_bench_env #(
   assign core_rst_n = !core_reset_hold;
   assign presetn = !preset_hold;
   assign test_mode = test_mode_bit;
-  assign scan_en = 1'b0;
-  assign scan_in = '0;
+  assign scan_en = scan_enable_bit;
+  assign scan_in = scan_in_bits;
 
   // CHECKS
   function automatic void fail(string message);
@@ -3637,6 +3639,72 @@ module ogma_bench_env #(
     reg_expect(REG_NAK_COUNT, 0, "NAK_COUNT after clean traffic");
   endtask
 
+  // SHIFT MODE AFTER TRAFFIC
+  // The block starts again from every reset and sends toward a far end that withholds its link_out credits,
+  // until the send window is nearly full. The functional clocks stop after an edge that leaves link_in_valid
+  // high, and the block then shifts random scan_in for 300 scan_clk cycles with the functional inputs left as
+  // they were. No assertion of the design may fire.
+  task automatic shift_after_traffic();
+    int waited;
+    note("functional start, then shift mode with random scan_in for 300 scan_clk cycles");
+    scan_clock_run = 0;
+    far_held = 1;
+    #(pclk_period);
+    test_mode_bit = 0;
+    core_reset_cycles = 0;
+    functional_clocks_run = 1;
+    fork
+      begin
+        repeat (64) @(posedge core_clk);
+        #(core_period * 0.4);
+        core_reset_hold = 0;
+        far.reset();
+        far_held = 0;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #(pclk_period * 0.2);
+        preset_hold = 0;
+        #0.000001;
+      end
+      begin
+        #(core_period * 17.9);
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+      end
+    join
+    wait_link_up(4000, "shift-mode start");
+
+    far_out_stall = 1;
+    traffic(1, 0, 1000000);
+    waited = 0;
+    while (seq_diff(seq_add(far.highest, 1), far.drain) < WINDOW - 160 && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 8000) fail($sformatf("shift mode: send window not near full (%0d received from the far end's drain on)",
+                                      seq_diff(seq_add(far.highest, 1), far.drain)));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      waited++;
+    end while (!link_in_valid && waited < 200);
+    functional_clocks_run = 0;
+    note($sformatf("functional clocks stopped with link_in_valid %0d, %0d received from the far end's drain on",
+                   link_in_valid, seq_diff(seq_add(far.highest, 1), far.drain)));
+    #(pclk_period);
+    test_mode_bit = 1;
+    scan_enable_bit = 1;
+    scan_clock_run = 1;
+    for (int k = 0; k < 300; k++) begin
+      @(negedge scan_clk);
+      for (int b = 0; b <= 16 + LANES; b++) scan_in_bits[b] = rng.chance(500000);
+    end
+    @(negedge scan_clk);
+    scan_clock_run = 0;
+    note("shift mode: 300 scan_clk cycles without an assertion failure");
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -3757,6 +3825,8 @@ module ogma_bench_env #(
     functional_clocks_run = 1;
     scan_clock_run = 0;
     test_mode_bit = 0;
+    scan_enable_bit = 0;
+    scan_in_bits = '0;
     for (int i = 0; i < LANES; i++) begin
       script_start[i] = 0;
       script_running[i] = 0;
@@ -3833,7 +3903,10 @@ module ogma_bench_env #(
       "apb": run_apb();
       "lanes6": run_lanes6();
       "corners": run_corners();
-      "testmode": check_test_mode();
+      "testmode": begin
+        check_test_mode();
+        shift_after_traffic();
+      end
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
       "lateblock": run_late_block();
