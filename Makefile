@@ -30,6 +30,7 @@ help:
 	@echo "make function    sign-off's design, bench and coverage checks"
 	@echo "make mutants     sign-off's mutant check"
 	@echo "make lanes6      own bench run at LANES = 6"
+	@echo "make throughput  sustained workload at LANES 4 to 8 (THROUGHPUT_LANES, THROUGHPUT_SEEDS)"
 	@echo "make synth       synthesis"
 	@echo "make pnr         floorplan, power grid, scan swap and placement"
 	@echo "make early       sign-off --early on the netlist and on the placed design"
@@ -64,18 +65,39 @@ function:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-mutants
 
-# The sign-off bench cannot override LANES, so the six-lane build and its wrap run stand here.
-LANES6_DIR := build/lanes6
-LANES6_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv tests/lanes6_tb.sv
+# The sign-off bench cannot override LANES, so the builds at other lane counts stand here, each from
+# tests/lanes_tb.sv in a folder of its own: the six-lane wrap run, and the sustained workload at every LANES from 4
+# to 8, which fails under 0.99 of LANES/8 DATA flits per cycle.
+LANES_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+  --top-module lanes_tb -o lanes_tb
+LANES_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv tests/lanes_tb.sv
+THROUGHPUT_LANES ?= 4 5 6 7 8
+THROUGHPUT_SEEDS ?= 1 2 3
 
 lanes6:
-	mkdir -p $(LANES6_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-	  --top-module lanes6_tb -Mdir $(LANES6_DIR) -o lanes6_tb $(LANES6_SOURCES) > $(LANES6_DIR)/build.log 2>&1 \
-	  || (tail -20 $(LANES6_DIR)/build.log; exit 1)
-	$(LANES6_DIR)/lanes6_tb +test=lanes6 +seed=1 +period_ns=0.66667 > $(LANES6_DIR)/lanes6.log 2>&1 || true
-	grep -E '^(FIGURE|BENCH)|flits in' $(LANES6_DIR)/lanes6.log
-	grep -qx 'BENCH PASS' $(LANES6_DIR)/lanes6.log && ! grep -q 'BENCH FAIL' $(LANES6_DIR)/lanes6.log
+	mkdir -p build/lanes6
+	$(LANES_VERILATOR) -GLANES=6 -Mdir build/lanes6 $(LANES_SOURCES) > build/lanes6/build.log 2>&1 \
+	  || (tail -20 build/lanes6/build.log; exit 1)
+	build/lanes6/lanes_tb +test=lanes6 +seed=1 +period_ns=0.66667 > build/lanes6/lanes6.log 2>&1 || true
+	grep -E '^(FIGURE|BENCH)|flits in' build/lanes6/lanes6.log
+	grep -qx 'BENCH PASS' build/lanes6/lanes6.log && ! grep -q 'BENCH FAIL' build/lanes6/lanes6.log
+
+.PHONY: throughput
+throughput:
+	@misses=0; runs=0; \
+	for lanes in $(THROUGHPUT_LANES); do \
+	  mkdir -p build/lanes$$lanes; \
+	  $(LANES_VERILATOR) -GLANES=$$lanes -Mdir build/lanes$$lanes $(LANES_SOURCES) > build/lanes$$lanes/build.log 2>&1 \
+	    || { tail -20 build/lanes$$lanes/build.log; exit 1; }; \
+	  for seed in $(THROUGHPUT_SEEDS); do \
+	    log=build/lanes$$lanes/sustained_$$seed.log; runs=$$((runs + 1)); \
+	    build/lanes$$lanes/lanes_tb +test=sustained +seed=$$seed +period_ns=0.66667 > $$log 2>&1; \
+	    echo "LANES $$lanes seed $$seed: $$(sed -n 's/^FIGURE throughput_share //p' $$log) of LANES/8"; \
+	    grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { misses=$$((misses + 1)); grep '^BENCH FAIL' $$log; }; \
+	  done; \
+	done; \
+	echo "throughput: $$misses of $$runs runs fail"; \
+	[ $$misses -eq 0 ]
 
 # Design review cases, outside the sign-off bench. The target fails while any of them fails.
 REVIEW_DIR := build/review_cases

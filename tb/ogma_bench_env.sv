@@ -137,6 +137,8 @@ module ogma_bench_env #(
   int pattern_index_to_dut;
   longint session_sent_to_far;         // flits accepted at link_in since the DUT's session began
   int link_in_credits;
+  int link_in_loop;                    // cycles from a link_in_credit pulse to the flit it allows, at the pins
+  longint link_in_credit_due [$];      // cycle at which each credit pulse may be used
   longint link_in_pulses;
   longint link_in_sent;
   bit junk_in_reset;
@@ -961,6 +963,7 @@ module ogma_bench_env #(
     // protocol layer on the DUT's link_in and link_out, reset with the DUT's core
     if (!core_rst_n) begin
       link_in_credits = 0;
+      link_in_credit_due.delete();
       link_in_pulses = 0;
       link_in_sent = 0;
       // junk stops before the release, since the first cycle after it is not in reset at the pin
@@ -971,9 +974,13 @@ module ogma_bench_env #(
       link_out_credit <= 0;
     end else begin
       if (link_in_credit) begin
-        link_in_credits++;
+        link_in_credit_due.push_back(cycle + link_in_loop - 1);
         link_in_pulses++;
         if (link_in_pulses > link_in_sent + 16) fail("DUT gave more than 16 link_in credits");
+      end
+      while (link_in_credit_due.size() > 0 && link_in_credit_due[0] <= cycle) begin
+        void'(link_in_credit_due.pop_front());
+        link_in_credits++;
       end
       if (traffic_to_far && link_in_credits > 0 && budget_to_far != 0 && rng.chance(rate_to_far)) begin
         predicted = 12'(session_sent_to_far);
@@ -3705,6 +3712,46 @@ module ogma_bench_env #(
     note("shift mode: 300 scan_clk cycles without an assertion failure");
   endtask
 
+  // SUSTAINED WORKLOAD
+  // Both directions at full rate with a link-in loop of 13 cycles and 48 link_out credits outstanding, the
+  // registers at their defaults at both ends and no errors. The DATA flits delivered in the lower direction
+  // over 24,000 cycles after 3,000 of warm-up must reach 0.99 of LANES/8 per cycle.
+  task automatic run_sustained();
+    int window;
+    longint far_start;
+    longint dut_start;
+    longint far_replays;
+    longint dut_replays;
+    real far_share;
+    real dut_share;
+    real share;
+    watchdog_cycles = 60000;
+    link_in_loop = 13;
+    out_owed += 16;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "sustained start");
+    cycles(3000);
+    window = 24000;
+    far_start = to_far.delivered;
+    dut_start = to_dut.delivered;
+    far_replays = far.replays_sent;
+    dut_replays = tx_replay_flits;
+    cycles(window);
+    far_share = (to_far.delivered - far_start) / (window * LANES / 8.0);
+    dut_share = (to_dut.delivered - dut_start) / (window * LANES / 8.0);
+    share = (far_share < dut_share) ? far_share : dut_share;
+    note($sformatf("DATA flits per cycle over LANES/8: %0.4f toward the far end, %0.4f toward the DUT", far_share,
+                   dut_share));
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE throughput_share %0.4f", share);
+    if (share < 0.99) fail($sformatf("sustained workload at LANES %0d: %0.4f of LANES/8 DATA flits per cycle, goal 0.99",
+                                     LANES, share));
+    if (far.replays_sent != far_replays || tx_replay_flits != dut_replays) fail("REPLAY flits in the sustained workload");
+    traffic_stop();
+    wait_delivered(8000, "sustained drain");
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -3748,6 +3795,7 @@ module ogma_bench_env #(
     pattern_index_to_dut = 0;
     session_sent_to_far = 0;
     link_in_credits = 0;
+    link_in_loop = 1;
     out_outstanding = 0;
     out_owed = 0;
     delivered_to_dut = 0;
@@ -3911,6 +3959,7 @@ module ogma_bench_env #(
       "oldsession": run_old_session();
       "lateblock": run_late_block();
       "ackstep": run_ack_step();
+      "sustained": run_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,7 +1,7 @@
 `timescale 1ns/1fs
-module lanes6_tb;
-
-  localparam int LANES = 6;
+module lanes_tb #(
+  parameter int LANES = 8
+);
 
   logic core_clk;
   logic core_rst_n;
@@ -31,8 +31,8 @@ module lanes6_tb;
   logic [16+LANES:0] scan_in;
   logic [16+LANES:0] scan_out;
 
-  ogma_llr #(.LANES(6)) dut (.*);
+  ogma_llr #(.LANES(LANES)) dut (.*);
 
-  ogma_bench_env #(.LANES(6)) env (.*);
+  ogma_bench_env #(.LANES(LANES)) env (.*);
 
 endmodule
