@@ -3398,7 +3398,7 @@ module ogma_bench_env #(
   endtask
 
   // CONTROL_PERIOD holds 505 when a read of it starts, and core_rst_n falls a stepped fraction of a core cycle
-  // after pclk edge S+4 or S+5, where S samples the setup phase, for 64 to 127 core cycles. The pclk phase to
+  // after pclk edge S+2 to S+5, where S samples the setup phase, for 64 to 127 core cycles. The pclk phase to
   // core_clk moves by 0.37 core cycles from trial to trial. The read returns 505 or the reset value 768 with
   // pslverr low, and 505 only if it completes within 4 pclk cycles of the assertion.
   task automatic apb_read_core_reset();
@@ -3413,12 +3413,12 @@ module ogma_bench_env #(
     int length;
     int old_value;
     int reset_value;
-    note("APB reads of CONTROL_PERIOD at 505 with core_rst_n asserted after pclk edge S+4 or S+5");
+    note("APB reads of CONTROL_PERIOD at 505 with core_rst_n asserted after pclk edge S+2 to S+5");
     old_value = 0;
     reset_value = 0;
     for (int k = 0; k < 16; k++) begin
-      edges = 4 + k % 2;
-      fraction = 0.03 + 0.94 * (k / 2) / 7.0;
+      edges = 2 + k % 4;
+      fraction = 0.03 + 0.94 * (k / 4) / 3.0;
       length = setup_rng.range(64, 126);
       pclk_stretch = core_period * 0.37;
       reg_write(REG_CONTROL_PERIOD, 505);
