@@ -161,7 +161,8 @@
       "+test=oldsession",
       "+test=windowtop",
       "+test=skipmarks",
-      "+test=lostrange"
+      "+test=lostrange",
+      "+test=ackstep"
     ],
     "timescale": "1ns/1ps"
   },

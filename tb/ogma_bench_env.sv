@@ -76,9 +76,12 @@ module ogma_bench_env #(
   bit functional_clocks_run;           // cleared for the test-mode check, which clocks every domain from scan_clk
   bit core_clock_bit;
   bit pclk_bit;
+  real pclk_stretch;                   // added once to a pclk half period, to move its phase to core_clk
   bit scan_clock_bit;
   bit scan_clock_run;
   bit test_mode_bit;
+  bit scan_enable_bit;
+  bit [16+LANES:0] scan_in_bits;
 
   // SKEW AND ERROR INJECTION
   int skew_to_far [LANES];
@@ -135,6 +138,8 @@ module ogma_bench_env #(
   int pattern_index_to_dut;
   longint session_sent_to_far;         // flits accepted at link_in since the DUT's session began
   int link_in_credits;
+  int link_in_loop;                    // cycles from a link_in_credit pulse to the flit it allows, at the pins
+  longint link_in_credit_due [$];      // cycle at which each credit pulse may be used
   longint link_in_pulses;
   longint link_in_sent;
   bit junk_in_reset;
@@ -181,6 +186,10 @@ module ogma_bench_env #(
   int rx_replay_seq;                   // last REPLAY flit captured by the DUT
   int watch_replay_seq;                // first REPLAY of this number captured by the DUT (-1: none)
   real watch_replay_time;
+  real rx_control_time [LANES];        // last word of the last good CONTROL captured on each lane
+  real dut_replay_time [RING];         // first word of the last REPLAY of each number on tx_data
+  bit nak_base_watch;                  // judge nak_base and the NAK map of every DUT CONTROL, with no loss
+  longint nak_base_checks;
   longint rx_skip_ones_flits;
   longint tx_skip_ones_flits;
   longint tx_crc_ones_flits;
@@ -299,8 +308,8 @@ module ogma_bench_env #(
   assign core_rst_n = !core_reset_hold;
   assign presetn = !preset_hold;
   assign test_mode = test_mode_bit;
-  assign scan_en = 1'b0;
-  assign scan_in = '0;
+  assign scan_en = scan_enable_bit;
+  assign scan_in = scan_in_bits;
 
   // INCARNATION WATCH
   // The DUT's incarnation as its resets at the pins set it. A core reset steps it once, and presetn asserted in
@@ -372,10 +381,12 @@ module ogma_bench_env #(
 
   initial begin
     pclk_bit = 0;
+    pclk_stretch = 0.0;
     wait (clocks_started);
     #(pclk_period * 0.37);
     forever begin
-      #(pclk_period / 2.0);
+      #(pclk_period / 2.0 + pclk_stretch);
+      pclk_stretch = 0.0;
       if (functional_clocks_run || pclk_bit) pclk_bit = ~pclk_bit;
     end
   end
@@ -788,6 +799,7 @@ module ogma_bench_env #(
         end else begin
           tx_replay_flits++;
           dut_replays_of[f.seq]++;
+          dut_replay_time[f.seq] = first_time;
           // a REPLAY can go out before its DATA flit when the timer flags a number still held on its lane
           if (dut_data_seen[f.seq] && dut_data_sent[f.seq] != f.payload) begin
             fail($sformatf("DUT REPLAY %0d does not carry the payload of its DATA flit", f.seq));
@@ -819,6 +831,7 @@ module ogma_bench_env #(
         check_nak_complete(c, first_time);
         check_nak_sound(c, first_time);
         check_mark_watch(c, first_time);
+        if (nak_base_watch) check_nak_base(c);
         if (stall_watch && dut_out_stall) begin
           stall_controls++;
           if (c.drain_missing) stall_drain_missing++;
@@ -910,6 +923,7 @@ module ogma_bench_env #(
       stall_controls++;
       if (c.drain_missing) stall_drain_missing++;
     end
+    if (f.ftype == TYPE_CONTROL) rx_control_time[lane] = capture_time;
     if (f.ftype == TYPE_REPLAY) begin
       rx_replay_flits++;
       rx_replay_seq = int'(f.seq);
@@ -1153,6 +1167,7 @@ module ogma_bench_env #(
     // protocol layer on the DUT's link_in and link_out, reset with the DUT's core
     if (!core_rst_n) begin
       link_in_credits = 0;
+      link_in_credit_due.delete();
       link_in_pulses = 0;
       link_in_sent = 0;
       // junk stops before the release, since the first cycle after it is not in reset at the pin
@@ -1163,9 +1178,13 @@ module ogma_bench_env #(
       link_out_credit <= 0;
     end else begin
       if (link_in_credit) begin
-        link_in_credits++;
+        link_in_credit_due.push_back(cycle + link_in_loop - 1);
         link_in_pulses++;
         if (link_in_pulses > link_in_sent + 16) fail("DUT gave more than 16 link_in credits");
+      end
+      while (link_in_credit_due.size() > 0 && link_in_credit_due[0] <= cycle) begin
+        void'(link_in_credit_due.pop_front());
+        link_in_credits++;
       end
       if (traffic_to_far && link_in_credits > 0 && budget_to_far != 0 && rng.chance(rate_to_far)) begin
         predicted = 12'(session_sent_to_far);
@@ -2737,6 +2756,7 @@ module ogma_bench_env #(
     if (replay_max > 18) fail($sformatf("replay start %0d cycles, limit 18", replay_max));
     reg_expect(REG_NAK_COUNT, 32'(tx_nak_flits), "NAK CONTROL flits seen at tx_data");
     reg_expect(REG_REPLAY_COUNT, 32'(tx_replay_flits), "REPLAY flits seen at tx_data");
+    late_nak_at_picker();
   endtask
 
   // ERRORS: CRC errors of every flit type, skip-valued words, hunt, idle noise, lost newest flit
@@ -3510,6 +3530,7 @@ module ogma_bench_env #(
     expect_progress(300, "after core reset with a slow lane");
     traffic_stop();
     wait_delivered(8000, "resets end");
+    apb_read_core_reset();
   endtask
 
   // The clear starts 160 cycles after a pclk edge, and the bad flit reaches the pins about offset cycles
@@ -4090,6 +4111,374 @@ module ogma_bench_env #(
     corner_timers();
   endtask
 
+  // APB READ ACROSS A CORE RESET
+  task automatic core_reset_after(input real delay, input int length_cycles);
+    #(delay);
+    core_reset_hold = 1;
+    session_sent_to_far = 0;
+    dut_session_seen = 0;
+    to_far.mark_all_droppable();
+    for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+    repeat (length_cycles) @(posedge core_clk);
+    #(core_period * 0.5);
+    core_reset_hold = 0;
+  endtask
+
+  // CONTROL_PERIOD holds 505 when a read of it starts, and core_rst_n falls a stepped fraction of a core cycle
+  // after pclk edge S+2 to S+5, where S samples the setup phase, for 64 to 127 core cycles. The pclk phase to
+  // core_clk moves by 0.37 core cycles from trial to trial. The read returns 505 or the reset value 768 with
+  // pslverr low, and 505 only if it completes within 4 pclk cycles of the assertion.
+  task automatic apb_read_core_reset();
+    bit [31:0] value;
+    bit slave_error;
+    bit done;
+    real fraction;
+    real reset_time;
+    real done_time;
+    real after;
+    int edges;
+    int length;
+    int old_value;
+    int reset_value;
+    note("APB reads of CONTROL_PERIOD at 505 with core_rst_n asserted after pclk edge S+2 to S+5");
+    old_value = 0;
+    reset_value = 0;
+    for (int k = 0; k < 16; k++) begin
+      edges = 2 + k % 4;
+      fraction = 0.03 + 0.94 * (k / 4) / 3.0;
+      length = setup_rng.range(64, 126);
+      pclk_stretch = core_period * 0.37;
+      reg_write(REG_CONTROL_PERIOD, 505);
+      #(pclk_period * 0.5);
+      done_time = -1.0;
+      fork
+        begin
+          apb_access(0, REG_CONTROL_PERIOD, 0, 0, value, slave_error, done);
+          done_time = $realtime - 0.01;
+        end
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          repeat (edges) @(posedge pclk);
+          reset_time = $realtime + core_period * fraction;
+          core_reset_after(core_period * fraction, length);
+        end
+      join
+      after = (done_time - reset_time) / pclk_period;
+      if (!done) begin
+        fail($sformatf("APB read of CONTROL_PERIOD with core_rst_n asserted %0.2f core cycles after edge S+%0d did not complete",
+                       fraction, edges));
+      end else if (slave_error || (value != 505 && value != 768) || (value == 505 && after > 4.0)) begin
+        fail({$sformatf("APB read of CONTROL_PERIOD at 505 with core_rst_n asserted %0.2f core cycles after edge S+%0d ",
+                        fraction, edges),
+              $sformatf("for %0d cycles: completed %0.2f pclk cycles after the assertion with prdata %0d and pslverr %0d, ",
+                        length + 1, after, value, slave_error),
+              "expected 505 within 4 pclk cycles or 768 at any time, with pslverr 0"});
+      end else if (value == 505) begin
+        old_value++;
+      end else begin
+        reset_value++;
+      end
+    end
+    note($sformatf("APB reads across a core reset: %0d returned 505, %0d returned 768", old_value, reset_value));
+    wait_link_up(6000, "after APB reads across core resets");
+    check_defaults("after APB reads across core resets");
+  endtask
+
+  // NAK MEETING THE REPLAY PICKER
+  // CONTROL C1 on one lane NAKs x and y = x + LANES, so x takes the direct path and y the picker. C2 on another
+  // lane reaches the pins 8 to 13 cycles after C1, and so is decoded about when the picker issues y's read. C2 NAKs z = x + 1, which must leave as a REPLAY within LATE_NAK_LIMIT cycles of C2 at the pins, or x
+  // and y again, which must then leave again. The far end acknowledges nothing from the burst to C2.
+  localparam int LATE_NAK_LIMIT = 26;
+  localparam int LATE_NAK_WAIT = 300;
+
+  function automatic flit_t far_control(bit [11:0] cum_ack, bit [11:0] nak_base, bit [63:0] nak_map);
+    control_t c;
+    c.cum_ack = cum_ack;
+    c.highest = far.highest;
+    c.nak_base = nak_base;
+    c.nak_map = nak_map;
+    c.lane_open = far.lane_open_vector();
+    c.session = far.session;
+    c.drain_missing = !far.received[far.drain];
+    return make_flit(TYPE_CONTROL, 12'd0, control_pack(c));
+  endfunction
+
+  task automatic late_nak_trial(input int offset, input bit again, output int replay_cycles);
+    bit [11:0] first;
+    bit [11:0] x;
+    bit [11:0] y;
+    bit [11:0] z;
+    bit [63:0] map_first;
+    bit [63:0] map_second;
+    int lane_first;
+    int lane_second;
+    int latest;
+    int waited;
+    real start_time;
+    real first_time;
+    real second_time;
+    int trial_offset;
+    replay_cycles = -1;
+
+    // everything sent so far acknowledged, then a burst that holds x, y and z in one block
+    far.control_request = 1;
+    latest = 0;
+    for (int i = 0; i < LANES; i++) if (skew_to_dut[i] > latest) latest = skew_to_dut[i];
+    cycles(latest + 40);
+    first = 12'(session_sent_to_far);
+    x = (int'(first[5:0]) + LANES + 1 > 63) ? seq_add({first[11:6], 6'd0}, 64) : first;
+    y = seq_add(x, LANES);
+    z = seq_add(x, 1);
+    budget_to_far = seq_diff(y, first) + 1;
+    rate_to_far = 1000000;
+    traffic_to_far = 1;
+    wait_delivered(2000, "burst before a late NAK");
+    traffic_to_far = 0;
+    cycles(20);
+    dut_replays_of[x] = 0;
+    dut_replays_of[y] = 0;
+    dut_replays_of[z] = 0;
+
+    // C1 and C2 queued so that C2's last word follows C1's by offset cycles at the pins
+    lane_first = setup_rng.below(LANES);
+    lane_second = (lane_first + 1 + setup_rng.below(LANES - 1)) % LANES;
+    map_first = (64'd1 << x[5:0]) | (64'd1 << y[5:0]);
+    map_second = again ? map_first : (64'd1 << z[5:0]);
+    latest = (skew_to_dut[lane_first] > skew_to_dut[lane_second]) ? skew_to_dut[lane_first] : skew_to_dut[lane_second];
+    start_time = $realtime;
+    for (int step = 0; step <= latest + offset; step++) begin
+      if (step == latest - skew_to_dut[lane_first]) begin
+        far.data_hold[lane_first].push_back(far_control(seq_add(first, -1), {x[11:6], 6'd0}, map_first));
+      end
+      if (step == latest - skew_to_dut[lane_second] + offset) begin
+        far.data_hold[lane_second].push_back(far_control(seq_add(first, -1), {x[11:6], 6'd0}, map_second));
+      end
+      cycles(1);
+    end
+    waited = 0;
+    while ((rx_control_time[lane_first] < start_time || rx_control_time[lane_second] < start_time) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("late NAK: C1 on lane %0d or C2 on lane %0d never reached the DUT", lane_first, lane_second));
+      return;
+    end
+    first_time = rx_control_time[lane_first];
+    second_time = rx_control_time[lane_second];
+    trial_offset = cycles_between(first_time, second_time);
+
+    // the REPLAY flits
+    waited = 0;
+    while (waited < LATE_NAK_WAIT && (again ? (dut_replays_of[x] < 2 || dut_replays_of[y] < 2) :
+                                       (dut_replays_of[x] < 1 || dut_replays_of[y] < 1 || dut_replays_of[z] < 1))) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(30);
+    note($sformatf("late NAK: C1 on lane %0d NAKed %0d and %0d, C2 on lane %0d %0d cycles later NAKed %s; REPLAY flits %0d, %0d, %0d",
+                   lane_first, x, y, lane_second, trial_offset, again ? "both again" : $sformatf("%0d", z),
+                   dut_replays_of[x], dut_replays_of[y], dut_replays_of[z]));
+    if (!again) begin
+      if (dut_replays_of[z] == 0) begin
+        fail({$sformatf("late NAK: C2 on lane %0d, %0d cycles after C1 on lane %0d at the pins, NAKed %0d, ", lane_second,
+                        trial_offset, lane_first, z),
+              $sformatf("and it was not replayed within %0d cycles; C1's %0d and %0d were replayed %0d and %0d times",
+                        LATE_NAK_WAIT, x, y, dut_replays_of[x], dut_replays_of[y])});
+      end else begin
+        replay_cycles = cycles_between(second_time, dut_replay_time[z]);
+        if (replay_cycles > LATE_NAK_LIMIT) begin
+          fail($sformatf("late NAK: %0d replayed %0d cycles after C2 at the pins (C2 %0d cycles after C1), limit %0d", z,
+                         replay_cycles, trial_offset, LATE_NAK_LIMIT));
+        end
+      end
+      if (dut_replays_of[x] != 1 || dut_replays_of[y] != 1 || dut_replays_of[z] > 1) begin
+        fail($sformatf("late NAK: %0d, %0d and %0d NAKed once each but replayed %0d, %0d and %0d times", x, y, z,
+                       dut_replays_of[x], dut_replays_of[y], dut_replays_of[z]));
+      end
+    end else begin
+      // y's first read may still be ahead of C2, and the two NAKs then share it
+      if (dut_replays_of[x] != 2 || dut_replays_of[y] > 2 || dut_replays_of[y] == 0 ||
+          (dut_replays_of[y] != 2 && second_time >= dut_replay_time[y])) begin
+        fail($sformatf("late NAK: C1 and C2 (%0d cycles apart at the pins) each NAKed %0d and %0d, replayed %0d and %0d times",
+                       trial_offset, x, y, dut_replays_of[x], dut_replays_of[y]));
+      end
+    end
+  endtask
+
+  task automatic late_nak_at_picker();
+    int worst;
+    int replay_cycles;
+    int ack_step;
+    note("late NAK: C2 NAKs x + 1, or x and y again, while the picker reads y from C1");
+    watchdog_cycles = int'(cycle) + 40000;
+    ack_step = far.ack_step;
+    far.ack_step = 1 << 20;
+    worst = 0;
+    for (int k = 0; k < 15; k++) begin
+      late_nak_trial(8 + k % 5, 0, replay_cycles);
+      if (replay_cycles > worst) worst = replay_cycles;
+    end
+    for (int k = 0; k < 5; k++) late_nak_trial(8 + k, 1, replay_cycles);
+    far.ack_step = ack_step;
+    far.control_request = 1;
+    cycles(200);
+    $display("FIGURE late_nak_replay_cycles %0d", worst);
+  endtask
+
+  // ACK STEP 1
+  // Clean traffic from the far end at 0.1 to 0.5 of full rate with ACK_STEP 1, so that a CONTROL is built at
+  // almost every drained flit, then at 0.5 with the drain stopped and started again. With nothing lost, every
+  // CONTROL must name the block of cum_ack + 1 with an empty NAK map.
+  function automatic void check_nak_base(control_t c);
+    bit [11:0] drain;
+    bit [11:0] block;
+    drain = seq_add(c.cum_ack, 1);
+    block = {drain[11:6], 6'd0};
+    nak_base_checks++;
+    if (c.nak_base != block || c.nak_map != 0) begin
+      fail($sformatf("DUT CONTROL with cum_ack %0d has nak_base %0d and NAK map %h, expected nak_base %0d with no flit lost",
+                     c.cum_ack, c.nak_base, c.nak_map, block));
+    end
+  endfunction
+
+  task automatic run_ack_step();
+    watchdog_cycles = 40000;
+    show_settings();
+    traffic(0, 0, 0);
+    wait_link_up(4000, "ack-step start");
+    reg_write(REG_ACK_STEP, 1);
+    cycles(100);
+    nak_base_watch = 1;
+    for (int step = 1; step <= 5; step++) begin
+      traffic(0, 1, 100000 * step);
+      cycles(600);
+    end
+
+    // link_out credits withheld and then given again, so that the drain runs through several block edges at
+    // one flit per cycle
+    for (int k = 0; k < 2; k++) begin
+      dut_out_stall = 1;
+      cycles(800);
+      dut_out_stall = 0;
+      cycles(400);
+    end
+    traffic_stop();
+    wait_delivered(4000, "ack-step end");
+    cycles(100);
+    nak_base_watch = 0;
+    note($sformatf("ACK_STEP 1: %0d DUT CONTROL flits judged for nak_base", nak_base_checks));
+    if (nak_base_checks < 500) fail($sformatf("ACK_STEP 1: only %0d DUT CONTROL flits judged", nak_base_checks));
+    reg_expect(REG_NAK_COUNT, 0, "NAK_COUNT after clean traffic");
+  endtask
+
+  // SHIFT MODE AFTER TRAFFIC
+  // The block starts again from every reset and sends toward a far end that withholds its link_out credits,
+  // until the send window is nearly full. The functional clocks stop after an edge that leaves link_in_valid
+  // high, and the block then shifts random scan_in for 300 scan_clk cycles with the functional inputs left as
+  // they were. No assertion of the design may fire.
+  task automatic shift_after_traffic();
+    int waited;
+    note("functional start, then shift mode with random scan_in for 300 scan_clk cycles");
+    scan_clock_run = 0;
+    far_held = 1;
+    #(pclk_period);
+    test_mode_bit = 0;
+    core_reset_cycles = 0;
+    functional_clocks_run = 1;
+    fork
+      begin
+        repeat (64) @(posedge core_clk);
+        #(core_period * 0.4);
+        core_reset_hold = 0;
+        far.reset();
+        far_held = 0;
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #(pclk_period * 0.2);
+        preset_hold = 0;
+        #0.000001;
+      end
+      begin
+        #(core_period * 17.9);
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+      end
+    join
+    wait_link_up(4000, "shift-mode start");
+
+    far_out_stall = 1;
+    traffic(1, 0, 1000000);
+    waited = 0;
+    while (seq_diff(seq_add(far.highest, 1), far.drain) < WINDOW - 160 && waited < 8000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 8000) fail($sformatf("shift mode: send window not near full (%0d received from the far end's drain on)",
+                                      seq_diff(seq_add(far.highest, 1), far.drain)));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      waited++;
+    end while (!link_in_valid && waited < 200);
+    functional_clocks_run = 0;
+    note($sformatf("functional clocks stopped with link_in_valid %0d, %0d received from the far end's drain on",
+                   link_in_valid, seq_diff(seq_add(far.highest, 1), far.drain)));
+    #(pclk_period);
+    test_mode_bit = 1;
+    scan_enable_bit = 1;
+    scan_clock_run = 1;
+    for (int k = 0; k < 300; k++) begin
+      @(negedge scan_clk);
+      for (int b = 0; b <= 16 + LANES; b++) scan_in_bits[b] = rng.chance(500000);
+    end
+    @(negedge scan_clk);
+    scan_clock_run = 0;
+    note("shift mode: 300 scan_clk cycles without an assertion failure");
+  endtask
+
+  // SUSTAINED WORKLOAD
+  // Both directions at full rate with a link-in loop of 13 cycles and 48 link_out credits outstanding, the
+  // registers at their defaults at both ends and no errors. The DATA flits delivered in the lower direction
+  // over 24,000 cycles after 3,000 of warm-up must reach 0.99 of LANES/8 per cycle.
+  task automatic run_sustained();
+    int window;
+    longint far_start;
+    longint dut_start;
+    longint far_replays;
+    longint dut_replays;
+    real far_share;
+    real dut_share;
+    real share;
+    watchdog_cycles = 60000;
+    link_in_loop = 13;
+    out_owed += 16;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "sustained start");
+    cycles(3000);
+    window = 24000;
+    far_start = to_far.delivered;
+    dut_start = to_dut.delivered;
+    far_replays = far.replays_sent;
+    dut_replays = tx_replay_flits;
+    cycles(window);
+    far_share = (to_far.delivered - far_start) / (window * LANES / 8.0);
+    dut_share = (to_dut.delivered - dut_start) / (window * LANES / 8.0);
+    share = (far_share < dut_share) ? far_share : dut_share;
+    note($sformatf("DATA flits per cycle over LANES/8: %0.4f toward the far end, %0.4f toward the DUT", far_share,
+                   dut_share));
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE throughput_share %0.4f", share);
+    if (share < 0.99) fail($sformatf("sustained workload at LANES %0d: %0.4f of LANES/8 DATA flits per cycle, goal 0.99",
+                                     LANES, share));
+    if (far.replays_sent != far_replays || tx_replay_flits != dut_replays) fail("REPLAY flits in the sustained workload");
+    traffic_stop();
+    wait_delivered(8000, "sustained drain");
+  endtask
+
   // COVERAGE RUNS END
 
   // MAIN SEQUENCE
@@ -4136,6 +4525,7 @@ module ogma_bench_env #(
     pattern_index_to_dut = 0;
     session_sent_to_far = 0;
     link_in_credits = 0;
+    link_in_loop = 1;
     out_outstanding = 0;
     out_owed = 0;
     delivered_to_dut = 0;
@@ -4171,6 +4561,8 @@ module ogma_bench_env #(
     mark_watch = 0;
     mark_watch_controls = 0;
     control_log_on = 0;
+    nak_base_watch = 0;
+    nak_base_checks = 0;
     for (int i = 0; i < LANES; i++) begin
       loss_state[i] = LOSS_UNKNOWN;
       loss_epoch[i] = 0;
@@ -4178,6 +4570,7 @@ module ogma_bench_env #(
       loss_assembler[i] = new();
       loss_lane_reset(i);
       rx_lane_disturbed[i] = 0.0;
+      rx_control_time[i] = -1.0;
       lane_reset_hold[i] = 1;
       far_lane_hold[i] = 0;
       far_lane_following[i] = 0;
@@ -4214,6 +4607,8 @@ module ogma_bench_env #(
     functional_clocks_run = 1;
     scan_clock_run = 0;
     test_mode_bit = 0;
+    scan_enable_bit = 0;
+    scan_in_bits = '0;
     for (int i = 0; i < LANES; i++) begin
       script_start[i] = 0;
       script_running[i] = 0;
@@ -4289,7 +4684,10 @@ module ogma_bench_env #(
       "apb": run_apb();
       "lanes6": run_lanes6();
       "corners": run_corners();
-      "testmode": check_test_mode();
+      "testmode": begin
+        check_test_mode();
+        shift_after_traffic();
+      end
       "lostlast": run_lost_last();
       "oldsession": run_old_session();
       "lateblock": run_late_block();
@@ -4297,6 +4695,8 @@ module ogma_bench_env #(
       "windowtop": run_window_top();
       "skipmarks": run_skip_marks();
       "lostrange": run_lost_range();
+      "ackstep": run_ack_step();
+      "sustained": run_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
