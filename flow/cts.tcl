@@ -300,7 +300,7 @@ foreach inst [$block getInsts] {
 # the 15,700 cells that it put in on the first layout of this netlist overflowed the upper tier's channels at
 # global route. The route stage and the routed ECO pad what is left, on routed wires.
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 7
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 7 -warn_on_max_buffer_count
 
 # SCAN ENABLE TREE, SECOND PASS
 # Setup repair rebuilt parts of the scan enable tree with small inverters (one INVx1 drove 12 SE pins at 0.6 ns
