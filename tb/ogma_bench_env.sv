@@ -725,7 +725,7 @@ module ogma_bench_env #(
     int numbered;
     bit sent;
     bit next_on_lane;
-    if (c.nak_map == 0 || far_held || c.session == 0 || c.session != far.session) return;
+    if (c.nak_map == 0 || far_held || !far_session_control(c)) return;
     if ((first_time - windows_cleared_time) / core_period < 300.0) return;
     drain = seq_add(c.cum_ack, 1);
     numbered = seq_diff(far.tx_next, drain);
@@ -4116,7 +4116,7 @@ module ogma_bench_env #(
     #(delay);
     core_reset_hold = 1;
     session_sent_to_far = 0;
-    dut_session_seen = 0;
+    dut_pair_seen = 0;
     to_far.mark_all_droppable();
     for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
     repeat (length_cycles) @(posedge core_clk);
@@ -4199,7 +4199,8 @@ module ogma_bench_env #(
     c.nak_base = nak_base;
     c.nak_map = nak_map;
     c.lane_open = far.lane_open_vector();
-    c.session = far.session;
+    c.incarnation = far.incarnation;
+    c.echo = far.peer_incarnation;
     c.drain_missing = !far.received[far.drain];
     return make_flit(TYPE_CONTROL, 12'd0, control_pack(c));
   endfunction
