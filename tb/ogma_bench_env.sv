@@ -1981,7 +1981,7 @@ module ogma_bench_env #(
     far_start = to_far.delivered;
     traffic(1, 1, 1000000);
     cycles(run_cycles);
-    if (to_far.delivered - far_start < run_cycles / 2) begin
+    if (to_far.delivered - far_start < run_cycles * LANES / 16) begin
       fail($sformatf("setup: the far end delivered %0d flits in %0d cycles", to_far.delivered - far_start, run_cycles));
     end
     init_burst_known = 0;
