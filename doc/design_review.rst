@@ -194,10 +194,10 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        after the old flits have arrived, and at most 7 core resets of one end may pass unheard.
      - message model: runs messages_incarnation to messages_power_up_two and messages_incarnation_burst (the reset
        sequence at the pins) pass, and messages_reset_specified and messages_burst_sessions fail with the session
-       rules; testbench run oldsession (``make review-cases``, outside the sign-off bench): the core reset with flit
-       0 in flight on a lane of 64 cycles' skew, while the far end's lane 0 is unconfirmed and its receive lanes
-       are held in reset across the block's reset. With the session rules the far end acknowledged a number that
-       the block had not sent, one flit was lost and 399 were not delivered.
+       rules; sign-off bench runs missedinit (the reset sequence at the pins, a receive lane held in reset while
+       every INIT of the block after its core reset arrives bad) and oldsession (flit 0 in flight on a lane of 64
+       cycles' skew while the far end's lane 0 is unconfirmed). With the session rules missedinit hung the link at
+       LANES 8 with 2,064 flits undelivered each way, and oldsession lost one flit. Both pass with the handshake.
    * - M3
      - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
        CONTROL build but not named until the drain leaves its block.
@@ -208,7 +208,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - cycle model (run cycle_nak passes, the index marks fail in run cycle_block_index); testbench run lateblock
        (``make review-cases``, outside the sign-off bench): with the drain held at number 104, number 2144 of the
        same block index is corrupted. The first NAK after it names block 2112 with 2144, and the flit is replayed
-       132 cycles after its bad copy, against 2,778 before. Passes.
+       132 cycles after its bad copy, against 2,778 before. Passes. Sign-off bench run windowtop: with the drain
+       held at 1982, DATA 4029 arrives bad and is named by a CONTROL within the NAK turnaround.
 
 Core clock trunk
 ----------------
