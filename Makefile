@@ -99,11 +99,12 @@ throughput:
 	echo "throughput: $$misses of $$runs runs fail"; \
 	[ $$misses -eq 0 ]
 
-# Design review cases, outside the sign-off bench. The target fails while any of them fails.
+# Runs outside the sign-off bench, which takes at most 12: the design review cases and the ACK_STEP 1 run. The
+# target fails while any of them fails.
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
-REVIEW_RUNS := lostlast lateblock
+REVIEW_RUNS := lostlast lateblock oldsession ackstep
 
 .PHONY: review-cases
 review-cases:

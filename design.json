@@ -158,11 +158,9 @@
       "+test=corners",
       "+test=testmode",
       "+test=missedinit",
-      "+test=oldsession",
       "+test=windowtop",
       "+test=skipmarks",
-      "+test=lostrange",
-      "+test=ackstep"
+      "+test=lostrange"
     ],
     "timescale": "1ns/1ps"
   },

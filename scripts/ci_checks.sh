@@ -51,7 +51,8 @@ group() {
 rm -f build/ci/*.status
 
 # RTL, BENCH AND MODELS OF THE CELLS
-group function "make lint" "make function" "make mutants" "make eq-mutants" "make eq-mutants-bad" "make lanes6"
+group function "make lint" "make function" "make mutants" "make eq-mutants" "make eq-mutants-bad" "make lanes6" \
+  "make review-cases"
 group simulation "make xcheck-rtl" "make xcheck-bad" "make check-latency-bad" "make check-vt-share-bad" \
   "make gray-report-bad" "make latency-report-bad" "make hold-cells-bad"
 
