@@ -194,10 +194,11 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        after the old flits have arrived, and at most 7 core resets of one end may pass unheard.
      - message model: runs messages_incarnation to messages_power_up_two and messages_incarnation_burst (the reset
        sequence at the pins) pass, and messages_reset_specified and messages_burst_sessions fail with the session
-       rules; sign-off bench runs missedinit (the reset sequence at the pins, a receive lane held in reset while
-       every INIT of the block after its core reset arrives bad) and oldsession (flit 0 in flight on a lane of 64
-       cycles' skew while the far end's lane 0 is unconfirmed). With the session rules missedinit hung the link at
-       LANES 8 with 2,064 flits undelivered each way, and oldsession lost one flit. Both pass with the handshake.
+       rules; sign-off bench run missedinit (the reset sequence at the pins, a receive lane held in reset while
+       every INIT of the block after its core reset arrives bad) and run oldsession in ``make review-cases`` (flit
+       0 in flight on a lane of 64 cycles' skew while the far end's lane 0 is unconfirmed). With the session rules
+       missedinit hung the link at LANES 8 with 2,064 flits undelivered each way, and oldsession lost one flit.
+       Both pass with the handshake.
    * - M3
      - A NAK for a number near the top of the window that shares the drain block's index is cleared by the next
        CONTROL build but not named until the drain leaves its block.
