@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[14].payload[108]$_DFF_P_/CLK} ;# 373.7, 290.7, 247.5
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[5].data[16]$_DFF_P_/CLK} ;# 205.9, 159.3, 135.4
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[3].data[30]$_DFF_P_/CLK} ;# 198.0, 152.5, 128.5
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[6].data[0]$_DFF_P_/CLK} ;# 203.4, 156.8, 131.9
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[7].data[4]$_DFF_P_/CLK} ;# 244.4, 190.2, 161.6
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[17]$_DFF_P_/CLK} ;# 221.9, 169.4, 142.0
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[3]$_DFF_P_/CLK} ;# 215.7, 165.9, 139.9
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[4].data[2]$_DFF_P_/CLK} ;# 202.6, 155.1, 130.0
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[6].data[27]$_DFF_P_/CLK} ;# 221.4, 171.3, 145.2
-set mean_arrival_pin(pclk) {u_csr_apb.prdata[15]$_DFFE_PP_/CLK} ;# 112.6, 85.3, 71.4
+set mean_arrival_pin(core_clk) {g_lane[3].u_rx_lane.g_payload_word[4].data[27]$_DFF_P_/CLK} ;# 360.2, 280.4, 238.8
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[2].data[19]$_DFF_P_/CLK} ;# 187.8, 144.0, 121.4
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[7].data[11]$_DFF_P_/CLK} ;# 209.1, 159.9, 134.2
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[2]$_DFF_P_/CLK} ;# 216.3, 166.1, 139.9
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[0].data[14]$_DFF_P_/CLK} ;# 266.0, 205.3, 173.6
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[15]$_DFF_P_/CLK} ;# 213.2, 165.2, 140.3
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[1].data[1]$_DFF_P_/CLK} ;# 224.4, 173.5, 147.0
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[3].data[11]$_DFF_P_/CLK} ;# 223.9, 172.0, 144.7
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[6]$_DFF_P_/CLK} ;# 250.4, 194.8, 166.0
+set mean_arrival_pin(pclk) {u_csr_apb.u_pclk_reset_sync.stage1$_DFF_PN0_/CLK} ;# 106.8, 80.8, 67.3
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
@@ -48,6 +48,7 @@ set_timing_derate -late 1.05 -net_delay
 foreach macro {fakeram_256x128 fakeram7_256x256} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 

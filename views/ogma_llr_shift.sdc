@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports {core_clk pclk rx_clk[*]}]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(scan_clk) {u_tx_striper.g_entry[7].payload[29]$_DFF_P_/CLK} ;# 449.0, 342.8, 286.1
+set mean_arrival_pin(scan_clk) {u_tx_striper.g_lane[3].u_tx_lane.flit_payload[198]$_DFF_P_/CLK} ;# 445.9, 341.8, 285.8
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
@@ -34,6 +34,7 @@ set_timing_derate -late 1.05 -net_delay
 foreach macro {fakeram_256x128 fakeram7_256x256} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
