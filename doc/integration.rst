@@ -8,8 +8,10 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008, the layout of the present RTL, unless another run is named. The block is not
-signed off yet. The misses that are still open are listed at the end.
+Every figure below comes from run 008 unless another run is named. Run 010 is the layout of the present RTL, whose
+changes (the incarnation handshake, NAK marks, the APB read hold, the transmit CONTROL rounds) change no port and no
+port constraint; the figures of these notes have not been measured on it again unless run 010 is named. The
+block is not signed off yet. The misses that are still open are listed at the end.
 
 
 Clocks
@@ -432,15 +434,13 @@ Open items
 
 Every item below stands in sign-off's pending list with its figure.
 
-- ``core_clk`` tree: insertion 461.6 ps at SS against 380 ps, and skew 155.3 ps at SS and 67.6 ps at FF with the
-  SRAM clock pins against 60 ps (own clock check, run 009).
-- Hold in shift mode at FF: -0.8 ps on one APB crossing into ``core_clk`` (run 009, sign-off's slack check). Run
-  008's two shift-mode misses are met in run 009, and its static drop now passes (1.70% on VDD, 1.77% on VSS).
+- ``core_clk`` tree: insertion 485.5 ps at SS against 380 ps, and skew 146.0 ps at SS and 92.7 ps at FF with the
+  SRAM clock pins against 60 ps (own clock check, run 010).
 - Clock-pin slew at TT: 70.6 ps on 11 of 32,389 register clock pins against 60 ps in run 007. Sign-off's clocks
-  check has not judged it on runs 008 and 009.
-- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.3 to 21.3 ps
-  worse than flat timing on run 009, against 5 ps allowed (own view check, see Checks of the views).
+  check has not judged it on runs 008 to 010.
+- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 14.0 to 20.4 ps
+  worse than flat timing on run 010, against 5 ps allowed (own view check, see Checks of the views).
 
-Not yet run on run 009's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's clocks
-check. The whole run of make signoff on run 008's layout passed corners before the memory limit stopped it.
-Sign-off's DRC drew 227 of the die's 1,134 windows.
+Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's shift-mode
+timing, drc, routing, ir and clocks checks, which had not ended when the run was recorded. Run 009's shift-mode miss
+at FF on an APB crossing reads +7.9 ps on run 010 in the project's flat timing. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.

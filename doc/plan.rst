@@ -1345,7 +1345,8 @@ as an estimate stands until its run is made.
    * - DATA flits per cycle x 8 / ``LANES``
      - at least 0.99
      - 0.9937 to 0.9951 (Throughput)
-     - 0.9926 at worst over ``LANES`` 4 to 8 and 0.9948 on the sign-off bench at 8 (Throughput, commit 429438f)
+     - 0.9938 at worst over ``LANES`` 4 to 8 (``make throughput``, seeds 1 to 3) and 0.9938 on the sign-off bench
+       at 8 (run 010)
    * - NAK turnaround
      - 14 cycles
      - 11 cycles

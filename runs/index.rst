@@ -104,6 +104,15 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0
      - 20,777
+   * - `010 <010_defect_fixes_through_the_flow.rst>`_
+     - RTL 793e548, flow b43ee2f
+     - GDS and views; sign-off in groups
+     - +17.2 (sign-off report, func SS)
+     - 0
+     - +3.8 (sign-off report, func FF); shift mode not judged
+     - 0
+     - 0 (router); sign-off drc not finished
+     - 22,742
 
 Hold cells by class
 -------------------
@@ -134,3 +143,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 1,824
      - 2,945
      - 1,659
+   * - 010
+     - 20,528
+     - 7,004 (reorder bank 2: 1,794)
+     - 2,346
+     - 7,022
+     - 4,156 (3,646 ending in the transmit striper)
