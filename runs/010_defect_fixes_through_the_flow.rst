@@ -97,7 +97,9 @@ A whole ``make signoff`` did not fit in the session, since the flow had to be la
       func SS  setup +0.0172 ns   hold +0.0237 ns   max slew 0.285 ns of 0.320
       func FF  setup +0.1552 ns   hold +0.0038 ns
 
-  Shift mode had not been judged. The routed ECO's timer met every shift-mode end at SS and FF with 6 ps in hand,
+      shift SS setup +0.2248 ns  hold +0.0154 ns
+
+  Shift mode at FF had not been judged. The routed ECO's timer met every shift-mode end at SS and FF with 6 ps in hand,
   and the project's flat timing on sign-off's FF extraction reads run 009's one miss (``u_csr_apb.hold_write`` to
   ``access_write``) at +7.9 ps, so its pending row is removed.
 - Own checks: floorplan (die and area held, utilization 64.8% placed), scan chains (32,906 flops in 25 chains),
