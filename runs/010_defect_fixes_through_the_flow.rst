@@ -102,6 +102,13 @@ A whole ``make signoff`` did not fit in the session, since the flow had to be la
   Shift mode at FF had not been judged. The routed ECO's timer met every shift-mode end at SS and FF with 6 ps in hand,
   and the project's flat timing on sign-off's FF extraction reads run 009's one miss (``u_csr_apb.hold_write`` to
   ``access_write``) at +7.9 ps, so its pending row is removed.
+- electrical: 12 of 13 items. It fails one::
+
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+  The first stage of the pclk synchronizer of the core reset (``u_csr_apb.u_core_reset_in_pclk.stage1``) sits on
+  the port net beside ``load_slew34221``, a buffer that the placement stage's repair put on that net. Run 009 passed
+  the item. The row is in pending; the flow has not been changed for it.
 - Own checks: floorplan (die and area held, utilization 64.8% placed), scan chains (32,906 flops in 25 chains),
   SLVT 12.54%, Gray buses (at most 259.3 ps and 65.2 ps spread), hold cells (below) and every rx_clk and pclk tree
   pass. core_clk misses as before: insertion 485.5 ps and skew 146.0 ps at SS, 330.2 ps and 92.7 ps at FF (run
