@@ -441,6 +441,9 @@ Every item below stands in sign-off's pending list with its figure.
 - Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 14.0 to 20.4 ps
   worse than flat timing on run 010, against 5 ps allowed (own view check, see Checks of the views).
 
-Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's shift-mode
-timing, drc, routing, ir and clocks checks, which had not ended when the run was recorded. Run 009's shift-mode miss
-at FF on an APB crossing reads +7.9 ps on run 010 in the project's flat timing. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.
+- Port buffer of ``core_rst_n``: the first stage of its pclk synchronizer sits on the port net beside a repair
+  buffer (run 010, sign-off's electrical check).
+
+Run 010 meets setup and hold in both modes at SS and FF (sign-off's slack check, worst hold +0.8 ps in shift mode
+at FF). Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's drc,
+routing and clocks checks, which had not ended when the run was recorded. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.

@@ -91,17 +91,24 @@ A whole ``make signoff`` did not fit in the session, since the flow had to be la
   cycles, replay start 13, late NAK at the picker replayed in 20 cycles, window top named in 11.
 - lvs (7 of 7, 603 s), grid (7 of 7), placement (4 of 4), macros (11 of 11), power (12 of 12) and ir (2 of 2,
   VDD 1.73%, VSS 1.83%; run 009: 1.70% and 1.77%): pass.
-- parasitics and slack: the slack check times one mode and corner after another, and when this record was written
-  it had finished functional mode only. Its reports read::
+- parasitics (3 of 3) and slack: the slack check passed 42 of 43 items, and its one miss was the pending row of
+  run 009's shift-mode hold end, which it no longer finds failing (the row is removed)::
 
-      func SS  setup +0.0172 ns   hold +0.0237 ns   max slew 0.285 ns of 0.320
-      func FF  setup +0.1552 ns   hold +0.0038 ns
+      fail pending/hold/shift/FF: nothing fails under the pending row ogma_llr:slack:hold/shift/FF: remove the row
+      figures: period_ns=0.66667 setup_slack_ns=0.017216 hold_slack_ns=0.000791
 
-      shift SS setup +0.2248 ns  hold +0.0154 ns
+  Its reports by mode and corner:
 
-  Shift mode at FF had not been judged. The routed ECO's timer met every shift-mode end at SS and FF with 6 ps in hand,
-  and the project's flat timing on sign-off's FF extraction reads run 009's one miss (``u_csr_apb.hold_write`` to
-  ``access_write``) at +7.9 ps, so its pending row is removed.
+  ===========  ============  ============
+  mode/corner  setup (ns)    hold (ns)
+  ===========  ============  ============
+  func SS      +0.0172       +0.0237
+  func FF      +0.1552       +0.0038
+  shift SS     +0.2248       +0.0154
+  shift FF     +0.4073       +0.0008
+  ===========  ============  ============
+
+  The worst slew at SS is 0.285 ns against 0.320.
 - electrical: 12 of 13 items. It fails one::
 
       fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n

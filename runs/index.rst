@@ -107,9 +107,9 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
    * - `010 <010_defect_fixes_through_the_flow.rst>`_
      - RTL 793e548, flow b43ee2f
      - GDS and views; sign-off in groups
-     - +17.2 (sign-off report, func SS)
+     - +17.2 (sign-off, SS)
      - 0
-     - +3.8 (sign-off report, func FF); shift mode not judged
+     - +0.8 (sign-off, shift FF)
      - 0
      - 0 (router); sign-off drc not finished
      - 22,742
