@@ -85,7 +85,7 @@ Sign-off
 --------
 
 Sign-off ran on run 010 in ``--only`` groups at the run's commit, with ``build/`` in ``/var/cache/ogma-merge``.
-A whole ``make signoff`` did not fit in the session, since the flow had to be laid out twice.
+A whole ``make signoff`` was not run on it, since the flow had to be laid out twice first.
 
 - design (14 of 14) and bench (25 of 25, twelve runs): pass. Workload 0.9938 of ``LANES``/8, NAK turnaround 11
   cycles, replay start 13, late NAK at the picker replayed in 20 cycles, window top named in 11.
@@ -145,7 +145,7 @@ What was not run
 ----------------
 
 - sign-off's drc (stopped after 75 of 227 windows to free memory for the timing checks), routing, clocks,
-  electrical, corners, sdc, constrained, exceptions, rebuilt, equiv, size, structure, crossings, rtl, coverage,
+  corners, sdc, constrained, exceptions, rebuilt, equiv, size, structure, crossings, rtl, coverage,
   mutants and gatesim were not run or had not ended on run 010 when it was recorded; ``make signoff`` has not run.
 - The own routing rule check was stopped by the memory limit while four sign-off groups ran beside it; CI runs it.
 - A later rewrite of the transmit striper's CONTROL grant (a one-hot turn register in place of the rounds'
