@@ -445,5 +445,5 @@ Every item below stands in sign-off's pending list with its figure.
   buffer (run 010, sign-off's electrical check).
 
 Run 010 meets setup and hold in both modes at SS and FF (sign-off's slack check, worst hold +0.8 ps in shift mode
-at FF). Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's drc,
-routing and clocks checks, which had not ended when the run was recorded. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.
+at FF). Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's drc
+and clocks checks, which had not ended when the run was recorded. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.

@@ -89,8 +89,9 @@ A whole ``make signoff`` was not run on it, since the flow had to be laid out tw
 
 - design (14 of 14) and bench (25 of 25, twelve runs): pass. Workload 0.9938 of ``LANES``/8, NAK turnaround 11
   cycles, replay start 13, late NAK at the picker replayed in 20 cycles, window top named in 11.
-- lvs (7 of 7, 603 s), grid (7 of 7), placement (4 of 4), macros (11 of 11), power (12 of 12) and ir (2 of 2,
-  VDD 1.73%, VSS 1.83%; run 009: 1.70% and 1.77%): pass.
+- lvs (7 of 7, 603 s), routing (6 of 6, 4,927 s), grid (7 of 7), placement (4 of 4), macros (11 of 11), power
+  (12 of 12, 305.6 mW) and ir (2 of 2, VDD 1.73%, VSS 1.83%; run 009: 1.70% and 1.77%): pass. Sign-off's cell
+  area is 22,406 um2.
 - parasitics (3 of 3) and slack: the slack check passed 42 of 43 items, and its one miss was the pending row of
   run 009's shift-mode hold end, which it no longer finds failing (the row is removed)::
 
@@ -144,7 +145,7 @@ LANES    run 010              RTL of run 009
 What was not run
 ----------------
 
-- sign-off's drc (stopped after 75 of 227 windows to free memory for the timing checks), routing, clocks,
+- sign-off's drc (stopped after 75 of 227 windows to free memory for the timing checks), clocks,
   corners, sdc, constrained, exceptions, rebuilt, equiv, size, structure, crossings, rtl, coverage,
   mutants and gatesim were not run or had not ended on run 010 when it was recorded; ``make signoff`` has not run.
 - The own routing rule check was stopped by the memory limit while four sign-off groups ran beside it; CI runs it.

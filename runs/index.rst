@@ -111,8 +111,8 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - +0.8 (sign-off, shift FF)
      - 0
-     - 0 (router); sign-off drc not finished
-     - 22,742
+     - 0 (router and sign-off's routing check); sign-off drc not finished
+     - 22,406
 
 Hold cells by class
 -------------------
