@@ -328,6 +328,8 @@ set_dont_touch [get_nets $scan_enable_nets]
 set_dont_touch [get_cells $scan_enable_cells]
 puts "cts: scan enable tree of [llength $scan_enable_cells] buffers and inverters, [llength $scan_enable_nets] nets"
 set hold_seconds [expr {[clock seconds] - $start}]
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers "cts"
 write_db $pnr_dir/cts.odb
 
 set rx_input_registers {}

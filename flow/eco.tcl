@@ -212,6 +212,8 @@ puts "eco $mode: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cel
 puts "eco $mode: [expr {[clock seconds] - $start}] s"
 
 # Extraction drops the router's patches, so the database is written first.
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers "eco $mode"
 write_db $pnr_dir/$output.odb
 extract_parasitics -for_timing -ext_model_file $rules_file
 report_corner_slacks "eco $mode: after"

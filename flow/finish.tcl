@@ -32,6 +32,8 @@ puts "finish: routing checks [expr {[clock seconds] - $start}] s"
 
 # FINAL VIEWS
 # The netlist for the equivalence check leaves out fillers and taps, which have no function.
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers "finish"
 write_db $pnr_dir/final.odb
 write_def $pnr_dir/final.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $pnr_dir/final.v

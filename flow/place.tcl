@@ -71,9 +71,12 @@ foreach entry $mouths {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # PORT BUFFERS
-# Every data port meets one buffer next to its pin. Clock ports get theirs with the clock tree, and the held
-# inputs (scan_en, test_mode) theirs with the scan enable tree.
+# Every data port meets one buffer next to its pin, and keeps it through every later repair (port_buffers.tcl).
+# Clock ports get theirs with the clock tree, and the held inputs (scan_en, test_mode) theirs with the scan
+# enable tree.
 buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers
 
 # REPAIR AND LEGALIZATION
 # The scan enable is held by case analysis in functional mode, so its net is buffered only on request.
@@ -99,5 +102,6 @@ puts "place: global placement $global_seconds s, placement with repair $place_se
 
 global_route -allow_congestion -verbose -congestion_report_file $pnr_dir/place_congestion.rpt
 
+check_port_buffers place
 write_db $pnr_dir/place.odb
 write_def $pnr_dir/place.def

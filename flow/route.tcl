@@ -62,6 +62,8 @@ if {$markers > 0 && $markers < 1000} {
   puts "route: $markers violations after mending"
 }
 set detail_seconds [expr {[clock seconds] - $start}]
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers "route"
 write_db $pnr_dir/route.odb
 
 # ANTENNAS
