@@ -39,7 +39,7 @@ $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/scan_swap.odb: $(STAMP_DIR)/scan_swap.sha $(PNR_DIR)/pdn.odb
 	$(PNR_TOOL) flow/scan_swap.tcl > $(PNR_DIR)/scan_swap.log 2>&1 || { tail -20 $(PNR_DIR)/scan_swap.log; exit 1; }
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $(PNR_SETTINGS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl tools/pnr_hooks.tcl $(PNR_SETTINGS)))
 $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sha $(PNR_DIR)/scan_swap.odb
 	$(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/place.log 2>&1 || { tail -20 $(PNR_DIR)/place.log; exit 1; }
 
@@ -81,7 +81,7 @@ eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 gds: $(PNR_DIR)/final.gds
 
-$(eval $(call content_stamp,cts,flow/cts.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC)))
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sha $(PNR_DIR)/place.odb
 	$(call stage_time,cts) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
 
@@ -95,12 +95,12 @@ $(PNR_DIR)/grid_ends.odb: $(STAMP_DIR)/grid_ends.sha $(PNR_DIR)/cts_scan.odb
 	  || { tail -20 $(PNR_DIR)/grid_ends.log; exit 1; }
 
 # About 15 minutes at 8 threads, most of it in detailed routing
-$(eval $(call content_stamp,route,flow/route.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
 $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/grid_ends.odb
 	$(call stage_time,route) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
 
 # ECO on the routed design: shift mode first, then functional mode
-$(eval $(call content_stamp,eco,flow/eco.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
 $(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/route.odb
 	ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
 	  > $(PNR_DIR)/eco_shift.log 2>&1 || { tail -20 $(PNR_DIR)/eco_shift.log; exit 1; }
@@ -109,7 +109,7 @@ $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/eco_shift.odb
 	ECO_MODE=func ECO_INPUT=eco_shift ECO_OUTPUT=eco $(call stage_time,eco) $(PNR_TOOL) flow/eco.tcl \
 	  > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }
 
-$(eval $(call content_stamp,finish,flow/finish.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/port_buffers.tcl $(PNR_CORNERS) $(PNR_SETTINGS)))
 $(PNR_DIR)/final.def: $(STAMP_DIR)/finish.sha $(PNR_DIR)/eco.odb
 	$(call stage_time,finish) $(PNR_TOOL) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }
 
