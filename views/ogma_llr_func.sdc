@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {g_lane[3].u_rx_lane.g_payload_word[4].data[27]$_DFF_P_/CLK} ;# 360.2, 280.4, 238.8
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[2].data[19]$_DFF_P_/CLK} ;# 187.8, 144.0, 121.4
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[7].data[11]$_DFF_P_/CLK} ;# 209.1, 159.9, 134.2
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[2]$_DFF_P_/CLK} ;# 216.3, 166.1, 139.9
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[0].data[14]$_DFF_P_/CLK} ;# 266.0, 205.3, 173.6
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[15]$_DFF_P_/CLK} ;# 213.2, 165.2, 140.3
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[1].data[1]$_DFF_P_/CLK} ;# 224.4, 173.5, 147.0
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[3].data[11]$_DFF_P_/CLK} ;# 223.9, 172.0, 144.7
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[6]$_DFF_P_/CLK} ;# 250.4, 194.8, 166.0
-set mean_arrival_pin(pclk) {u_csr_apb.u_pclk_reset_sync.stage1$_DFF_PN0_/CLK} ;# 106.8, 80.8, 67.3
+set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[3].payload[167]$_DFF_P_/CLK} ;# 373.8, 292.4, 250.3
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[6].data[25]$_DFF_P_/CLK} ;# 191.0, 146.6, 123.7
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[0].data[14]$_DFF_P_/CLK} ;# 203.7, 156.5, 131.8
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[6].data[30]$_DFF_P_/CLK} ;# 208.9, 160.3, 135.1
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[31]$_DFF_P_/CLK} ;# 264.7, 206.7, 176.5
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[1].data[16]$_DFF_P_/CLK} ;# 212.4, 164.4, 139.5
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[4].data[7]$_DFF_P_/CLK} ;# 223.4, 171.2, 144.3
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[3].data[27]$_DFF_P_/CLK} ;# 228.1, 174.7, 146.4
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[5].data[18]$_DFF_P_/CLK} ;# 231.9, 179.2, 152.1
+set mean_arrival_pin(pclk) {u_csr_apb.u_core_reset_in_pclk.stage2$_DFF_P_/CLK} ;# 106.8, 80.8, 67.3
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
