@@ -433,7 +433,7 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - ignored
      - unaffected
      - unaffected
-     - counted from the first cycle after the reset
+     - counted from the first ``link_in_credit`` pulse on; a pulse sampled earlier is lost
    * - ``rx_data`` of lane ``i``
      - ignored, the lane's buffer held empty
      - ignored, lane ``i`` in HUNT
