@@ -3010,9 +3010,11 @@ module ogma_bench_env #(
     budget_to_dut = -1;
   endtask
 
-  // CONTROL flits on every lane at once, lane 6 two cycles late so that it waits behind the others, each
-  // NAKing one number of its own
-  task automatic controls_on_every_lane(input bit [11:0] base, ref int naked [RING]);
+  // CONTROL flits on every lane at once, one lane two cycles late so that it waits behind the others, each
+  // NAKing one number of its own. The lowest lane of the first cycle is served at once and every other lane
+  // from its held flit, so lane 0 is checked as a held flit only when it is the late one.
+  task automatic controls_on_every_lane(input bit [11:0] base, input int late_lane, input int first_offset,
+                                        ref int naked [RING]);
     int waited;
     int queued;
     int latest;
@@ -3027,13 +3029,13 @@ module ogma_bench_env #(
     latest = 0;
     for (int i = 0; i < LANES; i++) begin
       if (skew_to_dut[i] > latest) latest = skew_to_dut[i];
-      number[i] = seq_add(base, 400 + 9 * i);
+      number[i] = seq_add(base, first_offset + 9 * i);
       naked[number[i]]++;
     end
     // lane by lane, each delayed so that all arrive together
     for (int step = 0; step <= latest + 2; step++) begin
       for (int i = 0; i < LANES; i++) begin
-        if (step == latest - skew_to_dut[i] + ((i == 6) ? 2 : 0)) begin
+        if (step == latest - skew_to_dut[i] + ((i == late_lane) ? 2 : 0)) begin
           control_t c;
           c.cum_ack = seq_add(far.drain, -1);
           c.highest = far.highest;
@@ -3170,9 +3172,10 @@ module ogma_bench_env #(
     reg_read(REG_TX_POINTERS, value);
     if (seq_diff(value[11:0], value[27:16]) != WINDOW) fail($sformatf("TX_POINTERS %h with the send window full", value));
 
-    // one NAK on each lane in the same cycle
+    // one NAK on each lane in the same cycle, twice
     traffic_to_dut = 0;
-    controls_on_every_lane(value[27:16], naked);
+    controls_on_every_lane(value[27:16], 6, 400, naked);
+    controls_on_every_lane(value[27:16], 0, 500, naked);
     stall_watch = 0;
     note($sformatf("far end's credit stall: %0d CONTROL flits from the far end, %0d with bit 112 set", stall_controls,
                    stall_drain_missing));
