@@ -3987,6 +3987,73 @@ module ogma_bench_env #(
     wait_delivered(6000, "after INIT flits to ignore");
   endtask
 
+  // A stale INIT judged against the incarnation that the DUT records in the cycle before. Each trial stands for
+  // a far-end reset that the DUT hears first: an INIT of the next incarnation on one lane, and a stale INIT, 8
+  // ahead of that, on another lane. The new INIT leaves at its lane's first edge after a core edge and the
+  // stale one at its lane's first edge after the next core edge, so the skews being equal, the stale one
+  // reaches the link control one cycle after the new one. Only the new INIT's lane may open. Every lane takes
+  // the stale INIT once, and the far end then makes as many resets in one to take up the session again.
+  task automatic corner_stale_after_record();
+    bit [3:0] x;
+    bit [3:0] echo;
+    bit [31:0] status;
+    bit [31:0] pointers;
+    int far_control_period;
+    int new_lane;
+    int stale_lane;
+    int waited;
+    note("INIT flits of a new incarnation, each followed one cycle later by a stale INIT on another lane");
+
+    // Both windows acknowledged first: each new record empties the DUT's, while the far end keeps its own
+    // until its reset and must have nothing left to replay.
+    far_control_period = far.control_period;
+    far.control_period = 65535;
+    far.control_request = 1;
+    waited = 0;
+    do begin
+      cycles(20);
+      waited += 20;
+      reg_read(REG_TX_POINTERS, pointers);
+    end while ((far.outstanding() > 0 || pointers[11:0] != pointers[27:16]) && waited < 2000);
+    if (waited >= 2000) begin
+      fail($sformatf("stale INIT at a new record: windows not acknowledged (TX_POINTERS %h, %0d outstanding at the far end)",
+                     pointers, far.outstanding()));
+    end
+
+    x = far.incarnation;
+    echo = far.peer_incarnation;
+    for (int k = 1; k <= LANES; k++) begin
+      stale_lane = k % LANES;
+      new_lane = (stale_lane + 1 + setup_rng.below(LANES - 1)) % LANES;
+      waited = 0;
+      while ((far.control_request || far.current_position[new_lane] != 0 || far.current_position[stale_lane] != 0) &&
+             waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      @(posedge core_clk);
+      far.data_hold[new_lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(4'(x + k), echo, 1)));
+      wait (!rx_clk[new_lane]);
+      wait (rx_clk[new_lane]);
+      @(posedge core_clk);
+      far.data_hold[stale_lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(4'(x + k + 8), echo, 1)));
+      cycles(60);
+      reg_read(REG_LINK_STATUS, status);
+      if (status[15:8] != 8'(1 << new_lane) || status[27:24] != 4'(x + k)) begin
+        fail($sformatf("LINK_STATUS %h after INIT %0d on lane %0d and stale INIT %0d on lane %0d a cycle later; only lane %0d may open with record %0d",
+                       status, 4'(x + k), new_lane, 4'(x + k + 8), stale_lane, new_lane, 4'(x + k)));
+      end
+    end
+
+    far_reset(64, SKIP_WORD, LANES);
+    far.control_period = far_control_period;
+    wait_link_up(6000, "far end at the DUT's record after stale INIT flits");
+    traffic(1, 1, 1000000);
+    expect_progress(300, "after stale INIT flits at a new record");
+    traffic_stop();
+    wait_delivered(6000, "after stale INIT flits at a new record");
+  endtask
+
   // Both incarnations wrap. The far end steps to 15 by seven unheard resets at a time, the most that the DUT
   // must take as new, and is reset once more with 200 flits unacknowledged at the DUT, which must take 0 as the
   // next incarnation, empty its windows and count the 200 in INIT_DROPS. The DUT's core is then reset until its
@@ -4110,6 +4177,7 @@ module ogma_bench_env #(
     pick_skews(0, 0);
     cycles(200);
     corner_stale_inits();
+    corner_stale_after_record();
     corner_wraps();
     corner_timers();
   endtask
