@@ -8,9 +8,10 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 010 is the layout of the present RTL, whose
-changes (the incarnation handshake, NAK marks, the APB read hold, the transmit CONTROL rounds) change no port and no
-port constraint; the figures of these notes have not been measured on it again unless run 010 is named. The
+Every figure below comes from run 008 unless another run is named. Run 011 is the layout of the present RTL, whose
+changes since run 008 (the incarnation handshake, NAK marks, the APB read hold, the transmit CONTROL rounds)
+change no port and no port constraint; the figures of these notes have not been measured on it again unless run
+010 or 011 is named. The
 block is not signed off yet. The misses that are still open are listed at the end.
 
 
@@ -434,16 +435,16 @@ Open items
 
 Every item below stands in sign-off's pending list with its figure.
 
-- ``core_clk`` tree: insertion 485.5 ps at SS against 380 ps, and skew 146.0 ps at SS and 92.7 ps at FF with the
-  SRAM clock pins against 60 ps (own clock check, run 010).
-- Clock-pin slew at TT: 70.6 ps on 11 of 32,389 register clock pins against 60 ps in run 007. Sign-off's clocks
-  check has not judged it on runs 008 to 010.
-- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 14.0 to 20.4 ps
-  worse than flat timing on run 010, against 5 ps allowed (own view check, see Checks of the views).
+- ``core_clk`` tree: insertion 461.3 ps at SS against 380 ps, and skew 95.4 ps at SS with the SRAM clock pins
+  against 60 ps; 313.0 ps and 56.8 ps at FF (own clock check, run 011).
+- Clock-pin slew at TT: six pins over 60 ps on run 011, four SRAM clock pins (up to 97.9 ps) and two registers of
+  lane 5 (own reading; sign-off's clocks check last judged it on run 007).
+- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.0 to 20.7 ps
+  worse than flat timing on run 011, against 5 ps allowed (own view check, see Checks of the views).
+- Gate-level simulation from an all-ones start: the first replay after a reset is missed, since a register that
+  reset does not clear decides it at its power-up value (run 011, sign-off's gatesim check).
 
-- Port buffer of ``core_rst_n``: the first stage of its pclk synchronizer sits on the port net beside a repair
-  buffer (run 010, sign-off's electrical check).
-
-Run 010 meets setup and hold in both modes at SS and FF (sign-off's slack check, worst hold +0.8 ps in shift mode
-at FF). Not yet run on run 010's layout: a whole sign-off in one run (its checks ran in groups), and sign-off's drc
-and clocks checks, which had not ended when the run was recorded. On run 009 sign-off's DRC drew 227 of the die's 1,134 windows.
+Run 011 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.7 ps, worst hold
++3.1 ps at FF), and every port meets a buffer. Its whole sign-off was stopped in the timing audit, so its clocks,
+sdc, constrained, exceptions, routing, macros and ir checks did not report. Sign-off's DRC drew 227 of the die's
+1,134 windows.

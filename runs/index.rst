@@ -113,6 +113,15 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0 (router and sign-off's routing check); sign-off drc not finished
      - 22,406
+   * - `011 <011_port_buffers_held.rst>`_
+     - RTL 793e548, flow 2162e90
+     - GDS and views; whole sign-off stopped in its timing audit
+     - +9.7 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc passes on 227 windows, routing check not reported
+     - not recorded
 
 Hold cells by class
 -------------------
@@ -149,3 +158,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,346
      - 7,022
      - 4,156 (3,646 ending in the transmit striper)
+   * - 011
+     - 19,728
+     - 5,609
+     - 2,441
+     - 7,467
+     - 4,211
