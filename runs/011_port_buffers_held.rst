@@ -90,6 +90,10 @@ Own checks ran beside it, outside ``make signoff``, on sign-off's extraction (``
 - SLVT 13.76% of 141,856 standard cells (synthesized netlist 8.55%), Gray buses at SS at most 240.0 ps and 75.9 ps
   of spread, equivalence of the final netlist with the RTL (eqcheck, exit 0), hold cells (below), the latency
   report (16 seeds, NAK turnaround at most 11 cycles, replay start at most 13) and every bad case: pass.
+- Scan shift through all 25 chains of the final netlist (1,988 shift cycles): pass.
+- The own latency check fails the same way as sign-off's gatesim run: its netlist run (seed 1, registers started
+  from the simulator's fixed start values) prints ``no REPLAY of 0 after the
+  far end's NAK`` and a replay start of 20 cycles, while the RTL run passes.
 - Clock trees: every rx_clk and pclk tree passes. core_clk misses at SS with 461.3 ps of insertion and 95.4 ps of
   skew (run 010: 485.5 and 146.0 ps) and meets both limits at FF (313.0 and 56.8 ps). The latest pin is a register
   of lane 5's ``last_half`` that placement put 60 to 80 um from the rest of its leaf net.
