@@ -87,7 +87,7 @@ stopped there, so this layout has no sign-off verdict.
 
 Own checks ran beside it, outside ``make signoff``, on sign-off's extraction (``build/signoff-full/parasitics``):
 
-- SLVT 13.76% of 141,856 standard cells (synthesized netlist 8.55%), Gray buses at SS at most 240.0 ps and 75.9 ps
+- SLVT 13.76% of 141,856 standard cells (synthesized netlist 8.55%), Gray buses at SS and FF at most 240.0 ps and 75.9 ps
   of spread, equivalence of the final netlist with the RTL (eqcheck, exit 0), hold cells (below), the latency
   report (16 seeds, NAK turnaround at most 11 cycles, replay start at most 13) and every bad case: pass.
 - Scan shift through all 25 chains of the final netlist (1,988 shift cycles): pass.
