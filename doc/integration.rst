@@ -441,8 +441,9 @@ Every item below stands in sign-off's pending list with its figure.
   lane 5 (own reading; sign-off's clocks check last judged it on run 007).
 - Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.0 to 20.7 ps
   worse than flat timing on run 011, against 5 ps allowed (own view check, see Checks of the views).
-- Gate-level simulation from an all-ones start: the first replay after a reset is missed, since a register that
-  reset does not clear decides it at its power-up value (run 011, sign-off's gatesim check).
+- Gate-level simulation from an all-ones start: the first replay after the reset is missed (run 011, sign-off's
+  gatesim check). The run starts the testbench's far end from ones too, and the cause, in the design or in the
+  testbench, is not found yet.
 
 Run 011 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.7 ps, worst hold
 +3.1 ps at FF), and every port meets a buffer. Its whole sign-off was stopped in the timing audit, so its clocks,

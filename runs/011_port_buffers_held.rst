@@ -63,8 +63,9 @@ committed views were still run 010's; they were committed from this layout and t
       fail synth/test=latency: fails from ones: BENCH FAIL: no REPLAY of 0 after the far end's NAK (test latency,
       seed 1, time 3885.019 ns, cycle 5827)
 
-  Later in that run the replay start reads 20 cycles against 18. A register that reset leaves alone decides the
-  first replay after reset at its power-up value. The row is in pending; the RTL has no mend in this layout.
+  Later in that run the replay start reads 20 cycles against 18. The run starts every bit of the design and of the
+  testbench from one, and whether the design or the testbench's far end depends on its power-up state is not
+  known yet. The row is in pending.
 - slack, worst end of each mode and corner (run 010 in brackets):
 
   ===========  =====================  =====================
