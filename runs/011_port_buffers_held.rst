@@ -81,10 +81,10 @@ committed views were still run 010's; they were committed from this layout and t
 
   The worst slew at SS is 0.308 ns against 0.320, on an SE pin of the reorder buffer's lane 0.
 
-The run had not ended when this record was written: after 3 h 05 min its timing group was in the audit of
-shift mode at SS (1,077 ports and 65,820 data pins listed), with the functional audit, clocks, sdc, constrained,
-exceptions, routing, macros, ir at VSS (VDD: 1.69% drop), goals, record and levels still to report. It was
-stopped there, so this layout has no sign-off verdict.
+The run was stopped after 4 h 45 min, in the timing group's audit of functional mode at SS, 221 of about 1,077
+ports in. The audit of shift mode at SS had taken 70 minutes. Clocks, sdc, constrained, exceptions, routing,
+macros, ir at VSS (VDD: 1.69% drop), goals, record and levels had not reported, so this layout has no sign-off
+verdict.
 
 Own checks ran beside it, outside ``make signoff``, on sign-off's extraction (``build/signoff-full/parasitics``):
 
