@@ -53,10 +53,11 @@ committed views were still run 010's; they were committed from this layout and t
   placement, grid, rtl, drc (227 of the die's 1,134 windows), mutants, power, electrical (13 of 13: every port
   meets a buffer), parasitics, slack (42 of 42) and corners: pass.
 - The bench's twelve runs took 44 s in all, over the 40 s that the requirements set; sign-off notes it.
-- mutants: 3 of 30 in the whole draw and 1 of 20 in control logic survived (the bars are 85% and 70%), in
+- mutants: 3 of 30 in the whole draw and 2 of 20 in control logic survived (the bars are 85% and 70%), in
   ``wm_link_control`` (a read address bit of ``held_q`` and bit 3 of the incarnation compare), ``wm_drain``
-  (``drain_ptr[1]`` in the block test) and ``wm_replay_picker`` (the ``PICK_CHECK`` state test of
-  ``cand_lane_q``). Each needs a test that catches it.
+  (``drain_ptr[1]`` in the block test), ``wm_replay_picker`` (the ``PICK_CHECK`` state test of ``cand_lane_q``)
+  and ``csr_apb`` (a counter's clock gate always enabled). The stall and corners runs now catch the two in
+  ``wm_link_control``; the other three change nothing that is read (``tb/README.rst``).
 - gatesim: 22 of 24. The ``latency`` run from the all-ones start fails on the synthesized and the final netlist
   alike, while its three random starts pass::
 
@@ -93,8 +94,8 @@ Own checks ran beside it, outside ``make signoff``, on sign-off's extraction (``
   report (16 seeds, NAK turnaround at most 11 cycles, replay start at most 13) and every bad case: pass.
 - Scan shift through all 25 chains of the final netlist (1,988 shift cycles): pass.
 - The own latency check fails the same way as sign-off's gatesim run: its netlist run (seed 1, registers started
-  from the simulator's fixed start values) prints ``no REPLAY of 0 after the
-  far end's NAK`` and a replay start of 20 cycles, while the RTL run passes.
+  from the simulator's fixed start values) prints ``no REPLAY of 0 after the far
+  end's NAK`` and a replay start of 20 cycles, while the RTL run passes.
 - Clock trees: every rx_clk and pclk tree passes. core_clk misses at SS with 461.3 ps of insertion and 95.4 ps of
   skew (run 010: 485.5 and 146.0 ps) and meets both limits at FF (313.0 and 56.8 ps). The latest pin is a register
   of lane 5's ``last_half`` that placement put 60 to 80 um from the rest of its leaf net.
@@ -113,7 +114,7 @@ What was not run
 - Sign-off's clocks, sdc, constrained, exceptions, routing, macros, ir at VSS, goals, record and levels had not
   reported when the run was stopped. Its mutant check ran on the bench before the stall and corners checks that
   now catch two of its survivors.
-- The own routing rule check (32 GB) and the own scan shift and four-state reset checks were not run on this
-  layout outside CI. The router and the finish stage reported 0 violations.
+- The own routing rule check (32 GB) was not run on this layout outside CI. The router and the finish stage
+  reported 0 violations. The own four-state reset check passed on the RTL and on the final netlist.
 - The Gray-bus and latency reports in ``runs/`` are still run 008's; run 011's latency report was written to
   ``build/reports`` and not committed.
