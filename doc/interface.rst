@@ -190,7 +190,8 @@ Link out
   sent since the core reset never exceeds the number of credits received.
 - The credit count saturates at 63. While no flit drains, the 64th outstanding credit is lost and sets ERROR_STATUS
   bit 0. A protocol layer that keeps at most 63 credits outstanding never sets it.
-- A session lasts from the link start after a core reset of either engine to the next core reset of either. Within
+- A session lasts from the link start after a core reset of either engine to the next core reset of either, or to
+  the next restart (specification, section Link start and sessions). Within
   a session every flit given to the far end's link in is delivered once, in order and with its payload intact. At
   a new session the far end drops its unacknowledged flits and counts them in its INIT_DROPS. Some of
   them may have been delivered before the session changed. No flit is delivered twice, and no flit of an earlier
@@ -241,7 +242,7 @@ in LINK_STATUS, which a core reset steps and only a full reset clears.
      - LINK_STATUS
      - RO
      - see fields
-     - [3:0] incarnation (0 after a full reset, one more after each core reset), [4] running, [15:8] lane_open,
+     - [3:0] incarnation (0 after a full reset, one more after each core reset and each restart), [4] running, [15:8] lane_open,
        [23:16] lane_confirmed, [27:24] peer_incarnation, [28] peer_known (the last three reset 0)
    * - 0x014
      - TX_POINTERS
@@ -308,9 +309,9 @@ Counters
 --------
 
 - Every counter is 32 bits and saturates at 2^32 - 1.
-- INIT_DROPS adds ``(tx_next - base) mod 4096`` each time an INIT from a new incarnation of the far end empties
-  the windows (rule 5 of the specification, section Link start and sessions). The first INIT after our own core
-  reset empties nothing and adds nothing.
+- INIT_DROPS adds ``(tx_next - base) mod 4096`` each time an INIT that shows a reset of the far end empties the
+  windows (rules 1, 3, 6 and 8 of the specification, section Link start and sessions). The first INIT after our own
+  core reset empties nothing and adds nothing.
 - REPLAY_COUNT counts each replay read as it is issued. A replay dropped when the windows are emptied is counted
   although it is never sent.
 - DUP_COUNT adds, in each cycle, the number of lanes that dropped a flit in that cycle.
@@ -448,8 +449,9 @@ is asserted, and an input is ignored from then until the logic behind it has lef
 
 The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. A core reset steps the incarnation by
 one, and ``presetn`` asserted with ``core_rst_n`` for at least 4 ``core_clk`` cycles clears it to 0 (a full reset,
-specification, section Resets), so power-up leaves it at 0. A full reset of one engine needs a core reset of the far
-engine, as the specification states in section Link start and sessions. An APB access that completes within 4
+specification, section Resets), so power-up leaves it at 0. The engine also steps it when an INIT shows that the far
+engine has been reset since it recorded our incarnation (a restart, specification, section Link start and
+sessions). An APB access that completes within 4
 ``pclk`` cycles of a core reset's assertion may carry the result of before the reset, and a write is then undone by it.
 Any other access waiting at a core reset, or starting during it, is carried out once after it, on the reset register
 values. An access cut by ``presetn`` is carried out once or not at all.

@@ -219,22 +219,26 @@ that has not been drained.
 - The reorder buffer lands a write one cycle after its accept, or two when the drain takes the bank in that cycle.
   At ``LANES`` of 5 to 7, where lanes share banks, the writes of one bank are served in turn and a write can take up
   to 8 cycles to land.
-- Each lane keeps ``next_new[i]``, the next DATA number it expects, which is ``i`` after reset and at a new session.
-  A good DATA flit ``s`` on open lane ``i``, with ``s mod LANES`` equal to ``i``, ``s`` in the window and
-  ``(s - next_new[i]) mod 4096`` below 2048, sets ``next_new[i]`` to ``s + LANES``, or to ``i`` where ``s + LANES``
-  passes 4095. It does so whether the flit is accepted or dropped as a duplicate. It also clears ``bad_mark[i]``.
-  The numbers of lane ``i`` that it skipped are then lost.
+- Each lane keeps ``next_new[i]``, the next DATA number it expects, which is ``i`` after reset and at a new session,
+  and a flag ``next_behind[i]``. A REPLAY does not move ``next_new``, so when a lane's last numbers came as REPLAY
+  flits, ``next_new[i]`` can fall behind the drain pointer, by any distance. The flag is set when
+  ``(next_new[i] - drain) mod 4096`` is ``2048 + LANES`` or more, which happens as soon as the drain pointer passes
+  ``next_new[i]``, since the pointer moves by one number at a time and a DATA flit at the top of the window leaves
+  ``next_new[i]`` up to ``LANES`` past the window. The flag then holds until a DATA flit steps ``next_new[i]``, and
+  the lane is behind while it is set or while that test holds.
+- A good DATA flit ``s`` on open lane ``i``, with ``s mod LANES`` equal to ``i`` and ``s`` in the window, steps
+  ``next_new[i]`` when the lane is behind or ``(s - next_new[i]) mod 4096`` is below 2048. It sets ``next_new[i]``
+  to ``s + LANES``, or to ``i`` where ``s + LANES`` passes 4095, and clears ``bad_mark[i]`` and ``next_behind[i]``.
+  It does so whether the flit is accepted or dropped as a duplicate. The numbers of lane ``i`` from
+  ``next_new[i]``, or from the drain pointer if the lane was behind, up to ``s`` are then skipped.
 - A bad flit on open lane ``i`` sets ``bad_mark[i]`` and leaves ``next_new[i]`` alone, because the flit may have been
   a REPLAY or a CONTROL.
-- A number ``s`` in the window, with ``i = s mod LANES``, is lost when it is neither received nor pending and either
-  lies in ``[drain, next_new[i])`` or equals ``next_new[i]`` with ``bad_mark[i]`` set. A REPLAY does not move
-  ``next_new``, so when a lane's last numbers came as REPLAY flits, ``next_new[i]`` can fall behind the drain
-  pointer, and the lane then has no lost numbers. ``next_new[i]`` counts as behind when
-  ``(next_new[i] - drain) mod 4096`` is ``2048 + LANES`` or more, because a DATA flit at the top of the window leaves
-  it up to ``LANES`` past the window.
+- A number ``s`` in the window, with ``i = s mod LANES``, is lost when it is neither received nor pending, lane ``i``
+  is not behind, and ``s`` either lies in ``[drain, next_new[i])`` or equals ``next_new[i]`` with ``bad_mark[i]``
+  set. A lane that is behind has no lost numbers.
 - A new NAK event is a good DATA flit that skipped numbers inside the window, or a bad flit that set ``bad_mark``
-  from 0 to 1 while ``next_new`` lies in the window. It marks as NAK-pending the 64-number blocks that hold the
-  numbers it skipped inside the window, or for a bad flit the block of next_new if next_new lies in the window. A
+  from 0 to 1 while ``next_new`` lies in the window and the lane is not behind. It marks as NAK-pending the
+  64-number blocks that hold the numbers it skipped inside the window, or for a bad flit the block of next_new. A
   mark names its block by ``s[11:6]``, so there are 64 marks over the 4096-number ring, and the mark of a block that
   the drain pointer has left is dropped.
 - ``highest`` starts at ``drain - 1`` (4095). A good accepted DATA or REPLAY flit in the window beyond ``highest``
@@ -301,6 +305,13 @@ opens only on an INIT that echoes our present incarnation, so it opens only once
 reset. A reset of one end therefore cannot leave the two windows apart, and flits still travelling on a slow lane
 from before the reset cannot enter the new session.
 
+An incarnation number alone cannot tell a new far end from an old one, since a full reset returns it to 0 and 16
+core resets bring it round. Time can. A flit that the far end sent before another one reaches us at most the lane
+skew (64 cycles) plus the spread of our receive path (the elastic buffer and the held INIT and CONTROL slots, under
+32 cycles) after it. So once SETTLE = 256 cycles have passed since we recorded the far end's incarnation, or since
+it last showed us that it moved on, nothing that it sent before can still arrive, and an INIT that its present
+session would never send means that it has been reset.
+
 Link control keeps these registers:
 
 .. list-table::
@@ -312,12 +323,27 @@ Link control keeps these registers:
      - Behaviour
    * - ``incarnation``
      - 4
-     - Steps by one, modulo 16, at every core reset and holds its new value from the start of the reset. It clears
-       to 0 while ``presetn`` and ``core_rst_n`` are both asserted (a full reset, section Resets), and only then.
-       ``presetn`` alone leaves it. It is 0 after power-up.
+     - Steps by one, modulo 16, at every core reset and holds its new value from the start of the reset. It also
+       steps at a restart (rules 1, 3 and 6 below). It clears to 0 while ``presetn`` and ``core_rst_n`` are both
+       asserted (a full reset, section Resets), and only then. ``presetn`` alone leaves it. It is 0 after power-up.
+   * - ``unheard``
+     - 5
+     - Counts our incarnations since the last one that the far end is known to have recorded, up to 16. A core
+       reset adds one, a restart sets it to 1 and a rise of ``peer_stage`` from 0 clears it. A full reset sets it to
+       16, since the far end may then hold any earlier incarnation of ours, 0 included. It keeps its value through
+       a core reset, like ``incarnation``.
    * - ``peer_incarnation``, ``peer_known``
      - 4 + 1
      - The record of the far end's incarnation and its valid bit. A core reset clears both.
+   * - ``peer_stage``
+     - 2
+     - What the far end has shown in this session. 1: it has recorded our incarnation, since a heard INIT or a
+       CONTROL of our session was taken. 2: its link runs, since a good DATA or REPLAY flit arrived on an open
+       lane. It only rises. A core reset and every load of the record clear it to 0.
+   * - ``settle``
+     - 9
+     - Counts cycles from 0 to 256 and stops there. It restarts at every load of the record and whenever
+       ``peer_stage`` rises. A core reset clears it. We call the link control settled when it stands at 256.
    * - ``lane_open[i]``
      - ``LANES``
      - Receive lane ``i`` takes flits other than INIT. A core reset closes every lane.
@@ -361,36 +387,56 @@ its echo equals our ``incarnation``. It is handled by the first rule that matche
      - Action
    * - 1
      - any
+     - heard, ``unheard`` is 16
+     - restart, since our incarnation may equal one that the far end recorded in an earlier life of ours, and the
+       echo then proves nothing
+   * - 2
+     - any
      - ``peer_known`` is 0
      - record x, then open lane ``i`` if heard (the windows are empty since the core reset)
-   * - 2
+   * - 3
+     - any
+     - ``peer_incarnation`` is x, heard, ``peer_stage`` is 2, settled
+     - restart, since the far end's link ran and every one of its lanes was confirmed, so its present session
+       sends no INIT
+   * - 4
      - closed
      - ``peer_incarnation`` is x, heard
      - open lane ``i``
-   * - 3
+   * - 5
      - open
      - ``peer_incarnation`` is x, heard
      - ignored as a repeat
-   * - 4
+   * - 6
+     - any
+     - ``peer_incarnation`` is x, not heard, ``peer_stage`` is 1 or 2, settled
+     - restart, since the far end had recorded our incarnation and has lost that record
+   * - 7
      - any
      - ``peer_incarnation`` is x, not heard
      - ignored, since the far end has not yet heard our incarnation
-   * - 5
+   * - 8
      - any
-     - ``(x - peer_incarnation) mod 16`` is 1 to 7
+     - x differs from ``peer_incarnation``, settled
      - empty the windows, close every lane and record x, then open lane ``i`` if heard, since the far end was
        reset
-   * - 6
+   * - 9
      - any
-     - any other x
-     - ignored as stale, since it was sent before the far end's last core reset
+     - x differs from ``peer_incarnation``
+     - ignored as stale, since it may have been sent before the incarnation that we recorded
 
-Recording x sets ``peer_incarnation`` to x and ``peer_known`` to 1. Emptying the windows means:
+Recording x sets ``peer_incarnation`` to x and ``peer_known`` to 1, clears ``peer_stage`` and restarts ``settle``.
+A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and sets ``unheard`` to 1,
+since the far end has recorded the incarnation before the step. The INIT that caused it opens no lane, because it
+echoes our incarnation from before the step. Every flit that the far end sent
+before its reset echoes that old incarnation too, so none of its CONTROL flits can be used in the new session, and
+our next INIT is taken by the far end's rule 1, or by its rule 7 if it has recorded us since. Emptying the windows
+means:
 
 - The unacknowledged flits, ``(tx_next - base) mod 4096`` of them, are dropped and added to INIT_DROPS.
 - Both windows restart at number 0. ``tx_next``, ``base`` and ``drain`` become 0, ``peer_highest`` and ``highest``
   become 4095, ``peer_drain_missing`` clears, every received, pending and replay flag and every NAK-pending block
-  clears, ``next_new[i]`` becomes ``i`` and ``bad_mark`` clears.
+  clears, ``next_new[i]`` becomes ``i`` and ``bad_mark`` and ``next_behind`` clear.
 - Pending reorder writes and replay reads are dropped, and so are the flits in the lanes' DATA queues and replay
   holding registers, which were numbered and so are among the dropped flits. Flits in the link-in buffer have no
   number yet and are kept. Drain reads already issued complete, and their flits are delivered.
@@ -402,19 +448,20 @@ withdrawn in that cycle. The flush follows one cycle later. No flit is numbered 
 
 Flits other than INIT are taken only on open lanes. A CONTROL belongs to our session, and is used, only if
 ``peer_known`` is 1, its incarnation field equals ``peer_incarnation`` and its echo field equals our
-``incarnation``. A lane closes only at a core reset and by rule 5. A receive lane reset or a HUNT leaves it open. The
-link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A change of
+``incarnation``. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT leaves it
+open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A change of
 ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
 
-The rules hold only while the far end can tell our incarnations apart, which sets two conditions on the chip:
-
-- A full reset of one end returns its incarnation to 0, which the far end may hold as its record. The far end's
-  ``core_rst_n`` must therefore be asserted while the first end is in its full reset and released only after every
-  flit that the first end sent before its reset has arrived (the longest lane flight, 64 cycles of skew
-  included). Power-up meets this when both ends are reset together.
-- At most 7 core resets of one end may follow each other while the far end takes none of its INITs. After 8 to 15
-  the far end drops the new incarnation as stale by rule 6 and the link stays down until the far end's core is
-  reset too. After 16 the incarnation repeats and the windows can come apart.
+The rules hold for any sequence of resets of either end. A new far end sends INIT until we have recorded it,
+because none of its lanes is confirmed before that. Rules 7 and 9 make it wait up to SETTLE cycles after the last
+load of our record or rise of ``peer_stage``, and that rise can come from one of its flits from before its reset, so
+the wait is up to SETTLE plus the lane skew and our receive path's spread, about 350 cycles, and twice that where
+one end restarts by rule 1. A full reset of one end while the other runs is caught by rule 6, or by rule 8 where
+the record is not 0. Core resets that we do not hear, however many, are caught by rule 8 once our lanes hear again,
+or by rule 6 where the incarnation has come round to the record. After a full reset, or 16 core resets of ours
+that the far end may not have heard, a heard INIT may echo an earlier life of ours, and rule 1 restarts instead of
+opening a lane. Power-up is a full reset of both ends, so link start takes one restart and one settle window, about
+300 cycles longer than without rule 1.
 
 
 Timers and limits
@@ -446,6 +493,11 @@ Timers and limits
      - fixed
      - 127 flits
      - a skip is sent before the next flit once this many flits (1016 words) have gone since the last skip
+   * - settle
+     - fixed
+     - 256 cycles
+     - after the record is loaded or ``peer_stage`` rises, INIT flits that only a reset far end sends are taken
+       (section Link start and sessions)
    * - hunt
      - fixed
      - 4 bad flits
@@ -850,7 +902,8 @@ A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as bot
 to 0 while both are asserted as seen in ``core_clk``. ``presetn`` reaches ``core_clk`` through its synchronizer, so
 the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the resets are asserted
 together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once, however long it lasts.
-Power-up is a full reset. A full reset of one end needs a core reset of the far end (Link start and sessions).
+Power-up is a full reset. The far end takes a full reset of ours as a new session by rule 6 or rule 8 of Link start
+and sessions.
 
 Minimum lengths
 ---------------

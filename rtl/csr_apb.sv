@@ -19,6 +19,9 @@ module csr_apb #(
   input  logic [31:0]      pwdata,      // no register has a writable bit above 15
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]       incarnation,
+  input  logic             incarnation_step,
+  output logic             incarnation_unsure,
+  input  logic             peer_heard,
   input  logic [3:0]       peer_incarnation,
   input  logic             peer_known,
   input  logic             running,
@@ -166,7 +169,8 @@ module csr_apb #(
 
   // INCARNATION
   // Steps once at the start of each core reset and clears only while the APB reset is seen with it,
-  // so neither reset alone repeats a value that the far end may hold as its record.
+  // so neither reset alone repeats a value that the far end may hold as its record. A RESTART of the
+  // link steps it too.
   logic core_running_q;
 
   always_ff @(posedge core_clk) begin
@@ -180,10 +184,29 @@ module csr_apb #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n && !preset_in_core_n) begin
       incarnation <= '0;
-    end else if (!core_rst_sync_n && core_running_q) begin
+    end else if ((!core_rst_sync_n && core_running_q) || incarnation_step) begin
       incarnation <= incarnation + 4'd1;
     end
   end
+
+  // UNHEARD INCARNATIONS
+  // Counts our incarnations since the far end last showed that it holds ours, up to 16. After a full
+  // reset it may hold any earlier one, 0 included, so an INIT that echoes ours proves nothing.
+  logic [4:0] unheard;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n && !preset_in_core_n) begin
+      unheard <= 5'd16;
+    end else if (incarnation_step) begin
+      unheard <= 5'd1;
+    end else if (!core_rst_sync_n && core_running_q) begin
+      unheard <= unheard[4] ? unheard : unheard + 5'd1;
+    end else if (peer_heard) begin
+      unheard <= '0;
+    end
+  end
+
+  assign incarnation_unsure = unheard[4];
 
   // REQUEST DETECTION
   logic        request_synced;

@@ -143,6 +143,9 @@ module ogma_llr #(
   logic [223:0]      control_payload;
   logic [LANES-1:0]  init_owed;
   logic [3:0]        incarnation;
+  logic              incarnation_step;
+  logic              incarnation_unsure;
+  logic              peer_heard;
   logic [3:0]        peer_incarnation;
   logic              peer_known;
   logic              replay_valid;
@@ -190,6 +193,9 @@ module ogma_llr #(
     .control_payload  (control_payload),
     .init_owed        (init_owed),
     .incarnation      (incarnation),
+    .incarnation_step (incarnation_step),
+    .incarnation_unsure (incarnation_unsure),
+    .peer_heard       (peer_heard),
     .peer_incarnation (peer_incarnation),
     .peer_known       (peer_known),
     .replay_valid     (replay_valid),
@@ -311,6 +317,9 @@ module ogma_llr #(
     .replay_timeout   (replay_timeout),
     .control_period   (control_period),
     .incarnation      (incarnation),
+    .incarnation_step (incarnation_step),
+    .incarnation_unsure (incarnation_unsure),
+    .peer_heard       (peer_heard),
     .peer_incarnation (peer_incarnation),
     .peer_known       (peer_known),
     .lane_open        (lane_open),

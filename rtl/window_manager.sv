@@ -41,6 +41,9 @@ module window_manager #(
   output logic [223:0] control_payload,
   output logic [LANES-1:0] init_owed,
   input  logic [3:0] incarnation,
+  output logic incarnation_step,
+  input  logic incarnation_unsure,
+  output logic peer_heard,
   output logic [3:0] peer_incarnation,
   output logic peer_known,
   output logic replay_valid,
@@ -78,6 +81,7 @@ module window_manager #(
   logic timer_valid;
   logic [10:0] timer_entry;
   logic timer_ack;
+  logic [LANES-1:0] numbered;
 
   // LINK CONTROL
   wm_link_control #(
@@ -92,6 +96,10 @@ module window_manager #(
     .tx_base(tx_base),
     .tx_next(tx_next),
     .incarnation(incarnation),
+    .incarnation_unsure(incarnation_unsure),
+    .numbered(|numbered),
+    .incarnation_step(incarnation_step),
+    .peer_heard(peer_heard),
     .peer_incarnation(peer_incarnation),
     .peer_known(peer_known),
     .lane_open(lane_open),
@@ -174,6 +182,7 @@ module window_manager #(
       .accept(rx_accept[lane]),
       .accept_seq(accept_seq[12*lane +: 12]),
       .dup_event(dup_event[lane]),
+      .numbered(numbered[lane]),
       .loss_event(loss_event_lane[lane]),
       .loss_blocks(loss_blocks_lane[64*lane +: 64]),
       .lost_valid(lost_valid[lane]),

@@ -13,6 +13,10 @@ module wm_link_control
   input  logic [11:0] tx_base,
   input  logic [11:0] tx_next,
   input  logic [3:0] incarnation,
+  input  logic incarnation_unsure,     // the far end may hold our incarnation from an earlier life
+  input  logic numbered,               // a good DATA or REPLAY flit on an open lane
+  output logic incarnation_step,       // RESTART, our incarnation steps at the end of this cycle
+  output logic peer_heard,             // peer_stage rises from 0
   output logic [3:0] peer_incarnation,
   output logic peer_known,
   output logic [LANES-1:0] lane_open,
@@ -42,13 +46,6 @@ module wm_link_control
     logic drain_missing;
   } link_flit_t;
 
-  // x is one of the seven values after the record, modulo 16
-  function automatic logic newer(input logic [3:0] offered, input logic [3:0] record);
-    logic [3:0] ahead;
-    ahead = offered - record;
-    return ahead != 4'd0 && !ahead[3];
-  endfunction
-
   // INPUT CAPTURE
   // A lane delivers at most one flit in eight cycles and held flits are served in turn, one per
   // cycle, so one held flit per lane is enough.
@@ -63,9 +60,7 @@ module wm_link_control
   // Each candidate is compared with the record and with the incarnation that the flit in service
   // may record in this cycle, so the INIT rules only select registered compare bits.
   logic [LANES-1:0] same_record;
-  logic [LANES-1:0] newer_record;
   logic [LANES-1:0] same_recording;
-  logic [LANES-1:0] newer_recording;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
     /* verilator lint_off UNUSEDSIGNAL */
@@ -95,9 +90,7 @@ module wm_link_control
     assign candidate[lane] = held_any ? held_q[lane] : incoming[lane];
 
     assign same_record[lane] = candidate[lane].incarnation == peer_incarnation;
-    assign newer_record[lane] = newer(candidate[lane].incarnation, peer_incarnation);
     assign same_recording[lane] = candidate[lane].incarnation == service_q.incarnation;
-    assign newer_recording[lane] = newer(candidate[lane].incarnation, service_q.incarnation);
   end
 
   // ARBITRATION
@@ -156,9 +149,11 @@ module wm_link_control
     end
   end
 
+  // The echo of a held flit, and of the flit that enters service, was compared with the
+  // incarnation before a RESTART steps it, so both are dropped at the step.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || incarnation_step) begin
         held_valid_q[lane] <= 1'b0;
       end else if (incoming_valid[lane] && !(incoming_first[lane] && !held_any)) begin
         held_valid_q[lane] <= 1'b1;
@@ -180,9 +175,7 @@ module wm_link_control
   logic [LANES-1:0] service_lane_q;
   link_flit_t granted;
   logic same_record_q;
-  logic newer_record_q;
   logic same_recording_q;
-  logic newer_recording_q;
 
   always_comb begin
     granted = '0;
@@ -198,7 +191,7 @@ module wm_link_control
       service_valid_q <= 1'b0;
       service_lane_q <= '0;
     end else begin
-      service_valid_q <= grant_found;
+      service_valid_q <= grant_found && !incarnation_step;
       service_lane_q <= grant;
     end
   end
@@ -206,9 +199,7 @@ module wm_link_control
   always_ff @(posedge clk) begin
     service_q <= granted;
     same_record_q <= |(grant & same_record);
-    newer_record_q <= |(grant & newer_record);
     same_recording_q <= |(grant & same_recording);
-    newer_recording_q <= |(grant & newer_recording);
   end
 
   // INIT RULES
@@ -219,8 +210,12 @@ module wm_link_control
   logic heard;
   logic recorded_q;            // the record was loaded in the last cycle
   logic same;
-  logic is_newer;
+  logic [1:0] peer_stage;      // 1: the far end holds our incarnation, 2: its link runs
+  logic [8:0] settle_q;
+  logic settled;
+  logic stage_run;
   logic rule_record;
+  logic rule_restart;
   logic rule_open;
   logic rule_renew;
   logic record_load;
@@ -229,14 +224,21 @@ module wm_link_control
   assign is_init = service_valid_q && service_q.init;
   assign heard = service_q.init ? service_q.init_heard : service_q.control_heard;
   assign same = recorded_q ? same_recording_q : same_record_q;
-  assign is_newer = recorded_q ? newer_recording_q : newer_record_q;
+
+  // the count stops at 256, where bit 8 sets
+  assign settled = settle_q[8];
+  assign stage_run = peer_stage[1] && settled;
 
   assign rule_record = is_init && !peer_known;
-  assign rule_open = is_init && peer_known && same && heard && !arrived_open;
-  assign rule_renew = is_init && peer_known && is_newer;
-  assign record_load = rule_record || rule_renew;
+  assign rule_restart = is_init && ((heard && incarnation_unsure) ||
+                                    (peer_known && same && settled &&
+                                     (heard ? peer_stage[1] : peer_stage != 2'd0)));
+  assign rule_open = is_init && peer_known && same && heard && !arrived_open && !stage_run;
+  assign rule_renew = is_init && peer_known && !same && settled;
+  assign record_load = rule_record || rule_restart || rule_renew;
 
-  assign window_empty = rule_renew;
+  assign window_empty = rule_renew || rule_restart;
+  assign incarnation_step = rule_restart;
 
   // CONTROL USE
   logic control_ok;
@@ -244,6 +246,33 @@ module wm_link_control
   assign control_ok = service_valid_q && !service_q.init && arrived_open && peer_known && same &&
                       heard;
 
+  // SESSION STAGE
+  logic stage_heard;
+  logic stage_rise;
+
+  assign stage_heard = control_ok || (is_init && peer_known && same && heard);
+  assign stage_rise = (numbered && !peer_stage[1]) || (stage_heard && peer_stage == 2'd0);
+  assign peer_heard = (numbered || stage_heard) && peer_stage == 2'd0 && !record_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_load) begin
+      peer_stage <= 2'd0;
+    end else if (numbered) begin
+      peer_stage <= 2'd2;
+    end else if (stage_heard && !peer_stage[1]) begin
+      peer_stage <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || record_load || stage_rise) begin
+      settle_q <= '0;
+    end else if (!settled) begin
+      settle_q <= settle_q + 9'd1;
+    end
+  end
+
+  // RECORD AND LANES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_known <= 1'b0;
@@ -259,7 +288,9 @@ module wm_link_control
         peer_known <= 1'b1;
         peer_incarnation <= service_q.incarnation;
       end
-      if (rule_renew) begin
+      if (rule_restart) begin
+        lane_open <= '0;
+      end else if (rule_renew) begin
         lane_open <= heard ? service_lane_q : '0;
       end else if ((rule_record && heard) || rule_open) begin
         lane_open <= lane_open | service_lane_q;

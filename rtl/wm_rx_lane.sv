@@ -22,6 +22,7 @@ module wm_rx_lane
   output logic accept,             // write this flit (one cycle after flit_valid)
   output logic [11:0] accept_seq,
   output logic dup_event,
+  output logic numbered,           // a good DATA or REPLAY flit on the open lane
   output logic loss_event,         // new NAK event, registered
   output logic [63:0] loss_blocks, // 64-number blocks holding the newly lost numbers, registered
   output logic lost_valid,         // next_new is not behind the drain pointer, registered
@@ -39,7 +40,8 @@ module wm_rx_lane
   logic [11:0] window_offset;
   logic in_window;
   logic [11:0] ahead;
-  logic numbered;
+  logic next_behind_q;
+  logic behind;
   logic fresh;
   logic data_step;
   logic skipped;
@@ -63,8 +65,9 @@ module wm_rx_lane
   assign numbered = flit_valid && flit_good && lane_open && !window_clear &&
                     (flit_type == TYPE_DATA || flit_type == TYPE_REPLAY);
   assign fresh = in_window && lane_match && !occupied_hit && !pending_valid;
-  assign data_step = numbered && flit_type == TYPE_DATA && in_window && lane_match && ahead < 12'd2048;
-  assign skipped = data_step && ahead != 12'd0;
+  assign data_step = numbered && flit_type == TYPE_DATA && in_window && lane_match &&
+                     (ahead < 12'd2048 || behind);
+  assign skipped = data_step && (ahead != 12'd0 || behind);
   assign bad = flit_valid && !flit_good && lane_open && !window_clear;
 
   // the next number of this lane wraps to the lane index past 4095
@@ -132,6 +135,8 @@ module wm_rx_lane
   // WINDOW OF NEXT_NEW
   // A DATA flit at the top of the window leaves next_new up to LANES past the window, so next_new
   // is behind the drain pointer only from 2048 + LANES ahead onwards.
+  // Once behind, next_new stays behind until a DATA flit of the lane steps it, however far the
+  // drain pointer runs on and wraps the modular distance back into the window.
   logic [11:0] next_lead;
   logic next_in_window;
   logic next_ahead;
@@ -139,6 +144,15 @@ module wm_rx_lane
   assign next_lead = next_new_q - drain;
   assign next_in_window = !next_lead[11];
   assign next_ahead = next_lead < 12'(2048 + LANES);
+  assign behind = next_behind_q || !next_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_clear || data_step) begin
+      next_behind_q <= 1'b0;
+    end else if (!next_ahead) begin
+      next_behind_q <= 1'b1;
+    end
+  end
 
   // LOSS MARKS
   // A skip marks the blocks from its first skipped number inside the window up to the flit's own
@@ -171,13 +185,14 @@ module wm_rx_lane
   // The first block is registered for the drain pointer as it is and for one step on, and bit 0 of
   // the pointer tells which holds, so the skip range starts from registers. next_new moves only
   // with a DATA flit of this lane, and none follows in the next cycle.
-  function automatic logic [5:0] first_skipped_block(input logic [11:0] next_new, input logic [11:0] from);
+  function automatic logic [5:0] first_skipped_block(input logic [11:0] next_new, input logic sticky,
+                                                     input logic [11:0] from);
     logic [11:0] lead;
     logic [6:0] tail;
     lead = next_new - from;
     // distance from the lane's last number in the block of from to the block's end
     tail = {1'b0, from[5:0]} + 7'((64 * int'(from[11:6]) + 63 - LANE_INDEX) % LANES);
-    return lead[11] ? from[11:6] + 6'(tail[6]) : next_new[11:6];
+    return (lead[11] || sticky) ? from[11:6] + 6'(tail[6]) : next_new[11:6];
   endfunction
 
   logic [5:0] first_stay_q;
@@ -192,8 +207,8 @@ module wm_rx_lane
       first_step_q <= '0;
       drain_parity_q <= 1'b0;
     end else begin
-      first_stay_q <= first_skipped_block(next_new_q, drain);
-      first_step_q <= first_skipped_block(next_new_q, drain + 12'd1);
+      first_stay_q <= first_skipped_block(next_new_q, next_behind_q, drain);
+      first_step_q <= first_skipped_block(next_new_q, next_behind_q, drain + 12'd1);
       drain_parity_q <= drain[0];
     end
   end
@@ -216,7 +231,7 @@ module wm_rx_lane
   logic bad_marks;
   logic [63:0] marked_blocks;
 
-  assign bad_marks = bad && !bad_mark_q && next_in_window;
+  assign bad_marks = bad && !bad_mark_q && next_in_window && !next_behind_q;
 
   always_comb begin
     marked_blocks = '0;
@@ -253,7 +268,7 @@ module wm_rx_lane
       lost_wrapped <= 1'b0;
       lost_end <= FIRST;
     end else begin
-      lost_valid <= next_ahead;
+      lost_valid <= !behind;
       lost_wrapped <= lost_limit[11:6] < drain[11:6];
       lost_end <= lost_limit;
     end
