@@ -59,9 +59,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend chain_clocks rx_clk$lane
 }
 lappend chain_clocks pclk
+# The mean arrival is read from every register of the layout, so it is taken once for each clock.
+array set outside [list core_clk $core pclk $apb]
 set chain 0
 foreach clock $chain_clocks {
-  set at [at_mean_arrival $clock]
+  if {![info exists outside($clock)]} {
+    set outside($clock) [at_mean_arrival $clock]
+  }
+  set at $outside($clock)
   set_input_delay {*}$at -max 66 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$at -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$at -max 66 [get_ports "scan_out\[$chain\]"]
