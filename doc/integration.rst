@@ -320,10 +320,10 @@ against limits of 14 and 18, on the RTL and on the final netlist alike.
      - The merged GDS of the finish stage, fill included
    * - Netlist
      - ``build/views/ogma_llr.v``
-     - The routed netlist without fillers and taps. The layout has no decap cells.
+     - The routed netlist without fillers, decap cells and taps
    * - Physical netlist
      - ``build/views/ogma_llr_physical.v``
-     - Every cell, fillers and taps included, with the supply connections
+     - Every cell, fillers, decap cells and taps included, with the supply connections
    * - Parasitics
      - ``build/views/ogma_llr_SS.spef``, ``_TT``, ``_FF``
      - Extracted by the place-and-route tool with the kit's rules (``rcx_patterns.rules``). The kit has a single

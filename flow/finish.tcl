@@ -8,10 +8,15 @@ set_propagated_clock [all_clocks]
 source $rc_script
 
 # FILLER CELLS
-# Plain fillers only: decap cells placed after routing can break the spacing to the wires. Each threshold flavour
-# has its own implant, so each needs its own fillers.
+# Decaps take the gaps first, which cuts the spacers from about a million to 185,000 and the database with them.
+# Signal wires stay off M1 and a decap's M1 shapes lie inside its outline, so they keep the wires' spacing. Each
+# threshold flavour has its own implant, so each has its own set. DECAPx2b is as wide as DECAPx2 and is left out,
+# so that the fill repeats.
 set filler_cells {}
 foreach flavour {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend filler_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
   lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $filler_cells
@@ -31,7 +36,7 @@ puts "finish: $markers routing violations, see $pnr_dir/final_drc.rpt"
 puts "finish: routing checks [expr {[clock seconds] - $start}] s"
 
 # FINAL VIEWS
-# The netlist for the equivalence check leaves out fillers and taps, which have no function.
+# The netlist for the equivalence check leaves out fillers, decaps and taps, which have no function.
 source [file join [file dirname [info script]] port_buffers.tcl]
 check_port_buffers "finish"
 write_db $pnr_dir/final.odb

@@ -49,7 +49,7 @@ set dbu [$block getDbUnitsPerMicron]
 switch $view_step {
   physical {
     # NETLISTS
-    # Fillers and taps are the only physical cells in the layout: the finish stage places no decap cells.
+    # Fillers, decaps and taps are the only physical cells in the layout.
     set physical_masters {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
