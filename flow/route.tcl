@@ -41,6 +41,11 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/route_congestion_incremental.rpt
+
+# The incremental update reroutes only the nets of moved cells and those around their overflow, and can leave a
+# gcell far over capacity for detailed routing, so the repaired design is routed once more in full. Overflow
+# stops the flow here as well.
+global_route -congestion_report_file $pnr_dir/route_congestion_repaired.rpt
 global_connect
 set repair_seconds [expr {[clock seconds] - $start}]
 
