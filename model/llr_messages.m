@@ -18,7 +18,18 @@ const
   RUNNING: 1;             -- 1: start with the link running in session 1
   DRAIN_MISSING: 0;       -- 1: proposed CONTROL bit and replay timer fallback
   INIT_ORDER: 0;          -- 1: proposed rules 3, 5 and 7, newer sessions win; 2: rule 5 only;
-                          -- 3: incarnation handshake
+                          -- 3: incarnation handshake; 4: handshake with peer_stage, settle, RESTART and
+                          -- unheard
+  INCARNATIONS: 16;       -- incarnation values, 16 as 4 bits
+  LIVES: 6;               -- lives of one end the ghost session numbers hold
+  SETTLE_CHECK: 1;        -- 0: the settle window is taken as always over (broken)
+  RESTART_STEP: 1;        -- 0: RESTART leaves our own incarnation as it was (broken)
+  UNHEARD_CHECK: 1;       -- 0: a heard INIT is taken whatever unheard holds (broken)
+  B_RESETS: 1;            -- 0: only A takes core resets
+  DEAF: 0;                -- 1: B's receive lanes may lose every flit of A for a while, once, and the
+                          -- core resets fall in that while
+  LIFE_CHECK: 1;          -- 0: leave out the check that open lanes belong to one life of the far end
+  SESSION_CHECK: 1;       -- 0: leave out the session tests of accepted, delivered and finished flits
   COUNT_RESETS: 1;        -- 0: a core reset leaves the incarnation as it was (broken)
   FULL_RESETS: 0;         -- presetn with a core reset of one end, as at its power-up
   FAR_RESET: 1;           -- 1: the far end's core is reset with each full reset; 0: it runs on (broken)
@@ -36,9 +47,9 @@ type
   slot_t: 0..SLOTS-1;
   block_t: 0..BLOCKS-1;
   bit_t: 0..BLOCK-1;
-  session_t: 0..25;
-  incarnation_t: 0..15;
-  epoch_t: 0..RESETS+2*FULL_RESETS+1;
+  session_t: 0..LIVES*LIVES;
+  incarnation_t: 0..INCARNATIONS-1;
+  epoch_t: 0..LIVES-1;
   count_t: 0..MAX_GIVE;
   index_t: 0..MAX_GIVE-1;
   kind_t: enum { DATA, REPLAY, CONTROL, INIT };
@@ -66,6 +77,8 @@ type
     drain_missing: boolean;               -- CONTROL, proposed
     drained: count_t;                     -- CONTROL, ghost: flits its builder delivered in the session
     overtaken: boolean;                   -- ghost: a later flit of another lane arrived first
+    older: array [lane_t] of 0..DEPTH;    -- ghost: flits of each other lane sent before this one
+    before_settle: boolean;               -- ghost: sent before the flit that restarted the settle window
   end;
 
   queue_t: record
@@ -83,8 +96,11 @@ type
     stored: incarnation_t;                -- the register that the next core reset steps
     peer_known: boolean;
     peer_incarnation: incarnation_t;
-    epoch: epoch_t;                       -- ghost: resets of this end so far
+    epoch: epoch_t;                       -- ghost: resets and restarts of this end so far
     peer_epoch: epoch_t;                  -- ghost: the far end's, as recorded
+    peer_stage: 0..2;
+    settled: boolean;                     -- the settle window is over
+    unheard: 0..INCARNATIONS;             -- kept through a core reset, INCARNATIONS as saturated
 
     -- sender
     tx_next: seq_t;
@@ -118,6 +134,8 @@ var
   presets_left: 0..PRESETS;
   lane_held: boolean;
   burst: boolean;
+  deaf_left: 0..DEAF;
+  deaf: boolean;
 
 -- ARITHMETIC
 function wrap(value: -3*SEQ..3*SEQ): seq_t;
@@ -223,7 +241,7 @@ begin
   for k: 0..DEPTH-1 do
     if k < channel[e][l].count then
       if channel[e][l].entry[k].kind = INIT & channel[e][l].entry[k].session = engine[e].session then
-        if INIT_ORDER != 3 then
+        if INIT_ORDER < 3 then
           return true;
         end;
         alias f: channel[e][l].entry[k] do
@@ -297,18 +315,38 @@ begin
   end;
 end;
 
+-- The send order across lanes is kept only where the settle window uses it.
 procedure push(e: engine_t; l: lane_t; f: flit_t);
 begin
   alias q: channel[e][l] do
     assert q.count < depth_of(e) "lane overflow";
     q.entry[q.count] := f;
     q.entry[q.count].overtaken := false;
+    q.entry[q.count].before_settle := false;
+    for m: lane_t do
+      if INIT_ORDER = 4 & m != l then
+        q.entry[q.count].older[m] := channel[e][m].count;
+      else
+        q.entry[q.count].older[m] := 0;
+      end;
+    end;
     q.count := q.count + 1;
   end;
 end;
 
 procedure drop(e: engine_t; l: lane_t; position: 0..DEPTH-1);
 begin
+  for m: lane_t do
+    if m != l then
+      for k: 0..DEPTH-1 do
+        if k < channel[e][m].count then
+          if position < channel[e][m].entry[k].older[l] then
+            channel[e][m].entry[k].older[l] := channel[e][m].entry[k].older[l] - 1;
+          end;
+        end;
+      end;
+    end;
+  end;
   alias q: channel[e][l] do
     for k: 0..DEPTH-1 do
       if k >= position & k + 1 < q.count then
@@ -323,15 +361,7 @@ end;
 procedure pop(e: engine_t; l: lane_t);
 begin
   overtake(e, l);
-  alias q: channel[e][l] do
-    for k: 0..DEPTH-1 do
-      if k + 1 < q.count then
-        q.entry[k] := q.entry[k + 1];
-      end;
-    end;
-    q.count := q.count - 1;
-    undefine q.entry[q.count];
-  end;
+  drop(e, l, 0);
 end;
 
 -- SESSIONS
@@ -377,6 +407,12 @@ begin
   close_lanes(e);
 end;
 
+procedure next_life(e: engine_t);
+begin
+  assert engine[e].epoch < LIVES - 1 "more lives than the model's session numbers hold";
+  engine[e].epoch := engine[e].epoch + 1;
+end;
+
 procedure core_reset(e: engine_t);
 begin
   empty_windows(e);
@@ -385,13 +421,18 @@ begin
   engine[e].peer_known := false;
   engine[e].peer_incarnation := 0;
   engine[e].peer_epoch := 0;
-  if INIT_ORDER = 3 then
-    engine[e].epoch := engine[e].epoch + 1;
+  engine[e].peer_stage := 0;
+  engine[e].settled := false;
+  if INIT_ORDER >= 3 then
+    next_life(e);
   end;
-  if INIT_ORDER = 3 & COUNT_RESETS = 1 then
-    engine[e].stored := (engine[e].stored + 1) % 16;
+  if INIT_ORDER >= 3 & COUNT_RESETS = 1 then
+    engine[e].stored := (engine[e].stored + 1) % INCARNATIONS;
   end;
   engine[e].incarnation := engine[e].stored;
+  if INIT_ORDER = 4 & engine[e].unheard < INCARNATIONS then
+    engine[e].unheard := engine[e].unheard + 1;
+  end;
 end;
 
 -- presetn with the core reset clears the register, to the value it has after
@@ -401,6 +442,9 @@ begin
   core_reset(e);
   engine[e].stored := 0;
   engine[e].incarnation := 0;
+  if INIT_ORDER = 4 then
+    engine[e].unheard := INCARNATIONS;
+  end;
 end;
 
 -- Flits that a later flit of another lane has overtaken are dropped on the
@@ -485,8 +529,7 @@ begin
     a := peer;
     b := own;
   end;
-  assert a < 5 & b < 5 "reset beyond the model's session numbers";
-  return 1 + a + 5 * b;
+  return 1 + a + LIVES * b;
 end;
 
 procedure record_peer(e: engine_t; x: incarnation_t; life: epoch_t);
@@ -507,7 +550,8 @@ procedure open_lane(e: engine_t; l: lane_t; f: flit_t);
 begin
   alias E: engine[e] do
     if f.epoch != E.peer_epoch then
-      assert forall m: lane_t do !E.lane_open[m] end "opened a lane of another life of the far end";
+      assert LIFE_CHECK = 0 | forall m: lane_t do !E.lane_open[m] end
+        "opened a lane of another life of the far end";
       E.peer_epoch := f.epoch;
       E.session := pair_code(e, E.epoch, f.epoch);
     end;
@@ -536,12 +580,120 @@ begin
   end;
 end;
 
+-- SETTLE WINDOW AND PEER STAGE
+-- A flit sent before another arrives at most 96 cycles after it, well inside
+-- the 256 cycles of the settle window. So the window is over once every flit
+-- that the far end sent before the flit that restarted it has arrived or been
+-- lost, which the ghost marks below track.
+procedure restart_settle(e: engine_t; l: lane_t; f: flit_t);
+begin
+  engine[e].settled := false;
+  for m: lane_t do
+    if m != l then
+      assert f.older[m] <= channel[1 - e][m].count "send order lost";
+      for k: 0..DEPTH-1 do
+        if k < f.older[m] then
+          channel[1 - e][m].entry[k].before_settle := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+function settle_over(e: engine_t): boolean;
+begin
+  return SETTLE_CHECK = 0 | engine[e].settled;
+end;
+
+function settle_blocked(e: engine_t): boolean;
+begin
+  for m: lane_t do
+    for k: 0..DEPTH-1 do
+      if k < channel[1 - e][m].count then
+        if channel[1 - e][m].entry[k].before_settle then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure raise_stage(e: engine_t; l: lane_t; f: flit_t; stage: 0..2);
+begin
+  if INIT_ORDER = 4 & stage > engine[e].peer_stage then
+    if engine[e].peer_stage = 0 then
+      engine[e].unheard := 0;
+    end;
+    engine[e].peer_stage := stage;
+    restart_settle(e, l, f);
+  end;
+end;
+
+-- rules 1, 2, 3, 6 and 8
+procedure load_record(e: engine_t; l: lane_t; f: flit_t);
+begin
+  record_peer(e, f.incarnation, f.epoch);
+  engine[e].peer_stage := 0;
+  restart_settle(e, l, f);
+end;
+
+procedure restart(e: engine_t; l: lane_t; f: flit_t);
+begin
+  alias E: engine[e] do
+    new_session(e, 0);
+    if RESTART_STEP = 1 then
+      E.stored := (E.stored + 1) % INCARNATIONS;
+      E.incarnation := E.stored;
+    end;
+    next_life(e);
+    load_record(e, l, f);
+    E.unheard := 1;
+  end;
+end;
+
+procedure take_init_settled(e: engine_t; l: lane_t; f: flit_t);
+var heard: boolean;
+begin
+  alias E: engine[e] do
+    heard := ECHO_CHECK = 0 | (f.echo_valid & f.echo = E.incarnation);
+    if UNHEARD_CHECK = 1 & heard & E.unheard = INCARNATIONS then
+      restart(e, l, f);
+    elsif !E.peer_known then
+      assert E.given = 0 & E.delivered = 0 "recorded a peer with a window in use";
+      load_record(e, l, f);
+      if heard then
+        open_lane(e, l, f);
+        raise_stage(e, l, f, 1);
+      end;
+    elsif f.incarnation = E.peer_incarnation then
+      if heard & E.peer_stage = 2 & settle_over(e) then
+        restart(e, l, f);
+      elsif heard then
+        if !E.lane_open[l] then open_lane(e, l, f); end;
+        raise_stage(e, l, f, 1);
+      elsif E.peer_stage >= 1 & settle_over(e) then
+        restart(e, l, f);
+      else
+        -- the far end has not yet heard our incarnation
+      end;
+    elsif settle_over(e) then
+      new_session(e, 0);
+      load_record(e, l, f);
+      if heard then
+        open_lane(e, l, f);
+        raise_stage(e, l, f, 1);
+      end;
+    else
+      -- stale
+    end;
+  end;
+end;
+
 -- CONTROL RECEIVED
 -- With the handshake a CONTROL carries both incarnations, and they are compared
 -- with ours. The session number it carries is then only the ghost of its pair.
 function control_fits(e: engine_t; f: flit_t): boolean;
 begin
-  if INIT_ORDER != 3 then
+  if INIT_ORDER < 3 then
     return f.session = engine[e].session;
   end;
   return engine[e].peer_known & f.incarnation = engine[e].peer_incarnation & f.echo = engine[e].incarnation;
@@ -553,6 +705,7 @@ var n: seq_t;
 begin
   alias E: engine[e] do
     if E.lane_open[l] & control_fits(e, f) then
+      raise_stage(e, l, f, 1);
       acked := wrap(f.cum_ack + 1);
       if distance(E.base, acked) <= distance(E.base, E.tx_next) then
         assert E.given - distance(acked, E.tx_next) = f.drained "acknowledged a number the peer has not drained";
@@ -589,10 +742,11 @@ begin
   alias E: engine[e] do
     if E.lane_open[l] then
       assert lane_of(f.seq) = l "flit on the wrong lane";
+      raise_stage(e, l, f, 2);
 
       -- accept
       if in_window(e, f.seq) & !E.received[slot_of(f.seq)] then
-        assert f.payload.session = E.session "accepted a flit of another session";
+        assert SESSION_CHECK = 0 | f.payload.session = E.session "accepted a flit of another session";
         assert f.payload.index >= E.delivered & f.payload.index < E.delivered + WINDOW
           "accepted a flit that does not own this slot";
         E.received[slot_of(f.seq)] := true;
@@ -657,7 +811,7 @@ begin
     f.highest := E.highest;
     f.lane_open := E.lane_open;
     f.session := E.session;
-    if INIT_ORDER = 3 then
+    if INIT_ORDER >= 3 then
       f.incarnation := E.incarnation;
       f.echo := E.peer_incarnation;
       f.echo_valid := true;
@@ -721,7 +875,9 @@ end;
 function complete(): boolean;
 begin
   return faults_left = 0 & resets_left = 0 & full_resets_left = 0 & presets_left = 0 & !lane_held & !burst
-    & engine[0].session != 0 & engine[0].session = engine[1].session
+    & deaf_left = 0 & !deaf
+    & engine[0].session != 0 & engine[1].session != 0
+    & (SESSION_CHECK = 0 | engine[0].session = engine[1].session)
     & forall e: engine_t do
         engine[e].given = give_limit(e) & engine[1 - e].delivered = give_limit(e)
       end;
@@ -749,9 +905,8 @@ begin
     -- the power-up reset counts nothing
     engine[e].stored := 0;
     engine[e].epoch := 0;
-    core_reset(e);
-    engine[e].stored := 0;
-    engine[e].incarnation := 0;
+    engine[e].unheard := 0;
+    full_reset(e);
     engine[e].epoch := 0;
     for l: lane_t do
       channel[e][l].count := 0;
@@ -759,8 +914,11 @@ begin
     end;
     if RUNNING = 1 then
       engine[e].session := 1;
-      if INIT_ORDER = 3 then
+      if INIT_ORDER >= 3 then
         record_peer(e, 0, 0);
+        engine[e].peer_stage := 1;
+        engine[e].settled := true;
+        engine[e].unheard := 0;
       end;
       for l: lane_t do
         engine[e].lane_open[l] := true;
@@ -774,6 +932,8 @@ begin
   presets_left := PRESETS;
   lane_held := LANE_HOLD = 1;
   burst := false;
+  deaf_left := DEAF;
+  deaf := false;
 end;
 
 ruleset e: engine_t do
@@ -842,7 +1002,8 @@ ruleset e: engine_t do
   ==>
   begin
     alias E: engine[e] do
-      assert E.reorder[slot_of(E.drain)].session = E.session "delivered a flit of another session";
+      assert SESSION_CHECK = 0 | E.reorder[slot_of(E.drain)].session = E.session
+        "delivered a flit of another session";
       assert E.reorder[slot_of(E.drain)].index = E.delivered "delivered out of order";
       E.received[slot_of(E.drain)] := false;
       undefine E.reorder[slot_of(E.drain)];
@@ -855,7 +1016,7 @@ ruleset e: engine_t do
   -- the skew of that flit, so inside a core reset, which is longer than the
   -- skew. Such flits toward the reset end are dropped.
   rule "core reset"
-    resets_left > 0
+    resets_left > 0 & (e = 0 | B_RESETS = 1) & (DEAF = 0 | deaf)
   ==>
   begin
     drop_overtaken(e);
@@ -919,7 +1080,7 @@ ruleset e: engine_t do
       undefine f;
       f.kind := INIT;
       f.session := engine[e].session;
-      if INIT_ORDER = 3 then
+      if INIT_ORDER >= 3 then
         f.incarnation := engine[e].incarnation;
         f.echo := engine[e].peer_incarnation;
         f.echo_valid := engine[e].peer_known;
@@ -938,12 +1099,16 @@ ruleset e: engine_t do
       pop(1 - e, l);
       if lane_held & e = 0 & l = 0 then
         -- dropped by the lane reset
+      elsif deaf & e = 1 then
+        -- lost on a deaf lane
       elsif burst & e = 1 then
         take_bad(e, l);
       else
         switch f.kind
           case INIT:
-            if INIT_ORDER = 3 then
+            if INIT_ORDER = 4 then
+              take_init_settled(e, l, f);
+            elsif INIT_ORDER = 3 then
               take_init_handshake(e, l, f);
             else
               take_init(e, l, f.session);
@@ -986,6 +1151,7 @@ end;
 
 rule "faults stop"
   faults_left > 0 | resets_left > 0 | full_resets_left > 0 | presets_left > 0 | lane_held | burst
+  | deaf_left > 0 | deaf
 ==>
 begin
   faults_left := 0;
@@ -994,6 +1160,24 @@ begin
   presets_left := 0;
   lane_held := false;
   burst := false;
+  deaf_left := 0;
+  deaf := false;
+end;
+
+rule "lanes go deaf"
+  deaf_left > 0
+==>
+begin
+  deaf_left := deaf_left - 1;
+  deaf := true;
+end;
+
+rule "lanes hear again"
+  deaf
+==>
+begin
+  deaf := false;
+  resets_left := 0;
 end;
 
 rule "release lane"
@@ -1008,6 +1192,15 @@ rule "burst ends"
 ==>
 begin
   burst := false;
+end;
+
+ruleset e: engine_t do
+  rule "settle"
+    INIT_ORDER = 4 & SETTLE_CHECK = 1 & engine[e].peer_known & !engine[e].settled & !settle_blocked(e)
+  ==>
+  begin
+    engine[e].settled := true;
+  end;
 end;
 
 -- Keeps the finished state from counting as stuck.
