@@ -190,8 +190,8 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        incarnation in the CSR unit, which steps at every core reset and clears only while ``presetn`` and
        ``core_rst_n`` are asserted together, and a record of the far end's. An INIT carries both, and a lane opens
        only on an INIT that echoes our present incarnation. Neither a next-session rule nor a newer-session-wins
-       rule held in the model with two resets. A full reset of one end needs a core reset of the far end released
-       after the old flits have arrived, and at most 7 core resets of one end may pass unheard.
+       rule held in the model with two resets. The handshake alone left the link down after a full reset of one
+       end or 8 unheard core resets (M4).
      - message model: runs messages_incarnation to messages_power_up_two and messages_incarnation_burst (the reset
        sequence at the pins) pass, and messages_reset_specified and messages_burst_sessions fail with the session
        rules; sign-off bench run missedinit (the reset sequence at the pins, a receive lane held in reset while
@@ -211,6 +211,25 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        same block index is corrupted. The first NAK after it names block 2112 with 2144, and the flit is replayed
        132 cycles after its bad copy, against 2,778 before. Passes. Sign-off bench run windowtop: with the drain
        held at 1982, DATA 4029 arrives bad and is named by a CONTROL within the NAK turnaround.
+   * - M4
+     - A full reset of one end while the other runs, or 8 or more core resets of one end that the other does not
+       hear, leaves the link down. The running end drops the new INIT as a repeat of the recorded incarnation or
+       as stale, and its own lanes are confirmed, so it sends no INIT that the reset end could record.
+     - serious
+     - Staleness rests on time as well as on the incarnation (specification, Link start and sessions). For 256
+       cycles after the record is loaded, or after the far end shows that it has recorded us or that its link
+       runs, only the recorded incarnation is taken. After that an INIT of another incarnation renews the session,
+       and an INIT that the far end's present session never sends restarts it, with our own incarnation stepped
+       so that no CONTROL from before the far end's reset can be used.
+     - TESTS_M4
+   * - M5
+     - A lane whose DATA flits are lost for more than 2048 - ``LANES`` numbers, while its numbers come back as REPLAY
+       flits, reads its old ``next_new`` as ahead of the window, and a CONTROL NAKs numbers that no DATA flit
+       skipped.
+     - minor
+     - A sticky ``next_behind`` flag per lane, set when the drain pointer passes ``next_new`` and cleared by the
+       lane's next DATA flit (specification, Receiver).
+     - TESTS_M5
 
 Core clock trunk
 ----------------

@@ -422,13 +422,17 @@ Full resets and the far end
 ===========================
 
 Each engine keeps an incarnation number that a core reset steps and only a full reset (``presetn`` with
-``core_rst_n``) clears. Any sequence of resets of either engine is allowed. An engine that sees INIT flits which
-only a reset far engine sends, more than 256 core cycles after it recorded that engine or last heard from it,
-starts a new session (Ogma-LLR specification, section Link start and sessions). A full reset of one engine while
-the other runs therefore brings the link up again without a reset of the other engine, in a new session, and so do
-core resets that the other engine did not hear. After a full reset, power-up included, an engine cannot trust an
-INIT that echoes its incarnation and starts one more session first, so link start takes about 300 core cycles
-longer than after a core reset.
+``core_rst_n``) clears. An engine that sees INIT flits which only a reset far engine sends, more than 256 core
+cycles after it recorded that engine or last heard from it, starts a new session (Ogma-LLR specification, section
+Link start and sessions). A full reset of one engine while the other runs therefore brings the link up again
+without a reset of the other engine, in a new session, and so do core resets that the other engine did not hear.
+After a full reset, power-up included, an engine cannot trust an INIT that echoes its incarnation and starts one
+more session first, so link start takes about 300 core cycles longer than after a core reset.
+
+One condition is left for the chip. A full reset of an engine whose LINK_STATUS has not read ``running`` for at
+least the longest lane flight must come with a core reset of the far engine, asserted during the full reset and
+released only after every flit sent before it has arrived. Otherwise flits of the engine's life before the full
+reset, which read like those of its new life, can enter the new session.
 
 
 Open items

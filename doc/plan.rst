@@ -448,20 +448,28 @@ withdrawn in that cycle. The flush follows one cycle later. No flit is numbered 
 
 Flits other than INIT are taken only on open lanes. A CONTROL belongs to our session, and is used, only if
 ``peer_known`` is 1, its incarnation field equals ``peer_incarnation`` and its echo field equals our
-``incarnation``. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT leaves it
-open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A change of
-``lane_open`` requests a CONTROL, so that the far end learns of it soon.
+``incarnation``. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT
+leaves it open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A
+change of ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
 
-The rules hold for any sequence of resets of either end. A new far end sends INIT until we have recorded it,
-because none of its lanes is confirmed before that. Rules 7 and 9 make it wait up to SETTLE cycles after the last
-load of our record or rise of ``peer_stage``, and that rise can come from one of its flits from before its reset, so
-the wait is up to SETTLE plus the lane skew and our receive path's spread, about 350 cycles, and twice that where
-one end restarts by rule 1. A full reset of one end while the other runs is caught by rule 6, or by rule 8 where
-the record is not 0. Core resets that we do not hear, however many, are caught by rule 8 once our lanes hear again,
-or by rule 6 where the incarnation has come round to the record. After a full reset, or 16 core resets of ours
-that the far end may not have heard, a heard INIT may echo an earlier life of ours, and rule 1 restarts instead of
-opening a lane. Power-up is a full reset of both ends, so link start takes one restart and one settle window, about
-300 cycles longer than without rule 1.
+A new far end sends INIT until we have recorded it, because none of its lanes is confirmed before that. Rules 7
+and 9 make it wait up to SETTLE cycles after the last load of our record or rise of ``peer_stage``, and that rise
+can come from one of its flits from before its reset, so the wait is up to SETTLE plus the lane skew and our
+receive path's spread, about 350 cycles, and twice that where one end restarts by rule 1. A full reset of one end
+while the other runs is caught by rule 6, or by rule 8 where the record is not 0. Core resets that we do not hear,
+however many, are caught by rule 8 once our lanes hear again, or by rule 6 where the incarnation has come round to
+the record. After a full reset, or 16 core resets of ours that the far end may not have heard, a heard INIT may
+echo an earlier life of ours, and rule 1 restarts instead of opening a lane. Power-up is a full reset of both
+ends, so link start takes one restart and one settle window, about 300 cycles longer than without rule 1.
+
+One case is left. After a full reset an engine restarts from incarnation 0 to 1 by the same steps as its earlier
+life did after power-up. If the earlier life was still starting when the full reset came, its INIT and CONTROL
+flits still in flight read like those of the new life, and the message model finds traces in which the far end
+takes flits of both lives and a CONTROL acknowledges a number that was never sent (Protocol models, finding 11).
+Until the rules tell such lives apart, a full reset of an engine that has not shown ``running`` in LINK_STATUS for
+at least the longest lane flight must come with a core reset of the far engine, released after every flit sent
+before the full reset has arrived. A full reset of a running engine, power-up of both engines and core resets need
+no such care.
 
 
 Timers and limits
@@ -1315,6 +1323,31 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
      - 6,964,236
      - 62 s
      - no error (a full reset of either end)
+   * - messages_settle_burst, M4's fix
+     - 6,801,574
+     - 40,377,342
+     - 90 s
+     - no error (the M2 sequence, without the delivery check)
+   * - messages_power_up_running, M4's fix
+     - 185,787
+     - 968,975
+     - 9 s
+     - no error (a full reset of one end while the other runs)
+   * - messages_deaf, M4's fix
+     - 5,480,218
+     - 27,810,364
+     - 290 s
+     - no error (up to 9 core resets that the far end does not hear)
+   * - messages_power_up_alone
+     - 376,637
+     - 1,656,508
+     - 4 s
+     - opened a lane of another life of the far end (finding 11), listed miss
+   * - messages_power_up_alone_acks
+     - 4,127,164
+     - 19,031,568
+     - 43 s
+     - acknowledged a number never sent (finding 11), listed miss
    * - cycle_receive
      - 269,569
      - 1,999,914
@@ -1327,13 +1360,19 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
      - no error
 
 The message model found two faults in the protocol as first specified, M1 and M2 in the design review table, and a
-NAK that is named late (M3). The runs of the protocol as first specified are kept as listed misses, and ``make model``
-ends with two. M1 is fixed by the CONTROL's drain_missing bit and the replay timer's fallback to ``base`` (sections
-Flit types and Sender), and the runs messages_loss and messages_window check that fix. M2 is fixed by the
-incarnation handshake (section Link start and sessions). The runs messages_incarnation to messages_power_up_two
-check it with one and two core resets and a full reset of either end, and messages_incarnation_burst with the
-reset sequence at the pins that first showed it. M3 is fixed by NAK-pending marks that name their block (section
-Receiver), which run cycle_nak checks. What each model leaves out is listed in ``model/README.rst``.
+NAK that is named late (M3). The runs of the protocol as first specified are kept as listed misses, and ``make
+model`` ends with five: those two, the two runs of finding 11 and messages_restart_same, a broken variant (a restart
+that leaves our incarnation as it was) that does not fail. M1 is fixed by the CONTROL's drain_missing bit and the
+replay timer's fallback to ``base`` (sections Flit types and Sender), and the runs messages_loss and messages_window
+check that fix. M2 is fixed by the incarnation handshake (section Link start and sessions). The runs
+messages_incarnation to messages_power_up_two check it with one and two core resets and a full reset of either end,
+and messages_incarnation_burst with the reset sequence at the pins that first showed it. M4 is fixed by the settle
+window, ``peer_stage``, the restart and rule 1 (section Link start and sessions). The runs messages_settle to
+messages_deaf_wrap check it with a full reset of one end while the other runs, with up to 9 core resets that the far
+end does not hear and with the M2 sequence. Two runs of a full reset while the reset end was still starting fail and
+stand as listed misses, with the condition that section Link start and sessions gives for them. M3 is fixed by
+NAK-pending marks that name their block (section Receiver), which run cycle_nak checks. What each model leaves out
+is listed in ``model/README.rst``.
 
 
 RTL freeze
