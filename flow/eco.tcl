@@ -56,21 +56,31 @@ proc tree_arrival {mux} {
 
 if {$mode eq "shift"} {
   set block [ord::get_db_block]
+  # The muxes are found as in the scan clock stage, through buffers and inverter pairs.
   set scan_pins [dict create]
-  set nets [list [[$block findBTerm scan_clk] getNet]]
+  set nets [list [list [[$block findBTerm scan_clk] getNet] 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [list [[$inst getFirstOutput] getNet] $inverted]
+      } elseif {[string match INV* $master]} {
+        lappend nets [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]
+      } elseif {$inverted} {
+        error "eco: [$inst getName] takes scan_clk inverted"
       } else {
         dict lappend scan_pins [$inst getName] $iterm
       }
     }
+  }
+  if {[dict size $scan_pins] != $lanes + 2} {
+    error "eco: [dict size $scan_pins] loads of scan_clk, not one clock mux for each of [expr {$lanes + 2}] clocks"
   }
 
   set arrivals [dict create]

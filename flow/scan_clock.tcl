@@ -52,24 +52,32 @@ proc mean_register_arrival {net} {
 }
 
 # CLOCK MUXES
-# The muxes are the loads of the scan_clk port net that are not buffers, reached through its port buffer and any
-# repair buffers.
+# The muxes are the loads of the scan_clk port net that are neither buffers nor inverters, reached through its port
+# buffer and any repair buffers or inverter pairs. Each clock has one mux, so anything else stops the stage.
 set scan_pins [dict create]
-set nets [list [[$block findBTerm scan_clk] getNet]]
+set nets [list [list [[$block findBTerm scan_clk] getNet] 0]]
 while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
+  set nets [lassign $nets entry]
+  lassign $entry net inverted
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [list [[$inst getFirstOutput] getNet] $inverted]
+    } elseif {[string match INV* $master]} {
+      lappend nets [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "scan_clock: [$inst getName] takes scan_clk inverted"
     } else {
       dict lappend scan_pins [$inst getName] $iterm
     }
   }
+}
+if {[dict size $scan_pins] != $lanes + 2} {
+  error "scan_clock: [dict size $scan_pins] loads of scan_clk, not one clock mux for each of [expr {$lanes + 2}] clocks"
 }
 
 proc measure_arrivals {} {
