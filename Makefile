@@ -31,6 +31,8 @@ help:
 	@echo "make mutants     sign-off's mutant check"
 	@echo "make lanes6      own bench run at LANES = 6"
 	@echo "make throughput  sustained workload at LANES 4 to 8 (THROUGHPUT_LANES, THROUGHPUT_SEEDS)"
+	@echo "make review-cases  runs outside the sign-off bench"
+	@echo "make lanes-sessions  session runs at LANES 4 to 8 (SESSION_LANES), lanebehind at LANES 7"
 	@echo "make synth       synthesis"
 	@echo "make pnr         floorplan, power grid, scan swap and placement"
 	@echo "make early       sign-off --early on the netlist and on the placed design"
@@ -82,6 +84,28 @@ lanes6:
 	grep -E '^(FIGURE|BENCH)|flits in' build/lanes6/lanes6.log
 	grep -qx 'BENCH PASS' build/lanes6/lanes6.log && ! grep -q 'BENCH FAIL' build/lanes6/lanes6.log
 
+# The sessions after a reset of one end at every LANES from 4 to 8, and the lane left behind the drain at LANES 7,
+# where it once drew a false NAK of the drain pointer's own number.
+SESSION_LANES ?= 4 5 6 7 8
+SESSION_RUNS := farfull farcores blockfull lanesheld
+
+.PHONY: lanes-sessions
+lanes-sessions:
+	@misses=0; runs=0; \
+	for lanes in $(SESSION_LANES); do \
+	  mkdir -p build/lanes$$lanes; \
+	  $(LANES_VERILATOR) -GLANES=$$lanes -Mdir build/lanes$$lanes $(LANES_SOURCES) > build/lanes$$lanes/build.log 2>&1 \
+	    || { tail -20 build/lanes$$lanes/build.log; exit 1; }; \
+	  for run in $(SESSION_RUNS) $$([ $$lanes = 7 ] && echo lanebehind); do \
+	    log=build/lanes$$lanes/$$run.log; runs=$$((runs + 1)); \
+	    build/lanes$$lanes/lanes_tb +test=$$run +seed=1 +period_ns=0.66667 > $$log 2>&1; \
+	    echo "LANES $$lanes $$run: $$(grep -E '^BENCH (PASS|FAIL: [0-9]+ errors)' $$log)"; \
+	    grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { misses=$$((misses + 1)); grep '^BENCH FAIL' $$log | head -5; }; \
+	  done; \
+	done; \
+	echo "lanes-sessions: $$misses of $$runs runs fail"; \
+	[ $$misses -eq 0 ]
+
 .PHONY: throughput
 throughput:
 	@misses=0; runs=0; \
@@ -99,12 +123,14 @@ throughput:
 	echo "throughput: $$misses of $$runs runs fail"; \
 	[ $$misses -eq 0 ]
 
-# Runs outside the sign-off bench, which takes at most 12: the design review cases and the ACK_STEP 1 run. The
-# target fails while any of them fails.
+# Runs outside the sign-off bench, which takes at most 12: the design review cases, the ACK_STEP 1 run, the
+# latency run with a bad INIT on every closed far-end lane, the sessions after a reset of one end and the lane
+# left behind the drain. A plusarg follows its run after a +. The target fails while any of them fails.
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
-REVIEW_RUNS := lostlast lateblock oldsession ackstep
+REVIEW_RUNS := lostlast lateblock oldsession ackstep latency+closed_lane_error farfull farcores blockfull lanesheld \
+  lanebehind
 
 .PHONY: review-cases
 review-cases:
@@ -113,12 +139,12 @@ review-cases:
 	  --top-module ogma_llr_tb -Mdir $(REVIEW_DIR) -o bench $(REVIEW_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
 	  || (tail -20 $(REVIEW_DIR)/build.log; exit 1)
 	@misses=0; \
-	for run in $(REVIEW_RUNS); do \
-	  $(REVIEW_DIR)/bench +test=$$run +seed=1 +period_ns=0.66667 > $(REVIEW_DIR)/$$run.log 2>&1; \
-	  echo "$$run:"; \
-	  grep -E '^(BENCH|FIGURE)' $(REVIEW_DIR)/$$run.log; \
-	  grep -qx 'BENCH PASS' $(REVIEW_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/$$run.log \
-	    || misses=$$((misses + 1)); \
+	for entry in $(REVIEW_RUNS); do \
+	  run=$${entry%%+*}; extra=$$([ "$$run" = "$$entry" ] || echo "+$${entry#*+}"); log=$(REVIEW_DIR)/$${entry//+/_}.log; \
+	  $(REVIEW_DIR)/bench +test=$$run $$extra +seed=1 +period_ns=0.66667 > $$log 2>&1; \
+	  echo "$$entry:"; \
+	  grep -E '^(BENCH|FIGURE)' $$log; \
+	  grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || misses=$$((misses + 1)); \
 	done; \
 	echo "review cases: $$misses of $(words $(REVIEW_RUNS)) runs fail"; \
 	[ $$misses -eq 0 ]

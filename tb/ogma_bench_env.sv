@@ -131,6 +131,7 @@ module ogma_bench_env #(
   int rate_to_dut;
   longint budget_to_far;               // flits still to send (-1: no limit)
   longint budget_to_dut;
+  int far_outstanding_cap;             // flits numbered or queued at the far end's link_in (0: no limit)
   longint id_to_far;
   longint id_to_dut;
   int payload_mode;                    // 0 random, 1 skip-valued words
@@ -245,6 +246,32 @@ module ogma_bench_env #(
   bit far_data_sent [RING];
   longint nak_sound_numbers;           // NAK bits of the DUT judged
 
+  // SKIP WATCH
+  // Every number that a DUT CONTROL names must have been skipped by a good DATA flit of its lane, one numbered
+  // after it by the far end, that reached the DUT's pins before the CONTROL left. Runs with no bad flit toward
+  // the DUT only: a bad flit can stand for a DATA flit.
+  bit skip_watch;
+  longint number_order [RING];         // when the far end last numbered each number, counted in numbers
+  longint numbers_given;
+  longint lane_data_order [LANES];     // the latest of these among the lane's good DATA flits at the DUT's pins
+  longint skip_watch_numbers;
+
+  function automatic void check_skip_watch(control_t c);
+    bit [11:0] s;
+    int lane;
+    if (!skip_watch || c.nak_map == 0 || far_held || !far_session_control(c)) return;
+    for (int k = 0; k < 64; k++) begin
+      if (!c.nak_map[k]) continue;
+      s = seq_add(c.nak_base, k);
+      lane = int'(s) % LANES;
+      skip_watch_numbers++;
+      if (rx_bad_flits[lane] == 0 && number_order[s] >= lane_data_order[lane]) begin
+        fail($sformatf("DUT CONTROL with nak_base %0d and cum_ack %0d names %0d, which no DATA flit of lane %0d skipped",
+                       c.nak_base, c.cum_ack, s, lane));
+      end
+    end
+  endfunction
+
   // LOSS MARK WATCH
   // While the watch is on, a DUT CONTROL takes nak_base from the drain pointer's block or from a block that the
   // run expects to be marked. The log keeps the CONTROL flits for the runs' own messages.
@@ -312,32 +339,63 @@ module ogma_bench_env #(
   assign scan_in = scan_in_bits;
 
   // INCARNATION WATCH
-  // The DUT's incarnation as its resets at the pins set it. A core reset steps it once, and presetn asserted in
-  // at least 6 core cycles of the core reset clears it (a full reset). A shorter overlap leaves it unknown until
-  // the next INIT or CONTROL flit of the DUT shows it.
+  // The DUT's incarnation and record as its resets at the pins and the INIT rules on the good flits at its
+  // receive pins give them (SessionShadow). A core reset steps the incarnation, presetn asserted in at least 6
+  // core cycles of the core reset clears it (a full reset), and a shorter overlap is taken either way. Every INIT
+  // and CONTROL flit of the DUT must show values that one of the shadow's branches holds, or held within its lag.
+  // dut_incarnation is known while every branch agrees on it. Test mode leaves the watch off until the next full
+  // reset.
+  SessionShadow shadow;
+  LaneAligner shadow_aligner [LANES];
+  FlitAssembler shadow_assembler [LANES];
+  int shadow_bad_in_row [LANES];
   bit [3:0] dut_incarnation;
   bit dut_incarnation_known;
   bit incarnation_in_reset;
   int full_reset_cycles;
+  int dut_restarts;                    // incarnation steps of the DUT's flits outside its resets
+  bit [3:0] dut_shown_incarnation;
+  bit dut_shown_known;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n && !test_mode_bit) begin
+    if (test_mode_bit) begin
+      shadow.lose();
+    end else if (!core_rst_n) begin
       if (!incarnation_in_reset) begin
         incarnation_in_reset = 1;
-        dut_incarnation++;
         full_reset_cycles = 0;
+        shadow.core_reset(cycle);
+        dut_shown_known = 0;
       end
       if (!presetn) full_reset_cycles++;
-      if (full_reset_cycles >= 6) begin
-        dut_incarnation = 0;
-        dut_incarnation_known = 1;
-      end else if (full_reset_cycles > 0) begin
-        dut_incarnation_known = 0;
-      end
+      if (full_reset_cycles == 6) shadow.full_reset(cycle);
     end else begin
+      if (incarnation_in_reset && full_reset_cycles > 0 && full_reset_cycles < 6) shadow.maybe_full_reset(cycle);
       incarnation_in_reset = 0;
     end
+    dut_incarnation_known = shadow.incarnation_known(dut_incarnation);
   end
+
+  // The DUT keeps its lane framing through a core reset and drops the flits meanwhile.
+  function automatic void shadow_word(int lane, bit [31:0] w, real now);
+    bit first;
+    flit_t f;
+    bit good;
+    bit [15:0] crc_field;
+    if (!shadow_aligner[lane].take(w, first)) return;
+    if (!core_rst_n) begin
+      shadow_assembler[lane].clear();
+      return;
+    end
+    if (!shadow_assembler[lane].push(w, first, now, f, good, crc_field)) return;
+    if (good) begin
+      shadow_bad_in_row[lane] = 0;
+      shadow.receive(lane, f, cycle);
+    end else if (++shadow_bad_in_row[lane] >= 4) begin
+      shadow_bad_in_row[lane] = 0;
+      shadow_aligner[lane].enter_hunt();
+    end
+  endfunction
 
   // LINK START WATCH
   // Since the DUT's core reset: the receive lanes on which an INIT echoing its incarnation reached its pins,
@@ -495,13 +553,22 @@ module ogma_bench_env #(
     return far.peer_known && c.incarnation == far.peer_incarnation && c.echo == far.incarnation;
   endfunction
 
-  function automatic void check_incarnation(bit [3:0] x, string what);
-    if (!dut_incarnation_known) begin
-      dut_incarnation = x;
-      dut_incarnation_known = 1;
-    end else if (x != dut_incarnation) begin
-      fail($sformatf("DUT %s flit carries incarnation %0d, expected %0d from its resets", what, x, dut_incarnation));
+  // A step of the incarnation outside a reset is a RESTART, which closes every receive lane.
+  function automatic void check_incarnation(bit [8:0] shown, string what);
+    if (!shadow.observe(shown, cycle)) begin
+      fail($sformatf("DUT %s flit shows incarnation %0d with record %0d (known %0d), which the INIT rules on the flits at its pins do not give; the rules hold%s",
+                     what, shown[3:0], shown[7:4], shown[8], shadow.last_error));
+      shadow.lose();
     end
+    if (dut_shown_known && shown[3:0] != dut_shown_incarnation) begin
+      note($sformatf("DUT RESTART: incarnation %0d to %0d", dut_shown_incarnation, shown[3:0]));
+      dut_restarts++;
+      rx_confirmed = 0;
+      for (int i = 0; i < LANES; i++) rx_heard[i] = 0;
+    end
+    dut_shown_incarnation = shown[3:0];
+    dut_shown_known = 1;
+    dut_incarnation_known = shadow.incarnation_known(dut_incarnation);
   endfunction
 
   // CONTROL BIT 112
@@ -564,6 +631,8 @@ module ogma_bench_env #(
     guard = 0;
     while (loss_numbered != far.tx_next && guard < RING) begin
       loss_forget(int'(loss_numbered));
+      number_order[loss_numbered] = numbers_given;
+      numbers_given++;
       loss_numbered = seq_add(loss_numbered, 1);
       guard++;
     end
@@ -819,9 +888,9 @@ module ogma_bench_env #(
         if (f.seq != 0 || f.payload[223:117] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
-        check_incarnation(c.incarnation, "CONTROL");
+        check_incarnation({1'b1, c.echo, c.incarnation}, "CONTROL");
         for (int i = 0; i < LANES; i++) begin
-          if (c.lane_open[i] && dut_incarnation_known && !rx_heard[i]) begin
+          if (c.lane_open[i] && dut_incarnation_known && c.incarnation == dut_incarnation && !rx_heard[i]) begin
             fail($sformatf("DUT CONTROL shows receive lane %0d open, but no INIT echoing its incarnation %0d reached the lane since its reset",
                            i, dut_incarnation));
             rx_heard[i] = 1;
@@ -830,6 +899,7 @@ module ogma_bench_env #(
         check_drain_bit(c, first_time);
         check_nak_complete(c, first_time);
         check_nak_sound(c, first_time);
+        check_skip_watch(c);
         check_mark_watch(c, first_time);
         if (nak_base_watch) check_nak_base(c);
         if (stall_watch && dut_out_stall) begin
@@ -858,7 +928,7 @@ module ogma_bench_env #(
         if (f.seq != 0 || f.payload[223:9] != 0 || (!f.payload[8] && f.payload[7:4] != 0)) begin
           fail($sformatf("DUT INIT flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
-        check_incarnation(f.payload[3:0], "INIT");
+        check_incarnation(f.payload[8:0], "INIT");
         dut_pair_sent = f.payload[8:0];
         if (f.payload[8:0] != dut_pair_seen) begin
           dut_pair_seen = f.payload[8:0];
@@ -916,6 +986,9 @@ module ogma_bench_env #(
       rx_good_time[f.seq] = capture_time;
       rx_have[f.seq] = 1;
     end
+    if (f.ftype == TYPE_DATA && int'(f.seq) % LANES == lane && number_order[f.seq] > lane_data_order[lane]) begin
+      lane_data_order[lane] = number_order[f.seq];
+    end
     // a good flit while the DUT may not yet have entered HUNT can move its next_new
     if (loss_hunt_words[lane] >= 0) loss_lane_unknown(lane);
     if (f.ftype == TYPE_CONTROL && stall_watch && far_out_stall) begin
@@ -968,6 +1041,13 @@ module ogma_bench_env #(
   bit [31:0] init_burst_word;
   bit [31:0] inject_first_word [LANES];
   longint init_burst_flits;
+
+  // BAD INIT ON A CLOSED LANE
+  // The first INIT to reach each far-end lane arrives bad while the lane is closed, as the word that the DUT
+  // sends from an all-ones power-up state does. The far end must not take it as a loss.
+  bit closed_lane_error;
+  bit closed_lane_armed [LANES];
+  int closed_lane_hits;
 
   // ERROR INJECTION TOWARD THE FAR END
   function automatic bit [31:0] inject_to_far(int lane, bit [31:0] w);
@@ -1027,6 +1107,11 @@ module ogma_bench_env #(
       inject_now[lane] = 1;
       init_burst_flits++;
     end
+    if (closed_lane_armed[lane] && t == TYPE_INIT && !far_held && !far.lane_open[lane]) begin
+      closed_lane_armed[lane] = 0;
+      closed_lane_hits++;
+      inject_now[lane] = 1;
+    end
     if (inject_now[lane]) begin
       corrupt_in_row_to_far[lane]++;
       injected_to_far_bad[lane]++;
@@ -1034,6 +1119,30 @@ module ogma_bench_env #(
     end
     corrupt_in_row_to_far[lane] = 0;
     return w;
+  endfunction
+
+  // ERASURE TOWARD THE DUT
+  // Every DATA flit of one lane numbered from erase_first for erase_count numbers is replaced by skip words on
+  // the fiber, in the far end's first pass over those numbers only. REPLAY flits pass.
+  bit erase_armed;
+  int erase_lane;
+  bit [11:0] erase_first;
+  int erase_count;
+  longint erased_flits;
+
+  function automatic lane_word_t erase_word(lane_word_t lw);
+    int offset;
+    offset = seq_diff(lw.flit.seq, erase_first);
+    if (offset >= erase_count && offset < WINDOW) begin
+      erase_armed = 0;
+      return lw;
+    end
+    if (offset >= erase_count) return lw;
+    if (lw.position == 0) erased_flits++;
+    lw.word = SKIP_WORD;
+    lw.in_flit = 0;
+    lw.position = 0;
+    return lw;
   endfunction
 
   // ERROR INJECTION TOWARD THE DUT (the far end's words, position known)
@@ -1224,7 +1333,8 @@ module ogma_bench_env #(
     // far end and its protocol layer
     if (!far_held) begin
       far.tick();
-      if (traffic_to_dut && far.link_in_ready() && budget_to_dut != 0 && rng.chance(rate_to_dut)) begin
+      if (traffic_to_dut && far.link_in_ready() && budget_to_dut != 0 && rng.chance(rate_to_dut) &&
+          (far_outstanding_cap == 0 || far.outstanding() + far.link_in_queue.size() < far_outstanding_cap)) begin
         predicted = seq_add(far.tx_next, far.link_in_queue.size());
         p = make_payload(0, id_to_dut, pattern_index_to_dut, predicted);
         id_to_dut++;
@@ -1295,6 +1405,12 @@ module ogma_bench_env #(
       int read_index;
 
       // the word the DUT captures at this edge
+      if (rx_rst_n[i]) shadow_word(i, lane_data, $realtime);
+      else begin
+        shadow_aligner[i].enter_hunt();
+        shadow_assembler[i].clear();
+        shadow_bad_in_row[i] = 0;
+      end
       if (core_rst_n && rx_rst_n[i] && !script_running[i]) begin
         monitor_rx_word(i, lane_data, $realtime);
         loss_watch_word(i, lane_data, $realtime);
@@ -1334,6 +1450,7 @@ module ogma_bench_env #(
           lw = far.transmit_word(i);
           lw = inject_to_dut(i, lw);
           if (lw.in_flit && lw.position == 0) far_flit_sent(lw.flit);
+          if (erase_armed && i == erase_lane && lw.in_flit && lw.flit.ftype == TYPE_DATA) lw = erase_word(lw);
         end
         idle_run = lw.in_flit ? 0 : idle_run + 1;
         ring_word[write_index] = lw.word;
@@ -1553,13 +1670,16 @@ module ogma_bench_env #(
     core_reset_hold = 0;
   endtask
 
-  // resets > 1 stands for that many core resets in a row of which the DUT hears none
-  task automatic far_reset(input int length_cycles, input bit [31:0] reset_word, input int resets = 1);
+  // resets > 1 stands for that many core resets in a row of which the DUT hears none. A full reset returns the
+  // far end's incarnation to 0. Without gap the DUT must drop nothing more than at the reset before.
+  task automatic far_reset(input int length_cycles, input bit [31:0] reset_word, input int resets = 1,
+                           input bit full = 0, input bit gap = 1);
     far_reset_word = reset_word;
     far_held = 1;
-    repeat (resets) far.reset();
+    if (full) far.full_reset();
+    else repeat (resets) far.reset();
     to_dut.mark_all_droppable();
-    to_far.allow_gap();
+    if (gap) to_far.allow_gap();
     repeat (length_cycles) @(posedge core_clk);
     far.reset_state();
     far_held = 0;
@@ -2500,6 +2620,210 @@ module ogma_bench_env #(
     marks_finish(10000, "lost range end");
   endtask
 
+  // SESSIONS AFTER A RESET OF ONE END
+  // One end is reset in mid-traffic while the other runs on, and the link must come up again in a new session
+  // with every flit given after it delivered once and in order. The incarnation watch holds the DUT to the INIT
+  // rules, and it may RESTART at most once for each far-end reset. INIT_DROPS counts the DUT's unacknowledged
+  // flits, at least those the far end never delivered and at most 700 more, acknowledged late.
+  task automatic far_reset_in_traffic(input bit full, input string what);
+    bit [3:0] record;
+    int restarts;
+    bit [31:0] drops;
+    record = far.incarnation;
+    restarts = dut_restarts;
+    reg_write(REG_INIT_DROPS, 0);
+    to_far.last_gap = 0;
+    note($sformatf("%s: far end at incarnation %0d, DUT at %0d", what, far.incarnation, dut_incarnation));
+    far_reset(full ? 66 : 64, 32'h0, 1, full);
+    wait_link_up(6000, what);
+    expect_progress(300, what);
+    reg_read(REG_INIT_DROPS, drops);
+    note($sformatf("%s: far end at incarnation %0d, DUT at %0d, INIT_DROPS %0d, flits lost toward the far end %0d",
+                   what, far.incarnation, dut_incarnation, drops, to_far.last_gap));
+    if (drops == 0 || drops < to_far.last_gap || drops > to_far.last_gap + 700) begin
+      fail($sformatf("%s: INIT_DROPS %0d after a far-end reset in mid-traffic that lost %0d flits", what, drops,
+                     to_far.last_gap));
+    end
+    if (dut_restarts > restarts + 1) begin
+      fail($sformatf("%s: far end from incarnation %0d to %0d, DUT RESTART %0d times", what, record,
+                     far.incarnation, dut_restarts - restarts));
+    end
+  endtask
+
+  // case 1, the far end reset
+  task automatic run_far_full();
+    watchdog_cycles = 30000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "far full reset start");
+    cycles(1000);
+    far_reset_in_traffic(1, "far-end full reset at record 0");
+    traffic_stop();
+    wait_delivered(8000, "far full reset end");
+  endtask
+
+  task automatic run_far_cores();
+    int counts [3] = '{1, 2, 4};
+    watchdog_cycles = 80000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "far core resets start");
+    cycles(600);
+    foreach (counts[k]) begin
+      for (int r = 0; r < counts[k]; r++) begin
+        far_reset_in_traffic(0, $sformatf("far-end core reset %0d of %0d", r + 1, counts[k]));
+        cycles(300);
+      end
+      far_reset_in_traffic(1, $sformatf("far-end full reset after %0d core resets", counts[k]));
+      cycles(300);
+    end
+    traffic_stop();
+    wait_delivered(8000, "far core resets end");
+  endtask
+
+  // presetn, core_rst_n and every rx_rst_n together, released in any order within 20 core cycles
+  task automatic dut_full_reset(input int length_cycles);
+    session_sent_to_far = 0;
+    dut_pair_seen = 0;
+    to_far.mark_all_droppable();
+    for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+    core_reset_hold = 1;
+    preset_hold = 1;
+    for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 1;
+    repeat (length_cycles) @(posedge core_clk);
+    fork
+      begin
+        #(core_period * setup_rng.below(2000) / 100.0);
+        core_reset_hold = 0;
+      end
+      begin
+        #(core_period * setup_rng.below(2000) / 100.0);
+        preset_hold = 0;
+      end
+      begin
+        #(core_period * setup_rng.below(2000) / 100.0);
+        for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+      end
+    join
+  endtask
+
+  // case 1, the DUT reset. The DUT's first INIT, unheard, makes the far end RESTART where its record is 0 and
+  // RENEW at any other. The DUT then takes the far end's heard INIT by rule 1 and RESTARTs, and the far end must
+  // RENEW once more for the DUT's next incarnation.
+  task automatic dut_full_reset_in_traffic(input string what);
+    bit [3:0] record;
+    int restarts;
+    int renewals;
+    int block_restarts;
+    longint drops;
+    record = far.peer_incarnation;
+    restarts = far.restarts;
+    renewals = far.renewals;
+    block_restarts = dut_restarts;
+    drops = far.init_drops;
+    note($sformatf("%s: DUT at incarnation %0d, far end at %0d with record %0d", what, dut_incarnation,
+                   far.incarnation, record));
+    dut_full_reset(66);
+    wait_link_up(6000, what);
+    expect_progress(300, what);
+    note($sformatf("%s: far end at incarnation %0d with record %0d, %0d flits dropped", what, far.incarnation,
+                   far.peer_incarnation, far.init_drops - drops));
+    if (record == 0 && (far.restarts != restarts + 1 || far.renewals != renewals + 1)) begin
+      fail($sformatf("%s: far end with record 0 made %0d RESTART and %0d RENEW, expected one of each", what,
+                     far.restarts - restarts, far.renewals - renewals));
+    end
+    if (record != 0 && (far.restarts != restarts || far.renewals != renewals + 2)) begin
+      fail($sformatf("%s: far end with record %0d made %0d RESTART and %0d RENEW, expected two RENEW", what,
+                     record, far.restarts - restarts, far.renewals - renewals));
+    end
+    if (dut_restarts != block_restarts + 1) begin
+      fail($sformatf("%s: DUT made %0d RESTART after its full reset, expected one", what, dut_restarts - block_restarts));
+    end
+    if (far.init_drops == drops) fail($sformatf("%s: the far end dropped no flit in mid-traffic", what));
+  endtask
+
+  task automatic run_block_full();
+    watchdog_cycles = 60000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "DUT full reset start");
+    cycles(1000);
+    dut_full_reset_in_traffic($sformatf("DUT full reset at incarnation %0d", dut_incarnation));
+    note("DUT core resets up to incarnation 0");
+    while (dut_incarnation != 4'd0) begin
+      dut_core_reset(64);
+      wait_record(0, $sformatf("DUT incarnation %0d", dut_incarnation));
+    end
+    wait_link_up(6000, "DUT at incarnation 0");
+    cycles(1000);
+    dut_full_reset_in_traffic("DUT full reset at incarnation 0");
+    traffic_stop();
+    wait_delivered(8000, "DUT full reset end");
+  endtask
+
+  // case 2: every rx_rst_n of the DUT held, so its lanes stay open and confirmed, while the far end takes eight
+  // core resets at the minimum length, 300 to 600 cycles apart; the DUT must take the far end's eighth
+  // incarnation once its lanes are released
+  task automatic run_lanes_held();
+    bit [31:0] drops;
+    watchdog_cycles = 40000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "held lanes start");
+    cycles(800);
+    reg_write(REG_INIT_DROPS, 0);
+    to_far.last_gap = 0;
+    note("every DUT receive lane held in reset, eight far-end core resets");
+    for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 1;
+    for (int k = 0; k < 8; k++) begin
+      far_reset(64, 32'h0, 1, 0, k == 0);
+      cycles(setup_rng.range(300, 600));
+    end
+    note($sformatf("DUT receive lanes released, far end at incarnation %0d", far.incarnation));
+    for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
+    wait_link_up(8000, "held lanes released");
+    expect_progress(300, "held lanes released");
+    reg_read(REG_INIT_DROPS, drops);
+    note($sformatf("held lanes: INIT_DROPS %0d, flits lost toward the far end %0d", drops, to_far.last_gap));
+    if (drops == 0 || drops < to_far.last_gap || drops > to_far.last_gap + 700) begin
+      fail($sformatf("held lanes: INIT_DROPS %0d, flits lost toward the far end %0d", drops, to_far.last_gap));
+    end
+    traffic_stop();
+    wait_delivered(8000, "held lanes end");
+  endtask
+
+  // NEXT_NEW BEHIND THE DRAIN
+  // Full rate both ways, CONTROL_PERIOD 40 at the DUT and a replay timeout of 48 at the far end. Every DATA flit
+  // of one lane from 1781 (1537 at LANES 7) is erased on the fiber for 2,100 numbers, so the lane's next_new
+  // stays there while REPLAY flits carry the drain over 2,048 numbers past it. No CONTROL may name a number
+  // that no DATA flit skipped. The far end's link_in stops while 40 flits are outstanding, so that no DATA
+  // flit of the lane after the erased ones reaches the DUT before the drain has run 2,048 numbers past next_new.
+  task automatic run_lane_behind();
+    watchdog_cycles = 120000;
+    show_settings();
+    erase_first = (LANES == 7) ? 12'd1537 : 12'd1781;
+    erase_count = 2100;
+    erase_lane = int'(erase_first) % LANES;
+    traffic(0, 0, 1000000);
+    wait_link_up(4000, "lane behind start");
+    reg_write(REG_CONTROL_PERIOD, 40);
+    far.replay_timeout = 48;
+    skip_watch = 1;
+    erase_armed = 1;
+    note($sformatf("DATA of lane %0d erased from %0d for %0d numbers", erase_lane, erase_first, erase_count));
+    traffic(1, 1, 1000000);
+    far_outstanding_cap = 40;
+    budget_to_dut = int'(erase_first) + erase_count + 400;
+    budget_to_far = budget_to_dut;
+    wait_delivered(100000, "lane behind");
+    far_outstanding_cap = 0;
+    note($sformatf("lane behind: %0d DATA flits erased, %0d named numbers judged, far end at %0d", erased_flits,
+                   skip_watch_numbers, far.tx_next));
+    if (erased_flits < erase_count / LANES - 1) fail($sformatf("lane behind: only %0d DATA flits erased", erased_flits));
+    skip_watch = 0;
+    traffic_stop();
+  endtask
+
   // TEST MODE
   // Every domain runs on scan_clk with the functional clocks stopped and every reset pin asserted, which
   // the reset synchronizers must hold inactive. One bad flit on each lane must be counted, and the APB
@@ -2680,6 +3004,13 @@ module ogma_bench_env #(
     show_settings();
     traffic(0, 0, 1000000);
     wait_link_up(4000, "latency start");
+    if (closed_lane_error) begin
+      note($sformatf("bad INIT on a closed far-end lane: %0d of %0d lanes hit", closed_lane_hits, LANES));
+      if (closed_lane_hits != LANES) fail($sformatf("closed lane error: %0d of %0d far-end lanes took a bad INIT", closed_lane_hits, LANES));
+      for (int i = 0; i < LANES; i++) begin
+        if (far.crc_errors[i] == 0) fail($sformatf("closed lane error: far-end lane %0d counted no bad flit", i));
+      end
+    end
     reg_write(REG_CONTROL_PERIOD, 32'hFFFF);
     reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF);
     far.control_period = 65535;
@@ -3947,44 +4278,115 @@ module ogma_bench_env #(
     wait_delivered(6000, "after the overflow burst");
   endtask
 
-  // INIT flits on an open lane that the DUT must ignore, with flits unacknowledged so that emptying the
-  // windows would show in TX_POINTERS: no echo and another echo of the recorded incarnation (rule 4), and
-  // incarnations 8 ahead of the record and 1 behind it (rule 6).
-  task automatic corner_stale_inits();
+  // INIT flits on an open lane once the DUT has settled, each trial with flits unacknowledged so that the
+  // emptying of the windows shows in TX_POINTERS and INIT_DROPS. The recorded incarnation without the DUT's own
+  // echo (no echo, another echo) must RESTART the session by rule 6, and another incarnation (8 ahead of the
+  // record, 1 behind it) must RENEW it by rule 8. A second INIT follows on the same lane within the settle time
+  // and must be ignored by rule 7 or 9. The far end's receive lanes are held meanwhile, so that LINK_STATUS shows
+  // the DUT's new session alone, and released for the link to come up again.
+  task automatic wait_shadow_settled(input string what);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      all = shadow.valid;
+      foreach (shadow.states[k]) all &= shadow.settled(shadow.states[k], cycle) == 1;
+      if (!all) cycles(10);
+      waited += 10;
+    end while (!all && waited < 2000);
+    if (!all) fail($sformatf("%s: the DUT's link control not settled after 2000 cycles", what));
+  endtask
+
+  task automatic corner_session_inits();
+    string names [4] = '{"no echo", "another echo", "8 ahead of the record", "1 behind the record"};
     bit [31:0] status;
     bit [31:0] pointers;
-    bit [31:0] after;
+    bit [31:0] expected;
     bit [3:0] x;
-    bit [3:0] echo;
+    bit [3:0] d;
+    bit [3:0] record;
+    bit [223:0] trigger;
+    bit [223:0] follow;
+    bit restart;
     int lane;
-    note("INIT flits to ignore: no echo, another echo, incarnations 8 ahead of the record and 1 behind it");
-    far_out_stall = 1;
-    far.out_credits = 0;
-    budget_to_far = 40;
-    rate_to_far = 1000000;
-    traffic_to_far = 1;
-    cycles(300);
-    reg_read(REG_LINK_STATUS, status);
-    reg_read(REG_TX_POINTERS, pointers);
-    reg_write(REG_INIT_DROPS, 0);
-    if (seq_diff(pointers[11:0], pointers[27:16]) < 40) fail($sformatf("TX_POINTERS %h, expected 40 or more unacknowledged", pointers));
-    x = far.incarnation;
-    echo = far.peer_incarnation;
-    lane = setup_rng.below(LANES);
-    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x, 4'd0, 0)));
-    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x, echo + 4'd1, 1)));
-    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x + 4'd8, echo, 1)));
-    far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(x - 4'd1, echo, 1)));
-    far_queues_empty(400, "INIT flits to ignore");
-    cycles(skew_to_dut[lane] + 100);
-    reg_expect(REG_LINK_STATUS, status, "LINK_STATUS after INIT flits to ignore");
-    reg_read(REG_TX_POINTERS, after);
-    if (after[11:0] != pointers[11:0] || seq_diff(after[27:16], pointers[27:16]) > seq_diff(pointers[11:0], pointers[27:16])) begin
-      fail($sformatf("TX_POINTERS %h after INIT flits to ignore, %h before", after, pointers));
+    int restarts;
+    int outstanding;
+    int waited;
+    note("INIT flits on an open lane after settle: no echo, another echo, incarnations 8 ahead of the record and 1 behind it");
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_link_up(6000, $sformatf("INIT with %s, start", names[trial]));
+      wait_shadow_settled($sformatf("INIT with %s", names[trial]));
+      far.control_request = 1;
+      waited = 0;
+      do begin
+        cycles(20);
+        waited += 20;
+        reg_read(REG_TX_POINTERS, pointers);
+      end while (pointers[11:0] != pointers[27:16] && waited < 2000);
+      far_out_stall = 1;
+      far.out_credits = 0;
+      budget_to_far = 40;
+      rate_to_far = 1000000;
+      traffic_to_far = 1;
+      cycles(300);
+      traffic_to_far = 0;
+      reg_read(REG_TX_POINTERS, pointers);
+      reg_write(REG_INIT_DROPS, 0);
+      outstanding = seq_diff(pointers[11:0], pointers[27:16]);
+      if (outstanding != 40) fail($sformatf("TX_POINTERS %h, expected 40 unacknowledged", pointers));
+      x = far.incarnation;
+      d = dut_incarnation;
+      restarts = dut_restarts;
+      lane = setup_rng.below(LANES);
+      restart = trial < 2;
+      case (trial)
+        0: begin
+          trigger = init_pack(x, 4'd0, 0);
+          follow = init_pack(x, 4'd0, 0);
+          record = x;
+        end
+        1: begin
+          trigger = init_pack(x, d + 4'd1, 1);
+          follow = init_pack(x, d, 1);
+          record = x;
+        end
+        2: begin
+          trigger = init_pack(x + 4'd8, d, 1);
+          follow = init_pack(x + 4'd3, d, 1);
+          record = x + 4'd8;
+        end
+        default: begin
+          trigger = init_pack(x - 4'd1, d, 1);
+          follow = init_pack(x - 4'd1, 4'd0, 0);
+          record = x - 4'd1;
+        end
+      endcase
+      to_far.allow_gap();
+      for (int i = 0; i < LANES; i++) far_lane_hold[i] = 800;
+      far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, trigger));
+      far.data_hold[lane].push_back(make_flit(TYPE_INIT, 12'd0, follow));
+      far_queues_empty(200, $sformatf("INIT with %s", names[trial]));
+      cycles(skew_to_dut[lane] + 150);
+      expected = {3'h0, 1'b1, record, 8'h0, restart ? 8'h0 : 8'(1 << lane), 3'h0, 1'b0, restart ? 4'(d + 1) : d};
+      reg_expect(REG_LINK_STATUS, expected, $sformatf("LINK_STATUS after an INIT with %s on lane %0d", names[trial], lane));
+      reg_expect(REG_INIT_DROPS, outstanding, $sformatf("INIT_DROPS after an INIT with %s", names[trial]));
+      reg_expect(REG_TX_POINTERS, 0, $sformatf("TX_POINTERS after an INIT with %s", names[trial]));
+      if (dut_restarts != restarts + int'(restart)) begin
+        fail($sformatf("INIT with %s: the DUT made %0d RESTART, expected %0d", names[trial], dut_restarts - restarts,
+                       int'(restart)));
+      end
+      waited = 0;
+      while (far_lane_hold[0] > 0 && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      far_out_stall = 0;
+      wait_link_up(6000, $sformatf("after an INIT with %s", names[trial]));
+      traffic(1, 1, 1000000);
+      expect_progress(300, $sformatf("after an INIT with %s", names[trial]));
+      traffic_stop();
+      wait_delivered(6000, $sformatf("after an INIT with %s", names[trial]));
     end
-    reg_expect(REG_INIT_DROPS, 0, "INIT_DROPS after INIT flits to ignore");
-    far_out_stall = 0;
-    wait_delivered(6000, "after INIT flits to ignore");
   endtask
 
   // A stale INIT judged against the incarnation that the DUT records in the cycle before. Each trial stands for
@@ -4020,9 +4422,14 @@ module ogma_bench_env #(
                      pointers, far.outstanding()));
     end
 
+    // The far end keeps its record through the trials, so it must not take the DUT's INIT flits of each new
+    // session as a reset of the DUT. Each trial waits for the DUT's record to settle, since the DUT takes no
+    // other incarnation within SETTLE cycles of a record.
     x = far.incarnation;
     echo = far.peer_incarnation;
+    far.old_session_rules = 1;
     for (int k = 1; k <= LANES; k++) begin
+      cycles(SETTLE);
       stale_lane = k % LANES;
       new_lane = (stale_lane + 1 + setup_rng.below(LANES - 1)) % LANES;
       waited = 0;
@@ -4045,6 +4452,7 @@ module ogma_bench_env #(
       end
     end
 
+    far.old_session_rules = $test$plusargs("far_old_rules");
     far_reset(64, SKIP_WORD, LANES);
     far.control_period = far_control_period;
     wait_link_up(6000, "far end at the DUT's record after stale INIT flits");
@@ -4176,7 +4584,7 @@ module ogma_bench_env #(
     // equal skews, so the far end's INIT flits meet at the link control
     pick_skews(0, 0);
     cycles(200);
-    corner_stale_inits();
+    corner_session_inits();
     corner_stale_after_record();
     corner_wraps();
     corner_timers();
@@ -4578,6 +4986,15 @@ module ogma_bench_env #(
     init_burst_armed = 0;
     init_burst_known = 0;
     init_burst_flits = 0;
+    closed_lane_error = $test$plusargs("closed_lane_error");
+    closed_lane_hits = 0;
+    dut_restarts = 0;
+    dut_shown_known = 0;
+    erase_armed = 0;
+    erased_flits = 0;
+    skip_watch = 0;
+    skip_watch_numbers = 0;
+    numbers_given = 0;
     ack_watch = 0;
     dut_pair_sent = 0;
     dut_control_seen = 0;
@@ -4591,6 +5008,7 @@ module ogma_bench_env #(
     traffic_to_dut = 0;
     budget_to_far = -1;
     budget_to_dut = -1;
+    far_outstanding_cap = 0;
     id_to_far = 0;
     id_to_dut = 0;
     pattern_index_to_far = 0;
@@ -4655,6 +5073,9 @@ module ogma_bench_env #(
       tx_assembler[i] = new();
       rx_aligner[i] = new();
       rx_assembler[i] = new();
+      shadow_aligner[i] = new();
+      shadow_assembler[i] = new();
+      shadow_bad_in_row[i] = 0;
       inject_aligner[i] = new();
       tx_run_length[i] = 0;
       tx_starting[i] = 1;
@@ -4665,6 +5086,8 @@ module ogma_bench_env #(
       corrupt_in_row_to_far[i] = 0;
       inject_position[i] = 0;
       inject_now[i] = 0;
+      closed_lane_armed[i] = closed_lane_error;
+      lane_data_order[i] = -1;
     end
     for (int s = 0; s < RING; s++) begin
       dut_data_seen[s] = 0;
@@ -4673,6 +5096,7 @@ module ogma_bench_env #(
       rx_good_time[s] = -1.0;
       loss_forget(s);
       loss_time_epoch[s] = 0;
+      number_order[s] = longint'(1) << 40;
     end
     last_target_seq = -1;
     clear_injection();
@@ -4701,6 +5125,8 @@ module ogma_bench_env #(
     // its registers started with, so its draws differ between the RTL and a netlist in a random start state.
     setup_rng = new(64'(seed) * 64'd7919 + 64'd29);
     far = new("far end", LANES);
+    shadow = new(LANES);
+    shadow.full_reset(0);
     // The far end must not set the throughput figure itself. Its lanes run on the rx clocks, in any phase,
     // so it has four data holding registers per lane, numbers up to one flit per lane a cycle, and puts
     // CONTROL flits on the lanes in turn (ack requests every 256 flits would otherwise always find the same
@@ -4709,6 +5135,7 @@ module ogma_bench_env #(
     far.hold_depth = 4;
     far.control_rotation = 1;
     far.confirm_monotonic = 1;
+    far.old_session_rules = $test$plusargs("far_old_rules");
     to_far = new("toward the far end");
     to_dut = new("toward the DUT");
     watchdog_cycles = 400000;
@@ -4768,6 +5195,11 @@ module ogma_bench_env #(
       "skipmarks": run_skip_marks();
       "lostrange": run_lost_range();
       "ackstep": run_ack_step();
+      "farfull": run_far_full();
+      "farcores": run_far_cores();
+      "blockfull": run_block_full();
+      "lanesheld": run_lanes_held();
+      "lanebehind": run_lane_behind();
       "sustained": run_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -121,7 +121,10 @@ module ogma_llr_model #(
     if (!core_rst_n) begin
       if (!in_core_reset) engine.reset();
       else engine.reset_state();
-      if (!preset_seen[1]) engine.incarnation = 0;
+      if (!preset_seen[1]) begin
+        engine.incarnation = 0;
+        engine.unheard = 16;
+      end
       in_core_reset = 1;
       for (int i = 0; i < LANES; i++) begin
         buffer_clear(i);

@@ -11,6 +11,7 @@ package ogma_ref_pkg;
   localparam int WINDOW = 2048;
   localparam int MAX_LANES = 8;
   localparam int SKIP_SPACING = 1016;
+  localparam int SETTLE = 256;           // cycles after a record load or a peer_stage rise
 
   typedef struct packed {
     bit [3:0] ftype;
@@ -317,6 +318,11 @@ package ogma_ref_pkg;
     bit peer_known;
     bit lane_open [MAX_LANES];
     bit lane_confirmed [MAX_LANES];
+    int unheard;                         // our incarnations since the far end was seen to hold ours, up to 16
+    bit [1:0] peer_stage;                // 1: the far end recorded us, 2: its link runs
+    int settle;                          // stops at SETTLE
+    int restarts;
+    int renewals;
 
     // transmit lanes
     flit_t data_hold [MAX_LANES][$];
@@ -339,6 +345,7 @@ package ogma_ref_pkg;
     bit received [RING];
     bit [223:0] reorder_store [WINDOW];
     bit [11:0] next_new [MAX_LANES];
+    bit next_behind [MAX_LANES];         // next_new has fallen behind the drain pointer
     bit bad_mark [MAX_LANES];
     bit [63:0] nak_pending;              // one mark for each block s[11:6]
     bit [11:0] forced_nak_base [$];      // bench stimulus: NAK maps sent in place of the built ones
@@ -366,6 +373,7 @@ package ogma_ref_pkg;
     // bench hooks
     bit confirm_monotonic;               // a variant of the specification's rules, off by default
     bit drain_missing_rule;              // 0: the rules before CONTROL bit 112, which is then neither sent nor used
+    bit old_session_rules;               // 1: the INIT rules on incarnation distance and no next_behind flag
     int protocol_errors;
     string last_protocol_error;
 
@@ -381,6 +389,7 @@ package ogma_ref_pkg;
       control_rotation = 0;
       confirm_monotonic = 0;
       drain_missing_rule = 1;
+      old_session_rules = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         aligner[i] = new();
         assembler[i] = new();
@@ -391,12 +400,14 @@ package ogma_ref_pkg;
     // core reset: the engine and its protocol layer, with the incarnation stepped
     function void reset();
       incarnation++;
+      if (unheard < 16) unheard++;
       reset_state();
     endfunction
 
     // full reset: core and APB reset together, as at power-up
     function void full_reset();
       incarnation = 0;
+      unheard = 16;
       reset_state();
     endfunction
 
@@ -409,6 +420,10 @@ package ogma_ref_pkg;
       dropped_queue.delete();
       peer_incarnation = 0;
       peer_known = 0;
+      peer_stage = 0;
+      settle = 0;
+      restarts = 0;
+      renewals = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         lane_open[i] = 0;
         lane_confirmed[i] = 0;
@@ -448,6 +463,7 @@ package ogma_ref_pkg;
       base_moved = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         next_new[i] = 12'(i);
+        next_behind[i] = 0;
         bad_mark[i] = 0;
         data_hold[i].delete();
         data_paused[i] = 0;
@@ -507,16 +523,29 @@ package ogma_ref_pkg;
       return 12'(int'(s) + lanes);
     endfunction
 
+    // A DATA flit at the top of the window leaves next_new up to LANES past it, so next_new counts as behind the
+    // drain pointer from 2048 + LANES ahead on. The flag keeps it behind once the drain has run so far past it
+    // that the distance reads as ahead again.
+    function bit lane_behind(int lane);
+      if (seq_diff(next_new[lane], drain) >= WINDOW + lanes) return 1;
+      return !old_session_rules && next_behind[lane];
+    endfunction
+
+    function void follow_behind();
+      for (int i = 0; i < lanes; i++) begin
+        if (seq_diff(next_new[i], drain) >= WINDOW + lanes) next_behind[i] = 1;
+      end
+    endfunction
+
     // A lane's lost range runs from the drain pointer up to next_new, and takes next_new too while bad_mark is
-    // set. A DATA flit at the top of the window leaves next_new up to LANES past it, so next_new counts as
-    // behind the drain pointer from 2048 + LANES ahead on, and the range is then empty.
+    // set. It is empty while next_new is behind the drain pointer.
     function bit lost(bit [11:0] s);
       int lane;
       int span;
       lane = int'(s) % lanes;
       if (!in_receive_window(s) || received[s]) return 0;
+      if (lane_behind(lane)) return 0;
       span = seq_diff(next_new[lane], drain);
-      if (span >= WINDOW + lanes) return 0;
       return seq_diff(s, drain) < span + int'(bad_mark[lane]);
     endfunction
 
@@ -570,10 +599,81 @@ package ogma_ref_pkg;
       return init_pack(incarnation, peer_incarnation, peer_known);
     endfunction
 
+    function void peer_stage_rise(bit [1:0] stage);
+      if (stage > peer_stage) begin
+        if (peer_stage == 0) unheard = 0;
+        peer_stage = stage;
+        settle = 0;
+      end
+    endfunction
+
+    function bit settled();
+      return settle >= SETTLE;
+    endfunction
+
+    function void record_peer(bit [3:0] x);
+      peer_incarnation = x;
+      peer_known = 1;
+      peer_stage = 0;
+      settle = 0;
+      sessions_started++;
+    endfunction
+
     // INIT RULES
-    // A lane opens only on an INIT that echoes our present incarnation. An incarnation 1 to 7 ahead of the
-    // record is a new life of the far end, and any other is from before its last core reset.
+    // A lane opens only on an INIT that echoes our present incarnation. Within SETTLE cycles of the record only
+    // the recorded incarnation is taken, since a flit sent before the far end's reset arrives well within that
+    // time after the first flit sent after it. Later, another incarnation is a new life of the far end (RENEW),
+    // and the recorded one arriving unheard after the far end had recorded us, or heard after its link ran,
+    // means that the far end was reset to the same incarnation (RESTART). While unheard stands at 16 the echo
+    // may name an earlier life of ours, so a heard INIT restarts too.
     function void receive_init(int lane, bit [223:0] p);
+      bit [3:0] x;
+      bit heard;
+      bit same;
+      bit [7:0] open_before;
+      if (old_session_rules) begin
+        receive_init_old(lane, p);
+        return;
+      end
+      x = p[3:0];
+      heard = p[8] && p[7:4] == incarnation;
+      same = peer_known && x == peer_incarnation;
+      open_before = lane_open_vector();
+      if (heard && unheard >= 16) begin
+        restart(x);
+      end else if (!peer_known) begin
+        record_peer(x);
+        if (heard) lane_open[lane] = 1;
+      end else if (same && heard && peer_stage == 2 && settled()) begin
+        restart(x);
+      end else if (same && heard) begin
+        lane_open[lane] = 1;
+        peer_stage_rise(1);
+      end else if (same && peer_stage != 0 && settled()) begin
+        restart(x);
+      end else if (!same && settled()) begin
+        empty_windows();
+        close_all_lanes();
+        record_peer(x);
+        renewals++;
+        if (heard) lane_open[lane] = 1;
+      end
+      if (lane_open_vector() != open_before) lane_open_changed();
+    endfunction
+
+    // The INIT that causes a RESTART echoes our incarnation before the step, so it opens no lane.
+    function void restart(bit [3:0] x);
+      empty_windows();
+      close_all_lanes();
+      record_peer(x);
+      incarnation++;
+      unheard = 1;
+      restarts++;
+    endfunction
+
+    // the rules before the settle time: an incarnation 1 to 7 ahead of the record is a new life of the far end,
+    // and any other is from before its last core reset
+    function void receive_init_old(int lane, bit [223:0] p);
       bit [3:0] x;
       bit heard;
       bit [7:0] open_before;
@@ -596,6 +696,7 @@ package ogma_ref_pkg;
         close_all_lanes();
         peer_incarnation = x;
         sessions_started++;
+        renewals++;
         if (heard) lane_open[lane] = 1;
         if (lane_open_vector() != open_before) lane_open_changed();
       end
@@ -651,7 +752,22 @@ package ogma_ref_pkg;
       int guard;
       s = f.seq;
       if (int'(s) % lanes != lane) note_error($sformatf("%s: flit %0d of type %0d on lane %0d", name, s, f.ftype, lane));
-      if (f.ftype == TYPE_DATA && in_receive_window(s) && seq_diff(s, next_new[lane]) < WINDOW) begin
+      peer_stage_rise(2);
+      if (!old_session_rules && f.ftype == TYPE_DATA && in_receive_window(s) && lane_behind(lane)) begin
+        // from behind the drain pointer the skipped numbers are the lane's own in [drain, s)
+        marked = 0;
+        for (int d = 0; d < seq_diff(s, drain); d++) begin
+          n = seq_add(drain, d);
+          if (int'(n) % lanes == lane && !received[n]) begin
+            mark_nak_block(n);
+            marked = 1;
+          end
+        end
+        next_new[lane] = lane_step(s, lane);
+        next_behind[lane] = 0;
+        bad_mark[lane] = 0;
+        if (marked) control_request = 1;
+      end else if (f.ftype == TYPE_DATA && in_receive_window(s) && seq_diff(s, next_new[lane]) < WINDOW) begin
         // skipped numbers mark their blocks inside the window, received or not
         n = next_new[lane];
         marked = 0;
@@ -687,7 +803,7 @@ package ogma_ref_pkg;
           assembler[lane].clear();
           realigns[lane]++;
         end
-        if (!bad_mark[lane]) begin
+        if (lane_open[lane] && !bad_mark[lane] && (old_session_rules || !lane_behind(lane))) begin
           bad_mark[lane] = 1;
           if (in_receive_window(next_new[lane])) begin
             mark_nak_block(next_new[lane]);
@@ -700,7 +816,10 @@ package ogma_ref_pkg;
       case (f.ftype)
         TYPE_INIT: receive_init(lane, f.payload);
         TYPE_CONTROL: begin
-          if (lane_open[lane] && control_ours(f.payload)) receive_control(f.payload);
+          if (lane_open[lane] && control_ours(f.payload)) begin
+            peer_stage_rise(1);
+            receive_control(f.payload);
+          end
         end
         default: begin
           if (lane_open[lane]) receive_data(lane, f);
@@ -904,6 +1023,8 @@ package ogma_ref_pkg;
         out_credits--;
         delivered++;
       end
+      if (!old_session_rules) follow_behind();
+      if (settle < SETTLE) settle++;
 
       // CONTROL requests
       if (control_request) control_wait++;
@@ -935,6 +1056,314 @@ package ogma_ref_pkg;
       if (!in_send_window(s)) return 0;
       set_replay_flag(s);
       return 1;
+    endfunction
+  endclass
+
+  // SESSION SHADOW
+  // The link control of one engine, run by the INIT rules on the good flits at its receive pins. The engine
+  // serves a flit up to spread cycles after the pins show it, so the settle time is kept as a window of cycles
+  // and a rule that turns on it inside the window is run both ways. Each branch keeps the {peer_known,
+  // peer_incarnation, incarnation} values it has shown, and the engine's own INIT and CONTROL flits, which
+  // may lag a change by up to lag cycles, drop the branches they contradict.
+  class SessionState;
+    bit [3:0] incarnation;
+    int unheard;
+    bit [3:0] peer_incarnation;
+    bit peer_known;
+    bit [1:0] peer_stage;
+    longint settle_first;                // earliest and latest cycle of the last record load or stage rise
+    longint settle_last;
+    bit [7:0] lane_open;
+    int restarts;
+    int renewals;
+    bit [8:0] shown [$];                 // earlier values, each with the cycle it was replaced
+    longint shown_until [$];
+
+    function SessionState copy();
+      SessionState c;
+      c = new();
+      c.incarnation = incarnation;
+      c.unheard = unheard;
+      c.peer_incarnation = peer_incarnation;
+      c.peer_known = peer_known;
+      c.peer_stage = peer_stage;
+      c.settle_first = settle_first;
+      c.settle_last = settle_last;
+      c.lane_open = lane_open;
+      c.restarts = restarts;
+      c.renewals = renewals;
+      c.shown = shown;
+      c.shown_until = shown_until;
+      return c;
+    endfunction
+
+    function bit [8:0] showing();
+      return {peer_known, peer_known ? peer_incarnation : 4'd0, incarnation};
+    endfunction
+
+    function bit same_state(SessionState o);
+      return incarnation == o.incarnation && unheard == o.unheard && peer_incarnation == o.peer_incarnation &&
+             peer_known == o.peer_known && peer_stage == o.peer_stage && lane_open == o.lane_open;
+    endfunction
+
+    function void merge(SessionState o);
+      if (o.settle_first < settle_first) settle_first = o.settle_first;
+      if (o.settle_last > settle_last) settle_last = o.settle_last;
+      foreach (o.shown[k]) begin
+        shown.push_back(o.shown[k]);
+        shown_until.push_back(o.shown_until[k]);
+      end
+    endfunction
+
+    function void remember(bit [8:0] earlier, longint now);
+      if (earlier == showing()) return;
+      shown.push_back(earlier);
+      shown_until.push_back(now);
+    endfunction
+
+    function bit shows(bit [8:0] value, longint now, int lag);
+      if (value == showing()) return 1;
+      foreach (shown[k]) begin
+        if (shown[k] == value && shown_until[k] + lag >= now) return 1;
+      end
+      return 0;
+    endfunction
+
+    function void forget(longint now, int lag);
+      for (int k = shown.size() - 1; k >= 0; k--) begin
+        if (shown_until[k] + lag < now) begin
+          shown.delete(k);
+          shown_until.delete(k);
+        end
+      end
+    endfunction
+
+    function void clear_session();
+      peer_known = 0;
+      peer_incarnation = 0;
+      peer_stage = 0;
+      lane_open = 0;
+    endfunction
+
+    function void record(bit [3:0] x, longint now);
+      peer_incarnation = x;
+      peer_known = 1;
+      peer_stage = 0;
+      settle_first = now;
+      settle_last = now;
+    endfunction
+
+    function void stage_rise(bit [1:0] stage, longint now);
+      if (stage <= peer_stage) return;
+      if (peer_stage == 0) unheard = 0;
+      peer_stage = stage;
+      settle_first = now;
+      settle_last = now;
+    endfunction
+  endclass
+
+  class SessionShadow;
+    int lanes;
+    int spread;
+    int lag;
+    int limit;
+    bit valid;
+    SessionState states [$];
+    int splits;
+    int most_states;
+    string last_error;
+
+    function new(int lanes);
+      this.lanes = lanes;
+      spread = 40;
+      lag = 120;
+      limit = 64;
+      valid = 0;
+      splits = 0;
+      most_states = 0;
+    endfunction
+
+    function SessionState fresh(bit [3:0] incarnation, int unheard, longint now);
+      SessionState s;
+      s = new();
+      s.incarnation = incarnation;
+      s.unheard = unheard;
+      s.clear_session();
+      s.settle_first = now;
+      s.settle_last = now;
+      s.restarts = 0;
+      s.renewals = 0;
+      return s;
+    endfunction
+
+    // a full reset leaves one branch, whatever came before
+    function void full_reset(longint now);
+      states.delete();
+      states.push_back(fresh(4'd0, 16, now));
+      valid = 1;
+    endfunction
+
+    function void core_reset(longint now);
+      bit [8:0] earlier;
+      foreach (states[k]) begin
+        earlier = states[k].showing();
+        states[k].incarnation++;
+        if (states[k].unheard < 16) states[k].unheard++;
+        states[k].clear_session();
+        states[k].remember(earlier, now);
+      end
+      tidy(now);
+    endfunction
+
+    // a core reset that may also have been a full one
+    function void maybe_full_reset(longint now);
+      if (!valid) return;
+      states.push_back(fresh(4'd0, 16, now));
+      tidy(now);
+    endfunction
+
+    function void lose();
+      valid = 0;
+      states.delete();
+    endfunction
+
+    // 1, 0, or -1 where the engine's settle count may stand on either side of 256
+    function int settled(SessionState s, longint now);
+      if (now - s.settle_last >= SETTLE + spread) return 1;
+      if (now - s.settle_first < SETTLE - spread) return 0;
+      return -1;
+    endfunction
+
+    function void restart(SessionState s, bit [3:0] x, longint now);
+      s.lane_open = 0;
+      s.record(x, now);
+      s.incarnation++;
+      s.unheard = 1;
+      s.restarts++;
+    endfunction
+
+    // rules 1 to 9 with settle given
+    function void init_rules(SessionState s, int lane, bit [3:0] x, bit echo_valid, bit [3:0] echo, bit is_settled,
+                             longint now);
+      bit heard;
+      bit same;
+      heard = echo_valid && echo == s.incarnation;
+      same = s.peer_known && x == s.peer_incarnation;
+      if (heard && s.unheard >= 16) begin
+        restart(s, x, now);
+      end else if (!s.peer_known) begin
+        s.record(x, now);
+        if (heard) s.lane_open[lane] = 1;
+      end else if (same && heard && s.peer_stage == 2 && is_settled) begin
+        restart(s, x, now);
+      end else if (same && heard) begin
+        s.lane_open[lane] = 1;
+        s.stage_rise(1, now);
+      end else if (same && s.peer_stage != 0 && is_settled) begin
+        restart(s, x, now);
+      end else if (!same && is_settled) begin
+        s.lane_open = 0;
+        s.record(x, now);
+        s.renewals++;
+        if (heard) s.lane_open[lane] = 1;
+      end
+    endfunction
+
+    // a good flit at receive lane lane's pins
+    function void receive(int lane, flit_t f, longint now);
+      SessionState next [$];
+      SessionState other;
+      bit [8:0] earlier;
+      control_t c;
+      int decided;
+      if (!valid) return;
+      foreach (states[k]) begin
+        earlier = states[k].showing();
+        case (f.ftype)
+          TYPE_INIT: begin
+            decided = settled(states[k], now);
+            if (decided < 0) begin
+              other = states[k].copy();
+              init_rules(other, lane, f.payload[3:0], f.payload[8], f.payload[7:4], 0, now);
+              other.remember(earlier, now);
+              next.push_back(other);
+              splits++;
+            end
+            init_rules(states[k], lane, f.payload[3:0], f.payload[8], f.payload[7:4], decided != 0, now);
+          end
+          TYPE_CONTROL: begin
+            c = control_unpack(f.payload);
+            if (states[k].lane_open[lane] && states[k].peer_known && c.incarnation == states[k].peer_incarnation &&
+                c.echo == states[k].incarnation) begin
+              states[k].stage_rise(1, now);
+            end
+          end
+          TYPE_DATA, TYPE_REPLAY: begin
+            if (states[k].lane_open[lane]) states[k].stage_rise(2, now);
+          end
+          default: ;
+        endcase
+        states[k].remember(earlier, now);
+        next.push_back(states[k]);
+      end
+      states = next;
+      tidy(now);
+    endfunction
+
+    function void tidy(longint now);
+      SessionState kept [$];
+      bit merged;
+      foreach (states[k]) begin
+        states[k].forget(now, lag);
+        merged = 0;
+        foreach (kept[j]) begin
+          if (kept[j].same_state(states[k])) begin
+            kept[j].merge(states[k]);
+            merged = 1;
+            break;
+          end
+        end
+        if (!merged && kept.size() < limit) kept.push_back(states[k]);
+      end
+      states = kept;
+      if (states.size() > most_states) most_states = states.size();
+    endfunction
+
+    // the engine sent an INIT or CONTROL showing these values; 0 when no branch allows them
+    function bit observe(bit [8:0] value, longint now);
+      SessionState kept [$];
+      if (!valid) return 1;
+      foreach (states[k]) begin
+        if (states[k].shows(value, now, lag)) kept.push_back(states[k]);
+      end
+      if (kept.size() == 0) begin
+        last_error = "";
+        foreach (states[k]) begin
+          last_error = {last_error, $sformatf(" [incarnation %0d, record %0d known %0d, stage %0d, unheard %0d]",
+                                              states[k].incarnation, states[k].peer_incarnation,
+                                              states[k].peer_known, states[k].peer_stage, states[k].unheard)};
+        end
+        return 0;
+      end
+      states = kept;
+      return 1;
+    endfunction
+
+    // the incarnation if every branch agrees on it
+    function bit incarnation_known(inout bit [3:0] x);
+      if (!valid || states.size() == 0) return 0;
+      x = states[0].incarnation;
+      foreach (states[k]) begin
+        if (states[k].incarnation != x) return 0;
+      end
+      return 1;
+    endfunction
+
+    function int fewest_restarts();
+      int n;
+      n = 1 << 30;
+      foreach (states[k]) if (states[k].restarts < n) n = states[k].restarts;
+      return n;
     endfunction
   endclass
 
