@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[3].payload[167]$_DFF_P_/CLK} ;# 373.8, 292.4, 250.3
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[6].data[25]$_DFF_P_/CLK} ;# 191.0, 146.6, 123.7
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[0].data[14]$_DFF_P_/CLK} ;# 203.7, 156.5, 131.8
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[6].data[30]$_DFF_P_/CLK} ;# 208.9, 160.3, 135.1
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[31]$_DFF_P_/CLK} ;# 264.7, 206.7, 176.5
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[1].data[16]$_DFF_P_/CLK} ;# 212.4, 164.4, 139.5
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[4].data[7]$_DFF_P_/CLK} ;# 223.4, 171.2, 144.3
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[3].data[27]$_DFF_P_/CLK} ;# 228.1, 174.7, 146.4
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[5].data[18]$_DFF_P_/CLK} ;# 231.9, 179.2, 152.1
-set mean_arrival_pin(pclk) {u_csr_apb.u_core_reset_in_pclk.stage2$_DFF_P_/CLK} ;# 106.8, 80.8, 67.3
+set mean_arrival_pin(core_clk) {u_tx_striper.g_lane[2].u_tx_lane.replay_hold_payload[124]$_DFF_P_/CLK} ;# 390.8, 302.9, 257.1
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[0].data[3]$_DFF_P_/CLK} ;# 202.3, 154.5, 129.9
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[8]$_DFF_P_/CLK} ;# 220.1, 166.6, 138.6
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[0]$_DFF_P_/CLK} ;# 204.5, 157.7, 133.1
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[7].data[12]$_DFF_P_/CLK} ;# 262.2, 205.4, 175.8
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[26]$_DFF_P_/CLK} ;# 227.5, 176.1, 149.3
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[0].data[22]$_DFF_P_/CLK} ;# 225.5, 174.0, 147.0
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[7].data[2]$_DFF_P_/CLK} ;# 196.9, 151.2, 127.4
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[5].data[24]$_DFF_P_/CLK} ;# 211.4, 164.0, 139.3
+set mean_arrival_pin(pclk) {u_csr_apb.prdata[14]$_DFFE_PP_/CLK} ;# 106.4, 80.5, 67.2
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
@@ -113,9 +113,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend chain_clocks rx_clk$lane
 }
 lappend chain_clocks pclk
+# The mean arrival is read from every register of the layout, so it is taken once for each clock.
+array set outside [list core_clk $core pclk $apb]
 set chain 0
 foreach clock $chain_clocks {
-  set at [list -clock $clock -reference_pin [get_pins $mean_arrival_pin($clock)]]
+  if {![info exists outside($clock)]} {
+    set outside($clock) [list -clock $clock -reference_pin [get_pins $mean_arrival_pin($clock)]]
+  }
+  set at $outside($clock)
   set_input_delay {*}$at -max 66 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$at -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$at -max 66 [get_ports "scan_out\[$chain\]"]

@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports {core_clk pclk rx_clk[*]}]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(scan_clk) {u_tx_striper.g_lane[0].u_tx_lane.flit_payload[202]$_DFF_P_/CLK} ;# 424.1, 328.7, 278.1
+set mean_arrival_pin(scan_clk) {u_tx_striper.g_lane[5].u_tx_lane.slot0_payload[67]$_DFF_P_/CLK} ;# 585.2, 437.0, 356.5
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
