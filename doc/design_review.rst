@@ -221,7 +221,15 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        runs, only the recorded incarnation is taken. After that an INIT of another incarnation renews the session,
        and an INIT that the far end's present session never sends restarts it, with our own incarnation stepped
        so that no CONTROL from before the far end's reset can be used.
-     - TESTS_M4
+     - message model: messages_power_up_running, messages_deaf, messages_deaf_small, messages_deaf_wrap and
+       messages_settle to messages_settle_burst pass, messages_settle_ignored and messages_unheard_ignored fail
+       as they must; messages_power_up_alone and messages_power_up_alone_acks (a full reset while the reset end
+       was still starting) fail and are listed misses, with the condition of Link start and sessions for that
+       case. Testbench runs in ``make review-cases``: farfull (the far end's full reset in mid-traffic), farcores
+       (1, 2 and 4 heard core resets, then a full reset), blockfull (the block's full reset, every reset for 66
+       cycles) and lanesheld (8 far-end core resets while every ``rx_rst_n`` of the block is held); on the RTL
+       before the mend the link stayed down in farfull, farcores and lanesheld, and blockfull failed with the far
+       end on the old rules. ``make lanes-sessions`` runs the four at ``LANES`` 4 to 8.
    * - M5
      - A lane whose DATA flits are lost for more than 2048 - ``LANES`` numbers, while its numbers come back as REPLAY
        flits, reads its old ``next_new`` as ahead of the window, and a CONTROL NAKs numbers that no DATA flit
@@ -229,7 +237,10 @@ The last column names the testbench run (workload, latency, errors, stall, reset
      - minor
      - A sticky ``next_behind`` flag per lane, set when the drain pointer passes ``next_new`` and cleared by the
        lane's next DATA flit (specification, Receiver).
-     - TESTS_M5
+     - testbench run lanebehind (``make review-cases`` at ``LANES`` 8, ``make lanes-sessions`` at 7): every DATA
+       flit of one lane erased for 2,100 numbers while its REPLAY flits pass, and every number that a CONTROL of
+       the block names must have been skipped by a later DATA flit of its lane. Before the mend a CONTROL named
+       3885, 3893 and 3901 at ``LANES`` 8 and 3581 at 7.
 
 Core clock trunk
 ----------------

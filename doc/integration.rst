@@ -441,16 +441,11 @@ Open items
 Every item below stands in sign-off's pending list with its figure.
 
 - ``core_clk`` tree: insertion 461.3 ps at SS against 380 ps, and skew 95.4 ps at SS with the SRAM clock pins
-  against 60 ps; 313.0 ps and 56.8 ps at FF (own clock check, run 011).
-- Clock-pin slew at TT: six pins over 60 ps on run 011, four SRAM clock pins (up to 97.9 ps) and two registers of
-  lane 5 (own reading; sign-off's clocks check last judged it on run 007).
+  against 60 ps; 313.0 ps and 56.8 ps at FF (own clock check, run 011; run 012's own check follows its sign-off).
+- Clock-pin slew at TT: 64.8 ps at most against 60 ps on 30 of 32,948 clock pins (sign-off's clocks check, run
+  012).
 - Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.0 to 20.7 ps
   worse than flat timing on run 011, against 5 ps allowed (own view check, see Checks of the views).
-- Gate-level simulation from an all-ones start: the first replay after the reset is missed (run 011, sign-off's
-  gatesim check). The run starts the testbench's far end from ones too, and the cause, in the design or in the
-  testbench, is not found yet.
 
-Run 011 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.7 ps, worst hold
-+3.1 ps at FF), and every port meets a buffer. Its whole sign-off was stopped in the timing audit, so its clocks,
-sdc, constrained, exceptions, routing, macros and ir checks did not report. Sign-off's DRC drew 227 of the die's
-1,134 windows.
+Run 012 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +8.7 ps, worst
+hold +3.1 ps at FF), and its whole sign-off gave SIGNOFF OPEN with the clock-pin slew at TT as the only open item.

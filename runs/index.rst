@@ -4,7 +4,7 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 007's second whole run.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 012's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
 `Gray pointer buses of run 008 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
@@ -122,6 +122,15 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0 (router); sign-off drc passes on 227 windows, routing check not reported
      - not recorded
+   * - `012 <012_session_rules.rst>`_
+     - RTL 7b516b7, flow f220cd8
+     - GDS and views; whole sign-off: SIGNOFF OPEN (clock-pin slew at TT)
+     - +8.7 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, shift FF)
+     - 0
+     - 0 (router, sign-off's routing and drc)
+     - 22,563
 
 Hold cells by class
 -------------------
