@@ -57,11 +57,14 @@ module ogma_llr_model #(
   bit request;
   bit in_core_reset;
   bit [1:0] preset_seen;                 // presetn through two core_clk flops, active low
+  bit framing_hunt [LANES];
+  int framing_position [LANES];
 
   assign scan_out = '0;
 
   initial begin
     engine = new("model", LANES);
+    engine.control_rotation = 1;
     if ($test$plusargs("model_fixes")) engine.confirm_monotonic = 1;
     if ($test$plusargs("model_without_drain_bit")) engine.drain_missing_rule = 0;
     for (int i = 0; i < LANES; i++) begin
@@ -92,8 +95,11 @@ module ogma_llr_model #(
       w = rx_data[32*i +: 32];
       released = lane_release[i][1];
       lane_release[i] = rx_rst_n[i] ? {lane_release[i][0], 1'b1} : 2'b00;
-      if (!rx_rst_n[i] || !released || !core_rst_n) begin
+      if (!rx_rst_n[i] || !released) begin
         engine.lane_reset(i);
+        buffer_clear(i);
+      end else if (!core_rst_n) begin
+        void'(engine.aligner[i].take(w, first));
         buffer_clear(i);
       end else begin
         read_seen[i] = '{read_pointer[i], read_seen[i][0]};
@@ -119,8 +125,17 @@ module ogma_llr_model #(
     // The incarnation steps once at the start of a core reset, and clears while presetn is asserted too.
     preset_seen = {preset_seen[0], presetn};
     if (!core_rst_n) begin
+      // The engine's reset puts every lane in HUNT, but a core reset leaves the framing in rx_clk as it is.
+      for (int i = 0; i < LANES; i++) begin
+        framing_hunt[i] = engine.aligner[i].hunt;
+        framing_position[i] = engine.aligner[i].position;
+      end
       if (!in_core_reset) engine.reset();
       else engine.reset_state();
+      for (int i = 0; i < LANES; i++) begin
+        engine.aligner[i].hunt = framing_hunt[i];
+        engine.aligner[i].position = framing_position[i];
+      end
       if (!preset_seen[1]) begin
         engine.incarnation = 0;
         engine.unheard = 16;
@@ -194,9 +209,9 @@ module ogma_llr_model #(
       end else begin
         link_in_credit <= 0;
       end
-      // At most one CONTROL leaves per cycle, on the lowest lane at a boundary, and the build's three
-      // stages (block and fields, bitmap, offer) let one out every third cycle. The engine alone would
-      // start one on every lane at a boundary while NAK-pending blocks remain.
+      // At most one CONTROL leaves per cycle, on the lanes in turn, and the build's three stages (block and
+      // fields, bitmap, offer) let one out every third cycle. The engine alone would start one on every lane
+      // at a boundary while NAK-pending blocks remain.
       control_free = control_hold == 0;
       if (control_hold > 0) control_hold--;
       for (int i = 0; i < LANES; i++) begin
