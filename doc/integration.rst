@@ -440,8 +440,8 @@ Open items
 
 Every item below stands in sign-off's pending list with its figure.
 
-- ``core_clk`` tree: insertion 461.3 ps at SS against 380 ps, and skew 95.4 ps at SS with the SRAM clock pins
-  against 60 ps; 313.0 ps and 56.8 ps at FF (own clock check, run 011; run 012's own check follows its sign-off).
+- ``core_clk`` tree: insertion 475.9 ps at SS against 380 ps, and skew 106.1 ps at SS with the SRAM clock pins
+  against 60 ps; 313.4 ps and 55.7 ps at FF (own clock check, run 012).
 - Clock-pin slew at TT: 64.8 ps at most against 60 ps on 30 of 32,948 clock pins (sign-off's clocks check, run
   012).
 - Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.0 to 20.7 ps
