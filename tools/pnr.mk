@@ -99,10 +99,16 @@ $(eval $(call content_stamp,route,flow/route.tcl flow/port_buffers.tcl tools/pnr
 $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sha $(PNR_DIR)/grid_ends.odb
 	$(call stage_time,route) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/route.log 2>&1 || { tail -20 $(PNR_DIR)/route.log; exit 1; }
 
+# Clock-pin slew at TT on the routed design, ahead of the ECO rounds
+$(eval $(call content_stamp,clock_slew,flow/clock_slew.tcl tools/pnr_hooks.tcl $(PNR_SETTINGS) $(PNR_SDC)))
+$(PNR_DIR)/clock_slew.odb: $(STAMP_DIR)/clock_slew.sha $(PNR_DIR)/route.odb
+	$(call stage_time,clock_slew) $(PNR_TOOL) flow/clock_slew.tcl > $(PNR_DIR)/clock_slew.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/clock_slew.log; exit 1; }
+
 # ECO on the routed design: shift mode first, then functional mode
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
-$(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/route.odb
-	ECO_MODE=shift ECO_INPUT=route ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
+$(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/clock_slew.odb
+	ECO_MODE=shift ECO_INPUT=clock_slew ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
 	  > $(PNR_DIR)/eco_shift.log 2>&1 || { tail -20 $(PNR_DIR)/eco_shift.log; exit 1; }
 
 $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/eco_shift.odb
