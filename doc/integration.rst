@@ -8,11 +8,12 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 011 is the layout of the present RTL, whose
-changes since run 008 (the incarnation handshake, NAK marks, the APB read hold, the transmit CONTROL rounds)
-change no port and no port constraint; the figures of these notes have not been measured on it again unless run
-010 or 011 is named. The
-block is not signed off yet. The misses that are still open are listed at the end.
+Every figure below comes from run 008 unless another run is named. Run 013 is the layout of the present RTL: run
+012's RTL and routed database, with the clock-pin slew stage at TT ahead of the ECO rounds. The RTL changes since
+run 008 (the incarnation handshake and the session rules, NAK marks, the APB read hold, the transmit CONTROL
+rounds) change no port and no port constraint, and the figures of these notes have not been measured again on
+the present layout unless a later run is named. The block is signed off: ``make signoff`` gave SIGNOFF PASS on
+run 013. The project's own misses that are still open are listed at the end.
 
 
 Clocks
@@ -376,8 +377,10 @@ Checks of the views
 the clock port would make it, and an abstract with one pin moved to M7, one to the north edge and one 0.144 um
 along its edge. Both must fail.
 
-On run 008's final layout sign-off's rebuilt check passed on the six committed views (``--only lock,rebuilt``),
-every pin of the abstract matches the DEF, and the models match flat timing at every port but two. In the table a positive figure means that the model reads a slack better than flat timing.
+On run 013's final layout sign-off's rebuilt check passed on the six committed views, every pin of the abstract
+matches the DEF (``make check-views``), and the models match flat timing at every port within the tolerance. In
+the table a positive figure means that the model reads a slack better than flat timing; run 008's figures stand
+in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -390,32 +393,32 @@ every pin of the abstract matches the DEF, and the models match flat timing at e
      - ``psel``, ``penable`` hold
    * - SS
      - 2,154 at 1,095 ports
-     - +0.38 ps
-     - -3.32 ps
-     - -21.6 ps
+     - +0.29 ps (+0.38)
+     - -3.56 ps (-3.32)
+     - -2.54 ps (-21.6)
    * - TT
      - 2,154 at 1,095 ports
-     - +0.31 ps
-     - -2.48 ps
-     - -15.3 ps
+     - +0.36 ps (+0.31)
+     - -2.55 ps (-2.48)
+     - -2.21 ps (-15.3)
    * - FF
      - 2,154 at 1,095 ports
-     - +0.21 ps
-     - -2.35 ps
-     - -11.5 ps
+     - +0.28 ps (+0.21)
+     - -2.45 ps (-2.35)
+     - -1.89 ps (-11.5)
 
 The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata[31:16]``), which reach no timed
 end in either view. Clock, reset and mode inputs carry no budget and are not compared.
 
-Every register-to-port setup slack reads 1.8 to 3.3 ps worse through the model, and every other input's hold
-slack 0.5 to 2.9 ps worse. Both fit a clock that arrives later in the model. The place-and-route tool's
-timer, which writes the model, puts the clock pin of ``u_tx_striper.link_in_credit`` 2.3 ps later than OpenROAD
-at SS (371.6 against 369.4 ps), with the same data path delays.
+On run 008's layout every register-to-port setup slack read 1.8 to 3.3 ps worse through the model, and every
+other input's hold slack 0.5 to 2.9 ps worse. Both fit a clock that arrives later in the model. The
+place-and-route tool's timer, which writes the model, put the clock pin of ``u_tx_striper.link_in_credit`` 2.3 ps
+later than OpenROAD at SS (371.6 against 369.4 ps), with the same data path delays.
 
-The hold slack of ``psel`` and ``penable`` reads worse through the model than the 5 ps allowed, so ``make
-check-views`` fails and the miss stands in ``signoff/pending``. The model's writer times the AO32x1 in front of
-``u_csr_apb.busy``, whose two B inputs share one net, at 26.6 ps at SS, where OpenROAD takes 45.0 ps. The model is
-pessimistic there, so it hides no hold miss.
+Up to run 011 the hold slack of ``psel`` and ``penable`` read 11 to 22 ps worse through the model than flat, more
+than the 5 ps allowed: the model's writer timed the AO32x1 in front of ``u_csr_apb.busy``, whose two B inputs
+shared one net, at 26.6 ps at SS, where OpenROAD took 45.0 ps. On run 013 (run 012's netlist) they read within
+2.6 ps, and the check passes at every corner. The cause of the change was not traced.
 
 
 Full resets and the far end
@@ -438,14 +441,12 @@ reset, which read like those of its new life, can enter the new session.
 Open items
 ==========
 
-Every item below stands in sign-off's pending list with its figure.
+The item below stands in the pending list as a row of the project's own; sign-off's own checks all pass.
 
 - ``core_clk`` tree: insertion 475.9 ps at SS against 380 ps, and skew 106.1 ps at SS with the SRAM clock pins
-  against 60 ps; 313.4 ps and 55.7 ps at FF (own clock check, run 012).
-- Clock-pin slew at TT: 64.8 ps at most against 60 ps on 30 of 32,948 clock pins (sign-off's clocks check, run
-  012).
-- Hand-off views: through the timing models the hold slack of ``psel`` and ``penable`` reads 11.0 to 20.7 ps
-  worse than flat timing on run 011, against 5 ps allowed (own view check, see Checks of the views).
+  against 60 ps; 313.4 ps and 55.7 ps at FF (own clock check, run 013).
 
-Run 012 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +8.7 ps, worst
-hold +3.1 ps at FF), and its whole sign-off gave SIGNOFF OPEN with the clock-pin slew at TT as the only open item.
+Run 013 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.3 ps, worst
+hold +3.1 ps at FF), its clock-pin slew at TT is 52.9 ps at most against 60 ps, and its whole sign-off gave
+SIGNOFF PASS. Through the timing models the hold slack of ``psel`` and ``penable`` now reads within 2.6 ps of
+flat timing at SS, TT and FF (own view check, run 013; run 011's models read it up to 20.7 ps worse).

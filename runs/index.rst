@@ -4,7 +4,7 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 012's whole run.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 013's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
 `Gray pointer buses of run 008 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
@@ -131,6 +131,15 @@ of run 008 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0 (router, sign-off's routing and drc)
      - 22,563
+   * - `013 <013_clock_pin_slew.rst>`_
+     - RTL 7b516b7, run 012's routed database, flow 7f7d57c; whole sign-off at 7cfa449
+     - clock-pin slew stage, ECO, GDS and views; whole sign-off: SIGNOFF PASS
+     - +9.3 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, shift FF)
+     - 0
+     - 0 (router, sign-off's routing and drc)
+     - 22,563
 
 Hold cells by class
 -------------------
@@ -173,3 +182,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,441
      - 7,467
      - 4,211
+   * - 013
+     - 20,610
+     - 6,226 (reorder bank 7: 1,214)
+     - 2,344
+     - 7,509
+     - 4,531 (3,672 ending in the transmit striper)

@@ -14,9 +14,9 @@ ogma_llr,exceptions,30
 ogma_llr,hold_slack_ns,0.003103
 ogma_llr,max_delays_ns,0.6
 ogma_llr,period_ns,0.66667
-ogma_llr,power_mw,306.546
-ogma_llr,setup_slack_ns,0.008684
+ogma_llr,power_mw,306.545
+ogma_llr,setup_slack_ns,0.009257
 ogma_llr,synth_cells,100339
 ogma_llr,throughput_share,0.994
 ogma_llr,timed_endpoints,141134
-ogma_llr,wire_length_um,1.96267e+06
+ogma_llr,wire_length_um,1.96264e+06
