@@ -7,8 +7,8 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
 ``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 013's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
-`Gray pointer buses of run 008 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
-of run 008 <latency_report.rst>`_ (``make latency-report``).
+`Gray pointer buses of run 013 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
+of run 013 <latency_report.rst>`_ (``make latency-report``).
 
 .. list-table::
    :header-rows: 1
