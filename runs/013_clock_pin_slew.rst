@@ -83,3 +83,9 @@ Own checks
   it is removed.
 - Hold cells: 20,610 (6,226 at SRAM inputs, 2,344 at RX inputs, 7,509 in shift mode, 4,531 other).
 - Floorplan check (run 012's placement, which this run keeps): every item passes, 64.94% utilization.
+- ``make lanes6``: BENCH PASS at ``LANES`` 6.
+
+``make signoff`` ended at 09:02 with an error from the own clock check alone (``check-clocks-slow-func`` and
+``-shift``). The Gray-bus and latency reports in ``runs/`` were written again afterwards with ``REPORT_RUN="run
+013"``; a first try that ran beside ``make signoff``'s own report step lost its fast-corner log to it and was
+discarded.
