@@ -12,8 +12,9 @@ Every figure below comes from run 008 unless another run is named. Run 013 is th
 012's RTL and routed database, with the clock-pin slew stage at TT ahead of the ECO rounds. The RTL changes since
 run 008 (the incarnation handshake and the session rules, NAK marks, the APB read hold, the transmit CONTROL
 rounds) change no port and no port constraint, and the figures of these notes have not been measured again on
-the present layout unless a later run is named. The block is signed off: ``make signoff`` gave SIGNOFF PASS on
-run 013. The project's own misses that are still open are listed at the end.
+the present layout unless a later run is named. The block is not signed off: on run 013 the sign-off
+command of ``make signoff`` gave SIGNOFF PASS, but the project's own clock check still misses the core_clk limits
+(Open items, at the end).
 
 
 Clocks

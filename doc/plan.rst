@@ -426,6 +426,8 @@ its echo equals our ``incarnation``. It is handled by the first rule that matche
      - ignored as stale, since it may have been sent before the incarnation that we recorded
 
 Recording x sets ``peer_incarnation`` to x and ``peer_known`` to 1, clears ``peer_stage`` and restarts ``settle``.
+An INIT that loads the record (rules 1, 2, 3, 6 and 8) leaves ``peer_stage`` at 0, even when it is heard:
+``peer_stage`` first rises with the next heard INIT or CONTROL of the session.
 A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and sets ``unheard`` to 1,
 since the far end has recorded the incarnation before the step. The INIT that caused it opens no lane, because it
 echoes our incarnation from before the step. Every flit that the far end sent
