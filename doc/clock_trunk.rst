@@ -8,20 +8,21 @@ balances the branches behind the gates against the rest. The SRAM clock pins han
 channel. The trunk replaces the tree builder's H-tree of runs 007 and 008, whose eleven levels wandered round the
 TSV keep-out and left 463.4 ps of insertion and 157.2 ps of skew at SS (run 008, sign-off extraction).
 
-The trunk is not yet in the flow. Attempt 8 meets the skew limit at SS and FF (52.3 and 41.3 ps) and keeps the
-lanes within theirs, but its insertion at SS is 421.9 ps against 380 ps, and it has not been routed. It is kept
-as a trial: ``flow/trials/clock_trunk.tcl`` with ``flow/trials/clock_trunk_cts.patch`` for the tree stage (copy
-the script into ``flow/`` and apply the patch). The route and ECO stages already keep any trunk net on M6 and M7
-from its routing rule, and do nothing when there is none. A run of attempt 8 on from the tree stage stopped in
-the scan clock stage, which puts its delay line on the clock mux's scan_clk input, because the trunk keeps the mux
-from changes (ODB-0370 on ``_128598_``). The trunk must leave the mux's scan_clk pin free, or build that line
-itself, before it can be routed.
+The trunk is not yet in the flow. It is kept as a trial: ``flow/trials/clock_trunk.tcl`` with
+``flow/trials/clock_trunk_cts.patch`` for the tree stage and the clock-pin slew stage (copy the script into
+``flow/``, apply the patch, and add ``flow/clock_trunk.tcl`` to the tree stage's inputs in the make include). The
+trial holds attempt 12, which replaces the tree builder below the taps with leaf levels of its own and copies
+the clock gates to their registers (section Gate copies and leaf levels). Attempts 11 and 12 are the first that
+were routed. On the routed layout attempt 12 reads 454.2 ps of insertion and 92.2 ps of skew at SS, against
+475.9 ps and 106.1 ps for the flow's tree (run 013), so it misses both limits too. The stage's own estimate had
+put its registers at 359.6 to 397.4 ps; section Routed trunk gives the causes.
 
-Every figure in this note comes from the tree stage run on run 008's placed database, with the parasitics that
-the stage estimates from placement (clock wires priced at M5, the trunk at M6 and M7). Insertion and skew are those
-of the own clock check in functional mode, on the stage's views written before timing repair, as in the review.
-Tap windows, stage outputs and SRAM arrivals are those that the stage itself prints. Figures are late arrivals, so they carry the 5% late derate of the constraints. The attempts are listed at the end.
-The design as described is attempt 8 unless a section says otherwise.
+Sections up to Not checked describe attempt 8 and the figures of the tree stage run on run 008's placed
+database, with the parasitics that the stage estimates from placement (clock wires priced at M5, the trunk at M6
+and M7). Insertion and skew are those of the own clock check in functional mode, on the stage's views written
+before timing repair, as in the review. Tap windows, stage outputs and SRAM arrivals are those that the stage
+itself prints. Figures are late arrivals, so they carry the 5% late derate of the constraints. The attempts are
+listed at the end.
 
 Clock mux and root
 ------------------
@@ -514,3 +515,117 @@ Not checked
 - The clock-pin slew at TT and sign-off's clocks check were not run. The stage still does not fail when a tap's
   window is wider than the tree skew or when a port register lies more than 30 ps from the mean.
 - Attempts 1 and 2 ran only to the figures before repair.
+
+Gate copies and leaf levels
+---------------------------
+
+Attempts 11 and 12 keep the trunk, the tap balance and the SRAM drivers of attempt 8 and change what lies below
+the taps. They ran on the placed database of run 012's netlist, which runs 012 and 013 also use.
+
+- Every core clock gate drives its registers directly. Where they are more than 16 or span more than 30 um (x
+  plus y), the gate is copied, with the same enable and test enable, and each copy stands at the centre of its
+  share of the registers. The gates and copies take the SLVT ICGx5 cell, whose clock pin loads the tree no more
+  than the ICGx2 that synthesis gives. Attempt 12 made 1,629 copies.
+- Registers that no gate drives are grouped into leaf nets of at most 28 pins and 40 um, each with a BUFx12f at
+  its centre. Mid buffers (BUFx16f) drive the leaf buffers and the gates, at most 12 loads within 80 um, and the
+  tap (BUFx24) drives the mid buffers. Every register is then three stages behind its tap, gated or not. The
+  tree builder had taken five levels below a tap of 338 registers.
+- A region with more than 2,000 registers, a gate counting with its registers, is cut at the median of its sinks
+  along its longer side, and again while a part is too large. Attempt 12 has 23 taps.
+- Trunk stages drive at most 100 um, and the tap and mid nets take the trunk's rule on M6 and M7.
+- The clock mux is fixed in place but not kept from changes, so that the scan clock stage can put its delay line
+  on the mux's scan_clk input. The scan clock stage and every later stage ran.
+- The clock-pin slew stage also treats a clock gate that drives a slow register pin, by moving it to the centre of
+  its registers or giving it the next larger size up to ICGx5. In a run with 100 um stages and gates of up to 24
+  registers, three gates of lane 5 stayed over 60 ps at TT, and the larger DC sizes could only be legalized 73 um
+  away. The smaller groups of attempt 12 left no pin over 54 ps.
+
+Attempt 11 differs from attempt 12 in its limits: trunk stages of up to 180 um, gates of up to 24 registers and
+40 um, mid buffers within 120 um, and only the trunk's nets on the wide rule.
+
+Routed trunk
+------------
+
+Both attempts ran the whole flow from the tree stage to GDS. The finish stage's own figures met setup and hold at
+both corners, and the route stage's detailed routing ended with no violation. Figures are late arrivals at SS in functional
+mode from the own clock check, with the SRAM clock pins counted in the skew.
+
+.. list-table:: core_clk on the routed layouts
+   :header-rows: 1
+
+   * - Layout
+     - Registers, tree stage estimate (ps)
+     - Insertion / skew, routed (ps)
+     - Extraction
+   * - run 013 (the flow's tree)
+     - not printed
+     - 475.9 / 106.1
+     - sign-off's
+   * - attempt 11
+     - 330.5 to 365.5
+     - 455.9 / 119.0 (FF: 342.3 / 112.3)
+     - sign-off's parasitics check alone
+   * - attempt 11
+     - 330.5 to 365.5
+     - 444.4 / 113.5
+     - own, the kit's extraction rules
+   * - attempt 12
+     - 359.6 to 397.4
+     - 454.2 / 92.2
+     - own, the kit's extraction rules
+
+The own extraction read attempt 11 11.5 ps earlier than sign-off's did. On the routed layout the latest register
+of attempt 12 is ``g_lane[4].u_rx_lane.last_half[0]``, behind upper-tier channel 1:
+
+.. list-table:: Way to the latest register of attempt 12, routed, late arrivals at SS
+   :header-rows: 1
+
+   * - Stage
+     - Output (ps)
+   * - port buffer and clock mux
+     - 61.4
+   * - two feed stages
+     - 111.3
+   * - root (BUFx24, 23 branches)
+     - 153.1
+   * - three trunk stages
+     - 256.5
+   * - two balance buffers
+     - 317.6
+   * - tap
+     - 343.4
+   * - mid buffer
+     - 404.0
+   * - clock gate
+     - 447.4
+   * - register clock pin
+     - 454.2
+
+The stage set its balance and SRAM lead on placement estimates, and those put the far taps 57 to 90 ps early:
+
+- In attempt 11 the trunk stages of up to 180 um reached their next buffer with slews of 130 to 154 ps, and each
+  such wire took 38 to 46 ps. Stages of 100 um in attempt 12 brought the trunk to 26 to 37 ps a stage.
+- The balance buffers were set from the estimate, which ranked the taps in another order than the routed layout.
+  Upper-tier channel 1, the latest tap once routed, carries two balance buffers (61 ps with the wire to the tap)
+  that it does not need.
+- In upper-tier channel 1 the mid stage took 60.5 ps. In attempt 11 the tap of upper-tier channel 2 stood at
+  the channel's foot, with its mid buffers up to about 65 um above it.
+- The root drives 23 branches and takes 41.8 ps.
+
+Without the latest tap's balance buffers the way would take about 425 ps. Meeting 380 ps therefore needs the balance
+and the SRAM lead set on extracted routes, after global or detailed routing, and a faster way into the upper-tier
+channels, and these have not been tried.
+
+Trials of the tree builder's own options, on the same placed database and before repair (registers only, late at
+SS on placement estimates, with the port's and mux's buffers as the builder left them): its tree as the flow
+builds it 444.9 to 477.1 ps; with clock gates freed for copies 412.9 to 441.6 ps; with that and a leaf slew of
+50 ps 402.2 to 436.8 ps; larger leaf clusters, longer buffer distances, BUFx24 in the buffer list or a skew limit
+of 60 ps put the latest registers at 436.8 to 448.0 ps. None was routed.
+
+Not checked in attempts 11 and 12:
+
+- Sign-off's clocks and slack checks and the whole sign-off were not run, nor the other own checks. Attempt 12's
+  figures come from the own extraction, which read attempt 11 11.5 ps earlier than sign-off's.
+- Shift mode: the scan clock stage and the shift ECO ran and met shift timing in the flow's own figures, and the
+  own clock check gave attempt 11 119.0 ps of skew at SS in shift mode. Attempt 12 was not checked there.
+- The copies add 1,629 clock gates and change no function. Equivalence of the routed netlist was not checked.

@@ -140,6 +140,15 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 0 (router, sign-off's routing and drc)
      - 22,563
+   * - `014 <014_clock_trunk_routed.rst>`_
+     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` (attempts 11 and 12)
+     - GDS of a tree trial, own clock check; not delivered
+     - met (flow's own figures)
+     - 0 (flow's own figures)
+     - met (flow's own figures)
+     - not read
+     - 0 (router)
+     - 22,440 (attempt 12)
 
 Hold cells by class
 -------------------

@@ -2,8 +2,8 @@
 
 set trunk_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set trunk_stage_max 140.0       ;# um of wire a trunk buffer drives at most
-set tap_sinks_max 3000          ;# sinks of one tap, above which a band is cut in two
+set trunk_stage_max 100.0       ;# um of wire a trunk buffer drives at most
+set tap_registers_max 2000      ;# registers of one tap, above which a region is cut in two
 set trunk_clearance 2.5         ;# um from the keep-out's edge to a trunk wire that runs along it
 
 proc micron {value} {
@@ -217,48 +217,88 @@ proc sink_region {x y} {
   return $best
 }
 
+# CLUSTERS
+# Points {x y item} cut in halves at the median of their longer side until a part holds at most count points
+# and spans at most span um in x plus y
+proc cluster_points {points count span} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $count && $width + $height <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [cluster_points [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [cluster_points [lrange $sorted $half end] $count $span]
+}
+
+proc cluster_centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+proc iterm_point {iterm} {
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  list [micron $x] [micron $y] $iterm
+}
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [nearest_legal $x $y] x y
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 # CLOCK GATES AT THEIR REGISTERS
-# Placement leaves some gates far from the registers behind them (a lane's payload gate at the west edge with
-# registers spread over 217 um to the east), and the tree behind such a gate took five levels. Each gate of
-# the core clock moves to the centre of its registers' bounding box, so that its tree reaches every register
-# in the shortest way. A gate whose centre lies in another region stays, since its wide tree would then be the
-# latest of the region that it joins (upper-tier channel 2 ended 30 ps later in a trial).
-set gate_reach_max 100.0       ;# um from a gate to its farthest register, above which the gate moves
-set moved_gates 0
+# A gate drives its registers directly, at the same depth as a leaf buffer. Where its registers are too many or
+# too far apart for one net (a lane's payload gate has 32 registers spread over 217 um), the gate is copied, and
+# each copy stands at the centre of its share of the registers. The copies take the same enable and test enable.
+# Every gate takes a strong cell, whose clock pin loads the tree no more than the weakest one.
+set gate_sinks_max 16
+set gate_span_max 30.0          ;# um, x plus y
+set gate_copies 0
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 foreach iterm [$core_root_net getITerms] {
   set gate [$iterm getInst]
   if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lassign [lrange [$load getAvgXY] 1 2] x y
-      lappend xs [micron $x]
-      lappend ys [micron $y]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points [lmap load [$gated_net getITerms] { if {[$load isInputSignal]} { iterm_point $load } else continue }]
+  if {![llength $points]} {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set clusters [cluster_points $points $gate_sinks_max $gate_span_max]
+  place_at $gate {*}[cluster_centre [lindex $clusters 0]]
+  set copy_index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr copy_index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy_index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$copy_index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach point $cluster {
+      set load [lindex $point 2]
+      $load disconnect
+      $load connect $copy_net
+    }
+    place_at $copy {*}[cluster_centre $cluster]
+    incr gate_copies
   }
-  if {![llength $xs]} {
-    continue
-  }
-  lassign [nearest_legal [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] x y
-  lassign [lrange [$iterm getAvgXY] 1 2] gate_x gate_y
-  set gate_x [micron $gate_x]
-  set gate_y [micron $gate_y]
-  set reach 0.0
-  foreach register_x $xs register_y $ys {
-    set reach [expr {max($reach, abs($register_x - $gate_x) + abs($register_y - $gate_y))}]
-  }
-  if {$reach < $gate_reach_max || [sink_region $x $y] ne [sink_region $gate_x $gate_y]} {
-    continue
-  }
-  $gate setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
-  incr moved_gates
 }
 detailed_placement
-puts "clock trunk: $moved_gates clock gates moved to the centre of their registers"
+puts "clock trunk: $gate_copies copies of clock gates, each gate at the centre of its registers"
 
 set region_sinks {}
 foreach iterm [$core_root_net getITerms] {
@@ -269,17 +309,38 @@ foreach iterm [$core_root_net getITerms] {
   dict lappend region_sinks [sink_region [micron $x] [micron $y]] $iterm
 }
 
-# A band with more sinks than one tap should drive is cut in two at the median of its sinks from west to east.
-foreach region [dict keys $region_sinks] {
-  set iterms [dict get $region_sinks $region]
-  if {[llength $iterms] <= $tap_sinks_max || [dict exists $bank_spans $region] || [dict exists $upper_spans $region]} {
-    continue
+# A band with more registers than one tap should drive is cut in two at the median of its sinks from west to
+# east, and again while a part is still too large. A gate counts with its registers.
+proc sink_weight {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [llength [lmap load [[[$inst findITerm GCLK] getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]]
   }
-  set sorted [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] 1] $iterm }]]
-  set half [expr {[llength $sorted] / 2}]
-  dict set region_sinks ${region}0 [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
-  dict set region_sinks ${region}1 [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
-  dict unset region_sinks $region
+  return 1
+}
+set split 1
+while {$split} {
+  set split 0
+  foreach region [dict keys $region_sinks] {
+    set iterms [dict get $region_sinks $region]
+    set weight 0
+    foreach iterm $iterms {
+      incr weight [sink_weight $iterm]
+    }
+    if {$weight <= $tap_registers_max} {
+      continue
+    }
+    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
+    set half [expr {[llength $sorted] / 2}]
+    dict set region_sinks ${region}a [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
+    dict set region_sinks ${region}b [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+    dict unset region_sinks $region
+    set split 1
+  }
 }
 
 # TAPS
@@ -407,6 +468,66 @@ dict for {region tap} $taps {
   dict set tap_nets $region [$tap_net getName]
   puts [format "clock trunk: tap %-7s at (%.1f, %.1f), %5d sinks, branch %.1f um in %d stages" $region {*}$tap \
     [llength [dict get $region_sinks $region]] $length $branch_stages]
+}
+
+# LEAF LEVELS
+# Below each tap the registers that no gate drives are grouped into leaf nets, each with a buffer at its centre.
+# Mid buffers drive the leaf buffers and the gates, so that every register is three stages behind its tap,
+# whether gated or not. The tree builder's own trees took five levels below a tap of 338 registers.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set mid_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set leaf_sinks_max 28
+set leaf_span_max 40.0          ;# um, x plus y
+set mid_loads_max 12
+set mid_span_max 80.0           ;# um, x plus y
+set core_gates {}
+set leaf_cells {}
+dict for {region tap_net_name} $tap_nets {
+  set tap_net [$block findNet $tap_net_name]
+  lappend trunk_nets $tap_net_name
+  [$block findInst clock_tap_$region] swapMaster $tap_master
+  set registers {}
+  set loads {}
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [iterm_point $iterm]
+      lappend core_gates [[$iterm getInst] getName]
+    } else {
+      lappend registers [iterm_point $iterm]
+    }
+  }
+  set leaf_count 0
+  if {[llength $registers]} {
+    foreach cluster [cluster_points $registers $leaf_sinks_max $leaf_span_max] {
+      set name clock_leaf_${region}_$leaf_count
+      set leaf_net [add_clock_buffer $name $leaf_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
+      foreach point $cluster {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $leaf_net
+      }
+      lappend loads [iterm_point [[$block findInst $name] findITerm A]]
+      lappend leaf_cells $name
+      incr leaf_count
+    }
+  }
+  set mid_count 0
+  foreach cluster [cluster_points $loads $mid_loads_max $mid_span_max] {
+    set name clock_mid_${region}_$mid_count
+    set mid_net [add_clock_buffer $name $mid_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
+    foreach point $cluster {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect $mid_net
+    }
+    lappend leaf_cells $name
+    lappend trunk_nets [$mid_net getName]
+    incr mid_count
+  }
+  puts [format "clock trunk: tap %-7s %d leaf buffers, %d gates and %d mid buffers" $region $leaf_count \
+    [expr {[llength $loads] - $leaf_count}] $mid_count]
 }
 
 # LAYERS AND RULE
