@@ -468,6 +468,8 @@ One case is left. After a full reset an engine restarts from incarnation 0 to 1 
 life did after power-up. If the earlier life was still starting when the full reset came, its INIT and CONTROL
 flits still in flight read like those of the new life, and the message model finds traces in which the far end
 takes flits of both lives and a CONTROL acknowledges a number that was never sent (Protocol models, finding 11).
+No rule that the model tried tells such lives apart without a value that differs between them, such as a random
+mark from the chip carried in INIT (finding 12), or a bound on the flight time, and the block has neither.
 Until the rules tell such lives apart, a full reset of an engine that has not shown ``running`` in LINK_STATUS for
 at least the longest lane flight must come with a core reset of the far engine, released after every flit sent
 before the full reset has arrived. A full reset of a running engine, power-up of both engines and core resets need
@@ -1372,7 +1374,9 @@ and messages_incarnation_burst with the reset sequence at the pins that first sh
 window, ``peer_stage``, the restart and rule 1 (section Link start and sessions). The runs messages_settle to
 messages_deaf_wrap check it with a full reset of one end while the other runs, with up to 9 core resets that the far
 end does not hear and with the M2 sequence. Two runs of a full reset while the reset end was still starting fail and
-stand as listed misses, with the condition that section Link start and sessions gives for them. M3 is fixed by
+stand as listed misses, with the condition that section Link start and sessions gives for them. The same two runs
+pass when INIT also carries a mark that differs between lives of an engine (messages_power_up_alone_marked and
+messages_power_up_alone_acks_marked, Protocol models, finding 12), which would need a value from outside the block. M3 is fixed by
 NAK-pending marks that name their block (section Receiver), which run cycle_nak checks. What each model leaves out
 is listed in ``model/README.rst``.
 

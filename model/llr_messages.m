@@ -39,6 +39,8 @@ const
   LANE_HOLD: 0;           -- 1: A's receive lane 0 starts in reset and drops what arrives until released
   BURST: 0;               -- 1: after a core reset of A every flit of A arrives bad at B until the burst ends
   DELIVERY: 1;            -- 0: leave out the delivery check
+  LIFE_MARK: 0;           -- 1: INIT carries a mark that differs in every life since a full reset, and
+                          -- echoes the far end's, and both take part in the heard test and the record
 
 type
   engine_t: 0..1;
@@ -50,6 +52,7 @@ type
   session_t: 0..LIVES*LIVES;
   incarnation_t: 0..INCARNATIONS-1;
   epoch_t: 0..LIVES-1;
+  mark_t: 0..FULL_RESETS;
   count_t: 0..MAX_GIVE;
   index_t: 0..MAX_GIVE-1;
   kind_t: enum { DATA, REPLAY, CONTROL, INIT };
@@ -73,6 +76,8 @@ type
     incarnation: incarnation_t;           -- INIT, the sender's own
     echo: incarnation_t;                  -- INIT, the receiver's as the sender recorded it
     echo_valid: boolean;                  -- INIT, the sender has recorded one
+    mark: mark_t;                         -- INIT, the sender's own life mark
+    echo_mark: mark_t;                    -- INIT, the receiver's as the sender recorded it
     epoch: epoch_t;                       -- INIT, CONTROL, ghost: the sender's resets so far
     drain_missing: boolean;               -- CONTROL, proposed
     drained: count_t;                     -- CONTROL, ghost: flits its builder delivered in the session
@@ -96,6 +101,8 @@ type
     stored: incarnation_t;                -- the register that the next core reset steps
     peer_known: boolean;
     peer_incarnation: incarnation_t;
+    mark: mark_t;                         -- kept through a core reset, new at a full reset
+    peer_mark: mark_t;
     epoch: epoch_t;                       -- ghost: resets and restarts of this end so far
     peer_epoch: epoch_t;                  -- ghost: the far end's, as recorded
     peer_stage: 0..2;
@@ -246,7 +253,8 @@ begin
         end;
         alias f: channel[e][l].entry[k] do
           if f.incarnation = engine[e].incarnation & f.epoch = engine[e].epoch
-             & f.echo_valid = engine[e].peer_known & f.echo = engine[e].peer_incarnation then
+             & f.echo_valid = engine[e].peer_known & f.echo = engine[e].peer_incarnation
+             & (LIFE_MARK = 0 | (f.mark = engine[e].mark & f.echo_mark = engine[e].peer_mark)) then
             return true;
           end;
         end;
@@ -420,6 +428,7 @@ begin
   close_lanes(e);
   engine[e].peer_known := false;
   engine[e].peer_incarnation := 0;
+  engine[e].peer_mark := 0;
   engine[e].peer_epoch := 0;
   engine[e].peer_stage := 0;
   engine[e].settled := false;
@@ -442,6 +451,9 @@ begin
   core_reset(e);
   engine[e].stored := 0;
   engine[e].incarnation := 0;
+  if LIFE_MARK = 1 then
+    engine[e].mark := (engine[e].mark + 1) % (FULL_RESETS + 1);
+  end;
   if INIT_ORDER = 4 then
     engine[e].unheard := INCARNATIONS;
   end;
@@ -632,6 +644,9 @@ end;
 procedure load_record(e: engine_t; l: lane_t; f: flit_t);
 begin
   record_peer(e, f.incarnation, f.epoch);
+  if LIFE_MARK = 1 then
+    engine[e].peer_mark := f.mark;
+  end;
   engine[e].peer_stage := 0;
   restart_settle(e, l, f);
 end;
@@ -650,11 +665,17 @@ begin
   end;
 end;
 
+function same_record(e: engine_t; f: flit_t): boolean;
+begin
+  return f.incarnation = engine[e].peer_incarnation & (LIFE_MARK = 0 | f.mark = engine[e].peer_mark);
+end;
+
 procedure take_init_settled(e: engine_t; l: lane_t; f: flit_t);
 var heard: boolean;
 begin
   alias E: engine[e] do
-    heard := ECHO_CHECK = 0 | (f.echo_valid & f.echo = E.incarnation);
+    heard := ECHO_CHECK = 0
+      | (f.echo_valid & f.echo = E.incarnation & (LIFE_MARK = 0 | f.echo_mark = E.mark));
     if UNHEARD_CHECK = 1 & heard & E.unheard = INCARNATIONS then
       restart(e, l, f);
     elsif !E.peer_known then
@@ -664,7 +685,7 @@ begin
         open_lane(e, l, f);
         raise_stage(e, l, f, 1);
       end;
-    elsif f.incarnation = E.peer_incarnation then
+    elsif same_record(e, f) then
       if heard & E.peer_stage = 2 & settle_over(e) then
         restart(e, l, f);
       elsif heard then
@@ -906,7 +927,9 @@ begin
     engine[e].stored := 0;
     engine[e].epoch := 0;
     engine[e].unheard := 0;
+    engine[e].mark := 0;
     full_reset(e);
+    engine[e].mark := 0;
     engine[e].epoch := 0;
     for l: lane_t do
       channel[e][l].count := 0;
@@ -1084,6 +1107,10 @@ ruleset e: engine_t do
         f.incarnation := engine[e].incarnation;
         f.echo := engine[e].peer_incarnation;
         f.echo_valid := engine[e].peer_known;
+        if LIFE_MARK = 1 then
+          f.mark := engine[e].mark;
+          f.echo_mark := engine[e].peer_mark;
+        end;
         f.epoch := engine[e].epoch;
       end;
       push(e, l, f);
