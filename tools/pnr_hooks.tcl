@@ -23,3 +23,18 @@ proc repair_on_routes {rules_file hold_margin {slew_margin 0}} {
 proc trunk_layers {nets bottom top} {
   set_net_routing -layers $bottom-$top [get_nets $nets]
 }
+
+# Extract a layout whose wires may touch those of another net, as an edited trial layout can; the faults are
+# reported and the parasitics kept
+proc extract_allowing_faults {rules_file} {
+  extract_parasitics -allow_connection_faults -ext_model_file $rules_file
+}
+
+# Count the routing rule violations of the standing wires, without routing; the report goes to report_file
+proc count_route_violations {report_file} {
+  detailed_route -check_only -output_drc $report_file
+  set report [open $report_file]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $markers
+}
