@@ -216,9 +216,9 @@ budget of 0.33 ns has no margin left at SS. The PHY retimes ``tx_data``.
 The resets are asynchronous at their pins. Inside the block each reaches its synchronizers within 600 ps, with
 176.4 ps to spare at SS.
 
-In shift mode every port is timed against ``scan_clk`` with 4.0 ns outside the block. Setup has 176.4 ps of slack at
-SS. In run 008 hold missed by 5.4 ps at SS from ``scan_in[24]`` and by 3.2 ps at FF inside a receive lane; in run
-009 both are met, and one APB crossing misses by 0.8 ps at FF (see Open items).
+In shift mode every port is timed against ``scan_clk`` with 4.0 ns outside the block. In run 013 sign-off's slack
+check met setup and hold in shift mode at every corner; the worst hold slack of the block, +3.1 ps, is in shift
+mode at FF.
 
 The specification asks that the port registers of ``tx_data`` and of the flit links sit within 30 ps of the mean
 arrival. Run 008's clock check did not measure that window for the port registers alone, so the slacks above are
