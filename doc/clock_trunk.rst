@@ -11,15 +11,18 @@ TSV keep-out and left 463.4 ps of insertion and 157.2 ps of skew at SS (run 008,
 The trunk is not yet in the flow. It is kept as a trial: ``flow/trials/clock_trunk.tcl`` with
 ``flow/trials/clock_trunk_cts.patch`` for the tree stage and the clock-pin slew stage (copy the script into
 ``flow/``, apply the patch, and add ``flow/clock_trunk.tcl`` to the tree stage's inputs in the make include). The
-trial holds attempt 12, which replaces the tree builder below the taps with leaf levels of its own and copies
-the clock gates to their registers (section Gate copies and leaf levels). Attempts 11 and 12 are the first that
-were routed. On the routed layout attempt 12 reads 454.2 ps of insertion and 92.2 ps of skew at SS, against
-475.9 ps and 106.1 ps for the flow's tree (run 013), so it misses both limits too. The stage's own estimate had
-put its registers at 359.6 to 397.4 ps; section Routed trunk gives the causes.
+trial holds attempt 13 (section Shared branches and the wide rule), whose branches share their buffers, on the
+leaf levels and gate copies of attempt 12 (section Gate copies and leaf levels); attempt 12's script and patch
+are those of commit 8362fca. Attempts 11 to 13 were routed. On the routed layout attempt 13 reads 454.3 ps of
+insertion and 78.5 ps of skew at SS in the own clock check on sign-off's extraction (run 015), against 475.9 ps
+and 106.1 ps for the flow's tree (run 013), so it misses both limits too. The tree stage of attempts 0 to 12
+priced the trunk at the double width of its rule, which the router does not draw. In attempt 12 that read the
+tap of upper-tier channel 2 34.6 ps early, and with the load that the SRAM drivers added after the balance, the
+latest register 54.5 ps early; section Shared branches and the wide rule gives the measurements.
 
 Sections up to Not checked describe attempt 8 and the figures of the tree stage run on run 008's placed
 database, with the parasitics that the stage estimates from placement (clock wires priced at M5, the trunk at M6
-and M7). Insertion and skew are those of the own clock check in functional mode, on the stage's views written
+and M7 at its rule's double width, which the routed trunk does not have). Insertion and skew are those of the own clock check in functional mode, on the stage's views written
 before timing repair, as in the review. Tap windows, stage outputs and SRAM arrivals are those that the stage
 itself prints. Figures are late arrivals, so they carry the 5% late derate of the constraints. The attempts are
 listed at the end.
@@ -322,7 +325,8 @@ The trunk nets, from the port buffer to the taps, get a non-default rule of doub
 and M7, and are kept to M6 and M7 by the place-and-route tool's own net setting (a hook in the tool folder). That
 setting belongs to the session, while the rule is saved with the database, so the route and ECO stages set the
 range again on every net that has the trunk's rule. On attempt 8's saved database those lines find the 32 trunk
-nets by their rule. The leaf trees keep the tree builder's rules on M4 to M7.
+nets by their rule. The leaf trees keep the tree builder's rules on M4 to M7. The router keeps the trunk on M6
+and M7 but draws it at the layers' own width (section Shared branches and the wide rule).
 
 The trunk's cells are placed FIRM once legalized. The clock mux, the port buffers, the balance buffers, the SRAM
 drivers and their delay buffers are placed FIRM after the stage's last legalization before repair, and every one
@@ -601,20 +605,19 @@ of attempt 12 is ``g_lane[4].u_rx_lane.last_half[0]``, behind upper-tier channel
    * - register clock pin
      - 454.2
 
-The stage set its balance and SRAM lead on placement estimates, and those put the far taps 57 to 90 ps early:
+The stage's own figures put attempt 12's registers at 359.6 to 397.4 ps, and the routed layout at 454.2 ps. The
+cause is the trunk's wide rule (section Shared branches and the wide rule): the stage priced the trunk at double
+width, and the router drew it at the layer's own width. Read again in a new session, attempt 12's tree stage
+database gives 451.9 ps. On the routed layout:
 
 - In attempt 11 the trunk stages of up to 180 um reached their next buffer with slews of 130 to 154 ps, and each
   such wire took 38 to 46 ps. Stages of 100 um in attempt 12 brought the trunk to 26 to 37 ps a stage.
-- The balance buffers were set from the estimate, which ranked the taps in another order than the routed layout.
-  Upper-tier channel 1, the latest tap once routed, carries two balance buffers (61 ps with the wire to the tap)
-  that it does not need.
+- The balance buffers were set on the stage's figures, which ranked the taps in another order than the routed
+  layout. Upper-tier channel 1, the latest tap once routed, carries two balance buffers (61 ps with the wire to
+  the tap) that it does not need.
 - In upper-tier channel 1 the mid stage took 60.5 ps. In attempt 11 the tap of upper-tier channel 2 stood at
   the channel's foot, with its mid buffers up to about 65 um above it.
 - The root drives 23 branches and takes 41.8 ps.
-
-Without the latest tap's balance buffers the way would take about 425 ps. Meeting 380 ps therefore needs the balance
-and the SRAM lead set on extracted routes, after global or detailed routing, and a faster way into the upper-tier
-channels, and these have not been tried.
 
 Trials of the tree builder's own options, on the same placed database and before repair (registers only, late at
 SS on placement estimates, with the port's and mux's buffers as the builder left them): its tree as the flow
@@ -629,3 +632,103 @@ Not checked in attempts 11 and 12:
 - Shift mode: the scan clock stage and the shift ECO ran and met shift timing in the flow's own figures, and the
   own clock check gave attempt 11 119.0 ps of skew at SS in shift mode. Attempt 12 was not checked there.
 - The copies add 1,629 clock gates and change no function. Equivalence of the routed netlist was not checked.
+
+Shared branches and the wide rule
+---------------------------------
+
+The tree stage makes the trunk's rule of double width and spacing on M6 and M7 and assigns it to the trunk, tap
+and mid nets. In that session the placement estimate prices those nets at the rule's width. The router draws
+them at the layer's own width: every M6 and M7 segment of attempt 12's routed trunk nets is written as a taper in its
+DEF (11,406 segments), and the M6 and M7 wires of those nets in the routed database are 32 nm wide, the layers'
+own width, not 64 nm. The same estimate, taken on the stage's
+saved database in a new session, prices them at the layer's width too, and that matches the routed layout.
+``flow/trials/clock_estimate.tcl`` reads a tree stage database in a new session, or a routed layout with its
+parasitics, and prints each tap's output and latest registers and the window of the register and SRAM clock
+pins (late arrivals at SS in functional mode).
+
+.. list-table:: Attempt 12, the tree stage's figures against a new session and the routed layout
+   :header-rows: 1
+
+   * - Source
+     - Registers (ps)
+     - SRAM clock pins (ps)
+     - Insertion / skew with the SRAM pins (ps)
+   * - tree stage, in the session that made the rule
+     - 359.6 to 397.4 (after the balance)
+     - aimed at 364.6
+     - not printed
+   * - stage database, new session
+     - 374.8 to 451.9
+     - 373.8 to 403.9
+     - 451.9 / 78.0
+   * - routed, own extraction
+     - 370.2 to 456.4
+     - 363.6 to 399.3
+     - 456.4 / 92.8
+
+In the new session the way to upper-tier channel 2 reads the root at 159.6 ps and the tap at 358.5 ps, where the
+stage had printed 153.5 and 323.9 ps. With the rule made and assigned again in the new session, the same
+estimate gives 153.5 and 323.9 ps. So the figures of every attempt above, taken in the stage's own session, price
+the trunk at the double width; attempts 0 to 10 were not read again.
+
+Drawn at the rule's width after routing, the trunk gains little and breaks the rules. ``flow/trials/trunk_widen.py``
+drops the taper from the M6 and M7 segments of the rule's nets in a routed DEF (11,144 segments of 334 nets in
+attempt 12), and ``flow/trials/trunk_widen_check.tcl`` extracts it with the kit's rules and counts the routing
+rule violations of its wires. On attempt 12 the insertion falls from 456.4 to 443.2 ps and the skew from 92.8
+to 85.1 ps, while the wires go from no violation to 9,235 (4,586 of width, 4,171 of spacing, 279 end-of-line,
+158 others); the extraction found two places where widened wires touch another net.
+
+The stage also hung the SRAM drivers on the branch nets after the tap balance. Their wires load those nets, and
+in a variant of attempt 13 without the last two changes below, that moved the latest tap, upper-tier channel 2,
+from 447.6 to 471.9 ps.
+
+Attempt 13, the trial that ``flow/trials/`` now holds, changes the trunk and the stage:
+
+- The branches share their buffers. Along each route a buffer stands every 100 um from the root, and one more
+  50 um before the tap unless that falls within 25 um of the last. A buffer reuses the one that its parent already
+  drives within 8 um, and a shared buffer takes the BUFx24 cell. Of routes of equal length the one along the
+  keep-out's edge comes first, so that branches that run the same way share their legs. The root then drives 6
+  branches instead of 23, with 23 trunk buffers where attempt 12 had 51.
+- Taps whose branch is at most 150 um long hang on a second root buffer beside the first, so that their stages
+  do not load the root of the far branches. It drives 8.
+- The rule is assigned only at the end of the stage, after the balance and the SRAM lead, so that the stage
+  measures the tree as the router will draw it. The route and ECO stages still find the trunk nets by the rule.
+- Each SRAM driver takes at least one delay buffer at the tap, so that its wire does not load the branch net.
+- After the SRAM drivers the taps are balanced once more, by adding buffers only, and the SRAM chains are aimed
+  again at the early edge of the registers.
+
+Two variants were tried and dropped, each on the tree stage's figures with the rule assigned at the end: a first
+branch buffer 50 um from the root with BUFx24 trunk buffers ended 19.1 ps later at the balance, and the taps of
+upper-tier channels 0 to 2 moved to the mouths of their channels below the tier ended 12.1 ps later after the
+last balance.
+
+.. list-table:: Attempt 13 on run 012's placed database, late arrivals at SS in functional mode
+   :header-rows: 1
+
+   * - Source
+     - Registers (ps)
+     - SRAM clock pins (ps)
+     - Insertion / skew with the SRAM pins (ps)
+   * - stage database, new session
+     - 407.5 to 446.5
+     - 386.1 to 401.5
+     - 446.5 / 60.4
+   * - routed (run 015), own extraction (the views' SS parasitics)
+     - 394.0 to 448.8
+     - 373.0 to 397.4
+     - 448.8 / 75.8
+   * - routed (run 015), sign-off's extraction
+     - 399.4 to 456.5
+     - 378.0 to 403.3
+     - 456.5 / 78.5
+
+The own clock check reads the routed layout on sign-off's extraction at 454.3 ps of insertion and 78.5 ps of skew
+at SS, and 330.2 ps and 69.7 ps at FF (run 015), against 475.9 and 106.1 ps at SS for the flow's tree (run 013).
+
+The latest registers are those of upper-tier channels 0 to 2 (445.0 to 446.5 ps), whose taps end at 356 to
+359 ps. Attempt 13 takes 5.4 ps off attempt 12's insertion on the new session's estimate and 17.6 ps off its
+skew. It still misses 380 ps, by 66.5 ps on that estimate and by 74.3 ps in the own clock check of the routed layout. The way from the mux to a far tap spends about 40 ps a 100 um stage
+on wires drawn at the layer's width (37 to 41 ps on the way to retry bank 7), and the three levels below a tap
+take 87 to 91 ps. The plan counts on the wide rule on M6 and M7, which this router does not draw, and
+which gained only 13.2 ps where it was drawn after routing. Stages between 100 and 180 um, a trunk kept on M7, and taps
+nearer the far registers have not been tried.

@@ -5,8 +5,8 @@ Run 014 is a trial of the core clock tree, not a delivered layout. It takes run 
 netlist, RTL 7b516b7) and runs the flow from the tree stage to GDS with the trunk of the design note Core clock
 trunk, in two forms (attempts 11 and 12), to see whether the trunk meets the specification's insertion and skew
 limits once routed. Neither does. The flow keeps the tree builder's tree, and run 013 stays the present layout.
-The trial script and its patch are ``flow/trials/clock_trunk.tcl`` and ``flow/trials/clock_trunk_cts.patch``,
-which hold attempt 12.
+The trial script and its patch are ``flow/trials/clock_trunk.tcl`` and ``flow/trials/clock_trunk_cts.patch``
+as of commit 8362fca, which hold attempt 12; run 015 replaces them with attempt 13.
 
 What changed below the taps
 ---------------------------
@@ -42,7 +42,8 @@ Cause
 -----
 
 The tree stage sets the tap balance and the SRAM lead on placement estimates, and these read the far taps 57 to
-90 ps early. In attempt 11 the trunk's 180 um stages reached the next buffer with 130 to 154 ps of slew. In
+90 ps early. Run 015 found why: the stage priced the trunk at its rule's double width, which the router does not
+draw, and the SRAM drivers loaded the branch nets after the balance. In attempt 11 the trunk's 180 um stages reached the next buffer with 130 to 154 ps of slew. In
 attempt 12 the latest tap on the routed layout (upper-tier channel 1) carries two balance buffers that the
 estimate gave it, the mid stage in that channel takes 60.5 ps, and the root, with 23 branches, 41.8 ps. The note
 gives the whole way.

@@ -149,6 +149,15 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0 (router)
      - 22,440 (attempt 12)
+   * - `015 <015_shared_trunk_routed.rst>`_
+     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` (attempt 13)
+     - GDS and views of a tree trial, sign-off's parasitics check, own clock check; not delivered
+     - -71.7 (flow's own figures)
+     - -3.4 (flow's own figures)
+     - met (flow's own figures)
+     - not read
+     - 0 (router)
+     - 22,331
 
 Hold cells by class
 -------------------

@@ -98,11 +98,19 @@ proc route_clear {route} {
 proc trunk_route {x0 y0 x1 y1} {
   global keepout trunk_clearance
   lassign $keepout kx0 ky0 kx1 ky1
+  # Of routes of equal length the first is taken, so routes along the keep-out's edges come first: branches
+  # that run the same way then share their legs, and their buffers.
   set candidates {}
-  foreach y [list $y0 $y1 [expr {$ky0 - $trunk_clearance}] [expr {$ky1 + $trunk_clearance}]] {
+  foreach y [list [expr {$ky0 - $trunk_clearance}] [expr {$ky1 + $trunk_clearance}]] {
     lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
   }
-  foreach x [list $x0 $x1 [expr {$kx0 - $trunk_clearance}] [expr {$kx1 + $trunk_clearance}]] {
+  foreach x [list [expr {$kx0 - $trunk_clearance}] [expr {$kx1 + $trunk_clearance}]] {
+    lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+  }
+  foreach y [list $y0 $y1] {
+    lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+  }
+  foreach x [list $x0 $x1] {
     lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
   }
   set best ""
@@ -440,34 +448,98 @@ for {set stage 0} {$stage < $feed_stages} {incr stage} {
 puts [format "clock trunk: mux at (%.1f, %.1f), mux to root %.1f um in %d stages" $mux_x $mux_y $feed_length $feed_stages]
 
 # BRANCHES
-# A strong root buffer drives the first buffer of every branch beside it. Each branch has as many buffers as
-# its length needs, at even steps along its route, and ends in the tap's buffer. The branches therefore differ
-# in delay, and the tap balance below evens them out together with the trees.
+# The branches share their buffers where their routes run together, so that the root drives a few long stages
+# rather than one short stage for each tap, and no stage of a branch is spent next to the root. Along each route
+# a buffer stands every trunk_stage_max um from the root; the last buffer stands at most tap_reach um before the
+# tap, so that the tap's own wire stays short. A buffer of a route reuses the one that the same parent already
+# drives within trunk_merge um, and a buffer that drives more than one stage takes the stronger cell.
+set trunk_merge 8.0             ;# um between two stage points that share one buffer
+set first_stop 100.0            ;# um from the root to the first buffer of a branch
+set stop_least 25.0             ;# um between the last two buffers at least
+set tap_reach 50.0              ;# um of wire at most between a branch's last buffer and its tap
 set root_net [add_clock_buffer clock_root $trunk_root_master $root_x $root_y $net]
 lappend trunk_nets [$root_net getName]
 lappend trunk_cells clock_root
+# The near taps end early and take balance buffers anyway, so a root buffer of their own keeps their stages off
+# the root of the far branches.
+set near_limit 150.0            ;# um of branch up to which a tap hangs on the near root
+set near_net [add_clock_buffer clock_root_near $trunk_root_master $root_x $root_y $net]
+lappend trunk_nets [$near_net getName]
+lappend trunk_cells clock_root_near
 set tap_nets {}
 set branch_nets {}
+set branch_cells {}
+set node_point [dict create clock_root [list $root_x $root_y] clock_root_near [list $root_x $root_y]]
+set node_net [dict create clock_root [$root_net getName] clock_root_near [$near_net getName]]
+set node_children [dict create clock_root {} clock_root_near {}]
+set node_count 0
 dict for {region tap} $taps {
   lassign [trunk_route $root_x $root_y {*}$tap] route length
-  set branch_stages [expr {max(1, int(ceil($length / $trunk_stage_max)))}]
-  set net $root_net
-  for {set stage 0} {$stage < $branch_stages} {incr stage} {
-    lassign [route_stop $route [expr {$stage * $length / $branch_stages}]] x y
-    set name clock_trunk_${region}_$stage
-    set net [add_clock_buffer $name $trunk_buffer_master $x $y $net]
-    lappend trunk_nets [$net getName]
-    lappend trunk_cells $name
+  set stops {}
+  for {set along $first_stop} {$along < $length - $tap_reach} {set along [expr {$along + $trunk_stage_max}]} {
+    lappend stops $along
   }
+  set last [expr {[llength $stops] ? [lindex $stops end] : 0.0}]
+  if {$length - $tap_reach - $last > $stop_least} {
+    lappend stops [expr {$length - $tap_reach}]
+  }
+  set parent [expr {$length <= $near_limit ? "clock_root_near" : "clock_root"}]
+  set names {}
+  foreach along $stops {
+    lassign [route_stop $route $along] x y
+    set found ""
+    foreach child [dict get $node_children $parent] {
+      if {[string match clock_tap_* $child]} {
+        continue
+      }
+      lassign [dict get $node_point $child] cx cy
+      if {abs($cx - $x) + abs($cy - $y) <= $trunk_merge} {
+        set found $child
+        break
+      }
+    }
+    if {$found eq ""} {
+      set found clock_trunk_$node_count
+      incr node_count
+      set net [add_clock_buffer $found $trunk_buffer_master $x $y [$block findNet [dict get $node_net $parent]]]
+      dict set node_point $found [list $x $y]
+      dict set node_net $found [$net getName]
+      dict set node_children $found {}
+      dict lappend node_children $parent $found
+      lappend trunk_nets [$net getName]
+      lappend trunk_cells $found
+    }
+    lappend names $found
+    set parent $found
+  }
+  set net [$block findNet [dict get $node_net $parent]]
   dict set branch_nets $region [$net getName]
+  dict set branch_cells $region $names
   set tap_net [add_clock_buffer clock_tap_$region $trunk_buffer_master {*}$tap $net]
+  dict lappend node_children $parent clock_tap_$region
   lappend trunk_cells clock_tap_$region
   foreach iterm [dict get $region_sinks $region] {
     $iterm connect $tap_net
   }
   dict set tap_nets $region [$tap_net getName]
-  puts [format "clock trunk: tap %-7s at (%.1f, %.1f), %5d sinks, branch %.1f um in %d stages" $region {*}$tap \
-    [llength [dict get $region_sinks $region]] $length $branch_stages]
+  puts [format "clock trunk: tap %-7s at (%.1f, %.1f), %5d sinks, branch %.1f um, %d buffers on its way" $region \
+    {*}$tap [llength [dict get $region_sinks $region]] $length [llength $names]]
+}
+set strong 0
+dict for {node children} $node_children {
+  if {![string match clock_root* $node] && ![string match clock_tap_* $node] && [llength $children] > 1} {
+    [$block findInst $node] swapMaster $trunk_root_master
+    incr strong
+  }
+}
+puts [format "clock trunk: %d shared trunk buffers, %d of them driving more than one stage; root drives %d, near root %d" \
+  $node_count $strong [llength [dict get $node_children clock_root]] [llength [dict get $node_children clock_root_near]]]
+if {![llength [dict get $node_children clock_root_near]]} {
+  set near_name [$near_net getName]
+  odb::dbInst_destroy [$block findInst clock_root_near]
+  odb::dbNet_destroy $near_net
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $near_name]
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells clock_root_near]
 }
 
 # LEAF LEVELS
@@ -531,12 +603,19 @@ dict for {region tap_net_name} $tap_nets {
 }
 
 # LAYERS AND RULE
-# The trunk wires cross the macros on M6 and M7 at double width and spacing.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-}
+# The trunk wires cross the macros on M6 and M7. They take a rule of double width and spacing, which the later
+# stages find them by, only once the tree stage has measured and balanced the tree: the placement estimate
+# prices a net by its rule's width, while the router draws these wires at the layer's own width (every M6 and
+# M7 segment of the routed trunk of run 014 is a taper), and the balance must be set on the delays that the
+# routed wires will have.
 trunk_layers $trunk_nets M6 M7
+proc assign_trunk_rule {} {
+  global trunk_nets
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+}
 
 detailed_placement
 foreach name $trunk_cells {
