@@ -10,8 +10,9 @@ source $repo_dir/tools/pnr_hooks.tcl
 # wire, and three sizes up to BUFx16f brought it only to 59.7 ps. This stage loads TT alone, on extracted wires.
 # The driver of each register clock pin over the target is moved to the centre of its sinks where it stands
 # further from it than 10 um, and is otherwise given the next larger buffer of its flavour, round by round. The
-# ECO rounds that follow repair the timing that the moves change. Clock gates and SRAM clk pins are reported, not
-# repaired. Sign-off's clocks check named neither on run 012's layout: its worst pin was the register at 64.8 ps,
+# ECO rounds that follow repair the timing that the moves change. A register behind a clock gate has the gate as
+# its driver, which is moved or given the next larger gate in the same way. The clock pins of the gates themselves
+# and the SRAM clk pins are reported, not repaired. Sign-off's clocks check named neither on run 012's layout: its worst pin was the register at 64.8 ps,
 # while the slowest clock gate read 67.4 ps and the slowest SRAM 136.7 ps on its own TT extraction. The SRAMs'
 # drivers are placed for the SRAMs' lead, and neither a move nor the largest buffer brought the slowest clock gates
 # under 58 ps.
@@ -28,6 +29,7 @@ set rules_file $platform_dir/rcx_patterns.rules
 set limit 60.0                  ;# ps, sign-off's clock-pin slew at TT
 set target 54.0                 ;# ps, 10% kept in hand for sign-off's own extraction
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set rounds 4
 set move_distance 10.0          ;# um from a leaf driver to its sinks' centre
 set moved [dict create]
@@ -79,8 +81,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master all size flavour]} {
-      error "clock slew: [lindex $worst 0] at [lindex $worst 1] ps behind [$driver getName] ($master), not a buffer"
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master all size flavour]} {
+      set steps $sizes
+    } elseif {[regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(R|L|SL)$} $master all size flavour]} {
+      set steps $gate_sizes
+    } else {
+      error "clock slew: [lindex $worst 0] at [lindex $worst 1] ps behind [$driver getName] ($master), not a buffer or clock gate"
     }
     # A driver far from its sinks is first moved to their centre, since the slew then comes from the wire.
     set xs {}
@@ -99,17 +105,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
       + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)) / double($dbu)}]
     if {$distance > $move_distance && ![dict exists $moved [$driver getName]]} {
       dict set moved [$driver getName] 1
+      # The tree stage fixes its cells where it put them; a driver that moves here is legalized again below.
+      $driver setPlacementStatus PLACED
       $driver setLocation [expr {$centre_x - [[$driver getMaster] getWidth] / 2}] \
         [expr {$centre_y - [[$driver getMaster] getHeight] / 2}]
       puts [format "clock slew: %s %d pins, worst %s %.1f ps, %s moved %.1f um to their centre" $net_name \
         [llength $pins] [lindex $worst 0] [lindex $worst 1] [$driver getName] $distance]
       continue
     }
-    set index [lsearch -exact $sizes $size]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
+    set index [lsearch -exact $steps $size]
+    if {$index < 0 || $index == [llength $steps] - 1} {
       error "clock slew: [lindex $worst 0] at [lindex $worst 1] ps behind [$driver getName] ($master), no larger size"
     }
-    set new_master [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+    set new_master [[ord::get_db] findMaster [lindex $steps [expr {$index + 1}]]_ASAP7_75t_$flavour]
     $driver swapMaster $new_master
     incr resized
     puts [format "clock slew: %s %d pins, worst %s %.1f ps, %s now %s" $net_name [llength $pins] \

@@ -51,6 +51,7 @@ proc iterm_pin {iterm} {
 
 set block [ord::get_db_block]
 set taps 0
+set tap_latest [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^clock_tap_(.*)$} [$inst getName] -> region]} {
     continue
@@ -77,6 +78,9 @@ foreach inst [$block getInsts] {
         set arrival [late [iterm_pin $iterm]]
         if {$arrival ne "" && ([dict get $latest $kind] eq "" || $arrival > [dict get $latest $kind])} {
           dict set latest $kind $arrival
+          if {![dict exists $tap_latest $region] || $arrival > [lindex [dict get $tap_latest $region] 0]} {
+            dict set tap_latest $region [list $arrival [iterm_pin $iterm]]
+          }
         }
       }
     }
@@ -114,3 +118,66 @@ puts [format "ESTIMATE %s" $source]
 puts [format "ESTIMATE %d register clock pins %.1f to %.1f ps, 24 SRAM clock pins %.1f to %.1f ps; insertion %.1f ps, skew %.1f ps with the SRAM pins" \
   [llength $registers] [lindex $registers 0] [lindex $registers end] [lindex $srams 0] [lindex $srams end] \
   [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+
+# WAY TO THE LATEST REGISTER
+# With WALK set, the way from the latest register clock pin back to the port: each cell, where it stands, the
+# late arrival and slew at its clock input, and the wire length (x plus y) from its driver.
+if {[info exists ::env(WALK)]} {
+  set latest_pin ""
+  set latest_arrival -1e9
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [late $pin]
+    if {$arrival ne "" && $arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest_pin $pin
+    }
+  }
+  # WALK names a tap to follow the way to that tap's latest register instead
+  if {[dict exists $tap_latest $::env(WALK)]} {
+    set latest_pin [lindex [dict get $tap_latest $::env(WALK)] 1]
+  }
+  set name [get_full_name $latest_pin]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set dbu [$block getDbUnitsPerMicron]
+  puts "WALK latest register clock pin $name"
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set pin [iterm_pin $iterm]
+    set wire ""
+    if {$driver ne ""} {
+      lassign [lrange [$driver getAvgXY] 1 2] dx dy
+      set wire [format "%.1f um" [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+    }
+    puts [format "WALK %-60s %-24s (%6.1f, %6.1f) arrival %6.1f slew %5.1f fanout %4d wire %s" \
+      [get_full_name $pin] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [late $pin] [get_property $pin slew_max] [llength [$net getITerms]] $wire]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set iterm ""
+    set iterm_arrival -1e9
+    set clock_input [$inst findITerm CLK]
+    foreach input [expr {$clock_input ne "NULL" ? [list $clock_input] : [$inst getITerms]}] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set arrival [late [iterm_pin $input]]
+        if {$arrival ne "" && $arrival > $iterm_arrival} {
+          set iterm $input
+          set iterm_arrival $arrival
+        }
+      }
+    }
+    if {$iterm eq ""} {
+      error "clock estimate: no clock input on [$inst getName]"
+    }
+  }
+}

@@ -2,7 +2,13 @@
 
 set trunk_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set trunk_stage_max 100.0       ;# um of wire a trunk buffer drives at most
+set trunk_stage_max 100.0       ;# um of wire a trunk buffer drives at most, near the root
+# A far branch is a line of its own, with one load on each stage. At SS on the layer's own width of M6, a line of
+# BUFx12f takes 0.37 ps/um at 100 um a stage and 0.36 at 130 um, against 0.39 for BUFx16f and 0.44 for BUFx24 at
+# 100 um (flow/trials/repeater_chain.py, the slower edge). Stages of at most 115 um keep the slew at a line's end
+# near 50 ps.
+set line_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set line_stage_max 115.0        ;# um of wire a line buffer drives at most
 set tap_registers_max 2000      ;# registers of one tap, above which a region is cut in two
 set trunk_clearance 2.5         ;# um from the keep-out's edge to a trunk wire that runs along it
 
@@ -173,12 +179,160 @@ proc add_clock_buffer {name master x y input_net} {
   return $output_net
 }
 
+# CELLS FIXED ON SITES
+# A trunk cell placed where the rows are full was legalized up to 42 um away from its point (the taps of the
+# upper-tier channels in the tree of run 015). Each trunk cell is therefore put on the free site nearest its
+# point and fixed there before the next legalization, which then moves the ordinary cells out of its way. Sites
+# taken by fixed cells are kept per row.
+set site_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  lappend site_rows [list $row_y $row_x [expr {$row_x + [$row getSiteCount] * [$site getWidth]}] [$site getWidth] \
+    [$row getOrient] [$site getHeight]]
+}
+set site_rows [lsort -integer -index 0 $site_rows]
+set site_taken [dict create]
+proc take_sites {row_y x0 x1} {
+  global site_taken
+  dict lappend site_taken $row_y [list $x0 $x1]
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    take_sites [$box yMin] [$box xMin] [$box xMax]
+  }
+}
+proc sites_free {row_y x0 x1} {
+  global site_taken
+  if {![dict exists $site_taken $row_y]} {
+    return 1
+  }
+  foreach span [dict get $site_taken $row_y] {
+    lassign $span a b
+    if {$x0 < $b && $x1 > $a} {
+      return 0
+    }
+  }
+  return 1
+}
+proc fix_on_site {inst x y} {
+  global site_rows
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set best ""
+  set best_cost 1e18
+  foreach row [lsort -real -index 0 [lmap row $site_rows { list [expr {abs([lindex $row 0] - $py)}] {*}$row }]] {
+    lassign $row dy row_y row_x0 row_x1 site_width orient height
+    if {$dy >= $best_cost} {
+      break
+    }
+    set start [expr {$row_x0 + round(double($px - $width / 2 - $row_x0) / $site_width) * $site_width}]
+    for {set step 0} {$step < 800} {incr step} {
+      set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+      set x0 [expr {$start + $shift}]
+      set cost [expr {$dy + abs($x0 + $width / 2 - $px)}]
+      if {$cost >= $best_cost} {
+        if {$step > 1} {
+          break
+        }
+        continue
+      }
+      if {$x0 < $row_x0 || $x0 + $width > $row_x1} {
+        continue
+      }
+      if {![legal_point [micron $x0] [micron [expr {$row_y + $height / 2}]]] || \
+          ![legal_point [micron [expr {$x0 + $width}]] [micron [expr {$row_y + $height / 2}]]]} {
+        continue
+      }
+      if {[sites_free $row_y $x0 [expr {$x0 + $width}]]} {
+        set best [list $x0 $row_y $orient]
+        set best_cost $cost
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock trunk: no free site near $x $y for [$inst getName]"
+  }
+  lassign $best x0 row_y orient
+  $inst setOrient $orient
+  $inst setLocation $x0 $row_y
+  $inst setPlacementStatus FIRM
+  take_sites $row_y $x0 [expr {$x0 + $width}]
+}
+
+# Frees the sites of a fixed cell that is about to be removed or resized
+proc release_sites {inst} {
+  global site_taken
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  if {[dict exists $site_taken $row_y]} {
+    dict set site_taken $row_y [lsearch -all -inline -not -exact [dict get $site_taken $row_y] [list [$box xMin] [$box xMax]]]
+  }
+}
+
+# Gives a fixed cell another master and fixes it again on free sites at the same point
+proc swap_fixed {inst master} {
+  set box [$inst getBBox]
+  release_sites $inst
+  $inst swapMaster $master
+  fix_on_site $inst [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [$box yMin]]
+}
+
+proc add_fixed_buffer {name master x y input_net} {
+  set net [add_clock_buffer $name $master $x $y $input_net]
+  fix_on_site [[ord::get_db_block] findInst $name] $x $y
+  return $net
+}
+
 # ROOT NET AND CLOCK MUX
 set core_port [$block findBTerm core_clk]
 set core_port_net [$core_port getNet]
 set clock_mux [[lindex [$core_port_net getITerms] 0] getInst]
 set core_root_net [[$clock_mux getFirstOutput] getNet]
 puts "clock trunk: clock mux [$clock_mux getName] ([[$clock_mux getMaster] getName]) drives [$core_root_net getName]"
+
+# The synthesized mux is an OA222 that holds the consensus term of both clocks, and took 40 ps at SS in its SLVT
+# flavour. An AO22 with the select and its inverse selects the same clock in 32 ps: the select is held constant in
+# each mode, so the consensus term, which only keeps the output steady while the select changes, is not needed.
+# The nets are found by their roles: the port net and the scan clock's net on two inputs each, test_mode on one
+# and its inverse on the last.
+set mux_nets [dict create]
+foreach iterm [$clock_mux getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend mux_nets [[$iterm getNet] getName] [[$iterm getMTerm] getName]
+  }
+}
+set select_net [[$block findBTerm test_mode] getNet]
+set scan_net ""
+set inverse_net ""
+dict for {name pins} $mux_nets {
+  if {$name eq [$core_port_net getName] || $name eq [$select_net getName]} {
+    continue
+  }
+  if {[llength $pins] == 2} {
+    set scan_net [$block findNet $name]
+  } else {
+    set inverse_net [$block findNet $name]
+  }
+}
+if {[[$clock_mux getMaster] getName] ne "OA222x2_ASAP7_75t_R" || [dict size $mux_nets] != 4 || $scan_net eq "" || \
+    $inverse_net eq "" || [llength [dict get $mux_nets [$core_port_net getName]]] != 2 || \
+    [llength [dict get $mux_nets [$select_net getName]]] != 1} {
+  error "clock trunk: the clock mux [$clock_mux getName] is not the OA222 of two clocks, test_mode and its inverse"
+}
+set new_mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL] clock_mux_core_clk]
+foreach {pin net} [list A1 $core_port_net A2 $inverse_net B1 $scan_net B2 $select_net Y $core_root_net] {
+  [$new_mux findITerm $pin] connect $net
+}
+$new_mux setLocation {*}[$clock_mux getLocation]
+$new_mux setPlacementStatus PLACED
+odb::dbInst_destroy $clock_mux
+set clock_mux $new_mux
 
 # REGIONS
 # A sink belongs to the bank channel below it in the lower tier, to the channel between the macros around it in
@@ -264,7 +418,25 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Whether a cell lies inside the placement region of its group, or has none
+proc in_own_region {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return 1
+  }
+  set box [$inst getBBox]
+  foreach boundary [[$group getRegion] getBoundaries] {
+    if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && \
+        [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CLOCK GATES AT THEIR REGISTERS
+# The gates, like the leaf and mid buffers below, are fixed on the free sites nearest their points: legalized in
+# the full rows of a bank channel, a gate had moved 40 um from its registers.
 # A gate drives its registers directly, at the same depth as a leaf buffer. Where its registers are too many or
 # too far apart for one net (a lane's payload gate has 32 registers spread over 217 um), the gate is copied, and
 # each copy stands at the centre of its share of the registers. The copies take the same enable and test enable.
@@ -285,7 +457,24 @@ foreach iterm [$core_root_net getITerms] {
   }
   $gate swapMaster $gate_master
   set clusters [cluster_points $points $gate_sinks_max $gate_span_max]
-  place_at $gate {*}[cluster_centre [lindex $clusters 0]]
+  # A gate held in a placement region keeps the group of registers nearest to where placement put it, inside
+  # its region, and the copies, which belong to no region, take the others.
+  if {[$gate getGroup] ne "NULL" && [llength $clusters] > 1} {
+    lassign [lmap value [lrange [$gate getLocation] 0 1] { micron $value }] gate_x gate_y
+    set nearest [lsort -real -index 0 [lmap cluster $clusters {
+      lassign [cluster_centre $cluster] cx cy
+      list [expr {abs($cx - $gate_x) + abs($cy - $gate_y)}] $cluster
+    }]]
+    set clusters [lmap entry $nearest { lindex $entry 1 }]
+  }
+  # A gate held in a placement region is fixed only where its sites fall inside the region; otherwise it is left
+  # to the legalizer, which keeps it inside.
+  fix_on_site $gate {*}[nearest_legal {*}[cluster_centre [lindex $clusters 0]]]
+  if {![in_own_region $gate]} {
+    release_sites $gate
+    $gate setPlacementStatus PLACED
+    place_at $gate {*}[cluster_centre [lindex $clusters 0]]
+  }
   set copy_index 0
   foreach cluster [lrange $clusters 1 end] {
     incr copy_index
@@ -301,7 +490,7 @@ foreach iterm [$core_root_net getITerms] {
       $load disconnect
       $load connect $copy_net
     }
-    place_at $copy {*}[cluster_centre $cluster]
+    fix_on_site $copy {*}[nearest_legal {*}[cluster_centre $cluster]]
     incr gate_copies
   }
 }
@@ -352,19 +541,21 @@ while {$split} {
 }
 
 # TAPS
-# Each tap stands at the centre of its region's sinks, on the channel's middle line in a channel.
+# Each tap stands at the middle of its region's sinks' bounding box, on the channel's middle line in a channel, so
+# that its way to the farthest sink is shortest. At the mean of the sinks, the tap of retry bank 7 stood 61 um
+# from its farthest registers, next to which its line had passed.
 set taps {}
 foreach region [lsort [dict keys $region_sinks]] {
-  set sum_x 0.0
-  set sum_y 0.0
+  set xs {}
+  set ys {}
   set iterms [dict get $region_sinks $region]
   foreach iterm $iterms {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
-    set sum_x [expr {$sum_x + [micron $x]}]
-    set sum_y [expr {$sum_y + [micron $y]}]
+    lappend xs [micron $x]
+    lappend ys [micron $y]
   }
-  set x [expr {$sum_x / [llength $iterms]}]
-  set y [expr {$sum_y / [llength $iterms]}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   if {[dict exists $bank_spans $region]} {
     set x [lindex [dict get $bank_spans $region] 2]
   } elseif {[dict exists $upper_spans $region] && $region ne "column"} {
@@ -409,11 +600,13 @@ puts [format "clock trunk: root at (%.1f, %.1f), longest way from the pin %.1f u
   $root_x $root_y {*}$root_cost]
 
 # PIN TO ROOT
-# A buffer at the port drives the mux beside it, and repeaters at even steps carry the mux output to the root.
+# A buffer at the port drives the mux beside it, and a line carries the mux output to the root in equal stages.
 set trunk_nets {}
 set trunk_cells {}
 set mux_input_iterms [lmap iterm [$core_port_net getITerms] { if {[$iterm getInst] eq $clock_mux} { set iterm } else continue }]
-set port_buffer_net [add_clock_buffer clock_port_buffer_core_clk $trunk_buffer_master $port_x $port_y $core_port_net]
+# The port buffer drives only the mux beside it, and a BUFx6f does that 5 ps sooner than a BUFx16f at SS.
+set port_buffer_net [add_fixed_buffer clock_port_buffer_core_clk [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] \
+  $port_x $port_y $core_port_net]
 lappend trunk_nets [$port_buffer_net getName]
 lappend trunk_cells clock_port_buffer_core_clk
 foreach iterm $mux_input_iterms {
@@ -422,100 +615,123 @@ foreach iterm $mux_input_iterms {
 }
 set dbu [$block getDbUnitsPerMicron]
 lassign [nearest_legal [expr {$port_x + 3}] $port_y] mux_x mux_y
-$clock_mux setLocation [expr {round($mux_x * $dbu)}] [expr {round($mux_y * $dbu)}]
-$clock_mux setPlacementStatus PLACED
+fix_on_site $clock_mux $mux_x $mux_y
 
-# The mux took 68 ps at SS in its RVT flavour, the slowest stage of the trunk, so it takes the SLVT one.
-set fast_mux [[ord::get_db] findMaster [regsub {_(R|L)$} [[$clock_mux getMaster] getName] _SL]]
-if {$fast_mux ne "NULL"} {
-  $clock_mux swapMaster $fast_mux
-}
 
 set root_iterms [lmap iterm [$core_root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 foreach iterm $root_iterms {
   $iterm disconnect
 }
 lassign [trunk_route $mux_x $mux_y $root_x $root_y] feed_route feed_length
+# The feed serves the near root alone, in stages of at most trunk_stage_max um.
 set feed_stages [expr {max(1, int(ceil($feed_length / $trunk_stage_max)))}]
 set net $core_root_net
 lappend trunk_nets [$core_root_net getName]
 for {set stage 0} {$stage < $feed_stages} {incr stage} {
   lassign [route_stop $feed_route [expr {$stage * $feed_length / $feed_stages}]] x y
-  set net [add_clock_buffer clock_feed_$stage $trunk_buffer_master $x $y $net]
+  set net [add_fixed_buffer clock_feed_$stage [expr {$stage ? $line_master : $trunk_buffer_master}] $x $y $net]
   lappend trunk_nets [$net getName]
   lappend trunk_cells clock_feed_$stage
 }
-puts [format "clock trunk: mux at (%.1f, %.1f), mux to root %.1f um in %d stages" $mux_x $mux_y $feed_length $feed_stages]
+puts [format "clock trunk: mux at (%.1f, %.1f), mux to near root %.1f um in %d stages" $mux_x $mux_y $feed_length $feed_stages]
 
 # BRANCHES
-# The branches share their buffers where their routes run together, so that the root drives a few long stages
-# rather than one short stage for each tap, and no stage of a branch is spent next to the root. Along each route
-# a buffer stands every trunk_stage_max um from the root; the last buffer stands at most tap_reach um before the
-# tap, so that the tap's own wire stays short. A buffer of a route reuses the one that the same parent already
-# drives within trunk_merge um, and a buffer that drives more than one stage takes the stronger cell.
+# Taps whose branch from the root point is at most near_limit um long hang on the near root, which stands at the
+# root point at the end of the feed, and their branches share their buffers where their routes run together: a
+# buffer stands every trunk_stage_max um from the near root, the last at most tap_reach um before the tap, and a
+# buffer reuses the one that its parent already drives within trunk_merge um. A far tap gets a line of its own
+# from the pin: a split buffer beside the root, which stands beside the mux, and line buffers at equal steps of
+# at most line_stage_max um, so that every stage of the line drives one load. Shared buffers with several long
+# stages on their output took 52 to 62 ps a stage of 73 to 99 um in the tree of run 015, on placement estimates.
 set trunk_merge 8.0             ;# um between two stage points that share one buffer
-set first_stop 100.0            ;# um from the root to the first buffer of a branch
+set first_stop 100.0            ;# um from the root to the first buffer of a near branch
 set stop_least 25.0             ;# um between the last two buffers at least
-set tap_reach 50.0              ;# um of wire at most between a branch's last buffer and its tap
-set root_net [add_clock_buffer clock_root $trunk_root_master $root_x $root_y $net]
+set tap_reach 50.0              ;# um of wire at most between a near branch's last buffer and its tap
+# The far lines start at the pin: a root beside the mux drives their split buffers, so that the way to a far tap
+# spends no stage on the feed and the root sees the mux's sharp edge. The feed then serves only the near root.
+lassign [nearest_legal [expr {$mux_x + 3}] $mux_y] pin_root_x pin_root_y
+set root_net [add_fixed_buffer clock_root $trunk_root_master $pin_root_x $pin_root_y $core_root_net]
 lappend trunk_nets [$root_net getName]
 lappend trunk_cells clock_root
-# The near taps end early and take balance buffers anyway, so a root buffer of their own keeps their stages off
-# the root of the far branches.
 set near_limit 150.0            ;# um of branch up to which a tap hangs on the near root
-set near_net [add_clock_buffer clock_root_near $trunk_root_master $root_x $root_y $net]
+set near_net [add_fixed_buffer clock_root_near $trunk_root_master $root_x $root_y $net]
 lappend trunk_nets [$near_net getName]
 lappend trunk_cells clock_root_near
 set tap_nets {}
 set branch_nets {}
 set branch_cells {}
-set node_point [dict create clock_root [list $root_x $root_y] clock_root_near [list $root_x $root_y]]
+set node_point [dict create clock_root [list $pin_root_x $pin_root_y] clock_root_near [list $root_x $root_y]]
 set node_net [dict create clock_root [$root_net getName] clock_root_near [$near_net getName]]
 set node_children [dict create clock_root {} clock_root_near {}]
 set node_count 0
 dict for {region tap} $taps {
   lassign [trunk_route $root_x $root_y {*}$tap] route length
-  set stops {}
-  for {set along $first_stop} {$along < $length - $tap_reach} {set along [expr {$along + $trunk_stage_max}]} {
-    lappend stops $along
-  }
-  set last [expr {[llength $stops] ? [lindex $stops end] : 0.0}]
-  if {$length - $tap_reach - $last > $stop_least} {
-    lappend stops [expr {$length - $tap_reach}]
-  }
-  set parent [expr {$length <= $near_limit ? "clock_root_near" : "clock_root"}]
   set names {}
-  foreach along $stops {
-    lassign [route_stop $route $along] x y
-    set found ""
-    foreach child [dict get $node_children $parent] {
-      if {[string match clock_tap_* $child]} {
-        continue
-      }
-      lassign [dict get $node_point $child] cx cy
-      if {abs($cx - $x) + abs($cy - $y) <= $trunk_merge} {
-        set found $child
-        break
-      }
-    }
-    if {$found eq ""} {
-      set found clock_trunk_$node_count
-      incr node_count
-      set net [add_clock_buffer $found $trunk_buffer_master $x $y [$block findNet [dict get $node_net $parent]]]
-      dict set node_point $found [list $x $y]
-      dict set node_net $found [$net getName]
-      dict set node_children $found {}
-      dict lappend node_children $parent $found
+  if {$length > $near_limit} {
+    lassign [trunk_route $pin_root_x $pin_root_y {*}$tap] route length
+    set parent clock_split_$region
+    set net [add_fixed_buffer $parent $line_master $pin_root_x $pin_root_y $root_net]
+    dict lappend node_children clock_root $parent
+    dict set node_children $parent {}
+    dict set node_net $parent [$net getName]
+    lappend trunk_nets [$net getName]
+    lappend trunk_cells $parent
+    lappend names $parent
+    set stages [expr {max(1, int(ceil($length / $line_stage_max)))}]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      lassign [route_stop $route [expr {$stage * $length / $stages}]] x y
+      set name clock_line_${region}_$stage
+      set net [add_fixed_buffer $name $line_master $x $y $net]
+      dict lappend node_children $parent $name
+      dict set node_children $name {}
+      dict set node_net $name [$net getName]
       lappend trunk_nets [$net getName]
-      lappend trunk_cells $found
+      lappend trunk_cells $name
+      lappend names $name
+      set parent $name
     }
-    lappend names $found
-    set parent $found
+  } else {
+    set stops {}
+    for {set along $first_stop} {$along < $length - $tap_reach} {set along [expr {$along + $trunk_stage_max}]} {
+      lappend stops $along
+    }
+    set last [expr {[llength $stops] ? [lindex $stops end] : 0.0}]
+    if {$length - $tap_reach - $last > $stop_least} {
+      lappend stops [expr {$length - $tap_reach}]
+    }
+    set parent clock_root_near
+    foreach along $stops {
+      lassign [route_stop $route $along] x y
+      set found ""
+      foreach child [dict get $node_children $parent] {
+        if {[string match clock_tap_* $child]} {
+          continue
+        }
+        lassign [dict get $node_point $child] cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $trunk_merge} {
+          set found $child
+          break
+        }
+      }
+      if {$found eq ""} {
+        set found clock_trunk_$node_count
+        incr node_count
+        set net [add_fixed_buffer $found $trunk_buffer_master $x $y [$block findNet [dict get $node_net $parent]]]
+        dict set node_point $found [list $x $y]
+        dict set node_net $found [$net getName]
+        dict set node_children $found {}
+        dict lappend node_children $parent $found
+        lappend trunk_nets [$net getName]
+        lappend trunk_cells $found
+      }
+      lappend names $found
+      set parent $found
+    }
   }
   set net [$block findNet [dict get $node_net $parent]]
   dict set branch_nets $region [$net getName]
   dict set branch_cells $region $names
-  set tap_net [add_clock_buffer clock_tap_$region $trunk_buffer_master {*}$tap $net]
+  set tap_net [add_fixed_buffer clock_tap_$region $trunk_root_master {*}$tap $net]
   dict lappend node_children $parent clock_tap_$region
   lappend trunk_cells clock_tap_$region
   foreach iterm [dict get $region_sinks $region] {
@@ -527,8 +743,8 @@ dict for {region tap} $taps {
 }
 set strong 0
 dict for {node children} $node_children {
-  if {![string match clock_root* $node] && ![string match clock_tap_* $node] && [llength $children] > 1} {
-    [$block findInst $node] swapMaster $trunk_root_master
+  if {[string match clock_trunk_* $node] && [llength $children] > 1} {
+    swap_fixed [$block findInst $node] $trunk_root_master
     incr strong
   }
 }
@@ -558,7 +774,6 @@ set leaf_cells {}
 dict for {region tap_net_name} $tap_nets {
   set tap_net [$block findNet $tap_net_name]
   lappend trunk_nets $tap_net_name
-  [$block findInst clock_tap_$region] swapMaster $tap_master
   set registers {}
   set loads {}
   foreach iterm [$tap_net getITerms] {
@@ -576,7 +791,7 @@ dict for {region tap_net_name} $tap_nets {
   if {[llength $registers]} {
     foreach cluster [cluster_points $registers $leaf_sinks_max $leaf_span_max] {
       set name clock_leaf_${region}_$leaf_count
-      set leaf_net [add_clock_buffer $name $leaf_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
+      set leaf_net [add_fixed_buffer $name $leaf_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
       foreach point $cluster {
         [lindex $point 2] disconnect
         [lindex $point 2] connect $leaf_net
@@ -589,7 +804,7 @@ dict for {region tap_net_name} $tap_nets {
   set mid_count 0
   foreach cluster [cluster_points $loads $mid_loads_max $mid_span_max] {
     set name clock_mid_${region}_$mid_count
-    set mid_net [add_clock_buffer $name $mid_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
+    set mid_net [add_fixed_buffer $name $mid_master {*}[nearest_legal {*}[cluster_centre $cluster]] $tap_net]
     foreach point $cluster {
       [lindex $point 2] disconnect
       [lindex $point 2] connect $mid_net
