@@ -81,7 +81,7 @@ eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 gds: $(PNR_DIR)/final.gds
 
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC)))
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sha $(PNR_DIR)/place.odb
 	$(call stage_time,cts) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1 || { tail -20 $(PNR_DIR)/cts.log; exit 1; }
 
