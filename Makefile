@@ -173,13 +173,22 @@ routed-signoff: $(PNR_DIR)/final.gds
 # runs/signoff.csv. Six cores leave room for layout runs beside it.
 SIGNOFF_JOBS ?= 6
 
-# The own checks run whatever sign-off's verdict, and every one of them runs when another fails. Each verdict
-# goes to a file first, so that make -n only prints the sign-off command.
+# The own checks run whatever sign-off's verdict, and every one of them runs when another fails. Those that read
+# sign-off's extraction run after the sign-off command, and the rest beside it, so that the whole run takes little
+# longer than the command. Each verdict goes to a file first.
+OWN_CHECKS_BESIDE := eq-final xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells latency-report \
+  check-vt-share check-scan-shift check-latency check-route-drc check-vt-share-bad check-gray-bus-bad \
+  check-clocks-bad check-scan-shift-bad check-latency-bad check-route-drc-bad latency-report-bad
+OWN_CHECKS_AFTER := check-gray-bus check-clocks check-clocks-limit gray-report gray-report-bad
+
 signoff: $(PNR_DIR)/final.gds views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full; echo $$? > build/signoff-full.status
-	$(MAKE) -k eq-final checks checks-bad xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells gray-report \
-	  latency-report; echo $$? > build/own-checks.status
-	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
+	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full > build/signoff-full.log 2>&1; \
+	  echo $$? > build/signoff-full.status; } & \
+	$(MAKE) -k $(OWN_CHECKS_BESIDE); echo $$? > build/own-checks-beside.status; \
+	wait; cat build/signoff-full.log
+	$(MAKE) -k $(OWN_CHECKS_AFTER); echo $$? > build/own-checks-after.status
+	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/own-checks-beside.status)" = 0 && \
+	  test "$$(cat build/own-checks-after.status)" = 0
 
 # CI
 .PHONY: ci
