@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_tx_striper.g_lane[2].u_tx_lane.replay_hold_payload[124]$_DFF_P_/CLK} ;# 390.8, 302.9, 257.1
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[0].data[3]$_DFF_P_/CLK} ;# 202.3, 154.5, 129.9
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[8]$_DFF_P_/CLK} ;# 220.1, 166.6, 138.6
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[0]$_DFF_P_/CLK} ;# 204.5, 157.7, 133.1
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[7].data[12]$_DFF_P_/CLK} ;# 262.2, 205.4, 175.8
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[26]$_DFF_P_/CLK} ;# 227.5, 176.1, 149.3
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[0].data[22]$_DFF_P_/CLK} ;# 225.5, 174.0, 147.0
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[7].data[2]$_DFF_P_/CLK} ;# 196.9, 151.2, 127.4
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[5].data[24]$_DFF_P_/CLK} ;# 211.4, 164.0, 139.3
-set mean_arrival_pin(pclk) {u_csr_apb.prdata[14]$_DFFE_PP_/CLK} ;# 106.4, 80.5, 67.2
+set mean_arrival_pin(core_clk) {u_retry_buffer.g_bank[3].read_data[137]$_DFF_P_/CLK} ;# 321.6, 254.7, 220.5
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[1].data[7]$_DFF_P_/CLK} ;# 215.3, 161.1, 132.5
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[3]$_DFF_P_/CLK} ;# 245.6, 181.9, 148.6
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[32]$_DFF_P_/CLK} ;# 218.7, 163.3, 134.0
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[2].data[28]$_DFF_P_/CLK} ;# 279.1, 212.8, 178.4
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[23]$_DFF_P_/CLK} ;# 240.2, 181.8, 151.1
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[7]$_DFF_P_/CLK} ;# 230.9, 174.2, 144.6
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[1].data[21]$_DFF_P_/CLK} ;# 221.3, 165.2, 135.8
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[12]$_DFF_P_/CLK} ;# 228.2, 172.5, 143.3
+set mean_arrival_pin(pclk) {u_csr_apb.hold_addr[11]$_DFFE_PP_/CLK} ;# 130.0, 93.5, 74.5
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
