@@ -174,12 +174,14 @@ routed-signoff: $(PNR_DIR)/final.gds
 SIGNOFF_JOBS ?= 6
 
 # The own checks run whatever sign-off's verdict, and every one of them runs when another fails. Those that read
-# sign-off's extraction run after the sign-off command, and the rest beside it, so that the whole run takes little
-# longer than the command. Each verdict goes to a file first.
+# sign-off's extraction run after the sign-off command, and the rest beside it, one at a time, so that the whole
+# run takes little longer than the command. The routing rule check also runs after it, since it takes 31 GB and
+# was killed for memory beside the sign-off command on run 016. Each verdict goes to a file first.
 OWN_CHECKS_BESIDE := eq-final xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells latency-report \
-  check-vt-share check-scan-shift check-latency check-route-drc check-vt-share-bad check-gray-bus-bad \
-  check-clocks-bad check-scan-shift-bad check-latency-bad check-route-drc-bad latency-report-bad
-OWN_CHECKS_AFTER := check-gray-bus check-clocks check-clocks-limit gray-report gray-report-bad
+  check-vt-share check-scan-shift check-latency check-vt-share-bad check-gray-bus-bad \
+  check-clocks-bad check-scan-shift-bad check-latency-bad latency-report-bad
+OWN_CHECKS_AFTER := check-gray-bus check-clocks check-clocks-limit gray-report gray-report-bad check-route-drc \
+  check-route-drc-bad
 
 signoff: $(PNR_DIR)/final.gds views
 	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff-full > build/signoff-full.log 2>&1; \
