@@ -8,13 +8,12 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 013 is the layout of the present RTL: run
-012's RTL and routed database, with the clock-pin slew stage at TT ahead of the ECO rounds. The RTL changes since
-run 008 (the incarnation handshake and the session rules, NAK marks, the APB read hold, the transmit CONTROL
-rounds) change no port and no port constraint, and the figures of these notes have not been measured again on
-the present layout unless a later run is named. The block is not signed off: on run 013 the sign-off
-command of ``make signoff`` gave SIGNOFF PASS, but the project's own clock check still misses the core_clk limits
-(Open items, at the end).
+Every figure below comes from run 008 unless another run is named. Run 016 is the present layout: run 012's RTL
+and placed database, with the core clock tree that the tree stage builds itself. The RTL changes since run 008
+(the incarnation handshake and the session rules, NAK marks, the APB read hold, the transmit CONTROL rounds)
+change no port and no port constraint, and the figures of these notes have not been measured again on the present
+layout unless a later run is named. The block is not signed off: ``make signoff`` has not run on run 016 (Open
+items, at the end).
 
 
 Clocks
@@ -50,8 +49,8 @@ need not mux them for test. The crossings are the block's own concern, and the G
 ``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 008 (at most 381.9 ps of delay and 99.4 ps
 of spread against limits of 600 and 120 ps).
 
-The insertion delays below come from the own clock check on sign-off's extraction, functional mode. They are from
-the clock pin to the latest register or SRAM clock pin.
+The insertion delays below come from the own clock check on sign-off's extraction of run 016, functional mode.
+They are from the clock pin to the latest register or SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -62,17 +61,17 @@ the clock pin to the latest register or SRAM clock pin.
      - Insertion, FF
      - Note
    * - ``core_clk``
-     - 463.4 ps
-     - 308.0 ps
-     - misses the specification's 380 ps, and its skew (157.2 ps at SS) misses 60 ps
+     - 369.4 ps
+     - 256.3 ps
+     - skew 43.2 ps at SS and 31.8 ps at FF, with the SRAM clock pins
    * - ``rx_clk[i]``
-     - 225.8 to 266.7 ps
-     - 151.2 to 184.5 ps
-     - skew at most 21.3 ps at SS and 25.1 ps at FF
+     - 239.8 to 313.5 ps
+     - 147.8 to 201.1 ps
+     - skew at most 22.6 ps at SS and 14.3 ps at FF
    * - ``pclk``
-     - 122.9 ps
-     - 77.6 ps
-     - skew 1.4 ps at SS
+     - 139.4 ps
+     - 80.0 ps
+     - skew 0.9 ps at SS
 
 
 Resets
@@ -442,12 +441,11 @@ reset, which read like those of its new life, can enter the new session.
 Open items
 ==========
 
-The item below stands in the pending list as a row of the project's own; sign-off's own checks all pass.
+``make signoff`` has not run on run 016, so sign-off's checks other than those named in the run 016 record, and
+the own checks other than the clock check, have not been read on it. The pending list has no row.
 
-- ``core_clk`` tree: insertion 475.9 ps at SS against 380 ps, and skew 106.1 ps at SS with the SRAM clock pins
-  against 60 ps; 313.4 ps and 55.7 ps at FF (own clock check, run 013).
-
-Run 013 meets setup and hold in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.3 ps, worst
-hold +3.1 ps at FF), its clock-pin slew at TT is 52.9 ps at most against 60 ps, and its whole sign-off gave
-SIGNOFF PASS. Through the timing models the hold slack of ``psel`` and ``penable`` now reads within 2.6 ps of
-flat timing at SS, TT and FF (own view check, run 013; run 011's models read it up to 20.7 ps worse).
+On the previous layout, run 013 (the same netlist and placement with the tree builder's tree), setup and hold are
+met in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.3 ps, worst hold +3.1 ps at FF), its
+clock-pin slew at TT is 52.9 ps at most against 60 ps, and its whole sign-off gave SIGNOFF PASS. Through the timing
+models the hold slack of ``psel`` and ``penable`` now reads within 2.6 ps of flat timing at SS, TT and FF (own view
+check, run 013; run 011's models read it up to 20.7 ps worse).

@@ -1197,11 +1197,11 @@ Clock trees
 ``core_clk``
 ------------
 
-The clock enters on the west edge between the tiers and passes its ``clock_mux`` next to the pin. A trunk runs east
-along the west band to the keep-out's west side and divides there. One branch turns south and runs east over the
-lower tier, with a tap in each bank channel. The other runs north over the keep-out column to the east band and the
-upper tier. No buffer or wire enters the keep-out. Buffers stand only in channels and bands, and the trunk's wires
-cross the macros on M6 and M7 with double width and spacing.
+The clock enters on the west edge between the tiers and passes its ``clock_mux`` next to the pin. A root beside the
+mux drives a line of its own to each far region: the bank channels, the upper-tier channels, the column over the
+keep-out and the parts of the east band, each with a tap in it. A feed runs east to a second root west of the
+keep-out, which drives the regions near it. The lines run along the keep-out's edges and cross the macros on M6 and
+M7. No buffer or wire enters the keep-out, and buffers stand only in channels and bands.
 
 - Insertion delay is at most 380 ps, planned 330 ps at the farthest lane.
 - Skew is at most 60 ps, planned 40 ps.

@@ -4,8 +4,8 @@ Core clock trunk with shared branches, routed
 Run 015 is a trial of the core clock tree, not a delivered layout. Like run 014 it takes run 012's placed
 database (its netlist, RTL 7b516b7) and runs the flow from the tree stage to GDS and the views, here with attempt
 13 of the design note Core clock trunk, which ``flow/trials/clock_trunk.tcl`` and
-``flow/trials/clock_trunk_cts.patch`` now hold. It meets neither the insertion nor the skew limit. The flow keeps
-the tree builder's tree, and run 013 stays the present layout.
+``flow/trials/clock_trunk_cts.patch`` hold at commit dc84d9b. It meets neither the insertion nor the skew limit.
+Run 016 replaces this trunk with the tree that the tree stage now builds.
 
 What changed
 ------------

@@ -141,7 +141,7 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - 0 (router, sign-off's routing and drc)
      - 22,563
    * - `014 <014_clock_trunk_routed.rst>`_
-     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` (attempts 11 and 12)
+     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` at 8362fca (attempts 11 and 12)
      - GDS of a tree trial, own clock check; not delivered
      - met (flow's own figures)
      - 0 (flow's own figures)
@@ -150,7 +150,7 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - 0 (router)
      - 22,440 (attempt 12)
    * - `015 <015_shared_trunk_routed.rst>`_
-     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` (attempt 13)
+     - RTL 7b516b7, run 012's placed database, trial ``flow/trials/clock_trunk.tcl`` at dc84d9b (attempt 13)
      - GDS and views of a tree trial, sign-off's parasitics check, own clock check; not delivered
      - -71.7 (flow's own figures)
      - -3.4 (flow's own figures)
@@ -158,6 +158,15 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0 (router)
      - 22,331
+   * - `016 <016_core_clock_lines.rst>`_
+     - RTL 7b516b7, run 012's placed database, flow 129caa7
+     - GDS and views, sign-off's parasitics check, own clock check; no whole sign-off
+     - met (flow's own figures)
+     - 0 (flow's own figures)
+     - met (flow's own figures)
+     - not read
+     - 0 (router)
+     - 22,851
 
 Hold cells by class
 -------------------
