@@ -377,10 +377,12 @@ Checks of the views
 the clock port would make it, and an abstract with one pin moved to M7, one to the north edge and one 0.144 um
 along its edge. Both must fail.
 
-On run 013's final layout sign-off's rebuilt check passed on the six committed views, every pin of the abstract
-matches the DEF (``make check-views``), and the models match flat timing at every port within the tolerance. In
-the table a positive figure means that the model reads a slack better than flat timing; run 008's figures stand
-in brackets.
+On run 016's final layout sign-off's rebuilt check passed on the six committed views and every pin of the abstract
+matches the DEF, but the models read the hold slack of a few ``link_in_data`` bits better than flat timing by more
+than the 2 ps allowed: 6 of 2,154 slacks at SS (``link_in_data[66]`` by 3.36 ps at most), and 2 at TT and at FF
+(``link_in_data[66]`` and ``[216]``, 2.46 to 2.73 ps). The cause was not traced, and the item stands in the
+pending list. The table gives run 013's figures, where every slack was within the tolerance. A positive figure
+means that the model reads a slack better than flat timing; run 008's figures stand in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +444,9 @@ Open items
 ==========
 
 ``make signoff`` has not run on run 016, so sign-off's checks other than those named in the run 016 record, and
-the own checks other than the clock check, have not been read on it. The pending list has no row.
+the own checks other than those named there, have not been read on it. The pending list has one row, the own
+view check: through the timing models the hold slack of ``link_in_data[66]`` and a few other bits reads up to
+3.36 ps better than flat timing, against 2 ps allowed (section Views).
 
 On the previous layout, run 013 (the same netlist and placement with the tree builder's tree), setup and hold are
 met in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.3 ps, worst hold +3.1 ps at FF), its

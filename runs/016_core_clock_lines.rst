@@ -91,6 +91,10 @@ The equivalence check covers the AO22 clock mux and the 1,629 gate copies. Own c
   gates ICGx2 and ICGx5 were added to ``tests/models``; without them the netlist did not build.
 - OpenROAD's routing rule check: 0 markers (``make check-route-drc``). Its first run was killed for memory
   beside the sign-off command (31 GB), so ``make signoff`` now runs it after the command.
+- The view check (``make check-views``) misses: every abstract pin matches the DEF, but through the timing models
+  the hold slack of ``link_in_data[66]`` reads 3.36 ps better than flat timing at SS, against 2 ps allowed, and
+  6 of 2,154 slacks at SS and 2 at TT and FF are out of tolerance, all of them ``link_in_data`` hold. Run 013's
+  models were within tolerance at every port. The cause was not traced; the item stands in the pending list.
 
 Not checked
 -----------
