@@ -81,6 +81,14 @@ build/so-part``):
     PASS  electrical   13 of 13 items passed, 1248 s
     PASS  slack        42 of 42 items passed, 1260 s
     PASS  corners      11 of 11 items passed, 1260 s
+    PASS  clocks       37 of 37 items passed, 4793 s
+    PASS  exceptions   3 of 3 items passed, 4794 s
+    PASS  constrained  19 of 19 items passed, 4794 s
+    PASS  sdc          30 of 30 items passed, 4796 s
+    SIGNOFF PARTIAL ogma_llr (not signed off): 12 passed
+
+Worst slacks in its report: setup +7.9 ps (func SS), hold +3.7 ps (shift FF), and in functional mode hold +6.2 ps
+at FF and +24.1 ps at SS. The clock-pin slew at TT is 34.2 ps at most (run 013: 52.9 ps).
 
 The equivalence check covers the AO22 clock mux and the 1,629 gate copies. Own checks on the same layout:
 
@@ -100,6 +108,8 @@ Not checked
 -----------
 
 - ``make signoff`` was not run on this layout: the rebuild of the layout and views ran, and the whole sign-off
-  did not fit in the time that was left. Of sign-off's checks only those listed in section Sign-off checks ran.
+  did not fit in the time that was left. Of sign-off's checks only those listed in section Sign-off checks ran;
+  gatesim, the layout decks, the grid, IR, routing, antenna and the bench checks did not, nor the own four-state,
+  latency, Gray-bus and lanes6 checks or the equivalence of the own eqcheck job.
 - The balance and the SRAM chains are set on the placement estimate, and routed the SRAM pins spread over 24.3 ps
   against 11.2 ps estimated.
