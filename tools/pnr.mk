@@ -105,10 +105,16 @@ $(PNR_DIR)/clock_slew.odb: $(STAMP_DIR)/clock_slew.sha $(PNR_DIR)/route.odb
 	$(call stage_time,clock_slew) $(PNR_TOOL) flow/clock_slew.tcl > $(PNR_DIR)/clock_slew.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/clock_slew.log; exit 1; }
 
+# Input buffers moved back next to their pins
+$(eval $(call content_stamp,port_wires,flow/port_wires.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_SETTINGS)))
+$(PNR_DIR)/port_wires.odb: $(STAMP_DIR)/port_wires.sha $(PNR_DIR)/clock_slew.odb
+	$(call stage_time,port_wires) $(PNR_TOOL) flow/port_wires.tcl > $(PNR_DIR)/port_wires.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/port_wires.log; exit 1; }
+
 # ECO on the routed design: shift mode first, then functional mode
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/port_buffers.tcl tools/pnr_hooks.tcl $(PNR_CORNERS) $(PNR_SETTINGS) $(PNR_SDC) constraints/shift.sdc))
-$(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/clock_slew.odb
-	ECO_MODE=shift ECO_INPUT=clock_slew ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
+$(PNR_DIR)/eco_shift.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/port_wires.odb
+	ECO_MODE=shift ECO_INPUT=port_wires ECO_OUTPUT=eco_shift $(call stage_time,eco_shift) $(PNR_TOOL) flow/eco.tcl \
 	  > $(PNR_DIR)/eco_shift.log 2>&1 || { tail -20 $(PNR_DIR)/eco_shift.log; exit 1; }
 
 $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(PNR_DIR)/eco_shift.odb
