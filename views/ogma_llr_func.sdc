@@ -22,10 +22,10 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_retry_buffer.g_bank[3].read_data[137]$_DFF_P_/CLK} ;# 321.6, 254.7, 220.5
+set mean_arrival_pin(core_clk) {g_lane[5].u_rx_lane.g_payload_word[5].data[9]$_DFF_P_/CLK} ;# 321.7, 254.8, 220.6
 set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[1].data[7]$_DFF_P_/CLK} ;# 215.3, 161.1, 132.5
 set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[3]$_DFF_P_/CLK} ;# 245.6, 181.9, 148.6
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[32]$_DFF_P_/CLK} ;# 218.7, 163.3, 134.0
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[32]$_DFF_P_/CLK} ;# 218.8, 163.3, 134.0
 set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[2].data[28]$_DFF_P_/CLK} ;# 279.1, 212.8, 178.4
 set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[23]$_DFF_P_/CLK} ;# 240.2, 181.8, 151.1
 set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[7]$_DFF_P_/CLK} ;# 230.9, 174.2, 144.6

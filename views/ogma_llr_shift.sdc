@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports {core_clk pclk rx_clk[*]}]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(scan_clk) {u_tx_striper.g_lane[3].u_tx_lane.slot0_payload[72]$_DFF_P_/CLK} ;# 646.7, 479.6, 388.3
+set mean_arrival_pin(scan_clk) {u_retry_buffer.g_bank[1].read_data[206]$_DFF_P_/CLK} ;# 646.8, 479.7, 388.4
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
