@@ -55,22 +55,43 @@ eq: $(SYNTH_DIR)/ogma_llr.v tools/eqcheck.job
 tools-check:
 	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# Equivalence of the layout's netlist, scan chains stitched, to the RTL. The scan outputs leave both sides, and
-# scan_en is held at 0, the functional mode.
+# Equivalence of the layout's netlist, scan chains stitched, to the synthesized netlist, register by register;
+# make eq proves that one equal to the RTL. The scan outputs leave both sides, and scan_en is held at 0, the
+# functional mode. The tree stage copies clock gates, each copy on its original's enables, so a register may take
+# a copy of its gate. Against the RTL with registers free, the copies left the checker without an answer (exit 2
+# after 1,290 s on run 016's netlist), where this proof takes about a minute.
 EQ_FINAL_DIR := build/eq_final
 EQ_FINAL_NETLIST ?= $(PNR_DIR)/final.v
 
-eq-final: tools/eqcheck.job scripts/drop_output.py
-	test -f $(EQ_FINAL_NETLIST)
-	rm -rf $(EQ_FINAL_DIR)/in
-	mkdir -p $(EQ_FINAL_DIR)/in
-	gatesyn ref --top ogma_llr -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  -o $(EQ_FINAL_DIR)/in/ref.v --findings $(EQ_FINAL_DIR)/in/ref.findings $(RTL_FILES)
-	python3 scripts/drop_output.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
-	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" tools/eqcheck.job > $(EQ_FINAL_DIR)/job.yaml
-	echo "constants: {scan_en: 0}" >> $(EQ_FINAL_DIR)/job.yaml
+# eq_final_inputs DIR NETLIST: the job in DIR, of NETLIST against the synthesized netlist
+define eq_final_inputs
+	test -f $(2)
+	rm -rf $(1)/in
+	mkdir -p $(1)/in
+	python3 scripts/drop_output.py $(SYNTH_DIR)/ogma_llr.v $(1)/in/synth.v scan_out
+	python3 scripts/drop_output.py $(2) $(1)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|$(EQ_CLOCKS)|" tools/eqcheck_final.job > $(1)/job.yaml
+endef
+
+.PHONY: eq-final-bad
+
+eq-final: tools/eqcheck_final.job scripts/drop_output.py
+	$(call eq_final_inputs,$(EQ_FINAL_DIR),$(EQ_FINAL_NETLIST))
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml
+
+# The bad case is the layout's netlist with its first AND2x2 made an OR2x2, which must be refused. On run 017's
+# netlist the checker ended it after about 11 minutes with exit 2, naming the registers that differ, not with
+# exit 1, so either refusal counts.
+eq-final-bad: tools/eqcheck_final.job scripts/drop_output.py tests/cases/and_to_or.sed
+	mkdir -p $(EQ_FINAL_DIR)_bad
+	sed -f tests/cases/and_to_or.sed $(EQ_FINAL_NETLIST) > $(EQ_FINAL_DIR)_bad/final_bad.v
+	! cmp -s $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)_bad/final_bad.v
+	$(call eq_final_inputs,$(EQ_FINAL_DIR)_bad,$(EQ_FINAL_DIR)_bad/final_bad.v)
+	cd $$(realpath $(EQ_FINAL_DIR)_bad) && eqcheck --config job.yaml > run.log 2>&1; \
+	  test $$? -ne 0 || { tail -5 run.log; exit 1; }
+	grep -q 'Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)' $(EQ_FINAL_DIR)_bad/run.log
+	@echo "equivalence refused the changed netlist"
 
 # MUTANT PROOFS
 # Sign-off's mutant check leaves mutants 103 and 109 alive. Each is applied to the RTL by its sed script in
