@@ -40,7 +40,7 @@ help:
 	@echo "make eq-mutants  equivalence of sign-off's surviving mutants to the RTL (eq-mutants-bad: bad cases)"
 	@echo "make cts, route  clock trees; global and detailed route"
 	@echo "make gds         fillers, final DEF and netlist, GDS merge"
-	@echo "make eq-final    equivalence of the layout's netlist to the RTL"
+	@echo "make eq-final    equivalence of the layout's netlist to the synthesized one (eq-final-bad: on a changed netlist)"
 	@echo "make views       hand-off views from the final layout (GDS, netlists, SPEF, SDC, LEF, Liberty)"
 	@echo "make check-views the views against the final layout (check-views-bad: on bad views)"
 	@echo "make checks      own checks on the final layout (checks-bad: each on its bad case)"
@@ -177,7 +177,7 @@ SIGNOFF_JOBS ?= 6
 # sign-off's extraction run after the sign-off command, and the rest beside it, one at a time, so that the whole
 # run takes little longer than the command. The routing rule check also runs after it, since it takes 31 GB and
 # was killed for memory beside the sign-off command on run 016. Each verdict goes to a file first.
-OWN_CHECKS_BESIDE := eq-final xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells latency-report \
+OWN_CHECKS_BESIDE := eq-final eq-final-bad xcheck xcheck-bad lanes6 check-views check-views-bad hold-cells latency-report \
   check-vt-share check-scan-shift check-latency check-vt-share-bad check-gray-bus-bad \
   check-clocks-bad check-scan-shift-bad check-latency-bad latency-report-bad
 OWN_CHECKS_AFTER := check-gray-bus check-clocks check-clocks-limit gray-report gray-report-bad check-route-drc \

@@ -30,7 +30,7 @@ PLACED_SPEF := $(CHECKS_DIR)/place.spef
 
 checks: check-vt-share check-gray-bus check-clocks check-scan-shift check-latency check-route-drc
 checks-bad: check-vt-share-bad check-gray-bus-bad check-clocks-bad check-clocks-limit check-scan-shift-bad \
-  check-latency-bad check-route-drc-bad gray-report-bad latency-report-bad
+  check-latency-bad check-route-drc-bad gray-report-bad latency-report-bad eq-final-bad
 
 $(PLACED_SPEF): FORCE
 	mkdir -p $(CHECKS_DIR)

@@ -72,6 +72,7 @@ step eco make eco
 step finish make gds
 step route-drc make check-route-drc
 step equivalence-final make eq-final
+step equivalence-final-bad make eq-final-bad
 step routed-signoff make routed-signoff
 step vt-share make check-vt-share
 step scan-shift make check-scan-shift

@@ -15,7 +15,8 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    header = re.match(r"\s*module\s+\w+\s*\((.*?)\);", text, re.S)
+    # A netlist may open with its writer's comment.
+    header = re.match(r"(?:\s*/\*.*?\*/)*\s*module\s+\w+\s*\((.*?)\);", text, re.S)
     if not header:
         sys.exit(f"drop_output: no module header in {source}")
     names = [name.strip() for name in header.group(1).split(",")]
