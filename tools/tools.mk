@@ -81,7 +81,7 @@ eq-final: tools/eqcheck_final.job scripts/drop_output.py
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml
 
 # The bad case is the layout's netlist with its first AND2x2 made an OR2x2, which must be refused. On run 017's
-# netlist the checker ended it after about 11 minutes with exit 2, naming the registers that differ, not with
+# netlist the checker ended it after 11 to 14 minutes with exit 2, naming the registers that differ, not with
 # exit 1, so either refusal counts.
 eq-final-bad: tools/eqcheck_final.job scripts/drop_output.py tests/cases/and_to_or.sed
 	mkdir -p $(EQ_FINAL_DIR)_bad
