@@ -158,7 +158,9 @@ The ``core_clk`` and ``pclk`` budgets count from the mean clock arrival at the b
 balances those trees across blocks. Sign-off takes it as the arrival at one register clock pin near the mean (for
 ``core_clk`` in run 008, ``u_tx_striper.g_entry[10].payload[127]``), so the block's insertion delay is not taken out
 of the budgets. The RX budget counts from the ``rx_clk[i]`` pin, since the PHY sends data and clock together. Every
-switching port has a buffer next to its pin (sign-off's electrical check).
+switching port has a buffer (sign-off's electrical check). Each input's buffer stands within 20 um of its pin,
+except 56 ``rx_data`` inputs at 20 to 27 um, where each lane's input registers fill the rows near the pins (run
+017, port-wire stage).
 
 The slacks are sign-off's slack check on run 008, functional mode, over every port of the group. Setup is at SS.
 Hold is the worst of SS, TT and FF, which was FF for every group.
@@ -377,12 +379,11 @@ Checks of the views
 the clock port would make it, and an abstract with one pin moved to M7, one to the north edge and one 0.144 um
 along its edge. Both must fail.
 
-On run 016's final layout sign-off's rebuilt check passed on the six committed views and every pin of the abstract
-matches the DEF, but the models read the hold slack of a few ``link_in_data`` bits better than flat timing by more
-than the 2 ps allowed: 6 of 2,154 slacks at SS (``link_in_data[66]`` by 3.36 ps at most), and 2 at TT and at FF
-(``link_in_data[66]`` and ``[216]``, 2.46 to 2.73 ps). The cause was not traced, and the item stands in the
-pending list. The table gives run 013's figures, where every slack was within the tolerance. A positive figure
-means that the model reads a slack better than flat timing; run 008's figures stand in brackets.
+Each data input meets one buffer, and the layout keeps that buffer near its pin (port-wire stage), because the
+model holds the port's wire as a lumped load on the pin, which a long wire turns into optimism for hold. On run 016
+the ``link_in_data`` buffers stood 29 to 61 um from their pins, and the models read their hold slack up to 3.36 ps
+better than flat timing. The table gives run 017's figures, where every slack is within the tolerance. A positive
+figure means that the model reads a slack better than flat timing; run 013's figures stand in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -395,19 +396,19 @@ means that the model reads a slack better than flat timing; run 008's figures st
      - ``psel``, ``penable`` hold
    * - SS
      - 2,154 at 1,095 ports
-     - +0.29 ps (+0.38)
-     - -3.56 ps (-3.32)
-     - -2.54 ps (-21.6)
+     - +1.29 ps (+0.29)
+     - -4.52 ps (-3.56)
+     - -3.47 ps (-2.54)
    * - TT
      - 2,154 at 1,095 ports
-     - +0.36 ps (+0.31)
-     - -2.55 ps (-2.48)
-     - -2.21 ps (-15.3)
+     - +0.63 ps (+0.36)
+     - -2.93 ps (-2.55)
+     - -2.28 ps (-2.21)
    * - FF
      - 2,154 at 1,095 ports
-     - +0.28 ps (+0.21)
-     - -2.45 ps (-2.35)
-     - -1.89 ps (-11.5)
+     - +0.43 ps (+0.28)
+     - -2.54 ps (-2.45)
+     - -1.70 ps (-1.89)
 
 The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata[31:16]``), which reach no timed
 end in either view. Clock, reset and mode inputs carry no budget and are not compared.
@@ -443,13 +444,9 @@ reset, which read like those of its new life, can enter the new session.
 Open items
 ==========
 
-``make signoff`` has not run on run 016, so sign-off's checks other than those named in the run 016 record, and
-the own checks other than those named there, have not been read on it. The pending list has one row, the own
-view check: through the timing models the hold slack of ``link_in_data[66]`` and a few other bits reads up to
-3.36 ps better than flat timing, against 2 ps allowed (section Views).
+``make signoff`` ran whole on run 017. The sign-off command gave SIGNOFF PASS, with worst setup +7.9 ps in
+functional mode at SS and worst hold +2.8 ps in shift mode at SS, and the own checks beside it passed, the view
+check among them. The own checks after it, on its extraction, had not ended when this was written (run 017 record). The pending list has no row.
 
-On the previous layout, run 013 (the same netlist and placement with the tree builder's tree), setup and hold are
-met in both modes at SS, TT and FF (sign-off's slack check, worst setup +9.3 ps, worst hold +3.1 ps at FF), its
-clock-pin slew at TT is 52.9 ps at most against 60 ps, and its whole sign-off gave SIGNOFF PASS. Through the timing
-models the hold slack of ``psel`` and ``penable`` now reads within 2.6 ps of flat timing at SS, TT and FF (own view
-check, run 013; run 011's models read it up to 20.7 ps worse).
+One condition stays for the chip, the full reset of an engine that has not yet read ``running`` (section Full
+resets and the far end).

@@ -4,7 +4,7 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 013's whole run.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 017's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
 `Gray pointer buses of run 013 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
@@ -167,6 +167,15 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0 (router)
      - 22,851
+   * - `017 <017_input_buffers_at_pins.rst>`_
+     - RTL 7b516b7, run 016's routed layout, flow d86a319
+     - GDS and views, whole ``make signoff`` (SIGNOFF PASS)
+     - +7.9
+     - 0
+     - +2.8 (shift, SS)
+     - not read
+     - 0
+     - 22,516 (sign-off's figure)
 
 Hold cells by class
 -------------------
@@ -215,3 +224,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,344
      - 7,509
      - 4,531 (3,672 ending in the transmit striper)
+   * - 017
+     - 14,045
+     - 4,361
+     - 2,790
+     - 4,919
+     - 1,975
