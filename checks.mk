@@ -127,9 +127,10 @@ check-clocks-bad: $(PLACED_SPEF)
 	test $$(grep -c '^FAIL clock_tree .*: no clock tree' $(CHECKS_DIR)/clocks_bad.log) -eq 10
 	@echo "clock report refused the placed design"
 
-# Limits below what any tree reaches must fail every tree on its figures.
+# Limits below what any tree reaches must fail every tree on its figures. The skew limit is 0.1 ps, since pclk's
+# tree read 0.9 ps of skew on run 017 and passed a limit of 1 ps.
 check-clocks-limit:
-	CORNER=slow MODE=func LAYOUT_DEF=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF_slow) CLOCK_SKEW_LIMIT_PS=1 \
+	CORNER=slow MODE=func LAYOUT_DEF=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF_slow) CLOCK_SKEW_LIMIT_PS=0.1 \
 	  CLOCK_INSERTION_LIMIT_PS=1 $(CHECK_STA) scripts/clock_report.tcl > $(CHECKS_DIR)/clocks_limit.log 2>&1; \
 	  test $$? -eq 1
 	test $$(grep '^FAIL clock_tree ' $(CHECKS_DIR)/clocks_limit.log | grep -vc 'no clock tree') -eq 10
