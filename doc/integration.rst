@@ -46,7 +46,7 @@ Clocks
 
 The clocks are asynchronous to each other. Each passes a clock mux inside the block next to its pin, so the chip
 need not mux them for test. The crossings are the block's own concern, and the Gray-coded pointer buses between each
-``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 008 (at most 381.9 ps of delay and 99.4 ps
+``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 017 (at most 248.4 ps of delay and 37.1 ps
 of spread against limits of 600 and 120 ps).
 
 The insertion delays below come from the own clock check on sign-off's extraction of run 016, functional mode.
@@ -307,7 +307,7 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views``. The views that an integrator
 reads are also committed under ``views/``, and sign-off's rebuilt check compares each of them with the one just
 built. The GDS, the netlists and the SPEF files are built only. The Gray-bus report and the latency measurements go
-with the views, as Gray pointer buses of run 008 and NAK turnaround and replay start of run 008 in the runs folder
+with the views, as Gray pointer buses of run 017 and NAK turnaround and replay start of run 017 in the runs folder
 (``make gray-report`` and ``make latency-report``). NAK turnaround is 11 cycles and replay start 13 on every lane,
 against limits of 14 and 18, on the RTL and on the final netlist alike.
 
@@ -446,7 +446,9 @@ Open items
 
 ``make signoff`` ran whole on run 017. The sign-off command gave SIGNOFF PASS, with worst setup +7.9 ps in
 functional mode at SS and worst hold +2.8 ps in shift mode at SS, and the own checks beside it passed, the view
-check among them. The own checks after it, on its extraction, had not ended when this was written (run 017 record). The pending list has no row.
+check among them. So did the own checks after it, on its extraction, but the clock check's limit case, whose 1 ps
+skew limit pclk's tree met (0.9 ps). It now sets 0.1 ps, and ``make signoff`` has to run whole again (run 017
+record). The pending list has no row.
 
 One condition stays for the chip, the full reset of an engine that has not yet read ``running`` (section Full
 resets and the far end).

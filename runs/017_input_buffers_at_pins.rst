@@ -103,9 +103,19 @@ SRAM inputs 4,361, RX inputs 2,790, shift mode 4,919, other 1,975), the latency 
 cycles, replay start at most 13, 16 seeds), SLVT share 14.62%, scan shift through 25 chains, and the bad cases of
 the SLVT, Gray-bus, clock, scan and latency checks.
 
-The own checks after it, on its extraction, were still running when this record was written: the Gray-bus check
-had passed at SS and FF (24 buses each), and the clock check, the Gray-bus report and the routing rule check had
-not ended.
+The own checks after it, on sign-off's extraction:
+
+- Gray buses: 24 at SS, TT and FF, at most 248.4 ps of delay and 37.1 ps of spread (``runs/gray_bus_report.rst``,
+  written again with ``--run "run 017"`` from the logs of this run).
+- Clocks, functional mode: core_clk 369.5 ps of insertion and 43.4 ps of skew at SS, 256.3 and 31.7 ps at FF;
+  rx_clk 239.8 to 313.5 ps at SS with at most 22.6 ps of skew; pclk 139.4 ps and 0.9 ps. Every tree passes in both
+  modes at SS and FF.
+- OpenROAD's routing rule check: 0 markers, and its bad case refused.
+- The bad cases of the Gray-bus report and of the clock check's missing trees were refused.
+
+One bad case failed, so ``make signoff`` ended with exit 2 after 3 h 52 min: the clock check's limit case sets
+limits of 1 ps and expects all ten trees to fail, but pclk's tree passed with 0.9 ps of skew (9 failures of 10).
+The case now sets a skew limit of 0.1 ps. Run alone on run 017 (``make check-clocks-limit``), it passed: all ten trees failed. ``make signoff`` has not run whole again since.
 
 Not checked
 -----------

@@ -7,8 +7,8 @@ uncertainty; figures before clock tree synthesis use ideal clocks. Area is the s
 ``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 017's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
-`Gray pointer buses of run 013 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
-of run 013 <latency_report.rst>`_ (``make latency-report``).
+`Gray pointer buses of run 017 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
+of run 017 <latency_report.rst>`_ (``make latency-report``).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ of run 013 <latency_report.rst>`_ (``make latency-report``).
      - 22,851
    * - `017 <017_input_buffers_at_pins.rst>`_
      - RTL 7b516b7, run 016's routed layout, flow d86a319
-     - GDS and views, whole ``make signoff`` (SIGNOFF PASS)
+     - GDS and views, whole ``make signoff``: SIGNOFF PASS, one own bad case failed
      - +7.9
      - 0
      - +2.8 (shift, SS)
