@@ -68,8 +68,9 @@ if {[llength $trunk_nets]} {
 # MOVES
 # Each buffer is put on its pin, clamped into the core, and only the moved buffers are legalized: every other
 # cell is locked meanwhile. Where the rows near a pin are full (the south band holds each lane's input registers),
-# the legalizer leaves the buffer about as far as before. Such a buffer goes back to where it stood, unless it came
-# at least 5 um nearer.
+# the legalizer leaves the buffer about as far as before. Such a buffer stays where it stood, unless it came at
+# least 5 um nearer. A buffer that moves can take the place of one that stays, so each round starts again from
+# the placement as it was, with the buffers that stay locked there, until every buffer that moves gains.
 set least_gain 5.0              ;# um
 proc legalize_only {insts} {
   set locked {}
@@ -92,26 +93,53 @@ global_route -start_incremental
 set starts [dict create]
 foreach entry $far {
   lassign $entry name inst distance
-  dict set starts [$inst getName] [$inst getLocation]
-  lassign [pin_centre [$block findBTerm $name]] pin_x pin_y
-  set master [$inst getMaster]
-  set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  dict set starts [$inst getName] [list [$inst getOrient] {*}[$inst getLocation]]
+}
+
+# The legalizer flips a cell that it moves to another row, so a cell goes back with its orientation.
+proc put_back {inst} {
+  global starts
+  lassign [dict get $starts [$inst getName]] orient x y
+  $inst setOrient $orient
   $inst setLocation $x $y
 }
-legalize_only [lmap entry $far { lindex $entry 1 }]
 
+set movers $far
 set back {}
-foreach entry $far {
-  lassign $entry name inst distance
-  set now [pin_distance [$block findBTerm $name] $inst]
-  if {$now > $move_distance && $now > $distance - $least_gain} {
-    $inst setLocation {*}[dict get $starts [$inst getName]]
-    lappend back $inst
+set round 0
+while {[llength $movers]} {
+  incr round
+  foreach entry $far {
+    put_back [lindex $entry 1]
   }
+  foreach entry $movers {
+    lassign $entry name inst distance
+    lassign [pin_centre [$block findBTerm $name]] pin_x pin_y
+    set master [$inst getMaster]
+    set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+  legalize_only [lmap entry $movers { lindex $entry 1 }]
+
+  set gained {}
+  foreach entry $movers {
+    lassign $entry name inst distance
+    set now [pin_distance [$block findBTerm $name] $inst]
+    if {$now > $move_distance && $now > $distance - $least_gain} {
+      lappend back $inst
+    } else {
+      lappend gained $entry
+    }
+  }
+  puts "port wires: round $round, [llength $gained] of [llength $movers] moved buffers gain"
+  if {[llength $gained] == [llength $movers]} {
+    break
+  }
+  set movers $gained
 }
-if {[llength $back]} {
-  legalize_only $back
+foreach inst $back {
+  put_back $inst
 }
 check_placement
 global_connect
