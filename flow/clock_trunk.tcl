@@ -101,12 +101,17 @@ proc route_clear {route} {
 }
 
 # Shortest route of three straight legs from one point to another that stays out of the keep-out
-proc trunk_route {x0 y0 x1 y1} {
+proc trunk_route {x0 y0 x1 y1 {arrive across}} {
   global keepout trunk_clearance
   lassign $keepout kx0 ky0 kx1 ky1
   # Of routes of equal length the first is taken, so routes along the keep-out's edges come first: branches
-  # that run the same way then share their legs, and their buffers.
+  # that run the same way then share their legs, and their buffers. A line into an upper channel comes in on
+  # the tap's own row instead: its last leg up the channel took the tracks of the tap's mid net, which then
+  # went round over the macros (upper channel 1 of run 018, 128 um of wire for a 72 um spine).
   set candidates {}
+  if {$arrive eq "row"} {
+    lappend candidates [list $x0 $y0 $x0 $y1 $x1 $y1 $x1 $y1]
+  }
   foreach y [list [expr {$ky0 - $trunk_clearance}] [expr {$ky1 + $trunk_clearance}]] {
     lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
   }
@@ -668,7 +673,8 @@ dict for {region tap} $taps {
   lassign [trunk_route $root_x $root_y {*}$tap] route length
   set names {}
   if {$length > $near_limit} {
-    lassign [trunk_route $pin_root_x $pin_root_y {*}$tap] route length
+    set arrive [expr {[dict exists $upper_spans $region] ? "row" : "across"}]
+    lassign [trunk_route $pin_root_x $pin_root_y {*}$tap $arrive] route length
     set parent clock_split_$region
     set net [add_fixed_buffer $parent $line_master $pin_root_x $pin_root_y $root_net]
     dict lappend node_children clock_root $parent
