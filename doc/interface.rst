@@ -409,7 +409,7 @@ is asserted, and an input is ignored from then until the logic behind it has lef
      - skip word 32'hFFFF_FFFF on every lane
      - unaffected
      - unaffected
-     - skips, then INIT flits on every lane, carrying the incarnation as stepped or cleared
+     - skips, then INIT flits on every lane, carrying the incarnation as stepped or cleared and the life mark
    * - ``link_in_credit``
      - 0
      - unaffected
@@ -451,7 +451,8 @@ The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. 
 one, and ``presetn`` asserted with ``core_rst_n`` for at least 4 ``core_clk`` cycles clears it to 0 (a full reset,
 specification, section Resets), so power-up leaves it at 0. The engine also steps it when an INIT shows that the far
 engine has been reset since it recorded our incarnation (a restart, specification, section Link start and
-sessions). An APB access that completes within 4
+sessions). The life mark that INIT carries is in no register. No reset clears it, and a full reset steps it by one
+(specification, section Link start and sessions). An APB access that completes within 4
 ``pclk`` cycles of a core reset's assertion may carry the result of before the reset, and a write is then undone by it.
 Any other access waiting at a core reset, or starting during it, is carried out once after it, on the reset register
 values. An access cut by ``presetn`` is carried out once or not at all.

@@ -306,7 +306,11 @@ reset. A reset of one end therefore cannot leave the two windows apart, and flit
 from before the reset cannot enter the new session.
 
 An incarnation number alone cannot tell a new far end from an old one, since a full reset returns it to 0 and 16
-core resets bring it round. Time can. A flit that the far end sent before another one reaches us at most the lane
+core resets bring it round. After a full reset an engine even restarts from 0 to 1 by the same steps as in its
+earlier life, so each engine also keeps a life mark that no reset clears and that steps at every full reset. An INIT
+carries the sender's mark and echoes the receiver's, and the record holds the far end's mark beside its
+incarnation, so neither end takes an INIT of an earlier life of the other for one of its present life. Time tells
+the rest. A flit that the far end sent before another one reaches us at most the lane
 skew (64 cycles) plus the spread of our receive path (the elastic buffer and the held INIT and CONTROL slots, under
 32 cycles) after it. So once SETTLE = 256 cycles have passed since we recorded the far end's incarnation, or since
 it last showed us that it moved on, nothing that it sent before can still arrive, and an INIT that its present
@@ -332,9 +336,13 @@ Link control keeps these registers:
        reset adds one, a restart sets it to 1 and a rise of ``peer_stage`` from 0 clears it. A full reset sets it to
        16, since the far end may then hold any earlier incarnation of ours, 0 included. It keeps its value through
        a core reset, like ``incarnation``.
-   * - ``peer_incarnation``, ``peer_known``
-     - 4 + 1
-     - The record of the far end's incarnation and its valid bit. A core reset clears both.
+   * - ``life_mark``
+     - 32
+     - Steps by one, modulo 2^32, in the first core cycle of every full reset. No reset clears it, so it keeps its
+       value through every reset, and after power-up it holds whatever its flip-flops take.
+   * - ``peer_incarnation``, ``peer_mark``, ``peer_known``
+     - 4 + 32 + 1
+     - The record of the far end's incarnation and life mark, and its valid bit. A core reset clears all three.
    * - ``peer_stage``
      - 2
      - What the far end has shown in this session. 1: it has recorded our incarnation, since a heard INIT or a
@@ -369,13 +377,20 @@ The INIT payload is:
    * - 8
      - echo valid
      - the sender's ``peer_known``
-   * - 223:9
+   * - 40:9
+     - mark
+     - the sender's ``life_mark``
+   * - 72:41
+     - echo mark
+     - the sender's ``peer_mark``, 0 while ``peer_known`` is 0
+   * - 223:73
      -
      - 0
 
 While lane ``i`` is not confirmed it sends INIT at every flit boundary where no CONTROL is due, and it carries no
-DATA or REPLAY. A good INIT with incarnation x received on lane ``i`` is "heard" when its echo valid bit is 1 and
-its echo equals our ``incarnation``. It is handled by the first rule that matches:
+DATA or REPLAY. A good INIT with incarnation x received on lane ``i`` is "heard" when its echo valid bit is 1, its
+echo equals our ``incarnation`` and its echo mark equals our ``life_mark``. The record "is x" when ``peer_incarnation``
+equals x and ``peer_mark`` equals the INIT's mark. The INIT is handled by the first rule that matches:
 
 .. list-table::
    :header-rows: 1
@@ -396,36 +411,37 @@ its echo equals our ``incarnation``. It is handled by the first rule that matche
      - record x, then open lane ``i`` if heard (the windows are empty since the core reset)
    * - 3
      - any
-     - ``peer_incarnation`` is x, heard, ``peer_stage`` is 2, settled
+     - the record is x, heard, ``peer_stage`` is 2, settled
      - restart, since the far end's link ran and every one of its lanes was confirmed, so its present session
        sends no INIT
    * - 4
      - closed
-     - ``peer_incarnation`` is x, heard
+     - the record is x, heard
      - open lane ``i``
    * - 5
      - open
-     - ``peer_incarnation`` is x, heard
+     - the record is x, heard
      - ignored as a repeat
    * - 6
      - any
-     - ``peer_incarnation`` is x, not heard, ``peer_stage`` is 1 or 2, settled
+     - the record is x, not heard, ``peer_stage`` is 1 or 2, settled
      - restart, since the far end had recorded our incarnation and has lost that record
    * - 7
      - any
-     - ``peer_incarnation`` is x, not heard
+     - the record is x, not heard
      - ignored, since the far end has not yet heard our incarnation
    * - 8
      - any
-     - x differs from ``peer_incarnation``, settled
+     - the record is not x, settled
      - empty the windows, close every lane and record x, then open lane ``i`` if heard, since the far end was
        reset
    * - 9
      - any
-     - x differs from ``peer_incarnation``
+     - the record is not x
      - ignored as stale, since it may have been sent before the incarnation that we recorded
 
-Recording x sets ``peer_incarnation`` to x and ``peer_known`` to 1, clears ``peer_stage`` and restarts ``settle``.
+Recording x sets ``peer_incarnation`` to x, ``peer_mark`` to the INIT's mark and ``peer_known`` to 1, clears
+``peer_stage`` and restarts ``settle``.
 An INIT that loads the record (rules 1, 2, 3, 6 and 8) leaves ``peer_stage`` at 0, even when it is heard:
 ``peer_stage`` first rises with the next heard INIT or CONTROL of the session.
 A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and sets ``unheard`` to 1,
@@ -450,7 +466,8 @@ withdrawn in that cycle. The flush follows one cycle later. No flit is numbered 
 
 Flits other than INIT are taken only on open lanes. A CONTROL belongs to our session, and is used, only if
 ``peer_known`` is 1, its incarnation field equals ``peer_incarnation`` and its echo field equals our
-``incarnation``. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT
+``incarnation``. It carries no mark, since a lane opens only on a heard INIT, and every flit that the far end sent
+on that lane before that INIT has already arrived. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT
 leaves it open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A
 change of ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
 
@@ -464,16 +481,15 @@ the record. After a full reset, or 16 core resets of ours that the far end may n
 echo an earlier life of ours, and rule 1 restarts instead of opening a lane. Power-up is a full reset of both
 ends, so link start takes one restart and one settle window, about 300 cycles longer than without rule 1.
 
-One case is left. After a full reset an engine restarts from incarnation 0 to 1 by the same steps as its earlier
-life did after power-up. If the earlier life was still starting when the full reset came, its INIT and CONTROL
-flits still in flight read like those of the new life, and the message model finds traces in which the far end
-takes flits of both lives and a CONTROL acknowledges a number that was never sent (Protocol models, finding 11).
-No rule that the model tried tells such lives apart without a value that differs between them, such as a random
-mark from the chip carried in INIT (finding 12), or a bound on the flight time, and the block has neither.
-Until the rules tell such lives apart, a full reset of an engine that has not shown ``running`` in LINK_STATUS for
-at least the longest lane flight must come with a core reset of the far engine, released after every flit sent
-before the full reset has arrived. A full reset of a running engine, power-up of both engines and core resets need
-no such care.
+After a full reset an engine restarts from incarnation 0 to 1 as its earlier life did, and when that life was
+still starting, INIT and CONTROL flits of both lives can be in flight at once, on fibers of any length. The life
+mark tells them apart. The new life's INIT flits carry another mark, so the far end drops an INIT of the earlier
+life by rule 9, or renews on it by rule 8 once settled, and an INIT that answered the earlier life echoes the
+earlier mark and is not heard. Two lives of one engine share a mark only after 2^32 full resets within one
+power-up. A power cycle of one engine alone, while the far engine runs, starts its mark from the flip-flops'
+power-up value, which can equal the mark of the life before. That matters only where flits of the life before
+are still in flight when the new one starts sending, and the chance is 2^-32 only if the 32 flip-flops power up
+at random, which the kit does not state.
 
 
 Timers and limits
@@ -910,8 +926,8 @@ never carried out twice. ``incarnation`` keeps its value.
 Full reset
 ----------
 
-A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, and ``incarnation`` clears
-to 0 while both are asserted as seen in ``core_clk``. ``presetn`` reaches ``core_clk`` through its synchronizer, so
+A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, ``incarnation`` clears
+to 0 while both are asserted as seen in ``core_clk``, and ``life_mark`` steps by one in the first such cycle. ``presetn`` reaches ``core_clk`` through its synchronizer, so
 the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the resets are asserted
 together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once, however long it lasts.
 Power-up is a full reset. The far end takes a full reset of ours as a new session by rule 6 or rule 8 of Link start

@@ -19,6 +19,7 @@ module csr_apb #(
   input  logic [31:0]      pwdata,      // no register has a writable bit above 15
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]       incarnation,
+  output logic [31:0]      life_mark,
   input  logic             incarnation_step,
   output logic             incarnation_unsure,
   input  logic             peer_heard,
@@ -186,6 +187,22 @@ module csr_apb #(
       incarnation <= '0;
     end else if ((!core_rst_sync_n && core_running_q) || incarnation_step) begin
       incarnation <= incarnation + 4'd1;
+    end
+  end
+
+  // LIFE MARK
+  // Tells this engine's lives apart, since after a full reset the incarnation restarts from 0 to 1 by the
+  // same steps as in the life before. No reset clears it, so it keeps its value through a full reset and
+  // steps by one in the first core cycle of each; its value after power-up is whatever its flip-flops take.
+  logic full_reset_seen_q;
+
+  always_ff @(posedge core_clk) begin
+    full_reset_seen_q <= !core_rst_sync_n && !preset_in_core_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n && !preset_in_core_n && !full_reset_seen_q) begin
+      life_mark <= life_mark + 32'd1;
     end
   end
 

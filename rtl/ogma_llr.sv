@@ -147,6 +147,8 @@ module ogma_llr #(
   logic              incarnation_unsure;
   logic              peer_heard;
   logic [3:0]        peer_incarnation;
+  logic [31:0]       peer_mark;
+  logic [31:0]       life_mark;
   logic              peer_known;
   logic              replay_valid;
   logic [11:0]       replay_seq;
@@ -193,10 +195,12 @@ module ogma_llr #(
     .control_payload  (control_payload),
     .init_owed        (init_owed),
     .incarnation      (incarnation),
+    .life_mark        (life_mark),
     .incarnation_step (incarnation_step),
     .incarnation_unsure (incarnation_unsure),
     .peer_heard       (peer_heard),
     .peer_incarnation (peer_incarnation),
+    .peer_mark        (peer_mark),
     .peer_known       (peer_known),
     .replay_valid     (replay_valid),
     .replay_seq       (replay_seq),
@@ -239,7 +243,7 @@ module ogma_llr #(
     .control_valid    (control_valid),
     .control_payload  (control_payload),
     .init_owed        (init_owed),
-    .init_fields      ({peer_known, peer_incarnation, incarnation}),
+    .init_fields      ({peer_mark, life_mark, peer_known, peer_incarnation, incarnation}),
     .rd_data_valid    (retry_rd_data_valid),
     .rd_data_seq      (retry_rd_data_seq),
     .rd_data_payload  (retry_rd_data_payload),
@@ -317,6 +321,7 @@ module ogma_llr #(
     .replay_timeout   (replay_timeout),
     .control_period   (control_period),
     .incarnation      (incarnation),
+    .life_mark        (life_mark),
     .incarnation_step (incarnation_step),
     .incarnation_unsure (incarnation_unsure),
     .peer_heard       (peer_heard),

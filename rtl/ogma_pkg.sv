@@ -23,6 +23,10 @@ package ogma_pkg;
   localparam int INIT_INCARNATION = 0;
   localparam int INIT_ECHO = 4;
   localparam int INIT_ECHO_VALID = 8;
+  localparam int INIT_MARK = 9;           // the sender's life mark
+  localparam int INIT_ECHO_MARK = 41;     // the receiver's life mark as the sender recorded it
+  localparam int MARK_W = 32;
+  localparam int INIT_FIELDS_W = INIT_ECHO_MARK + MARK_W;
 
   function automatic logic type_valid(input logic [3:0] flit_type);
     return (flit_type == TYPE_DATA) || (flit_type == TYPE_REPLAY) ||

@@ -1,5 +1,7 @@
 // Transmit lane: holding registers, flit arbitration, serializer with CRC-16 and skip insertion.
-module tx_lane #(
+module tx_lane
+  import ogma_pkg::*;
+#(
   parameter int LANE_INDEX = 0,
   parameter int LANES = 8
 ) (
@@ -23,11 +25,9 @@ module tx_lane #(
   input  logic [223:0] control_payload,
   output logic         control_ready,     // at a flit boundary with no skip due, in its turn
   input  logic         init_owed,
-  input  logic [8:0]   init_fields,       // incarnation, echo and echo valid
+  input  logic [INIT_FIELDS_W-1:0] init_fields,  // incarnation, echo, echo valid, mark, echo mark
   output logic [31:0]  tx_data
 );
-
-  import ogma_pkg::*;
 
   // 127 flits of 8 words make the 1016-word skip threshold
   localparam logic [6:0] SKIP_DUE_FLITS = 7'd127;
@@ -160,7 +160,7 @@ module tx_lane #(
     if (init_owed) begin
       queued_type = TYPE_INIT;
       queued_seq = 12'd0;
-      queued_payload = {215'd0, init_fields};
+      queued_payload = {(224 - INIT_FIELDS_W)'(0), init_fields};
     end else if (replay_full) begin
       queued_type = TYPE_REPLAY;
       queued_seq = replay_hold_seq;

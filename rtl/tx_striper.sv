@@ -1,5 +1,7 @@
 // Transmit striper: link-in buffer with credits, DATA numbering, retry write and the transmit lanes.
-module tx_striper #(
+module tx_striper
+  import ogma_pkg::*;
+#(
   parameter int LANES = 8
 ) (
   input  logic                clk,
@@ -14,7 +16,7 @@ module tx_striper #(
   input  logic                control_valid,
   input  logic [223:0]        control_payload,
   input  logic [LANES-1:0]    init_owed,
-  input  logic [8:0]          init_fields,
+  input  logic [INIT_FIELDS_W-1:0] init_fields,
   input  logic                rd_data_valid,
   input  logic [11:0]         rd_data_seq,
   input  logic [223:0]        rd_data_payload,

@@ -1,5 +1,7 @@
 // Selective-repeat window manager: flag banks, link control, CONTROL build, replay and drain.
-module window_manager #(
+module window_manager
+  import ogma_pkg::*;
+#(
   parameter int LANES = 8
 ) (
   input  logic clk,
@@ -41,10 +43,12 @@ module window_manager #(
   output logic [223:0] control_payload,
   output logic [LANES-1:0] init_owed,
   input  logic [3:0] incarnation,
+  input  logic [MARK_W-1:0] life_mark,
   output logic incarnation_step,
   input  logic incarnation_unsure,
   output logic peer_heard,
   output logic [3:0] peer_incarnation,
+  output logic [MARK_W-1:0] peer_mark,
   output logic peer_known,
   output logic replay_valid,
   output logic [11:0] replay_seq,
@@ -96,11 +100,13 @@ module window_manager #(
     .tx_base(tx_base),
     .tx_next(tx_next),
     .incarnation(incarnation),
+    .life_mark(life_mark),
     .incarnation_unsure(incarnation_unsure),
     .numbered(|numbered),
     .incarnation_step(incarnation_step),
     .peer_heard(peer_heard),
     .peer_incarnation(peer_incarnation),
+    .peer_mark(peer_mark),
     .peer_known(peer_known),
     .lane_open(lane_open),
     .lane_confirmed(lane_confirmed),

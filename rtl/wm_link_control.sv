@@ -13,11 +13,13 @@ module wm_link_control
   input  logic [11:0] tx_base,
   input  logic [11:0] tx_next,
   input  logic [3:0] incarnation,
+  input  logic [MARK_W-1:0] life_mark,
   input  logic incarnation_unsure,     // the far end may hold our incarnation from an earlier life
   input  logic numbered,               // a good DATA or REPLAY flit on an open lane
   output logic incarnation_step,       // RESTART, our incarnation steps at the end of this cycle
   output logic peer_heard,             // peer_stage rises from 0
   output logic [3:0] peer_incarnation,
+  output logic [MARK_W-1:0] peer_mark,
   output logic peer_known,
   output logic [LANES-1:0] lane_open,
   output logic [LANES-1:0] lane_confirmed,
@@ -36,7 +38,8 @@ module wm_link_control
   typedef struct packed {
     logic init;
     logic [3:0] incarnation;     // the sender's
-    logic init_heard;            // the INIT fields echo our incarnation
+    logic [MARK_W-1:0] mark;     // INIT: the sender's life mark
+    logic init_heard;            // the INIT fields echo our incarnation and life mark
     logic control_heard;         // the CONTROL fields echo our incarnation
     logic [11:0] ack_next;       // cum_ack + 1
     logic [11:0] highest;
@@ -57,8 +60,9 @@ module wm_link_control
   logic held_any;
   link_flit_t service_q;
 
-  // Each candidate is compared with the record and with the incarnation that the flit in service
-  // may record in this cycle, so the INIT rules only select registered compare bits.
+  // Each candidate is compared with the record and with the incarnation and life mark that the flit
+  // in service may record in this cycle, so the INIT rules only select registered compare bits. An
+  // INIT matches a record by its incarnation and life mark, a CONTROL by its incarnation alone.
   logic [LANES-1:0] same_record;
   logic [LANES-1:0] same_recording;
 
@@ -77,7 +81,9 @@ module wm_link_control
       incoming[lane].init = flit_kind == TYPE_INIT;
       incoming[lane].incarnation = (flit_kind == TYPE_INIT) ? fields[INIT_INCARNATION +: 4] :
                                                               fields[CTL_INCARNATION +: 4];
-      incoming[lane].init_heard = fields[INIT_ECHO_VALID] && fields[INIT_ECHO +: 4] == incarnation;
+      incoming[lane].mark = fields[INIT_MARK +: MARK_W];
+      incoming[lane].init_heard = fields[INIT_ECHO_VALID] && fields[INIT_ECHO +: 4] == incarnation &&
+                                  fields[INIT_ECHO_MARK +: MARK_W] == life_mark;
       incoming[lane].control_heard = fields[CTL_ECHO +: 4] == incarnation;
       incoming[lane].ack_next = fields[CTL_CUM_ACK +: 12] + 12'd1;
       incoming[lane].highest = fields[CTL_HIGHEST +: 12];
@@ -89,8 +95,10 @@ module wm_link_control
 
     assign candidate[lane] = held_any ? held_q[lane] : incoming[lane];
 
-    assign same_record[lane] = candidate[lane].incarnation == peer_incarnation;
-    assign same_recording[lane] = candidate[lane].incarnation == service_q.incarnation;
+    assign same_record[lane] = candidate[lane].incarnation == peer_incarnation &&
+                               (!candidate[lane].init || candidate[lane].mark == peer_mark);
+    assign same_recording[lane] = candidate[lane].incarnation == service_q.incarnation &&
+                                  (!candidate[lane].init || candidate[lane].mark == service_q.mark);
   end
 
   // ARBITRATION
@@ -277,6 +285,7 @@ module wm_link_control
     if (!rst_n) begin
       peer_known <= 1'b0;
       peer_incarnation <= '0;
+      peer_mark <= '0;
       recorded_q <= 1'b0;
       lane_open <= '0;
       lane_confirmed <= '0;
@@ -287,6 +296,7 @@ module wm_link_control
       if (record_load) begin
         peer_known <= 1'b1;
         peer_incarnation <= service_q.incarnation;
+        peer_mark <= service_q.mark;
       end
       if (rule_restart) begin
         lane_open <= '0;
