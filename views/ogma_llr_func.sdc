@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {g_lane[5].u_rx_lane.g_payload_word[5].data[9]$_DFF_P_/CLK} ;# 321.7, 254.8, 220.6
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[1].data[7]$_DFF_P_/CLK} ;# 215.3, 161.1, 132.5
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[3]$_DFF_P_/CLK} ;# 245.6, 181.9, 148.6
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[32]$_DFF_P_/CLK} ;# 218.8, 163.3, 134.0
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[2].data[28]$_DFF_P_/CLK} ;# 279.1, 212.8, 178.4
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[5].data[23]$_DFF_P_/CLK} ;# 240.2, 181.8, 151.1
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[7]$_DFF_P_/CLK} ;# 230.9, 174.2, 144.6
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[1].data[21]$_DFF_P_/CLK} ;# 221.3, 165.2, 135.8
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[12]$_DFF_P_/CLK} ;# 228.2, 172.5, 143.3
-set mean_arrival_pin(pclk) {u_csr_apb.hold_addr[11]$_DFFE_PP_/CLK} ;# 130.0, 93.5, 74.5
+set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[13].payload[72]$_DFF_P_/CLK} ;# 321.4, 254.9, 221.0
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[7].data[15]$_DFF_P_/CLK} ;# 216.2, 160.9, 132.2
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[26]$_DFF_P_/CLK} ;# 207.0, 153.9, 125.9
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 214.7, 160.1, 131.1
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[30]$_DFF_P_/CLK} ;# 239.3, 181.4, 151.1
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[0].data[1]$_DFF_P_/CLK} ;# 212.6, 158.7, 130.8
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[28]$_DFF_P_/CLK} ;# 247.1, 185.9, 154.1
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 241.6, 181.6, 150.3
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[29]$_DFF_P_/CLK} ;# 240.6, 182.6, 151.9
+set mean_arrival_pin(pclk) {u_csr_apb.hold_wdata[1]$_DFFE_PP_/CLK} ;# 138.5, 99.5, 79.1
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
