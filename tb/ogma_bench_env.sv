@@ -398,7 +398,8 @@ module ogma_bench_env #(
   endfunction
 
   // LINK START WATCH
-  // Since the DUT's core reset: the receive lanes on which an INIT echoing its incarnation reached its pins,
+  // Since the DUT's core reset: the receive lanes on which an INIT echoing its incarnation (and its life mark,
+  // once the shadow has learned it) reached its pins,
   // and the lanes that a far-end CONTROL echoing it reported open. The DUT may show a lane open only after
   // the first, and send DATA only once the second covers every lane. Flits are taken as the far end sent
   // them, whether or not the DUT was aligned or took them good, because the DUT keeps its framing through a
@@ -407,8 +408,12 @@ module ogma_bench_env #(
   bit [7:0] rx_confirmed;
 
   function automatic void link_start_flit(int lane, flit_t f);
+    bit [31:0] mark;
     if (!dut_incarnation_known) return;
-    if (f.ftype == TYPE_INIT && f.payload[8] && f.payload[7:4] == dut_incarnation) rx_heard[lane] = 1;
+    if (f.ftype == TYPE_INIT && f.payload[8] && f.payload[7:4] == dut_incarnation &&
+        (!shadow.marks_on || !shadow.mark_known(mark) || init_echo_mark(f.payload) == mark)) begin
+      rx_heard[lane] = 1;
+    end
     if (f.ftype == TYPE_CONTROL && f.payload[116:113] == dut_incarnation) rx_confirmed |= f.payload[107:100];
   endfunction
 
@@ -553,11 +558,17 @@ module ogma_bench_env #(
     return far.peer_known && c.incarnation == far.peer_incarnation && c.echo == far.incarnation;
   endfunction
 
-  // A step of the incarnation outside a reset is a RESTART, which closes every receive lane.
-  function automatic void check_incarnation(bit [8:0] shown, string what);
-    if (!shadow.observe(shown, cycle)) begin
-      fail($sformatf("DUT %s flit shows incarnation %0d with record %0d (known %0d), which the INIT rules on the flits at its pins do not give; the rules hold%s",
-                     what, shown[3:0], shown[7:4], shown[8], shadow.last_error));
+  // A step of the incarnation outside a reset is a RESTART, which closes every receive lane. shown holds the
+  // recorded mark above {record valid, record, incarnation}, and an INIT carries the DUT's own mark too.
+  function automatic void check_incarnation(bit [40:0] shown, bit with_mark, bit [31:0] mark, string what);
+    if (!shadow.observe(shown, with_mark, mark, cycle)) begin
+      if (with_mark && shadow.marks_on) begin
+        fail($sformatf("DUT %s flit shows incarnation %0d with record %0d (known %0d), mark %h and recorded mark %h, which the INIT rules on the flits at its pins and its resets do not give; the rules hold%s",
+                       what, shown[3:0], shown[7:4], shown[8], mark, shown[40:9], shadow.last_error));
+      end else begin
+        fail($sformatf("DUT %s flit shows incarnation %0d with record %0d (known %0d), which the INIT rules on the flits at its pins do not give; the rules hold%s",
+                       what, shown[3:0], shown[7:4], shown[8], shadow.last_error));
+      end
       shadow.lose();
     end
     if (dut_shown_known && shown[3:0] != dut_shown_incarnation) begin
@@ -888,7 +899,7 @@ module ogma_bench_env #(
         if (f.seq != 0 || f.payload[223:117] != 0 || c.nak_base[5:0] != 0 || (c.lane_open >> LANES) != 0) begin
           fail($sformatf("DUT CONTROL flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
-        check_incarnation({1'b1, c.echo, c.incarnation}, "CONTROL");
+        check_incarnation({32'd0, 1'b1, c.echo, c.incarnation}, 0, 32'd0, "CONTROL");
         for (int i = 0; i < LANES; i++) begin
           if (c.lane_open[i] && dut_incarnation_known && c.incarnation == dut_incarnation && !rx_heard[i]) begin
             fail($sformatf("DUT CONTROL shows receive lane %0d open, but no INIT echoing its incarnation %0d reached the lane since its reset",
@@ -925,10 +936,10 @@ module ogma_bench_env #(
       end
       TYPE_INIT: begin
         tx_init_flits++;
-        if (f.seq != 0 || f.payload[223:9] != 0 || (!f.payload[8] && f.payload[7:4] != 0)) begin
+        if (f.seq != 0 || f.payload[223:INIT_ECHO_MARK + MARK_W] != 0 || (!f.payload[8] && f.payload[7:4] != 0)) begin
           fail($sformatf("DUT INIT flit with reserved fields set: seq %0d payload %h", f.seq, f.payload));
         end
-        check_incarnation(f.payload[8:0], "INIT");
+        check_incarnation({init_echo_mark(f.payload), f.payload[8:0]}, 1, init_mark(f.payload), "INIT");
         dut_pair_sent = f.payload[8:0];
         if (f.payload[8:0] != dut_pair_seen) begin
           dut_pair_seen = f.payload[8:0];
@@ -1710,6 +1721,15 @@ module ogma_bench_env #(
   endtask
 
   // LANE SCRIPTS
+  // An INIT of the far end's present life, its echo mark the DUT's mark as the shadow learned it.
+  function automatic bit [223:0] far_life_init(bit [3:0] x, bit [3:0] echo, bit echo_valid);
+    bit [31:0] mark;
+    if (far.marks_off) return init_pack(x, echo, echo_valid);
+    mark = 0;
+    if (echo_valid && !shadow.mark_known(mark)) fail("scripted INIT: the DUT's life mark is not known to the shadow");
+    return init_pack(x, echo, echo_valid, far.life_mark, mark);
+  endfunction
+
   function automatic void script_flit(int lane, flit_t f, bit bad_crc, int words);
     bit [15:0] crc;
     crc = flit_crc(f) ^ (bad_crc ? 16'h0001 : 16'h0000);
@@ -1774,8 +1794,8 @@ module ogma_bench_env #(
       saved_period[i] = rx_period[i];
       script_word[i].delete();
       script_skips(i, 4);
-      script_flit(i, make_flit(TYPE_INIT, 12'd0, init_pack(status[27:24], status[3:0], 1)), 0, 8);
-      script_flit(i, make_flit(TYPE_INIT, 12'd0, init_pack(status[27:24], status[3:0], 1)), 0, 3);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, far_life_init(status[27:24], status[3:0], 1)), 0, 8);
+      script_flit(i, make_flit(TYPE_INIT, 12'd0, far_life_init(status[27:24], status[3:0], 1)), 0, 3);
       script_skips(i, 12);
       script_fast_at[i] = 3;
       script_stop_at[i] = 15;
@@ -2707,9 +2727,10 @@ module ogma_bench_env #(
     join
   endtask
 
-  // case 1, the DUT reset. The DUT's first INIT, unheard, makes the far end RESTART where its record is 0 and
-  // RENEW at any other. The DUT then takes the far end's heard INIT by rule 1 and RESTARTs, and the far end must
-  // RENEW once more for the DUT's next incarnation.
+  // case 1, the DUT reset. The DUT's first INIT, unheard, carries a new life mark and makes the far end RENEW
+  // at any record. The DUT then takes the far end's heard INIT by rule 1 and RESTARTs, and the far end must
+  // RENEW once more for the DUT's next incarnation. Without the marks the first INIT at record 0 matches the
+  // record and makes the far end RESTART instead.
   task automatic dut_full_reset_in_traffic(input string what);
     bit [3:0] record;
     int restarts;
@@ -2728,11 +2749,11 @@ module ogma_bench_env #(
     expect_progress(300, what);
     note($sformatf("%s: far end at incarnation %0d with record %0d, %0d flits dropped", what, far.incarnation,
                    far.peer_incarnation, far.init_drops - drops));
-    if (record == 0 && (far.restarts != restarts + 1 || far.renewals != renewals + 1)) begin
+    if (far.marks_off && record == 0 && (far.restarts != restarts + 1 || far.renewals != renewals + 1)) begin
       fail($sformatf("%s: far end with record 0 made %0d RESTART and %0d RENEW, expected one of each", what,
                      far.restarts - restarts, far.renewals - renewals));
     end
-    if (record != 0 && (far.restarts != restarts || far.renewals != renewals + 2)) begin
+    if ((!far.marks_off || record != 0) && (far.restarts != restarts || far.renewals != renewals + 2)) begin
       fail($sformatf("%s: far end with record %0d made %0d RESTART and %0d RENEW, expected two RENEW", what,
                      record, far.restarts - restarts, far.renewals - renewals));
     end
@@ -4341,23 +4362,23 @@ module ogma_bench_env #(
       restart = trial < 2;
       case (trial)
         0: begin
-          trigger = init_pack(x, 4'd0, 0);
-          follow = init_pack(x, 4'd0, 0);
+          trigger = far_life_init(x, 4'd0, 0);
+          follow = far_life_init(x, 4'd0, 0);
           record = x;
         end
         1: begin
-          trigger = init_pack(x, d + 4'd1, 1);
-          follow = init_pack(x, d, 1);
+          trigger = far_life_init(x, d + 4'd1, 1);
+          follow = far_life_init(x, d, 1);
           record = x;
         end
         2: begin
-          trigger = init_pack(x + 4'd8, d, 1);
-          follow = init_pack(x + 4'd3, d, 1);
+          trigger = far_life_init(x + 4'd8, d, 1);
+          follow = far_life_init(x + 4'd3, d, 1);
           record = x + 4'd8;
         end
         default: begin
-          trigger = init_pack(x - 4'd1, d, 1);
-          follow = init_pack(x - 4'd1, 4'd0, 0);
+          trigger = far_life_init(x - 4'd1, d, 1);
+          follow = far_life_init(x - 4'd1, 4'd0, 0);
           record = x - 4'd1;
         end
       endcase
@@ -4439,11 +4460,11 @@ module ogma_bench_env #(
         waited++;
       end
       @(posedge core_clk);
-      far.data_hold[new_lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(4'(x + k), echo, 1)));
+      far.data_hold[new_lane].push_back(make_flit(TYPE_INIT, 12'd0, far_life_init(4'(x + k), echo, 1)));
       wait (!rx_clk[new_lane]);
       wait (rx_clk[new_lane]);
       @(posedge core_clk);
-      far.data_hold[stale_lane].push_back(make_flit(TYPE_INIT, 12'd0, init_pack(4'(x + k + 8), echo, 1)));
+      far.data_hold[stale_lane].push_back(make_flit(TYPE_INIT, 12'd0, far_life_init(4'(x + k + 8), echo, 1)));
       cycles(60);
       reg_read(REG_LINK_STATUS, status);
       if (status[15:8] != 8'(1 << new_lane) || status[27:24] != 4'(x + k)) begin
@@ -5136,6 +5157,12 @@ module ogma_bench_env #(
     far.control_rotation = 1;
     far.confirm_monotonic = 1;
     far.old_session_rules = $test$plusargs("far_old_rules");
+    // The far end's flip-flops take a mark at power-up that its full reset at the start steps. With
+    // +no_life_mark both the far end and the shadow follow the rules before the life mark.
+    far.life_mark = $urandom(seed);
+    while (far.life_mark == 0) far.life_mark = $urandom;
+    far.marks_off = $test$plusargs("no_life_mark");
+    shadow.marks_on = !far.marks_off;
     to_far = new("toward the far end");
     to_dut = new("toward the DUT");
     watchdog_cycles = 400000;

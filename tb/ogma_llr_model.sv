@@ -57,6 +57,7 @@ module ogma_llr_model #(
   bit request;
   bit in_core_reset;
   bit [1:0] preset_seen;                 // presetn through two core_clk flops, active low
+  bit full_reset_seen;
   bit framing_hunt [LANES];
   int framing_position [LANES];
 
@@ -64,6 +65,7 @@ module ogma_llr_model #(
 
   initial begin
     engine = new("model", LANES);
+    engine.life_mark = $urandom;
     engine.control_rotation = 1;
     if ($test$plusargs("model_fixes")) engine.confirm_monotonic = 1;
     if ($test$plusargs("model_without_drain_bit")) engine.drain_missing_rule = 0;
@@ -122,8 +124,11 @@ module ogma_llr_model #(
     bit good;
     bit [15:0] crc_field;
     lane_word_t lw;
-    // The incarnation steps once at the start of a core reset, and clears while presetn is asserted too.
+    // The incarnation steps once at the start of a core reset, and clears while presetn is asserted too. The
+    // life mark steps in the first cycle of each such overlap, as the engine's own full reset steps it.
     preset_seen = {preset_seen[0], presetn};
+    if (!core_rst_n && !preset_seen[1] && !full_reset_seen) engine.life_mark++;
+    full_reset_seen = !core_rst_n && !preset_seen[1];
     if (!core_rst_n) begin
       // The engine's reset puts every lane in HUNT, but a core reset leaves the framing in rx_clk as it is.
       for (int i = 0; i < LANES; i++) begin

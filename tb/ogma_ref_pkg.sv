@@ -12,6 +12,9 @@ package ogma_ref_pkg;
   localparam int MAX_LANES = 8;
   localparam int SKIP_SPACING = 1016;
   localparam int SETTLE = 256;           // cycles after a record load or a peer_stage rise
+  localparam int INIT_MARK = 9;
+  localparam int INIT_ECHO_MARK = 41;
+  localparam int MARK_W = 32;
 
   typedef struct packed {
     bit [3:0] ftype;
@@ -101,8 +104,17 @@ package ogma_ref_pkg;
   endfunction
 
   // INIT PAYLOAD
-  function automatic bit [223:0] init_pack(bit [3:0] incarnation, bit [3:0] echo, bit echo_valid);
-    return {215'd0, echo_valid, echo_valid ? echo : 4'd0, incarnation};
+  function automatic bit [223:0] init_pack(bit [3:0] incarnation, bit [3:0] echo, bit echo_valid,
+                                           bit [31:0] mark = 0, bit [31:0] echo_mark = 0);
+    return {151'd0, echo_valid ? echo_mark : 32'd0, mark, echo_valid, echo_valid ? echo : 4'd0, incarnation};
+  endfunction
+
+  function automatic bit [31:0] init_mark(bit [223:0] p);
+    return p[INIT_MARK +: MARK_W];
+  endfunction
+
+  function automatic bit [31:0] init_echo_mark(bit [223:0] p);
+    return p[INIT_ECHO_MARK +: MARK_W];
   endfunction
 
   function automatic flit_t make_flit(bit [3:0] flit_type, bit [11:0] seq, bit [223:0] payload);
@@ -315,6 +327,8 @@ package ogma_ref_pkg;
     // link control
     bit [3:0] incarnation;               // steps at each core reset, 0 after a full reset
     bit [3:0] peer_incarnation;          // record of the far end's incarnation
+    bit [31:0] life_mark;                // no reset clears it, steps at each full reset
+    bit [31:0] peer_mark;                // record of the far end's life mark
     bit peer_known;
     bit lane_open [MAX_LANES];
     bit lane_confirmed [MAX_LANES];
@@ -374,6 +388,7 @@ package ogma_ref_pkg;
     bit confirm_monotonic;               // a variant of the specification's rules, off by default
     bit drain_missing_rule;              // 0: the rules before CONTROL bit 112, which is then neither sent nor used
     bit old_session_rules;               // 1: the INIT rules on incarnation distance and no next_behind flag
+    bit marks_off;                       // 1: the rules before the life mark, marks sent as 0 and not compared
     int protocol_errors;
     string last_protocol_error;
 
@@ -390,6 +405,8 @@ package ogma_ref_pkg;
       confirm_monotonic = 0;
       drain_missing_rule = 1;
       old_session_rules = 0;
+      marks_off = 0;
+      life_mark = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         aligner[i] = new();
         assembler[i] = new();
@@ -406,6 +423,7 @@ package ogma_ref_pkg;
 
     // full reset: core and APB reset together, as at power-up
     function void full_reset();
+      life_mark++;
       incarnation = 0;
       unheard = 16;
       reset_state();
@@ -419,6 +437,7 @@ package ogma_ref_pkg;
       out_queue.delete();
       dropped_queue.delete();
       peer_incarnation = 0;
+      peer_mark = 0;
       peer_known = 0;
       peer_stage = 0;
       settle = 0;
@@ -596,7 +615,20 @@ package ogma_ref_pkg;
     endfunction
 
     function bit [223:0] init_payload();
-      return init_pack(incarnation, peer_incarnation, peer_known);
+      if (marks_off) return init_pack(incarnation, peer_incarnation, peer_known);
+      return init_pack(incarnation, peer_incarnation, peer_known, life_mark, peer_mark);
+    endfunction
+
+    // the INIT echoes our incarnation and life mark
+    function bit init_heard(bit [223:0] p);
+      if (!p[8] || p[7:4] != incarnation) return 0;
+      return marks_off || init_echo_mark(p) == life_mark;
+    endfunction
+
+    // the INIT comes from the life and incarnation we recorded
+    function bit init_same(bit [223:0] p);
+      if (!peer_known || p[3:0] != peer_incarnation) return 0;
+      return marks_off || init_mark(p) == peer_mark;
     endfunction
 
     function void peer_stage_rise(bit [1:0] stage);
@@ -611,8 +643,9 @@ package ogma_ref_pkg;
       return settle >= SETTLE;
     endfunction
 
-    function void record_peer(bit [3:0] x);
+    function void record_peer(bit [3:0] x, bit [31:0] mark);
       peer_incarnation = x;
+      peer_mark = marks_off ? 32'd0 : mark;
       peer_known = 1;
       peer_stage = 0;
       settle = 0;
@@ -620,14 +653,15 @@ package ogma_ref_pkg;
     endfunction
 
     // INIT RULES
-    // A lane opens only on an INIT that echoes our present incarnation. Within SETTLE cycles of the record only
-    // the recorded incarnation is taken, since a flit sent before the far end's reset arrives well within that
-    // time after the first flit sent after it. Later, another incarnation is a new life of the far end (RENEW),
-    // and the recorded one arriving unheard after the far end had recorded us, or heard after its link ran,
-    // means that the far end was reset to the same incarnation (RESTART). While unheard stands at 16 the echo
-    // may name an earlier life of ours, so a heard INIT restarts too.
+    // A lane opens only on an INIT that echoes our present incarnation and life mark. Within SETTLE cycles of the
+    // record only the recorded incarnation and mark are taken, since a flit sent before the far end's reset
+    // arrives well within that time after the first flit sent after it. Later, another incarnation or mark is a
+    // new life of the far end (RENEW), and the recorded one arriving unheard after the far end had recorded us,
+    // or heard after its link ran, means that the far end was reset to the same incarnation (RESTART). While
+    // unheard stands at 16 the echo may name an earlier incarnation of ours, so a heard INIT restarts too.
     function void receive_init(int lane, bit [223:0] p);
       bit [3:0] x;
+      bit [31:0] mark;
       bit heard;
       bit same;
       bit [7:0] open_before;
@@ -636,25 +670,26 @@ package ogma_ref_pkg;
         return;
       end
       x = p[3:0];
-      heard = p[8] && p[7:4] == incarnation;
-      same = peer_known && x == peer_incarnation;
+      mark = init_mark(p);
+      heard = init_heard(p);
+      same = init_same(p);
       open_before = lane_open_vector();
       if (heard && unheard >= 16) begin
-        restart(x);
+        restart(x, mark);
       end else if (!peer_known) begin
-        record_peer(x);
+        record_peer(x, mark);
         if (heard) lane_open[lane] = 1;
       end else if (same && heard && peer_stage == 2 && settled()) begin
-        restart(x);
+        restart(x, mark);
       end else if (same && heard) begin
         lane_open[lane] = 1;
         peer_stage_rise(1);
       end else if (same && peer_stage != 0 && settled()) begin
-        restart(x);
+        restart(x, mark);
       end else if (!same && settled()) begin
         empty_windows();
         close_all_lanes();
-        record_peer(x);
+        record_peer(x, mark);
         renewals++;
         if (heard) lane_open[lane] = 1;
       end
@@ -662,10 +697,10 @@ package ogma_ref_pkg;
     endfunction
 
     // The INIT that causes a RESTART echoes our incarnation before the step, so it opens no lane.
-    function void restart(bit [3:0] x);
+    function void restart(bit [3:0] x, bit [31:0] mark);
       empty_windows();
       close_all_lanes();
-      record_peer(x);
+      record_peer(x, mark);
       incarnation++;
       unheard = 1;
       restarts++;
@@ -678,9 +713,10 @@ package ogma_ref_pkg;
       bit heard;
       bit [7:0] open_before;
       x = p[3:0];
-      heard = p[8] && p[7:4] == incarnation;
+      heard = init_heard(p);
       if (!peer_known) begin
         peer_incarnation = x;
+        peer_mark = marks_off ? 32'd0 : init_mark(p);
         peer_known = 1;
         sessions_started++;
         if (heard) open_lane(lane);
@@ -695,6 +731,7 @@ package ogma_ref_pkg;
         empty_windows();
         close_all_lanes();
         peer_incarnation = x;
+        peer_mark = marks_off ? 32'd0 : init_mark(p);
         sessions_started++;
         renewals++;
         if (heard) lane_open[lane] = 1;
@@ -1062,13 +1099,18 @@ package ogma_ref_pkg;
   // SESSION SHADOW
   // The link control of one engine, run by the INIT rules on the good flits at its receive pins. The engine
   // serves a flit up to spread cycles after the pins show it, so the settle time is kept as a window of cycles
-  // and a rule that turns on it inside the window is run both ways. Each branch keeps the {peer_known,
-  // peer_incarnation, incarnation} values it has shown, and the engine's own INIT and CONTROL flits, which
-  // may lag a change by up to lag cycles, drop the branches they contradict.
+  // and a rule that turns on it inside the window is run both ways. Each branch keeps the {peer_mark,
+  // peer_known, peer_incarnation, incarnation} values it has shown, and the engine's own INIT and CONTROL flits,
+  // which may lag a change by up to lag cycles, drop the branches they contradict. A CONTROL carries no mark.
+  // The engine's life mark cannot be read at the pins, so the shadow learns it from the first INIT that the
+  // engine sends after the bench starts or after the watch was lost. From then on each branch holds it exactly,
+  // stepped by one at each full reset, and every INIT must carry the mark of a branch it is kept in.
   class SessionState;
     bit [3:0] incarnation;
     int unheard;
     bit [3:0] peer_incarnation;
+    bit [31:0] life_mark;
+    bit [31:0] peer_mark;
     bit peer_known;
     bit [1:0] peer_stage;
     longint settle_first;                // earliest and latest cycle of the last record load or stage rise
@@ -1076,7 +1118,7 @@ package ogma_ref_pkg;
     bit [7:0] lane_open;
     int restarts;
     int renewals;
-    bit [8:0] shown [$];                 // earlier values, each with the cycle it was replaced
+    bit [40:0] shown [$];                // earlier values, each with the cycle it was replaced
     longint shown_until [$];
 
     function SessionState copy();
@@ -1085,6 +1127,8 @@ package ogma_ref_pkg;
       c.incarnation = incarnation;
       c.unheard = unheard;
       c.peer_incarnation = peer_incarnation;
+      c.life_mark = life_mark;
+      c.peer_mark = peer_mark;
       c.peer_known = peer_known;
       c.peer_stage = peer_stage;
       c.settle_first = settle_first;
@@ -1097,13 +1141,14 @@ package ogma_ref_pkg;
       return c;
     endfunction
 
-    function bit [8:0] showing();
-      return {peer_known, peer_known ? peer_incarnation : 4'd0, incarnation};
+    function bit [40:0] showing();
+      return {peer_known ? peer_mark : 32'd0, peer_known, peer_known ? peer_incarnation : 4'd0, incarnation};
     endfunction
 
     function bit same_state(SessionState o);
       return incarnation == o.incarnation && unheard == o.unheard && peer_incarnation == o.peer_incarnation &&
-             peer_known == o.peer_known && peer_stage == o.peer_stage && lane_open == o.lane_open;
+             peer_known == o.peer_known && peer_stage == o.peer_stage && lane_open == o.lane_open &&
+             life_mark == o.life_mark && peer_mark == o.peer_mark;
     endfunction
 
     function void merge(SessionState o);
@@ -1115,16 +1160,19 @@ package ogma_ref_pkg;
       end
     endfunction
 
-    function void remember(bit [8:0] earlier, longint now);
+    function void remember(bit [40:0] earlier, longint now);
       if (earlier == showing()) return;
       shown.push_back(earlier);
       shown_until.push_back(now);
     endfunction
 
-    function bit shows(bit [8:0] value, longint now, int lag);
-      if (value == showing()) return 1;
+    // with_mark 0 compares the fields that a CONTROL carries
+    function bit shows(bit [40:0] value, bit with_mark, longint now, int lag);
+      bit [40:0] mask;
+      mask = with_mark ? '1 : 41'h1FF;
+      if ((value & mask) == (showing() & mask)) return 1;
       foreach (shown[k]) begin
-        if (shown[k] == value && shown_until[k] + lag >= now) return 1;
+        if ((shown[k] & mask) == (value & mask) && shown_until[k] + lag >= now) return 1;
       end
       return 0;
     endfunction
@@ -1141,12 +1189,14 @@ package ogma_ref_pkg;
     function void clear_session();
       peer_known = 0;
       peer_incarnation = 0;
+      peer_mark = 0;
       peer_stage = 0;
       lane_open = 0;
     endfunction
 
-    function void record(bit [3:0] x, longint now);
+    function void record(bit [3:0] x, bit [31:0] mark, longint now);
       peer_incarnation = x;
+      peer_mark = mark;
       peer_known = 1;
       peer_stage = 0;
       settle_first = now;
@@ -1168,6 +1218,8 @@ package ogma_ref_pkg;
     int lag;
     int limit;
     bit valid;
+    bit marks_on;                        // 0: the rules before the life mark, marks neither compared nor checked
+    bit mark_learned;
     SessionState states [$];
     int splits;
     int most_states;
@@ -1179,14 +1231,17 @@ package ogma_ref_pkg;
       lag = 120;
       limit = 64;
       valid = 0;
+      marks_on = 1;
+      mark_learned = 0;
       splits = 0;
       most_states = 0;
     endfunction
 
-    function SessionState fresh(bit [3:0] incarnation, int unheard, longint now);
+    function SessionState fresh(bit [3:0] incarnation, int unheard, bit [31:0] mark, longint now);
       SessionState s;
       s = new();
       s.incarnation = incarnation;
+      s.life_mark = mark;
       s.unheard = unheard;
       s.clear_session();
       s.settle_first = now;
@@ -1196,10 +1251,24 @@ package ogma_ref_pkg;
       return s;
     endfunction
 
-    // a full reset leaves one branch, whatever came before
+    // the life marks that the branches hold, each once
+    function void marks_held(ref bit [31:0] marks [$]);
+      bit seen;
+      marks.delete();
+      foreach (states[k]) begin
+        seen = 0;
+        foreach (marks[j]) seen |= marks[j] == states[k].life_mark;
+        if (!seen) marks.push_back(states[k].life_mark);
+      end
+    endfunction
+
+    // a full reset leaves one branch for each life mark that came before, its mark stepped
     function void full_reset(longint now);
+      bit [31:0] marks [$];
+      marks_held(marks);
+      if (marks.size() == 0) marks.push_back(32'd0);
       states.delete();
-      states.push_back(fresh(4'd0, 16, now));
+      foreach (marks[j]) states.push_back(fresh(4'd0, 16, marks[j] + 32'd1, now));
       valid = 1;
     endfunction
 
@@ -1217,13 +1286,16 @@ package ogma_ref_pkg;
 
     // a core reset that may also have been a full one
     function void maybe_full_reset(longint now);
+      bit [31:0] marks [$];
       if (!valid) return;
-      states.push_back(fresh(4'd0, 16, now));
+      marks_held(marks);
+      foreach (marks[j]) states.push_back(fresh(4'd0, 16, marks[j] + 32'd1, now));
       tidy(now);
     endfunction
 
     function void lose();
       valid = 0;
+      mark_learned = 0;
       states.delete();
     endfunction
 
@@ -1234,36 +1306,40 @@ package ogma_ref_pkg;
       return -1;
     endfunction
 
-    function void restart(SessionState s, bit [3:0] x, longint now);
+    function void restart(SessionState s, bit [3:0] x, bit [31:0] mark, longint now);
       s.lane_open = 0;
-      s.record(x, now);
+      s.record(x, mark, now);
       s.incarnation++;
       s.unheard = 1;
       s.restarts++;
     endfunction
 
     // rules 1 to 9 with settle given
-    function void init_rules(SessionState s, int lane, bit [3:0] x, bit echo_valid, bit [3:0] echo, bit is_settled,
-                             longint now);
+    // Before the engine's mark is learned, the echo mark of an INIT is taken as heard.
+    function void init_rules(SessionState s, int lane, bit [223:0] p, bit is_settled, longint now);
+      bit [3:0] x;
+      bit [31:0] mark;
       bit heard;
       bit same;
-      heard = echo_valid && echo == s.incarnation;
-      same = s.peer_known && x == s.peer_incarnation;
+      x = p[3:0];
+      mark = marks_on ? init_mark(p) : 32'd0;
+      heard = p[8] && p[7:4] == s.incarnation && (!marks_on || !mark_learned || init_echo_mark(p) == s.life_mark);
+      same = s.peer_known && x == s.peer_incarnation && mark == s.peer_mark;
       if (heard && s.unheard >= 16) begin
-        restart(s, x, now);
+        restart(s, x, mark, now);
       end else if (!s.peer_known) begin
-        s.record(x, now);
+        s.record(x, mark, now);
         if (heard) s.lane_open[lane] = 1;
       end else if (same && heard && s.peer_stage == 2 && is_settled) begin
-        restart(s, x, now);
+        restart(s, x, mark, now);
       end else if (same && heard) begin
         s.lane_open[lane] = 1;
         s.stage_rise(1, now);
       end else if (same && s.peer_stage != 0 && is_settled) begin
-        restart(s, x, now);
+        restart(s, x, mark, now);
       end else if (!same && is_settled) begin
         s.lane_open = 0;
-        s.record(x, now);
+        s.record(x, mark, now);
         s.renewals++;
         if (heard) s.lane_open[lane] = 1;
       end
@@ -1273,7 +1349,7 @@ package ogma_ref_pkg;
     function void receive(int lane, flit_t f, longint now);
       SessionState next [$];
       SessionState other;
-      bit [8:0] earlier;
+      bit [40:0] earlier;
       control_t c;
       int decided;
       if (!valid) return;
@@ -1284,12 +1360,12 @@ package ogma_ref_pkg;
             decided = settled(states[k], now);
             if (decided < 0) begin
               other = states[k].copy();
-              init_rules(other, lane, f.payload[3:0], f.payload[8], f.payload[7:4], 0, now);
+              init_rules(other, lane, f.payload, 0, now);
               other.remember(earlier, now);
               next.push_back(other);
               splits++;
             end
-            init_rules(states[k], lane, f.payload[3:0], f.payload[8], f.payload[7:4], decided != 0, now);
+            init_rules(states[k], lane, f.payload, decided != 0, now);
           end
           TYPE_CONTROL: begin
             c = control_unpack(f.payload);
@@ -1329,23 +1405,47 @@ package ogma_ref_pkg;
       if (states.size() > most_states) most_states = states.size();
     endfunction
 
-    // the engine sent an INIT or CONTROL showing these values; 0 when no branch allows them
-    function bit observe(bit [8:0] value, longint now);
+    // The engine sent an INIT (with_mark 1, its own life mark in mark) or a CONTROL showing these values; 0 when
+    // no branch allows them. The first INIT after the start or a loss of the watch gives every branch its mark.
+    function bit observe(bit [40:0] value, bit with_mark, bit [31:0] mark, longint now);
       SessionState kept [$];
+      bit marked;
       if (!valid) return 1;
+      marked = with_mark && marks_on;
+      if (marked && !mark_learned) begin
+        foreach (states[k]) states[k].life_mark = mark;
+        mark_learned = 1;
+      end
       foreach (states[k]) begin
-        if (states[k].shows(value, now, lag)) kept.push_back(states[k]);
+        if (states[k].shows(value, marked, now, lag) && (!marked || states[k].life_mark == mark)) begin
+          kept.push_back(states[k]);
+        end
       end
       if (kept.size() == 0) begin
         last_error = "";
         foreach (states[k]) begin
-          last_error = {last_error, $sformatf(" [incarnation %0d, record %0d known %0d, stage %0d, unheard %0d]",
+          last_error = {last_error, $sformatf(" [incarnation %0d, record %0d known %0d, stage %0d, unheard %0d",
                                               states[k].incarnation, states[k].peer_incarnation,
                                               states[k].peer_known, states[k].peer_stage, states[k].unheard)};
+          if (marks_on) begin
+            last_error = {last_error, $sformatf(", mark %h, recorded mark %h", states[k].life_mark,
+                                                states[k].peer_mark)};
+          end
+          last_error = {last_error, "]"};
         end
         return 0;
       end
       states = kept;
+      return 1;
+    endfunction
+
+    // the engine's life mark once learned, if every branch agrees on it
+    function bit mark_known(inout bit [31:0] mark);
+      if (!valid || !mark_learned || states.size() == 0) return 0;
+      mark = states[0].life_mark;
+      foreach (states[k]) begin
+        if (states[k].life_mark != mark) return 0;
+      end
       return 1;
     endfunction
 
