@@ -18,12 +18,12 @@ const
   RUNNING: 1;             -- 1: start with the link running in session 1
   DRAIN_MISSING: 0;       -- 1: proposed CONTROL bit and replay timer fallback
   INIT_ORDER: 0;          -- 1: proposed rules 3, 5 and 7, newer sessions win; 2: rule 5 only;
-                          -- 3: incarnation handshake; 4: handshake with peer_stage, settle, RESTART and
-                          -- unheard
+                          -- 3: incarnation handshake; 4: handshake with peer_stage, settle, RESTART,
+                          -- unheard and the life mark
   INCARNATIONS: 16;       -- incarnation values, 16 as 4 bits
   LIVES: 6;               -- lives of one end the ghost session numbers hold
   SETTLE_CHECK: 1;        -- 0: the settle window is taken as always over (broken)
-  RESTART_STEP: 1;        -- 0: RESTART leaves our own incarnation as it was (broken)
+  RESTART_STEP: 1;        -- 0: RESTART leaves our own incarnation and life mark as they were (broken)
   UNHEARD_CHECK: 1;       -- 0: a heard INIT is taken whatever unheard holds (broken)
   B_RESETS: 1;            -- 0: only A takes core resets
   DEAF: 0;                -- 1: B's receive lanes may lose every flit of A for a while, once, and the
@@ -39,8 +39,8 @@ const
   LANE_HOLD: 0;           -- 1: A's receive lane 0 starts in reset and drops what arrives until released
   BURST: 0;               -- 1: after a core reset of A every flit of A arrives bad at B until the burst ends
   DELIVERY: 1;            -- 0: leave out the delivery check
-  LIFE_MARK: 0;           -- 1: INIT carries a mark that differs in every life since a full reset, and
-                          -- echoes the far end's, and both take part in the heard test and the record
+  LIFE_MARK: 1;           -- 0: INIT carries no life mark (finding 11)
+  MARK_STEPS: 1;          -- 0: the life mark steps only at a full reset (broken)
 
 type
   engine_t: 0..1;
@@ -52,7 +52,7 @@ type
   session_t: 0..LIVES*LIVES;
   incarnation_t: 0..INCARNATIONS-1;
   epoch_t: 0..LIVES-1;
-  mark_t: 0..FULL_RESETS;
+  mark_t: 0..LIVES-1;     -- steps no more often than epoch_t, so it never wraps
   count_t: 0..MAX_GIVE;
   index_t: 0..MAX_GIVE-1;
   kind_t: enum { DATA, REPLAY, CONTROL, INIT };
@@ -101,7 +101,7 @@ type
     stored: incarnation_t;                -- the register that the next core reset steps
     peer_known: boolean;
     peer_incarnation: incarnation_t;
-    mark: mark_t;                         -- kept through a core reset, new at a full reset
+    mark: mark_t;                         -- kept through every reset, steps with each new life
     peer_mark: mark_t;
     epoch: epoch_t;                       -- ghost: resets and restarts of this end so far
     peer_epoch: epoch_t;                  -- ghost: the far end's, as recorded
@@ -143,6 +143,12 @@ var
   burst: boolean;
   deaf_left: 0..DEAF;
   deaf: boolean;
+
+-- The life mark belongs to the rules of INIT_ORDER 4 only.
+function marked(): boolean;
+begin
+  return LIFE_MARK = 1 & INIT_ORDER = 4;
+end;
 
 -- ARITHMETIC
 function wrap(value: -3*SEQ..3*SEQ): seq_t;
@@ -254,7 +260,7 @@ begin
         alias f: channel[e][l].entry[k] do
           if f.incarnation = engine[e].incarnation & f.epoch = engine[e].epoch
              & f.echo_valid = engine[e].peer_known & f.echo = engine[e].peer_incarnation
-             & (LIFE_MARK = 0 | (f.mark = engine[e].mark & f.echo_mark = engine[e].peer_mark)) then
+             & (!marked() | (f.mark = engine[e].mark & f.echo_mark = engine[e].peer_mark)) then
             return true;
           end;
         end;
@@ -421,6 +427,16 @@ begin
   engine[e].epoch := engine[e].epoch + 1;
 end;
 
+-- The model's mark counts its steps from 0, so a value is never taken twice
+-- in a run, as with the block's 32 bits.
+procedure step_mark(e: engine_t);
+begin
+  if marked() then
+    assert engine[e].mark < LIVES - 1 "the life mark would repeat";
+    engine[e].mark := engine[e].mark + 1;
+  end;
+end;
+
 procedure core_reset(e: engine_t);
 begin
   empty_windows(e);
@@ -435,6 +451,9 @@ begin
   if INIT_ORDER >= 3 then
     next_life(e);
   end;
+  if MARK_STEPS = 1 then
+    step_mark(e);
+  end;
   if INIT_ORDER >= 3 & COUNT_RESETS = 1 then
     engine[e].stored := (engine[e].stored + 1) % INCARNATIONS;
   end;
@@ -445,14 +464,14 @@ begin
 end;
 
 -- presetn with the core reset clears the register, to the value it has after
--- power-up
+-- power-up. The core reset has stepped the mark once already.
 procedure full_reset(e: engine_t);
 begin
   core_reset(e);
   engine[e].stored := 0;
   engine[e].incarnation := 0;
-  if LIFE_MARK = 1 then
-    engine[e].mark := (engine[e].mark + 1) % (FULL_RESETS + 1);
+  if MARK_STEPS = 0 then
+    step_mark(e);
   end;
   if INIT_ORDER = 4 then
     engine[e].unheard := INCARNATIONS;
@@ -644,7 +663,7 @@ end;
 procedure load_record(e: engine_t; l: lane_t; f: flit_t);
 begin
   record_peer(e, f.incarnation, f.epoch);
-  if LIFE_MARK = 1 then
+  if marked() then
     engine[e].peer_mark := f.mark;
   end;
   engine[e].peer_stage := 0;
@@ -658,6 +677,9 @@ begin
     if RESTART_STEP = 1 then
       E.stored := (E.stored + 1) % INCARNATIONS;
       E.incarnation := E.stored;
+      if MARK_STEPS = 1 then
+        step_mark(e);
+      end;
     end;
     next_life(e);
     load_record(e, l, f);
@@ -667,7 +689,7 @@ end;
 
 function same_record(e: engine_t; f: flit_t): boolean;
 begin
-  return f.incarnation = engine[e].peer_incarnation & (LIFE_MARK = 0 | f.mark = engine[e].peer_mark);
+  return f.incarnation = engine[e].peer_incarnation & (!marked() | f.mark = engine[e].peer_mark);
 end;
 
 procedure take_init_settled(e: engine_t; l: lane_t; f: flit_t);
@@ -675,7 +697,7 @@ var heard: boolean;
 begin
   alias E: engine[e] do
     heard := ECHO_CHECK = 0
-      | (f.echo_valid & f.echo = E.incarnation & (LIFE_MARK = 0 | f.echo_mark = E.mark));
+      | (f.echo_valid & f.echo = E.incarnation & (!marked() | f.echo_mark = E.mark));
     if UNHEARD_CHECK = 1 & heard & E.unheard = INCARNATIONS then
       restart(e, l, f);
     elsif !E.peer_known then
@@ -1107,7 +1129,7 @@ ruleset e: engine_t do
         f.incarnation := engine[e].incarnation;
         f.echo := engine[e].peer_incarnation;
         f.echo_valid := engine[e].peer_known;
-        if LIFE_MARK = 1 then
+        if marked() then
           f.mark := engine[e].mark;
           f.echo_mark := engine[e].peer_mark;
         end;
