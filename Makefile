@@ -87,7 +87,7 @@ lanes6:
 # The sessions after a reset of one end at every LANES from 4 to 8, and the lane left behind the drain at LANES 7,
 # where it once drew a false NAK of the drain pointer's own number.
 SESSION_LANES ?= 4 5 6 7 8
-SESSION_RUNS := farfull farcores blockfull lanesheld
+SESSION_RUNS := farfull farcores blockfull lanesheld lifemark
 
 .PHONY: lanes-sessions
 lanes-sessions:
@@ -130,7 +130,7 @@ REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
 REVIEW_RUNS := lostlast lateblock oldsession ackstep latency+closed_lane_error farfull farcores blockfull lanesheld \
-  lanebehind
+  lanebehind lifemark
 
 .PHONY: review-cases
 review-cases:

@@ -52,7 +52,8 @@ module ogma_bench_env #(
   endfunction
 
   localparam int LINK_CAPACITY = 32;   // link-out buffer of each protocol layer model
-  localparam int RING_SIZE = 128;      // skew lines, more than the 64-cycle maximum
+  localparam int RING_SIZE = 512;      // skew lines, longer than the lifemark run's flight of 396 cycles
+  localparam int RESET_FLIGHT = 128;   // more than any flight of the runs that reset both ends together
   localparam int RESET_MARK = 1000;
   localparam int ACK_WAIT = 60;        // cycles from a delivery at link_out to its CONTROL at ACK_STEP 1
 
@@ -300,6 +301,17 @@ module ogma_bench_env #(
   } ack_seen_t;
   bit ack_watch;
   ack_seen_t ack_seen [$];
+
+  // lifemark run
+  int life_switch_sent [LANES];        // cycle at which the far end's first INIT(1, echo 1) left each lane
+  int life_tx_switch [LANES];          // the same of the DUT
+  bit life_watch;
+  bit far_keeps_framing;               // the far end's lanes keep their framing while it is held in reset
+  bit dut_delivered_id [int];
+  longint life_release_cycle;
+  longint life_reach_cycle;            // first cycle at which a flit that heard the reset end's new life can arrive
+  bit life_far_case;
+  int life_restarts;
 
   // LATENCY PROBE
   bit probe_active;
@@ -941,6 +953,9 @@ module ogma_bench_env #(
         end
         check_incarnation({init_echo_mark(f.payload), f.payload[8:0]}, 1, init_mark(f.payload), "INIT");
         dut_pair_sent = f.payload[8:0];
+        if (life_watch && life_tx_switch[lane] < 0 && f.payload[8:0] == {1'b1, 4'd1, 4'd1}) begin
+          life_tx_switch[lane] = int'(cycle) - 7;
+        end
         if (f.payload[8:0] != dut_pair_seen) begin
           dut_pair_seen = f.payload[8:0];
           for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
@@ -1213,6 +1228,7 @@ module ogma_bench_env #(
     int read_index;
     bit [223:0] p;
     bit [11:0] predicted;
+    bit framing_first;
     cycle++;
 
     // outputs during and after core reset
@@ -1281,6 +1297,8 @@ module ogma_bench_env #(
         far.lane_reset(i);
       end else if (!far_held) begin
         far.receive_word(i, delayed, $realtime);
+      end else if (far_keeps_framing) begin
+        void'(far.aligner[i].take(delayed, framing_first));
       end
     end
 
@@ -1326,6 +1344,7 @@ module ogma_bench_env #(
         out_outstanding--;
         out_owed++;
         delivered_to_dut++;
+        if (life_watch) dut_delivered_id[int'(link_out_data[47:16])] = 1;
         if (!to_dut.deliver(link_out_data)) fail(to_dut.last_error);
       end
       if (extra_credit_pulses > 0) begin
@@ -1460,7 +1479,10 @@ module ogma_bench_env #(
         end else begin
           lw = far.transmit_word(i);
           lw = inject_to_dut(i, lw);
-          if (lw.in_flit && lw.position == 0) far_flit_sent(lw.flit);
+          if (lw.in_flit && lw.position == 0) begin
+            far_flit_sent(lw.flit);
+            life_flit_sent(i, lw.flit);
+          end
           if (erase_armed && i == erase_lane && lw.in_flit && lw.flit.ftype == TYPE_DATA) lw = erase_word(lw);
         end
         idle_run = lw.in_flit ? 0 : idle_run + 1;
@@ -1715,7 +1737,7 @@ module ogma_bench_env #(
         for (int i = 0; i < LANES; i++) lane_reset_hold[i] = 0;
       end
       begin
-        if (far_too) far_reset(64 + RING_SIZE, 32'h0);
+        if (far_too) far_reset(64 + RESET_FLIGHT, 32'h0);
       end
     join
   endtask
@@ -2811,6 +2833,245 @@ module ogma_bench_env #(
     end
     traffic_stop();
     wait_delivered(8000, "held lanes end");
+  endtask
+
+  // LIFE MARK
+  // An end's full reset while flits of both its lives are in flight, over lanes of 360 cycles' flight, longer than
+  // the settle time, with lane 1 and up 36 cycles behind lane 0 in both directions. Both ends start from a full
+  // reset, the end that stays up one flight ahead, so that the other records its INIT(0) by rule 2 and it restarts
+  // by rule 1 on the answer. The other end restarts by rule 1 on its INIT(1, echo 0) and sends INIT(1, echo 1).
+  // Once that INIT has been taken by rule 8, the other end takes a full reset at its minimum length, released two
+  // cycles before the first INIT(1, echo 1) reaches its lane 0, while lanes 1 and up still carry INIT(1, echo 0)
+  // for its earlier life. The 36 cycles put the flit boundaries of those lanes half a flit after lane 0's, so the
+  // new life meets the new INIT first. Case 1 resets the DUT, case 2 the far end.
+  function automatic void life_flit_sent(int lane, flit_t f);
+    if (!life_watch || life_switch_sent[lane] >= 0) return;
+    if (f.ftype == TYPE_INIT && f.payload[8:0] == {1'b1, 4'd1, 4'd1}) life_switch_sent[lane] = int'(cycle);
+  endfunction
+
+  // Until a flit sent after the reset can reach the end that took it, that end may neither RESTART nor open a
+  // receive lane, since only a flit of its earlier life can have been heard. Every number that the far end takes
+  // as acknowledged must have been delivered at the DUT's link_out.
+  task automatic watch_life_mark();
+    bit [11:0] s;
+    bit [223:0] p;
+    bit [8:0] first_pair;
+    bit lanes_seen;
+    longint watched;
+    watched = 0;
+    while (life_watch) begin
+      @(posedge core_clk);
+      while (far.acked_numbers.size() > 0) begin
+        s = far.acked_numbers.pop_front();
+        p = far.acked_payloads.pop_front();
+        if (!dut_delivered_id.exists(int'(p[47:16]))) begin
+          fail($sformatf("far end at incarnation %0d with record %0d took an acknowledgement of its number %0d, whose flit (id %0d) the DUT has not delivered",
+                         far.incarnation, far.peer_incarnation, s, p[47:16]));
+        end
+      end
+      if (life_reach_cycle == 0) continue;
+      if (watched != life_reach_cycle) begin
+        watched = life_reach_cycle;
+        first_pair = 0;
+        lanes_seen = 0;
+      end
+      if (cycle >= life_reach_cycle) continue;
+      if (life_far_case) begin
+        if (far.restarts != 0) begin
+          fail($sformatf("far end RESTART at cycle %0d, %0d cycles after its full reset, to incarnation %0d: no DUT flit sent after the reset reaches it before cycle %0d, so it took an INIT of its earlier life as heard",
+                         cycle, cycle - life_release_cycle, far.incarnation, life_reach_cycle));
+          life_reach_cycle = cycle;
+          watched = cycle;
+        end else if (!lanes_seen && far.lane_open_vector() != 0) begin
+          lanes_seen = 1;
+          fail($sformatf("far end opened receive lanes %b at cycle %0d, %0d cycles after its full reset and before cycle %0d, when a DUT flit that heard its new life can first arrive",
+                         far.lane_open_vector(), cycle, cycle - life_release_cycle, life_reach_cycle));
+        end
+        continue;
+      end
+      if (!core_rst_n) continue;
+      if (first_pair == 0 && dut_pair_sent[8]) begin
+        first_pair = dut_pair_sent;
+        note($sformatf("DUT's first record after its full reset: incarnation %0d with record %0d", first_pair[3:0],
+                       first_pair[7:4]));
+      end
+      if (dut_restarts != life_restarts) begin
+        fail($sformatf("DUT RESTART at cycle %0d, %0d cycles after its full reset, to incarnation %0d: no far-end flit sent after the reset reaches it before cycle %0d, so it took an INIT of its earlier life as heard",
+                       cycle, cycle - life_release_cycle, dut_shown_incarnation, life_reach_cycle));
+        life_restarts = dut_restarts;
+      end
+      if (!lanes_seen && dut_control_seen && dut_control_lanes != 0) begin
+        lanes_seen = 1;
+        fail($sformatf("DUT CONTROL at cycle %0d shows receive lanes %b open, %0d cycles after its full reset and before cycle %0d, when a far-end flit that heard its new life can first arrive",
+                       cycle, dut_control_lanes, cycle - life_release_cycle, life_reach_cycle));
+      end
+    end
+  endtask
+
+  // presetn with core_rst_n, the receive lanes left running so that they keep their framing
+  task automatic life_block_reset(input int length_cycles);
+    session_sent_to_far = 0;
+    dut_pair_seen = 0;
+    dut_pair_sent = 0;
+    to_far.mark_all_droppable();
+    for (int s = 0; s < RING; s++) dut_data_seen[s] = 0;
+    core_reset_hold = 1;
+    preset_hold = 1;
+    repeat (length_cycles) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_reset_hold = 0;
+    preset_hold = 0;
+  endtask
+
+  // The far end's full reset with its lanes framed throughout, as the DUT's are.
+  task automatic life_far_reset(input int length_cycles);
+    bit hunt [LANES];
+    int position [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      hunt[i] = far.aligner[i].hunt;
+      position[i] = far.aligner[i].position;
+    end
+    far_reset_word = SKIP_WORD;
+    far_held = 1;
+    far.full_reset();
+    for (int i = 0; i < LANES; i++) begin
+      far.aligner[i].hunt = hunt[i];
+      far.aligner[i].position = position[i];
+    end
+    far_keeps_framing = 1;
+    to_dut.mark_all_droppable();
+    repeat (length_cycles) @(posedge core_clk);
+    for (int i = 0; i < LANES; i++) begin
+      hunt[i] = far.aligner[i].hunt;
+      position[i] = far.aligner[i].position;
+    end
+    far.reset_state();
+    for (int i = 0; i < LANES; i++) begin
+      far.aligner[i].hunt = hunt[i];
+      far.aligner[i].position = position[i];
+    end
+    far_keeps_framing = 0;
+    far_held = 0;
+  endtask
+
+  task automatic wait_life(input bit done, input longint since, input int timeout, input string what,
+                           inout bit failed);
+    if (failed) return;
+    if (!done && cycle - since >= timeout) begin
+      fail($sformatf("lifemark setup: %s not within %0d cycles", what, timeout));
+      show_state();
+      failed = 1;
+    end
+  endtask
+
+  task automatic life_case(input bit far_resets);
+    localparam int FLIGHT = 360;
+    localparam int LEAD = 2;
+    string who;
+    longint start;
+    longint arrival;
+    longint switch_sent;
+    bit failed;
+    failed = 0;
+    who = far_resets ? "far end" : "DUT";
+    for (int i = 0; i < LANES; i++) begin
+      life_switch_sent[i] = -1;
+      life_tx_switch[i] = -1;
+    end
+    life_reach_cycle = 0;
+    life_far_case = far_resets;
+    traffic(1, 1, 300000);
+
+    // both ends from a full reset, the end that stays up released one flight earlier
+    if (far_resets) begin
+      fork
+        life_block_reset(FLIGHT + 120);
+        life_far_reset(2 * FLIGHT + 160);
+      join
+    end else begin
+      fork
+        life_far_reset(FLIGHT + 120);
+        life_block_reset(2 * FLIGHT + 160);
+      join
+    end
+    note($sformatf("case %0d, the %s's full reset: far end's life mark %h, both ends released", int'(far_resets) + 1,
+                   who, far.life_mark));
+
+    // steps 1 to 3: each end's RESTART by rule 1, and the INIT(1, echo 1) taken by rule 8
+    start = cycle;
+    while (!(far.restarts > 0 && far.incarnation == 4'd1) && cycle - start < 4 * FLIGHT) cycles(1);
+    wait_life(far.restarts > 0 && far.incarnation == 4'd1, start, 4 * FLIGHT, "far-end RESTART by rule 1", failed);
+    start = cycle;
+    while (!failed && !(dut_incarnation_known && dut_incarnation == 4'd1) && cycle - start < 4 * FLIGHT) cycles(1);
+    wait_life(dut_incarnation_known && dut_incarnation == 4'd1, start, 4 * FLIGHT, "DUT RESTART by rule 1", failed);
+    start = cycle;
+    if (far_resets) begin
+      while (!failed && life_tx_switch[0] < 0 && cycle - start < 4 * FLIGHT) cycles(1);
+      wait_life(life_tx_switch[0] >= 0, start, 4 * FLIGHT, "DUT's INIT(1, echo 1) on lane 0", failed);
+      switch_sent = life_tx_switch[0];
+      arrival = switch_sent + skew_to_far[0];
+    end else begin
+      while (!failed && !(far.renewals > 0 && far.peer_incarnation == 4'd1) && cycle - start < 4 * FLIGHT) cycles(1);
+      wait_life(far.renewals > 0 && far.peer_incarnation == 4'd1, start, 4 * FLIGHT,
+                "far end's RENEW on the DUT's INIT(1, echo 1)", failed);
+      start = cycle;
+      while (!failed && life_switch_sent[0] < 0 && cycle - start < 100) cycles(1);
+      wait_life(life_switch_sent[0] >= 0, start, 100, "far end's INIT(1, echo 1) on lane 0", failed);
+      switch_sent = life_switch_sent[0];
+      arrival = switch_sent + skew_to_dut[0];
+    end
+    if (failed) return;
+    note($sformatf("INIT(1, echo 1) taken by rule 8; the answer left lane 0 at cycle %0d", switch_sent));
+
+    // step 4: the full reset, released as the new INIT reaches lane 0
+    if (cycle + 70 > arrival - LEAD) begin
+      fail($sformatf("lifemark setup: cycle %0d leaves no room for the reset before cycle %0d", cycle, arrival));
+      return;
+    end
+    cycles(int'(arrival - LEAD - 66 - cycle));
+    if (far_resets) life_far_reset(66);
+    else life_block_reset(66);
+    life_release_cycle = cycle;
+    life_restarts = dut_restarts;
+    life_reach_cycle = cycle + skew_to_far[0] + skew_to_dut[0];
+    note($sformatf("%s's full reset released at cycle %0d; the INIT(1, echo 1) reaches its lane 0 at cycle %0d", who,
+                   cycle, arrival));
+
+    // steps 5 to 7 and the link running again
+    wait_link_up(12000, $sformatf("after the %s's full reset with flits of both lives in flight", who));
+    expect_progress(300, $sformatf("after the %s's full reset with flits of both lives in flight", who));
+    cycles(3000);
+    traffic_stop();
+    wait_delivered(8000, $sformatf("after the %s's full reset with flits of both lives in flight", who));
+    if (far.acks_beyond > 0) begin
+      fail($sformatf("far end took %0d CONTROL flits that acknowledge numbers it has not sent in its session, the last with cum_ack %0d",
+                     far.acks_beyond, far.last_ack_beyond));
+    end
+    note($sformatf("far end made %0d RESTART and %0d RENEW, dropped %0d flits; DUT made %0d RESTART", far.restarts,
+                   far.renewals, far.init_drops, dut_restarts));
+    life_reach_cycle = 0;
+  endtask
+
+  // +life_case=1 or 2 runs one case alone
+  task automatic run_life_mark();
+    localparam int LAG = 36;
+    int only;
+    if (!$value$plusargs("life_case=%d", only)) only = 0;
+    watchdog_cycles = 80000;
+    for (int i = 0; i < LANES; i++) begin
+      skew_to_dut[i] = 360 + ((i == 0) ? 0 : LAG);
+      skew_to_far[i] = 360 + ((i == 0) ? 0 : LAG);
+    end
+    show_settings();
+    far.ack_log = 1;
+    life_watch = 1;
+    fork
+      watch_life_mark();
+    join_none
+    if (only != 2) life_case(0);
+    if (only != 1) life_case(1);
+    life_watch = 0;
+    far.ack_log = 0;
   endtask
 
   // NEXT_NEW BEHIND THE DRAIN
@@ -5017,6 +5278,9 @@ module ogma_bench_env #(
     skip_watch_numbers = 0;
     numbers_given = 0;
     ack_watch = 0;
+    life_watch = 0;
+    life_reach_cycle = 0;
+    far_keeps_framing = 0;
     dut_pair_sent = 0;
     dut_control_seen = 0;
     dut_control_lanes = 0;
@@ -5226,6 +5490,7 @@ module ogma_bench_env #(
       "farcores": run_far_cores();
       "blockfull": run_block_full();
       "lanesheld": run_lanes_held();
+      "lifemark": run_life_mark();
       "lanebehind": run_lane_behind();
       "sustained": run_sustained();
       default: fail($sformatf("unknown test %s", test_name));

@@ -389,6 +389,11 @@ package ogma_ref_pkg;
     bit drain_missing_rule;              // 0: the rules before CONTROL bit 112, which is then neither sent nor used
     bit old_session_rules;               // 1: the INIT rules on incarnation distance and no next_behind flag
     bit marks_off;                       // 1: the rules before the life mark, marks sent as 0 and not compared
+    bit ack_log;                         // numbers that CONTROL flits acknowledge go to acked_numbers
+    bit [11:0] acked_numbers [$];
+    bit [223:0] acked_payloads [$];
+    int acks_beyond;                     // CONTROL flits taken whose cum_ack lies beyond tx_next
+    bit [11:0] last_ack_beyond;
     int protocol_errors;
     string last_protocol_error;
 
@@ -407,6 +412,8 @@ package ogma_ref_pkg;
       old_session_rules = 0;
       marks_off = 0;
       life_mark = 0;
+      ack_log = 0;
+      acks_beyond = 0;
       for (int i = 0; i < MAX_LANES; i++) begin
         aligner[i] = new();
         assembler[i] = new();
@@ -752,8 +759,18 @@ package ogma_ref_pkg;
       bit [11:0] s;
       c = control_unpack(p);
       new_base = seq_add(c.cum_ack, 1);
+      if (ack_log && seq_before(tx_next, new_base)) begin
+        acks_beyond++;
+        last_ack_beyond = c.cum_ack;
+      end
       if (seq_diff(new_base, base) <= seq_diff(tx_next, base)) begin
         if (new_base != base) begin
+          if (ack_log) begin
+            for (bit [11:0] s = base; s != new_base; s++) begin
+              acked_numbers.push_back(s);
+              acked_payloads.push_back(retry_store[s[10:0]]);
+            end
+          end
           base = new_base;
           base_moved = 1;
         end
