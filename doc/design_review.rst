@@ -220,12 +220,13 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        cycles after the record is loaded, or after the far end shows that it has recorded us or that its link
        runs, only the recorded incarnation is taken. After that an INIT of another incarnation renews the session,
        and an INIT that the far end's present session never sends restarts it, with our own incarnation stepped
-       so that no CONTROL from before the far end's reset can be used.
+       so that no CONTROL from before the far end's reset can be used. A life mark in INIT, which no reset clears and
+       every full reset steps, tells an engine's lives apart, so flits of the life before a full reset cannot
+       enter a session of the new one even where that life was still starting.
      - message model: messages_power_up_running, messages_deaf, messages_deaf_small, messages_deaf_wrap and
        messages_settle to messages_settle_burst pass, messages_settle_ignored and messages_unheard_ignored fail
-       as they must; messages_power_up_alone and messages_power_up_alone_acks (a full reset while the reset end
-       was still starting) fail and are listed misses, with the condition of Link start and sessions for that
-       case. Testbench runs in ``make review-cases``: farfull (the far end's full reset in mid-traffic), farcores
+       as they must, and messages_power_up_alone and messages_power_up_alone_acks (a full reset while the reset
+       end was still starting) pass with the life mark. Testbench runs in ``make review-cases``: farfull (the far end's full reset in mid-traffic), farcores
        (1, 2 and 4 heard core resets, then a full reset), blockfull (the block's full reset, every reset for 66
        cycles) and lanesheld (8 far-end core resets while every ``rx_rst_n`` of the block is held); on the RTL
        before the mend the link stayed down in farfull, farcores and lanesheld, and blockfull failed with the far

@@ -8,12 +8,11 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 016 is the present layout: run 012's RTL
-and placed database, with the core clock tree that the tree stage builds itself. The RTL changes since run 008
-(the incarnation handshake and the session rules, NAK marks, the APB read hold, the transmit CONTROL rounds)
-change no port and no port constraint, and the figures of these notes have not been measured again on the present
-layout unless a later run is named. The block is not signed off: ``make signoff`` has not run on run 016 (Open
-items, at the end).
+Every figure below comes from run 008 unless another run is named. Run 018 is the present layout: the RTL with
+the life mark in INIT, taken through the whole flow from synthesis. The RTL changes since run 008 (the incarnation
+handshake, the session rules and the life mark, NAK marks, the APB read hold, the transmit CONTROL rounds) change no
+port and no port constraint, and the figures of these notes have not been measured again on the present layout
+unless a later run is named. The block is not signed off (Open items, at the end).
 
 
 Clocks
@@ -435,20 +434,22 @@ without a reset of the other engine, in a new session, and so do core resets tha
 After a full reset, power-up included, an engine cannot trust an INIT that echoes its incarnation and starts one
 more session first, so link start takes about 300 core cycles longer than after a core reset.
 
-One condition is left for the chip. A full reset of an engine whose LINK_STATUS has not read ``running`` for at
-least the longest lane flight must come with a core reset of the far engine, asserted during the full reset and
-released only after every flit sent before it has arrived. Otherwise flits of the engine's life before the full
-reset, which read like those of its new life, can enter the new session.
+A full reset returns the incarnation to 0, so each engine also keeps a 32-bit life mark that no reset clears and
+that each full reset steps by one. INIT carries it, so flits of an engine's life before a full reset cannot enter a
+session of its new life, however long the fibers and whatever that life was doing. A full reset needs no care
+from the chip, at any point of link start. Two lives of one engine share a mark only after 2^32 full resets within
+one power-up. The message model finds one more case that this mark does not cover, core resets that bring the
+incarnation round while an INIT of the first is still on a lane (Protocol models, finding 13), which stays open.
+
+No reset clears the life mark, so a four-state simulation of the chip starts it unknown, and the mark bits and CRC
+of every INIT on ``tx_data`` stay unknown. Give the mark's 32 registers (``u_csr_apb.life_mark``) a value at time 0,
+as for any register without a reset, or the far engine in such a simulation will take no INIT.
 
 
 Open items
 ==========
 
-``make signoff`` ran whole on run 017. The sign-off command gave SIGNOFF PASS, with worst setup +7.9 ps in
-functional mode at SS and worst hold +2.8 ps in shift mode at SS, and the own checks beside it passed, the view
-check among them. So did the own checks after it, on its extraction, but the clock check's limit case, whose 1 ps
-skew limit pclk's tree met (0.9 ps). It now sets 0.1 ps, and ``make signoff`` has to run whole again (run 017
-record). The pending list has no row.
-
-One condition stays for the chip, the full reset of an engine that has not yet read ``running`` (section Full
-resets and the far end).
+``make signoff`` ran whole on run 018 at commit 202abc1. The sign-off command gave SIGNOFF PASS (worst setup
++8.9 ps, worst hold +0.1 ps), but two own checks failed: the latency report, and the Gray-bus check at SS, with a
+spread of 133.2 ps against 120 ps (run 018 record). The block is not signed off. The message model's finding 13
+stays open in the RTL (section Full resets and the far end).
