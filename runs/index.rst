@@ -4,7 +4,7 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 017's whole run.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 018's whole run.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
 `Gray pointer buses of run 017 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
@@ -176,6 +176,15 @@ of run 017 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0
      - 22,516 (sign-off's figure)
+   * - `018 <018_life_mark.rst>`_
+     - RTL 606d503, flow e64670e, whole ``make signoff`` at 202abc1
+     - GDS and views, whole ``make signoff``: SIGNOFF PASS, two own checks failed (Gray-bus spread, latency report)
+     - +8.9
+     - 0
+     - +0.1
+     - 0 at global route after repair
+     - 0
+     - 22,640 (sign-off's figure)
 
 Hold cells by class
 -------------------
