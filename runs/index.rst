@@ -182,7 +182,7 @@ of run 017 <latency_report.rst>`_ (``make latency-report``).
      - +8.9
      - 0
      - +0.1
-     - 0 at global route after repair
+     - not read
      - 0
      - 22,640 (sign-off's figure)
 
