@@ -44,7 +44,8 @@ xcheck-bad: tests/cases/unreset_pslverr.sed
 
 # LATENCY REPORT
 # The testbench's latency run on the RTL and on the layout's netlist with the kit's cell models, once for each
-# seed, in the four-state simulator. The run that made the netlist is named in the report, for example:
+# seed, in the four-state simulator. Each run gives the life mark, which no reset clears, a value from its seed
+# (scripts/mark_init.py). The run that made the netlist is named in the report, for example:
 #   make latency-report REPORT_RUN="run 008" LATENCY_REPORT_NETLIST=FINAL.v
 LATENCY_REPORT_DIR := $(CHECKS_DIR)/latency_report
 LATENCY_REPORT_NETLIST ?= $(CHECK_NETLIST)
@@ -57,9 +58,12 @@ latency-report: $(CHECKS_DIR)/cells.v
 	test -f $(LATENCY_REPORT_NETLIST)
 	rm -rf $(LATENCY_REPORT_DIR) $(REPORTS_DIR)/latency.rst
 	mkdir -p $(LATENCY_REPORT_DIR) $(REPORTS_DIR)
-	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(LATENCY_BENCH) > $(LATENCY_REPORT_DIR)/rtl.f
+	python3 scripts/mark_init.py --rtl $(LATENCY_REPORT_DIR)/rtl_mark.sv
+	python3 scripts/mark_init.py --netlist $(LATENCY_REPORT_NETLIST) $(LATENCY_REPORT_DIR)/gates_mark.sv
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(LATENCY_BENCH) $(LATENCY_REPORT_DIR)/rtl_mark.sv \
+	  > $(LATENCY_REPORT_DIR)/rtl.f
 	printf '%s\n' $(LATENCY_REPORT_NETLIST) $(CHECKS_DIR)/cells.v $(SIM_MODELS) $(LATENCY_BENCH) \
-	  > $(LATENCY_REPORT_DIR)/gates.f
+	  $(LATENCY_REPORT_DIR)/gates_mark.sv > $(LATENCY_REPORT_DIR)/gates.f
 	for seed in $(LATENCY_SEEDS); do \
 	  $(LATENCY_SIM) --seed $$seed -f $(LATENCY_REPORT_DIR)/rtl.f $(subst +seed=1,+seed=$$seed,$(LATENCY_RUN)) \
 	    > $(LATENCY_REPORT_DIR)/rtl_$$seed.log 2>&1; \
