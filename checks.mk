@@ -65,8 +65,8 @@ check-gray-bus-bad:
 	  scripts/estimate_spef.tcl >> $(CHECKS_DIR)/gray_bus_far_bit.log 2>&1
 	CORNER=slow MODE=func LAYOUT_DEF=$(CHECKS_DIR)/gray_bus_far_bit.def SPEF_FILE=$(CHECKS_DIR)/gray_bus_far_bit.spef \
 	  $(CHECK_STA) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus_bad.log 2>&1; test $$? -eq 1
-	grep '^FAIL gray_bus slow g_lane\[0\] wr_gray' $(CHECKS_DIR)/gray_bus_bad.log
-	@echo "Gray-bus check refused the bad case"
+	grep -q '^FAIL gray_bus slow g_lane\[0\] wr_gray' $(CHECKS_DIR)/gray_bus_bad.log
+	@echo "Gray-bus check refused the bad case, g_lane[0] wr_gray with one bit at the far corner"
 
 # GRAY-BUS REPORT
 # The check's runs at the three corners of the extraction, gathered into one table for the hand-off. The run that
