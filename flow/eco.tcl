@@ -161,6 +161,21 @@ if {[llength $trunk_nets]} {
   trunk_layers $trunk_nets M6 M7
 }
 
+# GRAY BUS SPREAD
+# The specification limits the bits of each Gray bus to 120 ps of arrival spread as well as 600 ps of delay, and no
+# SDC command carries the spread: a bus can meet 600 ps with one bit on a long, weakly driven path and still spread
+# too far. The functional round therefore first repairs with every bus held to 280 ps, which brings such a bit up to
+# the others, then puts back the SDC's 600 ps and repairs again. The second repair takes the ends that the first
+# one left when it stopped short on a Gray bit. The hand-off SDC keeps 600 ps.
+set gray_bus_delay 280
+set gray_bus_sdc_delay 600
+proc gray_bus_limit {delay} {
+  foreach bus {wr rd drop} {
+    set_max_delay $delay -ignore_clock_latency -from [get_cells *u_rx_lane.${bus}_gray*] \
+      -to [get_cells *u_${bus}_gray_sync*stage1*]
+  }
+}
+
 # ECO ON THE ROUTED DESIGN
 # The last misses are repaired on extracted wires, and only the nets that the repair touches are routed again.
 # Shift mode runs first, for the hold of the crossings and the scan outputs, which functional mode does not
@@ -213,6 +228,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco $mode: [llength $sinks] clock sinks locked"
+if {$mode eq "func"} {
+  gray_bus_limit $gray_bus_delay
+  repair_on_routes $rules_file $hold_margin $slew_margin
+  gray_bus_limit $gray_bus_sdc_delay
+  puts "eco $mode: Gray buses repaired to $gray_bus_delay ps, the SDC's $gray_bus_sdc_delay ps put back"
+}
 repair_on_routes $rules_file $hold_margin $slew_margin
 foreach inst $sinks {
   $inst setPlacementStatus PLACED
