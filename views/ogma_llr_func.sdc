@@ -22,13 +22,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[13].payload[72]$_DFF_P_/CLK} ;# 321.4, 254.9, 221.0
+set mean_arrival_pin(core_clk) {u_retry_buffer.write_data[166]$_DFF_P_/CLK} ;# 321.5, 255.0, 221.1
 set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[7].data[15]$_DFF_P_/CLK} ;# 216.2, 160.9, 132.2
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[26]$_DFF_P_/CLK} ;# 207.0, 153.9, 125.9
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 214.7, 160.1, 131.1
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[30]$_DFF_P_/CLK} ;# 239.3, 181.4, 151.1
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[23]$_DFF_P_/CLK} ;# 207.0, 153.9, 125.9
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 214.7, 160.0, 131.1
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[2]$_DFF_P_/CLK} ;# 239.3, 181.4, 151.1
 set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[0].data[1]$_DFF_P_/CLK} ;# 212.6, 158.7, 130.8
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[28]$_DFF_P_/CLK} ;# 247.1, 185.9, 154.1
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[28]$_DFF_P_/CLK} ;# 247.1, 186.0, 154.1
 set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 241.6, 181.6, 150.3
 set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[29]$_DFF_P_/CLK} ;# 240.6, 182.6, 151.9
 set mean_arrival_pin(pclk) {u_csr_apb.hold_wdata[1]$_DFFE_PP_/CLK} ;# 138.5, 99.5, 79.1
