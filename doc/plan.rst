@@ -1359,14 +1359,24 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
      - 290 s
      - no error (up to 9 core resets that the far end does not hear)
    * - messages_power_up_alone
-     - 376,637
-     - 1,656,508
-     - 4 s
-     - opened a lane of another life of the far end (finding 11), listed miss
+     - 2,622,928
+     - 13,331,062
+     - 109 s
+     - no error (finding 12)
    * - messages_power_up_alone_acks
-     - 4,127,164
-     - 19,031,568
-     - 43 s
+     - 4,085,926
+     - 22,089,109
+     - 40 s
+     - no error (finding 12)
+   * - messages_power_up_alone_unmarked
+     - 245,461
+     - 932,227
+     - 2 s
+     - opened a lane of another life of the far end (finding 11), listed miss
+   * - messages_power_up_alone_acks_unmarked
+     - 1,525,148
+     - 6,689,761
+     - 12 s
      - acknowledged a number never sent (finding 11), listed miss
    * - cycle_receive
      - 269,569
@@ -1381,20 +1391,19 @@ The link protocol is model-checked in Murphi at the smallest size at which reque
 
 The message model found two faults in the protocol as first specified, M1 and M2 in the design review table, and a
 NAK that is named late (M3). The runs of the protocol as first specified are kept as listed misses, and ``make
-model`` ends with five: those two, the two runs of finding 11 and messages_restart_same, a broken variant (a restart
-that leaves our incarnation as it was) that does not fail. M1 is fixed by the CONTROL's drain_missing bit and the
-replay timer's fallback to ``base`` (sections Flit types and Sender), and the runs messages_loss and messages_window
-check that fix. M2 is fixed by the incarnation handshake (section Link start and sessions). The runs
-messages_incarnation to messages_power_up_two check it with one and two core resets and a full reset of either end,
-and messages_incarnation_burst with the reset sequence at the pins that first showed it. M4 is fixed by the settle
-window, ``peer_stage``, the restart and rule 1 (section Link start and sessions). The runs messages_settle to
-messages_deaf_wrap check it with a full reset of one end while the other runs, with up to 9 core resets that the far
-end does not hear and with the M2 sequence. Two runs of a full reset while the reset end was still starting fail and
-stand as listed misses, with the condition that section Link start and sessions gives for them. The same two runs
-pass when INIT also carries a mark that differs between lives of an engine (messages_power_up_alone_marked and
-messages_power_up_alone_acks_marked, Protocol models, finding 12), which would need a value from outside the block. M3 is fixed by
-NAK-pending marks that name their block (section Receiver), which run cycle_nak checks. What each model leaves out
-is listed in ``model/README.rst``.
+model`` ends with five: those two, the two runs of finding 11 without the life mark and messages_restart_same, a
+broken variant (a restart that leaves our incarnation as it was) that does not fail. M1 is fixed by the CONTROL's
+drain_missing bit and the replay timer's fallback to ``base`` (sections Flit types and Sender), and the runs
+messages_loss and messages_window check that fix. M2 is fixed by the incarnation handshake (section Link start and
+sessions). The runs messages_incarnation to messages_power_up_two check it with one and two core resets and a full
+reset of either end, and messages_incarnation_burst with the reset sequence at the pins that first showed it. M4 is
+fixed by the settle window, ``peer_stage``, the restart and rule 1 (section Link start and sessions). The runs
+messages_settle to messages_deaf_wrap check it with a full reset of one end while the other runs, with up to 9 core
+resets that the far end does not hear and with the M2 sequence. Two runs of a full reset while the reset end was
+still starting, without the life mark (messages_power_up_alone_unmarked and messages_power_up_alone_acks_unmarked),
+fail and stand as listed misses; with the mark (section Link start and sessions) messages_power_up_alone and
+messages_power_up_alone_acks pass. M3 is fixed by NAK-pending marks that name their block (section Receiver), which
+run cycle_nak checks. What each model leaves out is listed in ``model/README.rst``.
 
 
 RTL freeze
