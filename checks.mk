@@ -262,11 +262,11 @@ define view_slacks
 	  || { tail -20 $(VIEW_CHECK_DIR)/$(1)_model.log; exit 1; }
 	python3 scripts/check_views.py timing $(VIEW_CHECK_DIR)/$(1)_flat.txt $(VIEW_CHECK_DIR)/$(1)_model.txt \
 	  > $(VIEW_CHECK_DIR)/$(1).log; echo "exit status $$?" >> $(VIEW_CHECK_DIR)/$(1).log
-	grep -v '^FAIL timing ' $(VIEW_CHECK_DIR)/$(1).log; grep -m 10 '^FAIL timing ' $(VIEW_CHECK_DIR)/$(1).log || true
 endef
 
 check-views-timing-%:
 	$(call view_slacks,$*,$*,views/ogma_llr_$*.lib)
+	grep -v '^FAIL timing ' $(VIEW_CHECK_DIR)/$*.log; grep -m 10 '^FAIL timing ' $(VIEW_CHECK_DIR)/$*.log || true
 	grep -qx 'exit status 0' $(VIEW_CHECK_DIR)/$*.log
 
 # The bad views: the SS model with core_clk 25 ps late, as a driving cell on the clock port would make it, and
@@ -285,7 +285,7 @@ check-views-bad:
 	grep -q '^FAIL timing link_in_valid setup' $(VIEW_CHECK_DIR)/bad.log
 	grep -q '^FAIL timing tx_data\[0\] setup' $(VIEW_CHECK_DIR)/bad.log
 	grep -q '^FAIL timing tx_data\[0\] hold' $(VIEW_CHECK_DIR)/bad.log
-	@echo "view check refused the bad views"
+	@echo "view check refused the bad views: three pins moved, and $$(grep -c '^FAIL timing .* \(setup\|hold\):' $(VIEW_CHECK_DIR)/bad.log) slacks out of tolerance with core_clk 25 ps late"
 
 # HOLD CELLS
 # Hold cells of a layout by what they pad: SRAM inputs, RX inputs, shift-mode paths (scan chains and clock
