@@ -8,8 +8,8 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 018 is the present layout: the RTL with
-the life mark in INIT, taken through the whole flow from synthesis. The RTL changes since run 008 (the incarnation
+Every figure below comes from run 008 unless another run is named. Run 019 is the present layout: the RTL with
+the life mark in INIT, taken through the whole flow from synthesis, whose ECO stage repairs the Gray pointer buses. The RTL changes since run 008 (the incarnation
 handshake, the session rules and the life mark, NAK marks, the APB read hold, the transmit CONTROL rounds) change no
 port and no port constraint, and the figures of these notes have not been measured again on the present layout
 unless a later run is named. The block is not signed off (Open items, at the end).
@@ -45,10 +45,10 @@ Clocks
 
 The clocks are asynchronous to each other. Each passes a clock mux inside the block next to its pin, so the chip
 need not mux them for test. The crossings are the block's own concern, and the Gray-coded pointer buses between each
-``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 017 (at most 248.4 ps of delay and 37.1 ps
+``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 019 (at most 281.8 ps of delay and 45.4 ps
 of spread against limits of 600 and 120 ps).
 
-The insertion delays below come from the own clock check on sign-off's extraction of run 016, functional mode.
+The insertion delays below come from the own clock check on sign-off's extraction of run 019, functional mode.
 They are from the clock pin to the latest register or SRAM clock pin.
 
 .. list-table::
@@ -60,17 +60,17 @@ They are from the clock pin to the latest register or SRAM clock pin.
      - Insertion, FF
      - Note
    * - ``core_clk``
-     - 369.4 ps
-     - 256.3 ps
-     - skew 43.2 ps at SS and 31.8 ps at FF, with the SRAM clock pins
+     - 374.9 ps
+     - 265.3 ps
+     - skew 51.1 ps at SS and 46.9 ps at FF, with the SRAM clock pins
    * - ``rx_clk[i]``
-     - 239.8 to 313.5 ps
-     - 147.8 to 201.1 ps
-     - skew at most 22.6 ps at SS and 14.3 ps at FF
+     - 230.3 to 273.2 ps
+     - 143.3 to 175.1 ps
+     - skew at most 17.3 ps at SS and 15.1 ps at FF
    * - ``pclk``
-     - 139.4 ps
-     - 80.0 ps
-     - skew 0.9 ps at SS
+     - 147.6 ps
+     - 84.6 ps
+     - skew 0.8 ps at SS
 
 
 Resets
@@ -306,7 +306,7 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views``. The views that an integrator
 reads are also committed under ``views/``, and sign-off's rebuilt check compares each of them with the one just
 built. The GDS, the netlists and the SPEF files are built only. The Gray-bus report and the latency measurements go
-with the views, as Gray pointer buses of run 017 and NAK turnaround and replay start of run 017 in the runs folder
+with the views, as Gray pointer buses of run 019 and NAK turnaround and replay start of run 019 in the runs folder
 (``make gray-report`` and ``make latency-report``). NAK turnaround is 11 cycles and replay start 13 on every lane,
 against limits of 14 and 18, on the RTL and on the final netlist alike.
 
@@ -381,8 +381,8 @@ along its edge. Both must fail.
 Each data input meets one buffer, and the layout keeps that buffer near its pin (port-wire stage), because the
 model holds the port's wire as a lumped load on the pin, which a long wire turns into optimism for hold. On run 016
 the ``link_in_data`` buffers stood 29 to 61 um from their pins, and the models read their hold slack up to 3.36 ps
-better than flat timing. The table gives run 017's figures, where every slack is within the tolerance. A positive
-figure means that the model reads a slack better than flat timing; run 013's figures stand in brackets.
+better than flat timing. The table gives run 019's figures, where every slack is within the tolerance. A positive
+figure means that the model reads a slack better than flat timing; run 017's figures stand in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -395,19 +395,19 @@ figure means that the model reads a slack better than flat timing; run 013's fig
      - ``psel``, ``penable`` hold
    * - SS
      - 2,154 at 1,095 ports
-     - +1.29 ps (+0.29)
-     - -4.52 ps (-3.56)
-     - -3.47 ps (-2.54)
+     - +1.17 ps (+1.29)
+     - -4.51 ps (-4.52)
+     - -3.56 ps (-3.47)
    * - TT
      - 2,154 at 1,095 ports
-     - +0.63 ps (+0.36)
-     - -2.93 ps (-2.55)
-     - -2.28 ps (-2.21)
+     - +0.53 ps (+0.63)
+     - -3.17 ps (-2.93)
+     - -2.33 ps (-2.28)
    * - FF
      - 2,154 at 1,095 ports
-     - +0.43 ps (+0.28)
-     - -2.54 ps (-2.45)
-     - -1.70 ps (-1.89)
+     - +0.39 ps (+0.43)
+     - -2.62 ps (-2.54)
+     - -1.75 ps (-1.70)
 
 The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata[31:16]``), which reach no timed
 end in either view. Clock, reset and mode inputs carry no budget and are not compared.
@@ -443,13 +443,16 @@ incarnation round while an INIT of the first is still on a lane (Protocol models
 
 No reset clears the life mark, so a four-state simulation of the chip starts it unknown, and the mark bits and CRC
 of every INIT on ``tx_data`` stay unknown. Give the mark's 32 registers (``u_csr_apb.life_mark``) a value at time 0,
-as for any register without a reset, or the far engine in such a simulation will take no INIT.
+as for any register without a reset, or the far engine in such a simulation will take no INIT. The latency
+report's runs force it to a value from time 0 until eight core cycles into the first core reset
+(``scripts/mark_init.py``).
 
 
 Open items
 ==========
 
-``make signoff`` ran whole on run 018 at commit 202abc1. The sign-off command gave SIGNOFF PASS (worst setup
-+8.9 ps, worst hold +0.1 ps), but two own checks failed: the latency report, and the Gray-bus check at SS, with a
-spread of 133.2 ps against 120 ps (run 018 record). The block is not signed off. The message model's finding 13
+``make signoff`` ran on run 019 at commit dd9f9a9. The sign-off command failed on its ``rebuilt`` check alone,
+because the hand-off views of this layout were committed after it had started; every other item and every own
+check passed, the Gray-bus check and the latency report among them, but the routing rule check, which was stopped
+before it ended (run 019 record, ``signoff/pending``). The block is not signed off. The message model's finding 13
 stays open in the RTL (section Full resets and the far end).

@@ -4,11 +4,11 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 018's whole run.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 019's ``make signoff``.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
-`Gray pointer buses of run 017 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
-of run 017 <latency_report.rst>`_ (``make latency-report``).
+`Gray pointer buses of run 019 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
+of run 019 <latency_report.rst>`_ (``make latency-report``).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,16 @@ of run 017 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0
      - 22,640 (sign-off's figure)
+   * - `019 <019_gray_bus_spread.rst>`_
+     - RTL 606d503, flow dd9f9a9, ``make signoff`` at dd9f9a9
+     - GDS and views, ``make signoff``: SIGNOFF FAIL on ``rebuilt`` alone (views committed after the start);
+       every own check passed but the routing rule check, stopped
+     - +8.9
+     - 0
+     - +0.1
+     - not read
+     - 0
+     - 22,640 (sign-off's figure)
 
 Hold cells by class
 -------------------
@@ -239,3 +249,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,790
      - 4,919
      - 1,975
+   * - 019
+     - 9,695
+     - 4,373 (reorder bank 2: 657)
+     - 2,087
+     - 1,964
+     - 1,271
