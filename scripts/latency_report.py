@@ -116,7 +116,9 @@ def main():
     text += [title, "=" * len(title), ""]
     text.append(f"The testbench's latency run went through the RTL and through {args.run}'s netlist "
                 f"(``{args.netlist}``) with the kit's cell models, from unknown values and without delays, on seeds "
-                f"{', '.join(str(seed) for seed in seeds)}. Each seed draws the lanes' clock offsets, frequency "
+                f"{', '.join(str(seed) for seed in seeds)}. The life mark, which no reset clears, is forced to a "
+                f"value drawn from the seed until eight core cycles into the first core reset "
+                f"(``scripts/mark_init.py``). Each seed draws the lanes' clock offsets, frequency "
                 f"offsets and skews anew. The links carry no other traffic, so no probe waits behind another flit.")
     text.append("")
     text.append("- NAK turnaround runs from the edge that captures the last word of a bad DATA flit at ``rx_data`` "
