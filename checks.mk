@@ -43,7 +43,10 @@ check-vt-share:
 	python3 scripts/vt_share.py $(SYNTH_DIR)/ogma_llr.v
 
 check-vt-share-bad:
-	python3 scripts/vt_share.py tests/cases/slvt_heavy.def; test $$? -eq 1
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/vt_share.py tests/cases/slvt_heavy.def > $(CHECKS_DIR)/vt_share_bad.log; test $$? -eq 1
+	grep -q '^FAIL vt_share: tests/cases/slvt_heavy.def: SLVT 3 of 9 standard cells = 33.33%' $(CHECKS_DIR)/vt_share_bad.log
+	@echo "SLVT share check refused the heavy case, 3 of 9 cells"
 
 # GRAY BUSES
 # One run for each corner, in functional mode.
@@ -210,8 +213,11 @@ check-latency: $(CHECKS_DIR)/cells_plain_flops.v
 
 # A netlist run one cycle slower than the RTL, and over the limit, must fail the comparison.
 check-latency-bad:
-	python3 scripts/latency_compare.py tests/cases/latency_rtl.log tests/cases/latency_slow_netlist.log; \
-	  test $$? -eq 1
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/latency_compare.py tests/cases/latency_rtl.log tests/cases/latency_slow_netlist.log \
+	  > $(CHECKS_DIR)/latency_bad.log; test $$? -eq 1
+	grep -q '^FAIL latency nak_turnaround_cycles: RTL 14, netlist 15, limit 14' $(CHECKS_DIR)/latency_bad.log
+	@echo "latency check refused the slow netlist, NAK turnaround 15 cycles"
 
 # ROUTING RULES
 # OpenROAD's rule checker on the final DEF, with the false markers at its tile edges left out. It needs about
