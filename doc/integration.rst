@@ -8,11 +8,12 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 019 is the present layout: the RTL with
-the life mark in INIT, taken through the whole flow from synthesis, whose ECO stage repairs the Gray pointer buses. The RTL changes since run 008 (the incarnation
-handshake, the session rules and the life mark, NAK marks, the APB read hold, the transmit CONTROL rounds) change no
-port and no port constraint, and the figures of these notes have not been measured again on the present layout
-unless a later run is named. The block is not signed off (Open items, at the end).
+Every figure below comes from run 008 unless another run is named. Run 019 is the present layout: the RTL with the
+life mark in INIT, taken through the whole flow from synthesis, whose ECO stage repairs the Gray pointer buses. The
+RTL changes since run 008 (the incarnation handshake, the session rules and the life mark, NAK marks, the APB read
+hold, the transmit CONTROL rounds) change no port and no port constraint, and the figures of these notes have not
+been measured again on the present layout unless a later run is named. The block is signed off on run 019; what
+stays open is listed at the end (Open items).
 
 
 Clocks
@@ -451,8 +452,6 @@ report's runs force it to a value from time 0 until eight core cycles into the f
 Open items
 ==========
 
-``make signoff`` ran on run 019 at commit dd9f9a9. The sign-off command failed on its ``rebuilt`` check alone,
-because the hand-off views of this layout were committed after it had started; every other item and every own
-check passed, the Gray-bus check and the latency report among them, but the routing rule check, which was stopped
-before it ended (run 019 record, ``signoff/pending``). The block is not signed off. The message model's finding 13
-stays open in the RTL (section Full resets and the far end).
+``make signoff`` ran whole on run 019 at commit 089f240 and ended with exit 0: SIGNOFF PASS, and every own check
+passed (run 019 record). The sign-off bench's run time, 52 s against the 40 s target, stays a miss. The message
+model's finding 13 stays open in the RTL (section Full resets and the far end).

@@ -4,7 +4,7 @@ Gray-bus spread and the latency report
 Run 019 is run 018's design (RTL 606d503, the life mark in INIT) laid out again with the whole flow from
 synthesis, with one change to the flow: the ECO stage's functional round repairs the Gray pointer buses to 280 ps
 before its own repair (commit dd9f9a9). It answers the two own checks on which run 018's ``make signoff`` failed,
-the Gray-bus spread at SS and the latency report.
+the Gray-bus spread at SS and the latency report, and its whole ``make signoff`` ends with exit 0.
 
 Rebuilding run 018
 ------------------
@@ -65,28 +65,32 @@ unchanged.
 Sign-off
 --------
 
-``make signoff`` ran on this layout at commit dd9f9a9, from 16:29 UTC, with the layout and views already built.
-The sign-off command (``-j 6``) took 9,188 s and gave::
+``make signoff`` ran twice on this layout, with the layout and views already built.
 
-    FAIL  rebuilt      1 of 6 items passed, 6 s
-            fail views/ogma_llr_SS.lib: 2047 entries differ from build/views/ogma_llr_SS.lib: ...
-            fail views/ogma_llr_TT.lib: 7 entries differ from build/views/ogma_llr_TT.lib: ...
-            fail views/ogma_llr_FF.lib: 8 entries differ from build/views/ogma_llr_FF.lib: ...
-            fail views/ogma_llr_func.sdc: differs from build/views/ogma_llr_func.sdc
-            fail views/ogma_llr_shift.sdc: differs from build/views/ogma_llr_shift.sdc
-    PASS  slack        42 of 42 items passed, 2500 s
-    PASS  clocks       37 of 37 items passed, 6947 s
-    PASS  gatesim      24 of 24 items passed, 7439 s
-    PASS  drc          3 of 3 items passed, 9042 s
-    PASS  mutants      2 of 2 items passed, 9188 s
-    SIGNOFF FAIL ogma_llr (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+The first run began at commit dd9f9a9, at 16:29 UTC. ``views/`` still held run 018's views when the sign-off
+command started, and this layout's were committed six minutes later (15c27c0), so its ``rebuilt`` check compared
+the two and failed, 1 of 6 items (``views/ogma_llr_SS.lib``: 2,047 entries differ; TT 7, FF 8; both SDCs). Every
+other item passed, 28 of 29 checks, in 9,188 s at ``-j 6``. Every own check beside it passed. After it, the
+Gray-bus and clock checks passed on its extraction, and the routing rule check was stopped before it ended, so
+that the whole run could start again on the committed views.
 
-``views/`` still held run 018's views when the command began; this layout's were committed six minutes later
-(15c27c0). ``signoff run --only rebuilt`` on the committed views then passed, 6 of 6 items. Its figures
-(``runs/signoff.csv``): worst setup +8.9 ps, worst hold +0.1 ps, 103,648 synthesized cells, cell area 22,640 um2,
-power 321.6 mW, the bench's throughput 0.994; the bench's runs took 58 s in all, over the 40 s target.
+The second run ran whole at commit 089f240, from 19:34 UTC, with ``SIGNOFF_JOBS=10``, and ended with exit 0. The
+sign-off command took 6,052 s and gave::
 
-The own checks beside the command all passed (exit 0): equivalence of the final netlist, the four-state check, the
+    PASS  rebuilt      6 of 6 items passed, 7 s
+    PASS  slack        42 of 42 items passed, 1675 s
+    PASS  gatesim      24 of 24 items passed, 4260 s
+    PASS  clocks       37 of 37 items passed, 5770 s
+    PASS  drc          3 of 3 items passed, 5783 s
+    PASS  mutants      2 of 2 items passed, 6052 s
+    SIGNOFF PASS ogma_llr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures (``runs/signoff.csv``, the same in both runs): worst setup +8.9 ps, worst hold +0.1 ps, 103,648
+synthesized cells, cell area 22,640 um2, power 321.6 mW, the bench's throughput 0.994. Coverage 99.85% of lines
+and 99.63% of branches, mutants 29 of 30 and 18 of 20 caught, IR drop 1.70% on VDD and 1.95% on VSS, clock-pin
+slew at TT 34.0 ps at most. The bench's runs took 52 s in all (first run: 58 s), over the 40 s target.
+
+The own checks beside the command all passed: equivalence of the final netlist, the four-state check, the
 ``LANES`` 6 run, the view check at SS, TT and FF (2,154 slacks each, none out of tolerance), the hold-cell count
 (4,373 at SRAM inputs, 2,087 at RX inputs, 1,964 in shift mode, 1,271 other), the SLVT share (15.01% of 138,162
 cells), the scan shift, the latency check and the latency report, and every bad case. The latency report's 16
@@ -97,9 +101,14 @@ After the command, on its extraction, the Gray-bus check passed at SS and FF, an
 measurements in 3 corners, worst delay 281.8 ps and worst spread 45.4 ps, none over a limit
 (``runs/gray_bus_report.rst``; run 018: 385.4 ps and 133.2 ps). The clock check passed at SS and FF in both modes:
 core_clk 374.9 ps of insertion and 51.1 ps of skew at SS, 265.3 ps and 46.9 ps at FF; rx_clk 230.3 to 273.2 ps at
-SS with at most 17.3 ps of skew; pclk 0.8 ps of skew. The limit case and the Gray-report bad case refused as they
-must. The routing rule check (``check-route-drc``) and its bad case were then stopped before they ended, so that
-``make signoff`` could start again on the committed views; that check has no verdict on this run.
+SS with at most 17.3 ps of skew; pclk 0.8 ps of skew. The routing rule check counted 0 markers on the final DEF.
+Every bad case of these checks refused its input. The whole run took 2 h 34 min. Its output still showed two
+FAIL lines, the expected ones of the SLVT-share and latency bad cases, which commit 9147670 then sent to a log.
+
+Both runs gave the same figures wherever both measured, the bench's run time aside. Two commits came after the
+second run had started and change no check's verdict: a86f5d0 gives the latency report's text the life mark's
+forcing, and 9147670 sends the SLVT-share and latency bad cases' expected FAIL lines to a log; both bad cases were
+run again at 9147670 and refused their inputs.
 
 Not checked
 -----------

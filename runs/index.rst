@@ -186,9 +186,9 @@ of run 019 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 22,640 (sign-off's figure)
    * - `019 <019_gray_bus_spread.rst>`_
-     - RTL 606d503, flow dd9f9a9, ``make signoff`` at dd9f9a9
-     - GDS and views, ``make signoff``: SIGNOFF FAIL on ``rebuilt`` alone (views committed after the start);
-       every own check passed but the routing rule check, stopped
+     - RTL 606d503, flow dd9f9a9, whole ``make signoff`` at 089f240
+     - GDS and views, whole ``make signoff``: exit 0, SIGNOFF PASS and every own check (a first run at dd9f9a9
+       failed on ``rebuilt``, the views having been committed after it started)
      - +8.9
      - 0
      - +0.1
