@@ -3,7 +3,7 @@ Gray-bus spread and the latency report
 
 Run 019 is run 018's design (RTL 606d503, the life mark in INIT) laid out again with the whole flow from
 synthesis, with one change to the flow: the ECO stage's functional round repairs the Gray pointer buses to 280 ps
-before its own repair (commit dd9f9a9). It answers the two own checks on which run 018's ``make signoff`` failed,
+before its own repair (commit 8a033fe). It answers the two own checks on which run 018's ``make signoff`` failed,
 the Gray-bus spread at SS and the latency report, and its whole ``make signoff`` ends with exit 0.
 
 Rebuilding run 018
@@ -67,7 +67,7 @@ Sign-off
 
 ``make signoff`` ran twice on this layout, with the layout and views already built.
 
-The first run began at commit dd9f9a9, at 16:29 UTC. ``views/`` still held run 018's views when the sign-off
+The first run began at commit 8a033fe, at 16:29 UTC. ``views/`` still held run 018's views when the sign-off
 command started, and this layout's were committed six minutes later (15c27c0), so its ``rebuilt`` check compared
 the two and failed, 1 of 6 items (``views/ogma_llr_SS.lib``: 2,047 entries differ; TT 7, FF 8; both SDCs). Every
 other item passed, 28 of 29 checks, in 9,188 s at ``-j 6``. Every own check beside it passed. After it, the

@@ -186,8 +186,8 @@ of run 019 <latency_report.rst>`_ (``make latency-report``).
      - 0
      - 22,640 (sign-off's figure)
    * - `019 <019_gray_bus_spread.rst>`_
-     - RTL 606d503, flow dd9f9a9, whole ``make signoff`` at 089f240
-     - GDS and views, whole ``make signoff``: exit 0, SIGNOFF PASS and every own check (a first run at dd9f9a9
+     - RTL 606d503, flow 8a033fe, whole ``make signoff`` at 089f240
+     - GDS and views, whole ``make signoff``: exit 0, SIGNOFF PASS and every own check (a first run at 8a033fe
        failed on ``rebuilt``, the views having been committed after it started)
      - +8.9
      - 0
