@@ -451,7 +451,8 @@ The registers keep their values through a ``presetn`` or ``rx_rst_n[i]`` reset. 
 one, and ``presetn`` asserted with ``core_rst_n`` for at least 4 ``core_clk`` cycles clears it to 0 (a full reset,
 specification, section Resets), so power-up leaves it at 0. The engine also steps it when an INIT shows that the far
 engine has been reset since it recorded our incarnation (a restart, specification, section Link start and
-sessions). The life mark that INIT carries is in no register. No reset clears it, and a full reset steps it by one
+sessions). The life mark that INIT carries is in no register. No reset clears it, and it steps by one at every
+core reset, every full reset and every restart, so that each life of the engine has a mark of its own
 (specification, section Link start and sessions). An APB access that completes within 4
 ``pclk`` cycles of a core reset's assertion may carry the result of before the reset, and a write is then undone by it.
 Any other access waiting at a core reset, or starting during it, is carried out once after it, on the reset register

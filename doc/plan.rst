@@ -307,7 +307,8 @@ from before the reset cannot enter the new session.
 
 An incarnation number alone cannot tell a new far end from an old one, since a full reset returns it to 0 and 16
 core resets bring it round. After a full reset an engine even restarts from 0 to 1 by the same steps as in its
-earlier life, so each engine also keeps a life mark that no reset clears and that steps at every full reset. An INIT
+earlier life, and 16 steps bring any incarnation round, so each engine also keeps a life mark that no reset clears
+and that steps at the start of each of its lives: at every core reset, every full reset and every restart. An INIT
 carries the sender's mark and echoes the receiver's, and the record holds the far end's mark beside its
 incarnation, so neither end takes an INIT of an earlier life of the other for one of its present life. Time tells
 the rest. A flit that the far end sent before another one reaches us at most the lane
@@ -338,8 +339,10 @@ Link control keeps these registers:
        a core reset, like ``incarnation``.
    * - ``life_mark``
      - 32
-     - Steps by one, modulo 2^32, in the first core cycle of every full reset. No reset clears it, so it keeps its
-       value through every reset, and after power-up it holds whatever its flip-flops take.
+     - Steps by one, modulo 2^32, in the first core cycle of every core reset, in the first core cycle of every
+       full reset (once where that cycle is also its core reset's first), and at every restart, with
+       ``incarnation``. No reset clears it, so it keeps its value through every reset, and after power-up it holds
+       whatever its flip-flops take.
    * - ``peer_incarnation``, ``peer_mark``, ``peer_known``
      - 4 + 32 + 1
      - The record of the far end's incarnation and life mark, and its valid bit. A core reset clears all three.
@@ -444,10 +447,9 @@ Recording x sets ``peer_incarnation`` to x, ``peer_mark`` to the INIT's mark and
 ``peer_stage`` and restarts ``settle``.
 An INIT that loads the record (rules 1, 2, 3, 6 and 8) leaves ``peer_stage`` at 0, even when it is heard:
 ``peer_stage`` first rises with the next heard INIT or CONTROL of the session.
-A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and sets ``unheard`` to 1,
-since the far end has recorded the incarnation before the step. The INIT that caused it opens no lane, because it
-echoes our incarnation from before the step. Every flit that the far end sent
-before its reset echoes that old incarnation too, so none of its CONTROL flits can be used in the new session, and
+A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and ``life_mark`` and sets
+``unheard`` to 1, since the far end has recorded the incarnation before the step. The INIT that caused it opens no
+lane, because it echoes our incarnation from before the step. Every flit that the far end sent before its reset echoes that old incarnation too, so none of its CONTROL flits can be used in the new session, and
 our next INIT is taken by the far end's rule 1, or by its rule 7 if it has recorded us since. Emptying the windows
 means:
 
@@ -482,10 +484,11 @@ echo an earlier life of ours, and rule 1 restarts instead of opening a lane. Pow
 ends, so link start takes one restart and one settle window, about 300 cycles longer than without rule 1.
 
 After a full reset an engine restarts from incarnation 0 to 1 as its earlier life did, and when that life was
-still starting, INIT and CONTROL flits of both lives can be in flight at once, on fibers of any length. The life
-mark tells them apart. The new life's INIT flits carry another mark, so the far end drops an INIT of the earlier
+still starting, INIT and CONTROL flits of both lives can be in flight at once, on fibers of any length. Core resets
+and restarts that the far end does not hear bring the incarnation round too. The life mark tells the lives apart,
+since every core reset, full reset and restart begins a life with a mark of its own. The new life's INIT flits carry another mark, so the far end drops an INIT of the earlier
 life by rule 9, or renews on it by rule 8 once settled, and an INIT that answered the earlier life echoes the
-earlier mark and is not heard. Two lives of one engine share a mark only after 2^32 full resets within one
+earlier mark and is not heard. Two lives of one engine share a mark only after 2^32 lives within one
 power-up. A power cycle of one engine alone, while the far engine runs, starts its mark from the flip-flops'
 power-up value, which can equal the mark of the life before. That matters only where flits of the life before
 are still in flight when the new one starts sending, and the chance is 2^-32 only if the 32 flip-flops power up
@@ -893,8 +896,8 @@ Ogma-LLR ports and registers, section Reset behaviour.
 Core reset alone
 ----------------
 
-``core_rst_n`` returns the whole ``core_clk`` domain to its reset state, except ``incarnation``, which steps by
-one. The record of the far end's incarnation clears, every lane is closed, both windows are at number 0, the link-in
+``core_rst_n`` returns the whole ``core_clk`` domain to its reset state, except ``incarnation`` and ``life_mark``,
+which step by one in its first cycle. The record of the far end's incarnation clears, every lane is closed, both windows are at number 0, the link-in
 buffer is empty, both credit counts are 0, the registers take their defaults and the counters clear. Every lane sends
 skip words during the reset and INIT with the new incarnation after it, and the engine then issues 16 link_in
 credits. The far end then starts a new session with us by the rules of Link start and sessions.
@@ -927,7 +930,8 @@ Full reset
 ----------
 
 A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, ``incarnation`` clears
-to 0 while both are asserted as seen in ``core_clk``, and ``life_mark`` steps by one in the first such cycle. ``presetn`` reaches ``core_clk`` through its synchronizer, so
+to 0 while both are asserted as seen in ``core_clk``, and ``life_mark`` steps by one in the first such cycle, as well as
+in the core reset's first cycle where that is an earlier one. ``presetn`` reaches ``core_clk`` through its synchronizer, so
 the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the resets are asserted
 together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once, however long it lasts.
 Power-up is a full reset. The far end takes a full reset of ours as a new session by rule 6 or rule 8 of Link start

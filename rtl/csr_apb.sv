@@ -191,9 +191,11 @@ module csr_apb #(
   end
 
   // LIFE MARK
-  // Tells this engine's lives apart, since after a full reset the incarnation restarts from 0 to 1 by the
-  // same steps as in the life before. No reset clears it, so it keeps its value through a full reset and
-  // steps by one in the first core cycle of each; its value after power-up is whatever its flip-flops take.
+  // Gives each life of this engine a mark of its own. A life begins at every core reset, full reset and
+  // restart, and the mark steps by one in the first core cycle of each: where a full reset's first cycle is also
+  // its core reset's, it steps once. The incarnation alone repeats, since a full reset returns it to 0 and 16
+  // steps bring it round, while INIT flits of an earlier life may still be on a long lane. No reset clears the
+  // mark; its value after power-up is whatever its flip-flops take.
   logic full_reset_seen_q;
 
   always_ff @(posedge core_clk) begin
@@ -201,7 +203,8 @@ module csr_apb #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n && !preset_in_core_n && !full_reset_seen_q) begin
+    if ((!core_rst_sync_n && core_running_q) || (!core_rst_sync_n && !preset_in_core_n && !full_reset_seen_q) ||
+        incarnation_step) begin
       life_mark <= life_mark + 32'd1;
     end
   end
