@@ -22,16 +22,16 @@ set_case_analysis 0 [get_ports scan_clk]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(core_clk) {u_retry_buffer.write_data[166]$_DFF_P_/CLK} ;# 321.5, 255.0, 221.1
-set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[7].data[15]$_DFF_P_/CLK} ;# 216.2, 160.9, 132.2
-set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[4].data[23]$_DFF_P_/CLK} ;# 207.0, 153.9, 125.9
-set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 214.7, 160.0, 131.1
-set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[6].data[2]$_DFF_P_/CLK} ;# 239.3, 181.4, 151.1
-set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.g_entry[0].data[1]$_DFF_P_/CLK} ;# 212.6, 158.7, 130.8
-set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[5].data[28]$_DFF_P_/CLK} ;# 247.1, 186.0, 154.1
-set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[7].data[1]$_DFF_P_/CLK} ;# 241.6, 181.6, 150.3
-set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[4].data[29]$_DFF_P_/CLK} ;# 240.6, 182.6, 151.9
-set mean_arrival_pin(pclk) {u_csr_apb.hold_wdata[1]$_DFFE_PP_/CLK} ;# 138.5, 99.5, 79.1
+set mean_arrival_pin(core_clk) {u_tx_striper.g_entry[7].payload[214]$_DFF_P_/CLK} ;# 324.2, 257.5, 223.5
+set mean_arrival_pin(rx_clk0) {g_lane[0].u_rx_lane.g_entry[6].data[19]$_DFF_P_/CLK} ;# 202.7, 149.8, 122.7
+set mean_arrival_pin(rx_clk1) {g_lane[1].u_rx_lane.g_entry[7].data[2]$_DFF_P_/CLK} ;# 233.1, 173.8, 142.9
+set mean_arrival_pin(rx_clk2) {g_lane[2].u_rx_lane.g_entry[4].data[13]$_DFF_P_/CLK} ;# 236.3, 175.9, 144.0
+set mean_arrival_pin(rx_clk3) {g_lane[3].u_rx_lane.g_entry[5].data[20]$_DFF_P_/CLK} ;# 331.7, 252.1, 209.6
+set mean_arrival_pin(rx_clk4) {g_lane[4].u_rx_lane.u_rd_gray_sync[1].stage1$_DFF_P_/CLK} ;# 245.6, 185.8, 154.4
+set mean_arrival_pin(rx_clk5) {g_lane[5].u_rx_lane.g_entry[0].data[29]$_DFF_P_/CLK} ;# 256.8, 191.9, 157.6
+set mean_arrival_pin(rx_clk6) {g_lane[6].u_rx_lane.g_entry[5].data[9]$_DFF_P_/CLK} ;# 253.6, 192.5, 160.2
+set mean_arrival_pin(rx_clk7) {g_lane[7].u_rx_lane.g_entry[5].data[32]$_DFF_P_/CLK} ;# 277.1, 211.8, 176.7
+set mean_arrival_pin(pclk) {u_csr_apb.prdata[30]$_DFFE_PP_/CLK} ;# 125.3, 90.7, 72.7
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS

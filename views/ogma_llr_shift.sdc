@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports {core_clk pclk rx_clk[*]}]
 # MEAN CLOCK ARRIVAL
 # Clock pin of the register nearest each clock's mean arrival at SS, TT and FF on the routed layout. The
 # port budgets count from it. The mean arrival in ps at SS, TT and FF is given beside it.
-set mean_arrival_pin(scan_clk) {u_tx_striper.g_entry[2].payload[163]$_DFF_P_/CLK} ;# 526.2, 396.3, 326.1
+set mean_arrival_pin(scan_clk) {u_tx_striper.g_lane[3].u_tx_lane.replay_hold_payload[196]$_DFF_P_/CLK} ;# 530.9, 401.3, 331.4
 
 # COMMON CONSTRAINTS
 # CLOCK MARGINS
