@@ -71,7 +71,7 @@ mutants:
 # tests/lanes_tb.sv in a folder of its own: the six-lane wrap run, and the sustained workload at every LANES from 4
 # to 8, which fails under 0.99 of LANES/8 DATA flits per cycle.
 LANES_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-  --top-module lanes_tb -o lanes_tb
+  $(BENCH_CXX_FLAGS) --top-module lanes_tb -o lanes_tb
 LANES_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv tests/lanes_tb.sv
 THROUGHPUT_LANES ?= 4 5 6 7 8
 THROUGHPUT_SEEDS ?= 1 2 3
@@ -84,10 +84,10 @@ lanes6:
 	grep -E '^(FIGURE|BENCH)|flits in' build/lanes6/lanes6.log
 	grep -qx 'BENCH PASS' build/lanes6/lanes6.log && ! grep -q 'BENCH FAIL' build/lanes6/lanes6.log
 
-# The sessions after a reset of one end at every LANES from 4 to 8, and the lane left behind the drain at LANES 7,
-# where it once drew a false NAK of the drain pointer's own number.
+# The sessions after a reset of one end and the steps of the block's life mark at every LANES from 4 to 8, and the
+# lane left behind the drain at LANES 7, where it once drew a false NAK of the drain pointer's own number.
 SESSION_LANES ?= 4 5 6 7 8
-SESSION_RUNS := farfull farcores blockfull lanesheld lifemark
+SESSION_RUNS := farfull farcores blockfull lanesheld lifemark marksteps
 
 .PHONY: lanes-sessions
 lanes-sessions:
@@ -124,18 +124,18 @@ throughput:
 	[ $$misses -eq 0 ]
 
 # Runs outside the sign-off bench, which takes at most 12: the design review cases, the ACK_STEP 1 run, the
-# latency run with a bad INIT on every closed far-end lane, the sessions after a reset of one end and the lane
-# left behind the drain. A plusarg follows its run after a +. The target fails while any of them fails.
+# latency run with a bad INIT on every closed far-end lane, the sessions after a reset of one end, the steps of the
+# block's life mark and the lane left behind the drain. A plusarg follows its run after a +. The target fails while any of them fails.
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv
 REVIEW_RUNS := lostlast lateblock oldsession ackstep latency+closed_lane_error farfull farcores blockfull lanesheld \
-  lanebehind lifemark
+  lanebehind lifemark marksteps
 
 .PHONY: review-cases
 review-cases:
 	mkdir -p $(REVIEW_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps $(BENCH_CXX_FLAGS) \
 	  --top-module ogma_llr_tb -Mdir $(REVIEW_DIR) -o bench $(REVIEW_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
 	  || (tail -20 $(REVIEW_DIR)/build.log; exit 1)
 	@misses=0; \

@@ -170,6 +170,7 @@ module ogma_bench_env #(
   int dut_replays_of [RING];           // REPLAY flits from the DUT per number
   bit [8:0] dut_pair_seen;             // echo valid, echo and incarnation of the DUT's last INIT flit
   bit [8:0] dut_pair_sent;             // the same of the DUT's last INIT or CONTROL flit
+  bit [31:0] dut_mark_sent;            // life mark of the DUT's last INIT flit
   control_t dut_control;               // the DUT's last CONTROL flit since its core reset
   bit dut_control_seen;
   bit [7:0] dut_control_lanes;
@@ -365,26 +366,53 @@ module ogma_bench_env #(
   bit dut_incarnation_known;
   bit incarnation_in_reset;
   int full_reset_cycles;
+  int preset_low_cycles;               // core edges since presetn was last seen high
+  bit full_once;                       // the full reset may share its first cycle with the core reset
+  bit full_twice;                      // or may start later
+  realtime preset_fall_time;
+  realtime core_fall_time;
+  realtime edge_time;
+  realtime previous_edge_time;
   int dut_restarts;                    // incarnation steps of the DUT's flits outside its resets
   bit [3:0] dut_shown_incarnation;
   bit dut_shown_known;
 
+  always @(negedge presetn) preset_fall_time = $realtime;
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+
+  // The DUT sees core_rst_n one core cycle sooner than presetn, so the full reset's first cycle is also the core
+  // reset's only where presetn was already low at the edge before. A pin that falls in the time step of a
+  // core_clk edge may be taken at either side of it, so both step counts are kept there. The fall times are
+  // written by blocks of their own, which may run after this one in that time step, so a fall is taken as clear
+  // of the edges only when its time lies strictly between them.
   always @(posedge core_clk) begin
+    bit on_edge;
+    previous_edge_time = edge_time;
+    edge_time = $realtime;
     if (test_mode_bit) begin
       shadow.lose();
     end else if (!core_rst_n) begin
       if (!incarnation_in_reset) begin
         incarnation_in_reset = 1;
         full_reset_cycles = 0;
+        on_edge = !(core_fall_time > previous_edge_time && core_fall_time < edge_time) ||
+                  (!presetn && (preset_fall_time == edge_time || preset_fall_time == previous_edge_time)) ||
+                  (!presetn && preset_low_cycles == 0 &&
+                   !(preset_fall_time > previous_edge_time && preset_fall_time < edge_time));
+        full_once = !presetn && (preset_low_cycles >= 1 || on_edge);
+        full_twice = presetn || preset_low_cycles == 0 || (on_edge && preset_low_cycles == 1);
         shadow.core_reset(cycle);
         dut_shown_known = 0;
       end
       if (!presetn) full_reset_cycles++;
-      if (full_reset_cycles == 6) shadow.full_reset(cycle);
+      if (full_reset_cycles == 6) shadow.full_reset(cycle, full_once, full_twice);
     end else begin
-      if (incarnation_in_reset && full_reset_cycles > 0 && full_reset_cycles < 6) shadow.maybe_full_reset(cycle);
+      if (incarnation_in_reset && full_reset_cycles > 0 && full_reset_cycles < 6) begin
+        shadow.maybe_full_reset(cycle, full_once, full_twice);
+      end
       incarnation_in_reset = 0;
     end
+    preset_low_cycles = presetn ? 0 : preset_low_cycles + 1;
     dut_incarnation_known = shadow.incarnation_known(dut_incarnation);
   end
 
@@ -953,6 +981,7 @@ module ogma_bench_env #(
         end
         check_incarnation({init_echo_mark(f.payload), f.payload[8:0]}, 1, init_mark(f.payload), "INIT");
         dut_pair_sent = f.payload[8:0];
+        dut_mark_sent = init_mark(f.payload);
         if (life_watch && life_tx_switch[lane] < 0 && f.payload[8:0] == {1'b1, 4'd1, 4'd1}) begin
           life_tx_switch[lane] = int'(cycle) - 7;
         end
@@ -2725,6 +2754,8 @@ module ogma_bench_env #(
 
   // presetn, core_rst_n and every rx_rst_n together, released in any order within 20 core cycles
   task automatic dut_full_reset(input int length_cycles);
+    // Asserted clear of the clock edge, where the shadow expects exactly two steps of the life mark.
+    #(core_period * 0.3);
     session_sent_to_far = 0;
     dut_pair_seen = 0;
     to_far.mark_all_droppable();
@@ -2910,6 +2941,7 @@ module ogma_bench_env #(
 
   // presetn with core_rst_n, the receive lanes left running so that they keep their framing
   task automatic life_block_reset(input int length_cycles);
+    #(core_period * 0.3);
     session_sent_to_far = 0;
     dut_pair_seen = 0;
     dut_pair_sent = 0;
@@ -3072,6 +3104,80 @@ module ogma_bench_env #(
     if (only != 1) life_case(1);
     life_watch = 0;
     far.ack_log = 0;
+  endtask
+
+  // LIFE MARK STEPS
+  // The DUT's mark at each of its core resets and at a RESTART. The DUT takes a full reset while the far end is
+  // held, so that the shadow learns the mark from INIT flits that no rule has acted on, and an earlier miss cannot
+  // leave the watch off for the steps. Each step is also checked on the last INIT the DUT sent.
+  task automatic mark_step_check(input bit [31:0] expected, input longint inits_before, input string what);
+    bit [31:0] learned;
+    if (tx_init_flits == inits_before) begin
+      fail($sformatf("%s: no DUT INIT flit", what));
+    end else if (dut_mark_sent != expected) begin
+      fail($sformatf("%s: DUT INIT carries life mark %h, expected %h", what, dut_mark_sent, expected));
+    end
+    if (!shadow.mark_known(learned)) fail($sformatf("%s: the shadow holds no single life mark of the DUT", what));
+  endtask
+
+  task automatic run_mark_steps();
+    bit [31:0] earlier_mark;
+    bit [31:0] first_mark;
+    bit [31:0] mark;
+    longint inits;
+    int restarts;
+    int waited;
+    watchdog_cycles = 30000;
+    show_settings();
+    traffic(1, 1, 1000000);
+    wait_link_up(4000, "mark steps start");
+    cycles(300);
+    traffic_stop();
+    wait_delivered(8000, "before the DUT's full reset");
+
+    // full reset and two core resets with the far end held
+    note("DUT full reset and two core resets with the far end held");
+    restarts = dut_restarts;
+    earlier_mark = dut_mark_sent;
+    fork
+      far_reset(1300, SKIP_WORD);
+      begin
+        inits = tx_init_flits;
+        dut_full_reset(66);
+        waited = 0;
+        while ((tx_init_flits == inits || !shadow.mark_known(mark)) && waited < 300) begin
+          cycles(1);
+          waited++;
+        end
+        mark_step_check(earlier_mark + 32'd2, inits, "full reset with the far end held");
+        first_mark = dut_mark_sent;
+        cycles(100);
+        note($sformatf("mark steps: DUT life mark %h after its full reset", first_mark));
+        for (int k = 1; k <= 2; k++) begin
+          inits = tx_init_flits;
+          dut_core_reset(64);
+          cycles(200);
+          mark_step_check(first_mark + 32'(k), inits, $sformatf("core reset %0d with the far end held", k));
+        end
+      end
+    join
+
+    // the far end's heard INIT makes the DUT RESTART by rule 1
+    inits = tx_init_flits;
+    wait_link_up(6000, "far end released");
+    if (dut_restarts != restarts + 1) fail($sformatf("mark steps: DUT made %0d RESTART, expected one", dut_restarts - restarts));
+    mark_step_check(first_mark + 32'd3, inits, "RESTART by rule 1");
+
+    // a core reset in mid-traffic
+    traffic(1, 1, 1000000);
+    cycles(500);
+    inits = tx_init_flits;
+    dut_core_reset(64);
+    wait_link_up(6000, "core reset in mid-traffic");
+    expect_progress(300, "core reset in mid-traffic");
+    mark_step_check(first_mark + 32'd4, inits, "core reset in mid-traffic");
+    traffic_stop();
+    wait_delivered(8000, "mark steps end");
   endtask
 
   // NEXT_NEW BEHIND THE DRAIN
@@ -5491,6 +5597,7 @@ module ogma_bench_env #(
       "blockfull": run_block_full();
       "lanesheld": run_lanes_held();
       "lifemark": run_life_mark();
+      "marksteps": run_mark_steps();
       "lanebehind": run_lane_behind();
       "sustained": run_sustained();
       default: fail($sformatf("unknown test %s", test_name));

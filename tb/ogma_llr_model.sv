@@ -124,10 +124,11 @@ module ogma_llr_model #(
     bit good;
     bit [15:0] crc_field;
     lane_word_t lw;
-    // The incarnation steps once at the start of a core reset, and clears while presetn is asserted too. The
-    // life mark steps in the first cycle of each such overlap, as the engine's own full reset steps it.
+    // The incarnation and life mark step once at the start of a core reset, and the incarnation clears while
+    // presetn is asserted too. The mark steps again in the first cycle of each such overlap, unless that is the
+    // core reset's first cycle, where the engine's reset has stepped it.
     preset_seen = {preset_seen[0], presetn};
-    if (!core_rst_n && !preset_seen[1] && !full_reset_seen) engine.life_mark++;
+    if (!core_rst_n && !preset_seen[1] && !full_reset_seen && in_core_reset) engine.life_mark++;
     full_reset_seen = !core_rst_n && !preset_seen[1];
     if (!core_rst_n) begin
       // The engine's reset puts every lane in HUNT, but a core reset leaves the framing in rx_clk as it is.

@@ -327,7 +327,7 @@ package ogma_ref_pkg;
     // link control
     bit [3:0] incarnation;               // steps at each core reset, 0 after a full reset
     bit [3:0] peer_incarnation;          // record of the far end's incarnation
-    bit [31:0] life_mark;                // no reset clears it, steps at each full reset
+    bit [31:0] life_mark;                // no reset clears it, steps at each core reset, full reset and restart
     bit [31:0] peer_mark;                // record of the far end's life mark
     bit peer_known;
     bit lane_open [MAX_LANES];
@@ -421,14 +421,15 @@ package ogma_ref_pkg;
       full_reset();
     endfunction
 
-    // core reset: the engine and its protocol layer, with the incarnation stepped
+    // core reset: the engine and its protocol layer, with the incarnation and life mark stepped
     function void reset();
       incarnation++;
+      life_mark++;
       if (unheard < 16) unheard++;
       reset_state();
     endfunction
 
-    // full reset: core and APB reset together, as at power-up
+    // full reset: core and APB reset together, as at power-up, both seen in the same first cycle
     function void full_reset();
       life_mark++;
       incarnation = 0;
@@ -709,6 +710,7 @@ package ogma_ref_pkg;
       close_all_lanes();
       record_peer(x, mark);
       incarnation++;
+      life_mark++;
       unheard = 1;
       restarts++;
     endfunction
@@ -1121,7 +1123,8 @@ package ogma_ref_pkg;
   // which may lag a change by up to lag cycles, drop the branches they contradict. A CONTROL carries no mark.
   // The engine's life mark cannot be read at the pins, so the shadow learns it from the first INIT that the
   // engine sends after the bench starts or after the watch was lost. From then on each branch holds it exactly,
-  // stepped by one at each full reset, and every INIT must carry the mark of a branch it is kept in.
+  // stepped by one at each core reset and restart and once or twice at a full reset, and every INIT must carry the
+  // mark of a branch it is kept in.
   class SessionState;
     bit [3:0] incarnation;
     int unheard;
@@ -1135,7 +1138,7 @@ package ogma_ref_pkg;
     bit [7:0] lane_open;
     int restarts;
     int renewals;
-    bit [40:0] shown [$];                // earlier values, each with the cycle it was replaced
+    bit [72:0] shown [$];                // earlier values, each with the cycle it was replaced
     longint shown_until [$];
 
     function SessionState copy();
@@ -1158,8 +1161,9 @@ package ogma_ref_pkg;
       return c;
     endfunction
 
-    function bit [40:0] showing();
-      return {peer_known ? peer_mark : 32'd0, peer_known, peer_known ? peer_incarnation : 4'd0, incarnation};
+    function bit [72:0] showing();
+      return {life_mark, peer_known ? peer_mark : 32'd0, peer_known, peer_known ? peer_incarnation : 4'd0,
+              incarnation};
     endfunction
 
     function bit same_state(SessionState o);
@@ -1177,16 +1181,16 @@ package ogma_ref_pkg;
       end
     endfunction
 
-    function void remember(bit [40:0] earlier, longint now);
+    function void remember(bit [72:0] earlier, longint now);
       if (earlier == showing()) return;
       shown.push_back(earlier);
       shown_until.push_back(now);
     endfunction
 
     // with_mark 0 compares the fields that a CONTROL carries
-    function bit shows(bit [40:0] value, bit with_mark, longint now, int lag);
-      bit [40:0] mask;
-      mask = with_mark ? '1 : 41'h1FF;
+    function bit shows(bit [72:0] value, bit with_mark, longint now, int lag);
+      bit [72:0] mask;
+      mask = with_mark ? '1 : 73'h1FF;
       if ((value & mask) == (showing() & mask)) return 1;
       foreach (shown[k]) begin
         if ((shown[k] & mask) == (value & mask) && shown_until[k] + lag >= now) return 1;
@@ -1279,21 +1283,34 @@ package ogma_ref_pkg;
       end
     endfunction
 
-    // a full reset leaves one branch for each life mark that came before, its mark stepped
-    function void full_reset(longint now);
+    // The core reset has already stepped the mark. The full reset steps it once more unless its first cycle is
+    // the core reset's first (once 1), and where the pins leave that open both branches are kept.
+    function void full_steps(ref bit [31:0] marks [$], input bit once, input bit twice, longint now,
+                             ref SessionState made [$]);
+      foreach (marks[j]) begin
+        if (once) made.push_back(fresh(4'd0, 16, marks[j], now));
+        if (twice) made.push_back(fresh(4'd0, 16, marks[j] + 32'd1, now));
+      end
+    endfunction
+
+    // a full reset leaves a branch for each life mark that came before
+    function void full_reset(longint now, bit once = 1, bit twice = 0);
       bit [31:0] marks [$];
+      SessionState made [$];
       marks_held(marks);
       if (marks.size() == 0) marks.push_back(32'd0);
-      states.delete();
-      foreach (marks[j]) states.push_back(fresh(4'd0, 16, marks[j] + 32'd1, now));
+      full_steps(marks, once, twice, now, made);
+      states = made;
       valid = 1;
+      tidy(now);
     endfunction
 
     function void core_reset(longint now);
-      bit [8:0] earlier;
+      bit [72:0] earlier;
       foreach (states[k]) begin
         earlier = states[k].showing();
         states[k].incarnation++;
+        states[k].life_mark++;
         if (states[k].unheard < 16) states[k].unheard++;
         states[k].clear_session();
         states[k].remember(earlier, now);
@@ -1302,11 +1319,13 @@ package ogma_ref_pkg;
     endfunction
 
     // a core reset that may also have been a full one
-    function void maybe_full_reset(longint now);
+    function void maybe_full_reset(longint now, bit once, bit twice);
       bit [31:0] marks [$];
+      SessionState made [$];
       if (!valid) return;
       marks_held(marks);
-      foreach (marks[j]) states.push_back(fresh(4'd0, 16, marks[j] + 32'd1, now));
+      full_steps(marks, once, twice, now, made);
+      foreach (made[j]) states.push_back(made[j]);
       tidy(now);
     endfunction
 
@@ -1327,6 +1346,7 @@ package ogma_ref_pkg;
       s.lane_open = 0;
       s.record(x, mark, now);
       s.incarnation++;
+      s.life_mark++;
       s.unheard = 1;
       s.restarts++;
     endfunction
@@ -1366,7 +1386,7 @@ package ogma_ref_pkg;
     function void receive(int lane, flit_t f, longint now);
       SessionState next [$];
       SessionState other;
-      bit [40:0] earlier;
+      bit [72:0] earlier;
       control_t c;
       int decided;
       if (!valid) return;
@@ -1430,13 +1450,14 @@ package ogma_ref_pkg;
       if (!valid) return 1;
       marked = with_mark && marks_on;
       if (marked && !mark_learned) begin
-        foreach (states[k]) states[k].life_mark = mark;
+        foreach (states[k]) begin
+          states[k].life_mark = mark;
+          foreach (states[k].shown[j]) states[k].shown[j][72:41] = mark;
+        end
         mark_learned = 1;
       end
       foreach (states[k]) begin
-        if (states[k].shows(value, marked, now, lag) && (!marked || states[k].life_mark == mark)) begin
-          kept.push_back(states[k]);
-        end
+        if (states[k].shows({mark, value}, marked, now, lag)) kept.push_back(states[k]);
       end
       if (kept.size() == 0) begin
         last_error = "";

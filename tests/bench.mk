@@ -2,7 +2,12 @@
 # the top Makefile.
 
 BENCH_BUILD := build/bench
-BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs
+
+# The bench's C++ is compiled without optimization. At -Os one generated file of the bench took 40 minutes, against
+# under two minutes for the whole build at -O0, and the runs take seconds either way.
+BENCH_CXX_FLAGS := -MAKEFLAGS OPT_FAST=-O0
+BENCH_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1fs \
+  $(BENCH_CXX_FLAGS)
 BENCH_SOURCES := tb/ogma_ref_pkg.sv tb/ogma_bench_env.sv
 BENCH_RTL := rtl/ogma_pkg.sv $(filter-out rtl/ogma_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard tests/models/*.sv)
 BENCH_RUNS := workload latency errors stall resets apb corners missedinit oldsession windowtop skipmarks lostrange
