@@ -435,12 +435,11 @@ without a reset of the other engine, in a new session, and so do core resets tha
 After a full reset, power-up included, an engine cannot trust an INIT that echoes its incarnation and starts one
 more session first, so link start takes about 300 core cycles longer than after a core reset.
 
-A full reset returns the incarnation to 0, so each engine also keeps a 32-bit life mark that no reset clears and
-that each full reset steps by one. INIT carries it, so flits of an engine's life before a full reset cannot enter a
-session of its new life, however long the fibers and whatever that life was doing. A full reset needs no care
-from the chip, at any point of link start. Two lives of one engine share a mark only after 2^32 full resets within
-one power-up. The message model finds one more case that this mark does not cover, core resets that bring the
-incarnation round while an INIT of the first is still on a lane (Protocol models, finding 13), which stays open.
+A full reset returns the incarnation to 0, and 16 core resets or restarts bring it round, so each engine also
+keeps a 32-bit life mark that no reset clears and that steps by one at every core reset, full reset and restart.
+INIT carries it, so flits of an engine's earlier life cannot enter a session of its present one, however long the
+fibers and whatever that life was doing. A full reset needs no care from the chip, at any point of link start. Two
+lives of one engine share a mark only after 2^32 lives within one power-up.
 
 No reset clears the life mark, so a four-state simulation of the chip starts it unknown, and the mark bits and CRC
 of every INIT on ``tx_data`` stay unknown. Give the mark's 32 registers (``u_csr_apb.life_mark``) a value at time 0,
