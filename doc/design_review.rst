@@ -221,16 +221,18 @@ The last column names the testbench run (workload, latency, errors, stall, reset
        runs, only the recorded incarnation is taken. After that an INIT of another incarnation renews the session,
        and an INIT that the far end's present session never sends restarts it, with our own incarnation stepped
        so that no CONTROL from before the far end's reset can be used. A life mark in INIT, which no reset clears and
-       every full reset steps, tells an engine's lives apart, so flits of the life before a full reset cannot
-       enter a session of the new one even where that life was still starting.
+       every core reset, full reset and restart steps, tells an engine's lives apart, so flits of an earlier life
+       cannot enter a session of a later one even where that life was still starting.
      - message model: messages_power_up_running, messages_deaf, messages_deaf_small, messages_deaf_wrap and
        messages_settle to messages_settle_burst pass, messages_settle_ignored and messages_unheard_ignored fail
        as they must, and messages_power_up_alone and messages_power_up_alone_acks (a full reset while the reset
-       end was still starting) pass with the life mark. Testbench runs in ``make review-cases``: farfull (the far end's full reset in mid-traffic), farcores
+       end was still starting) pass with the life mark. messages_deaf_start passes with the mark stepped at every
+       life, and messages_deaf_start_full_mark, stepped only at full resets, fails as it must. Testbench runs in ``make review-cases``: farfull (the far end's full reset in mid-traffic), farcores
        (1, 2 and 4 heard core resets, then a full reset), blockfull (the block's full reset, every reset for 66
        cycles) and lanesheld (8 far-end core resets while every ``rx_rst_n`` of the block is held); on the RTL
        before the mend the link stayed down in farfull, farcores and lanesheld, and blockfull failed with the far
-       end on the old rules. ``make lanes-sessions`` runs the four at ``LANES`` 4 to 8.
+       end on the old rules. marksteps checks the block's mark after a full reset, two core resets, a RESTART and
+       a core reset in mid-traffic. ``make lanes-sessions`` runs these five and lifemark at ``LANES`` 4 to 8.
    * - M5
      - A lane whose DATA flits are lost for more than 2048 - ``LANES`` numbers, while its numbers come back as REPLAY
        flits, reads its old ``next_new`` as ahead of the window, and a CONTROL NAKs numbers that no DATA flit

@@ -444,14 +444,13 @@ equals x and ``peer_mark`` equals the INIT's mark. The INIT is handled by the fi
      - ignored as stale, since it may have been sent before the incarnation that we recorded
 
 Recording x sets ``peer_incarnation`` to x, ``peer_mark`` to the INIT's mark and ``peer_known`` to 1, clears
-``peer_stage`` and restarts ``settle``.
-An INIT that loads the record (rules 1, 2, 3, 6 and 8) leaves ``peer_stage`` at 0, even when it is heard:
-``peer_stage`` first rises with the next heard INIT or CONTROL of the session.
-A restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and ``life_mark`` and sets
+``peer_stage`` and restarts ``settle``. An INIT that loads the record (rules 1, 2, 3, 6 and 8) leaves ``peer_stage``
+at 0, even when it is heard: ``peer_stage`` first rises with the next heard INIT or CONTROL of the session. A
+restart empties the windows, closes every lane, records x, steps our own ``incarnation`` and ``life_mark`` and sets
 ``unheard`` to 1, since the far end has recorded the incarnation before the step. The INIT that caused it opens no
-lane, because it echoes our incarnation from before the step. Every flit that the far end sent before its reset echoes that old incarnation too, so none of its CONTROL flits can be used in the new session, and
-our next INIT is taken by the far end's rule 1, or by its rule 7 if it has recorded us since. Emptying the windows
-means:
+lane, because it echoes our incarnation from before the step. Every flit that the far end sent before its reset
+echoes that old incarnation too, so none of its CONTROL flits can be used in the new session, and our next INIT is
+taken by the far end's rule 1, or by its rule 7 if it has recorded us since. Emptying the windows means:
 
 - The unacknowledged flits, ``(tx_next - base) mod 4096`` of them, are dropped and added to INIT_DROPS.
 - Both windows restart at number 0. ``tx_next``, ``base`` and ``drain`` become 0, ``peer_highest`` and ``highest``
@@ -469,9 +468,9 @@ withdrawn in that cycle. The flush follows one cycle later. No flit is numbered 
 Flits other than INIT are taken only on open lanes. A CONTROL belongs to our session, and is used, only if
 ``peer_known`` is 1, its incarnation field equals ``peer_incarnation`` and its echo field equals our
 ``incarnation``. It carries no mark, since a lane opens only on a heard INIT, and every flit that the far end sent
-on that lane before that INIT has already arrived. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A receive lane reset or a HUNT
-leaves it open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and every lane is confirmed. A
-change of ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
+on that lane before that INIT has already arrived. A lane closes only at a core reset and by rules 1, 3, 6 and 8. A
+receive lane reset or a HUNT leaves it open. The link runs, and DATA may be numbered, while ``peer_known`` is 1 and
+every lane is confirmed. A change of ``lane_open`` requests a CONTROL, so that the far end learns of it soon.
 
 A new far end sends INIT until we have recorded it, because none of its lanes is confirmed before that. Rules 7
 and 9 make it wait up to SETTLE cycles after the last load of our record or rise of ``peer_stage``, and that rise
@@ -483,16 +482,16 @@ the record. After a full reset, or 16 core resets of ours that the far end may n
 echo an earlier life of ours, and rule 1 restarts instead of opening a lane. Power-up is a full reset of both
 ends, so link start takes one restart and one settle window, about 300 cycles longer than without rule 1.
 
-After a full reset an engine restarts from incarnation 0 to 1 as its earlier life did, and when that life was
-still starting, INIT and CONTROL flits of both lives can be in flight at once, on fibers of any length. Core resets
-and restarts that the far end does not hear bring the incarnation round too. The life mark tells the lives apart,
-since every core reset, full reset and restart begins a life with a mark of its own. The new life's INIT flits carry another mark, so the far end drops an INIT of the earlier
-life by rule 9, or renews on it by rule 8 once settled, and an INIT that answered the earlier life echoes the
-earlier mark and is not heard. Two lives of one engine share a mark only after 2^32 lives within one
-power-up. A power cycle of one engine alone, while the far engine runs, starts its mark from the flip-flops'
-power-up value, which can equal the mark of the life before. That matters only where flits of the life before
-are still in flight when the new one starts sending, and the chance is 2^-32 only if the 32 flip-flops power up
-at random, which the kit does not state.
+After a full reset an engine restarts from incarnation 0 to 1 as its earlier life did, and when that life was still
+starting, INIT and CONTROL flits of both lives can be in flight at once, on fibers of any length. Core resets and
+restarts that the far end does not hear bring the incarnation round too. The life mark tells the lives apart, since
+every core reset, full reset and restart begins a life with a mark of its own. The new life's INIT flits carry
+another mark, so the far end drops an INIT of the earlier life by rule 9, or renews on it by rule 8 once settled,
+and an INIT that answered the earlier life echoes the earlier mark and is not heard. Two lives of one engine share a
+mark only after 2^32 lives within one power-up. A power cycle of one engine alone, while the far engine runs, starts
+its mark from the flip-flops' power-up value, which can equal the mark of the life before. That matters only where
+flits of the life before are still in flight when the new one starts sending, and the chance is 2^-32 only if the 32
+flip-flops power up at random, which the kit does not state.
 
 
 Timers and limits
@@ -744,9 +743,9 @@ is idle apart from the flit measured, no other CONTROL or REPLAY is waiting and 
      - 13 (18)
      -
 
-The three and five cycles of margin are kept for timing fixes in the window manager and the lanes. One cycle of
-the NAK margin went to the lane's loss-mark register, which took a 10-level compare out of the receive path. A numbering write
-at the retry bank in the request cycle adds one cycle to the replay start. The measured figures go in Measured
+The three and five cycles of margin are kept for timing fixes in the window manager and the lanes. One cycle of the
+NAK margin went to the lane's loss-mark register, which took a 10-level compare out of the receive path. A numbering
+write at the retry bank in the request cycle adds one cycle to the replay start. The measured figures go in Measured
 figures.
 
 
@@ -897,10 +896,11 @@ Core reset alone
 ----------------
 
 ``core_rst_n`` returns the whole ``core_clk`` domain to its reset state, except ``incarnation`` and ``life_mark``,
-which step by one in its first cycle. The record of the far end's incarnation clears, every lane is closed, both windows are at number 0, the link-in
-buffer is empty, both credit counts are 0, the registers take their defaults and the counters clear. Every lane sends
-skip words during the reset and INIT with the new incarnation after it, and the engine then issues 16 link_in
-credits. The far end then starts a new session with us by the rules of Link start and sessions.
+which step by one in its first cycle. The record of the far end's incarnation clears, every lane is closed, both
+windows are at number 0, the link-in buffer is empty, both credit counts are 0, the registers take their defaults
+and the counters clear. Every lane sends skip words during the reset and INIT with the new incarnation after it, and
+the engine then issues 16 link_in credits. The far end then starts a new session with us by the rules of Link start
+and sessions.
 
 The receive side of each lane holds its buffer empty and drops its words once the reset has crossed into its
 ``rx_clk``. The ``pclk`` side of the APB crossing holds ``pready`` low. An access that completes within 4 ``pclk``
@@ -929,13 +929,13 @@ never carried out twice. ``incarnation`` keeps its value.
 Full reset
 ----------
 
-A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, ``incarnation`` clears
-to 0 while both are asserted as seen in ``core_clk``, and ``life_mark`` steps by one in the first such cycle, as well as
-in the core reset's first cycle where that is an earlier one. ``presetn`` reaches ``core_clk`` through its synchronizer, so
-the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the resets are asserted
-together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once, however long it lasts.
-Power-up is a full reset. The far end takes a full reset of ours as a new session by rule 6 or rule 8 of Link start
-and sessions.
+A full reset is ``presetn`` and ``core_rst_n`` asserted together. It acts as both resets, ``incarnation`` clears to
+0 while both are asserted as seen in ``core_clk``, and ``life_mark`` steps by one in the first such cycle, as well
+as in the core reset's first cycle where that is an earlier one. ``presetn`` reaches ``core_clk`` through its
+synchronizer, so the two must overlap by at least 4 ``core_clk`` cycles, which both minimum lengths give when the
+resets are asserted together. A core reset during which ``presetn`` is not asserted steps ``incarnation`` once,
+however long it lasts. Power-up is a full reset. The far end takes a full reset of ours as a new session by rule 6
+or rule 8 of Link start and sessions.
 
 Minimum lengths
 ---------------
