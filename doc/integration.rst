@@ -8,12 +8,13 @@ it and what the delivered block does at its pins, beyond what the views state. T
 specified in Ogma-LLR ports and registers, and the design in Ogma-LLR specification. The ``LANES`` value of a
 delivered block can be read from the ID register.
 
-Every figure below comes from run 008 unless another run is named. Run 019 is the present layout: the RTL with the
-life mark in INIT, taken through the whole flow from synthesis, whose ECO stage repairs the Gray pointer buses. The
+Every figure below comes from run 008 unless another run is named. Run 020 is the present layout: the RTL whose
+life mark steps at every core reset, full reset and restart, taken through the whole flow from synthesis, whose ECO
+stage repairs the Gray pointer buses. The
 RTL changes since run 008 (the incarnation handshake, the session rules and the life mark, NAK marks, the APB read
 hold, the transmit CONTROL rounds) change no port and no port constraint, and the figures of these notes have not
-been measured again on the present layout unless a later run is named. The block is signed off on run 019; what
-stays open is listed at the end (Open items).
+been measured again on the present layout unless a later run is named. The block is not signed off on run 020;
+what stays open is listed at the end (Open items).
 
 
 Clocks
@@ -46,10 +47,10 @@ Clocks
 
 The clocks are asynchronous to each other. Each passes a clock mux inside the block next to its pin, so the chip
 need not mux them for test. The crossings are the block's own concern, and the Gray-coded pointer buses between each
-``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 019 (at most 281.8 ps of delay and 45.4 ps
+``rx_clk[i]`` and ``core_clk`` are reported in Gray pointer buses of run 020 (at most 238.8 ps of delay and 87.7 ps
 of spread against limits of 600 and 120 ps).
 
-The insertion delays below come from the own clock check on sign-off's extraction of run 019, functional mode.
+The insertion delays below come from the own clock check on sign-off's extraction of run 020, functional mode.
 They are from the clock pin to the latest register or SRAM clock pin.
 
 .. list-table::
@@ -61,17 +62,18 @@ They are from the clock pin to the latest register or SRAM clock pin.
      - Insertion, FF
      - Note
    * - ``core_clk``
-     - 374.9 ps
-     - 265.3 ps
-     - skew 51.1 ps at SS and 46.9 ps at FF, with the SRAM clock pins
+     - 379.5 ps
+     - 269.7 ps
+     - skew 60.6 ps at SS, over the 60 ps of the specification (Open items), and 51.7 ps at FF, with the SRAM
+       clock pins
    * - ``rx_clk[i]``
-     - 230.3 to 273.2 ps
-     - 143.3 to 175.1 ps
-     - skew at most 17.3 ps at SS and 15.1 ps at FF
+     - 222.1 to 361.9 ps
+     - 135.3 to 233.0 ps
+     - skew at most 25.2 ps at SS and 22.9 ps at FF
    * - ``pclk``
-     - 147.6 ps
-     - 84.6 ps
-     - skew 0.8 ps at SS
+     - 135.3 ps
+     - 78.5 ps
+     - skew 1.4 ps at SS
 
 
 Resets
@@ -307,7 +309,7 @@ Views
 ``make views`` writes every view from the final routed database into ``build/views``. The views that an integrator
 reads are also committed under ``views/``, and sign-off's rebuilt check compares each of them with the one just
 built. The GDS, the netlists and the SPEF files are built only. The Gray-bus report and the latency measurements go
-with the views, as Gray pointer buses of run 019 and NAK turnaround and replay start of run 019 in the runs folder
+with the views, as Gray pointer buses of run 020 and NAK turnaround and replay start of run 020 in the runs folder
 (``make gray-report`` and ``make latency-report``). NAK turnaround is 11 cycles and replay start 13 on every lane,
 against limits of 14 and 18, on the RTL and on the final netlist alike.
 
@@ -382,8 +384,11 @@ along its edge. Both must fail.
 Each data input meets one buffer, and the layout keeps that buffer near its pin (port-wire stage), because the
 model holds the port's wire as a lumped load on the pin, which a long wire turns into optimism for hold. On run 016
 the ``link_in_data`` buffers stood 29 to 61 um from their pins, and the models read their hold slack up to 3.36 ps
-better than flat timing. The table gives run 019's figures, where every slack is within the tolerance. A positive
-figure means that the model reads a slack better than flat timing; run 017's figures stand in brackets.
+better than flat timing. The table gives run 020's figures, with run 019's in brackets. A positive figure means
+that the model reads a slack better than flat timing. On run 020, 34 slacks at SS read worse than the tolerance,
+all in the ``rx_clk[7]`` domain: the hold slack of ``rx_data[224]`` to ``rx_data[255]`` and ``scan_in[23]`` by
+5.24 to 5.42 ps and the setup slack of ``scan_out[23]`` by 6.09 ps. The check fails there, and the miss is listed
+under Open items.
 
 .. list-table::
    :header-rows: 1
@@ -396,19 +401,19 @@ figure means that the model reads a slack better than flat timing; run 017's fig
      - ``psel``, ``penable`` hold
    * - SS
      - 2,154 at 1,095 ports
-     - +1.17 ps (+1.29)
-     - -4.51 ps (-4.52)
-     - -3.56 ps (-3.47)
+     - +1.27 ps (+1.17)
+     - -6.09 ps (-4.51), 34 beyond -5 ps
+     - -3.41 ps (-3.56)
    * - TT
      - 2,154 at 1,095 ports
-     - +0.53 ps (+0.63)
-     - -3.17 ps (-2.93)
-     - -2.33 ps (-2.28)
+     - +0.56 ps (+0.53)
+     - -4.90 ps (-3.17)
+     - -2.22 ps (-2.33)
    * - FF
      - 2,154 at 1,095 ports
-     - +0.39 ps (+0.43)
-     - -2.62 ps (-2.54)
-     - -1.75 ps (-1.70)
+     - +0.49 ps (+0.39)
+     - -4.26 ps (-2.62)
+     - -1.64 ps (-1.75)
 
 The 36 slacks not compared belong to the unread inputs (``paddr[1:0]``, ``pwdata[31:16]``), which reach no timed
 end in either view. Clock, reset and mode inputs carry no budget and are not compared.
@@ -451,6 +456,15 @@ report's runs force it to a value from time 0 until eight core cycles into the f
 Open items
 ==========
 
-``make signoff`` ran whole on run 019 at commit 089f240 and ended with exit 0: SIGNOFF PASS, and every own check
-passed (run 019 record). The sign-off bench's run time, 52 s against the 40 s target, stays a miss. The message
-model's finding 13 stays open in the RTL (section Full resets and the far end).
+``make signoff`` ran whole on run 020 at commit 752e8ee and ended with exit 2 (run 020 record). The sign-off command
+gave SIGNOFF PASS, and two own checks failed. Both misses stand in ``signoff/pending``:
+
+- The clock check gives ``core_clk`` 60.6 ps of skew at SS on sign-off's extraction, over the specification's
+  60 ps, from the clock pin of reorder bank 4's SRAM to a receive-lane register, with 379.5 ps of insertion against
+  380 ps (Clocks).
+- The view check at SS finds 34 port slacks of the ``rx_clk[7]`` domain that read 5.24 to 6.09 ps worse through the
+  timing model than in flat timing, beyond the 5 ps allowed (Checks of the views). Through the model those slacks
+  read worse, not better, so the model costs the chip margin there and hides no miss.
+
+Run 019 (commit 089f240) is the last layout on which ``make signoff`` ended with exit 0. The sign-off bench's run
+time, 61 s against the 40 s target, stays a miss.

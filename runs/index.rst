@@ -4,11 +4,11 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner in ``func`` with 5% OCV and the
 uncertainty; figures before clock tree synthesis use ideal clocks. Area is the standard-cell area, macros aside.
-``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 019's ``make signoff``.
+``signoff.csv`` is generated: the sign-off command wrote it (``--record``) in run 020's ``make signoff``.
 
 Two reports for the hand-off are generated from the latest layout and written again for each release:
-`Gray pointer buses of run 019 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
-of run 019 <latency_report.rst>`_ (``make latency-report``).
+`Gray pointer buses of run 020 <gray_bus_report.rst>`_ (``make gray-report``) and `NAK turnaround and replay start
+of run 020 <latency_report.rst>`_ (``make latency-report``).
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +195,17 @@ of run 019 <latency_report.rst>`_ (``make latency-report``).
      - not read
      - 0
      - 22,640 (sign-off's figure)
+   * - `020 <020_life_mark_every_life.rst>`_
+     - RTL f9652f6, flow 8a033fe, whole ``make signoff`` at 752e8ee
+     - GDS and views, whole ``make signoff``: exit 2, SIGNOFF PASS; two own checks fail at SS, core_clk skew
+       60.6 ps (limit 60) and the view check (34 slacks of the ``rx_clk[7]`` domain 5.24 to 6.09 ps worse through
+       the model, 5 allowed)
+     - +8.8
+     - 0
+     - +4.3
+     - not read
+     - 0
+     - 22,922 (sign-off's figure)
 
 Hold cells by class
 -------------------
@@ -255,3 +266,9 @@ the elastic buffer's word read, count as other (about 800 in run 008).
      - 2,087
      - 1,964
      - 1,271
+   * - 020
+     - 13,645
+     - 3,871
+     - 3,445
+     - 4,754
+     - 1,575
