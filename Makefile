@@ -125,7 +125,8 @@ throughput:
 
 # Runs outside the sign-off bench, which takes at most 12: the design review cases, the ACK_STEP 1 run, the
 # latency run with a bad INIT on every closed far-end lane, the sessions after a reset of one end, the steps of the
-# block's life mark and the lane left behind the drain. A plusarg follows its run after a +. The target fails while any of them fails.
+# block's life mark and the lane left behind the drain. A plusarg follows its run after a +. The target fails
+# while any of them fails.
 REVIEW_DIR := build/review_cases
 REVIEW_SOURCES := $(RTL_FILES) tests/models/*.sv tb/ogma_ref_pkg.sv tb/ogma_llr_model.sv tb/ogma_bench_env.sv \
   tb/ogma_llr_tb.sv

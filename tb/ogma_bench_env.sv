@@ -3165,7 +3165,9 @@ module ogma_bench_env #(
     // the far end's heard INIT makes the DUT RESTART by rule 1
     inits = tx_init_flits;
     wait_link_up(6000, "far end released");
-    if (dut_restarts != restarts + 1) fail($sformatf("mark steps: DUT made %0d RESTART, expected one", dut_restarts - restarts));
+    if (dut_restarts != restarts + 1) begin
+      fail($sformatf("mark steps: DUT made %0d RESTART, expected one", dut_restarts - restarts));
+    end
     mark_step_check(first_mark + 32'd3, inits, "RESTART by rule 1");
 
     // a core reset in mid-traffic
